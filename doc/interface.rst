@@ -1,0 +1,379 @@
+compass-rsmp interface
+======================
+
+This is what is seen at the ports and registers of ``rsmp_top`` and of its
+tile, ``rsmp_tile``. Every stream is valid/ready: a word is transferred in a
+cycle in which its valid and ready are both high, and a valid word is held
+with its data until it is taken. All ports are timed on the rising edge of
+their clock.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register interface clock, ``clk`` divided by two, rising edges aligned
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - register interface reset, active low, asynchronous assertion
+   * - ``ref_data``
+     - in
+     - 32
+     - ``clk``
+     - column ``c`` of the four strips, byte ``i`` for strip ``i``
+   * - ``ref_sof``
+     - in
+     - 1
+     - ``clk``
+     - high on the first beat of a swath
+   * - ``ref_valid``, ``ref_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - reference stream handshake
+   * - ``ofs_data``
+     - in
+     - 64
+     - ``clk``
+     - two patch offsets (below)
+   * - ``ofs_sof``
+     - in
+     - 1
+     - ``clk``
+     - high on the first word of a swath
+   * - ``ofs_valid``, ``ofs_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - offset stream handshake
+   * - ``cfg_awaddr``, ``cfg_awvalid``, ``cfg_awready``
+     - in, in, out
+     - 12, 1, 1
+     - ``cfg_clk``
+     - AXI4-Lite write address
+   * - ``cfg_wdata``, ``cfg_wstrb``, ``cfg_wvalid``, ``cfg_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``cfg_clk``
+     - AXI4-Lite write data
+   * - ``cfg_bresp``, ``cfg_bvalid``, ``cfg_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``cfg_clk``
+     - AXI4-Lite write response
+   * - ``cfg_araddr``, ``cfg_arvalid``, ``cfg_arready``
+     - in, in, out
+     - 12, 1, 1
+     - ``cfg_clk``
+     - AXI4-Lite read address
+   * - ``cfg_rdata``, ``cfg_rresp``, ``cfg_rvalid``, ``cfg_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``cfg_clk``
+     - AXI4-Lite read data
+   * - ``pix_data``
+     - out
+     - 40
+     - ``clk``
+     - lane ``i`` in bits ``10 i + 9`` to ``10 i``, unsigned 8.2
+   * - ``pix_valid``
+     - out
+     - 4
+     - ``clk``
+     - one valid for each lane
+   * - ``pix_ready``
+     - in
+     - 1
+     - ``clk``
+     - ready, shared by the four lanes
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     -
+     - test controls, static in a mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 11, 11
+     -
+     - scan chains: 0 and 1 top ``clk``, 2 top ``cfg_clk``, ``3 + 2 i`` and
+       ``4 + 2 i`` tile ``i``
+
+Reference stream
+~~~~~~~~~~~~~~~~
+
+A swath is ``H + 32`` lines of 512 beats, with ``H = SWATH_LINES.LINES + 1``
+sampled on the beat that carries ``ref_sof``. ``ref_sof`` must be high on the
+first beat of each swath and low on every other beat. A beat with ``ref_sof``
+high inside a swath is taken as the beat that its count says and sets
+``STATUS.REF_FRAME_ERROR``. A beat that arrives after the last line of a swath
+without ``ref_sof`` is accepted and dropped, and sets the same bit.
+
+Offset stream
+~~~~~~~~~~~~~
+
+A swath is ``15 R`` words, ``R = ceil(H / 64)``, row by row and in each row
+word 0 to 14, with ``H`` sampled on the word that carries ``ofs_sof``. Word
+``v`` holds patches ``2 v`` and ``2 v + 1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - ``dx`` of patch ``2 v``, signed 4.8
+   * - 27:16
+     - ``dy`` of patch ``2 v``
+   * - 43:32
+     - ``dx`` of patch ``2 v + 1``
+   * - 59:48
+     - ``dy`` of patch ``2 v + 1``
+   * - 15:12, 31:28, 47:44, 63:60
+     - ignored
+
+Framing errors are handled as on the reference stream and set
+``STATUS.OFS_FRAME_ERROR``. The offsets of a swath may arrive ahead of its
+reference lines by up to three patch rows.
+
+Pixel stream
+~~~~~~~~~~~~
+
+Lane ``i`` carries output lines in order, each as pixels 0 to 479 of strip
+``i``. ``pix_valid[i]`` and ``pix_data`` of lane ``i`` are held until taken.
+``pix_ready`` may change in any cycle. Latency from the accumulator's issue to
+the pins is 8 cycles for a lane that is not held back.
+
+Registers
+---------
+
+The register interface is an AXI4-Lite slave with a 12-bit byte address and
+32-bit data. It serves one transfer at a time: when a write and a read are
+offered in the same cycle the write is taken first. A register is written
+per byte lane as ``cfg_wstrb`` gives. Responses are OKAY except as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``SWATH_LINES``
+     - RW
+     - 0x3FF
+     - [11:0] ``LINES``: output lines per swath, minus one
+   * - 0x004
+     - ``STATUS``
+     - RW1C
+     - 0x0
+     - [0] ``SPREAD_CLAMPED``, [1] ``REF_FRAME_ERROR``, [2] ``OFS_FRAME_ERROR``
+   * - 0x008
+     - ``COEF_TILE``
+     - RW
+     - 0x0
+     - [1:0] tile whose table a coefficient read returns
+   * - 0x00C
+     - ``PARAMETERS``
+     - RO
+     - ``HTAPS``
+     - [3:0] horizontal taps
+   * - 0x400 + 4 a
+     - ``COEF[a]``
+     - RW
+     - table below
+     - [9:0] coefficient entry ``a`` (0 to 255), signed
+
+Status bits are sticky and cleared by writing 1. A write to ``COEF[a]`` is sent
+to all four tiles. It needs ``cfg_wstrb[1:0] = 11``, and is otherwise ignored
+and answered with SLVERR. A read of ``COEF[a]`` returns the entry of tile
+``COEF_TILE``. Any other address is answered with SLVERR, and a read of it
+returns 0.
+
+Entry ``a = 6 h + t`` (``a`` < 96) is tap ``t`` of phase ``h`` of the vertical
+table, which the horizontal filter shares at ``HTAPS = 6``. For other values of
+``HTAPS``, entry ``128 + HTAPS h + t`` is tap ``t`` of phase ``h`` of the
+horizontal table. Entries that the design does not hold read 0 and ignore
+writes. At reset each table holds linear interpolation: tap ``T/2 - 1`` of phase
+``h`` is ``256 - 16 h``, tap ``T/2`` is ``16 h``, and every other tap is 0.
+
+Register access and traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register writes may come at any time. ``SWATH_LINES`` is sampled at each
+``ref_sof`` and ``ofs_sof``, so a write during a swath acts on the next one. A
+coefficient write reaches every tile's table in the same cycle, and a pixel
+or column filtered in that cycle uses the old value. The filters read the
+table every cycle, so a write during a swath gives pixels that mix the old
+and new table around that cycle. Only a table that is constant through a
+swath gives pixels that the reference model predicts. Reads never disturb
+traffic.
+
+A status bit that is set in the cycle in which the same bit is cleared stays
+set.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Effect on the other domain
+   * - ``rst_n``
+     - 8 ``cfg_clk`` cycles
+     - every register of the ``clk`` domain: control and status registers,
+       intake, feeders, offset store state, interpolator, tiles
+     - the bus interface accepts no new transfer while ``rst_n`` is asserted
+       and ends one in progress with SLVERR
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - the AXI4-Lite state machine and its response registers
+     - a request in progress is dropped before the ``clk`` side takes it, or
+       completed if it already has been, and never taken twice
+
+Both resets clear the register request crossing, and while either is
+asserted no register request is taken. ``ref_ready`` and ``ofs_ready`` are low
+while ``rst_n`` or its synchronizer is asserted, and the AXI ready outputs are
+low while ``cfg_rst_n`` or its synchronizer is asserted. After ``rst_n`` the
+design needs new swaths on both streams, starting with their ``sof``. After
+``cfg_rst_n`` alone, traffic continues undisturbed, and the control registers
+keep their values.
+
+A write of a register by the ``clk`` side is never partial: either the whole
+write happens once, or nothing changes.
+
+Tile ports
+----------
+
+The tile's data ports are on its north edge, with the output lane on the
+south edge. All are timed on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``col_data``
+     - in
+     - 64
+     - one column of the window, byte ``m`` input line ``B(y) + m``
+   * - ``col_valid``
+     - in
+     - 1
+     - a column is on ``col_data``; at most one for each credit held
+   * - ``col_credit``
+     - out
+     - 1
+     - one column entry freed
+   * - ``prm_data``
+     - in
+     - 36
+     - parameter words (below)
+   * - ``prm_valid``, ``prm_ready``
+     - in, out
+     - 1, 1
+     - parameter bus handshake
+   * - ``coef_write``
+     - in
+     - 1
+     - write ``coef_wdata`` into entry ``coef_address``
+   * - ``coef_address``
+     - in
+     - 8
+     - table entry for write and read-back
+   * - ``coef_wdata``
+     - in
+     - 10
+     - coefficient
+   * - ``coef_rdata``
+     - out
+     - 10
+     - entry ``coef_address``, two cycles after it is applied
+   * - ``pix_data``, ``pix_valid``
+     - out
+     - 10, 1
+     - output pixel, valid for one cycle, never held
+   * - ``pix_ready``
+     - in
+     - 1
+     - permission to issue, sampled by a register
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - clock, reset and test
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - the tile's two scan chains
+
+Column bus. The tile holds 16 column entries, and the feeder starts with 16
+credits. A column that is sent uses a credit, and the tile returns it when the
+column leaves the FIFO or is dropped, at most one a cycle, through
+``col_credit``. The tile counts the columns of each line from 0 to 511.
+
+Parameter bus. For each output line the tile takes 11 words, ten centres
+followed by a header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0 to 9, centre ``p0 + n``
+     - 17:0
+     - ``Qdx``, signed 4.14
+   * -
+     - 35:18
+     - ``Qdy``, signed 4.14
+   * - 10, header
+     - 9:0
+     - ``u0``: local column of centre ``p0``, signed (48, -48, -16, -112)
+   * -
+     - 13:10
+     - ``Dmin``, signed
+   * -
+     - 22:14
+     - first input column that the horizontal filter reads
+   * -
+     - 31:23
+     - last input column that the horizontal filter reads
+   * -
+     - 35:32
+     - 0
+
+Local column ``u`` lies at ``x = 480 i + u - 16``. Before centre ``p0`` the offset
+is flat only for tile 0, and after centre ``p0 + 9`` only for tile 3, as the
+offset definition gives. The tile holds the parameters of two lines.
+
+Output lane. The tile issues a pixel only in a cycle after it has sampled
+``pix_ready`` high, and every issued pixel appears on ``pix_data`` with
+``pix_valid`` exactly 7 cycles after its issue. The top must take every pixel.

@@ -1,0 +1,384 @@
+compass-rsmp specification
+==========================
+
+compass-rsmp is the reference resampler of the inspection front end. It shifts
+the rendered reference image of one 1,920-pixel sensor line by the measured
+sub-pixel misalignment, so that the comparator sees reference and sensor on the
+same grid. It is one hard macro on IHP SG13G2, clocked at 115 MHz, built from
+four identical hardened tiles (``rsmp_tile``), nine SRAM macros and the
+top-level logic (``rsmp_top``).
+
+The ports, registers and bus protocols are given in the interface
+description (``doc/interface.rst``). This document defines the function
+exactly, derives the sizes and budgets, and describes the floorplan and the
+clocking.
+
+Data flow
+---------
+
+The 1,920 output pixels of a line are split into four strips of 480 pixels.
+Strip ``i`` holds the output pixels ``x = 480 i`` to ``480 i + 479``. Each strip
+is fed with 512 input columns, 16 guard columns on each side, so that local
+input column ``c`` (0 to 511) of strip ``i`` lies at global position
+``x = 480 i + c - 16``. A beat of the reference stream carries column ``c`` of
+all four strips, byte ``i`` for strip ``i``, and a line is 512 beats.
+
+A swath has ``H`` output lines and ``H + 32`` input lines. Output line ``y``
+(0 to ``H - 1``) is centred on input line ``y + 16``, so that 16 guard lines
+above and below keep every tap inside the swath. ``H`` is set by the
+``SWATH_LINES`` register and sampled at the first beat of each swath.
+
+Every beat is written into four feeders at once. Feeder ``i`` keeps the last
+eight input lines of strip ``i`` in two byte-masked two-port 512x32 SRAMs and
+sends tile ``i`` one column of eight lines per cycle. Tile ``i`` filters each
+column vertically at the phase of that column's own ``dy``, keeps the results
+in its column FIFO, resamples them horizontally at the position
+``x + 16 + dx`` and sends one 10-bit pixel per cycle to its lane of the pixel
+stream.
+
+Offsets are measured per 64 x 64-pixel patch. A patch row has 30 patches and
+arrives as 15 words of the offset stream. The offset store keeps three patch
+rows in one 64x64 SRAM, and the interpolator turns them into the offsets of
+every output line, which it sends to the tiles over their parameter buses.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Width
+   * - reference pixel
+     - unsigned integer
+     - 8
+   * - ``dx``, ``dy`` of a patch
+     - signed, 4 integer and 8 fraction bits
+     - 12
+   * - centre offset ``Q`` of a line
+     - signed, 4 integer and 14 fraction bits
+     - 18
+   * - offset within a line ``D``
+     - signed, 4 integer and 20 fraction bits
+     - 24
+   * - slope per pixel
+     - signed, 20 fraction bits
+     - 20
+   * - horizontal position
+     - unsigned, 9 integer and 20 fraction bits
+     - 29
+   * - phase
+     - top 4 fraction bits of a position or offset
+     - 4
+   * - coefficient
+     - signed, unity 256
+     - 10
+   * - vertical result
+     - signed, 8 integer and 2 fraction bits
+     - 11
+   * - output pixel
+     - unsigned, 8 integer and 2 fraction bits
+     - 10
+
+All arithmetic below is on integers. ``floor`` and ``>>`` round towards minus
+infinity, so ``(s + 2^(n-1)) >> n`` rounds half up.
+
+Offsets
+-------
+
+Patch ``(p, r)`` covers output pixels ``64 p`` to ``64 p + 63`` of output lines
+``64 r`` to ``64 r + 63``. A swath has ``R = ceil(H / 64)`` patch rows. Its
+centre lies at ``xc(p) = 64 p + 32`` and ``yc(r) = 64 r + 32``. ``P[r][p]`` is the
+12-bit ``dx`` or ``dy`` of the patch.
+
+Vertical interpolation gives the centre offset of output line ``y``:
+
+- ``y < 32``: ``Q[p] = 64 P[0][p]``.
+- ``32 <= y`` and ``r = (y - 32) >> 6 < R - 1``: with ``t = (y - 32) mod 64``,
+  ``Q[p] = (64 - t) P[r][p] + t P[r + 1][p]``.
+- otherwise ``Q[p] = 64 P[R - 1][p]``.
+
+Horizontal interpolation then gives the offset at every global position ``x``,
+with 20 fraction bits:
+
+- ``x < 32``: ``D(x) = 64 Q[0]``.
+- ``32 <= x < 1888``: with ``p = (x - 32) >> 6``,
+  ``D(x) = 64 Q[p] + (Q[p + 1] - Q[p]) (x - xc(p))``.
+- ``x >= 1888`` (including the guard columns beyond 1919):
+  ``D(x) = 64 Q[29]``.
+
+The offset is therefore continuous across patch seams, and beyond the
+outermost centres, in ``x`` and in ``y``, it is the nearest centre's. Between
+centres ``p`` and ``p + 1`` the slope per pixel is ``Q[p + 1] - Q[p]`` in units
+of 2^-20. An offset lies in [-8, 8), so a slope lies within 1/4 pixel per pixel.
+
+The tile evaluates ``D`` by accumulation, adding the slope at every step and
+reloading ``64 Q[p]`` at every centre. Because the arithmetic is exact, the
+accumulated value equals the reload value at every seam, and the testbench
+holds the design to that through the pixel values.
+
+Vertical window
+---------------
+
+For output line ``y``, ``Dmin`` and ``Dmax`` are the least and greatest
+``floor(dy)`` over the 1,920 pixels of the line. Because ``dy`` is piecewise
+linear, they are the floor of the least and greatest ``dy`` centre
+(``Dmin = min_p Qdy[p] >> 14``). All four feeders use the same pair, so the
+four lanes carry the same output line.
+
+The window of line ``y`` is the eight input lines from the base line
+``B(y) = y + 14 + Dmin``. Column ``c`` of strip ``i`` has ``f = floor(dy)``
+at ``x = 480 i + c - 16``, and its line offset in the window is
+``k = min(f - Dmin, 2)``. Its six taps are input lines ``B(y) + k`` to
+``B(y) + k + 5``.
+
+A spread ``Dmax - Dmin`` of up to 2 therefore keeps every tap in its place. A
+wider spread is clamped: ``Dmax`` is taken as ``Dmin + 2`` by the read rule
+below, columns whose ``floor(dy)`` is larger use the last six lines of the
+window, and the sticky status bit ``SPREAD_CLAMPED`` is set. The vertical slope
+of an offset is at most 1/4 line per line, so ``B(y)`` never decreases from one
+line to the next.
+
+Filters
+-------
+
+The coefficient ``C[h][t]`` of phase ``h`` (0 to 15) and tap ``t`` is a signed
+10-bit value, with unity 256.
+
+Vertical filter. For column ``c`` of line ``y`` in strip ``i``, with ``dy``
+evaluated at ``x = 480 i + c - 16``, phase ``h = (D(x) >> 16) mod 16``, and
+``ref[l][c]`` the input pixel:
+
+.. code-block:: none
+
+   S = sum over t = 0..5 of C[h][t] * ref[B(y) + k + t][c]
+   V[c] = saturate to [-1024, 1023] of (S + 32) >> 6
+
+Horizontal filter. For output pixel ``j`` (0 to 479) of strip ``i``, with
+``dx`` evaluated at ``x = 480 i + j``, the position in local input columns is
+``q = (j + 16) 2^20 + D(x)``, its integer part ``n = q >> 20`` and its phase
+``h = (q >> 16) mod 16``. With ``T = HTAPS`` taps and ``a = T / 2 - 1``:
+
+.. code-block:: none
+
+   U = sum over t = 0..T-1 of Ch[h][t] * V[n - a + t]
+   pixel = saturate to [0, 1023] of (U + 128) >> 8
+
+For ``T = 6`` the horizontal coefficients ``Ch`` are the vertical table ``C``.
+For any other ``T`` they are a second table of 16 x ``T`` entries. The guard of
+16 columns covers the largest offset (8) and the widest reach (``T / 2``, 4 at
+eight taps), and ``q`` stays within 6 to 507.
+
+The horizontal filter length ``HTAPS`` is the sizing parameter of the design,
+accepted from 4 to 8 in even steps. It is set to 6, where both filters read
+one table.
+
+Pixel order and throughput
+--------------------------
+
+Lane ``i`` of the pixel stream carries, for each swath and each output line in
+order, pixels ``j = 0`` to ``479`` of strip ``i``. Each lane transfers a pixel in
+a cycle in which its ``pix_valid`` bit and ``pix_ready`` are both high. The
+lanes are independent beyond that, but their output lines are at most a few
+tens of cycles apart.
+
+The reference stream sets the rate at 512 cycles a line. A tile issues one
+pixel a cycle and needs one more cycle each time its position advances by two
+columns. Over a strip line the position advances by at most
+``479 (1 + slope)`` columns, which at a slope of 1/32 gives 15 double
+advances. The window refill at the line start takes ``HTAPS - 1`` more pops, so
+a strip line takes at most 480 + 16 + 5 = 501 cycles at six taps, and the 11
+remaining cycles of the 512 are margin. A line of 1,920 pixels therefore
+leaves every 512 cycles at any slope within 1/32 pixel per pixel. Steeper
+slopes give more double advances and can lower the rate, but never the
+correctness.
+
+Feeders
+-------
+
+Feeder ``i`` writes input line ``w`` of strip ``i`` into SRAM ``(w >> 2) mod 2``,
+byte ``w mod 4``, at address ``c``, so that the SRAM pair holds eight lines.
+Line numbers run on across swaths. Each cycle the feeder can read both SRAMs
+at one column and send the eight lines of the window, rotated so that byte
+``m`` of ``col_data`` is input line ``B(y) + m``. Two rules, applied per column
+inside each feeder, order the reads and writes:
+
+- The read of column ``c`` for output line ``y`` waits until column ``c`` of
+  input line ``y + 16 + min(Dmax, Dmin + 2) + 3`` has been written.
+- The write of column ``c`` of input line ``w`` waits until column ``c`` has
+  been read for every output line whose window holds line ``w - 8``.
+
+Both rules act on the feeder's own counters, so no permission crosses the
+die. A read and a write can meet on one address in one cycle, because both
+walk the columns at one per cycle. The SRAM has no collision logic, so the
+SRAM that is written then serves the read through port A as a write-through
+(``A_WEN`` and ``A_REN`` together), and its port B is idle for that cycle.
+
+Each feeder buffers its byte lane in a write FIFO of 16 beats. The reference
+intake lowers ``ref_ready`` only when one of these FIFOs is nearly full, so the
+cross-die latency is paid once per swath, not once per line.
+
+The read rule can hold a line back only at the start of a swath, where the
+first output line waits for input line ``19 + Dmax``. The write rule blocks the
+writer only while the window of the oldest line still reads the slot, which
+in steady state is never longer than the reader's lag within a line.
+
+Interpolator and offset store
+-----------------------------
+
+Word ``v`` (0 to 14) of patch row ``r`` carries patches ``2 v`` and ``2 v + 1``.
+The offset store keeps three patch rows, at addresses ``16 s + v`` of slot
+``s``. Rows ``r`` and ``r + 1`` are read for the current output line while row
+``r + 2`` is written. Row ``r`` is released when output line ``64 r + 96``
+starts, and all rows of a swath are released after its last line. The offset
+intake lowers ``ofs_ready`` while all three slots are held.
+
+For each output line the interpolator computes ``Q`` for the 30 centres of
+``dx`` and ``dy``, the line's ``Dmin`` and ``Dmax``, and for each tile the first
+and last input column that its horizontal filter reads. It sends tile ``i`` the
+ten centres ``p0(i)`` to ``p0(i) + 9``, with ``p0 = 0, 6, 14, 20``, which
+cover every column of the strip, followed by a header. It gives the feeders
+the line's ``Dmin`` and clamped ``Dmax`` once every tile has taken the
+header, so that a tile holds the parameters of a line before its first
+column arrives.
+
+Tile
+----
+
+Each tile contains the stages below. All four are identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Function
+   * - column input
+     - port registers of the column bus, the column counter, and the ``dy``
+       walker that gives each column its line offset ``k`` and phase
+   * - vertical filter
+     - tap selection by ``k``, six multiplies, sum, round and saturate to 11 bits
+   * - column FIFO
+     - 16 entries of 11 bits for the columns from the first to the last that
+       the line reads; other columns are dropped and their credit returned
+   * - position accumulator
+     - position plus step plus slope, seam reload, pop and stall in one cycle
+   * - horizontal filter
+     - ``HTAPS``-sample window, coefficient select by phase, ``HTAPS``
+       multiplies, sum, round and saturate
+   * - coefficient table
+     - 16 x 6 x 10-bit registers with a read port for each filter and one
+       for read-back
+   * - output
+     - the lane register
+
+The position loop limits the clock at the slow corner. The step is
+``2^20 + slope``, with an integer part of 0 or 1. The pop count of a cycle is
+that integer part plus the carry out of the 20-bit fraction sum, so the 9-bit
+integer add stays off the loop. A count of 2 pops one column and stalls the
+issue for one cycle, in which the second column is popped.
+
+Latency from the issue of a pixel by the accumulator to the tile's
+``pix_data`` register is exactly 7 cycles, and the top adds one cycle, so the
+latency to the output pin is 8 cycles when the lane is not held back, within
+the comparator's limit of 11.
+
+Pixel ready loop
+----------------
+
+The top holds each lane's output register and a 12-entry skid FIFO in its
+south strip, and ``pix_ready`` acts on them directly, unregistered, so that a
+pixel on the pins is held until it is taken. The top registers the permission
+that it returns to the tile (``pix_ready`` of the tile, high while the FIFO has
+room for every pixel in flight), and the tile registers it again before its
+accumulator.
+
+When the permission falls at the tile pin in cycle ``t``, the tile issues no
+pixel from cycle ``t + 1``, so at most 1 + 7 further pixels arrive from the
+tile. The top lowers the permission when fewer than 11 entries would remain
+free after the current cycle, which leaves one entry of margin, so no pixel
+is lost or repeated under any pattern of ``pix_ready``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Function period
+     - Shift period
+   * - core
+     - ``clk``
+     - 8.6956 ns (115 MHz)
+     - 40 ns (25 MHz)
+   * - register interface
+     - ``cfg_clk``
+     - 17.3913 ns (57.5 MHz)
+     - 40 ns
+
+``cfg_clk`` is made outside the block by dividing ``clk`` by two, and its
+rising edges coincide with rising edges of ``clk`` at the block pins. The two
+are timed as one synchronous pair. In test mode the chip bypasses the divider,
+so ``cfg_clk`` shifts at 25 MHz like ``clk``. This is an integration
+requirement.
+
+A register request from ``cfg_clk`` to ``clk`` is a toggle with its held
+address and data, so that ``clk`` takes it exactly once whatever its phase. A
+value from ``clk`` to ``cfg_clk`` is a held level.
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
+Each is active low, asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Each reset must be held for at least 8
+``cfg_clk`` cycles (16 ``clk`` cycles) with both clocks running, which covers
+its own synchronizer, the synchronizer that carries it into the other domain,
+and the request crossing.
+
+The control registers live in the ``clk`` domain, so ``cfg_rst_n`` alone resets
+only the bus interface. The behaviour of each reset alone is given in the
+interface description. No port accepts a transfer while the logic behind it
+is in reset.
+
+The request toggle, its ``clk``-side copy and the held request are cleared by
+either reset. Each reset reaches the other domain through a two-stage
+synchronizer there. The ``clk`` side first masks the request with a register,
+and the toggle, the copy and the held request are then cleared synchronously,
+so that an asynchronous reset edge never reaches a register that the other
+domain samples. While either reset is asserted no request is taken, so a
+reset of one domain alone never creates, loses or repeats a register write.
+
+The modes are func (``test_mode = 0``, ``scan_en = 0``) and shift
+(``test_mode = 1``, ``scan_en = 1``). In shift every clock gate is open through
+its test enable, the reset synchronizers are bypassed, and both clocks run at
+25 MHz. Full scan covers every flop, and each chain stays within one clock
+domain. Each tile has two chains, and the top has two chains on ``clk`` and one
+on ``cfg_clk``, each on its own ``scan_in`` and ``scan_out`` pin.
+
+At least 95% of flops sit behind clock gates (``sg13g2_slgcp_1`` behind the
+clock gate wrapper), grouped by pipeline stage and register bank, with their
+enables from the valid of that stage. Idle power (clocks running, no valid
+input) must stay under 15% of full-load standard-cell power, so the gates sit
+near the root of each tile's tree.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routing layers
+     - Contents
+   * - ``rsmp_tile``
+     - Metal1 to Metal4, supply pins on Metal4
+     - one tile
+   * - ``rsmp_top``
+     - Metal1 to Metal5, grid on Metal5, TopMetal1 and TopMetal2
+     - four tile macros, nine SRAMs, top-level logic
+
+Every tile data port is registered on both sides. ``clk``, ``rst_n``,
+``test_mode``, ``scan_en`` and the scan ports are not, because they must act
+asynchronously or stay static in a mode. The static IR-drop budget of 3% per
+rail is split as 1% inside the tile and 2% in the top grid, since the drops of
+the two levels add.
