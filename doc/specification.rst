@@ -8,10 +8,9 @@ same grid. It is one hard macro on IHP SG13G2, clocked at 115 MHz, built from
 four identical hardened tiles (``rsmp_tile``), nine SRAM macros and the
 top-level logic (``rsmp_top``).
 
-The ports, registers and bus protocols are given in the interface
-description (``doc/interface.rst``). This document defines the function
-exactly, derives the sizes and budgets, and describes the floorplan and the
-clocking.
+The ports, registers and bus protocols are given in the compass-rsmp
+interface description. The sections below define the function exactly,
+derive the sizes and budgets, and describe the floorplan and the clocking.
 
 Data flow
 ---------

@@ -1,0 +1,33 @@
+include = "signoff/rsmp_tile.limits.toml"
+design = "designs/rsmp_tile.json"
+
+[files]
+synth = "build/tile/1_synth.v"
+odb = "build/tile/6_final.odb"
+gds = "build/tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsmp_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsmp_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the tile releases its reset through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer is bypassed and rst_n is held inactive by the tester"

@@ -1,0 +1,48 @@
+include = "signoff/rsmp_top.limits.toml"
+design = "designs/rsmp_top.json"
+related_clocks = [["clk", "cfg_clk"]]
+patience = 4
+
+[files]
+synth = "build/top/1_synth.v"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsmp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsmp_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "rsmp_tile"
+lef = "build/tile/rsmp_tile.lef"
+gds = "build/tile/6_final.gds"
+lib = { slow = "build/tile/rsmp_tile_slow.lib", typical = "build/tile/rsmp_tile_typ.lib", fast = "build/tile/rsmp_tile_fast.lib" }
+report = "build/signoff/rsmp_tile/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the top's chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset is released by a two-stage synchronizer in its own domain and carried into the other domain by one there"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are bypassed and both resets are held inactive by the tester"
