@@ -334,7 +334,7 @@ south edge. All are timed on ``clk``.
      - 2, 2
      - the tile's two scan chains
 
-Column bus. The tile holds 16 column entries, and the feeder starts with 16
+Column bus. The tile holds 32 column entries, and the feeder starts with 32
 credits. A column that is sent uses a credit, and the tile returns it when the
 column leaves the FIFO or is dropped, at most one a cycle, through
 ``col_credit``. The tile counts the columns of each line from 0 to 511.

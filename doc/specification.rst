@@ -258,7 +258,7 @@ Each tile contains the stages below. All four are identical.
    * - vertical filter
      - tap selection by ``k``, six multiplies, sum, round and saturate to 11 bits
    * - column FIFO
-     - 16 entries of 11 bits for the columns from the first to the last that
+     - 32 entries of 11 bits for the columns from the first to the last that
        the line reads; other columns are dropped and their credit returned
    * - position accumulator
      - position plus step plus slope, seam reload, pop and stall in one cycle
@@ -276,6 +276,20 @@ The position loop limits the clock at the slow corner. The step is
 that integer part plus the carry out of the 20-bit fraction sum, so the 9-bit
 integer add stays off the loop. A count of 2 pops one column and stalls the
 issue for one cycle, in which the second column is popped.
+
+The column FIFO is sized for a negative slope. At a slope of -1/32 the tile
+pops 31 columns for every 32 that arrive, so by the end of a line it holds
+5 + 480 / 32 = 20 columns more than at its start, and the credit loop to the
+feeder (output register, tile input register, vertical filter, credit
+return and the feeder's credit register) keeps about 10 more in flight. With
+fewer than 30 entries the feeder runs out of credits before the line ends,
+and every such line takes longer than 512 cycles. The plan's estimate of
+about 12 entries covered only the credit loop.
+
+A line's parameter header must reach the tile before the line's first
+column, and the first column may follow it in the next cycle. The tile
+starts the line's ``dy`` walker at the first column that its horizontal
+filter reads, which is at least 5, so the walker is ready in time.
 
 Latency from the issue of a pixel by the accumulator to the tile's
 ``pix_data`` register is exactly 7 cycles, and the top adds one cycle, so the

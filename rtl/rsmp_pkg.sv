@@ -10,7 +10,7 @@ package rsmp_pkg;
   localparam int VTAPS = 6;
   localparam int PHASES = 16;
   localparam int CENTRES_PER_TILE = 10;
-  localparam int COLUMN_ENTRIES = 16;
+  localparam int COLUMN_ENTRIES = 32;
 
   localparam int COEF_WIDTH = 10;
   localparam int OFFSET_WIDTH = 18;

@@ -31,3 +31,11 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift the synchronizer is bypassed and rst_n is held inactive by the tester"
+
+# the tile's own port budget: the top's register and the wire to the pin take 40% of the period
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -156,13 +156,15 @@ module rsmp_feeder
   assign write_go = fifo_not_empty & later_clear & current_clear;
 
   // read rule
-  logic [4:0] credit;
+  localparam int CREDIT_WIDTH = $clog2(COLUMN_ENTRIES + 1);
+
+  logic [CREDIT_WIDTH-1:0] credit;
   logic       credit_in;
   logic       read_allowed;
 
   assign read_allowed = after(write_line, current_rule)
                       | (write_line == current_rule && write_column > read_column);
-  assign read_go = current_valid & (credit != 5'd0) & read_allowed;
+  assign read_go = current_valid & (credit != '0) & read_allowed;
   assign retire = read_go & (read_column == 9'd511);
 
   // write stage
@@ -412,9 +414,9 @@ module rsmp_feeder
 
   always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= 5'(COLUMN_ENTRIES);
+      credit <= CREDIT_WIDTH'(COLUMN_ENTRIES);
     end else begin
-      credit <= credit - 5'(read_go) + 5'(credit_in);
+      credit <= credit - CREDIT_WIDTH'(read_go) + CREDIT_WIDTH'(credit_in);
     end
   end
 

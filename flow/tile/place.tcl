@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/common/openroad.tcl
+
+set build $::env(BUILD_DIR)
+read_db $build/4_1_global_place.odb
+source $::env(FLOW_DIR)/tile/timing.tcl
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports at the slow corner
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/4_place_hold.rpt
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  dict incr masters [[$inst getMaster] getName]
+}
+puts "cells: [llength [$block getInsts]]"
+dict for {master count} [lsort -stride 2 $masters] {
+  puts [format "  %-20s %6d" $master $count]
+}
+
+# new buffers join the supply nets by the rules stored with the grid
+global_connect
+
+write_db $build/4_place.odb
+write_def $build/4_place.def
+

@@ -1,0 +1,115 @@
+source $::env(FLOW_DIR)/common/openroad.tcl
+
+# hardened blocks of a level above, by their abstract views
+foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
+  read_lef $lef
+}
+foreach lib [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}] {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set failures {}
+
+# constraints that match nothing
+# the SDC runs at global level, so the imported finders are replaced there by ones that log an empty match
+set unmatched {}
+foreach finder {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$finder {}
+  proc ::$finder {args} [string map [list FINDER $finder] {
+    set found [::sta::FINDER {*}$args]
+    if {![llength $found] && "-quiet" ni $args} {
+      lappend ::unmatched "FINDER $args"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(SDC)
+foreach query $unmatched {
+  lappend failures "constraint matches nothing: $query"
+}
+
+# unconstrained endpoints and the rest of check_setup
+# until the chains are stitched the scan inputs of the flops are open, so open pins are counted apart and pass
+set report [file rootname $::env(ODB)].[file rootname [file tail $::env(SDC)]].check_setup.rpt
+check_setup -verbose > $report
+set file [open $report]
+set open_pins 0
+set heading ""
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[string match "Warning:*" $line]} {
+    set heading $line
+    continue
+  }
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} [string trim $line]]]
+  if {[string match "*unconstrained endpoint*" $heading] && $iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+    incr open_pins
+    continue
+  }
+  lappend failures "check_setup: $heading [string trim $line]"
+}
+close $file
+puts "gate: $open_pins unconstrained endpoints are open pins"
+
+# macros
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  lappend macros $inst
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[$inst getOrient] ni {R0 R180 MX MY}} {
+    lappend failures "macro $name has orientation [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+}
+foreach first $macros {
+  foreach second [lrange $macros [expr {[lsearch $macros $first] + 1}] end] {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend failures "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+
+# supplies
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+      lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+    }
+  }
+}
+
+# globally placed cells are off their rows, so the grid is checked on its own and the cells by their pins above
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  if {[catch {check_power_grid -net [$net getName] -floorplanning} message]} {
+    lappend failures "grid of [$net getName]: $message"
+  }
+}
+
+puts "gate: [llength $macros] macros, [llength [$block getInsts]] instances, [llength $failures] failures"
+foreach failure [lrange $failures 0 49] {
+  puts "gate: $failure"
+}
+if {[llength $failures]} {
+  puts "gate: FAIL"
+  exit 1
+}
+puts "gate: PASS"
