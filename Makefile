@@ -10,6 +10,7 @@ BUILD := build
 
 OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 YOSYS := yosys -q
+PYTHON ?= python3
 export FLOW_DIR := flow
 export THREADS
 
@@ -40,8 +41,10 @@ endif
 TILE_ENV := BUILD_DIR=$(TILE) SDC=$(TILE_SDC)
 TILE_CORNERS := slow typ fast
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-abstract ci-tile clean-tile
+.PHONY: tile-synth tile-cells tile-floorplan tile-pdn tile-global-place tile-place tile-abstract ci-tile clean-tile
 tile-synth: $(TILE)/1_synth.v
+tile-cells: $(TILE)/1_synth.v
+	$(PYTHON) scripts/cell_count.py $<
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-pdn: $(TILE)/3_pdn.odb
 tile-global-place: $(TILE)/4_1_global_place.odb
@@ -55,7 +58,7 @@ $(TILE)/synth.stamp: FORCE
 $(TILE)/1_synth.v: $(TILE)/synth.stamp
 	DESIGN_TOP=rsmp_tile RTL_FILES="$(TILE_RTL)" CLOCK_PERIOD=$(PERIOD) BUILD_DIR=$(TILE) \
 	  $(YOSYS) -l $(TILE)/1_synth.log -c flow/synth.tcl > /dev/null
-	@grep -A3 "Chip area" $(TILE)/synth_stat.rpt
+	$(PYTHON) scripts/cell_count.py $@ | tee $(TILE)/synth_cells.rpt
 
 # floorplan, pins and scan cells
 $(TILE)/floorplan.stamp: FORCE | $(TILE)/1_synth.v
@@ -110,15 +113,45 @@ include flow/top/top.mk
 
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
+CI_STEPS := ci-lock ci-bench-tile ci-bench-top ci-model ci-tile early-tile early-top ci-floorplan-tile
 
-.PHONY: ci ci-bench early-tile early-top
-ci: ci-bench ci-tile early-tile ci-top early-top
+.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile
 
-ci-bench:
-	$(SIGNOFF) signoff/rsmp_top.toml --only lock,design,bench --out $(BUILD)/signoff/rsmp_top.bench
+# every step runs after a failure too, so that one run reports them all, and the exit status is the verdict
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "ci: $$step $$result in $$((SECONDS - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lock:
+	signoff lock
+
+ci-bench-tile:
+	$(SIGNOFF) signoff/rsmp_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tile
+
+ci-bench-top:
+	$(SIGNOFF) signoff/rsmp_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+
+ci-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/
 
 early-tile: $(TILE)/4_1_global_place.odb
 	$(SIGNOFF) signoff/rsmp_tile.toml --early $< --out $(BUILD)/signoff/rsmp_tile.early
 
-early-top: $(TOP)/4_1_global_place.odb
-	$(SIGNOFF) signoff/rsmp_top.toml --early $< --out $(BUILD)/signoff/rsmp_top.early
+# the tile views come first, because the top's synthesis stamp reads them
+early-top: $(TILE_VIEW_FILES) $(TOP)/4_1_global_place.odb
+	$(SIGNOFF) signoff/rsmp_top.toml --early $(TOP)/4_1_global_place.odb --out $(BUILD)/signoff/rsmp_top.early
+
+# the check reads the database that enters placement, because its utilization target is the one before the repairs
+# of timing-driven placement
+ci-floorplan-tile: $(TILE)/3_pdn.odb
+	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/check_floorplan.log

@@ -155,7 +155,8 @@ word 0 to 14, with ``H`` sampled on the word that carries ``ofs_sof``. Word
 
 Framing errors are handled as on the reference stream and set
 ``STATUS.OFS_FRAME_ERROR``. The offsets of a swath may arrive ahead of its
-reference lines by up to three patch rows.
+reference lines by up to three patch rows. Offsets that arrive late hold the
+swath's output back until they arrive, and nothing is lost.
 
 Pixel stream
 ~~~~~~~~~~~~
@@ -207,11 +208,18 @@ per byte lane as ``cfg_wstrb`` gives. Responses are OKAY except as stated.
      - table below
      - [9:0] coefficient entry ``a`` (0 to 255), signed
 
-Status bits are sticky and cleared by writing 1. A write to ``COEF[a]`` is sent
+Address bits [1:0] are ignored, and so are data bits above a register's
+fields. A write to ``PARAMETERS`` and a write with ``cfg_wstrb`` all zero are
+answered with OKAY and change nothing. A write is offered when ``cfg_awvalid``
+and ``cfg_wvalid`` are both high, and the address and data are taken
+together. A register write takes 7 ``cfg_clk`` cycles from the address to the
+response, and a coefficient read 9.
+
+Status bits are sticky and cleared by writing 1 (``cfg_wstrb[0]`` set). A write to ``COEF[a]`` is sent
 to all four tiles. It needs ``cfg_wstrb[1:0] = 11``, and is otherwise ignored
 and answered with SLVERR. A read of ``COEF[a]`` returns the entry of tile
-``COEF_TILE``. Any other address is answered with SLVERR, and a read of it
-returns 0.
+``COEF_TILE`` in bits [9:0], with bits [31:10] zero. Any other address is
+answered with SLVERR, and a read answered with SLVERR returns 0.
 
 Entry ``a = 6 h + t`` (``a`` < 96) is tap ``t`` of phase ``h`` of the vertical
 table, which the horizontal filter shares at ``HTAPS = 6``. For other values of
@@ -224,7 +232,12 @@ Register access and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Register writes may come at any time. ``SWATH_LINES`` is sampled at each
-``ref_sof`` and ``ofs_sof``, so a write during a swath acts on the next one. A
+``ref_sof`` and ``ofs_sof``, so a write during a swath acts on the next one.
+The intake frames a swath's reference lines with the value sampled at its
+``ref_sof``, and the feeders end the swath's output at the last line that the
+offset intake framed with the value sampled at its ``ofs_sof``. Both must
+therefore see the same value, so ``SWATH_LINES`` must not be written between
+the ``ofs_sof`` and the ``ref_sof`` of one swath. A
 coefficient write reaches every tile's table in the same cycle, and a pixel
 or column filtered in that cycle uses the old value. The filters read the
 table every cycle, so a write during a swath gives pixels that mix the old
@@ -258,7 +271,12 @@ Resets
        completed if it already has been, and never taken twice
 
 Both resets clear the register request crossing, and while either is
-asserted no register request is taken. ``ref_ready`` and ``ofs_ready`` are low
+asserted no register request is taken. The AXI ready outputs fall at most two
+``cfg_clk`` cycles after ``rst_n`` falls and stay low until the crossing is
+cleared. The first ``cfg_awready`` comes 5 ``cfg_clk`` cycles after ``rst_n`` is
+released, and 6 after ``cfg_rst_n`` (alone or with ``rst_n``) is released. A
+transfer that is taken in the cycle in which the core reset becomes visible
+to the bus interface is not passed on and ends with SLVERR. ``ref_ready`` and ``ofs_ready`` are low
 while ``rst_n`` or its synchronizer is asserted, and the AXI ready outputs are
 low while ``cfg_rst_n`` or its synchronizer is asserted. After ``rst_n`` the
 design needs new swaths on both streams, starting with their ``sof``. After
@@ -373,6 +391,13 @@ followed by a header:
 Local column ``u`` lies at ``x = 480 i + u - 16``. Before centre ``p0`` the offset
 is flat only for tile 0, and after centre ``p0 + 9`` only for tile 3, as the
 offset definition gives. The tile holds the parameters of two lines.
+
+After ``rst_n`` is released, ``prm_ready``, ``col_credit`` and ``pix_valid``
+stay low for two cycles while the tile's reset synchronizer releases, and
+parameters may be offered from the first cycle. The coefficient bus has no
+handshake, so it must not be used until 4 cycles after ``rst_n`` is released. A
+coefficient write reaches the table at the end of the cycle after it is
+applied at the port.
 
 Output lane. The tile issues a pixel only in a cycle after it has sampled
 ``pix_ready`` high, and every issued pixel appears on ``pix_data`` with

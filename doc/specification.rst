@@ -193,6 +193,20 @@ leaves every 512 cycles at any slope within 1/32 pixel per pixel. Steeper
 slopes give more double advances and can lower the rate, but never the
 correctness.
 
+The mean spacing of line ends is then 512 cycles, but single spacings vary
+by a cycle or two. A tile is paced by the arrival of its columns, so a line
+ends when the last column that its last pixel reads has arrived, and that
+column moves with ``dx`` at the strip's east edge from one line to the next.
+A change of one column makes one spacing 513 cycles and the next 511.
+
+A vertical drift of ``dy`` also moves the timing. When ``Dmax`` grows by one
+from one line to the next, the line needs one more input line than its
+predecessor. The writer runs ahead of the read rule by ``2 - (Dmax - Dmin)``
+lines at most, so a growth beyond that holds the line until the next input
+line has arrived. The output then follows the input at the rate that the
+offsets ask for, which is what a drifting offset means, and the eight-line
+store cannot hide it.
+
 Feeders
 -------
 
@@ -213,6 +227,11 @@ die. A read and a write can meet on one address in one cycle, because both
 walk the columns at one per cycle. The SRAM has no collision logic, so the
 SRAM that is written then serves the read through port A as a write-through
 (``A_WEN`` and ``A_REN`` together), and its port B is idle for that cycle.
+
+Line numbers are kept modulo 1,024 and compared by signed difference, which
+is exact because compared lines are never more than about 100 apart. Bytes of
+``col_data`` above ``m = 5 + Dmax - Dmin`` may still hold line ``B(y) + m - 8``,
+because the read rule does not wait for them, and the tile never reads them.
 
 Each feeder buffers its byte lane in a write FIFO of 16 beats. The reference
 intake lowers ``ref_ready`` only when one of these FIFOs is nearly full, so the
@@ -307,10 +326,13 @@ room for every pixel in flight), and the tile registers it again before its
 accumulator.
 
 When the permission falls at the tile pin in cycle ``t``, the tile issues no
-pixel from cycle ``t + 1``, so at most 1 + 7 further pixels arrive from the
-tile. The top lowers the permission when fewer than 11 entries would remain
-free after the current cycle, which leaves one entry of margin, so no pixel
-is lost or repeated under any pattern of ``pix_ready``.
+pixel from cycle ``t + 1``. A lane takes the tile's pixel straight into its
+pin register when that is free, which keeps the top's share of the latency
+to one cycle, so 9 pixels are in flight around the loop. The 12 entries
+include the pin register, and the top lowers the permission when fewer than
+11 entries would remain free after the current cycle. That leaves two entries
+of margin, so no pixel is lost or repeated under any pattern of
+``pix_ready``.
 
 Clocks, resets and modes
 ------------------------
@@ -354,7 +376,15 @@ interface description. No port accepts a transfer while the logic behind it
 is in reset.
 
 The request toggle, its ``clk``-side copy and the held request are cleared by
-either reset. Each reset reaches the other domain through a two-stage
+either reset. They have no asynchronous reset. A ``cfg_clk`` register
+(``link_clear``) clears them synchronously while either reset is seen through
+the two-stage synchronizers, and the ``clk``-side copy also serves as the
+acknowledge toggle. The ``clk`` side uses the toggle only after two ``clk``
+stages, the depth of the synchronizer that carries ``cfg_rst_n``, and the
+``cfg_clk`` side uses the acknowledge only after two ``cfg_clk`` stages, the
+depth of the one that carries ``rst_n``. A toggle or held word that the other
+domain's reset edge disturbs therefore always arrives together with the
+reset that masks it. Each reset reaches the other domain through a two-stage
 synchronizer there. The ``clk`` side first masks the request with a register,
 and the toggle, the copy and the held request are then cleared synchronously,
 so that an asynchronous reset edge never reaches a register that the other

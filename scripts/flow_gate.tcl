@@ -56,16 +56,35 @@ puts "gate: $open_pins unconstrained endpoints are open pins"
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
+
+# orientations allowed by each LEF SYMMETRY
+set all_eight {R0 R90 R180 R270 MX MY MXR90 MYR90}
+set orientations [dict create \
+  {} {R0} \
+  {X} {R0 MX} \
+  {Y} {R0 MY} \
+  {X Y} {R0 MX MY R180} \
+  {R90} {R0 R90 R180 R270} \
+  {X R90} $all_eight \
+  {Y R90} $all_eight \
+  {X Y R90} $all_eight]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
   set name [$inst getName]
   set box [$inst getBBox]
   lappend macros $inst
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend failures "macro $name is not fixed ([$inst getPlacementStatus])"
   }
-  if {[$inst getOrient] ni {R0 R180 MX MY}} {
-    lappend failures "macro $name has orientation [$inst getOrient]"
+  set symmetry {}
+  foreach {axis query} {X getSymmetryX Y getSymmetryY R90 getSymmetryR90} {
+    if {[$master $query]} {
+      lappend symmetry $axis
+    }
+  }
+  if {[$inst getOrient] ni [dict get $orientations $symmetry]} {
+    lappend failures "macro $name has orientation [$inst getOrient], which SYMMETRY {$symmetry} of [$master getName] does not allow"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro $name lies outside the core"

@@ -46,3 +46,8 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers are bypassed and both resets are held inactive by the tester"
+
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"

@@ -22,8 +22,8 @@ foreach inst [$block getInsts] {
 }
 
 # core size
-# the width of 772 um keeps the die at 2:1 for the first synthesized area (386,700 um2 with scan flops, so a core of
-# 666,700 um2 at 58%) with the top's west column, channels, band and SRAM row around four tiles
+# the width of 772 um keeps the die near 2:1 with the top's west column, channels, band and SRAM row around four tiles,
+# and the height follows from the synthesized area with scan flops at 58%
 set site_width 0.48
 set row_height 3.78
 set width [expr {1609 * $site_width}]
@@ -44,6 +44,7 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $width [expr {$height + 2 * $margin}]] \
   -core_area [list 0 $margin $width [expr {$height + $margin}]]
 source $::env(FLOW_DIR)/common/tracks.tcl
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
 
 # pins
 proc bits {name first last} {

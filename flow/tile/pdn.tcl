@@ -17,4 +17,17 @@ add_pdn_stripe -grid tile -layer Metal4 -width 2.2 -pitch 50.4 -spacing 23.0 -of
 add_pdn_connect -grid tile -layers {Metal1 Metal4}
 pdngen
 
+# pdngen also puts pin shapes where the Metal1 rails end on the east and west edges, and these are removed so that
+# the supply pins stay on Metal4, where the top joins them
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+  foreach pin [[$block findBTerm $net] getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "Metal1"} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+
 write_db $build/3_pdn.odb

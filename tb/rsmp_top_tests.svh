@@ -1,0 +1,423 @@
+  task automatic start_up();
+    power_on();
+    check_register(PARAMETERS, 32'hF, case_htaps);
+  endtask
+
+  task automatic test_swaths();
+    start_up();
+    play(0, swath_count - 1);
+    wait_output();
+    check_status(clamped_status(0, swath_count - 1));
+  endtask
+
+  // line_cycles is the mean distance between the ends of consecutive lines of a swath from its
+  // third line on, because a single distance moves by a cycle as the last column read follows dx
+  task automatic test_workload();
+    test_swaths();
+    if (line_cycles_count == 0) begin
+      fail("no steady-state line measured");
+      return;
+    end
+    $display("line ends %0d to %0d cycles apart over %0d steady-state lines", line_cycles_min,
+             line_cycles_max, line_cycles_count);
+    $display("ref_ready low in %0d of %0d cycles with ref_valid high", ref_waits, ref_waits + ref_beats);
+    $display("FIGURE line_cycles %0d", line_cycles_max);
+    $display("FIGURE line_cycles_mean %0d", (2 * line_cycles_sum + line_cycles_count) / (2 * line_cycles_count));
+    $display("FIGURE full_load_start_ns %0d", longint'(full_load_start_ns));
+    $display("FIGURE full_load_end_ns %0d", longint'(full_load_end_ns));
+  endtask
+
+  // pix_ready patterns
+
+  task automatic drive_ready(input bit level, input int count);
+    for (int index = 0; index < count && ready_scripted; index++) begin
+      @(negedge clk);
+      pix_ready = level;
+    end
+  endtask
+
+  task automatic ready_script();
+    int round;
+    int bursts [10] = '{2, 3, 4, 5, 7, 9, 12, 16, 40, 150};
+    round = 0;
+    while (ready_scripted) begin
+      case (round % 5)
+        0:
+          for (int gap = 1; gap <= 24; gap++) begin
+            drive_ready(1'b1, gap);
+            drive_ready(1'b0, 1);
+          end
+        1:
+          for (int index = 0; index < 10; index++) begin
+            drive_ready(1'b0, bursts[index]);
+            drive_ready(1'b1, 5 + index % 7);
+          end
+        2:
+          for (int index = 0; index < 150; index++) begin
+            drive_ready(1'b1, 1);
+            drive_ready(1'b0, 1);
+          end
+        3: begin
+          drive_ready(1'b0, round == 3 ? 3000 : 300);
+          drive_ready(1'b1, 200);
+        end
+        default:
+          for (int index = 0; index < 500; index++)
+            drive_ready(chance(50), 1);
+      endcase
+      round = round + 1;
+    end
+  endtask
+
+  task automatic test_spread();
+    start_up();
+    play(0, 0);
+    wait_output();
+    check_status(clamped_status(0, 0));
+    play(1, 1);
+    wait_output();
+    check_status(clamped_status(1, 1));
+    write_register(STATUS, 32'h1);
+    check_status(3'b000);
+  endtask
+
+  task automatic test_backpressure();
+    start_up();
+    play(0, swath_count - 1);
+    step = "first pixel";
+    while (lane_count[0] == 0)
+      @(negedge clk);
+    ready_scripted = 1'b1;
+    fork
+      ready_script();
+    join_none
+    wait_output();
+    ready_scripted = 1'b0;
+    check_status(clamped_status(0, swath_count - 1));
+  endtask
+
+  // register interface, swath framing and coefficient updates
+
+  task automatic check_unmapped();
+    logic [31:0] data;
+    logic [11:0] addresses [3] = '{12'h010, 12'h3FC, 12'h800};
+    for (int index = 0; index < 3; index++) begin
+      read_register(addresses[index], data, SLVERR);
+      if (data !== 32'h0)
+        fail($sformatf("read of unmapped %03h returned %08h", addresses[index], data));
+    end
+    write_register(12'h014, 32'hFFFF_FFFF, SLVERR);
+  endtask
+
+  task automatic test_registers();
+    start_up();
+    check_register(SWATH_LINES, 32'hFFF, SWATH_LINES_RESET);
+    check_register(COEF_TILE, 32'h3, 0);
+    check_status(3'b000);
+    check_unmapped();
+    check_register(SWATH_LINES, 32'hFFF, SWATH_LINES_RESET);
+
+    // sof inside a swath on both streams, SWATH_LINES written during it for the next one
+    misplaced_ref_sof[0] = LINE_BEATS + 100;
+    misplaced_ofs_sof[0] = 7;
+    loaded_set = 0;
+    play(0, 0);
+    step = "sof of the first swath";
+    while (ref_sof_taken != 1 || ofs_sof_taken != 1)
+      @(negedge clk);
+    write_register(SWATH_LINES, swath_lines(1) - 1);
+
+    // read-back of the reset table of every tile during the swath
+    for (int tile = 0; tile < 4; tile++)
+      check_coefficients(0, tile, tile == 0);
+    wait_output();
+    check_status(3'b110);
+    write_register(STATUS, 32'h7);
+    check_status(3'b000);
+
+    // beats after the end of a swath are dropped
+    extra_beats(3, 2);
+    wait_cycles(40);
+    check_status(3'b110);
+    write_register(STATUS, 32'h6);
+    check_status(3'b000);
+
+    // new table between swaths, with writes that must be refused or ignored
+    load_coefficients(1);
+    loaded_set = 1;
+    write_register(coef_address(0), 32'h155, SLVERR, 4'b0001);
+    write_register(coef_address(7), 32'h2AA, SLVERR, 4'b0010);
+    write_register(coef_address(9), 32'h0AA, SLVERR, 4'b1100);
+    for (int entry = 96; entry < 256; entry += 53)
+      if (!entry_held(entry))
+        write_register(coef_address(entry), 32'h1FF);
+    expect_swath(1);
+    start_streams(1);
+    for (int tile = 0; tile < 4; tile++)
+      check_coefficients(1, tile, tile == 3);
+    wait_output();
+    check_status(clamped_status(0, 1));
+  endtask
+
+  task automatic test_random();
+    start_up();
+    ref_stall_percent = 25;
+    ofs_stall_percent = 40;
+    ready_percent = 70;
+    play(0, swath_count - 1);
+    wait_output();
+    check_status(clamped_status(0, swath_count - 1));
+    write_register(STATUS, 32'h1);
+    check_status(3'b000);
+  endtask
+
+  task automatic test_idle();
+    start_up();
+    write_register(SWATH_LINES, 32'd15);
+    write_register(coef_address(3), {22'h0, default_entry(3)} ^ 32'h3FF);
+    wait_cycles(200);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    repeat (4000) begin
+      @(negedge clk);
+      last_progress = cycle;
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    check_status(3'b000);
+  endtask
+
+  // resets in mid-traffic
+
+  task automatic random_inputs();
+    @(negedge clk);
+    ref_valid = bench_random() % 2 == 1;
+    ref_data = bench_random();
+    ref_sof = bench_random() % 8 == 0;
+    ofs_valid = bench_random() % 2 == 1;
+    ofs_data = {bench_random(), bench_random()};
+    ofs_sof = bench_random() % 8 == 0;
+    cfg_awvalid = bench_random() % 2 == 1;
+    cfg_awaddr = 12'(bench_random());
+    cfg_wvalid = bench_random() % 2 == 1;
+    cfg_wdata = bench_random();
+    cfg_wstrb = 4'(bench_random());
+    cfg_bready = bench_random() % 2 == 1;
+    cfg_arvalid = bench_random() % 2 == 1;
+    cfg_araddr = 12'(bench_random());
+    cfg_rready = bench_random() % 2 == 1;
+  endtask
+
+  task automatic test_reset_traffic();
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    bit write_answered;
+    bit read_answered;
+    bit write_done;
+    bit read_done;
+    longint accepted;
+    int epoch;
+
+    // random start, then both resets at their minimum length
+    ready_percent = 50;
+    repeat (64)
+      random_inputs();
+    @(negedge clk);
+    ready_percent = 100;
+    pulse_resets(1'b1, 1'b1);
+    armed = 1'b1;
+    last_progress = cycle;
+
+    // access in the first cycle after both resets
+    write_register(SWATH_LINES, swath_lines(0) - 1);
+    check_register(SWATH_LINES, 32'hFFF, swath_lines(0) - 1);
+    check_register(PARAMETERS, 32'hF, case_htaps);
+    loaded_set = 0;
+    expect_swath(0);
+    start_streams(0);
+
+    // rst_n alone once pixels leave, with a write in flight
+    step = "first pixel";
+    while (lane_count[0] == 0)
+      @(negedge clk);
+    write_done = 1'b0;
+    read_done = 1'b0;
+    accepted = axi_accept_cycle;
+    fork
+      begin
+        axi_write(COEF_TILE, 32'h2, 4'hF, write_response, write_answered);
+        write_done = 1'b1;
+      end
+    join_none
+    while (axi_accept_cycle <= accepted)
+      @(negedge clk);
+    @(negedge clk);
+    assert_resets(1'b1, 1'b0);
+    wait_cycles(2 * RESET_SYNC_CFG_CYCLES + 2);
+    fork
+      begin
+        axi_read(STATUS, read_data, read_response, read_answered);
+        read_done = 1'b1;
+      end
+    join_none
+    wait_cycles(RESET_CYCLES - 2 * RESET_SYNC_CFG_CYCLES - 2);
+    release_resets();
+
+    // a new swath with sof in the first cycle after rst_n, SWATH_LINES back at reset
+    expect_swath(1);
+    start_streams(1);
+    while (!write_done || !read_done)
+      @(negedge clk);
+    if (!write_answered)
+      fail("write cut by rst_n got no response");
+    else if (write_response !== SLVERR && axi_response_cycle > core_reset_cycle + 2 * RESET_SYNC_CFG_CYCLES)
+      fail($sformatf("write cut by rst_n answered %0d", write_response));
+    if (!read_answered || read_response !== OKAY || read_data[2:0] !== 3'b000)
+      fail($sformatf("read held over rst_n answered %0d with %08h", read_response, read_data));
+    check_register(COEF_TILE, 32'h3, 0);
+    check_register(SWATH_LINES, 32'hFFF, SWATH_LINES_RESET);
+
+    // cfg_rst_n alone during a read-back while pixels leave, traffic goes on
+    step = "first pixel after rst_n";
+    while (lane_count[0] == 0)
+      @(negedge clk);
+    epoch = cfg_epoch;
+    fork
+      for (int entry = 0; entry < 96 && epoch == cfg_epoch; entry++) begin
+        axi_read(coef_address(entry), data, read_response, read_answered);
+        if (read_answered && data[9:0] !== default_entry(entry))
+          fail($sformatf("COEF[%0d] reads %03h, expected %03h", entry, data[9:0], default_entry(entry)));
+      end
+      begin
+        wait_cycles(37);
+        pulse_resets(1'b0, 1'b1);
+      end
+    join
+    check_register(SWATH_LINES, 32'hFFF, SWATH_LINES_RESET);
+    wait_lines(swath_expected_lines(1));
+
+    // rst_n alone again, with an access in the first cycle after it
+    @(negedge clk);
+    pulse_resets(1'b1, 1'b0);
+    write_register(SWATH_LINES, 32'h5);
+    check_register(SWATH_LINES, 32'hFFF, 32'h5);
+    check_register(coef_address(38), 32'h3FF, {22'h0, default_entry(38)});
+    check_status(3'b000);
+  endtask
+
+  // resets in each cycle of a register write
+
+  task automatic crossing_case(input bit core, input bit coefficient, input int delay, input int iteration);
+    logic [11:0] address;
+    logic [11:0] other;
+    logic [31:0] mask;
+    logic [31:0] other_mask;
+    logic [31:0] reset_value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] other_value;
+    logic [31:0] other_expected;
+    logic [1:0] response;
+    bit answered;
+    longint accepted;
+    longint responded;
+
+    address = coefficient ? coef_address(38) : SWATH_LINES;
+    other = coefficient ? SWATH_LINES : coef_address(38);
+    mask = coefficient ? 32'h3FF : 32'hFFF;
+    other_mask = coefficient ? 32'hFFF : 32'h3FF;
+    reset_value = coefficient ? {22'h0, default_entry(38)} : SWATH_LINES_RESET;
+    old_value = (coefficient ? 32'h155 : 32'hA5A) ^ (iteration % 64);
+    new_value = old_value ^ mask;
+
+    write_register(address, old_value);
+    read_register(other, other_expected);
+
+    fork
+      axi_write(address, new_value, 4'hF, response, answered);
+      begin
+        wait_cycles(delay);
+        assert_resets(core, !core);
+        wait_cycles(RESET_CYCLES);
+        release_resets();
+      end
+    join
+    accepted = axi_accept_cycle;
+    responded = axi_response_cycle;
+    wait_cycles(16);
+
+    read_register(address, value);
+    read_register(other, other_value);
+    value = value & mask;
+    if (core) begin
+      other_expected = coefficient ? SWATH_LINES_RESET : {22'h0, default_entry(38)};
+      if (accepted > core_release_cycle) begin
+        if (!answered || response !== OKAY || value !== new_value)
+          fail($sformatf("write after rst_n (delay %0d) answered %0d, register %03h reads %03h",
+                         delay, response, address, value));
+      end else begin
+        if (value !== reset_value)
+          fail($sformatf("write cut by rst_n (delay %0d) left register %03h at %03h, reset value %03h",
+                         delay, address, value, reset_value));
+        if (answered && response !== SLVERR
+            && responded > core_reset_cycle + 2 * RESET_SYNC_CFG_CYCLES)
+          fail($sformatf("write cut by rst_n (delay %0d) answered %0d", delay, response));
+      end
+    end else begin
+      if (answered && response === OKAY && value !== new_value)
+        fail($sformatf("write answered OKAY across cfg_rst_n (delay %0d) but register %03h reads %03h",
+                       delay, address, value));
+      if (value !== old_value && value !== new_value)
+        fail($sformatf("cfg_rst_n (delay %0d) left register %03h at %03h, written %03h then %03h",
+                       delay, address, value, old_value, new_value));
+    end
+    if ((other_value & other_mask) !== (other_expected & other_mask))
+      fail($sformatf("register %03h changed to %03h by a write of %03h across a reset (delay %0d)",
+                     other, other_value & other_mask, address, delay));
+  endtask
+
+  task automatic test_reset_crossing();
+    int iteration;
+    longint started;
+    int duration;
+    start_up();
+
+    // the sweep covers every clk cycle of one write and two more
+    started = cycle;
+    write_register(SWATH_LINES, 32'h155);
+    duration = int'(cycle - started);
+    $display("a register write takes %0d clk cycles", duration);
+    iteration = 0;
+    for (int core = 0; core < 2; core++)
+      for (int coefficient = 0; coefficient < 2; coefficient++)
+        for (int delay = 0; delay <= duration + 2; delay++) begin
+          crossing_case(core == 1, coefficient == 1, delay, iteration);
+          iteration = iteration + 1;
+        end
+
+    // both resets together at their minimum length restore every register
+    write_register(COEF_TILE, 32'h3);
+    write_register(SWATH_LINES, 32'h123);
+    @(negedge clk);
+    pulse_resets(1'b1, 1'b1);
+    check_register(SWATH_LINES, 32'hFFF, SWATH_LINES_RESET);
+    check_register(COEF_TILE, 32'h3, 0);
+    check_register(coef_address(38), 32'h3FF, {22'h0, default_entry(38)});
+    check_status(3'b000);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "offsets": test_swaths();
+      "spread": test_spread();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "random": test_random();
+      "idle": test_idle();
+      "reset_traffic": test_reset_traffic();
+      "reset_crossing": test_reset_crossing();
+      default: fail({"unknown test ", test_name});
+    endcase
+  endtask
