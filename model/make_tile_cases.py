@@ -15,6 +15,7 @@ CENTRES = 10
 Q_LOW = -(1 << 17)
 Q_HIGH = (1 << 17) - 1
 ONE = 1 << 14
+SLOPE_LIMIT = 1 << 15
 END_MARK = 0xE0D
 
 
@@ -46,6 +47,34 @@ def strip_ramp(strip, start, end):
         centre = min(max(model.PATCH * patch + 32, left), right)
         values.append(pixels_to_q(start + (end - start) * (centre - left) / (right - left)))
     return values
+
+
+def uneven_advances(strip, dx):
+    positions = [(((index + model.GUARD) << 20) + model.offset_at(dx, model.STRIP_PIXELS * strip + index))
+                 >> 20 for index in range(model.STRIP_PIXELS)]
+    return sum(after - before != 1 for before, after in zip(positions, positions[1:]))
+
+
+def seam_ramp(strip, slopes):
+    # slopes[n] is the slope after the n-th centre that the strip's pixels reach, in units of
+    # 1/32 pixel per pixel. the ramp is centred on the strip, clipped only beyond it, and then
+    # moved by up to a pixel to give the most double or zero advances.
+    left = max(0, (model.STRIP_PIXELS * strip - 32) >> 6)
+    right = min(model.PATCHES - 1, ((model.STRIP_PIXELS * strip + model.STRIP_PIXELS - 33) >> 6) + 1)
+    values = [0] * model.PATCHES
+    for patch in range(left + 1, model.PATCHES):
+        index = min(patch - 1 - left, len(slopes) - 1)
+        values[patch] = values[patch - 1] + (slopes[index] * SLOPE_LIMIT if patch <= right else 0)
+    for patch in range(left - 1, -1, -1):
+        values[patch] = values[left]
+    centre = -(min(values) + max(values) + 1) // 2
+    best = None
+    for shift in range(centre - ONE, centre + ONE, ONE // 64):
+        dx = [max(Q_LOW, min(Q_HIGH, value + shift)) for value in values]
+        count = uneven_advances(strip, dx)
+        if best is None or count > best[0]:
+            best = (count, dx)
+    return best[1]
 
 
 def zigzag(low, high):
@@ -184,6 +213,9 @@ def tile_line(image, y, strip, dx, dy, entries, htaps):
         raise ValueError("position advance out of range in line %d" % y)
     first = positions[0] - reach
     last = positions[-1] - reach + htaps - 1
+    steepest = max(abs(model.offset_at(dx, model.STRIP_PIXELS * strip + index + 1)
+                       - model.offset_at(dx, model.STRIP_PIXELS * strip + index))
+                   for index in range(model.STRIP_PIXELS - 1))
 
     p0 = FIRST_CENTRE[strip]
     u0 = model.PATCH * p0 + 32 - model.STRIP_PIXELS * strip + model.GUARD
@@ -195,6 +227,7 @@ def tile_line(image, y, strip, dx, dy, entries, htaps):
         "base": (y + model.GUARD_LINES - 2 + dmin) % IMAGE_LINES,
         "stalls": advances.count(2),
         "holds": advances.count(0),
+        "slope": steepest,
         "spread": dmax - dmin,
         "words": words,
         "pixels": pixels,
@@ -211,6 +244,11 @@ def case_strips(rng):
         dx = walk(rng, rng.uniform(-6, 6), 1.9)
         dy = walk(rng, rng.uniform(-3, 3), 0.12, -7.5, 7.5)
         lines.append((strip, dx, dy))
+
+    # the steepest legal ramps, falling across the strip or meeting rising segments at a seam
+    for strip, slopes, dy in ((1, [1], 0.4), (1, [-1], -1.3), (2, [-1], 2.6), (3, [-1] * 3 + [1] * 4, 0.0),
+                              (0, [1] * 3 + [-1] * 4, -0.7), (2, [-1] * 7 + [1], 1.2)):
+        lines.append((strip, seam_ramp(strip, slopes), flat(dy)))
     return lanczos_table, lines
 
 
@@ -265,6 +303,12 @@ def case_stalls(rng):
         (1, zigzag(-8, 8), flat(1.5)),
         (2, [clip(-100000 + 32769 * (patch - 14)) for patch in range(30)], flat(0.0)),
         (3, ramp(3, 0.999, step), flat(-0.5)),
+        (0, seam_ramp(0, [-1]), flat(0.1)),
+        (2, seam_ramp(2, [1]), flat(-2.2)),
+        (2, seam_ramp(2, [-1]), flat(3.7)),
+        (3, seam_ramp(3, [-1]), flat(-0.9)),
+        (1, seam_ramp(1, [1, -1]), flat(0.6)),
+        (1, seam_ramp(1, [1] + [-1] * 7), flat(-6.5)),
     ]
     return lanczos_table, lines
 
@@ -315,10 +359,12 @@ def write_case(path, name, writes, lines, htaps):
                 out.write(" ".join("%05x" % ((address << 10) | (value & 0x3FF))
                                    for address, value in writes[start:start + 12]) + "\n")
         for number, line in enumerate(lines):
-            out.write("// line %d: strip %d, base line %d, %d double and %d zero advances, spread %d\n"
+            out.write("// line %d: strip %d, base line %d, %d double and %d zero advances, "
+                      "dx slope up to %d/2^20, spread %d\n"
                       % (number, line["strip"], line["base"], line["stalls"], line["holds"],
-                         line["spread"]))
-            out.write("%x %x %x %x\n" % (line["strip"], line["base"], line["stalls"], line["holds"]))
+                         line["slope"], line["spread"]))
+            out.write("%x %x %x %x %x\n" % (line["strip"], line["base"], line["stalls"], line["holds"],
+                                            line["slope"]))
             out.write(" ".join("%09x" % word for word in line["words"][:5]) + "\n")
             out.write(" ".join("%09x" % word for word in line["words"][5:]) + "\n")
             for start in range(0, model.STRIP_PIXELS, 24):
@@ -348,10 +394,10 @@ def main():
                  for y, (strip, dx, dy) in enumerate(specs)]
         write_case(os.path.join(arguments.out, "tile_%s.hex" % name), name, writes, lines,
                    arguments.htaps)
-        print("%-13s %2d lines, strips %s, double advances up to %d, spreads %s, "
-              "saturated columns %d, saturated pixels %d"
+        print("%-13s %2d lines, strips %s, double advances up to %d, zero advances up to %d, "
+              "spreads %s, saturated columns %d, saturated pixels %d"
               % (name, len(lines), "".join(str(line["strip"]) for line in lines),
-                 max(line["stalls"] for line in lines),
+                 max(line["stalls"] for line in lines), max(line["holds"] for line in lines),
                  sorted({line["spread"] for line in lines}),
                  sum(line["vertical_saturated"] for line in lines),
                  sum(line["saturated"] for line in lines)))

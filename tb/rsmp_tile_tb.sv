@@ -9,6 +9,7 @@ module rsmp_tile_tb;
   localparam int CREDITS = COLUMN_ENTRIES;
   localparam int PARAM_WORDS = CENTRES_PER_TILE + 1;
   localparam int RESET_CYCLES = 16;
+  localparam int SLOPE_LIMIT = 1 << 15;
 
   localparam int IMAGE_LINES = 32;
   localparam int IMAGE_ROW_WORDS = STRIP_COLUMNS / 4;
@@ -17,7 +18,8 @@ module rsmp_tile_tb;
   localparam int WORD_BASE = 1;
   localparam int WORD_STALLS = 2;
   localparam int WORD_HOLDS = 3;
-  localparam int WORD_PARAMS = 4;
+  localparam int WORD_SLOPE = 4;
+  localparam int WORD_PARAMS = 5;
   localparam int WORD_PIXELS = WORD_PARAMS + PARAM_WORDS;
   localparam int LINE_WORDS = WORD_PIXELS + STRIP_PIXELS;
   localparam int MAX_LINES = 16;
@@ -88,6 +90,7 @@ module rsmp_tile_tb;
   ready_mode_t ready_mode = READY_ALWAYS;
   bit feed_gaps = 1'b0;
   bit param_gaps = 1'b0;
+  bit param_late = 1'b0;
   bit check_rate = 1'b0;
   bit background_reads = 1'b0;
 
@@ -146,6 +149,10 @@ module rsmp_tile_tb;
     return int'(line_word(line, WORD_HOLDS));
   endfunction
 
+  function automatic int line_slope(int line);
+    return int'(line_word(line, WORD_SLOPE));
+  endfunction
+
   function automatic int line_first_column(int line);
     return int'(line_word(line, WORD_PARAMS + CENTRES_PER_TILE)[22:14]);
   endfunction
@@ -188,7 +195,18 @@ module rsmp_tile_tb;
   int param_index = 0;
   int headers_taken = 0;
   int param_pause = 0;
+  int param_released = 0;
   logic [31:0] param_random = 32'h1;
+
+  // in late mode the words of a line are held back until the feeder is this many columns
+  // from the end of the previous line. pairs of lines alternate between a header up to 11
+  // cycles after the last column and one up to 11 cycles before it, so that both walkers
+  // meet a new header in each cycle around their line ends.
+  function automatic int late_columns(int line);
+    if ((line / 2 + seed) % 2 == 0)
+      return 12 + (line + seed) % 12;
+    return (line + seed) % 12;
+  endfunction
 
   wire header_now = prm_valid && prm_ready && param_index % PARAM_WORDS == PARAM_WORDS - 1;
 
@@ -222,7 +240,8 @@ module rsmp_tile_tb;
 
       if (prm_valid && !prm_ready) begin
         prm_valid <= 1'b1;
-      end else if (param_enable && index < PARAM_WORDS * line_count && pause == 0) begin
+      end else if (param_enable && index < PARAM_WORDS * line_count && pause == 0
+                   && (!param_late || index / PARAM_WORDS <= param_released)) begin
         prm_valid <= 1'b1;
         prm_data <= line_word(index / PARAM_WORDS, WORD_PARAMS + index % PARAM_WORDS)[PRM_WIDTH-1:0];
       end else begin
@@ -239,6 +258,8 @@ module rsmp_tile_tb;
   int credits = CREDITS;
   int feed_pause = 0;
   int column_zero_cycle [MAX_LINES];
+  int column_last_cycle [MAX_LINES];
+  int fewest_credits [MAX_LINES] = '{default: CREDITS};
   int window_column_cycle [MAX_LINES];
   logic [31:0] feed_random = 32'h1;
 
@@ -250,6 +271,7 @@ module rsmp_tile_tb;
       feed_column <= 0;
       credits <= CREDITS;
       feed_pause <= 0;
+      param_released <= 0;
     end else begin
       int available;
       int pause;
@@ -261,8 +283,10 @@ module rsmp_tile_tb;
       if (available > CREDITS)
         fail("col_credit returned a credit that was never used");
 
+      // late headers need an undisturbed bus around line ends to keep their timing
       pause = feed_pause;
-      if (feed_gaps && pause == 0) begin
+      if (feed_gaps && pause == 0 && (!param_late || feed_column >= HTAPS
+          && feed_column < STRIP_COLUMNS - 48)) begin
         if (random[15:0] < 200)
           pause = 20 + int'(random[28:20]);
         else if (random[19:16] < 4)
@@ -280,8 +304,12 @@ module rsmp_tile_tb;
         available--;
         if (feed_column == 0)
           column_zero_cycle[feed_line] <= cycle + 1;
+        if (feed_column == STRIP_COLUMNS - 1)
+          column_last_cycle[feed_line] <= cycle + 1;
         if (feed_column == line_first_column(feed_line) + HTAPS - 1)
           window_column_cycle[feed_line] <= cycle + 1;
+        if (feed_column == STRIP_COLUMNS - 1 - late_columns(feed_line + 1))
+          param_released <= feed_line + 1;
         if (feed_column == STRIP_COLUMNS - 1) begin
           feed_column <= 0;
           feed_line <= feed_line + 1;
@@ -291,12 +319,14 @@ module rsmp_tile_tb;
 
         // hold the bus before a line and after the last column that a line reads, so that
         // the two ends of the tile work on different lines while parameters arrive
-        if (feed_gaps && random[31] && (feed_column == STRIP_COLUMNS - 1
+        if (feed_gaps && !param_late && random[31] && (feed_column == STRIP_COLUMNS - 1
             || feed_column == line_last_column(feed_line)))
           pause = 40 + int'(random[30:23]);
       end
       feed_pause <= pause;
       credits <= available;
+      if (send && available < fewest_credits[feed_line])
+        fewest_credits[feed_line] <= available;
     end
   end
 
@@ -629,8 +659,8 @@ module rsmp_tile_tb;
 
   // a line that is never starved is issued in 480 + stalls cycles, and the next one starts
   // HTAPS cycles later or a fixed time after the last column of its first window arrives.
-  // lines that hold the position are left out of the column bus limit, because a held
-  // position fills the column FIFO and then the feeder runs out of credits.
+  // a line's column bus time runs to the next line's first column, or past its own last
+  // column for the last line of a case.
   task automatic check_line_rate();
     int window_latency;
     int span;
@@ -638,10 +668,12 @@ module rsmp_tile_tb;
     int bus_cycles;
     int worst_span;
     int worst_bus;
+    int worst_line;
 
     window_latency = line_start[0] - window_column_cycle[0];
     worst_span = 0;
     worst_bus = 0;
+    worst_line = -1;
     for (int line = 0; line < line_count; line++) begin
       span = line_end[line] - line_start[line] + 1;
       if (span - line_stalls(line) > worst_span)
@@ -649,27 +681,40 @@ module rsmp_tile_tb;
       if (span > STRIP_PIXELS + line_stalls(line))
         fail($sformatf("line %0d issued in %0d cycles with %0d double advances", line, span,
                        line_stalls(line)));
+
       if (line > 0) begin
-        bus_cycles = column_zero_cycle[line] - column_zero_cycle[line - 1];
-        $display("line %0d: strip %0d, %0d double and %0d zero advances, issued in %0d cycles, columns in %0d cycles",
-                 line - 1, int'(line_word(line - 1, WORD_STRIP)), line_stalls(line - 1),
-                 line_holds(line - 1), line_end[line - 1] - line_start[line - 1] + 1, bus_cycles);
         start_limit = line_end[line - 1] + HTAPS;
         if (window_column_cycle[line] + window_latency > start_limit)
           start_limit = window_column_cycle[line] + window_latency;
         if (line_start[line] > start_limit)
           fail($sformatf("line %0d started %0d cycles late", line, line_start[line] - start_limit));
-        if (bus_cycles > worst_bus)
+      end
+
+      if (line < line_count - 1)
+        bus_cycles = column_zero_cycle[line + 1] - column_zero_cycle[line];
+      else
+        bus_cycles = column_last_cycle[line] + 1 - column_zero_cycle[line];
+      $display("line %0d: strip %0d, slope %0d/2^20, %0d double and %0d zero advances, issued in %0d cycles, columns in %0d cycles, fewest credits %0d",
+               line, int'(line_word(line, WORD_STRIP)), line_slope(line), line_stalls(line),
+               line_holds(line), span, bus_cycles, fewest_credits[line]);
+
+      if (line_slope(line) <= SLOPE_LIMIT) begin
+        if (bus_cycles > worst_bus) begin
           worst_bus = bus_cycles;
-        if (HTAPS - 1 + STRIP_PIXELS + line_stalls(line - 1) <= STRIP_COLUMNS
-            && line_holds(line - 1) == 0 && bus_cycles > STRIP_COLUMNS)
-          fail($sformatf("the columns of line %0d took %0d cycles with %0d double advances",
-                         line - 1, bus_cycles, line_stalls(line - 1)));
+          worst_line = line;
+        end
+        if (bus_cycles > STRIP_COLUMNS)
+          fail($sformatf("the columns of line %0d (slope %0d/2^20, %0d zero advances) took %0d cycles",
+                         line, line_slope(line), line_holds(line), bus_cycles));
       end
     end
+
     $display("window column to first pixel %0d cycles, worst issue span %0d cycles plus stalls",
              window_latency, worst_span);
-    $display("FIGURE line_cycles %0d", worst_bus);
+    if (worst_line >= 0) begin
+      $display("worst column bus time within the slope limit is line %0d", worst_line);
+      $display("FIGURE line_cycles %0d", worst_bus);
+    end
   endtask
 
   task automatic finish_run();
@@ -740,7 +785,7 @@ module rsmp_tile_tb;
       "ready": ready_mode = READY_PATTERN;
       "starve": begin
         feed_gaps = 1'b1;
-        param_gaps = 1'b1;
+        param_late = 1'b1;
       end
       "latency": ready_mode = READY_DROPS;
       "reset": ;
