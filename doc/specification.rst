@@ -170,8 +170,36 @@ For any other ``T`` they are a second table of 16 x ``T`` entries. The guard of
 eight taps), and ``q`` stays within 6 to 507.
 
 The horizontal filter length ``HTAPS`` is the sizing parameter of the design,
-accepted from 4 to 8 in even steps. It is set to 6, where both filters read
-one table.
+accepted from 4 to 8 in even steps, and it is set to come nearest the planned
+17,000 cells a tile. The tile was synthesized by the project's flow at each
+setting (cells without buffers and ties, as the sign-off size check counts
+them, with the clock gates, before scan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HTAPS``
+     - Cells
+     - Flops
+     - Area (um2)
+   * - 4
+     - 23,039
+     - 3,821
+     - 385,633
+   * - 6
+     - 23,704
+     - 3,265
+     - 370,461
+   * - 8
+     - 29,206
+     - 4,629
+     - 538,612
+
+``HTAPS`` is therefore 4. At 6 both filters would read one table, so 4 adds the
+horizontal table of 64 entries (640 flops) and removes two multipliers, which
+gives fewer cells but 4% more area. Every setting is about 35% or more above
+the planned cell count, so the planned size is corrected to the synthesized
+figure, and the floorplan below is derived from the synthesized area.
 
 Pixel order and throughput
 --------------------------
@@ -187,8 +215,8 @@ pixel a cycle and needs one more cycle each time its position advances by two
 columns. Over a strip line the position advances by at most
 ``479 (1 + slope)`` columns, which at a slope of 1/32 gives 15 double
 advances. The window refill at the line start takes ``HTAPS - 1`` more pops, so
-a strip line takes at most 480 + 16 + 5 = 501 cycles at six taps, and the 11
-remaining cycles of the 512 are margin. A line of 1,920 pixels therefore
+a strip line takes at most 480 + 16 + 3 = 499 cycles at four taps (501 at
+six, 503 at eight), and the remaining cycles of the 512 are margin. A line of 1,920 pixels therefore
 leaves every 512 cycles at any slope within 1/32 pixel per pixel. Steeper
 slopes give more double advances and can lower the rate, but never the
 correctness.
@@ -285,8 +313,9 @@ Each tile contains the stages below. All four are identical.
      - ``HTAPS``-sample window, coefficient select by phase, ``HTAPS``
        multiplies, sum, round and saturate
    * - coefficient table
-     - 16 x 6 x 10-bit registers with a read port for each filter and one
-       for read-back
+     - the vertical table of 16 x 6 and, at ``HTAPS = 4``, the horizontal
+       table of 16 x 4 10-bit registers, with a read port for each filter and
+       one for read-back
    * - output
      - the lane register
 

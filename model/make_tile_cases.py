@@ -8,6 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rsmp_model as model  # noqa: E402
+from make_cases import package_htaps  # noqa: E402
 
 IMAGE_LINES = 32
 FIRST_CENTRE = (0, 6, 14, 20)
@@ -376,7 +377,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the rsmp_tile testbench cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
-    parser.add_argument("--htaps", type=int, default=model.HTAPS)
+    parser.add_argument("--htaps", type=int, default=package_htaps())
     parser.add_argument("--seed", type=int, default=7)
     arguments = parser.parse_args()
 

@@ -1,7 +1,7 @@
 package rsmp_pkg;
 
   // horizontal filter length, the sizing parameter (4 to 8, even)
-  localparam int HTAPS = 6;
+  localparam int HTAPS = 4;
 
   localparam int TILES = 4;
   localparam int STRIP_PIXELS = 480;
