@@ -29,7 +29,7 @@ First review
        reset is synchronized into the other domain, no request is taken
        while either is asserted, and the bus interface answers SLVERR while
        ``rst_n`` is held.
-     - ``test=resets``
+     - ``test=reset_crossing`` and ``test=reset_traffic``
    * - R2
      - ``pix_ready`` low for one cycle passes two registers, so the tile
        sends two more pixels than a one-entry skid holds.
@@ -43,7 +43,8 @@ First review
      - serious
      - ``Dmin`` and ``Dmax`` are taken over the whole 1,920-pixel line and
        used by every feeder.
-     - ``test=rotation``
+     - ``test=offsets``, whose integer crossings of ``dy`` move between
+       strips from line to line, and the lane check of every run
    * - R4
      - A line-granular write permission loop across the die takes 509 to
        514 cycles of a 512-cycle line.
@@ -91,7 +92,7 @@ First review
      - minor
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan ports are
        exempt from the port-register rule.
-     - the scan shift simulation and ``test=resets``
+     - the scan shift simulation and ``test=reset_traffic``
    * - R11
      - ``cfg_clk`` divided outside would shift at 12.5 MHz.
      - minor
@@ -103,7 +104,7 @@ First review
        port costs a cycle.
      - minor
      - A third read path serves read-back.
-     - ``test=coefficients``
+     - ``test=registers``
 
 Second review
 -------------
@@ -141,7 +142,8 @@ Second review
      - ``SWATH_LINES``, sampled at each ``sof``, ends each swath, and beyond
        the outermost centres in ``x`` and ``y`` the nearest centre's offset
        holds.
-     - ``test=framing`` and ``test=extremes``
+     - ``test=registers`` (swaths of several heights, framing errors) and
+       ``test=offsets`` (flat regions beyond the outer centres)
    * - S4
      - ``cfg_rst_n`` falling just before the ``clk`` edge that takes a
        pending write clears the held data while ``clk`` samples it, or, via
@@ -152,4 +154,4 @@ Second review
        toggle, its copy and the held request are then cleared
        synchronously. No asynchronously reset register is sampled by the
        other domain.
-     - ``test=resets`` (each reset in each cycle of a transfer)
+     - ``test=reset_crossing`` (each reset in each cycle of a transfer)

@@ -43,7 +43,6 @@ set channel 30.0
 set margin 40.0
 set band 80.0
 set feeder_channel 240.0
-set tile_pitch [expr {$tile_width + $channel}]
 
 # Rows start eight rows below the tiles, so that the south strip holds the pixel lanes' registers
 # under the ring, and the tiles sit on a row boundary.
@@ -52,6 +51,8 @@ set site_width 0.48
 set core_bottom [expr {3 * $row_height}]
 set core_left [expr {21 * $site_width}]
 set tile_bottom [expr {$core_bottom + 8 * $row_height}]
+# the pitch is rounded down to the site, so that no channel grows past 30 um
+set tile_pitch [expr {floor(($tile_width + $channel) / $site_width) * $site_width}]
 set die_width [expr {ceil($west_column + 4 * $tile_width + 3 * $channel + $margin)}]
 set die_height [expr {ceil($tile_bottom + $tile_height + $band + $sram_length + $margin)}]
 initialize_floorplan -site CoreSite \
@@ -64,7 +65,7 @@ source [file dirname [info script]]/../common/tracks.tcl
 foreach inst [get_cells -filter "ref_name == rsmp_tile"] {
   set name [get_full_name $inst]
   regexp {u_tile(\d)} $name -> index
-  set x [snap [expr {$west_column + $index * $tile_pitch}] $site_width]
+  set x [expr {[snap $west_column $site_width] + $index * $tile_pitch}]
   place_fixed $name $x $tile_bottom R0
   set tile_x($index) $x
 }

@@ -6,7 +6,94 @@ read_sdc $::env(SDC)
 set_top_layers
 set_dont_use $dont_use_cells
 
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_flop {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [lsort -unique $loads]
+}
+
+# Row under a point, as its y and orientation, so that a fixed cell sits legally.
+proc row_at {x y} {
+  set best ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} continue
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [$box yMin] [$row getOrient] [$box xMin] [$row getSpacing]]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+# capture registers at the SRAM pins
+# An SRAM output leaves about 1.3 ns after its 6.6 ns clock to output at the slow corner. The cell
+# that reads each output, and the register behind it, are fixed in the row level with the pin,
+# just outside the pin-edge keep-out, because the placer would pull them towards the tiles.
+set keep_out 14.0
+set fixed 0
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+  set macro_box [$macro getBBox]
+  set faces_east [expr {[$macro getOrient] eq "R90"}]
+
+  set pin_y [dict create]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    foreach load [input_loads [$iterm getNet]] {
+      dict lappend pin_y $load [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+  }
+
+  dict for {reader ys} $pin_y {
+    set cells [list $reader]
+    if {![is_flop $reader]} {
+      foreach output [$reader getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set flops {}
+        foreach load [input_loads [$output getNet]] {
+          if {[is_flop $load]} { lappend flops $load }
+        }
+        if {[llength $flops] == 1} { lappend cells {*}$flops }
+      }
+    }
+
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {$faces_east} {
+      set x [expr {[$macro_box xMax] + round($keep_out * $dbu)}]
+    } else {
+      set cells [lreverse $cells]
+      set width [tcl::mathop::+ {*}[lmap cell $cells {[$cell getMaster] getWidth}]]
+      set x [expr {[$macro_box xMin] - round($keep_out * $dbu) - $width}]
+    }
+    lassign [row_at $x $y] row_y orientation row_x site
+    set x [expr {$row_x + ($x - $row_x + ($faces_east ? $site - 1 : 0)) / $site * $site}]
+    foreach cell $cells {
+      $cell setOrient $orientation
+      $cell setLocation $x $row_y
+      $cell setPlacementStatus FIRM
+      set x [expr {$x + [[$cell getMaster] getWidth]}]
+      incr fixed
+    }
+  }
+}
+puts "capture cells fixed at SRAM pins: $fixed"
+
+# Global placement stops at 30% overflow and leaves the rest to the legalizer, because the Nesterov
+# loop diverges between 27% and 18% on this floorplan, with or without timing weights.
+global_placement -density 0.6 -pad_left 1 -pad_right 1 -overflow 0.3
 
 # supplies of the buffers that placement added
 global_connect

@@ -42,8 +42,43 @@ puts $file "macro_area_um2 [format %.0f $macro_area]"
 puts $file "core_area_um2 [format %.0f $core_area]"
 puts $file "utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]"
 puts $file "free_area_utilization_pct [format %.1f [expr {100 * $cell_area / ($core_area - $macro_area)}]]"
+
+# distance from each SRAM output pin to the register that captures it
+proc is_flop {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+set farthest 0.0
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set flops {}
+    foreach load [[$iterm getNet] getITerms] {
+      set reader [$load getInst]
+      if {![$load isInputSignal] || [[$reader getMaster] isBlock]} continue
+      if {[is_flop $reader]} {
+        lappend flops $reader
+        continue
+      }
+      foreach output [$reader getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach next [[$output getNet] getITerms] {
+          if {[$next isInputSignal] && [is_flop [$next getInst]]} { lappend flops [$next getInst] }
+        }
+      }
+    }
+    foreach flop $flops {
+      set box [$flop getBBox]
+      set distance [expr {(abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])) / double([$block getDbUnitsPerMicron])}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+}
+puts $file "capture_distance_um [format %.1f $farthest]"
 close $file
 puts [read [open $reports/4_summary.rpt]]
 
-# layout picture
-save_image -resolution 2.0 $reports/4_place.png
+# layout picture without the power grid
+save_image -resolution 3.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/rsmp_top_place.png
