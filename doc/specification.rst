@@ -454,3 +454,75 @@ Every tile data port is registered on both sides. ``clk``, ``rst_n``,
 asynchronously or stay static in a mode. The static IR-drop budget of 3% per
 rail is split as 1% inside the tile and 2% in the top grid, since the drops of
 the two levels add.
+
+Floorplan
+---------
+
+The data flow runs west to east along the top, then north to south in each
+tile column. The sizes below follow from the synthesized areas, and the
+scripts derive them from the tile's LEF by query.
+
+The tile is sized at 58% utilization at the start of placement, from the
+area of its synthesized netlist with scan flops (424,807 um2 at
+``HTAPS = 4``). Its width of 772.32 um (1,609 sites) keeps the die near 2:1
+and lets the SRAM pair (439.54 um of SRAM and the 240 um feeder channel)
+fit the tile pitch. That gives 250 rows, a core from y = 3.78 um to 948.78 um and a
+tile of 772.32 x 950.46 um. Placement repairs then raise the utilization to
+about 62%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - tile pitch
+     - tile width and a 30 um channel, rounded down to the 0.48 um site
+     - 802.08 um (29.76 um channels)
+   * - tile x
+     - 200.16 + 802.08 i
+     - 200.16, 1,002.24, 1,804.32, 2,606.40 um
+   * - tile y
+     - three core rows and an 8-row south strip for the pixel lanes
+     - 41.58 um
+   * - band
+     - between the tiles and the SRAMs
+     - 80 um
+   * - die width
+     - 200 + 4 x 772.32 + 3 x 30 + 40, rounded up
+     - 3,420 um
+   * - die height
+     - tile top, band, 685.49 um of SRAM and a 40 um margin, rounded up
+     - 1,798 um (1.90 to 1)
+   * - SRAM pairs
+     - centred over their tiles; west SRAM pins face east, east SRAM pins
+       face west
+     - 679.54 um span, 122.54 um between pairs
+   * - offset store
+     - north-west corner, pins facing east, top level with the feeder SRAMs
+     - x = 45.12 um
+   * - ``clk``, ``rst_n``, ``pix_ready``
+     - centred in the channel between tiles 1 and 2
+     - south edge
+   * - power ring
+     - TopMetal1 and TopMetal2, 8 um sides 5 um apart, 20 um inside the edge
+     -
+
+The cell that reads each SRAM output and its capture register are placed in
+the row level with the SRAM pin, just outside a 14 um keep-out along the pin
+edge, because the SRAM's clock-to-output of 6.6 ns at the slow corner leaves
+about 1.3 ns of the period. Every SRAM output then reaches its register
+within about 50 um. The channels between SRAM pairs are placement blockages,
+and a 4 um halo keeps cells off every macro edge.
+
+The top's grid joins the tiles' Metal4 straps with Metal5 straps at a
+20.16 um pitch, and the SRAMs' Metal4 supply stripes with TopMetal1 straps
+that cross them. The core straps are TopMetal1 and TopMetal2, 4 um at a 60 um
+pitch, and every TopMetal2 line wider than 5 um keeps 5 um to a neighbour
+that runs beside it for more than 50 um.
+
+Each tile's pins are on Metal2 along its north edge, with the coefficient
+and parameter buses to the west, the column bus in the middle and ``clk`` at
+the centre, because the top's clock reaches a tile only through the band.
+The output lane is at the centre of the south edge. The tile's supply pins
+are its full-height Metal4 straps, 2.2 um wide at a 50.4 um pitch.

@@ -1,0 +1,93 @@
+Runs
+====
+
+One row for each flow run that decided something, newest last. Slack is at
+the slow corner with 5% OCV and the clock uncertainty, ideal clocks before
+the clock tree. Area is standard-cell area after the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS / TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - 8c17038
+     - tile, HTAPS 6
+     - placed
+     - +0.15 / 0
+     - +0.16
+     - not routed
+     - not run
+     - 428,850
+     - first tile placement
+   * - P2
+     - 604cab5
+     - top, stand-in tile
+     - placed
+     - -0.22 / -1.40
+     - -0.40
+     - not routed
+     - not run
+     - 280,054 (synthesis)
+     - Top placement
+   * - P3
+     - 34b1316 (flow in progress)
+     - top, HTAPS 6 tile views
+     - detailed placement failed
+     - not reached
+     - not reached
+     - not routed
+     - not run
+     -
+     - Top placement
+   * - P4
+     - 34b1316 (flow in progress)
+     - top, HTAPS 6 tile views
+     - placed, 30% overflow stop
+     - -2.31 / -30.5
+     - -0.44
+     - not routed
+     - not run
+     -
+     - Top placement
+   * - P5
+     - 34b1316
+     - top, HTAPS 6 tile views
+     - placed
+     - +0.003 / 0
+     - -0.42
+     - not routed
+     - not run
+     - 344,159
+     - Top placement
+   * - P6
+     - b17368d
+     - tile, HTAPS 4
+     - placed
+     - +0.07 / 0
+     - +0.16
+     - not routed
+     - not run
+     - 454,587
+     - Cell count and HTAPS
+   * - P7
+     - 34b1316
+     - top, HTAPS 4 tile views
+     - placed
+     - +0.053 / 0
+     - -0.43
+     - not routed
+     - not run
+     - 344,350
+     - Top placement
+
+Testbench runs that decided something are recorded as Column FIFO depth and
+Line spacing in the workload.

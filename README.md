@@ -1,0 +1,105 @@
+# compass-rsmp
+
+compass-rsmp is the reference resampler of an inspection front-end ASIC. It
+shifts the rendered reference image of one 1,920-pixel sensor line by the
+measured sub-pixel misalignment, with a vertical and a horizontal filter at
+sixteen phases, so that the comparator sees reference and sensor on the same
+grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical hardened
+tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
+
+![placed top](doc/images/rsmp_top_place.png)
+
+The design is **not signed off**. The RTL of both levels is complete at full
+size and passes its testbenches, and both levels are placed on the designed
+floorplan. Clock trees, routing, GDS and the whole sign-off runs are the work
+in progress (see Status).
+
+## Targets and results
+
+Figures are from the runs named in `runs/` at the commit given there; the
+commit of this table is given at its end.
+
+| Target | Required | Measured | Run | State |
+|---|---|---|---|---|
+| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile WNS +0.07 ns, top +0.053 ns, ideal clocks after placement | P6, P7 | met at placement; routed timing open |
+| hold | 50 ps uncertainty, slow and fast corners | top -0.43 ns at the SRAM inputs before the clock tree; tile +0.16 ns | P6, P7 | open (clock tree stage) |
+| register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
+| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; flow gate passes in shift | P6 | met in constraints |
+| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; early sign-off `sdc` 21 of 21 | early sign-off of P5 | met in constraints |
+| modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop (3,821 a tile, 3,243 at the top); chains not stitched | P6, P7 | open (chains) |
+| flops behind clock gates | at least 95% | not measured on a netlist yet | | open |
+| idle power | at most 15% of full load (standard cells) | not measured | | open |
+| static IR drop | 3% per rail (1% tile, 2% top) | not analysed | | open |
+| outline | about 2:1, tiles south, SRAMs north | 3,420 x 1,798 um (1.90:1); floorplan check passes | P7 | met |
+| tile utilization | 58% at the start of placement | 58.2% (62% after placement repairs) | P6 | met |
+| channels | plain channels at most 30 um | 29.76 um | P7 | met |
+| pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check passes | P7 | met |
+| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required at placement | P6, P7 | met at placement |
+| TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest | P5 | met |
+| latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | bench | met |
+| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | largest line spacing 513, mean 512 (top bench `test=workload`); every tile line within 1/32 in 512 (tile bench) | bench | missed by one cycle, listed |
+| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | synthesized 23,039 a tile at `HTAPS = 4` and 13,021 at the top, buffers and ties aside; placed 26,875 a tile and 17,904 at the top | P6, P7 | planned size corrected in the specification |
+
+The table was written at commit 34b1316 with the figures of the runs named.
+
+## Status
+
+Both levels' RTL is complete at full size, `HTAPS` is 4, and the RTL of both
+levels passes its testbench under `signoff run --only lock,design,bench`
+(tile: 12 runs, top: 10 runs, every pixel checked against the reference
+model in `model/`). The tile's mutants pass (27 of 30 and 18 of 20). Both
+levels are placed on the designed floorplan within the period.
+
+Open, in the order of the work:
+
+- scan chain stitching, clock trees, routing, fill, GDS, the final views and
+  the whole `signoff run` of each level;
+- the project's own checks that the sign-off command does not make: the
+  scan shift simulation, the four-state check after reset, flat timing
+  across the hierarchy, idle against full-load power and the share of gated
+  flops, and IR drop against the split budget;
+- `signoff/pending` lists what is known to miss: the workload's largest line
+  spacing (513 against 512), and the locked planned cell counts, which are
+  twice the requirements' estimates.
+
+Weaknesses found and not yet resolved:
+
+- A vertical drift of `dy` that raises `Dmax` faster than the writer's lead
+  over the read rule holds a line back until the next input line arrives, so
+  line spacings then exceed 512 cycles. The eight-line store cannot hide it.
+- The feeders' write-through path is never taken in the top bench, so its
+  only test is the feeder's own unit simulation during design.
+- Global placement of the top diverges below about 20% overflow for a reason
+  not yet found, so it stops at 30%.
+- The tile's surviving mutants sit in logic that no legal parameter header
+  reaches (span beyond the last centre), and one in the release of a
+  parameter slot.
+
+## Using it
+
+The tools are the ones on the IHP SG13G2 machine image: Yosys (with
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and
+`signoff`, the machine's sign-off command, which the project needs and which
+alone decides sign-off. The kit is read from `$PDK_ROOT/ihp-sg13g2` and the
+platform views from `$FLOW_HOME/platforms/ihp-sg13g2`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock, both testbenches with mutants, model tests, the tile through global placement with the flow gate, the early sign-off of both levels and the floorplan check; ends with `N passed, N failed` |
+| `make tile-place`, `make top-place` | a level through placement, one script per stage, each saving a database under `build/` |
+| `make tile-abstract` | the tile's LEF and Liberty at each corner for the top |
+| `signoff run signoff/rsmp_tile.toml` | the sign-off of a level (the same for `rsmp_top`) |
+
+A stage is redone when the content of its inputs changes, not their dates.
+`build/` is not committed.
+
+## Documents
+
+- `doc/specification.rst`: the function, number formats, window rules,
+  throughput, latency, clocking, resets and floorplan.
+- `doc/interface.rst`: ports, registers, bus formats, reset behaviour and
+  what happens where requests meet.
+- `doc/design_review.rst`: the review of the plan and where each finding is
+  tested.
+- `runs/`: the table of flow runs and a record of each run that decided
+  something.
