@@ -113,9 +113,9 @@ include flow/top/top.mk
 
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
-CI_STEPS := ci-lock ci-bench-tile ci-bench-top ci-model ci-tile early-tile early-top ci-floorplan-tile
+CI_STEPS := ci-lock ci-bench-tile ci-bench-top ci-model check-xprop ci-tile early-tile early-top ci-floorplan-tile ci-floorplan-top check-gating
 
-.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile
+.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating
 
 # every step runs after a failure too, so that one run reports them all, and the exit status is the verdict
 ci:
@@ -155,3 +155,15 @@ early-top: $(TILE_VIEW_FILES) $(TOP)/4_1_global_place.odb
 # of timing-driven placement
 ci-floorplan-tile: $(TILE)/3_pdn.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/check_floorplan.log
+
+# the top's keep-outs are judged on legal cells, so its check reads the detailed placement
+ci-floorplan-top: $(TOP)/4_place.odb $(TOP)/3_tm2_spacing.log
+	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
+	grep -q '^PASS tm2_spacing' $(TOP)/3_tm2_spacing.log
+
+# own checks
+check-xprop:
+	scripts/xcheck.sh $(BUILD)/xcheck
+
+check-gating: $(TILE)/1_synth.v $(TOP)/1_synth.v
+	$(PYTHON) scripts/gated_flops.py $(TILE)/1_synth.v $(TILE)/1_synth.v $(TILE)/1_synth.v $(TILE)/1_synth.v $(TOP)/1_synth.v

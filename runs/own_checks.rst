@@ -1,0 +1,40 @@
+Own checks
+==========
+
+Two of the project's own checks run in CI on every landing. Each was run once
+on a bad input and failed there.
+
+Four-state check after reset (``make check-xprop``). Icarus simulates the
+RTL of ``rsmp_top`` from an all-unknown start, holds both resets for 32
+``clk`` cycles, releases them and watches every ready and valid output and
+``scan_out`` for 400 cycles.
+
+.. code-block:: none
+
+   PASS xcheck: no control output unknown in 400 cycles after reset
+
+With the reset value of ``ref_ready`` in the reference intake changed to an
+unknown in a scratch copy of the RTL:
+
+.. code-block:: none
+
+   unknown control output at 286968: ready/valid x000000000000, scan_out 00000000000
+   FAIL xcheck: 2 cycles with an unknown control output after reset
+
+Share of gated flops (``make check-gating``). The script follows each flop's
+clock pin back through buffers and inverters to a clock gate or to a port,
+on the synthesized netlists of four tiles and the top at ``HTAPS = 4``
+(commit b17368d).
+
+.. code-block:: none
+
+   PASS gated_flops: 18315 of 18527 flops (98.9%) behind clock gates, at least 95%
+
+With the clock pins of the tile's coefficient table moved to ``clk`` in a
+copy of the netlist:
+
+.. code-block:: none
+
+   FAIL gated_flops: 2170 of 3821 flops (56.8%) behind clock gates, at least 95%
+
+The unit tests in ``tests/test_checks.py`` keep the second case.
