@@ -27,7 +27,7 @@ commit of this table is given at its end.
 | scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; flow gate passes in shift | P6 | met in constraints |
 | port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; early sign-off `sdc` 21 of 21 | early sign-off of P5 | met in constraints |
 | modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop (3,821 a tile, 3,243 at the top); chains not stitched | P6, P7 | open (chains) |
-| flops behind clock gates | at least 95% | not measured on a netlist yet | | open |
+| flops behind clock gates | at least 95% | 98.9% of 18,527 flops in the synthesized netlists of four tiles and the top (`make check-gating`) | synthesis at b17368d | met before scan and clock tree |
 | idle power | at most 15% of full load (standard cells) | not measured | | open |
 | static IR drop | 3% per rail (1% tile, 2% top) | not analysed | | open |
 | outline | about 2:1, tiles south, SRAMs north | 3,420 x 1,798 um (1.90:1); floorplan check passes | P7 | met |
@@ -54,10 +54,11 @@ Open, in the order of the work:
 
 - scan chain stitching, clock trees, routing, fill, GDS, the final views and
   the whole `signoff run` of each level;
-- the project's own checks that the sign-off command does not make: the
-  scan shift simulation, the four-state check after reset, flat timing
-  across the hierarchy, idle against full-load power and the share of gated
-  flops, and IR drop against the split budget;
+- the project's own checks that the sign-off command does not make and that
+  need a routed layout: the scan shift simulation, flat timing across the
+  hierarchy, idle against full-load power, and IR drop against the split
+  budget (the four-state check after reset and the share of gated flops run
+  in CI);
 - `signoff/pending` lists what is known to miss: the workload's largest line
   spacing (513 against 512), and the locked planned cell counts, which are
   twice the requirements' estimates.
