@@ -213,7 +213,9 @@ fields. A write to ``PARAMETERS`` and a write with ``cfg_wstrb`` all zero are
 answered with OKAY and change nothing. A write is offered when ``cfg_awvalid``
 and ``cfg_wvalid`` are both high, and the address and data are taken
 together. A register write takes 7 ``cfg_clk`` cycles from the address to the
-response, and a coefficient read 9.
+response, and a coefficient read 9. The response of a write is sent after
+the ``clk`` side has applied it, so a write answered with OKAY has taken
+effect.
 
 Status bits are sticky and cleared by writing 1 (``cfg_wstrb[0]`` set). A write to ``COEF[a]`` is sent
 to all four tiles. It needs ``cfg_wstrb[1:0] = 11``, and is otherwise ignored
