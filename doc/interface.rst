@@ -217,6 +217,10 @@ response, and a coefficient read 9. The response of a write is sent after
 the ``clk`` side has applied it, so a write answered with OKAY has taken
 effect.
 
+Between responses, ``cfg_rdata``, ``cfg_rresp`` and ``cfg_bresp`` hold the
+values of the last transfer that ended (``cfg_rdata`` is 0 after a write), and
+they are 0 (OKAY) from ``cfg_rst_n`` until the first transfer ends.
+
 Status bits are sticky and cleared by writing 1 (``cfg_wstrb[0]`` set). A write to ``COEF[a]`` is sent
 to all four tiles. It needs ``cfg_wstrb[1:0] = 11``, and is otherwise ignored
 and answered with SLVERR. A read of ``COEF[a]`` returns the entry of tile
@@ -269,8 +273,11 @@ Resets
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - the AXI4-Lite state machine and its response registers
-     - a request in progress is dropped before the ``clk`` side takes it, or
-       completed if it already has been, and never taken twice
+     - a write whose address and data are taken at a ``cfg_clk`` edge is
+       applied if ``cfg_rst_n`` is still high at the next rising edge of
+       ``clk``, and dropped otherwise, because the request toggle and
+       ``cfg_rst_n`` reach the ``clk`` side through synchronizers of the same
+       depth; a request is never taken twice
 
 Both resets clear the register request crossing, and while either is
 asserted no register request is taken. The AXI ready outputs fall at most two

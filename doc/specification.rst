@@ -263,7 +263,13 @@ because the read rule does not wait for them, and the tile never reads them.
 
 Each feeder buffers its byte lane in a write FIFO of 16 beats. The reference
 intake lowers ``ref_ready`` only when one of these FIFOs is nearly full, so the
-cross-die latency is paid once per swath, not once per line.
+cross-die latency is paid once per swath, not once per line. With
+``pix_ready`` high, slopes within 1/32 pixel per pixel and a spread of at most
+2, ``ref_ready`` is low for at most 128 cycles between the ends of two
+consecutive output lines from the third line of a swath on, and only where a
+line's window starts at the same input line as the window before it, while
+the feeders wait for the next line's window. The bound is measured (85 cycles
+in the testbench's spread run), not derived.
 
 The read rule can hold a line back only at the start of a swath, where the
 first output line waits for input line ``19 + Dmax``. The write rule blocks the

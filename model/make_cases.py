@@ -196,8 +196,15 @@ def offsets(rng, htaps):
 
 
 def spread(rng, htaps):
+    """A spread of 2 at full rate, then a spread beyond it.
+
+    The first swath has an odd line count. Its dy falls by half a pixel from row
+    to row, so that Dmin and Dmax both drop by one at line 39 and the window
+    keeps its base line there.
+    """
     entries = lanczos_entries(htaps)
-    limit = SwathCase(2, NOISE, 0x3C6EF372, [walk(rng, -1.0, 1.0, 256)], [ramp(0.9, 2.1)], 0)
+    limit = SwathCase(65, NOISE, 0x3C6EF372, [walk(rng, -1.0, 1.0, 256) for _ in range(2)],
+                      [ramp(2.05, 0.05), ramp(1.55, -0.45)], 0)
     beyond = SwathCase(2, LAYOUT, 0xA54FF53A, [walk(rng, -1.0, 1.0, 256)], [ramp(0.0, 3.2)], 0)
     return [entries], [limit, beyond]
 
@@ -225,6 +232,7 @@ def idle(rng, htaps):
 
 
 def reset_traffic(rng, htaps):
+    """Two swaths cut by rst_n, then two single-line swaths with a pause between them."""
     default = model.default_entries(htaps)
     swaths = []
     for lines, kind, seed, count in ((2, LAYOUT, 0x428A2F98, None), (1024, NOISE, 0xB5C0FBCF, 2)):
@@ -232,6 +240,10 @@ def reset_traffic(rng, htaps):
         swaths.append(SwathCase(lines, kind, seed,
                                 [walk(rng, -2.0, 2.0, 384) for _ in range(rows)],
                                 [walk(rng, -0.9, 0.9, 256) for _ in range(rows)], 0, count))
+    swaths.append(SwathCase(1, NOISE, 0x3F84D5B5, [walk(rng, -2.0, 2.0, 384)],
+                            [walk(rng, -0.9, 0.9, 256)], 0))
+    swaths.append(SwathCase(1, LAYOUT, 0x1B873593, [walk(rng, -2.0, 2.0, 384)],
+                            [walk(rng, -0.9, 0.9, 256)], 0))
     return [default], swaths
 
 

@@ -132,6 +132,7 @@ module rsmp_top_tb;
   int core_epoch = 0;
   int cfg_epoch = 0;
   longint core_reset_cycle = -1;
+  longint cfg_reset_cycle = -1;
   longint core_release_cycle = -1;
   longint last_progress = 0;
   logic [31:0] bench_state = 32'h2545F491;
@@ -284,6 +285,11 @@ module rsmp_top_tb;
   longint line_cycles_min = 0;
   longint line_cycles_sum = 0;
   longint line_cycles_count = 0;
+  int spacing_limit = 0;
+  int line_waits_limit = -1;
+  longint ref_beats = 0;
+  longint ref_waits = 0;
+  longint line_end_waits = 0;
   realtime full_load_start_ns = 0.0;
   realtime full_load_end_ns = 0.0;
 
@@ -388,6 +394,12 @@ module rsmp_top_tb;
         finished_lanes[finished] = 0;
         if (last_line_end >= 0 && last_line_expected == lane_head[lane]
             && last_line_index == line - 1 && line >= 2) begin
+          if (spacing_limit > 0 && cycle - last_line_end > spacing_limit)
+            fail($sformatf("swath %0d line %0d ended %0d cycles after the line before it", swath, line,
+                           cycle - last_line_end));
+          if (line_waits_limit >= 0 && ref_waits - line_end_waits > line_waits_limit)
+            fail($sformatf("ref_ready low in %0d cycles before swath %0d line %0d ended", ref_waits - line_end_waits,
+                           swath, line));
           line_cycles_count = line_cycles_count + 1;
           line_cycles_sum += cycle - last_line_end;
           if (cycle - last_line_end > line_cycles_max)
@@ -396,6 +408,7 @@ module rsmp_top_tb;
             line_cycles_min = cycle - last_line_end;
         end
         last_line_end = cycle;
+        line_end_waits = ref_waits;
         last_line_expected = lane_head[lane];
         last_line_index = line;
 
@@ -463,10 +476,33 @@ module rsmp_top_tb;
     end
   end
 
-  // reference stream stalls
-  longint ref_beats = 0;
-  longint ref_waits = 0;
+  // between responses the read data and both response codes keep those of the last transfer,
+  // and cfg_rst_n clears them
+  logic [31:0] last_rdata = '0;
+  logic [1:0] last_response = OKAY;
 
+  always @(posedge strobe) begin
+    if (cfg_rise_next) begin
+      if (!cfg_rst_n) begin
+        last_rdata = '0;
+        last_response = OKAY;
+      end else if (cfg_rvalid) begin
+        last_rdata = cfg_rdata;
+        last_response = cfg_rresp;
+      end else if (cfg_bvalid) begin
+        last_rdata = '0;
+        last_response = cfg_bresp;
+      end else if (armed && (cfg_rdata !== last_rdata || cfg_rresp !== last_response
+                             || cfg_bresp !== last_response)) begin
+        fail($sformatf("between responses cfg_rdata %08h, rresp %0d, bresp %0d, last response %08h, %0d",
+                       cfg_rdata, cfg_rresp, cfg_bresp, last_rdata, last_response));
+        last_rdata = cfg_rdata;
+        last_response = cfg_rresp;
+      end
+    end
+  end
+
+  // reference stream stalls
   always @(posedge strobe) begin
     if (armed && rst_n && ref_valid) begin
       if (ref_ready)
@@ -667,6 +703,7 @@ module rsmp_top_tb;
     if (interface_side) begin
       cfg_rst_n = 1'b0;
       cfg_epoch = cfg_epoch + 1;
+      cfg_reset_cycle = cycle;
       cfg_awvalid = 1'b0;
       cfg_wvalid = 1'b0;
       cfg_bready = 1'b0;

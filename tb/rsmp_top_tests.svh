@@ -10,9 +10,11 @@
     check_status(clamped_status(0, swath_count - 1));
   endtask
 
-  // line_cycles is the mean distance between the ends of consecutive lines of a swath from its
-  // third line on, because a single distance moves by a cycle as the last column read follows dx
+  // line_cycles is the largest distance between the ends of consecutive lines of a swath from its
+  // third line on, and a single distance may move by a cycle or two as the last column read follows dx
   task automatic test_workload();
+    spacing_limit = 514;
+    line_waits_limit = 128;
     test_swaths();
     if (line_cycles_count == 0) begin
       fail("no steady-state line measured");
@@ -69,11 +71,31 @@
     end
   endtask
 
+  // offset words after the end of a swath are dropped and must not hold its output back
+  task automatic flood_offsets(input int count);
+    bit taken;
+    while (ofs_queue_head != ofs_queue_tail)
+      @(negedge clk);
+    step = "offset words outside a swath";
+    for (int index = 0; index < count; index++)
+      ofs_word({bench_random(), bench_random()}, 1'b0, core_epoch, taken);
+  endtask
+
+  // a spread of 2 at the full line rate. ref_ready may fall only where a line keeps the window base of
+  // the line before, while the feeders wait for the next window, and the next swath starts only after
+  // the output so that the tiles end the first one on an odd line
   task automatic test_spread();
     start_up();
+    spacing_limit = 514;
+    line_waits_limit = 128;
     play(0, 0);
+    wait_lines(2);
+    flood_offsets(2500);
     wait_output();
-    check_status(clamped_status(0, 0));
+    spacing_limit = 0;
+    line_waits_limit = -1;
+    check_status(clamped_status(0, 0) | 3'b100);
+    write_register(STATUS, 32'h4);
     play(1, 1);
     wait_output();
     check_status(clamped_status(1, 1));
@@ -296,13 +318,19 @@
     check_register(SWATH_LINES, 32'hFFF, SWATH_LINES_RESET);
     wait_lines(swath_expected_lines(1));
 
-    // rst_n alone again, with an access in the first cycle after it
+    // rst_n alone again once the tiles hold the next lines, with an access in the first cycle after it
+    wait_cycles(200);
     @(negedge clk);
     pulse_resets(1'b1, 1'b0);
     write_register(SWATH_LINES, 32'h5);
     check_register(SWATH_LINES, 32'hFFF, 32'h5);
     check_register(coef_address(38), 32'h3FF, {22'h0, default_entry(38)});
     check_status(3'b000);
+
+    // a single-line swath, then another after a pause
+    play(2, 2);
+    wait_output();
+    play(3, 3);
   endtask
 
   // resets in each cycle of a register write
@@ -322,6 +350,7 @@
     bit answered;
     longint accepted;
     longint responded;
+    longint reset_cycle;
 
     address = coefficient ? coef_address(38) : SWATH_LINES;
     other = coefficient ? SWATH_LINES : coef_address(38);
@@ -345,6 +374,7 @@
     join
     accepted = axi_accept_cycle;
     responded = axi_response_cycle;
+    reset_cycle = core ? core_reset_cycle : cfg_reset_cycle;
     wait_cycles(16);
 
     read_register(address, value);
@@ -365,12 +395,19 @@
           fail($sformatf("write cut by rst_n (delay %0d) answered %0d", delay, response));
       end
     end else begin
+      // the toggle and cfg_rst_n reach clk through synchronizers of the same depth, so the write is
+      // applied when cfg_rst_n is still high at the clk edge that follows the handshake
+      if (accepted >= 0 && reset_cycle > accepted) begin
+        if (value !== new_value)
+          fail($sformatf("write taken %0d cycles before cfg_rst_n (delay %0d) left register %03h at %03h",
+                         reset_cycle - accepted, delay, address, value));
+      end else if (value !== old_value) begin
+        fail($sformatf("write cut by cfg_rst_n (delay %0d) changed register %03h from %03h to %03h",
+                       delay, address, old_value, value));
+      end
       if (answered && response === OKAY && value !== new_value)
         fail($sformatf("write answered OKAY across cfg_rst_n (delay %0d) but register %03h reads %03h",
                        delay, address, value));
-      if (value !== old_value && value !== new_value)
-        fail($sformatf("cfg_rst_n (delay %0d) left register %03h at %03h, written %03h then %03h",
-                       delay, address, value, old_value, new_value));
     end
     if ((other_value & other_mask) !== (other_expected & other_mask))
       fail($sformatf("register %03h changed to %03h by a write of %03h across a reset (delay %0d)",
