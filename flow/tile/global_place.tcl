@@ -8,7 +8,9 @@ source $::env(FLOW_DIR)/tile/timing.tcl
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # global placement
-global_placement -timing_driven -density 0.70 -pad_left 0 -pad_right 0
+# the target density stays near the utilization after repair, so the cells spread evenly; at 0.70 they packed into
+# clusters whose Metal2 pin access cost the detailed router twice the violations and over an hour
+global_placement -timing_driven -density 0.62 -pad_left 0 -pad_right 0
 
 # new buffers join the supply nets by the rules stored with the grid
 global_connect

@@ -10,6 +10,11 @@ repair_design
 
 # legalization
 detailed_placement
+
+# setup repair, which also rebuilds the buf_1 fanout chains that electrical repair leaves on select lines
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
