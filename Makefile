@@ -110,6 +110,7 @@ clean-tile:
 	rm -rf $(TILE)
 
 include flow/top/top.mk
+include scripts/checks.mk
 
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
