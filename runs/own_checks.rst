@@ -38,3 +38,22 @@ copy of the netlist:
    FAIL gated_flops: 2170 of 3821 flops (56.8%) behind clock gates, at least 95%
 
 The unit tests in ``tests/test_checks.py`` keep the second case.
+
+Three more checks wait for the routed databases and were run on earlier
+stages to prove them.
+
+.. code-block:: none
+
+   PASS scan_shift rsmp_tile: 2 chains of 1632, 1633 flops shifted intact
+   PASS idle_power: idle 3.532 mW is 7.6% of full load 46.410 mW (limit 15%)
+   flat_timing: slow_func  setup WNS    1.062 TNS     0.000, hold WNS  -0.772 TNS  -322.471 ns
+
+The scan shift ran on the tile's stitched netlist at ``HTAPS = 6`` (35 s);
+with one flop's scan enable tied to 0 it reported 134 mismatches on chain 0
+and failed. The power figure comes from a synthesized netlist of the current
+RTL at the typical corner, without parasitics or clock tree, with the SRAM
+macros left out (0.003 mW idle, 43.8 mW at full load), and every one of the
+388,744 pins annotated. It is an estimate until the final netlist exists. The
+flat timing ran on the placed netlists without parasitics and failed, as it
+should before the clock tree, on hold at the SRAM inputs (library hold
+0.98 ns on the offset store's data).

@@ -26,9 +26,9 @@ commit of this table is given at its end.
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
 | scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; flow gate passes in shift | P6 | met in constraints |
 | port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; early sign-off `sdc` 21 of 21 | early sign-off of P5 | met in constraints |
-| modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop (3,821 a tile, 3,243 at the top); chains not stitched | P6, P7 | open (chains) |
+| modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop (3,821 a tile, 3,243 at the top); the tile's two chains stitched and shifted intact at `HTAPS = 6`; the top's chains not yet stitched | P6, P7, own checks | open (top chains) |
 | flops behind clock gates | at least 95% | 98.9% of 18,527 flops in the synthesized netlists of four tiles and the top (`make check-gating`) | synthesis at b17368d | met before scan and clock tree |
-| idle power | at most 15% of full load (standard cells) | not measured | | open |
+| idle power | at most 15% of full load (standard cells) | 7.6% (3.53 of 46.41 mW), estimate on a synthesized netlist at the typical corner without parasitics (`scripts/idle_power.py`) | synthesis at b17368d | estimate; final netlist open |
 | static IR drop | 3% per rail (1% tile, 2% top) | not analysed | | open |
 | outline | about 2:1, tiles south, SRAMs north | 3,420 x 1,798 um (1.90:1); floorplan check passes | P7 | met |
 | tile utilization | 58% at the start of placement | 58.2% (62% after placement repairs) | P6 | met |
