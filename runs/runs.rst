@@ -88,6 +88,26 @@ the clock tree. Area is standard-cell area after the stage.
      - not run
      - 344,350
      - Top placement
+   * - P8
+     - ed76ea9
+     - tile, HTAPS 4, density 0.62
+     - placed
+     - +0.12 / 0
+     - +0.15
+     - not routed
+     - not run
+     - 454,957
+     - Tile detailed routing
+   * - C1
+     - ed76ea9
+     - tile, HTAPS 4
+     - scan stitched, clock tree, repaired
+     - +0.046 / 0 (slow)
+     - +0.163 slow, +0.059 fast
+     - not routed
+     - not run
+     -
+     - Tile detailed routing
 
 Testbench runs that decided something are recorded as Column FIFO depth and
 Line spacing in the workload.

@@ -21,8 +21,8 @@ commit of this table is given at its end.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile WNS +0.07 ns, top +0.053 ns, ideal clocks after placement | P6, P7 | met at placement; routed timing open |
-| hold | 50 ps uncertainty, slow and fast corners | top -0.43 ns at the SRAM inputs before the clock tree; tile +0.16 ns | P6, P7 | open (clock tree stage) |
+| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile WNS +0.12 ns placed and +0.046 ns after the clock tree; top +0.053 ns placed with ideal clocks | P8, C1, P7 | met through the tile's clock tree; routed timing open |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.163 ns slow and +0.059 ns fast after the clock tree; top -0.43 ns at the SRAM inputs before its clock tree | C1, P7 | tile met after the tree; top open |
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
 | scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; flow gate passes in shift | P6 | met in constraints |
 | port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; early sign-off `sdc` 21 of 21 | early sign-off of P5 | met in constraints |
