@@ -1,10 +1,13 @@
 include = "signoff/rsmp_tile.limits.toml"
 design = "designs/rsmp_tile.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/tile/1_synth.v"
-odb = "build/tile/6_final.odb"
-gds = "build/tile/6_final.gds"
+synth = "$build/tile/1_synth.v"
+odb = "$build/tile/6_final.odb"
+gds = "$build/tile/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,10 +3,13 @@ design = "designs/rsmp_top.json"
 related_clocks = [["clk", "cfg_clk"]]
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/top/1_synth.v"
-odb = "build/top/6_final.odb"
-gds = "build/top/6_final.gds"
+synth = "$build/top/1_synth.v"
+odb = "$build/top/6_final.odb"
+gds = "$build/top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,10 +27,10 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "rsmp_tile"
-lef = "build/tile/rsmp_tile.lef"
-gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/rsmp_tile_slow.lib", typical = "build/tile/rsmp_tile_typ.lib", fast = "build/tile/rsmp_tile_fast.lib" }
-report = "build/signoff/rsmp_tile/report.json"
+lef = "$build/tile/rsmp_tile.lef"
+gds = "$build/tile/6_final.gds"
+lib = { slow = "$build/tile/rsmp_tile_slow.lib", typical = "$build/tile/rsmp_tile_typ.lib", fast = "$build/tile/rsmp_tile_fast.lib" }
+report = "$build/signoff/rsmp_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
