@@ -108,6 +108,16 @@ the clock tree. Area is standard-cell area after the stage.
      - not run
      -
      - Tile detailed routing
+   * - S1
+     - (this commit)
+     - tile, HTAPS 4
+     - routed, GDS, whole sign-off
+     - -0.240 / -1.02 (slow, max RC)
+     - +0.008 (fast)
+     - 0
+     - 0
+     - 511,516
+     - First whole sign-off of the tile
 
 Testbench runs that decided something are recorded as Column FIFO depth and
 Line spacing in the workload.

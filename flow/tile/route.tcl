@@ -1,0 +1,62 @@
+source $::env(FLOW_DIR)/common/openroad.tcl
+source $::env(FLOW_DIR)/tile/report.tcl
+
+set build $::env(BUILD_DIR)
+read_db $build/5_2_cts.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/tile/timing.tcl
+
+# global routing
+# Metal2 carries most cell pin access, so its capacity is cut hardest to keep detailed routing short; the tile has no
+# Metal5, so Metal3 and Metal4 keep nearly all of theirs
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+pin_access
+global_route -congestion_report_file $build/5_3_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_3_global_route
+
+# repair against the routed estimate
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_3_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_3_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_3_global_route_repaired
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+# detailed routing
+detailed_route -output_drc $build/5_3_route_drc.rpt -output_maze $build/5_3_maze.log -drc_report_iter_step 5 -verbose 1
+
+# antennas that only the final wires show
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  global_connect
+  detailed_route -output_drc $build/5_3_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $build/5_3_antennas.rpt
+
+if {![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+write_db $build/5_3_route.odb
+
+# extracted timing
+# extraction rewrites the session's wires and drops the router's patches, so it comes after the database is written
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $build/5_3_route.spef
+read_spef $build/5_3_route.spef
+report_stage 5_3_route
