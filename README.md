@@ -11,8 +11,9 @@ tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
 The design is **not signed off**. The RTL of both levels is complete at full
 size and passes its testbenches, and both levels are placed on the designed
-floorplan. Clock trees, routing, GDS and the whole sign-off runs are the work
-in progress (see Status).
+floorplan. The tile is routed, streamed to GDS and through a whole sign-off
+run, which passes every check but setup at the slow corner (-0.240 ns). The
+top's clock tree, routing and GDS are the work in progress (see Status).
 
 ## Targets and results
 
@@ -21,26 +22,27 @@ commit of this table is given at its end.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile WNS +0.12 ns placed and +0.046 ns after the clock tree; top +0.053 ns placed with ideal clocks | P8, C1, P7 | met through the tile's clock tree; routed timing open |
-| hold | 50 ps uncertainty, slow and fast corners | tile +0.163 ns slow and +0.059 ns fast after the clock tree; top -0.43 ns at the SRAM inputs before its clock tree | C1, P7 | tile met after the tree; top open |
+| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile routed and extracted: -0.240 ns at max RC on 8 endpoints of the line setup path (+3.31 ns typical, +4.37 ns fast); top +0.053 ns placed with ideal clocks | S1, P7 | tile missed by 0.24 ns, listed; top open |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.125 ns slow, +0.008 ns fast, routed and extracted; top -0.43 ns at the SRAM inputs before its clock tree | S1, P7 | tile met; top open |
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
 | scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; flow gate passes in shift | P6 | met in constraints |
 | port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; early sign-off `sdc` 21 of 21 | early sign-off of P5 | met in constraints |
 | modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop (3,821 a tile, 3,243 at the top); the tile's two chains stitched and shifted intact at `HTAPS = 6`; the top's chains not yet stitched | P6, P7, own checks | open (top chains) |
 | flops behind clock gates | at least 95% | 98.9% of 18,527 flops in the synthesized netlists of four tiles and the top (`make check-gating`) | synthesis at b17368d | met before scan and clock tree |
 | idle power | at most 15% of full load (standard cells) | 7.6% (3.53 of 46.41 mW), estimate on a synthesized netlist at the typical corner without parasitics (`scripts/idle_power.py`) | synthesis at b17368d | estimate; final netlist open |
-| static IR drop | 3% per rail (1% tile, 2% top) | not analysed | | open |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.036% (0.44 mV); top not analysed | S1 | tile met; top open |
 | outline | about 2:1, tiles south, SRAMs north | 3,420 x 1,798 um (1.90:1); floorplan check passes | P7 | met |
 | tile utilization | 58% at the start of placement | 58.2% (62% after placement repairs) | P6 | met |
 | channels | plain channels at most 30 um | 29.76 um | P7 | met |
 | pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check passes | P7 | met |
 | layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required at placement | P6, P7 | met at placement |
+| DRC and LVS | the kit's decks, no waiver | tile: both pass, 0 router violations | S1 | tile met; top open |
 | TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest | P5 | met |
 | latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | bench | met |
 | throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | largest line spacing 513, mean 512 (top bench `test=workload`); every tile line within 1/32 in 512 (tile bench) | bench | missed by one cycle, listed |
 | size | about 78,000 placed cells (17,000 a tile, 10,000 top) | synthesized 23,039 a tile at `HTAPS = 4` and 13,021 at the top, buffers and ties aside; placed 26,875 a tile and 17,904 at the top | P6, P7 | planned size corrected in the specification |
 
-The table was written at commit 34b1316 with the figures of the runs named.
+The table was last brought up to date at commit 68fff04, with the figures of the runs named (runs/runs.rst gives each run's commit).
 
 ## Status
 
@@ -52,8 +54,12 @@ levels are placed on the designed floorplan within the period.
 
 Open, in the order of the work:
 
-- scan chain stitching, clock trees, routing, fill, GDS, the final views and
-  the whole `signoff run` of each level;
+- the tile's setup miss of 0.240 ns on the parameter store's line setup
+  path, for which the ECO stage on the routed database stops with a router
+  error (DRT-1010), so the fix is a register after the centre multiplexers in
+  the RTL or a working ECO;
+- the top's scan chains, clock tree, routing, fill, GDS and its whole
+  `signoff run`;
 - the project's own checks that the sign-off command does not make and that
   need a routed layout: the scan shift simulation, flat timing across the
   hierarchy, idle against full-load power, and IR drop against the split
