@@ -49,7 +49,7 @@ tile-floorplan: $(TILE)/2_floorplan.odb
 tile-pdn: $(TILE)/3_pdn.odb
 tile-global-place: $(TILE)/4_1_global_place.odb
 tile-place: $(TILE)/4_place.odb $(TILE)/rsmp_tile_place.png
-tile-abstract: $(TILE)/rsmp_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/rsmp_tile_$(corner).lib)
+tile-abstract: $(TILE)/abstract/rsmp_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/abstract/rsmp_tile_$(corner).lib)
 
 # synthesis
 $(TILE)/synth.stamp: FORCE
@@ -91,15 +91,18 @@ $(TILE)/rsmp_tile_place.png: $(TILE)/4_place.odb flow/tile/image.py
 	klayout -b -r flow/tile/image.py -rd design=$(TILE)/4_place.def -rd output=$@ \
 	  -rd lefs="$(PLATFORM_LEF)"
 
-# abstract views, one corner a session
+# abstract views of the placed tile, one corner a session, which let the top start before the tile is routed; the
+# routed tile's views are written beside its final database
 $(TILE)/abstract.stamp: FORCE | $(TILE)/4_place.odb
 	$(call stamp,$(TILE)/4_place.odb flow/tile/abstract_lef.tcl flow/tile/timing_model.tcl flow/tile/timing.tcl $(TILE_SDC) $(COMMON),)
 
-$(TILE)/rsmp_tile.lef: $(TILE)/abstract.stamp
-	$(TILE_ENV) $(OPENROAD) flow/tile/abstract_lef.tcl 2>&1 | tee $(TILE)/5_abstract_lef.log
+$(TILE)/abstract/rsmp_tile.lef: $(TILE)/abstract.stamp
+	@mkdir -p $(@D)
+	$(TILE_ENV) VIEW_DIR=$(@D) $(OPENROAD) flow/tile/abstract_lef.tcl 2>&1 | tee $(TILE)/5_abstract_lef.log
 
-$(TILE)/rsmp_tile_%.lib: $(TILE)/abstract.stamp
-	$(TILE_ENV) CORNERS=$* $(OPENROAD) flow/tile/timing_model.tcl 2>&1 | tee $(TILE)/5_timing_model_$*.log
+$(TILE)/abstract/rsmp_tile_%.lib: $(TILE)/abstract.stamp
+	@mkdir -p $(@D)
+	$(TILE_ENV) VIEW_DIR=$(@D) CORNERS=$* $(OPENROAD) flow/tile/timing_model.tcl 2>&1 | tee $(TILE)/5_timing_model_$*.log
 
 # ci gate through global placement, in both modes
 ci-tile: $(TILE)/4_1_global_place.odb
@@ -109,8 +112,13 @@ ci-tile: $(TILE)/4_1_global_place.odb
 clean-tile:
 	rm -rf $(TILE)
 
+include flow/tile/backend.mk
 include flow/top/top.mk
 include scripts/checks.mk
+
+# every level from the sources to GDS, then the sign-off runs and the project's own checks
+.PHONY: signoff
+signoff: tile-signoff top-signoff checks
 
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
@@ -123,7 +131,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory TILE_VIEWS=$(TILE)/abstract $$step; then \
 	    passed=$$((passed + 1)); result=passed; \
 	  else \
 	    failed=$$((failed + 1)); result=FAILED; \

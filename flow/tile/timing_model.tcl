@@ -9,4 +9,4 @@ estimate_parasitics -placement
 # the top adds its own source latency, so the model holds only the tile's insertion delay
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
-write_timing_model -library_name rsmp_tile_$corner -cell_name rsmp_tile $build/rsmp_tile_$corner.lib
+write_timing_model -library_name rsmp_tile_$corner -cell_name rsmp_tile $::env(VIEW_DIR)/rsmp_tile_$corner.lib

@@ -175,4 +175,13 @@ place_vertical_pins {rst_n clk pix_ready} [expr {$centre - $lane_pitch}] $lane_p
 set_dft_config -max_chains 3 -clock_mixing no_mix
 scan_replace
 
+# scan_replace leaves the scan enable of every flop open; the clock gates keep their own test enable
+set scan_enable [$block findNet scan_en]
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {$enable ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    $enable connect $scan_enable
+  }
+}
+
 write_db $build/2_floorplan.odb

@@ -20,3 +20,116 @@ proc set_top_layers {} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
+
+# the back end repairs at the slow and fast corners in one session
+proc read_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [liberty_files $corner $::srams] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::tile_views/rsmp_tile_$corner.lib
+  }
+}
+
+# Functional constraints with scan_en left free, so that the shift paths into SCD get hold repair. test_mode
+# stays at 0, because it reaches the reset trees and the SRAM enables, whose shift timing is judged at 40 ns.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  # the scan enable changes only between shift and capture, so its setup is judged at the shift period
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+proc report_stage {stage} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    puts [format "%s: %s setup slack %.3f tns %.3f, hold slack %.3f tns %.3f ns" $stage $name \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+  report_design_area
+  puts "$stage: instances [llength [[ord::get_db_block] getInsts]]"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -format full_clock_expanded \
+    > $::build/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -format full_clock_expanded \
+    > $::build/${stage}_hold.rpt
+}
+
+# Nets over the fanout limit of 8 get their loads split by position among new buffers. The tree builder can leave
+# a clock buffer of a dense branch with up to 16 loads, and repair leaves some signal nets, such as synthesis
+# buffers that drive the select pins of the fixed SRAM capture cells.
+proc split_wide_nets {type master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne $type} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend loads [list $x $y $iterm]
+        }
+      }
+      if {[llength $loads] <= 8} continue
+
+      set loads [lsort -integer -index 0 $loads]
+      set groups [expr {([llength $loads] + 7) / 8}]
+      set size [expr {([llength $loads] + $groups - 1) / $groups}]
+      for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name split_[incr ::split_count]
+        while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+          set name split_[incr ::split_count]
+        }
+        set buffer [odb::dbInst_create $block $master $name]
+        set branch [odb::dbNet_create $block $name]
+        $branch setSigType $type
+        set x 0
+        set y 0
+        foreach member $members {
+          lassign $member load_x load_y iterm
+          set x [expr {$x + $load_x}]
+          set y [expr {$y + $load_y}]
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+      }
+      incr split
+    }
+    puts "fanout: $split [string tolower $type] nets split in pass $pass"
+    if {!$split} break
+  }
+}
+set split_count 0
+
+# The kit's extraction rules are nominal, so the slow corner reads the capacitance 12% higher and the fast
+# corner 12% lower, the spread of its other rule sets. extract_parasitics drops the router's patches from the
+# database, so the database must be written first.
+proc write_parasitics {name} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $::build/$name.spef
+
+  set file [open $::build/$name.spef]
+  set text [read $file]
+  close $file
+  if {![regexp {\*C_UNIT 1 PF} $text]} {
+    error "parasitics: $name.spef does not give its capacitance in PF"
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open $::build/${name}_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $::build/${name}_$corner.spef
+  }
+}

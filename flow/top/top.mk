@@ -76,3 +76,5 @@ ci-top: $(TOP)/4_place.odb $(TOP)/3_tm2_spacing.log
 
 clean-top:
 	rm -rf $(TOP)
+
+include flow/top/backend.mk

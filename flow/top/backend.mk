@@ -1,0 +1,68 @@
+KIT ?= $(PDK_ROOT)/ihp-sg13g2
+TOP_BACKEND := $(TOP_SCRIPTS) $(TOP_SDC) $(TILE_VIEW_FILES)
+SRAM_LEFS := $(foreach macro,$(TOP_MACROS),$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
+SRAM_GDS := $(foreach macro,$(TOP_MACROS),$(KIT)/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
+.PHONY: top-scan top-cts top-route top-eco top-fill top-final top-gds top-signoff
+top-scan: $(TOP)/5_1_scan.odb
+top-cts: $(TOP)/5_2_cts.odb
+top-route: $(TOP)/5_3_route.odb
+top-eco: $(TOP)/5_4_eco.odb
+top-fill: $(TOP)/5_5_fill.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+
+# scan chains
+$(TOP)/scan.stamp: FORCE | $(TOP)/4_place.odb
+	$(call stamp,$(TOP)/4_place.odb flow/top/scan.tcl $(TOP_BACKEND),threads=$(THREADS))
+
+$(TOP)/5_1_scan.odb: $(TOP)/scan.stamp
+	$(TOP_ENV) $(OPENROAD) flow/top/scan.tcl 2>&1 | tee $(TOP)/5_1_scan.log
+
+# clock trees
+$(TOP)/cts.stamp: FORCE | $(TOP)/5_1_scan.odb
+	$(call stamp,$(TOP)/5_1_scan.odb flow/top/cts.tcl $(TOP_BACKEND),threads=$(THREADS))
+
+$(TOP)/5_2_cts.odb: $(TOP)/cts.stamp
+	$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP)/5_2_cts.log
+
+# routing
+$(TOP)/route.stamp: FORCE | $(TOP)/5_2_cts.odb
+	$(call stamp,$(TOP)/5_2_cts.odb flow/top/route.tcl $(TOP_BACKEND),threads=$(THREADS))
+
+$(TOP)/5_3_route.odb: $(TOP)/route.stamp
+	$(TOP_ENV) $(OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP)/5_3_route.log
+
+# repair of what routing left
+$(TOP)/eco.stamp: FORCE | $(TOP)/5_3_route.odb
+	$(call stamp,$(TOP)/5_3_route.odb flow/top/eco.tcl $(TOP_BACKEND),threads=$(THREADS))
+
+$(TOP)/5_4_eco.odb: $(TOP)/eco.stamp
+	$(TOP_ENV) $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP)/5_4_eco.log
+
+# fillers
+$(TOP)/fill.stamp: FORCE | $(TOP)/5_4_eco.odb
+	$(call stamp,$(TOP)/5_4_eco.odb flow/top/fill.tcl $(TOP_SCRIPTS),threads=$(THREADS))
+
+$(TOP)/5_5_fill.odb: $(TOP)/fill.stamp
+	$(TOP_ENV) $(OPENROAD) flow/top/fill.tcl 2>&1 | tee $(TOP)/5_5_fill.log
+
+# final database, netlist and parasitics
+$(TOP)/final.stamp: FORCE | $(TOP)/5_5_fill.odb
+	$(call stamp,$(TOP)/5_5_fill.odb flow/top/final.tcl $(TOP_BACKEND),threads=$(THREADS))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/final.stamp
+	$(TOP_ENV) $(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP)/6_final.log
+
+# stream with the kit's cells and SRAMs and the tile's own GDS
+# the LEF paths are given whole, because the DEF reader looks for relative ones beside the DEF and drops the vias
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE_VIEWS)/6_final.gds flow/top/stream.py
+	klayout -b -r flow/top/stream.py -rd design=$(TOP)/6_final.def -rd top=rsmp_top -rd output=$@ \
+	  -rd lefs="$(abspath $(PLATFORM_LEF) $(SRAM_LEFS) $(TILE_VIEWS)/rsmp_tile.lef)" \
+	  -rd layer_map=$(KIT)/libs.tech/klayout/tech/sg13g2.map \
+	  -rd cells_gds=$(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds -rd macro_gds="$(SRAM_GDS)" \
+	  -rd block_gds=$(abspath $(TILE_VIEWS)/6_final.gds) 2>&1 | tee $(TOP)/6_stream.log
+
+# sign-off of the top, after the tile's
+top-signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth.v
+	$(SIGNOFF) signoff/rsmp_top.toml --out $(BUILD)/signoff/rsmp_top
