@@ -532,3 +532,23 @@ and parameter buses to the west, the column bus in the middle and ``clk`` at
 the centre, because the top's clock reaches a tile only through the band.
 The output lane is at the centre of the south edge. The tile's supply pins
 are its full-height Metal4 straps, 2.2 um wide at a 50.4 um pitch.
+
+Clock trees and scan chains
+---------------------------
+
+Each tile has its own tree below its ``clk`` pin, built within the kit's
+fanout limit of 8, with the clock gates next to the root so that a closed
+gate stops its whole branch. The tile's two scan chains split its flops by
+location, each ordered by nearest neighbour from its ``scan_in`` pin.
+
+At the top, each SRAM gets its own buffer on the ungated part of the ``clk``
+tree, chosen to clock it about 1.0 ns ahead of its registers at the slow
+corner, because the SRAM inputs need up to 1.38 ns of hold while their setup
+times are negative. Each tile's clock pin is reached ahead of the top's mean
+register arrival by the insertion delay that its Liberty view gives, so that
+the tiles' registers arrive with the top's. ``cfg_clk`` is brought to the
+arrival of ``clk`` with delay cells after its port, because the two are timed
+as one synchronous pair. The top's chains 0 and 1 split its ``clk`` flops at
+the median ``x``, and chain 2 takes every ``cfg_clk`` flop, so that no chain
+changes clock or edge and no lockup latch is needed. Each synchronizer's
+first stage is followed directly by its second in the chain.
