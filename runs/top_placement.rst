@@ -52,3 +52,30 @@ Hold is left to the clock-tree stage, where the SRAMs are clocked early and
 delay cells are added. 27 electrical violators remained (fanout 10 against 8
 on about 20 nets, two slews of 2.66 ns against 2.51 ns). The placer's
 divergence is still unexplained.
+
+Clock tree and global routing
+-----------------------------
+
+On the routed tile's views, the top's clock tree reached a mean register
+arrival of 3.59 ns for ``clk`` at the slow corner, the tiles' registers at
+3.73 to 3.94 ns (clock pins at 2.04 to 2.26 ns plus 1.69 ns of insertion
+delay from their views), the SRAMs 0.47 to 0.89 ns ahead of their registers,
+and ``cfg_clk`` at 3.57 ns behind 13 delay cells. Setup after the tree was
+-1.11 ns, with hold +0.135 ns slow and +0.047 ns fast.
+
+Global routing then left an overflow:
+
+.. code-block:: none
+
+   Metal3          483299        159647           33.03%             3 /  1 / 1563
+   Metal5          583985         86947           14.89%             4 /  1 / 1031
+   Total          1769584        477943           27.01%             9 /  7 / 2810
+
+Most of it lies across feeder 0's west SRAM (x 250 to 466 um, y 1,250 to
+1,700 um). Cells of the west column, the interpolator among them, were
+placed just east of that SRAM, so their nets cross it, and over the SRAM the
+1,274 via stacks from the TopMetal1 straps to its Metal4 stripes leave few
+Metal5 tracks. The route was let run with the congestion allowed, and its
+result was not reached when this record was written. The fix belongs in the
+floorplan: a placement region that keeps the west column's logic west of
+the first SRAM pair, or fewer strap vias over the SRAMs.

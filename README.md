@@ -58,8 +58,12 @@ Open, in the order of the work:
   path, for which the ECO stage on the routed database stops with a router
   error (DRT-1010), so the fix is a register after the centre multiplexers in
   the RTL or a working ECO;
-- the top's scan chains, clock tree, routing, fill, GDS and its whole
-  `signoff run`;
+- the top's routing, fill, GDS and its whole `signoff run`. Its scan
+  chains (1,596, 1,593 and 54 flops) and clock trees are built; global
+  routing leaves an overflow of 2,810, most of it across feeder 0's west
+  SRAM, where logic of the west column was placed east of the SRAM and its
+  nets cross the SRAM's strap vias, so the west column needs a placement
+  region or the strap vias over the SRAMs must thin out;
 - the project's own checks that the sign-off command does not make and that
   need a routed layout: the scan shift simulation, flat timing across the
   hierarchy, idle against full-load power, and IR drop against the split
@@ -94,7 +98,9 @@ platform views from `$FLOW_HOME/platforms/ihp-sg13g2`.
 |---|---|
 | `make ci` | the test command: lock, both testbenches with mutants, model tests, the tile through global placement with the flow gate, the early sign-off of both levels and the floorplan check; ends with `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through placement, one script per stage, each saving a database under `build/` |
-| `make tile-abstract` | the tile's LEF and Liberty at each corner for the top |
+| `make tile-abstract` | the placed tile's LEF and Liberty at each corner, under `build/tile/abstract`, for the top's early stages and CI |
+| `make tile-gds`, `make top-gds` | a level through scan, clock tree, routing, fill and GDS (the top needs the routed tile) |
+| `make signoff` | every level from the sources to GDS, both sign-off runs and the project's own checks |
 | `signoff run signoff/rsmp_tile.toml` | the sign-off of a level (the same for `rsmp_top`) |
 
 A stage is redone when the content of its inputs changes, not their dates.
