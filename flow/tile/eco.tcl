@@ -1,11 +1,13 @@
 source $::env(FLOW_DIR)/common/openroad.tcl
 source $::env(FLOW_DIR)/tile/report.tcl
+source $::env(FLOW_DIR)/tile/parasitics.tcl
 
 set build $::env(BUILD_DIR)
 read_db $build/5_3_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/tile/timing.tcl
-read_spef $build/5_3_route.spef
+read_corners $build/5_3_route
+report_stage 5_4_eco_start
 set block [ord::get_db_block]
 
 proc cell_list {} {
@@ -14,11 +16,13 @@ proc cell_list {} {
 set cells_before [cell_list]
 
 # timing repair
-# the resizer times untouched nets by the extracted parasitics and estimates the ones that it changes from global
-# routes; repair_design is left out, because the only fanout over 8 after routing is on nets that carry an antenna
-# diode, which the limit does not count
+# the parasitics come from the route stage's extraction, because extracting in this session would rewrite the wires
+# into a form that the detailed router refuses (DRT-1010); the resizer times untouched nets by them and estimates the
+# nets that it changes from global routes
+# repair_design is left out, because the only fanout over 8 after routing is on nets that carry an antenna diode,
+# which the limit does not count
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -repair_tns 100
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100
 
 if {[cell_list] ne $cells_before} {
   detailed_placement

@@ -23,11 +23,11 @@ commit of this table is given at its end.
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile routed and extracted: -0.240 ns at max RC on 8 endpoints of the line setup path (+3.31 ns typical, +4.37 ns fast); top +0.053 ns placed with ideal clocks | S1, P7 | tile missed by 0.24 ns, listed; top open |
-| hold | 50 ps uncertainty, slow and fast corners | tile +0.125 ns slow, +0.008 ns fast, routed and extracted; top -0.43 ns at the SRAM inputs before its clock tree | S1, P7 | tile met; top open |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.125 ns slow, +0.008 ns fast, routed and extracted; top +0.135 ns slow and +0.047 ns fast after its clock tree, before routing | S1, Top placement record | tile met; top open |
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
 | scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; flow gate passes in shift | P6 | met in constraints |
 | port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; early sign-off `sdc` 21 of 21 | early sign-off of P5 | met in constraints |
-| modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop (3,821 a tile, 3,243 at the top); the tile's two chains stitched and shifted intact at `HTAPS = 6`; the top's chains not yet stitched | P6, P7, own checks | open (top chains) |
+| modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop (3,821 a tile, 3,243 at the top); the tile's two chains stitched and shifted intact at `HTAPS = 6`; the top's three chains stitched (1,596, 1,593 and 54 flops), not yet shifted | P6, P7, own checks | open (top shift simulation) |
 | flops behind clock gates | at least 95% | 98.9% of 18,527 flops in the synthesized netlists of four tiles and the top (`make check-gating`) | synthesis at b17368d | met before scan and clock tree |
 | idle power | at most 15% of full load (standard cells) | 7.6% (3.53 of 46.41 mW), estimate on a synthesized netlist at the typical corner without parasitics (`scripts/idle_power.py`) | synthesis at b17368d | estimate; final netlist open |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.036% (0.44 mV); top not analysed | S1 | tile met; top open |
