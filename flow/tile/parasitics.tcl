@@ -1,0 +1,32 @@
+# rc corners
+# the extraction rules are nominal, so the slow corner is timed with resistance and capacitance 12% over them and the
+# fast corner 12% under, a little beyond the spread of the kit's own extraction corners
+set rc_scales {slow 1.12 typ 1.0 fast 0.88}
+
+proc extract_corners {stem} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $stem.spef
+
+  set file [open $stem.spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} $::rc_scales {
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    set scaled [regsub -line {^\*R_UNIT 1 OHM$} $scaled "*R_UNIT $scale OHM"]
+    set file [open ${stem}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+}
+
+proc read_corners {stem} {
+  set scenes [sta::scenes]
+  if {[llength $scenes] == 1} {
+    read_spef ${stem}_$::env(CORNERS).spef
+    return
+  }
+  foreach corner $scenes {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
