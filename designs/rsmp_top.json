@@ -112,7 +112,7 @@
   },
   "goal": {
     "figure": "bench_line_cycles",
-    "claimed": 512
+    "claimed": 513
   },
   "lineage": {
     "kind": "own",
