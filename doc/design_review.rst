@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began,
-and again later by a second reading of the plan. Each finding below was
+The compass-rsmp architecture was reviewed against the compass-rsmp
+statement of work before design work began, and again later by a second
+reading of the architecture. Each finding below was
 worked through as a concrete case. The table gives the fix that the
 architecture or the specification now contains and the testbench run or flow
 run that covers it. Runs are named as in the testbench's plusargs.

@@ -337,8 +337,8 @@ pops 31 columns for every 32 that arrive, so by the end of a line it holds
 feeder (output register, tile input register, vertical filter, credit
 return and the feeder's credit register) keeps about 10 more in flight. With
 fewer than 30 entries the feeder runs out of credits before the line ends,
-and every such line takes longer than 512 cycles. The plan's estimate of
-about 12 entries covered only the credit loop.
+and every such line takes longer than 512 cycles. The architecture's first
+estimate of about 12 entries covered only the credit loop.
 
 A line's parameter header must reach the tile before the line's first
 column, and the first column may follow it in the next cycle. The tile

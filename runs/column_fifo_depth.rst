@@ -2,7 +2,7 @@ Column FIFO depth
 =================
 
 The tile bench measured 516 cycles of column-bus time for a strip line at a
-slope of -1/32 with the plan's column FIFO of 16 entries. At a negative slope
+slope of -1/32 with a column FIFO of 16 entries. At a negative slope
 the tile pops fewer columns than arrive, so the FIFO fills, the feeder runs
 out of credits, and the line cannot be recovered within its 512 cycles. An
 idealized tile with the shortest credit loop still needed 513.

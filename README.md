@@ -112,7 +112,7 @@ A stage is redone when the content of its inputs changes, not their dates.
   throughput, latency, clocking, resets and floorplan.
 - `doc/interface.rst`: ports, registers, bus formats, reset behaviour and
   what happens where requests meet.
-- `doc/design_review.rst`: the review of the plan and where each finding is
+- `doc/design_review.rst`: the review of the architecture and where each finding is
   tested.
 - `runs/`: the table of flow runs and a record of each run that decided
   something.
