@@ -13,7 +13,8 @@ The design is **not signed off**. The RTL of both levels is complete at full
 size and passes its testbenches, and both levels are placed on the designed
 floorplan. The tile is routed, streamed to GDS and through a whole sign-off
 run, which passes every check but setup at the slow corner (-0.240 ns). The
-top's clock tree, routing and GDS are the work in progress (see Status).
+top's scan chains and clock trees are built, and its routing, GDS and
+sign-off run are the work in progress (see Status).
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ commit of this table is given at its end.
 | TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest | P5 | met |
 | latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | bench | met |
 | throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | largest line spacing 513, mean 512 (top bench `test=workload`); every tile line within 1/32 in 512 (tile bench) | bench | missed by one cycle, listed |
-| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | synthesized 23,039 a tile at `HTAPS = 4` and 13,021 at the top, buffers and ties aside; placed 26,875 a tile and 17,904 at the top | P6, P7 | planned size corrected in the specification |
+| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | synthesized 23,039 a tile at `HTAPS = 4` and 13,021 at the top, buffers and ties aside; placed 26,875 a tile (28,744 after routing) and 17,904 at the top | P6, S1, P7 | planned size corrected in the specification |
 
 The table was last brought up to date at commit 68fff04, with the figures of the runs named (runs/runs.rst gives each run's commit).
 
@@ -49,7 +50,8 @@ The table was last brought up to date at commit 68fff04, with the figures of the
 Both levels' RTL is complete at full size, `HTAPS` is 4, and the RTL of both
 levels passes its testbench under `signoff run --only lock,design,bench`
 (tile: 12 runs, top: 10 runs, every pixel checked against the reference
-model in `model/`). The tile's mutants pass (27 of 30 and 18 of 20). Both
+model in `model/`), and both benches catch enough mutants (tile 27 of 30
+and 18 of 20, top 26 of 30 and 19 of 20). Both
 levels are placed on the designed floorplan within the period.
 
 Open, in the order of the work:
