@@ -109,7 +109,7 @@ the clock tree. Area is standard-cell area after the stage.
      -
      - Tile detailed routing
    * - S1
-     - (this commit)
+     - 68fff04
      - tile, HTAPS 4
      - routed, GDS, whole sign-off
      - -0.240 / -1.02 (slow, max RC)

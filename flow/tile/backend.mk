@@ -1,6 +1,6 @@
 KIT := $(PDK_ROOT)/ihp-sg13g2
 TILE_REPAIR_ENV := $(TILE_ENV) CORNERS="slow fast"
-TILE_BACKEND := flow/tile/timing.tcl flow/tile/report.tcl $(TILE_SDC) $(COMMON)
+TILE_BACKEND := flow/tile/timing.tcl flow/tile/report.tcl flow/tile/parasitics.tcl $(TILE_SDC) $(COMMON)
 
 .PHONY: tile-scan tile-cts tile-route tile-eco tile-fill tile-final tile-gds tile-views tile-signoff
 tile-scan: $(TILE)/5_1_scan.odb
@@ -51,7 +51,9 @@ $(TILE)/5_5_fill.odb: $(TILE)/fill.stamp
 $(TILE)/final.stamp: FORCE | $(TILE)/5_5_fill.odb
 	$(call stamp,$(TILE)/5_5_fill.odb flow/tile/final.tcl $(TILE_BACKEND),threads=$(THREADS))
 
-$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE)/rsmp_tile.lef &: $(TILE)/final.stamp
+TILE_FINAL := $(addprefix $(TILE)/,6_final.odb 6_final.def 6_final.v 6_final.spef rsmp_tile.lef) \
+  $(foreach corner,$(TILE_CORNERS),$(TILE)/6_final_$(corner).spef)
+$(TILE_FINAL) &: $(TILE)/final.stamp
 	$(TILE_REPAIR_ENV) $(OPENROAD) flow/tile/final.tcl 2>&1 | tee $(TILE)/6_final.log
 
 # stream
@@ -62,7 +64,7 @@ $(TILE)/6_final.gds: $(TILE)/6_final.def flow/tile/stream.py
 	  -rd cells_gds=$(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds 2>&1 | tee $(TILE)/6_stream.log
 
 # timing views, one corner a session, since with several loaded every view gets the slow clock-to-output
-$(TILE)/rsmp_tile_%.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/tile/liberty.tcl $(TILE_BACKEND)
+$(TILE)/rsmp_tile_%.lib: $(TILE)/6_final.odb $(TILE)/6_final_%.spef flow/tile/liberty.tcl $(TILE_BACKEND)
 	$(TILE_ENV) CORNERS=$* $(OPENROAD) flow/tile/liberty.tcl 2>&1 | tee $(TILE)/6_liberty_$*.log
 
 # sign-off of the tile

@@ -18,11 +18,16 @@ set cells_before [cell_list]
 # timing repair
 # the parasitics come from the route stage's extraction, because extracting in this session would rewrite the wires
 # into a form that the detailed router refuses (DRT-1010); the resizer times untouched nets by them and estimates the
-# nets that it changes from global routes
+# nets that it changes from global routes, which it needs for every net, so the design is routed globally once more
 # repair_design is left out, because the only fanout over 8 after routing is on nets that carry an antenna diode,
 # which the limit does not count
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+global_route -congestion_report_file $build/5_4_congestion_start.rpt
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
+repair_timing -hold -hold_margin 0.03
 
 if {[cell_list] ne $cells_before} {
   detailed_placement

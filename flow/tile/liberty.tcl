@@ -1,11 +1,12 @@
 set writing_abstract 1
 source $::env(FLOW_DIR)/common/openroad.tcl
+source $::env(FLOW_DIR)/tile/parasitics.tcl
 
 set build $::env(BUILD_DIR)
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/tile/timing.tcl
-read_spef $build/6_final.spef
+read_corners $build/6_final
 
 # the top adds its own source latency, so the model holds only the tile's insertion delay
 set_clock_latency -source 0 [all_clocks]

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/openroad.tcl
 source $::env(FLOW_DIR)/tile/report.tcl
+source $::env(FLOW_DIR)/tile/parasitics.tcl
 
 set build $::env(BUILD_DIR)
 read_db $build/5_2_cts.odb
@@ -55,8 +56,6 @@ write_db $build/5_3_route.odb
 
 # extracted timing
 # extraction rewrites the session's wires and drops the router's patches, so it comes after the database is written
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build/5_3_route.spef
-read_spef $build/5_3_route.spef
+extract_corners $build/5_3_route
+read_corners $build/5_3_route
 report_stage 5_3_route
