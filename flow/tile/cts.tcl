@@ -6,8 +6,8 @@ read_db $build/5_1_scan.odb
 source $::env(FLOW_DIR)/tile/timing.tcl
 
 # clock tree
-# the cell fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most; the clock gates are sinks of the
-# root tree, which keeps them a few levels from the root and leaves the gated flops' branches below them
+# the cell fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. The clock gates are sinks of
+# the root tree, so every gated flop's branch lies below its gate
 # the tree's nets keep the default spacing, because with double spacing on Metal2 every marker that the detailed
 # router could not clear at this density lay on a clock net
 clock_tree_synthesis \

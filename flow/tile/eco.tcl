@@ -16,17 +16,19 @@ proc cell_list {} {
 set cells_before [cell_list]
 
 # timing repair
-# the parasitics come from the route stage's extraction, because extracting in this session would rewrite the wires
-# into a form that the detailed router refuses (DRT-1010); the resizer times untouched nets by them and estimates the
-# nets that it changes from global routes, which it needs for every net, so the design is routed globally once more
-# repair_design is left out, because the only fanout over 8 after routing is on nets that carry an antenna diode,
-# which the limit does not count
+# the parasitics come from the route stage, because an extraction in this session rewrites the wires into a form that
+# the detailed router refuses (DRT-1010). The resizer estimates the nets that it changes from global routes, so the
+# design is routed globally once more
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 global_route -congestion_report_file $build/5_4_congestion_start.rpt
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
+
+# setup is repaired by sizing and pin swaps alone, since a buffering move on a routed net stops the resizer (RSZ-0074).
+# repair_design is left out, because the only fanout over 8 after routing is on nets with an antenna diode, which the
+# limit does not count
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.03
 
 if {[cell_list] ne $cells_before} {

@@ -1,6 +1,6 @@
 # rc corners
-# the extraction rules are nominal, so the slow corner is timed with resistance and capacitance 12% over them and the
-# fast corner 12% under, a little beyond the spread of the kit's own extraction corners
+# the extraction rules are nominal and the max and min RC corners lie about 11% from them, so the slow corner is timed
+# with resistance and capacitance 12% over the extracted values and the fast corner 12% under
 set rc_scales {slow 1.12 typ 1.0 fast 0.88}
 
 proc extract_corners {stem} {

@@ -8,8 +8,8 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/tile/timing.tcl
 
 # global routing
-# Metal2 carries most cell pin access, so its capacity is cut hardest to keep detailed routing short; the tile has no
-# Metal5, so Metal3 and Metal4 keep nearly all of theirs
+# Metal2 carries most of the pin access, so its capacity is cut hardest to keep detailed routing short. The tile has
+# no Metal5, so Metal3 and Metal4 keep nearly all of theirs
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
@@ -19,7 +19,9 @@ estimate_parasitics -global_routing
 report_stage 5_3_global_route
 
 # repair against the routed estimate
-repair_design
+# nets are held to 30% of the cell slew limit (0.75 ns), because long nets from weak gates passed the limit here and
+# then missed it after extraction (2.8 ns on a clock-gate enable) or cost the line setup path 0.8 ns in one gate
+repair_design -slew_margin 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_3_congestion_repair.rpt

@@ -43,8 +43,8 @@ foreach inst $flops {
 puts "scan: [llength $flops] flops, [dict size $second_stages] synchronizer pairs kept in order"
 
 # chain order
-# chain 0 takes the west half of the flops and chain 1 the east half; each runs south down the outer column of its half
-# and north up the inner one, snaking east and west in bands of six rows
+# chain 0 takes the west half of the flops and chain 1 the east half. Each runs south down the outer column of its
+# half and north up the inner one, snaking east and west in bands of six rows
 set band [expr {6 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set x_values {}
 foreach inst $located {

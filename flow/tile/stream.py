@@ -15,8 +15,8 @@ layout.read(design, options)
 top_index = layout.cell(top).cell_index()
 
 # cell views
-# the DEF reader builds every standard cell from its LEF, so those cells are emptied and refilled from the kit's GDS;
-# the vias that the reader makes (VIA_*) are drawn geometry and stay
+# the DEF reader builds every standard cell from its LEF, so those cells are emptied and refilled from the kit's GDS,
+# while the vias that the reader makes (VIA_*) are drawn geometry and stay
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
