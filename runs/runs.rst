@@ -118,6 +118,16 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 511,516
      - First whole sign-off of the tile
+   * - S2
+     - (landing commit)
+     - tile, HTAPS 4
+     - routed, ECO, GDS, whole sign-off
+     - +0.132 / 0 (slow, max RC)
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 511,757
+     - First whole sign-off of the tile
 
 Testbench runs that decided something are recorded as Column FIFO depth and
 Line spacing in the workload.

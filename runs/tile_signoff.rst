@@ -59,3 +59,57 @@ buffers took the names of the nets that they drive, and Yosys rejected the
 final netlist (``Cannot add cell ... because a signal with the same name was
 already created``), so the final stage now renames such instances. The final
 stage's power report needed a corner with two corners loaded (STA-0103).
+
+Second run
+----------
+
+Two causes were found on the first run's reports. Long nets on weak gates
+stayed under the 2.5 ns slew limit in the global-route estimate, so nothing
+buffered them, and after extraction one ``o21ai_1`` cost the ``dx_slope``
+path 0.96 ns while a ``nor4_1`` clock-gate enable reached 2.8 ns. Global
+routing now runs ``repair_design -slew_margin 70``, and setup after routing
+went from -0.164 ns to +0.017 ns at max RC. The ECO stopped with DRT-1010
+because extracting in the same session rewrites the wires and drops the
+router's patches; extraction now runs in the route stage after the database
+is written, and the ECO reads those parasitics and repairs setup by sizing
+and pin swaps (8 cells resized, 181 reroute markers cleared). The clock tree
+is built without a non-default rule, after the first placement's routing
+stuck at 6 violations on double-spaced clock nets, and the split buffers of
+the tree now have names of their own.
+
+.. code-block:: none
+
+   PASS slack, electrical, drc, lvs, routing, antenna, gatesim, crossings, ir
+   setup +0.132 ns slow, hold +0.063 ns fast, clock skew 0.32 ns, IR drop 0.037%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S1
+     - S2
+   * - setup slack, slow (ns)
+     - -0.240
+     - +0.132
+   * - hold slack, fast (ns)
+     - +0.008
+     - +0.063
+   * - cell area (um2)
+     - 511,516
+     - 511,757
+   * - placed cells
+     - 28,744
+     - 28,757
+   * - power in the tile bench's workload (mW)
+     - 14.2
+     - 14.2
+
+The comments of four back-end scripts were edited after this run, which
+changes their content stamps, so the next build redoes the tile from scan;
+that rebuild was not run.
+
+With the pending row removed, a recording run of the same database gave:
+
+.. code-block:: none
+
+   SIGNOFF PASS rsmp_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record

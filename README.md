@@ -11,8 +11,9 @@ tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
 The design is **not signed off**. The RTL of both levels is complete at full
 size and passes its testbenches, and both levels are placed on the designed
-floorplan. The tile is routed, streamed to GDS and through a whole sign-off
-run, which passes every check but setup at the slow corner (-0.240 ns). The
+floorplan. The tile is routed, streamed to GDS and gives **SIGNOFF PASS** in a whole
+sign-off run (setup +0.132 ns at the slow corner, hold +0.063 ns at the fast
+one). The
 top's scan chains and clock trees are built, and its routing, GDS and
 sign-off run are the work in progress (see Status).
 
@@ -23,8 +24,8 @@ commit of this table is given at its end.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile routed and extracted: -0.240 ns at max RC on 8 endpoints of the line setup path (+3.31 ns typical, +4.37 ns fast); top +0.053 ns placed with ideal clocks | S1, P7 | tile missed by 0.24 ns, listed; top open |
-| hold | 50 ps uncertainty, slow and fast corners | tile +0.125 ns slow, +0.008 ns fast, routed and extracted; top +0.135 ns slow and +0.047 ns fast after its clock tree, before routing | S1, Top placement record | tile met; top open |
+| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile routed and extracted: +0.132 ns at max RC; top +0.053 ns placed with ideal clocks | S2, P7 | tile met; top open |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.063 ns fast, routed and extracted; top +0.135 ns slow and +0.047 ns fast after its clock tree, before routing | S2, Top placement record | tile met; top open |
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
 | scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; flow gate passes in shift | P6 | met in constraints |
 | port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; early sign-off `sdc` 21 of 21 | early sign-off of P5 | met in constraints |
@@ -56,10 +57,6 @@ levels are placed on the designed floorplan within the period.
 
 Open, in the order of the work:
 
-- the tile's setup miss of 0.240 ns on the parameter store's line setup
-  path, for which the ECO stage on the routed database stops with a router
-  error (DRT-1010), so the fix is a register after the centre multiplexers in
-  the RTL or a working ECO;
 - the top's routing, fill, GDS and its whole `signoff run`. Its scan
   chains (1,596, 1,593 and 54 flops) and clock trees are built; global
   routing leaves an overflow of 2,810, most of it across feeder 0's west
