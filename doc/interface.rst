@@ -403,7 +403,9 @@ offset definition gives. The tile holds the parameters of two lines.
 
 After ``rst_n`` is released, ``prm_ready``, ``col_credit`` and ``pix_valid``
 stay low for two cycles while the tile's reset synchronizer releases, and
-parameters may be offered from the first cycle. The coefficient bus has no
+parameters may be offered from the first cycle. With ``test_mode`` high the
+synchronizer is bypassed, and ``prm_ready`` rises at the first ``clk`` edge
+after the release. The coefficient bus has no
 handshake, so it must not be used until 4 cycles after ``rst_n`` is released. A
 coefficient write reaches the table at the end of the cycle after it is
 applied at the port.

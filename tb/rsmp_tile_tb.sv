@@ -58,12 +58,13 @@ module rsmp_tile_tb;
   logic [9:0] pix_data;
   logic pix_valid;
   logic pix_ready = 1'b0;
+  logic test_mode = 1'b0;
   logic [1:0] scan_out;
 
   rsmp_tile dut (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      (2'b00),
     .scan_out     (scan_out),
@@ -479,7 +480,7 @@ module rsmp_tile_tb;
   int release_cycles = 0;
 
   always @(posedge clk) begin
-    if (judge_outputs && (!rst_n || release_cycles < 2)) begin
+    if (judge_outputs && (!rst_n || release_cycles < 2 && !test_mode)) begin
       if (pix_valid || col_credit || prm_ready)
         fail($sformatf("tile active in reset or in the two cycles after it: pix_valid %b, col_credit %b, prm_ready %b",
                        pix_valid, col_credit, prm_ready));
@@ -643,10 +644,20 @@ module rsmp_tile_tb;
       @(negedge clk);
   endtask
 
-  task automatic restart_after_reset();
+  task automatic restart_after_reset(bit test = 1'b0);
     stop_traffic();
+    test_mode = test;
     apply_reset(RESET_CYCLES);
     coef_reset_expected();
+
+    // in test mode the reset synchronizer is bypassed, so the tile leaves reset at the first edge
+    if (test) begin
+      @(negedge clk);
+      if (prm_ready !== 1'b1)
+        fail("prm_ready low one cycle after a release in test mode");
+      repeat (2) @(negedge clk);
+      test_mode = 1'b0;
+    end
 
     // parameters are offered in the first cycle after the release. the coefficient bus
     // has no handshake, so it waits until the tile's synchronizer has released.
@@ -832,7 +843,7 @@ module rsmp_tile_tb;
       restart_after_reset();
 
       wait_for_pixels(line_count / 2, STRIP_PIXELS - 3);
-      restart_after_reset();
+      restart_after_reset(1'b1);
 
       while (param_index != 3 * PARAM_WORDS + 5)
         @(negedge clk);
