@@ -292,6 +292,10 @@ design needs new swaths on both streams, starting with their ``sof``. After
 ``cfg_rst_n`` alone, traffic continues undisturbed, and the control registers
 keep their values.
 
+With ``test_mode`` high both reset synchronizers are bypassed, so each reset
+acts on its own domain directly, and ``ref_ready`` and ``ofs_ready`` rise two
+``clk`` cycles sooner after a release than in func mode.
+
 A write of a register by the ``clk`` side is never partial: either the whole
 write happens once, or nothing changes.
 

@@ -414,10 +414,26 @@
                      other, other_value & other_mask, address, delay));
   endtask
 
+  // clk cycles from a release of both resets until both streams are ready
+  task automatic stream_opening(input bit test, output int cycles);
+    @(negedge clk);
+    test_mode = test;
+    pulse_resets(1'b1, 1'b1);
+    cycles = 0;
+    do begin
+      @(posedge strobe);
+      cycles = cycles + 1;
+    end while (!(ref_ready && ofs_ready) && cycles < RESET_CYCLES);
+    wait_cycles(8);
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_reset_crossing();
     int iteration;
     longint started;
     int duration;
+    int func_cycles;
+    int test_cycles;
     start_up();
 
     // the sweep covers every clk cycle of one write and two more
@@ -442,6 +458,15 @@
     check_register(COEF_TILE, 32'h3, 0);
     check_register(coef_address(38), 32'h3FF, {22'h0, default_entry(38)});
     check_status(3'b000);
+
+    // in test mode the reset synchronizers are bypassed, so the streams open two cycles sooner
+    stream_opening(1'b0, func_cycles);
+    stream_opening(1'b1, test_cycles);
+    $display("streams ready %0d clk cycles after a release, %0d in test mode", func_cycles, test_cycles);
+    if (test_cycles != func_cycles - 2)
+      fail($sformatf("streams ready %0d cycles after a release in test mode, %0d in func", test_cycles,
+                     func_cycles));
+    check_register(SWATH_LINES, 32'hFFF, SWATH_LINES_RESET);
   endtask
 
   task automatic run_test();
