@@ -76,6 +76,7 @@
       "tests/cases/offsets.hex",
       "tests/cases/spread.hex",
       "tests/cases/backpressure.hex",
+      "tests/cases/write_through.hex",
       "tests/cases/registers.hex",
       "tests/cases/random.hex",
       "tests/cases/idle.hex",
@@ -87,6 +88,7 @@
       "+test=offsets",
       "+test=spread",
       "+test=backpressure",
+      "+test=write_through",
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2 +ofs_delay=20000",

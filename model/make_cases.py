@@ -216,6 +216,14 @@ def backpressure(rng, htaps):
     return [entries], [swath]
 
 
+def write_through(rng, htaps):
+    """dy within one integer, so that the writer may run two lines past the read rule."""
+    entries = lanczos_entries(htaps)
+    swath = SwathCase(24, NOISE, 0x9B05688C, [walk(rng, -2.0, 2.0, 384)],
+                      [walk(rng, 0.1, 0.9, 128)], 0)
+    return [entries], [swath]
+
+
 def registers(rng, htaps):
     """The second swath also carries the high end of the offset range."""
     default = model.default_entries(htaps)
@@ -267,6 +275,7 @@ RUNS = {
     "offsets": offsets,
     "spread": spread,
     "backpressure": backpressure,
+    "write_through": write_through,
     "registers": registers,
     "random": random_run,
     "idle": idle,

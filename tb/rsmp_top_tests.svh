@@ -118,6 +118,27 @@
     check_status(clamped_status(0, swath_count - 1));
   endtask
 
+  // pix_ready held low lets the writer run two lines past the read rule. a throttled reference
+  // stream then lets the reads catch up with the writes, so that some reads meet the write on
+  // their column and take the write-through
+  task automatic test_write_through();
+    start_up();
+    play(0, swath_count - 1);
+    step = "first pixel";
+    while (lane_count[0] == 0)
+      @(negedge clk);
+    for (int round = 0; round < 3; round++) begin
+      ready_percent = 0;
+      wait_cycles(2000);
+      ready_percent = 100;
+      ref_stall_percent = 25;
+      wait_cycles(6000);
+      ref_stall_percent = 0;
+    end
+    wait_output();
+    check_status(clamped_status(0, swath_count - 1));
+  endtask
+
   // register interface, swath framing and coefficient updates
 
   task automatic check_unmapped();
@@ -475,6 +496,7 @@
       "offsets": test_swaths();
       "spread": test_spread();
       "backpressure": test_backpressure();
+      "write_through": test_write_through();
       "registers": test_registers();
       "random": test_random();
       "idle": test_idle();
