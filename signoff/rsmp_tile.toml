@@ -42,3 +42,13 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[coverage.exclude]]
+module = "rsmp_tile_params"
+text = ["assign setup_next = setup_base == 4'(LAST_CENTRE)"]
+reason = "the line setup reads the last centre only for a span beyond it, and no legal header gives one, because with u0 at 48, -48, -16 or -112 and the first column at 22 or less every span ends before centre p0 + 3"
+
+[[coverage.exclude]]
+module = "rsmp_tile_segment"
+text = ["next_index <= load_index == 4'(LAST_CENTRE)"]
+reason = "a walker is loaded at centre index 3 or lower, because with u0 at 48, -48, -16 or -112 and the first column at 22 or less every span ends before centre p0 + 3"

@@ -54,3 +54,23 @@ reason = "in shift the reset synchronizers are bypassed and both resets are held
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+[[coverage.exclude]]
+module = "rsmp_tile_params"
+text = ["assign setup_next = setup_base == 4'(LAST_CENTRE)"]
+reason = "the line setup reads the last centre only for a span beyond it, and the interpolator never gives one, because with u0 at 48, -48, -16 or -112 and the first column at 22 or less every span ends before centre p0 + 3"
+
+[[coverage.exclude]]
+module = "rsmp_tile_segment"
+text = ["next_index <= load_index == 4'(LAST_CENTRE)"]
+reason = "a walker is loaded at centre index 3 or lower, because with u0 at 48, -48, -16 or -112 and the first column at 22 or less every span ends before centre p0 + 3"
+
+[[coverage.exclude]]
+module = "rsmp_interp"
+text = ["if (rows_held != 2'd0) begin", "if (rows_ready) begin", "if (load_item) begin"]
+reason = "in IDLE, ROWS and HANDOVER the centre pipeline is empty and no read is granted, so the sequence clock gate opens only when the tested condition holds, and the else arms are never clocked"
+
+[[coverage.exclude]]
+module = "rsmp_interp"
+text = ["default: begin"]
+reason = "the sequencer assigns only its six named states, so codes 6 and 7 never occur"
