@@ -129,5 +129,5 @@ the clock tree. Area is standard-cell area after the stage.
      - 511,757
      - First whole sign-off of the tile
 
-Testbench runs that decided something are recorded as Column FIFO depth and
-Line spacing in the workload.
+Testbench runs that decided something are recorded as Column FIFO depth,
+Line spacing in the workload, and Coverage of both benches.

@@ -50,9 +50,12 @@ The table was last brought up to date at commit 68fff04, with the figures of the
 
 Both levels' RTL is complete at full size, `HTAPS` is 4, and the RTL of both
 levels passes its testbench under `signoff run --only lock,design,bench`
-(tile: 12 runs, top: 10 runs, every pixel checked against the reference
+(tile: 12 runs, top: 11 runs, every pixel checked against the reference
 model in `model/`), and both benches catch enough mutants (tile 27 of 30
-and 18 of 20, top 26 of 30 and 19 of 20). Both
+and 18 of 20, top 26 of 30 and 19 of 20). Under `--only coverage` the
+benches reach 100% of the lines and branches at both levels. The code that
+no legal input reaches is excluded in the sign-off configurations, each
+exclusion with its reason, and coverage joins CI at the RTL freeze. Both
 levels are placed on the designed floorplan within the period.
 
 Open, in the order of the work:
@@ -77,8 +80,9 @@ Weaknesses found and not yet resolved:
 - A vertical drift of `dy` that raises `Dmax` faster than the writer's lead
   over the read rule holds a line back until the next input line arrives, so
   line spacings then exceed 512 cycles. The eight-line store cannot hide it.
-- The feeders' write-through path is never taken in the top bench, so its
-  only test is the feeder's own unit simulation during design.
+- The top bench cannot see whether a read takes the write-through, so only
+  the coverage data show that `test=write_through` takes it (63 times with
+  the reference stalls of its seed).
 - Global placement of the top diverges below about 20% overflow for a reason
   not yet found, so it stops at 30%.
 - The tile's surviving mutants sit in logic that no legal parameter header
