@@ -46,14 +46,19 @@ add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
 # Turned SRAMs have their Metal4 supply stripes running east to west, broken 47 to 53 um from the
 # pin edge (39 to 45 um on the offset store). The TopMetal1 straps that cross them are offset so
 # that none ends on a stripe end, and both nets cross every stripe.
+# The stripes are 4.42 um wide at a pitch of 8.84 um, so full via arrays from Metal4 to TopMetal1
+# put a Metal5 pad over half the height of each SRAM, and signals that cross the SRAMs east to west
+# on Metal5 had no track in whole rows of routing cells (global-route overflow 2,810, nearly all of it
+# at zero capacity over the SRAMs). One row of cuts at each crossing leaves most of each stripe's
+# height to Metal5 (overflow 134 on the same placement).
 define_pdn_grid -name feeder_sram -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE
 add_pdn_stripe -grid feeder_sram -layer TopMetal1 -width 4.0 -pitch 30.0 -offset 11.0
-add_pdn_connect -grid feeder_sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid feeder_sram -layers {Metal4 TopMetal1} -max_rows 1
 add_pdn_connect -grid feeder_sram -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name store_sram -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist -voltage_domains CORE
 add_pdn_stripe -grid store_sram -layer TopMetal1 -width 3.0 -pitch 12.0 -offset 2.0
-add_pdn_connect -grid store_sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid store_sram -layers {Metal4 TopMetal1} -max_rows 1
 add_pdn_connect -grid store_sram -layers {TopMetal1 TopMetal2}
 
 pdngen
