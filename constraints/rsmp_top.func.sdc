@@ -71,9 +71,19 @@ set_input_delay {*}$register -max 8.7 [get_ports cfg_rst_n]
 set_input_delay {*}$register -min 0.0 [get_ports cfg_rst_n]
 
 # Both resets assert asynchronously and are released through synchronizers. Each port is bounded
-# to one period of its own clock, input delay included, instead of recovery and removal.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
+# to one period of its own clock, input delay included, instead of recovery and removal. The input
+# delay counts from the mean clock arrival at the registers, which -ignore_clock_latency leaves in the
+# arrival, so the bound counts from that mean too: a release reaches every synchronizer within one
+# period of the edge at the registers after the one that launched it. Before the clock tree the mean
+# is 0. With two corners loaded, as in the flow's repair, the slow corner's mean serves both.
+proc reset_bound {clock period} {
+  if {[catch {mean_clock_arrival $clock} mean]} {
+    set mean [mean_clock_arrival $clock slow]
+  }
+  return [expr {$period + $mean}]
+}
+set_max_delay [reset_bound clk $clk_period] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [reset_bound cfg_clk $cfg_period] -ignore_clock_latency -from [get_ports cfg_rst_n]
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
