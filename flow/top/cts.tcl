@@ -172,6 +172,62 @@ dict for {macro pins} $macro_clocks {
 }
 detailed_placement
 
+# pixel lanes
+# The builder balanced the lanes' gated branches 0.5 to 0.9 ns after the mean, and their registers sit on the
+# pixel ports. The gates of each lane are taken off the tree and hung, eight at most to a buffer, on the
+# ungated net that brings their registers nearest the mean.
+proc gate_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend registers {*}[gate_registers [[$inst findITerm X] getNet]]
+    } elseif {[is_flop $inst]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+set buffer_delay 0.15
+for {set lane 0} {$lane < 4} {incr lane} {
+  set gates {}
+  set below {}
+  foreach gate [$block getInsts] {
+    if {![string match "u_pixel_out.u_lane$lane.*" [$gate getName]] || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set registers [gate_registers [[$gate findITerm GCLK] getNet]]
+    set arrival [expr {[tcl::mathop::+ {*}[lmap flop $registers {late_arrival $flop CLK}]] / [llength $registers]}]
+    lassign [centre [$gate getBBox]] x y
+    lappend gates [list $x $gate]
+    lappend below [expr {$arrival - [late_arrival $gate CLK]}]
+  }
+  set insertion [expr {[tcl::mathop::+ {*}$below] / [llength $below]}]
+  set gates [lsort -integer -index 0 $gates]
+  set groups [expr {([llength $gates] + 7) / 8}]
+  set size [expr {([llength $gates] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set pins {}
+    foreach member [lrange $gates [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set pin [[lindex $member 1] findITerm CLK]
+      $pin disconnect
+      lappend pins $pin
+    }
+    hang_on_tree [lindex $member 1] $pins [expr {$register_mean - $insertion - $buffer_delay}] 800 sg13g2_buf_8
+  }
+  dict set lane_gates $lane [lmap member $gates {lindex $member 1}]
+}
+detailed_placement
+
+estimate_parasitics -placement
+dict for {lane gates} $lane_gates {
+  set registers [concat {*}[lmap gate $gates {gate_registers [[$gate findITerm GCLK] getNet]}]]
+  set arrival [expr {[tcl::mathop::+ {*}[lmap flop $registers {late_arrival $flop CLK}]] / [llength $registers]}]
+  puts [format "cts: lane %d registers at %.3f ns, the mean of all registers at %.3f ns" $lane $arrival [mean_clock_arrival clk slow]]
+}
+
 # cfg_clk against clk
 # The two clocks are timed as one synchronous pair, but the register interface tree is far shallower, so delay
 # cells after the cfg_clk port bring its mean arrival to within half a cell of the core clock's.
@@ -217,7 +273,14 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # repair at the slow and fast corners
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  remove_rebuffer_chains
+  estimate_parasitics -placement
+}
+repair_timing -hold -hold_margin 0.05
 split_wide_nets SIGNAL sg13g2_buf_2
 detailed_placement
 optimize_mirroring

@@ -112,6 +112,36 @@ proc split_wide_nets {type master_name} {
 }
 set split_count 0
 
+# Setup repair can string dozens of single-load rebuffer cells into a delay line on a path that it then fails
+# to close (a chain of 42 buf_1 cells on the interpolator's dy_sum after the clock tree, 0.42 ns of the slack).
+# Every rebuffer cell that drives or is driven by another rebuffer cell is removed, and repair runs again.
+# remove_buffers strips every buffer when it is given no name, so it is called only with names found here.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set chained 0
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      set chained 1
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      set chained 1
+    }
+    if {$chained} { lappend names [$inst getName] }
+  }
+  puts "rebuffer chains: [llength $names] cells removed"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
 # The kit's extraction rules are nominal, so the slow corner reads the capacitance 12% higher and the fast
 # corner 12% lower, the spread of its other rule sets. extract_parasitics drops the router's patches from the
 # database, so the database must be written first.
