@@ -145,10 +145,10 @@ ci-lock:
 	signoff lock
 
 ci-bench-tile:
-	$(SIGNOFF) signoff/rsmp_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tile
+	$(SIGNOFF) signoff/rsmp_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tile
 
 ci-bench-top:
-	$(SIGNOFF) signoff/rsmp_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/
