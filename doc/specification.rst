@@ -489,8 +489,8 @@ about 62%.
      - 200.16 + 802.08 i
      - 200.16, 1,002.24, 1,804.32, 2,606.40 um
    * - tile y
-     - three core rows and an 8-row south strip for the pixel lanes
-     - 41.58 um
+     - three core rows and a 14-row south strip for the pixel lanes
+     - 64.26 um
    * - band
      - between the tiles and the SRAMs
      - 80 um
@@ -498,7 +498,7 @@ about 62%.
      - 200 + 4 x 772.32 + 3 x 30 + 40, rounded up
      - 3,420 um
    * - die height
-     - tile top, band, 685.49 um of SRAM and a 40 um margin, rounded up
+     - tile top, band, 685.49 um of SRAM and a 17.5 um margin, rounded up
      - 1,798 um (1.90 to 1)
    * - SRAM pairs
      - centred over their tiles; west SRAM pins face east, east SRAM pins
@@ -519,11 +519,20 @@ the row level with the SRAM pin, just outside a 14 um keep-out along the pin
 edge, because the SRAM's clock-to-output of 6.6 ns at the slow corner leaves
 about 1.3 ns of the period. Every SRAM output then reaches its register
 within about 50 um. The channels between SRAM pairs are placement blockages,
-and a 4 um halo keeps cells off every macro edge.
+and a 4 um halo keeps cells off every macro edge. The sliver west of the
+offset store and the rows north of the SRAMs are blockages too, because a
+cell there reaches the rest of the die only round the ends of the macros.
+
+The south strip carries each lane's skid FIFO and pin register along
+Metal3 and Metal5, and is 14 rows deep for their east-west wiring. The
+north margin only keeps the SRAMs clear of the core edge, since the ring
+runs on TopMetal1 and TopMetal2 above the SRAMs' layers.
 
 The top's grid joins the tiles' Metal4 straps with Metal5 straps at a
 20.16 um pitch, and the SRAMs' Metal4 supply stripes with TopMetal1 straps
-that cross them. The core straps are TopMetal1 and TopMetal2, 4 um at a 60 um
+that cross them. Each crossing over an SRAM has a single row of cuts, so
+that the Metal5 pads leave most of each stripe's width to signals that
+cross the SRAM. The core straps are TopMetal1 and TopMetal2, 4 um at a 60 um
 pitch, and every TopMetal2 line wider than 5 um keeps 5 um to a neighbour
 that runs beside it for more than 50 um.
 

@@ -259,7 +259,7 @@ for {set index 0} {$index < 4} {incr index} {
     if {$channel <= 0 || $channel > 30.0} { lappend problems [format "channel %.2f um west of u_tile%d" $channel $index] }
   }
 }
-if {[micron [expr {$bottom - [$die yMin]}]] > 45.0} { lappend problems [format "tiles %.1f um above the south edge" [micron [expr {$bottom - [$die yMin]}]]] }
+if {[micron [expr {$bottom - [$die yMin]}]] > 70.0} { lappend problems [format "tiles %.1f um above the south edge" [micron [expr {$bottom - [$die yMin]}]]] }
 report tile_row [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems {, }] : "four tiles level along the south, channels within 30 um"}]
 
 # Side of its own box on which a macro's signal pins lie, from the placed pins.

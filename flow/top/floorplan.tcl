@@ -40,21 +40,25 @@ lassign [master_size RM_IHPSG13_2P_512x32_c2_bm_bist] sram_length sram_depth
 lassign [master_size RM_IHPSG13_1P_64x64_c2_bm_bist] store_length
 set west_column 200.0
 set channel 30.0
-set margin 40.0
+set east_margin 40.0
+set north_margin 17.5
 set band 80.0
 set feeder_channel 240.0
 
-# Rows start eight rows below the tiles, so that the south strip holds the pixel lanes' registers
-# under the ring, and the tiles sit on a row boundary.
+# The south strip holds the pixel lanes under the ring, 14 rows deep, and the tiles sit on a row boundary.
+# With 8 rows the strip had too few east-west tracks for a lane's skid FIFO, and global routing sent lane nets
+# up the channels between the tiles and back along Metal5 over them (2.9 mm for a span of 470 um). The rows
+# come out of the north margin, which needs no more than the SRAMs' clearance from the core edge, because
+# the ring runs on TopMetal1 and TopMetal2 above the SRAMs' own layers.
 set row_height 3.78
 set site_width 0.48
 set core_bottom [expr {3 * $row_height}]
 set core_left [expr {21 * $site_width}]
-set tile_bottom [expr {$core_bottom + 8 * $row_height}]
+set tile_bottom [expr {$core_bottom + 14 * $row_height}]
 # the pitch is rounded down to the site, so that no channel grows past 30 um
 set tile_pitch [expr {floor(($tile_width + $channel) / $site_width) * $site_width}]
-set die_width [expr {ceil($west_column + 4 * $tile_width + 3 * $channel + $margin)}]
-set die_height [expr {ceil($tile_bottom + $tile_height + $band + $sram_length + $margin)}]
+set die_width [expr {ceil($west_column + 4 * $tile_width + 3 * $channel + $east_margin)}]
+set die_height [expr {ceil($tile_bottom + $tile_height + $band + $sram_length + $north_margin)}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom [expr {$die_width - $core_left}] [expr {$die_height - $core_bottom}]]
@@ -115,6 +119,13 @@ foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
   }
   odb::dbBlockage_create $block {*}[lmap value $blockage {expr {round($value * $dbu)}}]
 }
+# The slivers west of the offset store and north of the SRAM row reach the rest of the die only round
+# the ends of the macros, so a net between a cell there and one beside it was routed round the store,
+# 1.5 mm for a span of 90 um. Neither holds logic.
+set store_box [[$block findInst [get_full_name $store]] getBBox]
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$core xMin] [expr {[$store_box yMin] - round(4 * $dbu)}] [$store_box xMin] [$core yMax]
+odb::dbBlockage_create $block [$core xMin] [expr {[$store_box yMax] + round(4 * $dbu)}] [$core xMax] [$core yMax]
 for {set index 0} {$index < 3} {incr index} {
   set east [$block findInst [get_full_name [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *u_feeder${index}*east*]]]
   set west [$block findInst [get_full_name [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *u_feeder[expr {$index + 1}]*west*]]]
