@@ -9,19 +9,22 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
-# antenna diodes at the tiles
+# antenna protection at the tiles
 # The tile's abstract has no antenna areas, so check_antennas cannot see the gates behind its inputs or the
-# drivers behind its outputs. Each tile input gets a diode beside its pin, and each gate that a tile output
-# drives gets one beside it.
+# drivers behind its outputs. Each tile input gets a diode beside its pin. Each tile output gets a buffer beside
+# its pin, whose own diffusion then guards every gate of the top that the output reaches. A diode beside each of
+# those gates (169 of them) made the legalizer move cells of the dense strips by up to 226 um.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set halo [expr {round(6 * [$block getDbUnitsPerMicron])}]
 set diodes 0
-proc add_diode {net x y} {
-  set diode [odb::dbInst_create $::block $::diode_master tile_diode_$::diodes]
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  incr ::diodes
+set buffers 0
+proc beside_pin {tile iterm master} {
+  set pin [$iterm getBBox]
+  if {[$pin yMax] >= [[$tile getBBox] yMax]} {
+    return [list [$pin xMin] [expr {[[$tile getBBox] yMax] + $::halo}]]
+  }
+  return [list [$pin xMin] [expr {[[$tile getBBox] yMin] - $::halo - [$master getHeight]}]]
 }
 foreach tile [$block getInsts] {
   if {[[$tile getMaster] getName] ne "rsmp_tile"} continue
@@ -29,23 +32,34 @@ foreach tile [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$iterm isInputSignal]} {
-      set pin [$iterm getBBox]
-      if {[$pin yMax] >= [[$tile getBBox] yMax]} {
-        add_diode $net [$pin xMin] [expr {[[$tile getBBox] yMax] + $halo}]
-      } else {
-        add_diode $net [$pin xMin] [expr {[[$tile getBBox] yMin] - $halo - [$diode_master getHeight]}]
-      }
+      set diode [odb::dbInst_create $block $diode_master tile_diode_$diodes]
+      [$diode findITerm A] connect $net
+      $diode setLocation {*}[beside_pin $tile $iterm $diode_master]
+      $diode setPlacementStatus PLACED
+      incr diodes
       continue
     }
+    set name [$net getName]_tile_buffer
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set branch [odb::dbNet_create $block $name]
     foreach load [$net getITerms] {
-      set gate [$load getInst]
-      if {![$load isInputSignal] || [[$gate getMaster] isBlock]} continue
-      lassign [$gate getLocation] x y
-      add_diode $net $x $y
+      if {$load ne $iterm} {
+        $load disconnect
+        $load connect $branch
+      }
     }
+    foreach port [$net getBTerms] {
+      $port disconnect
+      $port connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}[beside_pin $tile $iterm $buffer_master]
+    $buffer setPlacementStatus PLACED
+    incr buffers
   }
 }
-puts "route: $diodes antenna diodes at the tiles"
+puts "route: $diodes antenna diodes and $buffers buffers at the tiles"
 # the south strip under the tiles is dense, so the legalizer may search further than its default
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
@@ -53,8 +67,8 @@ global_connect
 
 # global routing
 # The capacity cuts are smaller than at placement, because the SRAM supply vias leave Metal5 over each feeder
-# SRAM a fraction of its tracks and the feeder nets cross there. Some overflow remains over the west SRAM of
-# feeder 0 after 30 rounds, so it is left to the detailed router.
+# SRAM a fraction of its tracks and the feeder nets cross there. What overflow remains after 30 rounds is
+# left to the detailed router.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
@@ -68,23 +82,30 @@ estimate_parasitics -global_routing
 report_stage 5_3_global_route
 
 # repair against the routed estimate
-repair_design
+# Nets are held to 30% of the cell slew limit, as in the tile, because a buf_1 branch of the core reset tree
+# left at 3.7 ns after the first repair set the recovery of the far pixel lane 1.6 ns short.
+repair_design -slew_margin 70
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+# Rebuffer chains are not removed here, because remove_buffers on the globally routed database crashed the
+# session (signal 11).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 split_wide_nets SIGNAL sg13g2_buf_2
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_congestion_timing.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_3_global_route_repaired
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Each round reroutes the nets that it touched in the router's single-threaded maze stage, about six minutes
+# a round here, so two rounds are run before detailed routing and the rest is repaired on the final wires.
+repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 30
 check_placement -verbose
 global_connect
 

@@ -181,11 +181,23 @@ foreach chain $chains index {0 1 2} {
 }
 
 # legalization and repair
+# Repair can upsize a capture cell fixed at an SRAM pin onto its neighbour, so the fixed cells may move for the
+# last legalization and are fixed again after it.
 global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_design
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    lappend fixed_cells $inst
+  }
+}
 detailed_placement
+foreach inst $fixed_cells {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 global_connect
 
