@@ -33,7 +33,8 @@ if {$missed} {
   }
 
   global_route -start_incremental
-  repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -skip_buffer_removal
   split_wide_nets SIGNAL sg13g2_buf_2
   detailed_placement
   check_placement -verbose

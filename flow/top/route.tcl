@@ -91,9 +91,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 
 estimate_parasitics -global_routing
 # Rebuffer chains are not removed here, because remove_buffers on the globally routed database crashed the
-# session (signal 11).
+# session (signal 11). Hold is left to the repair on extracted parasitics: against this estimate, with clock
+# nets detoured round the band, it reported -3.96 ns and its repair ran 15 minutes without finishing.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 split_wide_nets SIGNAL sg13g2_buf_2
 detailed_placement -max_displacement {1000 200}
