@@ -461,6 +461,13 @@ asynchronously or stay static in a mode. The static IR-drop budget of 3% per
 rail is split as 1% inside the tile and 2% in the top grid, since the drops of
 the two levels add.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit b17368d. The first full pass
+through scan, clock trees, routing and sign-off called for no change to it.
+A later change needs a reason from a report, a review or a failing test.
+
 Floorplan
 ---------
 

@@ -131,3 +131,23 @@ the clock tree. Area is standard-cell area after the stage.
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, and Coverage of both benches.
+   * - S3
+     - de02096
+     - tile, HTAPS 4, rebuilt by make at 4 threads
+     - routed, ECO, GDS, whole sign-off
+     - +0.132 / 0 (slow, max RC)
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 511,757
+     - Coverage of both benches (the bench gained a test-mode release)
+   * - T3
+     - b8403ee
+     - top, final tile views, 14-row strip
+     - clock tree, global route repaired
+     - +0.087 after the tree; -2.53 / -20.1 at global route
+     - +0.036 slow, +0.042 fast after the tree; -3.96 at global route
+     - 1,073
+     - not run
+     -
+     - Top routing
