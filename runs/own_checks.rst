@@ -57,3 +57,15 @@ macros left out (0.003 mW idle, 43.8 mW at full load), and every one of the
 flat timing ran on the placed netlists without parasitics and failed, as it
 should before the clock tree, on hold at the SRAM inputs (library hold
 0.98 ns on the offset store's data).
+
+On the tile's final netlist (run S3, ``make check-scan-tile``) both chains
+shift intact:
+
+.. code-block:: none
+
+   chain 0: 1907 flops, 264 bits compared after 1907 shifts, 0 mismatches
+   chain 1: 1914 flops, 257 bits compared after 1914 shifts, 0 mismatches
+   PASS scan_shift rsmp_tile: 2 chains of 1907, 1914 flops shifted intact
+
+The top's scan shift, flat timing and idle power on final netlists wait for
+the top's routed database and have not been run.
