@@ -47,7 +47,9 @@ Antenna cells. A diode beside each gate that a tile output drives (169 of
 them) made the legalizer move strip cells by up to 226 um. Each tile output
 now gets one buffer beside its pin instead. Five rounds of antenna repair
 before detailed routing spent over 50 minutes in the router's single-threaded
-maze stage, so two are run there and the rest after detailed routing.
+maze stage on the 8-row floorplan. On T3 two rounds were tried, and the
+second alone ran over 50 minutes, so antennas are now repaired only on the
+detailed routes.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +88,7 @@ same database read -8.39 ns of hold and an overflow of 1,024, so the layer
 limit is not the cause. Hold repair against that estimate ran 15 minutes
 without finishing, and is left to the repair on extracted parasitics.
 
-Not done: detailed routing of T3 had not finished when this record was
-written, so no extracted figure, DRC count or sign-off result of the top
+Not done: T3 never reached detailed routing, and the rerun without antenna
+repair before it had not finished when this record was written, so no extracted figure, DRC count or sign-off result of the top
 exists yet. A wider band, which the floorplan does not give, is the next
 change to judge at global route.

@@ -103,9 +103,9 @@ estimate_parasitics -global_routing
 report_stage 5_3_global_route_repaired
 
 # antennas
-# Each round reroutes the nets that it touched in the router's single-threaded maze stage, about six minutes
-# a round here, so two rounds are run before detailed routing and the rest is repaired on the final wires.
-repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 30
+# Each round of antenna repair before detailed routing reroutes the nets that it touched in the router's
+# single-threaded maze stage: on the 14-row floorplan the second round ran over 50 minutes. Antennas are
+# repaired on the detailed routes instead.
 check_placement -verbose
 global_connect
 

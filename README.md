@@ -64,8 +64,10 @@ Open, in the order of the work:
 
 - the top's detailed routing, fill, GDS and its whole `signoff run`. The
   top is rebuilt by `make` through scan, its clock tree and global routing
-  on a floorplan with a 14-row south strip, and was in detailed routing when
-  this README was last brought up to date. At global route it leaves an
+  on a floorplan with a 14-row south strip. The routing stage had not
+  finished when this README was last brought up to date: antenna repair
+  before detailed routing ran over 50 minutes a round, and is now left to
+  the detailed routes. At global route it leaves an
   overflow of 1,073 and misses setup by 2.53 ns and hold by 3.96 ns against
   the router's estimate, because clock and lane nets are detoured round the
   crowded band between the tiles and the SRAMs (record: `runs/top_routing.rst`);
