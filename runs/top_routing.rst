@@ -88,7 +88,11 @@ same database read -8.39 ns of hold and an overflow of 1,024, so the layer
 limit is not the cause. Hold repair against that estimate ran 15 minutes
 without finishing, and is left to the repair on extracted parasitics.
 
-Not done: T3 never reached detailed routing, and the rerun without antenna
-repair before it had not finished when this record was written, so no extracted figure, DRC count or sign-off result of the top
+Not done: T3 never reached detailed routing. The rerun without antenna
+repair before it stopped at the check after legalization, because setup
+repair had upsized 12 capture cells that are fixed at the SRAM pins onto
+their neighbours (``DPL-0033``). The routing and ECO stages now release the
+fixed cells before their repairs, as the scan stage does; that change has
+not been run, so no extracted figure, DRC count or sign-off result of the top
 exists yet. A wider band, which the floorplan does not give, is the next
 change to judge at global route.

@@ -9,6 +9,14 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
+# Repair can upsize a capture cell fixed at an SRAM pin onto its neighbour, so the fixed cells may move when the
+# repairs are legalized.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # timing on the parasitics extracted after routing
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_route_$corner.spef

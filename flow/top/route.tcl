@@ -9,6 +9,14 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
+# Repair can upsize a capture cell fixed at an SRAM pin onto its neighbour, so the fixed cells may move when the
+# repairs are legalized.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # antenna protection at the tiles
 # The tile's abstract has no antenna areas, so check_antennas cannot see the gates behind its inputs or the
 # drivers behind its outputs. Each tile input gets a diode beside its pin. Each tile output gets a buffer beside

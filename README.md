@@ -64,10 +64,12 @@ Open, in the order of the work:
 
 - the top's detailed routing, fill, GDS and its whole `signoff run`. The
   top is rebuilt by `make` through scan, its clock tree and global routing
-  on a floorplan with a 14-row south strip. The routing stage had not
-  finished when this README was last brought up to date: antenna repair
-  before detailed routing ran over 50 minutes a round, and is now left to
-  the detailed routes. At global route it leaves an
+  on a floorplan with a 14-row south strip. The routing stage has not
+  yet completed: antenna repair before detailed routing ran over 50 minutes
+  a round and is now left to the detailed routes, and the rerun then stopped
+  on 12 capture cells that repair had upsized onto their neighbours while
+  fixed at the SRAM pins. The routing and ECO stages now release them before
+  repair, as the scan stage does; that change has not been run. At global route it leaves an
   overflow of 1,073 and misses setup by 2.53 ns and hold by 3.96 ns against
   the router's estimate, because clock and lane nets are detoured round the
   crowded band between the tiles and the SRAMs (record: `runs/top_routing.rst`);
