@@ -95,6 +95,56 @@ puts "capture cells fixed at SRAM pins: $fixed"
 # loop diverges between 27% and 18% on this floorplan, with or without timing weights.
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -overflow 0.3
 
+# tie cells beside their loads
+# Synthesis gives each constant input its own tie cell, and each tie has one load. Global placement, which
+# stops at 30% overflow, left 2,004 of the 2,076 ties more than 200 um from their loads (median 465 um),
+# nearly all of them ties of SRAM inputs, whose pins lie behind the pin-edge keep-out. Each tie now goes to
+# its load: beside the keep-out level with an SRAM pin, on the load's cell, or on the port's pin; the
+# legalizer then finds it a free site nearby.
+proc tie_target {load} {
+  set box [$load getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[string match *_p_odb__dbBTerm $load]} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] $y]
+  }
+  set inst [$load getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [$inst getLocation]
+  }
+  set macro_box [$inst getBBox]
+  if {[$inst getOrient] eq "R90"} {
+    return [list [expr {[$macro_box xMax] + round($::keep_out * $::dbu)}] $y]
+  }
+  return [list [expr {[$macro_box xMin] - round(($::keep_out + 2) * $::dbu)}] $y]
+}
+set ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set loads [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} {
+    error "place: tie [$inst getName] has [llength $loads] loads"
+  }
+  lassign [tie_target [lindex $loads 0]] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  lassign [row_at $x $y] row_y orientation row_x site
+  set x [expr {max($row_x, $row_x + ($x - $row_x) / $site * $site)}]
+  $inst setOrient $orientation
+  $inst setLocation $x $row_y
+  incr ties
+}
+puts "ties placed beside their loads: $ties"
+
 # supplies of the buffers that placement added
 global_connect
 
