@@ -128,9 +128,6 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 511,757
      - First whole sign-off of the tile
-
-Testbench runs that decided something are recorded as Column FIFO depth,
-Line spacing in the workload, and Coverage of both benches.
    * - S3
      - de02096
      - tile, HTAPS 4, rebuilt by make at 4 threads
@@ -151,3 +148,6 @@ Line spacing in the workload, and Coverage of both benches.
      - not run
      -
      - Top routing
+
+Testbench runs that decided something are recorded as Column FIFO depth,
+Line spacing in the workload, and Coverage of both benches.

@@ -10,7 +10,7 @@ top-route: $(TOP)/5_3_route.odb
 top-eco: $(TOP)/5_4_eco.odb
 top-fill: $(TOP)/5_5_fill.odb
 top-final: $(TOP)/6_final.odb
-top-gds: $(TOP)/6_final.gds
+top-gds: $(TOP)/6_final.gds $(TOP)/rsmp_top_final.png
 
 # scan chains
 $(TOP)/scan.stamp: FORCE | $(TOP)/4_place.odb
@@ -37,8 +37,16 @@ $(TOP)/5_3_route.odb: $(TOP)/route.stamp
 $(TOP)/eco.stamp: FORCE | $(TOP)/5_3_route.odb
 	$(call stamp,$(TOP)/5_3_route.odb flow/top/eco.tcl $(TOP_BACKEND),threads=$(THREADS))
 
+# Rounds repeat on fresh extraction until timing is met before a round, three rounds at most.
+ECO_ROUNDS := 1 2 3
 $(TOP)/5_4_eco.odb: $(TOP)/eco.stamp
-	$(TOP_ENV) $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP)/5_4_eco.log
+	rm -f $(TOP)/5_4_eco_*
+	for round in $(ECO_ROUNDS); do \
+	  ECO_ROUND=$$round $(TOP_ENV) $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP)/5_4_eco_$$round.log; \
+	  last=$$round; \
+	  if grep -q '^eco: timing met' $(TOP)/5_4_eco_$$round.log; then break; fi; \
+	done; \
+	cp $(TOP)/5_4_eco_$$last.odb $@
 
 # fillers
 $(TOP)/fill.stamp: FORCE | $(TOP)/5_4_eco.odb
@@ -63,6 +71,19 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE_VIEWS)/6_final.gds flow/top/stream
 	  -rd cells_gds=$(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds -rd macro_gds="$(SRAM_GDS)" \
 	  -rd block_gds=$(abspath $(TILE_VIEWS)/6_final.gds) 2>&1 | tee $(TOP)/6_stream.log
 
+# layout picture of the routed top
+$(TOP)/rsmp_top_final.png: $(TOP)/6_final.odb flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP) $(OPENROAD) flow/top/image.tcl 2>&1 | tee $(TOP)/6_image.log
+
 # sign-off of the top, after the tile's
 top-signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth.v
 	$(SIGNOFF) signoff/rsmp_top.toml --out $(BUILD)/signoff/rsmp_top
+
+# capacitance of the routing layers fitted to the routed top's extraction; set_top_layers in flow/top/setup.tcl
+# holds the figures that it printed
+.PHONY: top-fit-layer-rc
+top-fit-layer-rc:
+	@test -f $(TOP)/5_3_route.odb || { echo "FAIL fit_layer_rc: missing $(TOP)/5_3_route.odb"; exit 1; }
+	openroad -threads 1 -no_init -no_splash -exit <(printf 'read_db %s\nwrite_def %s\n' $(TOP)/5_3_route.odb \
+	  $(TOP)/5_3_route.def) > $(TOP)/5_3_route_def.log 2>&1
+	$(PYTHON) scripts/fit_layer_rc.py $(TOP)/5_3_route.spef $(TOP)/5_3_route.def | tee $(TOP)/5_3_layer_rc.rpt

@@ -1,6 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/5_3_route.odb
+# Each round is a session of its own, because extraction rewrites the session's wires. The first round reads the
+# routing stage's database and parasitics, each later one those of the round before.
+set round $::env(ECO_ROUND)
+set source [expr {$round == 1 ? "5_3_route" : "5_4_eco_[expr {$round - 1}]"}]
+read_db $build/$source.odb
 read_corners {slow fast}
 set ::clock_tree_built 1
 read_constraints
@@ -17,11 +21,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The repairs buffer along global routes, and a database read from disk holds none: setup repair stopped at the
+# first net that it buffered (RSZ-0074). The nets get global routes with the routing stage's settings, and an
+# estimate from them, so that a net that a repair makes or changes has parasitics: with none, repair judged
+# 16 new nets by wire-load models (EST-0027), sized their buffers for no wire, and left setup at -1.22 ns
+# where it had reported +0.03. The extracted parasitics then replace the estimate on every other net.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+global_route -allow_congestion -congestion_report_file $build/5_4_congestion_start.rpt
+estimate_parasitics -global_routing
+
 # timing on the parasitics extracted after routing
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_route_$corner.spef
+  read_spef -corner $corner $build/${source}_$corner.spef
 }
-report_stage 5_4_eco_before
+report_stage 5_4_eco_${round}_before
 
 set missed 0
 foreach corner {slow fast} {
@@ -41,8 +57,25 @@ if {$missed} {
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -skip_buffer_removal
+  # A repair can stop where the global route of a net reaches only some of its pins (RSZ-0074, in the second
+  # round on a net of the first one). The round then goes on with the other repairs, and the report after
+  # it shows what was left.
+  proc eco_repair {args} {
+    if {[catch {uplevel 1 $args} message]} {
+      puts "eco: [lindex $args 0] stopped: $message"
+    }
+  }
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    eco_repair repair_design -slew_margin 20 -cap_margin 10
+  }
+  # The first round may buffer; later ones only size and swap pins, because buffering needs a global route
+  # of each net that it changes.
+  if {$round == 1} {
+    eco_repair repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
+  } else {
+    eco_repair repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal -sequence "sizeup,swap"
+  }
+  eco_repair repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -skip_buffer_removal
   split_wide_nets SIGNAL sg13g2_buf_2
   detailed_placement
   check_placement -verbose
@@ -81,6 +114,9 @@ if {$missed} {
   }
 }
 
-write_db $build/5_4_eco.odb
-write_parasitics 5_4_eco
-report_stage 5_4_eco
+if {!$missed} {
+  puts "eco: timing met before round $round"
+}
+write_db $build/5_4_eco_$round.odb
+write_parasitics 5_4_eco_$round
+report_stage 5_4_eco_$round

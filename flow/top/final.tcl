@@ -17,4 +17,4 @@ report_stage 6_final
 report_clock_skew -setup
 report_clock_skew -hold
 check_antennas -report_file $build/6_final_antennas.rpt
-report_power > $build/6_final_power.rpt
+report_power -corner slow > $build/6_final_power.rpt

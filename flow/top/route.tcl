@@ -47,7 +47,9 @@ foreach tile [$block getInsts] {
       incr diodes
       continue
     }
-    set name [$net getName]_tile_buffer
+    # The name keeps no brackets: write_spef leaves a name with an index inside it unmapped, and read_spef then
+    # found none of its nodes (STA-1652 on each tile output's branch).
+    set name tile_buffer_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set branch [odb::dbNet_create $block $name]
     foreach load [$net getITerms] {

@@ -15,6 +15,22 @@ proc read_libraries {corner} {
 # the top routes signals on Metal2 to Metal5 and keeps TopMetal1 and TopMetal2 for the grid
 proc set_top_layers {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  # Capacitance of the routing layers, fitted by scripts/fit_layer_rc.py to the extraction of the routed top
+  # (run T5: 16,037 nets of 20 um or more, least squares on each net's length by layer). The platform's
+  # figures give Metal5 less than half of what extraction finds here, where it runs over the Metal4 of the
+  # tiles and SRAMs: a long net of the band was estimated at a third of its extracted capacitance, and setup
+  # read -0.09 ns at global route and -1.00 ns once extracted. The corners scale it as their parasitics do.
+  set scale [dict create slow 1.12 fast 0.88]
+  set scenes [sta::scenes]
+  foreach {layer capacitance} {Metal2 1.47e-4 Metal3 1.84e-4 Metal4 1.24e-4 Metal5 1.97e-4} {
+    if {[llength $scenes] > 1} {
+      foreach scene $scenes {
+        set_layer_rc -layer $layer -capacitance [expr {$capacitance * [dict get $scale $scene]}] -corner $scene
+      }
+    } else {
+      set_layer_rc -layer $layer -capacitance [expr {$capacitance * [dict get $scale slow]}]
+    }
+  }
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
