@@ -103,7 +103,7 @@ if {$missed} {
   global_route -end_incremental -allow_congestion -congestion_report_file $build/5_4_congestion.rpt
 
   detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     repair_antennas sg13g2_antennanp -iterations 1
     global_connect
     detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
