@@ -37,16 +37,34 @@ $(TOP)/5_3_route.odb: $(TOP)/route.stamp
 $(TOP)/eco.stamp: FORCE | $(TOP)/5_3_route.odb
 	$(call stamp,$(TOP)/5_3_route.odb flow/top/eco.tcl $(TOP_BACKEND),threads=$(THREADS))
 
-# Rounds repeat on fresh extraction until timing is met before a round, three rounds at most.
-ECO_ROUNDS := 1 2 3
-$(TOP)/5_4_eco.odb: $(TOP)/eco.stamp
-	rm -f $(TOP)/5_4_eco_*
-	for round in $(ECO_ROUNDS); do \
-	  ECO_ROUND=$$round $(TOP_ENV) $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP)/5_4_eco_$$round.log; \
-	  last=$$round; \
-	  if grep -q '^eco: timing met' $(TOP)/5_4_eco_$$round.log; then break; fi; \
-	done; \
-	cp $(TOP)/5_4_eco_$$last.odb $@
+# Rounds repeat on fresh extraction until timing is met before a round, three rounds at most. A round after
+# the first that stops (the router refused congested guides after antenna repair in one) leaves the database
+# of the round before, and the rounds after it carry that on.
+define eco_round
+	@if [ $(1) -gt 1 ] && grep -q '^eco: \(timing met\|round .* stopped\|carried\)' $(TOP)/5_4_eco_$$(($(1) - 1)).log; then \
+	  for suffix in .odb _slow.spef _fast.spef; do cp $(TOP)/5_4_eco_$$(($(1) - 1))$$suffix $(TOP)/5_4_eco_$(1)$$suffix; done; \
+	  echo "eco: round $(1) not run; the database of round $$(($(1) - 1)) carried on" | tee $(TOP)/5_4_eco_$(1).log; \
+	elif ECO_ROUND=$(1) $(TOP_ENV) $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP)/5_4_eco_$(1).log; then \
+	  true; \
+	elif [ $(1) -gt 1 ]; then \
+	  for suffix in .odb _slow.spef _fast.spef; do cp $(TOP)/5_4_eco_$$(($(1) - 1))$$suffix $(TOP)/5_4_eco_$(1)$$suffix; done; \
+	  echo "eco: round $(1) stopped; the database of round $$(($(1) - 1)) stands" | tee -a $(TOP)/5_4_eco_$(1).log; \
+	else \
+	  exit 1; \
+	fi
+endef
+
+$(TOP)/5_4_eco_1.odb: $(TOP)/eco.stamp
+	$(call eco_round,1)
+
+$(TOP)/5_4_eco_2.odb: $(TOP)/5_4_eco_1.odb
+	$(call eco_round,2)
+
+$(TOP)/5_4_eco_3.odb: $(TOP)/5_4_eco_2.odb
+	$(call eco_round,3)
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_3.odb
+	cp $< $@
 
 # fillers
 $(TOP)/fill.stamp: FORCE | $(TOP)/5_4_eco.odb

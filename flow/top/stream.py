@@ -23,6 +23,13 @@ for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
 layout.read(cells_gds)
+# the kit's SRAM views hold some cells that are empty in their own GDS (edge, corner and tap cells of the bit
+# array); those are noted, and only a cell that the views do draw counts as missing
+empty_in_views = set()
+for path in [cells_gds] + macro_gds.split():
+    view = pya.Layout()
+    view.read(path)
+    empty_in_views.update(cell.name for cell in view.each_cell() if cell.is_empty())
 for path in macro_gds.split():
     layout.read(path)
 
@@ -58,7 +65,9 @@ stream.create_cell(top).copy_tree(layout.cell(top))
 
 errors = 0
 for cell in stream.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name in empty_in_views:
+        print(f"stream: note: cell {cell.name} is empty in its own view")
+    elif cell.is_empty():
         print(f"stream: cell {cell.name} has no layout")
         errors += 1
     elif cell.name != top and cell.parent_cells() == 0:
