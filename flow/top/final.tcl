@@ -6,6 +6,20 @@ set ::clock_tree_built 1
 read_constraints
 set_top_layers
 
+# Verilog keeps nets and instances in one name space, and the fanout split names each new buffer and its net
+# alike (split_N), so the final netlist did not compile ('split_1' has already been declared). A net that shares
+# its name with an instance gets a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # final database and netlist
 write_db $build/6_final.odb
 write_def $build/6_final.def
