@@ -67,5 +67,47 @@ shift intact:
    chain 1: 1914 flops, 257 bits compared after 1914 shifts, 0 mismatches
    PASS scan_shift rsmp_tile: 2 chains of 1907, 1914 flops shifted intact
 
-The top's scan shift, flat timing and idle power on final netlists wait for
-the top's routed database and have not been run.
+On the top's final netlist (run T6, commit e0335aa, ``make check-scan-top``,
+``make check-idle-power``, ``make check-flat-timing``):
+
+.. code-block:: none
+
+   chain 0: 1595 flops, 576 bits compared after 1595 shifts, 0 mismatches
+   chain 2: 54 flops, 2117 bits compared after 54 shifts, 0 mismatches
+   chain 3: 1907 flops, 264 bits compared after 1907 shifts, 0 mismatches
+   PASS scan_shift rsmp_top: 11 chains of 1595, 1594, 54, 1907, 1914, 1907, 1914, 1907, 1914, 1907, 1914 flops shifted intact
+   idle: standard cells 24.883 mW, SRAM macros 0.003 mW (excluded)
+   workload: standard cells 93.600 mW, SRAM macros 43.800 mW (excluded)
+   FAIL idle_power: idle 24.883 mW is 26.6% of full load 93.600 mW (limit 15%)
+
+The scan shift first did not compile: the fanout split had named each new
+buffer and its net alike (``split_N``), which Verilog does not allow; the
+final stage now names such nets apart (273 of them). The idle power misses
+its limit on the final netlists: the clock network draws 23.8 mW of the
+24.9 mW at idle (95.6%), because the trees above the clock gates, the delay
+buffers that give the SRAMs and tiles their clock leads and the tiles' own
+trunks run whether or not data moves. The synthesized estimate (7.6%) had no
+clock tree. This is a listed miss of the top; the trees were not built with
+idle power in view.
+
+The flat timing on the final netlists is given in the README's status with
+its limits (see below).
+
+Stream check of the top (``flow/top/stream.py``, part of ``make
+top-gds``). It fails on a cell of the stream that has no layout, a cell that
+is not placed, or a cut layer without shapes. On T6 it first failed on
+twelve edge, corner and tap cells of the SRAM bit arrays, which the kit's own
+SRAM GDS holds empty; such cells are now noted and only a cell that its
+view draws counts. On T6 (commit 461d989):
+
+.. code-block:: none
+
+   stream: note: cell RM_IHPSG13_2P_BITKIT_16x2_EDGE_TB is empty in its own view
+   stream: build/top/6_final.gds written with 0 errors
+
+With the offset store's GDS left out of the views, on the same DEF:
+
+.. code-block:: none
+
+   stream: cell RM_IHPSG13_1P_64x64_c2_bm_bist has no layout
+   stream: /tmp/bad_stream.gds written with 1 errors

@@ -88,7 +88,7 @@ same database read -8.39 ns of hold and an overflow of 1,024, so the layer
 limit is not the cause. Hold repair against that estimate ran 15 minutes
 without finishing, and is left to the repair on extracted parasitics.
 
-Not done: T3 never reached detailed routing. The rerun without antenna
+Earlier state (T3): T3 never reached detailed routing. The rerun without antenna
 repair before it stopped at the check after legalization, because setup
 repair had upsized 12 capture cells that are fixed at the SRAM pins onto
 their neighbours (``DPL-0033``). The routing and ECO stages now release the
@@ -96,3 +96,112 @@ fixed cells before their repairs, as the scan stage does; that change has
 not been run, so no extracted figure, DRC count or sign-off result of the top
 exists yet. A wider band, which the floorplan does not give, is the next
 change to judge at global route.
+
+Tie cells
+---------
+
+T4 (da6270b) reached detailed routing: the fixed capture cells, released
+before repair, legalized cleanly, and the router came down from 24,089 to
+888 violations in three passes before the run was stopped by hand. Its
+global-route overflow (1,073) was read cell by cell: 664 of it lay in
+routing cells of zero capacity at the SRAMs' pin edges and the tiles' north
+edges, and the slew report at global route named SRAM BIST inputs with
+slews of up to 10 ns. Those inputs are tied off, each by its own tie cell,
+and global placement, which stops at 30% overflow, had left 2,004 of the
+2,076 tie cells more than 200 um from their single loads (median 465 um;
+one feeder SRAM's ties stood in the channel between tiles 0 and 1). The
+placement stage now puts each tie cell beside its load (level with an SRAM
+pin beyond the pin-edge keep-out, on a load cell, or on a port) before the
+legalizer runs. On the same floorplan (T5, 8d3bd4d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T4 (ties where placement left them)
+     - T5 (ties beside their loads)
+   * - placed HPWL
+     - 2.32e6 um
+     - 1.38e6 um
+   * - global-route overflow
+     - 1,073
+     - 0
+   * - global-route wirelength
+     - 4.03e6 um
+     - 2.38e6 um
+   * - global-route run time
+     - 3 min 54 s
+     - 20 s
+   * - setup after repair at global route (slow)
+     - -2.58 ns
+     - -0.09 ns
+   * - hold at global route (slow)
+     - -3.96 ns
+     - -0.17 ns
+
+The clock detours of T3 went with the ties: the band was full of tie nets
+that ran from the SRAM pin edges to cells in the channels. T5 routed to
+0 violations in nine passes, and antenna repair on the detailed routes
+took two rounds (194 diodes, then 2).
+
+Global placement run on to 10% overflow on T5's floorplan converged (no
+divergence, 401 iterations) and gave setup -0.007 ns and hold -0.657 ns at
+global route after repair, against -0.092 and -0.165 ns at 30%; it is not
+used.
+
+Parasitics of the ECO
+---------------------
+
+T5's ECO stopped in setup repair with RSZ-0074: a database read from disk
+holds no global routes, and buffering builds on them. With a global route
+first, repair_design and repair_timing ran, but the 16 nets that
+repair_design made had no parasitics (EST-0027), were judged by wire-load
+models with no wire, and kept buf_1 drivers: repair reported +0.03 ns and
+extraction found -1.22 ns. The ECO now routes globally, estimates from
+those routes, and then reads the extracted parasitics, which replace the
+estimate on every net that they name; a repaired net keeps the estimate.
+On T5's routing the first round then took setup from -1.00 to -0.09 ns and
+hold from -0.27 to +0.03 ns (slow corner; fast +0.02 ns), and a second
+round, sizing only, to -0.04 ns.
+
+Each round is a session of its own on the round before's extraction,
+because extraction rewrites the session's wires. A round that finds timing
+met ends the loop; there are three rounds at most. The names of the nets
+behind the tile output buffers held brackets (``prm_ready[1]_tile_buffer``),
+which write_spef left unmapped and read_spef then could not match
+(STA-1652 on each of them); they are now written without brackets.
+
+Layer capacitance
+-----------------
+
+On T5's routing the global-route estimate gave setup -0.09 ns after repair
+and extraction -1.00 ns. The worst paths ran through long nets of the band
+whose extracted capacitance was two to three times the estimate (for
+example 0.21 pF against 0.07 pF). A least-squares fit of each net's
+extracted capacitance to its length on each layer (``make
+top-fit-layer-rc``, 16,037 nets of 20 um or more, rms relative error 0.22)
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform (pF/um)
+     - Fitted to T5 (pF/um)
+   * - Metal2
+     - 1.69e-4
+     - 1.47e-4
+   * - Metal3
+     - 1.83e-4
+     - 1.84e-4
+   * - Metal4
+     - 1.66e-4
+     - 1.24e-4
+   * - Metal5
+     - 0.86e-4
+     - 1.97e-4
+
+Metal5 runs over the Metal4 of the tiles and SRAMs here, so it sees more than
+twice the platform's figure. The top's estimates use the fitted figures,
+scaled by 1.12 at the slow corner and 0.88 at the fast one, as the extracted
+parasitics are.

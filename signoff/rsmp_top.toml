@@ -38,6 +38,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's chains are added by the flow after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10) only (Interface, Registers), so bit 0 of both is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[12]", "cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "the widest register field is 12 bits (SWATH_LINES), so read data above bit 11 is always 0 (Interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "address bits [1:0] are ignored (Interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "data bits above a register's fields are ignored and no field reaches bit 12, so the upper byte lanes' strobes select nothing (Interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ofs_data[12]", "ofs_data[13]", "ofs_data[14]", "ofs_data[15]", "ofs_data[28]", "ofs_data[29]", "ofs_data[30]", "ofs_data[31]", "ofs_data[44]", "ofs_data[45]", "ofs_data[46]", "ofs_data[47]", "ofs_data[60]", "ofs_data[61]", "ofs_data[62]", "ofs_data[63]"]
+reason = "bits 15:12, 31:28, 47:44 and 63:60 of an offset word are ignored (Interface, Offset stream)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile0.rst_n", "u_tile1.rst_n", "u_tile2.rst_n", "u_tile3.rst_n"]
+modes = ["func"]
+reason = "each tile releases rst_n through a two-stage synchronizer of its own on clk, which the tile's own crossings check judges as a reset crossing"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
