@@ -148,6 +148,46 @@ the clock tree. Area is standard-cell area after the stage.
      - not run
      -
      - Top routing
+   * - T4
+     - da6270b
+     - top, 14-row strip, tie cells where placement left them
+     - detailed routing, stopped by hand in its third pass
+     - -2.58 / -19.4 at global route after repair
+     - -3.96 at global route
+     - 1,073
+     - 888 router violations when stopped
+     -
+     - Top routing (Tie cells)
+   * - T5
+     - 8d3bd4d
+     - top, tie cells beside their loads
+     - routed; ECO stopped (RSZ-0074)
+     - -0.09 / -0.11 at global route after repair; -1.00 / -4.93 routed and extracted
+     - -0.17 at global route; -0.27 routed and extracted
+     - 0
+     - 0 router violations
+     -
+     - Top routing (Tie cells, Parasitics of the ECO)
+   * - T6
+     - 858d922 (layout); e0335aa (stream check and netlist names)
+     - top, fitted layer capacitance
+     - routed, ECO first round, fill, GDS
+     - -0.72 / -3.36 at global route after repair; -0.463 routed; -0.368 / -1.435 after the ECO
+     - -0.98 routed; -0.145 slow, -0.140 fast after the ECO
+     - 0
+     - 0 router violations
+     - 442,950 (sign-off figure)
+     - Top routing (Layer capacitance)
+   * - S4
+     - e0335aa
+     - top, layout of T6
+     - whole sign-off
+     - -0.368 / -1.435 (slow, max RC)
+     - -0.161 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 442,950
+     - README status; misses in signoff/pending
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, and Coverage of both benches.

@@ -205,3 +205,51 @@ Metal5 runs over the Metal4 of the tiles and SRAMs here, so it sees more than
 twice the platform's figure. The top's estimates use the fitted figures,
 scaled by 1.12 at the slow corner and 0.88 at the fast one, as the extracted
 parasitics are.
+
+T6: the full pass with the fitted figures
+------------------------------------------
+
+T6 (858d922; the stream check and the netlist names were fixed up to
+e0335aa without touching the layout) was built by ``make top-gds`` from the
+floorplan. With the fitted figures the estimate reads closer to extraction,
+and the routing stage's own setup repair could not meet it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS, slow (ns)
+     - Hold WNS, slow / fast (ns)
+   * - after the tree
+     - +0.033 / 0
+     - +0.036 / +0.042
+   * - global route, repaired
+     - -0.721 / -3.36
+     - -0.951 / -0.516
+   * - routed and extracted
+     - -0.463 / -1.96
+     - -0.977 / -0.475
+   * - ECO, first round
+     - -0.368 / -1.44
+     - -0.145 / -0.140
+
+Detailed routing ended at 0 violations, and three antenna passes after it
+added diodes until the check was clean. The ECO's first round inserted about
+400 hold buffers and 17 setup buffers, and rerouted 2,667 nets; its router
+needed 35 passes to reach 0 violations. The second round sized six cells
+without gain on setup and reached +0.021 ns of hold with seven more
+buffers, but after its antenna repair the router stopped on congested
+guides (DRT-0352), so the first round's database is the result.
+
+The setup misses lie in the interpolator's ``dy_floor`` and ``dx_sum``
+arithmetic, a 7.5 ns chain of XNOR and NAND cells in the west column that
+met timing after the tree (+0.03 ns) on the placement estimate. The hold
+misses are paths from ``ofs_data`` into the offset intake, whose registers
+are clocked up to 0.93 ns after the mean arrival (the same registers fail
+the port-register skew), and paths between the feed's item-credit stages,
+whose clock paths have not yet been read. On the routed database before the
+ECO, the worst hold path (-0.98 ns, into a skid register's scan input) had a
+capture clock gate (sg13g2_slgcp_1) driving 0.18 pF with a 1.14 ns slew.
+The whole sign-off run S4 on this layout passes DRC, LVS, IR drop,
+equivalence, gate-level simulation, crossings, electrical and power, and
+lists these misses in ``signoff/pending``.

@@ -7,14 +7,21 @@ sixteen phases, so that the comparator sees reference and sensor on the same
 grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical hardened
 tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
-![placed top](doc/images/rsmp_top_place.png)
-
 The design is **not signed off**. The RTL of both levels is complete at full
 size, frozen, and passes its testbenches with full coverage. The tile is
 routed, streamed to GDS and gives **SIGNOFF PASS** in a whole sign-off run
 (setup +0.132 ns at the slow corner, hold +0.063 ns at the fast one). The
-top is built through scan, clock trees and global routing; its detailed
-routing, GDS and whole sign-off run are open (see Status).
+top is now built by `make` from its netlist to a routed, DRC-clean GDS
+(run T6), and its whole sign-off run gives **SIGNOFF OPEN**: DRC, LVS, IR
+drop, equivalence, gate-level simulation, crossings and the electrical
+checks pass, and what fails is listed in `signoff/pending`: setup misses by
+0.368 ns on the interpolator's arithmetic, hold by up to 0.161 ns on nine
+paths, and the offset intake's registers are clocked up to 0.93 ns from the
+mean arrival against a 0.5 ns allowance (see Status).
+
+![routed top](doc/images/rsmp_top_final.png)
+
+The picture is `build/top/rsmp_top_final.png` of run T6, drawn by `make top-gds` (`flow/top/image.tcl`) without the power grid and the fillers.
 
 ## Targets and results
 
@@ -23,28 +30,28 @@ commit of this table is given at its end.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile routed and extracted: +0.132 ns at max RC; top +0.087 ns after its clock tree, -2.53 ns at global route after repair | S3, T3 | tile met; top open |
-| hold | 50 ps uncertainty, slow and fast corners | tile +0.063 ns fast, routed and extracted; top +0.036 ns slow and +0.042 ns fast after its clock tree, -3.96 ns against the global-route estimate | S3, T3 | tile met; top open |
+| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile routed and extracted: +0.132 ns at max RC; top routed and extracted: -0.368 ns (6 endpoints, interpolator arithmetic) | S3, S4 | tile met; top missed, listed |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.063 ns fast, routed and extracted; top -0.145 ns slow, -0.119 ns typical, -0.161 ns fast (up to 7 endpoints each) | S3, S4 | tile met; top missed, listed |
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
 | scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; flow gate passes in shift | P6 | met in constraints |
-| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; early sign-off `sdc` 21 of 21 | early sign-off of P5 | met in constraints |
-| modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop; the tile's two chains (1,907 and 1,914 flops) shift intact on its final netlist; the top's chains are stitched, not yet shifted | S3, own checks | tile met; top open |
+| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; sign-off `sdc` 21 of 21; port registers within 0.5 ns of the mean arrival: 83 of 185 over at the slow corner (0.93 ns, offset intake) | S4 | constraints met; port-register skew missed, listed |
+| modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | S3, T6, own checks | met |
 | flops behind clock gates | at least 95% | 98.9% of 18,527 flops in the synthesized netlists of four tiles and the top (`make check-gating`) | synthesis at b17368d | met before scan and clock tree |
-| idle power | at most 15% of full load (standard cells) | 7.6% (3.53 of 46.41 mW), estimate on a synthesized netlist at the typical corner without parasitics (`scripts/idle_power.py`) | synthesis at b17368d | estimate; final netlist open |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile passes its 1% budget in sign-off; top not analysed | S3 | tile met; top open |
+| idle power | at most 15% of full load (standard cells) | 26.6% (24.88 of 93.60 mW) on the final netlists with parasitics at the typical corner (`make check-idle-power`); the clock network draws 95.6% of the idle power. The synthesized estimate without clock trees was 7.6% | T6, own checks | missed, listed |
+| static IR drop | 3% per rail (1% tile, 2% top) | both levels pass their budgets in sign-off (top: supplies ideal at the TopMetal2 pins) | S3, S4 | met |
 | outline | about 2:1, tiles south, SRAMs north | 3,420 x 1,798 um (1.90:1); floorplan check passes | P7 | met |
 | tile utilization | 58% at the start of placement | 58.2% (62% after placement repairs) | P6 | met |
 | channels | plain channels at most 30 um | 29.76 um | P7 | met |
 | pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check passes | P7 | met |
-| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required at placement | P6, P7 | met at placement |
-| DRC and LVS | the kit's decks, no waiver | tile: both pass, 0 router violations | S3 | tile met; top open |
+| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S3, S4 | met |
+| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations; the top's density was not checked by sign-off | S3, S4 | met |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons (`--only coverage`) | coverage record | met, in CI |
 | TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest | P5 | met |
 | latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | bench | met |
 | throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | largest line spacing 513, mean 512 (top bench `test=workload`); every tile line within 1/32 in 512 (tile bench) | bench | missed by one cycle, listed |
-| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | synthesized 23,039 a tile at `HTAPS = 4` and 13,021 at the top, buffers and ties aside; placed 26,875 a tile (28,744 after routing) and 17,904 at the top | P6, S1, P7 | planned size corrected in the specification |
+| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | synthesized 23,039 a tile at `HTAPS = 4` and 13,021 at the top, buffers and ties aside; routed 28,744 a tile and 22,747 at the top, diodes and ties included (137,723 in all) | P6, S1, T6 | planned size corrected in the specification |
 
-The table was last brought up to date at commit b8403ee, with the figures of the runs named (runs/runs.rst gives each run's commit).
+The table was last brought up to date at commit e0335aa (layout of run T6, sign-off run S4), with the figures of the runs named (runs/runs.rst gives each run's commit).
 
 ## Status
 
@@ -62,24 +69,38 @@ The RTL is frozen at commit b17368d (see RTL freeze below).
 
 Open, in the order of the work:
 
-- the top's detailed routing, fill, GDS and its whole `signoff run`. The
-  top is rebuilt by `make` through scan, its clock tree and global routing
-  on a floorplan with a 14-row south strip. The routing stage has not
-  yet completed: antenna repair before detailed routing ran over 50 minutes
-  a round and is now left to the detailed routes, and the rerun then stopped
-  on 12 capture cells that repair had upsized onto their neighbours while
-  fixed at the SRAM pins. The routing and ECO stages now release them before
-  repair, as the scan stage does; that change has not been run. At global route it leaves an
-  overflow of 1,073 and misses setup by 2.53 ns and hold by 3.96 ns against
-  the router's estimate, because clock and lane nets are detoured round the
-  crowded band between the tiles and the SRAMs (record: `runs/top_routing.rst`);
-- the project's own checks on the top's final netlist: the scan shift of its
-  eleven chains, flat timing across both levels and idle against full-load
-  power. The tile's two chains shift intact on its final netlist; the
-  four-state check after reset and the share of gated flops run in CI;
-- `signoff/pending` lists what is known to miss: the workload's largest line
-  spacing (513 against 512), and the locked planned cell counts, which are
-  twice the requirements' estimates.
+- the top's timing. Its whole sign-off run (S4, on the layout of run T6 at
+  commit e0335aa) lists these misses in `signoff/pending`: setup -0.368 ns
+  at the slow corner on six endpoints of the interpolator's `dy_floor` and
+  `dx_sum` arithmetic in the west column; hold -0.119 to -0.161 ns on up to
+  seven endpoints per corner, from `ofs_data` into the offset intake and
+  between the feed's item-credit stages; and the port-register skew, with
+  the offset intake's registers up to 0.93 ns after the mean clock arrival
+  against 0.5 ns. The ECO's first round took setup from -0.463 to -0.368 ns
+  and hold from -0.977 to -0.145 ns; its second round, which had reached
+  +0.021 ns of hold, stopped when the router refused congested guides after
+  antenna repair (DRT-0352), so the first round's database stands
+  (record: `runs/top_routing.rst`);
+- idle power on the final netlists: 26.6% of full load against 15%. The
+  clock network is 95.6% of the idle power (`runs/own_checks.rst`);
+- the project's own flat timing across both levels fails on the final
+  netlists (setup -2.877 ns at `scan_out[9]`, hold -3.869 ns at the
+  register-interface inputs) where sign-off, which reads the tile by its
+  timing views, passes those ports (+1.153 ns at `scan_out[9]`). Its
+  parasitics leave 901 drivers unannotated, and its port delays are set
+  before the parasitics are read; the cause of the difference is not yet
+  found, and the check stays a listed failure;
+- `signoff/pending` also lists the workload's largest line spacing (513
+  against 512) and the locked planned cell counts, which are twice the
+  requirements' estimates.
+
+Closed in this pass: the top is routed to 0 violations, antenna-clean and
+streamed to GDS by `make top-gds`; its DRC, LVS, IR drop, equivalence,
+gate-level simulation, crossings, electrical, power, coverage and mutant
+checks pass in sign-off, 27 checks in all (record: `runs/top_signoff.rst`);
+all eleven scan chains shift intact on the final netlists. The global-route overflow of 1,073 that had stopped the top came
+from 2,004 tie cells placed far from the SRAM pins that they tie; with each
+tie beside its load the overflow is 0 (`runs/top_routing.rst`).
 
 Weaknesses found and not yet resolved:
 
@@ -89,15 +110,16 @@ Weaknesses found and not yet resolved:
 - The top bench cannot see whether a read takes the write-through, so only
   the coverage data show that `test=write_through` takes it (63 times with
   the reference stalls of its seed).
-- Global placement of the top diverges below about 20% overflow for a reason
-  not yet found, so it stops at 30%. Run on to 10%, its wirelength rose from
-  1.4e6 to 3.5e7 um after iteration 300.
-- The band between the tiles and the SRAMs is the top's narrowest routing
-  resource. Clock nets limited to Metal4 and Metal5 were routed 4 to 6 mm
-  for spans of 200 to 400 um there, and letting them use Metal2 and Metal3
-  made the estimate worse, not better.
-- The pixel lanes' registers come 0.26 to 0.63 ns after the mean clock
-  arrival after the tree, so lane 3 may miss the port-register skew limit.
+- The global-route estimate of the top, with the platform's layer figures,
+  read setup 0.9 ns better than extraction, because Metal5 over the tiles
+  and SRAMs has more than twice the platform's capacitance. The flow now
+  uses figures fitted to the routed top (`make top-fit-layer-rc`); their
+  fit leaves an rms error of 22% per net.
+- The ECO's later rounds only size and swap pins, because buffering needs a
+  global route of each net that it changes, and a round that stops in
+  routing is dropped whole.
+- The fanout split still names each buffer and its net alike; the final
+  stage renames the nets before the netlist is written.
 - The tile's surviving mutants sit in logic that no legal parameter header
   reaches (span beyond the last centre), and one in the release of a
   parameter slot.
@@ -125,6 +147,8 @@ platform views from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make tile-abstract` | the placed tile's LEF and Liberty at each corner, under `build/tile/abstract`, for the top's early stages and CI |
 | `make tile-gds`, `make top-gds` | a level through scan, clock tree, routing, fill and GDS (the top needs the routed tile) |
 | `make signoff` | every level from the sources to GDS, both sign-off runs and the project's own checks |
+| `make check-scan-top`, `make check-idle-power`, `make check-flat-timing` | the project's own checks on the final netlists (`scripts/checks.mk`) |
+| `make top-fit-layer-rc` | fits each routing layer's capacitance to the routed top's extraction; `set_top_layers` in `flow/top/setup.tcl` holds the figures |
 | `signoff run signoff/rsmp_tile.toml` | the sign-off of a level (the same for `rsmp_top`) |
 
 A stage is redone when the content of its inputs changes, not their dates.
