@@ -253,3 +253,10 @@ capture clock gate (sg13g2_slgcp_1) driving 0.18 pF with a 1.14 ns slew.
 The whole sign-off run S4 on this layout passes DRC, LVS, IR drop,
 equivalence, gate-level simulation, crossings, electrical and power, and
 lists these misses in ``signoff/pending``.
+
+After T6 the ECO wraps antenna repair in ``global_route -start_incremental
+-allow_congestion`` and ``-end_incremental -allow_congestion``. Run by hand
+as round 2 on T6's first-round database (commit 5ef5015 with that change),
+the round finished: 276 nets rerouted, 0 violations, antennas clean, and on
+its own extraction setup -0.373 ns (-1.517 ns in all) and hold +0.050 ns slow
+and +0.001 ns fast. No layout of that change has been signed off.

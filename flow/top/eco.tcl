@@ -104,7 +104,11 @@ if {$missed} {
 
   detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
   for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    # Antenna repair reroutes its nets globally, and without -allow_congestion the guides of a round whose global
+    # routes overflow are marked congested, which the detailed router refuses (DRT-0352 in a second round).
+    global_route -start_incremental -allow_congestion
     repair_antennas sg13g2_antennanp -iterations 1
+    global_route -end_incremental -allow_congestion
     global_connect
     detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
   }

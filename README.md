@@ -80,7 +80,11 @@ Open, in the order of the work:
   and hold from -0.977 to -0.145 ns; its second round, which had reached
   +0.021 ns of hold, stopped when the router refused congested guides after
   antenna repair (DRT-0352), so the first round's database stands
-  (record: `runs/top_routing.rst`);
+  (record: `runs/top_routing.rst`). The ECO now wraps antenna repair in an
+  incremental global route that allows congestion; run by hand on T6's
+  first-round database, the second round then finished with hold +0.050 ns
+  slow and +0.001 ns fast and setup -0.373 ns. T6 and S4 predate that
+  change, so the next `make top-gds` reruns the ECO;
 - idle power on the final netlists: 26.6% of full load against 15%. The
   clock network is 95.6% of the idle power (`runs/own_checks.rst`);
 - the project's own flat timing across both levels fails on the final
