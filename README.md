@@ -12,12 +12,12 @@ size, frozen, and passes its testbenches with full coverage. The tile is
 routed, streamed to GDS and gives **SIGNOFF PASS** in a whole sign-off run
 (setup +0.132 ns at the slow corner, hold +0.063 ns at the fast one). The
 top is now built by `make` from its netlist to a routed, DRC-clean GDS
-(run T6), and its whole sign-off run gives **SIGNOFF OPEN**: DRC, LVS, IR
-drop, equivalence, gate-level simulation, crossings and the electrical
+(run T6), and its whole sign-off run (S4) gives **SIGNOFF OPEN**: DRC, LVS,
+IR drop, equivalence, gate-level simulation, crossings and the electrical
 checks pass, and what fails is listed in `signoff/pending`: setup misses by
-0.368 ns on the interpolator's arithmetic, hold by up to 0.161 ns on nine
-paths, and the offset intake's registers are clocked up to 0.93 ns from the
-mean arrival against a 0.5 ns allowance (see Status).
+0.368 ns on the interpolator's arithmetic, hold by up to 0.161 ns on up to
+seven endpoints a corner, and the offset intake's registers are clocked up
+to 0.93 ns from the mean arrival against a 0.5 ns allowance (see Status).
 
 ![routed top](doc/images/rsmp_top_final.png)
 
