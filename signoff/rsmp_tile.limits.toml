@@ -20,3 +20,7 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal4"
+
+[[goal]]
+figure = "die_area_um2"
+max = 734100

@@ -78,3 +78,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_line_cycles"
 max = 512
+
+[[goal]]
+figure = "die_area_um2"
+max = 6150000
