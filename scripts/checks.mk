@@ -32,24 +32,17 @@ check-scan-tile-stitched:
 	  $(CHECKS)/netlists/tile_5_1_scan.v
 
 # flat timing across both levels
-# timeout ends sta without a verdict line, so the recipe prints one
-FLAT_TIMING = status=0; \
-	$(2) timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
-	  > $(1) 2>&1 || status=$$?; \
-	grep -v '^Warning' $(1); \
-	if [ $$status -eq 124 ]; then echo "FAIL flat_timing: time-out after $(CHECK_TIMEOUT) s"; fi; \
-	exit $$status
+FLAT_TIMING = NETLIST_TOP=$(strip $(1)) NETLIST_TILE=$(strip $(2)) SPEF_TOP_SLOW=$(strip $(3)) SPEF_TOP_FAST=$(strip $(4)) \
+	SPEF_TILE_SLOW=$(strip $(5)) SPEF_TILE_FAST=$(strip $(6)) scripts/flat_timing.sh $(strip $(7)) $(CHECK_TIMEOUT) $(CHECK_THREADS)
 
 check-flat-timing:
-	@mkdir -p $(CHECKS)
-	@$(call FLAT_TIMING,$(CHECKS)/flat_timing.log,NETLIST_TOP=$(TOP)/6_final.v NETLIST_TILE=$(TILE)/6_final.v \
-	  SPEF_TOP=$(TOP)/6_final.spef SPEF_TILE=$(TILE)/6_final.spef)
+	@$(call FLAT_TIMING,$(TOP)/6_final.v,$(TILE)/6_final.v,$(TOP)/6_final_slow.spef,$(TOP)/6_final_fast.spef,\
+	  $(TILE)/6_final_slow.spef,$(TILE)/6_final_fast.spef,$(CHECKS)/flat_timing)
 
 check-flat-timing-placed:
 	$(call netlist_of,$(TOP)/4_place.odb,$(CHECKS)/netlists/top_4_place.v,flat_timing)
 	$(call netlist_of,$(TILE)/4_place.odb,$(CHECKS)/netlists/tile_4_place.v,flat_timing)
-	@$(call FLAT_TIMING,$(CHECKS)/flat_timing_placed.log,NETLIST_TOP=$(CHECKS)/netlists/top_4_place.v \
-	  NETLIST_TILE=$(CHECKS)/netlists/tile_4_place.v SPEF_TOP= SPEF_TILE=)
+	@$(call FLAT_TIMING,$(CHECKS)/netlists/top_4_place.v,$(CHECKS)/netlists/tile_4_place.v,,,,,$(CHECKS)/flat_timing_placed)
 
 # idle against full-load power
 IDLE_POWER := $(PYTHON) scripts/idle_power.py --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
