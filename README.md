@@ -87,13 +87,14 @@ Open, in the order of the work:
   change, so the next `make top-gds` reruns the ECO;
 - idle power on the final netlists: 26.6% of full load against 15%. The
   clock network is 95.6% of the idle power (`runs/own_checks.rst`);
-- the project's own flat timing across both levels fails on the final
-  netlists (setup -2.877 ns at `scan_out[9]`, hold -3.869 ns at the
-  register-interface inputs) where sign-off, which reads the tile by its
-  timing views, passes those ports (+1.153 ns at `scan_out[9]`). Its
-  parasitics leave 901 drivers unannotated, and its port delays are set
-  before the parasitics are read; the cause of the difference is not yet
-  found, and the check stays a listed failure;
+- the project's own flat timing across both levels (`make
+  check-flat-timing`) now agrees with sign-off within 3 ps on every worst
+  setup and hold figure of func and shift, and fails on the same misses. It
+  also finds a hold miss of -0.054 ns at the slow corner on `prm_data` into
+  tile 2, which the tile's timing view hides because it holds the tile's
+  clock insertion without the 5% derate (`runs/own_checks.rst`). The earlier
+  figures (-2.877 ns setup, -3.869 ns hold) came from a mean clock arrival
+  that counted the tiles' own registers;
 - `signoff/pending` also lists the workload's largest line spacing (513
   against 512) and the locked planned cell counts, which are twice the
   requirements' estimates.
