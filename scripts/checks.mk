@@ -51,12 +51,14 @@ check-flat-timing-placed:
 	@$(call FLAT_TIMING,$(CHECKS)/flat_timing_placed.log,NETLIST_TOP=$(CHECKS)/netlists/top_4_place.v \
 	  NETLIST_TILE=$(CHECKS)/netlists/tile_4_place.v SPEF_TOP= SPEF_TILE=)
 
-# idle against full-load power
+# idle against full-load power, with the share of gated flops
+# The top's nominal SPEF serves the typical corner, since only the tile writes a _typ copy.
 IDLE_POWER := $(PYTHON) scripts/idle_power.py --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 
 check-idle-power:
-	$(IDLE_POWER) --build $(CHECKS)/power --spef-top $(TOP)/6_final.spef --spef-tile $(TILE)/6_final.spef \
-	  $(TOP)/6_final.v $(TILE)/6_final.v
+	$(IDLE_POWER) --build $(CHECKS)/power --top $(TOP)/6_final.v --tile $(TILE)/6_final.v \
+	  --spef slow $(TOP)/6_final_slow.spef $(TILE)/6_final_slow.spef \
+	  --spef typical $(TOP)/6_final.spef $(TILE)/6_final_typ.spef
 
 check-idle-power-synth:
-	$(IDLE_POWER) --build $(CHECKS)/power_synth $(TOP)/1_synth.v $(TILE)/1_synth.v
+	$(IDLE_POWER) --build $(CHECKS)/power_synth --top $(TOP)/1_synth.v --tile $(TILE)/1_synth.v

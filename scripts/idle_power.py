@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import json
 import os
 import re
@@ -7,13 +8,21 @@ import signal
 import subprocess
 import sys
 
+import clock_tree
+import gated_flops
+
 KIT = "ihp-sg13g2/libs.ref"
 TYPICAL = "typ_1p20V_25C"
+CORNERS = {"slow": "slow_1p08V_125C", "typical": TYPICAL}
+JUDGED = "slow"
 SRAMS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 SRAM_CORES = ["RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 SCOPE = "rsmp_power_trace/bench/dut"
 RUNS = [("idle", "idle_start_ns", "idle_end_ns"), ("workload", "full_load_start_ns", "full_load_end_ns")]
-STANDARD_GROUPS = ["Sequential", "Combinational", "Clock"]
+GROUPS = [("Clock", "clock network"), ("Sequential", "registers"), ("Combinational", "combinational")]
+KINDS = ["internal", "switching", "leakage", "total"]
+TOP_ROOTS = ["clk", "cfg_clk"]
+TILE_ROOTS = ["clk"]
 
 
 class CheckError(Exception):
@@ -40,9 +49,13 @@ def kit_path(*parts):
     return os.path.join(os.environ["PDK_ROOT"], KIT, *parts)
 
 
+def milliwatts(value):
+    return f"{value * 1e3:9.3f}"
+
+
 def build_model(arguments, build):
     # The kit's Verilog cells never clock in Verilator, because their delayed nets are driven only by timing checks,
-    # so the cells are written from the typical Liberty view instead.
+    # so the cells are written from the typical Liberty view instead. Only their functions are used.
     cells = os.path.join(build, "sg13g2_cells.v")
     typical = kit_path("sg13g2_stdcell/lib", f"sg13g2_stdcell_{TYPICAL}.lib")
     run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {typical}; write_verilog -noattr {cells}"],
@@ -57,7 +70,7 @@ def build_model(arguments, build):
                "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", "rsmp_power_trace",
                "-Mdir", os.path.join(build, "model")]
     command += [f"-I{directory}" for directory in bench.get("inc", [])]
-    command += ["scripts/idle_power.sv", *bench["files"], *arguments.netlist, cells, *srams]
+    command += ["scripts/idle_power.sv", *bench["files"], arguments.top, arguments.tile, cells, *srams]
     run(command, os.path.join(build, "verilator.log"), arguments.timeout)
     return os.path.join(build, "model", "Vrsmp_power_trace")
 
@@ -114,70 +127,210 @@ def simulate(model, build, test, start_name, end_name, timeout):
     return window
 
 
+def gated_share(arguments, copies):
+    total = 0
+    behind = 0
+    for path, count in ((arguments.top, 1), (arguments.tile, copies)):
+        drivers, flops = gated_flops.read(path)
+        gated = sum(gated_flops.gated(clock, drivers) for _, clock in flops)
+        print(f"{path}: {gated} of {len(flops)} flops behind clock gates, counted {count} times")
+        total += count * len(flops)
+        behind += count * gated
+    if total == 0:
+        raise CheckError("no flops found")
+    return behind, total
+
+
+def clock_parts(arguments, build):
+    top_parts, top_ends, tiles = clock_tree.classify(arguments.top, TOP_ROOTS)
+    tile_parts, tile_ends, _ = clock_tree.classify(arguments.tile, TILE_ROOTS)
+    if not tiles:
+        raise CheckError(f"{arguments.top} holds no {clock_tree.TILE}")
+    for level, ends in (("top", top_ends), ("tile", tile_ends)):
+        for (position, kind, cell), count in sorted(ends.items()):
+            if kind == "other":
+                print(f"note: the {level} clock {position} the gates reaches {count} pins of {cell}")
+
+    cells = {name: ("top", part) for name, part in top_parts.items()}
+    for tile in tiles:
+        cells.update({f"{tile}/{name}": (tile, part) for name, part in tile_parts.items()})
+    with open(os.path.join(build, "clock_cells.txt"), "w") as handle:
+        handle.writelines(f"{name}\n" for name in cells)
+    return cells, tiles
+
+
+def read_power(build, corner, test, cells):
+    report = json.load(open(os.path.join(build, f"{corner}_{test}_power.json")))
+    groups = {group: {kind: float(report[group][kind]) for kind in KINDS} for group in ["Macro"] + [g for g, _ in GROUPS]}
+
+    parts = collections.defaultdict(float)
+    families = collections.defaultdict(float)
+    found = 0
+    # sta writes escaped names as they stand (u_tile0/g_tap\[0\]), which JSON does not allow, so the escapes go first
+    text = open(os.path.join(build, f"{corner}_{test}_clock.json")).read()
+    for entry in json.loads(re.sub(r'\\(?!["\\/bfnrtu])', "", text)):
+        name = entry["name"]
+        if name not in cells:
+            raise CheckError(f"{corner} {test}: clock cell {name} was not asked for")
+        level, part = cells[name]
+        parts[(level, part)] += float(entry["total"])
+        if part in ("trunk", "no load"):
+            families[("top" if level == "top" else "tile", part, clock_tree.family(name.split("/")[-1]))] += \
+                float(entry["total"])
+        found += 1
+    if found != len(cells):
+        raise CheckError(f"{corner} {test}: power of {found} of {len(cells)} clock cells reported")
+    return groups, parts, families
+
+
+def power_corner(arguments, build, corner, windows, spef, cells):
+    liberty = [kit_path("sg13g2_stdcell/lib", f"sg13g2_stdcell_{CORNERS[corner]}.lib")]
+    sram_views = {}
+    for name in SRAMS:
+        path = kit_path("sg13g2_sram/lib", f"{name}_{CORNERS[corner]}.lib")
+        sram_views[name] = CORNERS[corner]
+        if not os.path.isfile(path):
+            path = kit_path("sg13g2_sram/lib", f"{name}_{TYPICAL}.lib")
+            sram_views[name] = TYPICAL
+        liberty.append(path)
+    for path in liberty:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing {path}")
+
+    spef_top, spef_tile = spef.get(corner, ("", ""))
+    environment = dict(os.environ, LIBERTY=" ".join(liberty), NETLISTS=f"{arguments.top} {arguments.tile}",
+                       SPEF_TOP=spef_top, SPEF_TILE=spef_tile, SCOPE=SCOPE, CORNER=corner,
+                       SDC="constraints/rsmp_top.func.sdc", SAIF_IDLE=windows["idle"], SAIF_LOAD=windows["workload"],
+                       CLOCK_CELLS=os.path.join(build, "clock_cells.txt"), REPORTS=build)
+    log = os.path.join(build, f"{corner}_power.log")
+    text = run(["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
+                "scripts/idle_power.tcl"], log, arguments.timeout, environment)
+    if re.search(r"^Error", text, re.M):
+        raise CheckError(f"sta reported an error, see {log}")
+    if f"clock cells: {len(cells)} of {len(cells)} found" not in text:
+        raise CheckError(f"sta did not find every clock cell, see {log}")
+    annotations = re.findall(r"^activity (\w+):\nsaif +(\d+)\nunannotated +(\d+)$", text, re.M)
+    if len(annotations) != 2:
+        raise CheckError(f"no activity annotation reported, see {log}")
+    for test, annotated, missing in annotations:
+        coverage = 100.0 * int(annotated) / max(1, int(annotated) + int(missing))
+        print(f"{corner} {test}: activity of {annotated} pins annotated, {missing} without ({coverage:.1f}%)")
+        if coverage < 95.0:
+            raise CheckError(f"the trace of +test={test} covers only {coverage:.1f}% of the pins")
+
+    results = {test: read_power(build, corner, test, cells) for test in ("idle", "workload")}
+    estimate = any(view != CORNERS[corner] for view in sram_views.values())
+    return results, estimate
+
+
+def print_corner(corner, results, estimate, tiles):
+    print(f"{corner} corner, standard cells and SRAM macros (mW)")
+    print(f"  {'group':<22}{'run':<10}" + "".join(f"{kind:>10}" for kind in KINDS))
+    totals = {}
+    for test in ("idle", "workload"):
+        groups = results[test][0]
+        standard = {kind: sum(groups[group][kind] for group, _ in GROUPS) for kind in KINDS}
+        totals[test] = standard["total"]
+        rows = [(label, groups[group]) for group, label in GROUPS] + [("standard cells", standard)]
+        rows.append(("SRAM macros (estimate)" if estimate else "SRAM macros", groups["Macro"]))
+        for label, values in rows:
+            print(f"  {label:<22}{test:<10}" + "".join(f"{values[kind] * 1e3:10.3f}" for kind in KINDS))
+
+    print(f"{corner} corner, clock network by part (mW)")
+    print(f"  {'level':<10}{'part':<14}{'idle':>10}{'workload':>10}")
+    for level, names in [("top", clock_tree.TOP_PARTS)] + [(tile, clock_tree.TILE_PARTS) for tile in tiles]:
+        for part in names:
+            idle = results["idle"][1].get((level, part), 0.0)
+            load = results["workload"][1].get((level, part), 0.0)
+            print(f"  {level:<10}{part:<14}{milliwatts(idle):>10}{milliwatts(load):>10}")
+    for test in ("idle", "workload"):
+        parts = sum(results[test][1].values())
+        group = results[test][0]["Clock"]["total"]
+        print(f"{corner} {test}: clock parts add up to {parts * 1e3:.3f} mW, the clock group is {group * 1e3:.3f} mW")
+
+    print(f"{corner} corner, above the gates by cell name (mW, idle, all tiles together)")
+    families = results["idle"][2]
+    for (level, part, family), value in sorted(families.items(), key=lambda item: -item[1]):
+        print(f"  {level:<6}{part:<10}{family:<34}{milliwatts(value)}")
+    return totals
+
+
 def main():
     parser = argparse.ArgumentParser(description="standard-cell power of the idle run against the workload")
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--limit", type=float, default=15.0)
-    parser.add_argument("--spef-top", default="")
-    parser.add_argument("--spef-tile", default="")
-    parser.add_argument("netlist", nargs="+")
+    parser.add_argument("--gated-minimum", type=float, default=95.0)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--tile", required=True)
+    parser.add_argument("--spef", nargs=3, action="append", default=[], metavar=("CORNER", "TOP", "TILE"))
     arguments = parser.parse_args()
-    label = "idle_power"
+    status = 0
 
     try:
-        for path in arguments.netlist + [arguments.spef_top, arguments.spef_tile]:
-            if path and not os.path.isfile(path):
+        for path in (arguments.top, arguments.tile):
+            if not os.path.isfile(path):
                 raise CheckError(f"missing {path}")
-        if bool(arguments.spef_top) != bool(arguments.spef_tile):
-            raise CheckError("SPEF must be given for both levels or for neither")
         build = os.path.abspath(arguments.build)
         os.makedirs(build, exist_ok=True)
         for name in os.listdir(build):
-            if name.endswith((".saif", ".json", ".log")):
+            if name.endswith((".saif", ".json", ".log", ".txt")):
                 os.remove(os.path.join(build, name))
+        cells, tiles = clock_parts(arguments, build)
+        behind, total = gated_share(arguments, len(tiles))
+    except (CheckError, OSError, RecursionError) as error:
+        print(f"FAIL gated_flops: {error}")
+        print(f"FAIL idle_power: {error}")
+        return 1
+    share = 100.0 * behind / total
+    verdict = "PASS" if share >= arguments.gated_minimum else "FAIL"
+    status |= verdict != "PASS"
+    print(f"{verdict} gated_flops: {behind} of {total} flops ({share:.1f}%) behind clock gates, "
+          f"{len(tiles)} tile copies, at least {arguments.gated_minimum:g}%")
+
+    try:
+        spef = {corner: (top, tile) for corner, top, tile in arguments.spef}
+        unknown = set(spef) - set(CORNERS)
+        if unknown:
+            raise CheckError(f"no corner {', '.join(sorted(unknown))}")
+        if spef and set(spef) != set(CORNERS):
+            raise CheckError(f"SPEF must be given for every corner ({', '.join(CORNERS)}) or for none")
+        for path in [path for pair in spef.values() for path in pair]:
+            if not os.path.isfile(path):
+                raise CheckError(f"missing {path}")
         model = build_model(arguments, build)
         windows = {test: simulate(model, build, test, start, end, arguments.timeout) for test, start, end in RUNS}
-
-        liberty = [kit_path("sg13g2_stdcell/lib", f"sg13g2_stdcell_{TYPICAL}.lib")]
-        liberty += [kit_path("sg13g2_sram/lib", f"{name}_{TYPICAL}.lib") for name in SRAMS]
-        environment = dict(os.environ, LIBERTY=" ".join(liberty), NETLISTS=" ".join(arguments.netlist),
-                           SPEF_TOP=arguments.spef_top, SPEF_TILE=arguments.spef_tile, SCOPE=SCOPE,
-                           SDC="constraints/rsmp_top.func.sdc", SAIF_IDLE=windows["idle"],
-                           SAIF_LOAD=windows["workload"], REPORTS=build)
-        text = run(["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
-                    "scripts/idle_power.tcl"], os.path.join(build, "power.log"), arguments.timeout, environment)
-        if re.search(r"^Error", text, re.M):
-            raise CheckError(f"sta reported an error, see {build}/power.log")
-        for test, annotated, missing in re.findall(r"^activity (\w+):\nsaif +(\d+)\nunannotated +(\d+)$", text, re.M):
-            coverage = 100.0 * int(annotated) / max(1, int(annotated) + int(missing))
-            print(f"{test}: activity of {annotated} pins annotated, {missing} without ({coverage:.1f}%)")
-            if coverage < 95.0:
-                raise CheckError(f"the trace of +test={test} covers only {coverage:.1f}% of the pins")
-        if len(re.findall(r"^activity \w+:\nsaif", text, re.M)) != 2:
-            raise CheckError(f"no activity annotation reported, see {build}/power.log")
-
-        power = {}
-        for test in ("idle", "workload"):
-            report = json.load(open(os.path.join(build, f"{test}_power.json")))
-            power[test] = sum(float(report[group]["total"]) for group in STANDARD_GROUPS)
-            macro = float(report["Macro"]["total"])
-            print(f"{test}: standard cells {power[test] * 1e3:.3f} mW, SRAM macros {macro * 1e3:.3f} mW (excluded)")
-        if power["workload"] <= 0:
-            raise CheckError("no full-load power")
-        share = 100.0 * power["idle"] / power["workload"]
+        shares = {}
+        summary = {}
+        for corner in CORNERS:
+            results, estimate = power_corner(arguments, build, corner, windows, spef, cells)
+            totals = print_corner(corner, results, estimate, tiles)
+            if totals["workload"] <= 0:
+                raise CheckError(f"no full-load power at the {corner} corner")
+            shares[corner] = (totals["idle"], totals["workload"], 100.0 * totals["idle"] / totals["workload"])
+            summary[corner] = {test: {"groups": results[test][0],
+                                      "parts": {f"{level} {part}": value for (level, part), value in results[test][1].items()}}
+                               for test in results}
+            summary[corner]["sram_estimate"] = estimate
+        with open(os.path.join(build, "summary.json"), "w") as handle:
+            json.dump(summary, handle, indent=1)
     except subprocess.TimeoutExpired as error:
-        print(f"FAIL {label}: time-out after {error.timeout:.0f} s in {error.cmd[0]}")
+        print(f"FAIL idle_power: time-out after {error.timeout:.0f} s in {error.cmd[0]}")
         return 1
     except (CheckError, OSError, KeyError, ValueError) as error:
-        print(f"FAIL {label}: {error}")
+        print(f"FAIL idle_power: {error}")
         return 1
 
-    verdict = "PASS" if share <= arguments.limit else "FAIL"
-    print(f"{verdict} {label}: idle {power['idle'] * 1e3:.3f} mW is {share:.1f}% of full load "
-          f"{power['workload'] * 1e3:.3f} mW (limit {arguments.limit:g}%)")
-    return 0 if verdict == "PASS" else 1
+    for corner, (idle, load, share) in shares.items():
+        if corner == JUDGED:
+            verdict = "PASS" if share <= arguments.limit else "FAIL"
+            status |= verdict != "PASS"
+        else:
+            verdict = "INFO"
+        print(f"{verdict} idle_power {corner}: idle {idle * 1e3:.3f} mW is {share:.1f}% of full load "
+              f"{load * 1e3:.3f} mW (limit {arguments.limit:g}% at the {JUDGED} corner)")
+    return status
 
 
 if __name__ == "__main__":

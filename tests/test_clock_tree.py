@@ -1,0 +1,68 @@
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+
+import clock_tree  # noqa: E402
+
+NETLIST = """
+module small (clk, enable, d, q);
+  sg13g2_buf_16 clkbuf_0_clk (
+    .A(clk),
+    .X(trunk)
+  );
+  sg13g2_slgcp_1 u_gate (
+    .CLK(trunk),
+    .GATE(enable),
+    .GCLK(gated),
+    .SCE(1'b0)
+  );
+  sg13g2_buf_8 clkbuf_0_gated (
+    .A(gated),
+    .X(gated_leaf)
+  );
+  sg13g2_dfrbpq_1 behind (
+    .CLK(gated_leaf),
+    .D(d),
+    .Q(q),
+    .RESET_B(1'b1)
+  );
+  sg13g2_buf_8 u_macro_clock_buffer (
+    .A(trunk),
+    .X(macro_clock)
+  );
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK(macro_clock)
+  );
+  sg13g2_buf_16 \\delaybuf_0_clk  (
+    .A(trunk),
+    .X(delaynet_0_clk)
+  );
+  sg13g2_antennanp diode (
+    .A(delaynet_0_clk)
+  );
+  rsmp_tile u_tile0 (
+    .clk(tile_clock)
+  );
+  sg13g2_buf_16 u_tile0_clock_buffer (
+    .A(trunk),
+    .X(tile_clock)
+  );
+endmodule
+"""
+
+
+def test_parts_of_the_clock_network(tmp_path):
+    netlist = tmp_path / "small.v"
+    netlist.write_text(NETLIST)
+    parts, ends, tiles = clock_tree.classify(str(netlist), ["clk"])
+    assert parts == {
+        "clkbuf_0_clk": "trunk",
+        "u_gate": "clock gates",
+        "clkbuf_0_gated": "below gates",
+        "u_macro_clock_buffer": "SRAM leads",
+        "delaybuf_0_clk": "no load",
+        "u_tile0_clock_buffer": "tile leads",
+    }
+    assert tiles == ["u_tile0"]
+    assert ends[("below", "flop", "")] == 1
