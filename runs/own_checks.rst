@@ -68,7 +68,7 @@ shift intact:
    PASS scan_shift rsmp_tile: 2 chains of 1907, 1914 flops shifted intact
 
 On the top's final netlist (run T6, commit e0335aa, ``make check-scan-top``,
-``make check-idle-power``, ``make check-flat-timing``):
+``make check-flat-timing``):
 
 .. code-block:: none
 
@@ -76,19 +76,11 @@ On the top's final netlist (run T6, commit e0335aa, ``make check-scan-top``,
    chain 2: 54 flops, 2117 bits compared after 54 shifts, 0 mismatches
    chain 3: 1907 flops, 264 bits compared after 1907 shifts, 0 mismatches
    PASS scan_shift rsmp_top: 11 chains of 1595, 1594, 54, 1907, 1914, 1907, 1914, 1907, 1914, 1907, 1914 flops shifted intact
-   idle: standard cells 24.883 mW, SRAM macros 0.003 mW (excluded)
-   workload: standard cells 93.600 mW, SRAM macros 43.800 mW (excluded)
-   FAIL idle_power: idle 24.883 mW is 26.6% of full load 93.600 mW (limit 15%)
 
 The scan shift first did not compile: the fanout split had named each new
 buffer and its net alike (``split_N``), which Verilog does not allow; the
-final stage now names such nets apart (273 of them). The idle power misses
-its limit on the final netlists: the clock network draws 23.8 mW of the
-24.9 mW at idle (95.6%), because the trees above the clock gates, the delay
-buffers that give the SRAMs and tiles their clock leads and the tiles' own
-trunks run whether or not data moves. The synthesized estimate (7.6%) had no
-clock tree. This is a listed miss of the top; the trees were not built with
-idle power in view.
+final stage now names such nets apart (273 of them). The idle power of the
+final netlists is given below.
 
 The flat timing on the final netlists is given in the README's status with
 its limits (see below).
@@ -111,3 +103,175 @@ With the offset store's GDS left out of the views, on the same DEF:
 
    stream: cell RM_IHPSG13_1P_64x64_c2_bm_bist has no layout
    stream: /tmp/bad_stream.gds written with 1 errors
+
+Idle and full-load power
+------------------------
+
+``make check-idle-power`` gives the standard-cell power of the idle run
+against the sustained workload on the final netlists of both levels, and the
+share of flops behind clock gates. Verilator runs the top testbench on the
+final netlists of the top and the tile, with the standard cells modelled from
+the functions of their Liberty view and the SRAMs by the kit's models. Two
+windows give the activity: ``test=idle`` after start-up and configuration
+(4,000 cycles with both clocks running and no valid input) and the steady
+lines of the first swath of ``test=workload``. Each window is traced to SAIF
+and read by OpenSTA once for each corner:
+
+=======  ======================================  =========================  ===============================================
+Corner   Standard cells                          SRAMs                      Parasitics
+=======  ======================================  =========================  ===============================================
+slow     ``sg13g2_stdcell_slow_1p08V_125C.lib``  ``slow_1p08V_125C`` views  ``6_final_slow.spef`` of both levels
+typical  ``sg13g2_stdcell_typ_1p20V_25C.lib``    ``typ_1p20V_25C`` views    top ``6_final.spef``, tile ``6_final_typ.spef``
+=======  ======================================  =========================  ===============================================
+
+The verdict is taken at the slow corner, where the idle standard-cell power
+must be at most 15% of the full-load figure. Each of the four tiles is read
+as the tile's final netlist with its own copy of the tile SPEF, because the
+tile's Liberty views hold timing only. The kit has slow, typical and fast
+views of both SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist`` and
+``RM_IHPSG13_1P_64x64_c2_bm_bist``), so the SRAM figures of each corner come
+from that corner's view and are not estimates. The script marks them as
+estimates where a corner falls back to the typical view. They are given
+apart and are not part of the limit.
+
+The clock network is split into parts from the netlists. A cell reached from
+a clock port through buffers is above the gates, and a cell driven from a
+gate's ``GCLK`` is below them. Above the gates, a buffer that clocks only SRAM
+clock pins is an SRAM lead, one that clocks only a tile's ``clk`` is a tile
+lead, one that clocks no pin at all has no load, and the rest is the trunk.
+At both corners the parts add up to OpenSTA's clock group within 0.001 mW.
+
+The run on the final files of run T6 (commit e0335aa), from the build folder
+``$T6`` of that checkout, took 16 minutes on three threads:
+
+.. code-block:: none
+
+   make check-idle-power TOP=$T6/top TILE=$T6/tile
+
+   PASS gated_flops: 18315 of 18527 flops (98.9%) behind clock gates, 4 tile copies, at least 95%
+   idle: window 2461 to 37245 ns, 972190 nets traced
+   workload: window 118296 to 398786 ns, 972190 nets traced
+   slow idle: activity of 470008 pins annotated, 0 without (100.0%)
+   slow idle: clock parts add up to 19.215 mW, the clock group is 19.215 mW
+   FAIL idle_power slow: idle 20.191 mW is 26.2% of full load 77.049 mW (limit 15% at the slow corner)
+   INFO idle_power typical: idle 24.937 mW is 26.6% of full load 93.648 mW (limit 15% at the slow corner)
+
+Slow corner (mW):
+
+======================  ==========  =========  ==========  ========  ========
+Group                   Run         Internal   Switching   Leakage   Total
+======================  ==========  =========  ==========  ========  ========
+clock network           idle        12.420     6.746       0.050     19.215
+registers               idle        0.841      0.000       0.060     0.902
+combinational           idle        0.002      0.014       0.057     0.074
+standard cells          idle        13.263     6.760       0.167     20.191
+SRAM macros             idle        0.000      0.000       0.016     0.016
+clock network           full load   25.990     14.420      0.048     40.458
+registers               full load   23.101     1.702       0.061     24.863
+combinational           full load   3.957      7.712       0.060     11.728
+standard cells          full load   53.048     23.833      0.168     77.049
+SRAM macros             full load   35.654     0.000       0.016     35.669
+======================  ==========  =========  ==========  ========  ========
+
+Typical corner (mW):
+
+======================  ==========  =========  ==========  ========  ========
+Group                   Run         Internal   Switching   Leakage   Total
+======================  ==========  =========  ==========  ========  ========
+clock network           idle        15.728     8.113       0.009     23.850
+registers               idle        1.041      0.000       0.013     1.054
+combinational           idle        0.003      0.017       0.014     0.033
+standard cells          idle        16.771     8.130       0.036     24.937
+SRAM macros             idle        0.000      0.000       0.003     0.003
+clock network           full load   32.793     17.442      0.009     50.245
+registers               full load   26.988     1.996       0.013     28.997
+combinational           full load   4.991      9.401       0.014     14.406
+standard cells          full load   64.772     28.840      0.036     93.648
+SRAM macros             full load   43.801     0.000       0.003     43.803
+======================  ==========  =========  ==========  ========  ========
+
+The clock network by part (mW, run T6). The four tiles agree within
+0.006 mW, so one is given:
+
+==========================  =====  =========  ==============  ============  =================
+Part                        Cells  Slow idle  Slow full load  Typical idle  Typical full load
+==========================  =====  =========  ==============  ============  =================
+top trunk                   389    6.089      6.089           7.427         7.427
+top SRAM leads              9      0.081      0.081           0.100         0.100
+top tile leads              4      0.133      0.133           0.159         0.159
+top, no load                48     0.599      0.599           0.735         0.735
+top clock gates             212    0.280      0.725           0.371         0.908
+top, below the gates        1,196  0.009      8.926           0.002         10.991
+trunk, each tile            178    2.569      2.569           3.204         3.204
+no load, each tile          207    0.113      0.124           0.141         0.154
+clock gates, each tile      238    0.316      0.384           0.418         0.505
+below the gates, each tile  1,146  0.008      2.896           0.002         3.616
+==========================  =====  =========  ==============  ============  =================
+whole clock network               19.215     40.458          23.850        50.245
+==========================  =====  =========  ==============  ============  =================
+
+Above the gates by cell name, at the slow corner in idle (mW, run T6):
+
+=====  ==============================================  =====  =====
+Level  Cells                                           Count  Idle
+=====  ==============================================  =====  =====
+tile   delay buffers of the tree builder (delaybuf_*)  59     1.024
+tile   tree buffers (clkbuf_*)                         55     0.846
+tile   leaf buffers that drive the gates               64     0.700
+top    delay buffers (delaybuf_*)                      129    2.313
+top    wire repeaters (wire*, max_length*)             149    2.396
+top    tree and leaf buffers                           88     1.215
+top    lane gate buffers and cfg_clk delay cells       23     0.165
+=====  ==============================================  =====  =====
+
+The tile rows are for one tile. Idle standard-cell power at the slow corner
+is 20.19 mW, 26.2% of the 77.05 mW at full load, against 15%. The clock
+network is 19.22 mW of it (95.2%), and nearly all of that runs above the
+gates: the trunks of the four tiles draw 10.28 mW and the top's trunk
+6.09 mW. The gates themselves add 1.54 mW, and cells that clock nothing
+1.05 mW. The SRAM leads (0.08 mW) and the tile leads (0.13 mW) are small,
+and below the gates only 0.04 mW is left. The registers draw 0.90 mW.
+
+The largest single group is the tree builder's delay buffers, 1.02 mW in each
+tile and 2.31 mW at the top, 6.41 mW in all. Next come each tile's tree and
+leaf buffers, since the 238 gates of a tile are clustered as leaves of one
+balanced tree, and at the top the repeaters on long clock wires (2.40 mW).
+At the top 48 buffers clock no pin at all (``delaybuf_30_clk`` drives
+``delaynet_30_clk``, which has no load in the DEF). In each tile 207 dummy
+loads (``clkload*``) sit on the tree.
+
+An ungated cell draws the same power in both runs, so removing x mW of it
+lowers idle and full load alike. The share reaches 15% when x is at least
+(20.19 - 0.15 x 77.05) / 0.85 = 10.2 mW, more than half of the 19.2 mW above
+the gates. Removing only the delay buffers and the unloaded cells (7.46 mW)
+would leave 18.3%. The redesign of the clock gating must therefore move the
+gates toward the root of each tile's tree and of the top's tree, so that the
+buffering and balancing sit below them.
+
+The typical figure is that of the earlier record (26.6%). That record gave
+24.883 of 93.600 mW because it added the report's three-digit group totals;
+the script now reads five digits. The share of gated flops on the final
+netlists equals that of the synthesized netlists (98.9%): the 212 ungated
+flops are 48 at the top and 41 in each tile.
+
+Each part of the check was seen to fail on a bad input. With the coefficient
+table's gates renamed to buffers in a copy of the tile netlist and a missing
+slow SPEF of the tile, the check stopped before simulating, with exit
+status 1:
+
+.. code-block:: none
+
+   FAIL gated_flops: 11875 of 18527 flops (64.1%) behind clock gates, 4 tile copies, at least 95%
+   FAIL idle_power: missing /tmp/pw/missing_slow.spef
+
+With a time-out of 20 s it ended Verilator's process group and failed:
+
+.. code-block:: none
+
+   FAIL idle_power: time-out after 20 s in verilator
+
+Not checked: the simulation has no delays, so glitch power is missing and the
+combinational switching at full load is a lower bound, which makes the idle
+share slightly pessimistic. The SRAMs' power tables are scalar per access
+and per clock state. The fast corner was not computed, since no target
+applies there.

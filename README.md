@@ -36,8 +36,8 @@ commit of this table is given at its end.
 | scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; flow gate passes in shift | P6 | met in constraints |
 | port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; sign-off `sdc` 21 of 21; port registers within 0.5 ns of the mean arrival: 83 of 185 over at the slow corner (0.93 ns, offset intake) | S4 | constraints met; port-register skew missed, listed |
 | modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | S3, T6, own checks | met |
-| flops behind clock gates | at least 95% | 98.9% of 18,527 flops in the synthesized netlists of four tiles and the top (`make check-gating`) | synthesis at b17368d | met before scan and clock tree |
-| idle power | at most 15% of full load (standard cells) | 26.6% (24.88 of 93.60 mW) on the final netlists with parasitics at the typical corner (`make check-idle-power`); the clock network draws 95.6% of the idle power. The synthesized estimate without clock trees was 7.6% | T6, own checks | missed, listed |
+| flops behind clock gates | at least 95% | 98.9% of 18,527 flops in the final netlists of four tiles and the top (`make check-idle-power`), as in the synthesized ones (`make check-gating`) | T6, own checks | met |
+| idle power | at most 15% of full load (standard cells), slow corner | 26.2% (20.19 of 77.05 mW) at the slow corner on the final netlists with max-RC parasitics, 26.6% at the typical corner (`make check-idle-power`); the clock network above the gates, the gates included, draws 95% of the idle power, the tiles' trunks 10.3 mW and the top's 6.1 mW. The synthesized estimate without clock trees was 7.6% | T6, own checks | missed, listed |
 | static IR drop | 3% per rail (1% tile, 2% top) | both levels pass their budgets in sign-off (top: supplies ideal at the TopMetal2 pins) | S3, S4 | met |
 | outline | about 2:1, tiles south, SRAMs north | 3,420 x 1,798 um (1.90:1); floorplan check passes | P7 | met |
 | tile utilization | 58% at the start of placement | 58.2% (62% after placement repairs) | P6 | met |
@@ -85,8 +85,10 @@ Open, in the order of the work:
   first-round database, the second round then finished with hold +0.050 ns
   slow and +0.001 ns fast and setup -0.373 ns. T6 and S4 predate that
   change, so the next `make top-gds` reruns the ECO;
-- idle power on the final netlists: 26.6% of full load against 15%. The
-  clock network is 95.6% of the idle power (`runs/own_checks.rst`);
+- idle power on the final netlists: 26.2% of full load at the slow corner
+  against 15%. The trees above the clock gates draw 16.4 mW of the 20.2 mW in
+  idle, 6.4 mW of it in the tree builder's delay buffers, so the gates must
+  move toward the roots of the trees (`runs/own_checks.rst`);
 - the project's own flat timing across both levels fails on the final
   netlists (setup -2.877 ns at `scan_out[9]`, hold -3.869 ns at the
   register-interface inputs) where sign-off, which reads the tile by its
