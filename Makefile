@@ -115,10 +115,11 @@ clean-tile:
 include flow/tile/backend.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
-# every level from the sources to GDS, then the sign-off runs and the project's own checks
+# every level from the sources to GDS, then the sign-off runs, the project's own checks and the hand-off views
 .PHONY: signoff
-signoff: tile-signoff top-signoff checks
+signoff: tile-signoff top-signoff checks handoff
 
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)

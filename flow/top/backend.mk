@@ -2,6 +2,7 @@ KIT ?= $(PDK_ROOT)/ihp-sg13g2
 TOP_BACKEND := $(TOP_SCRIPTS) $(TOP_SDC) $(TILE_VIEW_FILES)
 SRAM_LEFS := $(foreach macro,$(TOP_MACROS),$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
 SRAM_GDS := $(foreach macro,$(TOP_MACROS),$(KIT)/libs.ref/sg13g2_sram/gds/$(macro).gds)
+TOP_SPEFS := $(TOP)/6_final_slow.spef $(TOP)/6_final.spef $(TOP)/6_final_fast.spef
 
 .PHONY: top-scan top-cts top-route top-eco top-fill top-final top-gds top-signoff
 top-scan: $(TOP)/5_1_scan.odb
@@ -77,7 +78,7 @@ $(TOP)/5_5_fill.odb: $(TOP)/fill.stamp
 $(TOP)/final.stamp: FORCE | $(TOP)/5_5_fill.odb
 	$(call stamp,$(TOP)/5_5_fill.odb flow/top/final.tcl $(TOP_BACKEND),threads=$(THREADS))
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/final.stamp
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP_SPEFS) &: $(TOP)/final.stamp
 	$(TOP_ENV) $(OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP)/6_final.log
 
 # stream with the kit's cells and SRAMs and the tile's own GDS
