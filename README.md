@@ -158,6 +158,29 @@ platform views from `$FLOW_HOME/platforms/ihp-sg13g2`.
 A stage is redone when the content of its inputs changes, not their dates.
 `build/` is not committed.
 
+## Hand-off views
+
+`make handoff` writes the views that chip integration reads, for both levels, from each level's final database (`6_final.odb`) and its final parasitics. It rebuilds no stage of the flow, and `make signoff` ends with it. The GDS, the tile's LEF and the tile's Liberty are the files that sign-off and the top's build read, linked into place. The views are not committed.
+
+| View | File under `build/handoff/` | Target |
+|---|---|---|
+| layout | `rsmp_tile/rsmp_tile.gds`, `rsmp_top/rsmp_top.gds` | `handoff-tile`, `handoff-top` |
+| abstract | `rsmp_tile/rsmp_tile.lef`, `rsmp_top/rsmp_top.lef` | `handoff-tile`, `handoff-top` |
+| timing model at the slow, typical and fast corners | `rsmp_tile/rsmp_tile_{slow,typ,fast}.lib`, `rsmp_top/rsmp_top_{slow,typ,fast}.lib` | `handoff-tile`, `handoff-top` |
+| netlist | `rsmp_tile/rsmp_tile.v`, `rsmp_top/rsmp_top.v` | `handoff-tile`, `handoff-top` |
+| netlist with fillers and supplies | `rsmp_tile/rsmp_tile_physical.v`, `rsmp_top/rsmp_top_physical.v` | `handoff-tile`, `handoff-top` |
+| parasitics at max and min RC | `rsmp_tile/rsmp_tile_{max,min}.spef`, `rsmp_top/rsmp_top_{max,min}.spef` | `handoff-tile`, `handoff-top` |
+| constraints of the func and shift modes | `rsmp_tile/rsmp_tile_{func,shift}.sdc`, `rsmp_top/rsmp_top_{func,shift}.sdc` | `handoff-tile`, `handoff-top` |
+| checks of the views | `logs/` | `handoff-check` |
+
+Both abstracts block every layer that the level uses over the extent of its shapes and leave the pins open (`write_abstract_lef -bloat_occupied_layers`). The tile's extent is its whole outline. The top's stops 10.08 um short of its east edge and 10.335 um short of its north edge, where it has no shapes. The tile's supply pins are its Metal4 straps, and the top's are its TopMetal1 and TopMetal2 ring and straps.
+
+Each timing model is written by `write_timing_model` in a session of its own with only that corner's libraries and parasitics loaded, because with several corners loaded every view gets the slow clock-to-output. The inputs carry no driving cell while a model is written, since the tool would count it into every arc. The test controls are left free, so the models keep the arcs of the scan ports. The top's typical model is timed on the nominal extraction (`6_final.spef`), which lies between the max and min RC files.
+
+The logical netlist leaves out the fillers and keeps the ties and the antenna diodes, whose pins the SPEF names. The SDC of each mode is the project's own, read after the clock tree with both corners loaded and written out with every value resolved. Its port delays count from the register clock pin nearest the mean clock arrival (`-reference_pin`), so the clocks must be propagated. The bounds on the top's resets hold the slow corner's mean arrival.
+
+The checks read every view back. The tile's models go through the top's netlist at each corner, the top's models are linked in a wrapper of one instance, and each SDC is read with its netlist and parasitics. A check fails on any warning, an unlinked instance, an unconstrained endpoint or a port without an arc (the constant outputs and unread inputs allowed in `signoff/rsmp_top.toml` aside), and on a fast model whose clock-to-output is not below the slow one. In the first run of `make handoff`, on the layout of run T6, the top's netlist with the tile's models read setup -0.368 ns at the slow corner and hold -0.145, -0.109 and -0.147 ns at the slow, typical and fast corners. The fast models' clock-to-output was 0.40 to 0.44 of the slow ones.
+
 ## Documents
 
 - `doc/specification.rst`: the function, number formats, window rules,
