@@ -295,6 +295,58 @@ the line's ``Dmin`` and clamped ``Dmax`` once every tile has taken the
 header, so that a tile holds the parameters of a line before its first
 column arrives.
 
+Each centre takes two store reads, row ``r`` with weight ``64 - w`` and row
+``r + 1`` with weight ``w``, and the reads are issued one a cycle. The
+arithmetic is pipelined as below, every stage behind a clock gate enabled by
+the valid of the stage before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Function
+   * - data
+     - ``read_data`` (offset store)
+     - store word captured at the SRAM pins
+   * - operand
+     - ``dx_operand``, ``dy_operand``, ``operand_weight``
+     - patch selected from the word, and its weight
+   * - partial
+     - ``dx_low``, ``dx_high``, ``dy_low``, ``dy_high``
+     - sample times weight bits 3 to 0, and times bits 6 to 4
+   * - product
+     - ``dx_product``, ``dy_product``
+     - partial products added
+   * - sum
+     - ``dx_first``, ``dx_sum``, ``dy_first``, ``dy_sum``
+     - first product held, then ``Q`` of the centre
+   * - delivery
+     - tile bus register, ``dmin``, ``dmax``
+     - centre sent to its tile, line window updated
+   * - edge
+     - ``edge_left``, ``edge_slope``, ``edge_weight``
+     - the two centres around a strip edge
+   * - floor
+     - ``floor_left``, ``floor_product``
+     - slope times weight, then the edge floor into the tile's header
+
+A centre reaches its tile's bus register 6 cycles after the grant of its
+second read. The second read is issued only while that tile's bus register
+is empty. Two centres of one tile are 8 reads apart, so the check sees the
+previous centre taken as long as delivery follows the grant by at most
+7 cycles, and a deeper pipeline would need a guard of its own.
+
+With a read granted every cycle and every tile ready, the interpolator
+spends 93 cycles on a line: 2 for the line setup, 80 reads, 8 to drain the
+pipeline through the floor stage, and 3 to hand over the headers and the
+line item. It starts the next line as soon as it has loaded a line's item,
+and loads the next item once the feeders have taken that one, so it runs up
+to one line ahead of them. The remaining 419 cycles of the 512
+absorb reads delayed by the offset intake's writes and tiles that take their
+words late. The first line of a swath waits for these 93 cycles after its
+patch rows are held.
+
 Tile
 ----
 

@@ -91,6 +91,9 @@ module rsmp_interp
   logic        data_valid;
   logic        data_second;
   logic        data_parity;
+  logic        operand_valid;
+  logic        partial_valid;
+  logic        product_valid;
   logic        result_valid;
 
   logic [11:0] head_lines;
@@ -112,8 +115,24 @@ module rsmp_interp
   logic [6:0]  weight;
   logic signed [11:0] dx_sample;
   logic signed [11:0] dy_sample;
+  logic signed [11:0] dx_operand;
+  logic signed [11:0] dy_operand;
+  logic [6:0]  operand_weight;
+  logic        operand_second;
+  logic        partial_clk;
+  logic signed [16:0] dx_low;
+  logic signed [16:0] dy_low;
+  logic signed [15:0] dx_high;
+  logic signed [15:0] dy_high;
+  logic        partial_second;
+  logic        product_clk;
   logic signed [17:0] dx_product;
   logic signed [17:0] dy_product;
+  logic        product_second;
+  logic        first_clk;
+  logic signed [17:0] dx_first;
+  logic signed [17:0] dy_first;
+  logic        sum_clk;
   logic signed [17:0] dx_sum;
   logic signed [17:0] dy_sum;
 
@@ -141,6 +160,13 @@ module rsmp_interp
   logic [5:0]  edge_weight;
   logic signed [17:0] edge_left;
   logic signed [18:0] edge_slope;
+  logic signed [23:0] edge_product_next;
+  logic        floor_clk;
+  logic        floor_valid;
+  logic [1:0]  floor_tile;
+  logic        floor_end;
+  logic signed [17:0] floor_left;
+  logic signed [23:0] floor_product;
   logic signed [23:0] edge_offset;
   logic [3:0]  edge_floor;
 
@@ -167,12 +193,16 @@ module rsmp_interp
   // Each tile starts on an even centre, so one word holds its centres 2 v and 2 v + 1.
   assign fetch_word = first_word(issue_tile) + {1'b0, issue_index[3:1]};
   assign read_address = {(issue_second & two_rows) ? slot_after(head_slot, 2'd1) : head_slot, fetch_word};
+  // The second read waits for an empty bus register. One tile's centres are 8 reads
+  // apart, so this holds only while delivery follows the grant by at most 7 cycles.
   assign read_request = (state == CENTRES) & (~issue_second | ~prm_valid[issue_tile]);
   assign sequence_enable = ((state == IDLE) & (rows_held != 2'd0)) | (state == LINE) | ((state == ROWS) & rows_ready)
-                         | read_grant | fetch_valid | data_valid | result_valid | load_headers | load_item;
+                         | read_grant | fetch_valid | data_valid | operand_valid | partial_valid | product_valid
+                         | result_valid | load_headers | load_item;
 
   // handover
-  assign drained = ~fetch_valid & ~data_valid & ~result_valid & ~edge_valid;
+  assign drained = ~fetch_valid & ~data_valid & ~operand_valid & ~partial_valid & ~product_valid & ~result_valid
+                 & ~edge_valid & ~floor_valid;
   assign load_headers = (state == HEADERS) & drained & (prm_valid == '0);
   // The item waits for an empty line register rather than for line_ready, so
   // that the ready from the four feeders only reaches the line_valid flop.
@@ -215,6 +245,9 @@ module rsmp_interp
       data_valid <= 1'b0;
       data_second <= 1'b0;
       data_parity <= 1'b0;
+      operand_valid <= 1'b0;
+      partial_valid <= 1'b0;
+      product_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       fetch_valid <= read_grant;
@@ -223,7 +256,10 @@ module rsmp_interp
       data_valid <= fetch_valid;
       data_second <= fetch_second;
       data_parity <= fetch_parity;
-      result_valid <= data_valid & data_second;
+      operand_valid <= data_valid;
+      partial_valid <= operand_valid;
+      product_valid <= partial_valid;
+      result_valid <= product_valid & product_second;
 
       case (state)
         IDLE: begin
@@ -293,11 +329,12 @@ module rsmp_interp
   end
 
   // vertical interpolation, one centre in two reads
+  // Sample select, partial products, their sum and the accumulation take a register
+  // stage each, because synthesis maps a stage for area up to the full period and the
+  // gated clocks of this block arrive up to 1 ns apart.
   assign weight = data_second ? {1'b0, row_weight} : 7'(PATCH) - {1'b0, row_weight};
   assign dx_sample = data_parity ? read_data[35:24] : read_data[11:0];
   assign dy_sample = data_parity ? read_data[47:36] : read_data[23:12];
-  assign dx_product = 18'(dx_sample) * 18'($signed({1'b0, weight}));
-  assign dy_product = 18'(dy_sample) * 18'($signed({1'b0, weight}));
 
   rsmp_clock_gate u_data_gate (
     .clk         (clk),
@@ -308,11 +345,96 @@ module rsmp_interp
 
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
+      dx_operand <= '0;
+      dy_operand <= '0;
+      operand_weight <= '0;
+      operand_second <= 1'b0;
+    end else begin
+      dx_operand <= dx_sample;
+      dy_operand <= dy_sample;
+      operand_weight <= weight;
+      operand_second <= data_second;
+    end
+  end
+
+  // partial products
+  rsmp_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dx_low <= '0;
+      dy_low <= '0;
+      dx_high <= '0;
+      dy_high <= '0;
+      partial_second <= 1'b0;
+    end else begin
+      dx_low <= 17'(dx_operand) * 17'($signed({1'b0, operand_weight[3:0]}));
+      dy_low <= 17'(dy_operand) * 17'($signed({1'b0, operand_weight[3:0]}));
+      dx_high <= 16'(dx_operand) * 16'($signed({1'b0, operand_weight[6:4]}));
+      dy_high <= 16'(dy_operand) * 16'($signed({1'b0, operand_weight[6:4]}));
+      partial_second <= operand_second;
+    end
+  end
+
+  // products
+  rsmp_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dx_product <= '0;
+      dy_product <= '0;
+      product_second <= 1'b0;
+    end else begin
+      dx_product <= 18'(dx_low) + (18'(dx_high) <<< 4);
+      dy_product <= 18'(dy_low) + (18'(dy_high) <<< 4);
+      product_second <= partial_second;
+    end
+  end
+
+  // sums
+  // The first product of a centre is held in its own bank, so that the row select
+  // stays on the gate enables and off the carry chain.
+  rsmp_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (product_valid & ~product_second),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dx_first <= '0;
+      dy_first <= '0;
+    end else begin
+      dx_first <= dx_product;
+      dy_first <= dy_product;
+    end
+  end
+
+  rsmp_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_valid & product_second),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dx_sum <= '0;
       dy_sum <= '0;
     end else begin
-      dx_sum <= (data_second ? dx_sum : 18'sd0) + dx_product;
-      dy_sum <= (data_second ? dy_sum : 18'sd0) + dy_product;
+      dx_sum <= dx_first + dx_product;
+      dy_sum <= dy_first + dy_product;
     end
   end
 
@@ -321,7 +443,7 @@ module rsmp_interp
 
   rsmp_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (result_valid | edge_valid | (state == LINE)),
+    .enable      (result_valid | edge_valid | floor_valid | (state == LINE)),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -333,12 +455,15 @@ module rsmp_interp
       dmin <= '0;
       dmax <= '0;
       edge_valid <= 1'b0;
+      floor_valid <= 1'b0;
     end else if (state == LINE) begin
       deliver_tile <= '0;
       deliver_index <= '0;
       edge_valid <= 1'b0;
+      floor_valid <= 1'b0;
     end else begin
       edge_valid <= edge_hit;
+      floor_valid <= edge_valid;
       if (result_valid) begin
         deliver_tile <= (deliver_tile == LAST_TILE) ? 2'd0 : deliver_tile + 2'd1;
       end
@@ -358,7 +483,8 @@ module rsmp_interp
   // The offset at a strip edge lies between two centres of the same tile.
   // The left centre is still in that tile's bus register when the right one
   // is delivered, so no copy of it is kept. The product is taken one cycle
-  // later to keep the multiply off the delivery path.
+  // later to keep the multiply off the delivery path, and the sum and floor
+  // one cycle after that to keep the add apart from the multiply.
   always_comb begin
     edge_hit = 1'b0;
     edge_at_end = 1'b0;
@@ -399,7 +525,30 @@ module rsmp_interp
     end
   end
 
-  assign edge_offset = 24'(edge_left) * 24'sd64 + 24'(edge_slope) * 24'($signed({1'b0, edge_weight}));
+  assign edge_product_next = 24'(edge_slope) * 24'($signed({1'b0, edge_weight}));
+
+  rsmp_clock_gate u_floor_gate (
+    .clk         (clk),
+    .enable      (edge_valid),
+    .test_enable (scan_en),
+    .gated_clk   (floor_clk)
+  );
+
+  always_ff @(posedge floor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_tile <= '0;
+      floor_end <= 1'b0;
+      floor_left <= '0;
+      floor_product <= '0;
+    end else begin
+      floor_tile <= edge_tile;
+      floor_end <= edge_end;
+      floor_left <= edge_left;
+      floor_product <= edge_product_next;
+    end
+  end
+
+  assign edge_offset = 24'(floor_left) * 24'sd64 + floor_product;
   assign edge_floor = 4'(edge_offset >>> 20);
 
   // parameter buses
@@ -436,10 +585,10 @@ module rsmp_interp
         start_floor <= '0;
         end_floor <= '0;
       end else begin
-        if (edge_valid && edge_tile == 2'(tile) && !edge_end) begin
+        if (floor_valid && floor_tile == 2'(tile) && !floor_end) begin
           start_floor <= edge_floor;
         end
-        if (edge_valid && edge_tile == 2'(tile) && edge_end) begin
+        if (floor_valid && floor_tile == 2'(tile) && floor_end) begin
           end_floor <= edge_floor;
         end
       end
