@@ -330,8 +330,8 @@ module rsmp_interp
 
   // vertical interpolation, one centre in two reads
   // Sample select, partial products, their sum and the accumulation take a register
-  // stage each, because synthesis maps a stage for area up to the full period and the
-  // gated clocks of this block arrive up to 1 ns apart.
+  // stage each. Synthesis trades the depth of every cone for area up to the top's
+  // longest path, and the gated clocks of this block arrive up to 1 ns apart.
   assign weight = data_second ? {1'b0, row_weight} : 7'(PATCH) - {1'b0, row_weight};
   assign dx_sample = data_parity ? read_data[35:24] : read_data[11:0];
   assign dy_sample = data_parity ? read_data[47:36] : read_data[23:12];
