@@ -333,9 +333,10 @@ the valid of the stage before it.
 
 A centre reaches its tile's bus register 6 cycles after the grant of its
 second read. The second read is issued only while that tile's bus register
-is empty. Two centres of one tile are 8 reads apart, so the check sees the
-previous centre taken as long as delivery follows the grant by at most
-7 cycles, and a deeper pipeline would need a guard of its own.
+is empty. The second reads of two centres of one tile are 8 reads apart, so
+the check sees the previous centre taken as long as delivery follows the
+grant by at most 7 cycles, and a deeper pipeline would need a guard of its
+own.
 
 With a read granted every cycle and every tile ready, the interpolator
 spends 93 cycles on a line: 2 for the line setup, 80 reads, 8 to drain the

@@ -188,6 +188,16 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 442,950
      - README status; misses in signoff/pending
+   * - P9
+     - 457e9da
+     - top, interpolator pipeline
+     - placed
+     - +0.097 / 0 (-0.010 / -0.010 at f56c53b)
+     - not run
+     - not routed
+     - not run
+     - 361,419
+     - Interpolator pipeline
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, and Coverage of both benches.

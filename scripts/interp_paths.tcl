@@ -1,0 +1,27 @@
+source flow/top/setup.tcl
+
+read_db $::env(ODB)
+read_libraries slow
+read_sdc $::env(SDC)
+set_top_layers
+estimate_parasitics -placement
+
+# interpolator flops
+set flops [get_cells -quiet {u_offsets.u_interp.*$_DFF*}]
+puts "interpolator flops [llength $flops]"
+
+# worst path into each register group
+set groups {dx_operand dy_operand operand_weight dx_low dy_low dx_high dy_high dx_product dy_product dx_first dy_first
+  dx_sum dy_sum dy_floor dmin dmax edge_slope edge_left floor_product g_tile*.start_floor g_tile*.end_floor}
+foreach group $groups {
+  set ends [get_cells -quiet "u_offsets.u_interp.${group}*"]
+  if {[llength $ends] == 0} continue
+  set path [lindex [find_timing_paths -from $flops -to $ends -path_delay max] 0]
+  if {$path eq ""} continue
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  puts [format "%-22s from %-48s arrival %.3f ns slack %.3f ns" $group \
+    [get_full_name [get_property $path startpoint]] $arrival [get_property $path slack]]
+}
+
+report_checks -from $flops -to $flops -path_delay max -group_path_count 5 -format end
+report_checks -from $flops -to $flops -path_delay max -fields {fanout}
