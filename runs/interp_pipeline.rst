@@ -35,7 +35,10 @@ the stage before it.
 A centre now reaches its tile 6 cycles after its second read, 3 more than
 before, and the interpolator spends 93 cycles of the 512 on a line. Both
 figures are counted from the RTL in the specification's section on the
-interpolator and offset store. The check that holds the second read until
+interpolator and offset store. The top testbench's runs ``test=spread`` and
+``test=offsets``, with a counter bound to the interpolator outside the
+repository, gave 93 cycles as the shortest time from a line's start to its
+item (67 and 97 lines). The check that holds the second read until
 the tile's bus register is empty stays sound up to 7 cycles.
 
 Figures
@@ -132,7 +135,9 @@ sign-off timing, so the effect on the 1.05 ns skew between the gate
 branches and on hold is not known. Equivalence, gate-level simulation and
 the four-state simulation were not run. The top's testbench passes under
 ``signoff run signoff/rsmp_top.toml --only
-lock,design,bench,coverage,mutants``. One new mutant survives, the removed
+lock,design,bench,coverage,mutants`` at commit 226af18, and the tile's, whose
+RTL did not change, under ``--only lock,design,bench``. One new mutant
+survives, the removed
 reset of ``floor_end``. That register is loaded in every cycle before
 ``floor_valid`` is asserted and is read only under ``floor_valid``, so the
 mutant does not change the ports and no test can catch it.
