@@ -132,8 +132,8 @@ Not checked
 
 The changed top was not taken through the clock tree, routing, the ECO or
 sign-off timing, so the effect on the 1.05 ns skew between the gate
-branches and on hold is not known. Equivalence, gate-level simulation and
-the four-state simulation were not run. The top's testbench passes under
+branches and on hold is not known. Equivalence and gate-level simulation
+were not run. The four-state simulation (``make check-xprop``) passes. The top's testbench passes under
 ``signoff run signoff/rsmp_top.toml --only
 lock,design,bench,coverage,mutants`` at commit 226af18, and the tile's, whose
 RTL did not change, under ``--only lock,design,bench``. One new mutant
