@@ -44,11 +44,10 @@ the tile's bus register is empty stays sound up to 7 cycles.
 Figures
 -------
 
-The placed database of the unchanged RTL was rebuilt in this worktree with
-``make top-synth`` and ``make top-place THREADS=4`` on the tile views of
-the main build. Its twelve worst interpolator paths matched those of the
-main build's ``4_place.odb`` to the picosecond. The changed RTL was built the same
-way at commit 457e9da. Each figure is the arrival of the worst path from an
+The unchanged RTL (commit f56c53b) was placed again with ``make top-synth``
+and ``make top-place THREADS=4`` on the routed tile's views, and its twelve
+worst interpolator paths matched those of the previous ``4_place.odb`` to
+the picosecond. The changed RTL was built the same way at commit 457e9da. Each figure is the arrival of the worst path from an
 interpolator register into the group, with ideal clocks and placement
 parasitics at the slow corner, read by ``scripts/interp_paths.tcl``::
 
@@ -117,15 +116,18 @@ area is the synthesis report's.
 
 The paths into the sum fell from 8.10 to 6.05 ns, but no stage reached the
 aim of well under 5.5 ns. The 18-bit sum is mapped as a ripple of about
-30 cells. ABC recovers area on every cone up to the depth of the top's longest
-path, and the project's ABC script does not read the ``-D`` target. A
-synthesis of the changed top with ``CLOCK_PERIOD=5.5`` (``flow/top/synth.tcl``
-run by hand into a scratch folder) gave the same cell area, 290,075 um2. The strip edge paths did not improve. The delivery into
-``edge_slope`` (tile select, bus-register select and a 19-bit subtract) and
-the 19 by 6 multiply into ``floor_product`` are both about 7.7 ns, and the
-first of them is longer than before because of the new netlist's mapping.
-These launch and capture on the result, edge and floor gates, which S4
-did not list as failing.
+30 cells, which suggests that ABC recovers area on every cone up to the
+depth of the top's longest path. The project's ABC script does not read the
+``-D`` target, and a synthesis of the changed top with ``CLOCK_PERIOD=5.5``
+(``flow/top/synth.tcl`` run by hand into a scratch folder) gave the same
+cell area, 290,075 um2.
+
+The strip edge paths did not improve. The delivery into ``edge_slope``
+(tile select, bus-register select and a 19-bit subtract) and the 19 by 6
+multiply into ``floor_product`` are both about 7.7 ns, and the first of
+them is longer than before because of the new netlist's mapping. They
+launch and capture on the result, edge and floor gates, which S4 did not
+list as failing.
 
 Not checked
 -----------
@@ -133,11 +135,12 @@ Not checked
 The changed top was not taken through the clock tree, routing, the ECO or
 sign-off timing, so the effect on the 1.05 ns skew between the gate
 branches and on hold is not known. Equivalence and gate-level simulation
-were not run. The four-state simulation (``make check-xprop``) passes. The top's testbench passes under
-``signoff run signoff/rsmp_top.toml --only
-lock,design,bench,coverage,mutants`` at commit 226af18, and the tile's, whose
-RTL did not change, under ``--only lock,design,bench``. One new mutant
-survives, the removed
-reset of ``floor_end``. That register is loaded in every cycle before
-``floor_valid`` is asserted and is read only under ``floor_valid``, so the
-mutant does not change the ports and no test can catch it.
+were not run. The four-state simulation (``make check-xprop``) passes.
+
+The top's testbench passes under ``signoff run signoff/rsmp_top.toml --only
+lock,design,bench,coverage,mutants`` at commit 226af18, and the tile's,
+whose RTL did not change, under ``--only lock,design,bench``. One new
+mutant survives, the removed reset of ``floor_end``. That register is
+loaded in every cycle before ``floor_valid`` is asserted and is read only
+under ``floor_valid``, so the mutant does not change the ports and no test
+can catch it.
