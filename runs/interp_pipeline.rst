@@ -125,7 +125,7 @@ cell area, 290,075 um2.
 The strip edge paths did not improve. The delivery into ``edge_slope``
 (tile select, bus-register select and a 19-bit subtract) and the 19 by 6
 multiply into ``floor_product`` are both about 7.7 ns, and the first of
-them is longer than before because of the new netlist's mapping. They
+them is 1.2 ns longer than before in the newly mapped netlist. They
 launch and capture on the result, edge and floor gates, which S4 did not
 list as failing.
 
@@ -141,6 +141,6 @@ The top's testbench passes under ``signoff run signoff/rsmp_top.toml --only
 lock,design,bench,coverage,mutants`` at commit 226af18, and the tile's,
 whose RTL did not change, under ``--only lock,design,bench``. One new
 mutant survives, the removed reset of ``floor_end``. That register is
-loaded in every cycle before ``floor_valid`` is asserted and is read only
-under ``floor_valid``, so the mutant does not change the ports and no test
+loaded in the cycle before every assertion of ``floor_valid`` and is read
+only under ``floor_valid``, so the mutant does not change the ports and no test
 can catch it.
