@@ -417,3 +417,9 @@ applied at the port.
 Output lane. The tile issues a pixel only in a cycle after it has sampled
 ``pix_ready`` high, and every issued pixel appears on ``pix_data`` with
 ``pix_valid`` exactly 7 cycles after its issue. The top must take every pixel.
+
+The last pixel of a line (pixel 479) is issued no earlier than the second
+cycle after the one in which the line's column 511 is on ``col_data`` with
+``col_valid`` high, so it appears on ``pix_data`` at least 9 cycles after that
+column. With ``pix_ready`` held high it is issued in that cycle or, if that is
+later, at most 2 cycles after pixel 478.

@@ -221,11 +221,21 @@ leaves every 512 cycles at any slope within 1/32 pixel per pixel. Steeper
 slopes give more double advances and can lower the rate, but never the
 correctness.
 
-The mean spacing of line ends is then 512 cycles, but single spacings vary
-by a cycle or two. A tile is paced by the arrival of its columns, so a line
-ends when the last column that its last pixel reads has arrived, and that
-column moves with ``dx`` at the strip's east edge from one line to the next.
-A change of one column makes one spacing 513 cycles and the next 511.
+A tile is paced by the arrival of its columns. The last column that a
+line's last pixel reads moves with ``dx`` at the strip's east edge from one
+line to the next, so a line that ended with that column would end a cycle
+earlier or later than the line before it. The accumulator therefore holds
+the last pixel of every line until the tile has taken the line's column 511.
+Line ends then follow the column bus, which carries one line every 512
+cycles, and every spacing of line ends is 512 cycles while the input is not
+held back.
+
+The last pixel's position is below 503 at any offset, so it reads no column
+beyond 506, and those columns have passed the vertical filter before column
+511 is taken. The hold alone therefore sets the line end whenever the
+accumulator has kept up with its columns. It costs no throughput, because the
+next line's columns follow column 511 on the bus and the accumulator could
+not start that line any earlier.
 
 A vertical drift of ``dy`` also moves the timing. When ``Dmax`` grows by one
 from one line to the next, the line needs one more input line than its
@@ -314,7 +324,8 @@ Each tile contains the stages below. All four are identical.
      - 32 entries of 11 bits for the columns from the first to the last that
        the line reads; other columns are dropped and their credit returned
    * - position accumulator
-     - position plus step plus slope, seam reload, pop and stall in one cycle
+     - position plus step plus slope, seam reload, pop and stall in one
+       cycle, and the hold of each line's last pixel
    * - horizontal filter
      - ``HTAPS``-sample window, coefficient select by phase, ``HTAPS``
        multiplies, sum, round and saturate
@@ -330,6 +341,13 @@ The position loop limits the clock at the slow corner. The step is
 that integer part plus the carry out of the 20-bit fraction sum, so the 9-bit
 integer add stays off the loop. A count of 2 pops one column and stalls the
 issue for one cycle, in which the second column is popped.
+
+The hold of a line's last pixel acts through the permission register that
+samples ``pix_ready``. The register is cleared for the cycle in which the
+last pixel would be issued until the column input has counted the line's
+column 511, so the hold stops the issue and the pop exactly as a low
+``pix_ready`` does. The issue and pop terms of the position loop are
+unchanged, and the latency from issue is not affected.
 
 The column FIFO is sized for a negative slope. At a slope of -1/32 the tile
 pops 31 columns for every 32 that arrive, so by the end of a line it holds

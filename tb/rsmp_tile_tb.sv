@@ -5,6 +5,7 @@ module rsmp_tile_tb;
   import rsmp_pkg::*;
 
   localparam int ISSUE_LATENCY = 7;
+  localparam int LAST_COLUMN_HOLD = 2;
   localparam int LATENCY_LIMIT = 11;
   localparam int CREDITS = COLUMN_ENTRIES;
   localparam int PARAM_WORDS = CENTRES_PER_TILE + 1;
@@ -273,6 +274,7 @@ module rsmp_tile_tb;
       credits <= CREDITS;
       feed_pause <= 0;
       param_released <= 0;
+      column_last_cycle <= '{default: RUN_CYCLES};
     end else begin
       int available;
       int pause;
@@ -433,6 +435,7 @@ module rsmp_tile_tb;
 
   logic [63:0] ready_history = '0;
   int line_start [MAX_LINES];
+  int line_before_end [MAX_LINES];
   int line_end [MAX_LINES];
   int last_pixel_cycle = 0;
   int pixels_received = 0;
@@ -463,6 +466,15 @@ module rsmp_tile_tb;
           end
           if (pixel_index == 0)
             line_start[pixel_line] <= cycle;
+          if (pixel_index == STRIP_PIXELS - 2)
+            line_before_end[pixel_line] <= cycle;
+
+          // the last pixel is issued only after the line's column 511 is in the port register
+          if (pixel_index == STRIP_PIXELS - 1
+              && cycle < column_last_cycle[pixel_line] + LAST_COLUMN_HOLD + ISSUE_LATENCY)
+            fail($sformatf("last pixel of line %0d left before cycle %0d, %0d cycles after its column %0d was sent",
+                           pixel_line, column_last_cycle[pixel_line] + LAST_COLUMN_HOLD + ISSUE_LATENCY,
+                           LAST_COLUMN_HOLD + ISSUE_LATENCY, STRIP_COLUMNS - 1));
           if (pixel_index == STRIP_PIXELS - 1) begin
             line_end[pixel_line] <= cycle;
             pixel_index <= 0;
@@ -668,14 +680,16 @@ module rsmp_tile_tb;
     start_traffic();
   endtask
 
-  // a line that is never starved is issued in 480 + stalls cycles, and the next one starts
-  // HTAPS cycles later or a fixed time after the last column of its first window arrives.
+  // a line that is never starved is issued in 480 + stalls cycles, except that its last pixel
+  // waits for column 511, and the next one starts HTAPS cycles later or a fixed time after
+  // the last column of its first window arrives.
   // a line's column bus time runs to the next line's first column, or past its own last
   // column for the last line of a case.
   task automatic check_line_rate();
     int window_latency;
     int span;
     int start_limit;
+    int end_limit;
     int bus_cycles;
     int worst_span;
     int worst_bus;
@@ -686,12 +700,18 @@ module rsmp_tile_tb;
     worst_bus = 0;
     worst_line = -1;
     for (int line = 0; line < line_count; line++) begin
-      span = line_end[line] - line_start[line] + 1;
+      span = line_before_end[line] - line_start[line] + 2;
       if (span - line_stalls(line) > worst_span)
         worst_span = span - line_stalls(line);
       if (span > STRIP_PIXELS + line_stalls(line))
         fail($sformatf("line %0d issued in %0d cycles with %0d double advances", line, span,
                        line_stalls(line)));
+
+      end_limit = column_last_cycle[line] + LAST_COLUMN_HOLD + ISSUE_LATENCY;
+      if (line_before_end[line] + 2 > end_limit)
+        end_limit = line_before_end[line] + 2;
+      if (line_end[line] > end_limit)
+        fail($sformatf("last pixel of line %0d held %0d cycles too long", line, line_end[line] - end_limit));
 
       if (line > 0) begin
         start_limit = line_end[line - 1] + HTAPS;
@@ -705,9 +725,10 @@ module rsmp_tile_tb;
         bus_cycles = column_zero_cycle[line + 1] - column_zero_cycle[line];
       else
         bus_cycles = column_last_cycle[line] + 1 - column_zero_cycle[line];
-      $display("line %0d: strip %0d, slope %0d/2^20, %0d double and %0d zero advances, issued in %0d cycles, columns in %0d cycles, fewest credits %0d",
+      $display("line %0d: strip %0d, slope %0d/2^20, %0d double and %0d zero advances, issued in %0d cycles, columns in %0d cycles, fewest credits %0d, last pixel %0d cycles after column %0d",
                line, int'(line_word(line, WORD_STRIP)), line_slope(line), line_stalls(line),
-               line_holds(line), span, bus_cycles, fewest_credits[line]);
+               line_holds(line), span, bus_cycles, fewest_credits[line],
+               line_end[line] - column_last_cycle[line], STRIP_COLUMNS - 1);
 
       if (line_slope(line) <= SLOPE_LIMIT) begin
         if (bus_cycles > worst_bus) begin

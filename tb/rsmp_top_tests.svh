@@ -11,9 +11,9 @@
   endtask
 
   // line_cycles is the largest distance between the ends of consecutive lines of a swath from its
-  // third line on, and a single distance may move by a cycle or two as the last column read follows dx
+  // third line on
   task automatic test_workload();
-    spacing_limit = 514;
+    spacing_limit = 512;
     line_waits_limit = 128;
     test_swaths();
     if (line_cycles_count == 0) begin

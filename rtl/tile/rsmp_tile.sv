@@ -168,6 +168,9 @@ module rsmp_tile
   // position accumulator
   logic issue;
   logic [3:0] horizontal_phase;
+  logic column_end;
+
+  assign column_end = |column_done;
 
   rsmp_tile_position u_position (
     .clk             (clk),
@@ -175,6 +178,7 @@ module rsmp_tile
     .scan_en         (scan_en),
     .pix_ready       (pix_ready),
     .available       (available),
+    .column_end      (column_end),
     .position_ready  (position_ready),
     .dx_start        (dx_start),
     .dx_slope        (dx_slope),

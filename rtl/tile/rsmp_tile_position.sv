@@ -7,6 +7,7 @@ module rsmp_tile_position
 
   input  logic pix_ready,
   input  logic available,
+  input  logic column_end,
 
   input  logic [1:0] position_ready,
   input  logic [1:0][19:0] dx_start,
@@ -29,18 +30,8 @@ module rsmp_tile_position
   localparam int LAST_PIXEL = STRIP_PIXELS - 1;
   localparam int REFILL_POPS = HTAPS - 1;
 
-  // permission register
-  logic permission;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      permission <= 1'b0;
-    end else begin
-      permission <= pix_ready;
-    end
-  end
-
   // issue and pop
+  logic permission;
   logic slot;
   logic active;
   logic [2:0] refill;
@@ -65,6 +56,28 @@ module rsmp_tile_position
   assign load_slot = active ? !slot : slot;
   assign load = (!active || line_end) && position_ready[load_slot];
   assign read_slot = load_next ? load_slot : slot;
+
+  // permission register
+  logic column_taken;
+  logic taken_next;
+  logic last_next;
+  logic hold;
+
+  // the last pixel of a line waits for the line's last column by clearing the permission, so
+  // the issue and pop terms of the position loop stay as they are
+  assign taken_next = column_end || column_taken && !line_end;
+  assign last_next = issue ? pixel == 9'(LAST_PIXEL - 1) : pixel == 9'(LAST_PIXEL);
+  assign hold = active && last_next && !taken_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_taken <= 1'b0;
+      permission <= 1'b0;
+    end else begin
+      column_taken <= taken_next;
+      permission <= pix_ready && !hold;
+    end
+  end
 
   // the carry of the fraction sum is the pop count of the next pixel, which keeps the integer add off the loop
   logic [FRACTION_WIDTH-1:0] step;
