@@ -472,9 +472,8 @@ module rsmp_tile_tb;
           // the last pixel is issued only after the line's column 511 is in the port register
           if (pixel_index == STRIP_PIXELS - 1
               && cycle < column_last_cycle[pixel_line] + LAST_COLUMN_HOLD + ISSUE_LATENCY)
-            fail($sformatf("last pixel of line %0d left before cycle %0d, %0d cycles after its column %0d was sent",
-                           pixel_line, column_last_cycle[pixel_line] + LAST_COLUMN_HOLD + ISSUE_LATENCY,
-                           LAST_COLUMN_HOLD + ISSUE_LATENCY, STRIP_COLUMNS - 1));
+            fail($sformatf("last pixel of line %0d left before its column %0d had been taken",
+                           pixel_line, STRIP_COLUMNS - 1));
           if (pixel_index == STRIP_PIXELS - 1) begin
             line_end[pixel_line] <= cycle;
             pixel_index <= 0;

@@ -67,7 +67,7 @@ module rsmp_tile_position
   // the issue and pop terms of the position loop stay as they are
   assign taken_next = column_end || column_taken && !line_end;
   assign last_next = issue ? pixel == 9'(LAST_PIXEL - 1) : pixel == 9'(LAST_PIXEL);
-  assign hold = active && last_next && !taken_next;
+  assign hold = last_next && !taken_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
