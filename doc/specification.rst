@@ -226,9 +226,9 @@ line's last pixel reads moves with ``dx`` at the strip's east edge from one
 line to the next, so a line that ended with that column would end a cycle
 earlier or later than the line before it. The accumulator therefore holds
 the last pixel of every line until the tile has taken the line's column 511.
-Line ends then follow the column bus, which carries one line every 512
-cycles, and every spacing of line ends is 512 cycles while the input is not
-held back.
+Line ends then follow column 511 on the column bus, which the feeders send
+every 512 cycles in steady state, so the spacing of line ends is that of the
+input.
 
 The last pixel's position is below 503 at any offset, so it reads no column
 beyond 506, and those columns have passed the vertical filter before column
@@ -485,6 +485,9 @@ RTL freeze
 The RTL of both levels is frozen at commit b17368d. The first full pass
 through scan, clock trees, routing and sign-off called for no change to it.
 A later change needs a reason from a report, a review or a failing test.
+The hold of a line's last pixel in the tile was added after the freeze,
+because the workload's largest line spacing was 513 cycles against the
+locked goal of 512.
 
 Floorplan
 ---------

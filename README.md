@@ -8,9 +8,10 @@ grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical hardened
 tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
 The design is **not signed off**. The RTL of both levels is complete at full
-size, frozen, and passes its testbenches with full coverage. The tile is
-routed, streamed to GDS and gives **SIGNOFF PASS** in a whole sign-off run
-(setup +0.132 ns at the slow corner, hold +0.063 ns at the fast one). The
+size, frozen, and passes its testbenches with full coverage. The tile was
+routed, streamed to GDS and gave **SIGNOFF PASS** in a whole sign-off run
+(setup +0.132 ns at the slow corner, hold +0.063 ns at the fast one) before
+its last change of RTL, and must be rebuilt from it. The
 top is now built by `make` from its netlist to a routed, DRC-clean GDS
 (run T6), and its whole sign-off run (S4) gives **SIGNOFF OPEN**: DRC, LVS,
 IR drop, equivalence, gate-level simulation, crossings and the electrical
@@ -48,7 +49,7 @@ commit of this table is given at its end.
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons (`--only coverage`) | coverage record | met, in CI |
 | TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest | P5 | met |
 | latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | bench | met |
-| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | largest line spacing 513, mean 512 (top bench `test=workload`); every tile line within 1/32 in 512 (tile bench) | bench | missed by one cycle, listed |
+| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 (top bench `test=workload`, 63 steady-state lines, at commit 9aa97bc); every tile line within 1/32 in 512 (tile bench) | bench | met |
 | size | about 78,000 placed cells (17,000 a tile, 10,000 top) | synthesized 23,039 a tile at `HTAPS = 4` and 13,021 at the top, buffers and ties aside; routed 28,744 a tile and 22,747 at the top, diodes and ties included (137,723 in all) | P6, S1, T6 | planned size corrected in the specification |
 
 The table was last brought up to date at commit e0335aa (layout of run T6, sign-off run S4), with the figures of the runs named (runs/runs.rst gives each run's commit).
@@ -94,9 +95,11 @@ Open, in the order of the work:
   parasitics leave 901 drivers unannotated, and its port delays are set
   before the parasitics are read; the cause of the difference is not yet
   found, and the check stays a listed failure;
-- `signoff/pending` also lists the workload's largest line spacing (513
-  against 512) and the locked planned cell counts, which are twice the
-  requirements' estimates.
+- the tile's layout. The tile's hold of a line's last pixel (commit
+  9aa97bc) came after its layout and its sign-off run S3, so the tile must
+  be rebuilt with `make tile-gds` and signed off again before the top;
+- `signoff/pending` also lists the locked planned cell counts, which are
+  twice the requirements' estimates.
 
 Closed in this pass: the top is routed to 0 violations, antenna-clean and
 streamed to GDS by `make top-gds`; its DRC, LVS, IR drop, equivalence,
@@ -135,6 +138,12 @@ to 4. The first full pass through scan, clock trees, routing and sign-off
 called for no RTL change: its misses are in the floorplan and the back end.
 A later RTL change needs a reason from a report, a review or a failing test,
 and the coverage check of both benches runs in CI from the freeze on.
+
+One change has been made since. The workload's largest line spacing was 513
+cycles against the locked goal of 512, because a line ended with the last
+column that its last pixel reads. The tile now holds each line's last pixel
+until the line's column 511 has been taken (commit 9aa97bc, record:
+`runs/line_cycles.rst`).
 
 ## Using it
 
