@@ -26,7 +26,8 @@ input has counted the line's column 511. The hold clears the permission
 register that samples ``pix_ready``, so the issue and pop terms of the
 position loop are unchanged and the issue-to-pin latency is the same. Line
 ends then follow column 511 of each line, which the feeders send every 512
-cycles. At commit 9aa97bc the same command gave:
+cycles. At commit f02e643, where the tile RTL was last changed, the same
+command gave:
 
 .. code-block:: none
 
@@ -40,7 +41,7 @@ cycles. At commit 9aa97bc the same command gave:
 
    * - Figure
      - f56c53b
-     - 9aa97bc
+     - f02e643
    * - top workload, line spacing
      - 511 to 513 cycles
      - 512 cycles
@@ -57,7 +58,10 @@ cycles. At commit 9aa97bc the same command gave:
      - 7,171 cycles
      - 7,176 cycles
 
-The tile workload's last line ends 5 cycles later, because its last pixel
+The tile figures at f02e643 are from ``signoff run
+signoff/rsmp_tile.toml --only lock,design,bench,coverage,mutants``, and those
+at f56c53b from the same bench built with Verilator as that command builds
+it. The tile workload's last line ends 5 cycles later, because its last pixel
 now waits for column 511. The top workload's spacing limit was lowered from
 514 to 512 cycles.
 
@@ -75,6 +79,15 @@ was then reverted, 10 of the 12 tile runs failed that check, for example in
 
 The two runs with patterns of ``pix_ready`` passed, because in them no last
 pixel was ready before its column 511.
+
+At f02e643 both levels pass ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants`` (tile and top). The tile's benches
+catch 26 of 30 mutants and 18 of 20 in control logic, and the top's 26 of 30
+and 18 of 20. A mutant of the hold itself was drawn in the tile (``active &&
+last_next`` stuck at 1) and caught. Five hand-made mutants of the hold were
+run on the tile bench, and four failed it. The fifth dropped the ``active``
+term, which the pixel counter makes redundant (it reads 0 or 480 outside a
+line), so the term was removed.
 
 Not checked: the tile has not been synthesized, placed or routed with the
 hold, so the tile's sign-off run S3, the top's layout T6 and its sign-off run

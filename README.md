@@ -49,7 +49,7 @@ commit of this table is given at its end.
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons (`--only coverage`) | coverage record | met, in CI |
 | TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest | P5 | met |
 | latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | bench | met |
-| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 (top bench `test=workload`, 63 steady-state lines, at commit 9aa97bc); every tile line within 1/32 in 512 (tile bench) | bench | met |
+| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 (top bench `test=workload`, 63 steady-state lines, at commit f02e643); every tile line within 1/32 in 512 (tile bench) | bench | met |
 | size | about 78,000 placed cells (17,000 a tile, 10,000 top) | synthesized 23,039 a tile at `HTAPS = 4` and 13,021 at the top, buffers and ties aside; routed 28,744 a tile and 22,747 at the top, diodes and ties included (137,723 in all) | P6, S1, T6 | planned size corrected in the specification |
 
 The table was last brought up to date at commit e0335aa (layout of run T6, sign-off run S4), with the figures of the runs named (runs/runs.rst gives each run's commit).
@@ -59,8 +59,8 @@ The table was last brought up to date at commit e0335aa (layout of run T6, sign-
 Both levels' RTL is complete at full size, `HTAPS` is 4, and the RTL of both
 levels passes its testbench under `signoff run --only lock,design,bench`
 (tile: 12 runs, top: 11 runs, every pixel checked against the reference
-model in `model/`), and both benches catch enough mutants (tile 27 of 30
-and 18 of 20, top 26 of 30 and 19 of 20). Under `--only coverage` the
+model in `model/`), and both benches catch enough mutants (at commit
+f02e643: tile 26 of 30 and 18 of 20, top 26 of 30 and 18 of 20). Under `--only coverage` the
 benches reach 100% of the lines and branches at both levels. The code that
 no legal input reaches is excluded in the sign-off configurations, each
 exclusion with its reason, and coverage joins CI at the RTL freeze. Both
@@ -129,7 +129,10 @@ Weaknesses found and not yet resolved:
   stage renames the nets before the netlist is written.
 - The tile's surviving mutants sit in logic that no legal parameter header
   reaches (span beyond the last centre), and one in the release of a
-  parameter slot.
+  parameter slot. That slot waits for both the column input and the
+  accumulator to finish its line, and since the last-pixel hold the
+  accumulator always finishes second, so no test can catch a mutant that
+  skips the wait for the column input.
 
 ## RTL freeze
 
