@@ -83,8 +83,9 @@ pixel was ready before its column 511.
 At f02e643 both levels pass ``signoff run signoff/NAME.toml --only
 lock,design,bench,coverage,mutants`` (tile and top). The tile's benches
 catch 26 of 30 mutants and 18 of 20 in control logic, and the top's 26 of 30
-and 18 of 20. A mutant of the hold itself was drawn in the tile (``active &&
-last_next`` stuck at 1) and caught. Five hand-made mutants of the hold were
+and 18 of 20. Neither draw falls in the hold, but the tile's draw at
+9aa97bc held one (``active && last_next`` stuck at 1), and the bench caught
+it. Five hand-made mutants of the hold were
 run on the tile bench, and four failed it. The fifth dropped the ``active``
 term, which the pixel counter makes redundant (it reads 0 or 480 outside a
 line), so the term was removed.
