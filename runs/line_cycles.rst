@@ -85,10 +85,10 @@ lock,design,bench,coverage,mutants`` (tile and top). The tile's benches
 catch 26 of 30 mutants and 18 of 20 in control logic, and the top's 26 of 30
 and 18 of 20. Neither draw falls in the hold, but the tile's draw at
 9aa97bc held one (``active && last_next`` stuck at 1), and the bench caught
-it. Five hand-made mutants of the hold were
-run on the tile bench, and four failed it. The fifth dropped the ``active``
-term, which the pixel counter makes redundant (it reads 0 or 480 outside a
-line), so the term was removed.
+it. Five hand-made mutants of the hold were run on the tile bench, and four
+failed it. The fifth dropped the ``active`` term, which passed every run
+because the pixel counter reads 0 or 480 outside a line. The term was
+redundant and was removed at f02e643.
 
 Not checked: the tile has not been synthesized, placed or routed with the
 hold, so the tile's sign-off run S3, the top's layout T6 and its sign-off run
