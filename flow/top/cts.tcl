@@ -30,6 +30,7 @@ clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable \
+  -balance_levels \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 \
@@ -62,23 +63,34 @@ proc centre {box} {
 }
 
 # ungated part of the clk tree, which alone may clock a macro
-set tree_nets {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend tree_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm X] getNet]
+proc ungated_tree {} {
+  set nets {}
+  set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
     }
   }
+  return $nets
 }
+set tree_nets [ungated_tree]
+
+# The wire to a far net is charged at 0.5 ps/um, about one 300 um repeater stage with its wire. The buffer sits
+# beside the net's driver, so that the tree net keeps its load and its arrival.
+set wire_delay 0.0005
+
+# A net that is too early for a branch gets delay stages of sg13g2_buf_4, about 0.1 ns each at the slow corner.
+set stage_delay 0.1
 
 # A macro's clock pins get a buffer of their own, fed from the net of the ungated tree, within reach and with
 # room for one more load, whose arrival at the slow corner comes nearest to the target.
-proc hang_on_tree {macro pins target reach master} {
+proc hang_on_tree {macro pins target reach master {suffix clock}} {
   set block [ord::get_db_block]
   set x 0
   set y 0
@@ -96,10 +108,16 @@ proc hang_on_tree {macro pins target reach master} {
       if {![$driver isOutputSignal]} continue
       lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
       if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
-      set error [expr {abs([late_arrival [$driver getInst] X] - $target)}]
-      if {$best eq "" || $error < $best_error} {
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([$block getDbUnitsPerMicron])}]
+      set early [expr {$target - [late_arrival [$driver getInst] X] - $::wire_delay * $distance}]
+      set stages [expr {$early > 0 ? round($early / $::stage_delay) : 0}]
+      set error [expr {abs($early - $stages * $::stage_delay)}]
+      if {$best eq "" || $error + 0.02 * $stages < $best_error + 0.02 * $best_stages} {
         set best $net
         set best_error $error
+        set best_stages $stages
+        set best_x $driver_x
+        set best_y $driver_y
       }
     }
   }
@@ -107,7 +125,23 @@ proc hang_on_tree {macro pins target reach master} {
     error "cts: no ungated clock net with room for a load lies within reach of [$macro getName]"
   }
 
-  set name [string map {. _} [$macro getName]]_clock
+  puts [format "cts: %s hung %.0f um away with %d delay stages, %.3f ns from the target of %.3f ns, %d pins" \
+    [$macro getName] [expr {(abs($best_x - $x) + abs($best_y - $y)) / double([$block getDbUnitsPerMicron])}] \
+    $best_stages $best_error $target [llength $pins]]
+  set name [string map {. _} [$macro getName]]_$suffix
+
+  # delay stages beside the tree net
+  for {set stage 0} {$stage < $best_stages} {incr stage} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_delay_$stage]
+    set delayed [odb::dbNet_create $block ${name}_delayed_$stage]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $best
+    [$delay findITerm X] connect $delayed
+    $delay setLocation $best_x $best_y
+    $delay setPlacementStatus PLACED
+    set best $delayed
+  }
+
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set branch [odb::dbNet_create $block $name]
   $branch setSigType CLOCK
@@ -116,7 +150,7 @@ proc hang_on_tree {macro pins target reach master} {
   foreach iterm $pins {
     $iterm connect $branch
   }
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setLocation $best_x $best_y
   $buffer setPlacementStatus PLACED
   lappend ::tree_nets $branch
 }
@@ -150,6 +184,200 @@ set view [open $tile_views/rsmp_tile_slow.lib]
 regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $view] -> insertion
 close $view
 
+# port register branches
+# The builder balances gated branches coarsely. In run T6 the offset intake's registers were clocked 0.93 ns after
+# the mean, against the 0.5 ns that port registers are allowed. Each gate or ungated flop that clocks a port
+# register more than 0.15 ns from the mean is taken off the tree and hung, with neighbours that need a like
+# arrival, on the ungated net that brings it nearest the mean. Moving every gate instead shifted the arrivals of
+# the branches left behind, and three passes did not converge. The mean of the first pass stays the reference,
+# and each later pass corrects a moved branch by its own error.
+proc gate_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend registers {*}[gate_registers [[$inst findITerm X] getNet]]
+    } elseif {[is_flop $inst]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {registers} {
+  return [expr {[tcl::mathop::+ {*}[lmap flop $registers {late_arrival $flop CLK}]] / [llength $registers]}]
+}
+
+# registers at the data ports, through buffers and inverters
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc port_loads {net depth} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend registers $inst
+    } elseif {$depth < 4 && [is_repeater $inst]} {
+      lappend registers {*}[port_loads [[$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $registers
+}
+
+proc port_driver {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      return [list $inst]
+    }
+    if {$depth < 4 && [is_repeater $inst]} {
+      return [port_driver [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return {}
+}
+
+set port_registers {}
+foreach port [$block getBTerms] {
+  if {![regexp {^(ref_|ofs_|pix_)} [$port getName]] || [$port getNet] eq "NULL"} continue
+  if {[$port getIoType] eq "INPUT"} {
+    lappend port_registers {*}[port_loads [$port getNet] 0]
+  } else {
+    lappend port_registers {*}[port_driver [$port getNet] 0]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+puts "cts: [llength $port_registers] port registers on the core clock"
+
+proc holds_port_register {registers} {
+  foreach register $registers {
+    if {[lsearch -exact $::port_registers $register] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set buffer_delay 0.15
+set tolerance 0.15
+set cluster_reach [expr {150 * [$block getDbUnitsPerMicron]}]
+set bias 0
+set targets [dict create]
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  if {$pass == 1} {
+    set register_mean [mean_clock_arrival clk slow]
+  }
+  set off {}
+  set residuals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set registers [gate_registers [[$inst findITerm GCLK] getNet]]
+    } elseif {[is_flop $inst]} {
+      set registers [list $inst]
+    } else {
+      continue
+    }
+    if {[lsearch -exact $tree_nets [[$inst findITerm CLK] getNet]] < 0 || ![holds_port_register $registers]} continue
+    set error [expr {[mean_arrival $registers] - $register_mean}]
+    if {[dict exists $targets $inst]} {
+      lappend residuals $error
+    }
+    if {abs($error) <= $tolerance} continue
+    puts [format "cts: pass %d, %s %+.3f ns from the mean" $pass [$inst getName] $error]
+    if {[dict exists $targets $inst]} {
+      set target [expr {[dict get $targets $inst] - $error}]
+    } else {
+      set target [expr {[late_arrival $inst CLK] - $error - $buffer_delay}]
+    }
+    lassign [centre [$inst getBBox]] x y
+    lappend off [list $x $y $inst $target]
+  }
+
+  # A branch moved before is corrected by its own error. The model of buffer and wire leaves a common error on
+  # the branches of the pass before, which the targets of branches moved for the first time lose.
+  if {[llength $residuals]} {
+    set bias [expr {$bias + [tcl::mathop::+ {*}$residuals] / [llength $residuals]}]
+  }
+  set off [lmap entry $off {
+    expr {[dict exists $targets [lindex $entry 2]] ? $entry : [lreplace $entry 3 3 [expr {[lindex $entry 3] - $bias}]]}
+  }]
+  foreach entry $off {
+    dict set targets [lindex $entry 2] [lindex $entry 3]
+  }
+  puts [format "cts: pass %d, %d branches more than %.2f ns from the mean of %.3f ns, bias %.3f ns" $pass \
+    [llength $off] $tolerance $register_mean $bias]
+
+  set off [lsort -integer -index 0 $off]
+  while {[llength $off]} {
+    lassign [lindex $off 0] seed_x seed_y seed target
+    set members [list [lindex $off 0]]
+    set rest {}
+    foreach entry [lrange $off 1 end] {
+      lassign $entry x y gate gate_target
+      if {[llength $members] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_reach && abs($gate_target - $target) <= 0.1} {
+        lappend members $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set off $rest
+    set pins {}
+    foreach member $members {
+      set pin [[lindex $member 2] findITerm CLK]
+      $pin disconnect
+      lappend pins $pin
+    }
+    set target [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / [llength $members]}]
+    hang_on_tree $seed $pins $target 800 sg13g2_buf_16 clock_$pass
+  }
+  detailed_placement
+}
+
+# buffers that lost every load to the new branches
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach net $tree_nets {
+    if {$net eq "NULL" || [$net getBTerms] ne ""} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads} continue
+    set driver [lindex [$net getITerms] 0]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set tree_nets [lsearch -all -inline -not -exact $tree_nets $net]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr unloaded
+    set removed 1
+    break
+  }
+}
+puts "cts: $unloaded clock buffers without loads removed"
+
+estimate_parasitics -placement
+set worst 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set registers [gate_registers [[$inst findITerm GCLK] getNet]]
+  } elseif {[is_flop $inst]} {
+    set registers [list $inst]
+  } else {
+    continue
+  }
+  if {[lsearch -exact $tree_nets [[$inst findITerm CLK] getNet]] < 0 || ![holds_port_register $registers]} continue
+  set worst [expr {max($worst, abs([mean_arrival $registers] - $register_mean))}]
+}
+puts [format "cts: port register branches within %.3f ns of the first mean of %.3f ns, the mean now %.3f ns" $worst $register_mean [mean_clock_arrival clk slow]]
+
 # tiles
 # A tile is clocked ahead of the top's registers by its insertion delay, so that its own registers line up with
 # them. The tile pins lie below the band, so the reach is wider than for the SRAMs.
@@ -171,62 +399,6 @@ dict for {macro pins} $macro_clocks {
   hang_on_tree $macro $pins [expr {$reference - $lead}] 400 sg13g2_buf_8
 }
 detailed_placement
-
-# pixel lanes
-# The builder balanced the lanes' gated branches 0.5 to 0.9 ns after the mean, and their registers sit on the
-# pixel ports. The gates of each lane are taken off the tree and hung, eight at most to a buffer, on the
-# ungated net that brings their registers nearest the mean.
-proc gate_registers {net} {
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend registers {*}[gate_registers [[$inst findITerm X] getNet]]
-    } elseif {[is_flop $inst]} {
-      lappend registers $inst
-    }
-  }
-  return $registers
-}
-
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk slow]
-set buffer_delay 0.15
-for {set lane 0} {$lane < 4} {incr lane} {
-  set gates {}
-  set below {}
-  foreach gate [$block getInsts] {
-    if {![string match "u_pixel_out.u_lane$lane.*" [$gate getName]] || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set registers [gate_registers [[$gate findITerm GCLK] getNet]]
-    set arrival [expr {[tcl::mathop::+ {*}[lmap flop $registers {late_arrival $flop CLK}]] / [llength $registers]}]
-    lassign [centre [$gate getBBox]] x y
-    lappend gates [list $x $gate]
-    lappend below [expr {$arrival - [late_arrival $gate CLK]}]
-  }
-  set insertion [expr {[tcl::mathop::+ {*}$below] / [llength $below]}]
-  set gates [lsort -integer -index 0 $gates]
-  set groups [expr {([llength $gates] + 7) / 8}]
-  set size [expr {([llength $gates] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set pins {}
-    foreach member [lrange $gates [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-      set pin [[lindex $member 1] findITerm CLK]
-      $pin disconnect
-      lappend pins $pin
-    }
-    hang_on_tree [lindex $member 1] $pins [expr {$register_mean - $insertion - $buffer_delay}] 800 sg13g2_buf_8
-  }
-  dict set lane_gates $lane [lmap member $gates {lindex $member 1}]
-}
-detailed_placement
-
-estimate_parasitics -placement
-dict for {lane gates} $lane_gates {
-  set registers [concat {*}[lmap gate $gates {gate_registers [[$gate findITerm GCLK] getNet]}]]
-  set arrival [expr {[tcl::mathop::+ {*}[lmap flop $registers {late_arrival $flop CLK}]] / [llength $registers]}]
-  puts [format "cts: lane %d registers at %.3f ns, the mean of all registers at %.3f ns" $lane $arrival [mean_clock_arrival clk slow]]
-}
 
 # cfg_clk against clk
 # The two clocks are timed as one synchronous pair, but the register interface tree is far shallower, so delay

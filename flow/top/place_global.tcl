@@ -145,6 +145,50 @@ foreach inst [$block getInsts] {
 }
 puts "ties placed beside their loads: $ties"
 
+# one tie for neighbouring macro pins
+# One tie then serves up to eight pins of one value on one macro within 20 um of the first, because the cell's
+# fanout limit is 8. The BIST and delay inputs of the SRAMs were 2,076 ties of one load each.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
+  set net [[$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+  set load [lindex $loads 0]
+  lassign [tie_target $load] x y
+  dict lappend groups "[[$load getInst] getName] $master" [list $y $x $inst $net $load]
+}
+set reach [expr {20 * $dbu}]
+set removed 0
+dict for {key members} $groups {
+  set members [lsort -integer -index 0 $members]
+  while {[llength $members]} {
+    lassign [lindex $members 0] first_y first_x keeper keeper_net
+    set served 1
+    set rest {}
+    foreach member [lrange $members 1 end] {
+      lassign $member y x inst net load
+      if {$served < 8 && abs($y - $first_y) + abs($x - $first_x) <= $reach} {
+        $load disconnect
+        $load connect $keeper_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr served
+        incr removed
+      } else {
+        lappend rest $member
+      }
+    }
+    set members $rest
+  }
+}
+puts "ties shared between neighbouring macro pins: $removed removed"
+
 # supplies of the buffers that placement added
 global_connect
 

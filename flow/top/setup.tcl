@@ -55,6 +55,9 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   # the scan enable changes only between shift and capture, so its setup is judged at the shift period
   set_false_path -setup -from [get_ports scan_en]
+  # The tile's timing view holds its 2.0 ns of clock insertion without the 5% derate that flat timing applies,
+  # which hid a hold miss of 0.054 ns into tile 2 in run T6, so hold into the tiles is repaired with 0.1 ns more.
+  set_clock_uncertainty -hold 0.15 [get_pins u_tile*/clk]
 }
 
 proc report_stage {stage} {
