@@ -1,0 +1,701 @@
+compass-rsmp integration
+========================
+
+``rsmp_top`` is a hard macro of 3,420 x 1,798 um on IHP SG13G2. It contains
+four ``rsmp_tile`` macros, nine SRAM macros (eight
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` and one ``RM_IHPSG13_1P_64x64_c2_bm_bist``)
+and the top-level logic. It runs on the core clock ``clk`` at 115 MHz and the
+register interface clock ``cfg_clk`` at 57.5 MHz. The signal pins are on the
+west and south edges, and the supply enters on TopMetal1 and TopMetal2. The
+function, ports and registers are defined in the compass-rsmp specification
+and the compass-rsmp interface description.
+
+Each figure below names the run that produced it, as listed in the Runs
+table. The layout is that of run T6, checked by its sign-off run S4, and the
+tiles inside it are the layout of run S3. Figures of the layout will change
+with the next layout of either level.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Run
+   * - outline
+     - 3,420 x 1,798 um, origin at the south-west corner
+     - P7, T6
+   * - signal routing
+     - Metal1 to Metal5
+     - T6
+   * - supply grid
+     - Metal5, TopMetal1 and TopMetal2, pins on TopMetal1 and TopMetal2
+     - T6
+   * - abstract
+     - blocks each layer that the macro uses over the extent of its shapes,
+       pins open, and ends 10.08 um short of the east edge and 10.335 um
+       short of the north edge
+     - T6
+   * - signal pins
+     - 234 on the west edge, 47 on the south edge
+     - T6
+
+Coordinates are pin centres in the layout of run T6. The floorplan script
+places every pin by query, so they move only when the floorplan moves.
+
+West edge
+~~~~~~~~~
+
+The west pins are Metal3 shapes of 0.8 x 0.2 um at the die edge, 2.52 um
+apart, with 12.6 um between groups. Each bus runs from its highest bit in the
+north to bit 0 in the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins, north to south
+     - y (um)
+     - Pins
+   * - reference stream
+     - ``ref_valid``, ``ref_sof``, ``ref_ready``, ``ref_data[31:0]``
+     - 985.74 to 900.06
+     - 35
+   * - offset stream
+     - ``ofs_valid``, ``ofs_sof``, ``ofs_ready``, ``ofs_data[63:0]``
+     - 887.46 to 721.14
+     - 67
+   * - register interface
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_awvalid``, ``cfg_awready``,
+       ``cfg_awaddr[11:0]``, ``cfg_wvalid``, ``cfg_wready``,
+       ``cfg_wstrb[3:0]``, ``cfg_wdata[31:0]``, ``cfg_bvalid``,
+       ``cfg_bready``, ``cfg_bresp[1:0]``, ``cfg_arvalid``, ``cfg_arready``,
+       ``cfg_araddr[11:0]``, ``cfg_rvalid``, ``cfg_rready``,
+       ``cfg_rresp[1:0]``, ``cfg_rdata[31:0]``
+     - 708.54 to 438.90
+     - 108
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - 426.30 to 368.34
+     - 24
+
+South edge
+~~~~~~~~~~
+
+The south pins are Metal2 shapes of 0.2 x 0.8 um at the die edge, 4.8 um
+apart. Each pixel lane is centred under its own tile (tile ``i`` at
+x = 200.16 + 802.08 ``i`` um), with its bits falling from west to east.
+``clk``, ``rst_n`` and ``pix_ready`` enter in the 29.76 um channel between
+tiles 1 and 2, because the macro has no layer on which to route north over a
+tile (Design review, R9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins, west to east
+     - x (um)
+     - Pins
+   * - pixel lane 0
+     - ``pix_valid[0]``, ``pix_data[9:0]``
+     - 562.56 to 610.08
+     - 11
+   * - pixel lane 1
+     - ``pix_valid[1]``, ``pix_data[19:10]``
+     - 1,364.64 to 1,412.16
+     - 11
+   * - clock, reset and ready
+     - ``rst_n``, ``clk``, ``pix_ready``
+     - 1,784.64, 1,789.44, 1,794.24
+     - 3
+   * - pixel lane 2
+     - ``pix_valid[2]``, ``pix_data[29:20]``
+     - 2,166.72 to 2,214.72
+     - 11
+   * - pixel lane 3
+     - ``pix_valid[3]``, ``pix_data[39:30]``
+     - 2,968.32 to 3,016.80
+     - 11
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, func
+     - Period, shift
+     - Waveform
+   * - ``clk``
+     - south, Metal2, x = 1,789.44 um
+     - 8.6956 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - rises at 0, 50% duty
+   * - ``cfg_clk``
+     - west, Metal3, y = 708.54 um
+     - 17.3912 ns (57.5 MHz)
+     - 40 ns (25 MHz)
+     - rises at 0 with ``clk``, high for one ``clk`` period
+
+``cfg_clk`` is made outside the macro by dividing ``clk`` by two, and its
+rising edges must coincide with rising edges of ``clk`` at the pins. The two
+are timed as one synchronous pair, and the paths between them are ordinary
+single-cycle paths. The constraints give no source latency and no separate
+uncertainty between the two pins, so any skew between their edges at the
+pins must fit within the clock uncertainty of 260 ps for setup and 50 ps for
+hold. In test mode the chip must bypass the divider, so that ``cfg_clk``
+shifts at 25 MHz in phase with ``clk`` (compass-rsmp specification, Clocks,
+resets and modes).
+
+The constraints drive both clock pins, like every other input, from
+``sg13g2_buf_4``. The insertion delays below were measured with the edges
+that this driver gives at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Load
+     - Slew, slow
+     - Slew, typical
+     - Slew, fast
+     - Run
+   * - ``clk``
+     - 11.5 fF
+     - 44 ps
+     - 28 ps
+     - 19 ps
+     - S4
+   * - ``cfg_clk``
+     - 7.9 fF
+     - 40 ps
+     - 24 ps
+     - 16 ps
+     - S4
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each clock has its own tree inside the macro. The tiles' clock pins are
+clocked ahead of the top's registers by the tile's own insertion delay, so
+that the tiles' registers line up with the top's, and the SRAMs are clocked
+ahead of their registers (aimed at 1.0 ns, 0.32 to 0.92 ns in run T6).
+``cfg_clk`` passes 15 delay cells after its pin (run T6), which bring its
+mean arrival to that of ``clk``. The mean arrival at the top's registers is
+therefore the insertion delay that the chip sees at each clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Clock tree stage, T6 (ns)
+     - Sign-off, S4 (ns)
+   * - ``clk``
+     - slow
+     - 3.975
+     - 4.165
+   * - ``clk``
+     - typical
+     - not computed
+     - 2.622
+   * - ``clk``
+     - fast
+     - 1.885
+     - 1.765
+   * - ``cfg_clk``
+     - slow
+     - 3.979
+     - 4.072
+   * - ``cfg_clk``
+     - typical
+     - not computed
+     - 2.523
+   * - ``cfg_clk``
+     - fast
+     - 1.658
+     - 1.666
+
+The T6 figures are the clock tree stage's own estimate on placement
+parasitics. The S4 figures come from the routed and extracted layout, as
+sign-off's port-skew check reports them, and are taken over the top's own
+registers with the tiles and SRAMs read as macros. The clock tree script has
+been changed since run T6 to hang the port registers' branches at the mean
+arrival, so these figures will change with the next layout.
+
+Sign-off allows each port register a clock arrival within 0.5 ns of its
+clock's mean (0.522 ns on ``cfg_clk``). In run S4 the offset intake's
+registers on ``clk`` were later than that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Limit
+     - Farthest from the mean, slow
+     - Typical
+     - Fast
+   * - ``clk`` (185 port registers)
+     - 0.5 ns
+     - 0.933 ns, 83 over
+     - 0.646 ns, 6 over
+     - 0.475 ns, 0 over
+   * - ``cfg_clk`` (41 port registers)
+     - 0.522 ns
+     - 0.042 ns
+     - 0.030 ns
+     - 0.016 ns
+
+The latest ``clk`` port register is in the offset intake
+(``u_offsets.u_intake.word_data[42]``, 5.098 ns at the slow corner in S4).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
+domain. Each is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain, and each is carried into the other
+domain through a synchronizer there. The minimum length covers both
+synchronizers and the register request crossing. The behaviour of each reset
+alone is given in the compass-rsmp interface description (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Effect on the other domain
+   * - ``rst_n``
+     - 8 ``cfg_clk`` cycles (16 ``clk`` cycles) with both clocks running
+     - every register of the ``clk`` domain, the control and status
+       registers and the tiles included
+     - The bus interface takes no new transfer and ends one in progress with
+       SLVERR. The AXI ready outputs fall within two ``cfg_clk`` cycles.
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (16 ``clk`` cycles) with both clocks running
+     - the AXI4-Lite state machine and its response registers
+     - Traffic continues, and the control registers keep their values.
+
+The specification requires no release order. The resets can be applied
+together or each alone at any time, because either one clears the register
+request crossing, and no register write is then created, lost or repeated. At
+power-up both must be asserted, since each clears only its own domain. After a
+release:
+
+- ``ref_ready`` and ``ofs_ready`` stay low until the synchronizer of
+  ``rst_n`` has released, and both streams must then start a new swath with
+  their ``sof``.
+- The first ``cfg_awready`` comes 5 ``cfg_clk`` cycles after ``rst_n`` is
+  released, and 6 after ``cfg_rst_n`` is released, alone or with
+  ``rst_n``.
+
+The release is timed like a synchronous input. ``rst_n`` has an input delay
+of 3.478 ns (40% of the ``clk`` period) and ``cfg_rst_n`` one of 8.7 ns,
+counted from the mean arrival of their clocks. Each port is bounded to one
+period of its own clock, input delay included, counted from the same mean.
+The delivered constraints hold the slow corner's mean in these bounds, which
+were 12.861 ns for ``rst_n`` and 21.463 ns for ``cfg_rst_n`` in run S4.
+Assertion has no hold check. In shift the synchronizers are bypassed and the
+tester holds both resets inactive.
+
+Port budgets
+------------
+
+Every data port is registered inside the macro. Each input and output delay
+counts from the mean arrival of its clock at the top's port registers, not
+from the clock pin. The chip's path from its own register to an input pin, or
+from an output pin to its register, may take the budget, provided the chip
+clocks that register at the macro's mean arrival (Insertion delay). Every
+minimum delay is 0 ns. An input must therefore stay stable until the clock
+edge reaches the port registers, and an output may change as soon as it
+reaches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Output load
+   * - reference stream
+     - ``ref_data``, ``ref_sof``, ``ref_valid``, ``ref_ready``
+     - ``clk``
+     - 3.5 ns
+     - 3.5 ns
+     - 10 fF
+   * - offset stream
+     - ``ofs_data``, ``ofs_sof``, ``ofs_valid``, ``ofs_ready``
+     - ``clk``
+     - 4.7 ns
+     - 4.7 ns
+     - 50 fF
+   * - register interface
+     - ``cfg_`` ports other than ``cfg_clk`` and ``cfg_rst_n``
+     - ``cfg_clk``
+     - 8.7 ns
+     - 8.7 ns
+     - 20 fF
+   * - pixel stream
+     - ``pix_ready``, ``pix_data``, ``pix_valid``
+     - ``clk``
+     - 3.9 ns
+     - 3.9 ns
+     - 10 fF
+   * - test controls and chains 0, 1 and 3 to 10
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 3.478 ns (40%)
+     - 3.478 ns (40%)
+     - 10 fF
+   * - chain 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``cfg_clk``
+     - 6.957 ns (40%)
+     - 6.957 ns (40%)
+     - 10 fF
+   * - every port in shift
+     - all
+     - both, 40 ns
+     - 16 ns (40%)
+     - 16 ns (40%)
+     - 10 fF
+
+Every input is driven from ``sg13g2_buf_4``. Setup is checked with 260 ps
+and hold with 50 ps of uncertainty and 5% OCV. In the delivered constraints
+each delay is stated against the register clock pin nearest the mean arrival
+(``-reference_pin``), so the clocks must be propagated when they are read.
+In run S4 the reference pins at the slow corner were
+``u_pixel_out.u_lane3.write_index[2]`` for ``clk`` (4.163 ns) and
+``cfg_rdata[4]`` for ``cfg_clk`` (4.071 ns), and sign-off's constraint check
+passed 21 of 21 items (Whole sign-off of the top).
+
+Pixel stream
+~~~~~~~~~~~~
+
+A lane transfers a pixel in a cycle in which its ``pix_valid`` bit and
+``pix_ready`` are both high. ``pix_ready`` is shared by the four lanes and may
+change in any cycle. Lane ``i`` carries the output lines in order, each as
+pixels 0 to 479 of strip ``i``, and the four lanes carry the same line at
+most a few tens of cycles apart. A line of 1,920 pixels leaves every 512
+cycles at any slope within 1/32 pixel per pixel.
+
+``pix_ready`` acts unregistered on each lane's pin register and 12-entry skid
+FIFO in the macro's south strip, so a pixel on the pins is held until it is
+taken. The permission sent back to the tile is registered in the top and
+again in the tile, and the loop leaves 9 pixels in flight. The skid lowers the
+permission when fewer than 11 of its entries would remain free after the
+current cycle, which leaves 2 entries of margin, so no pattern of
+``pix_ready`` loses or repeats a pixel (compass-rsmp specification, Pixel
+ready loop).
+
+Latency
+-------
+
+The comparator delays the sensor image by the resampler's latency, counted
+from the issue of a pixel by a tile's position accumulator to the output pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Source
+   * - issue to the tile's ``pix_data`` register
+     - 7
+     - compass-rsmp specification (Tile), tile testbench ``test=latency`` in
+       run S3
+   * - tile output to the macro's pin register
+     - 1
+     - compass-rsmp specification (Tile)
+   * - issue to the output pin
+     - 8
+     - compass-rsmp interface description (Pixel stream)
+   * - limit
+     - 11
+     - compass-rsmp specification (Tile)
+
+The count holds for a lane that ``pix_ready`` does not hold back. A lane that
+is held back delivers the same pixels in the same order later.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``cfg_clk``
+   * - func
+     - 0
+     - 0
+     - 8.6956 ns
+     - 17.3912 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns, in phase with ``clk``
+
+In shift every clock gate is open through its test enable and the reset
+synchronizers are bypassed. ``test_mode`` and ``scan_en`` are static in each
+mode. Only these two modes are
+constrained, so a capture cycle (``test_mode = 1``, ``scan_en = 0``) has no
+constraints of its own.
+
+Full scan covers every flop. Each chain stays on one clock and one edge, so
+no chain needs a lockup latch. The flop counts are those of the scan stage of
+run T6 for the top and of run S3 for the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Pins
+     - Clock
+     - Contents
+     - Flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - top, west of the median ``x``
+     - 1,595
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - top, east of the median ``x``
+     - 1,594
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``cfg_clk``
+     - top, register interface
+     - 54
+   * - 3 + 2 ``i``
+     - ``scan_in[3 + 2i]``, ``scan_out[3 + 2i]``
+     - ``clk``
+     - tile ``i``, its chain 0
+     - 1,907
+   * - 4 + 2 ``i``
+     - ``scan_in[4 + 2i]``, ``scan_out[4 + 2i]``
+     - ``clk``
+     - tile ``i``, its chain 1
+     - 1,914
+
+The eleven chains hold 18,527 flops. The longest takes 1,914 shift cycles,
+76.56 us at 25 MHz. All eleven shift intact on the final netlists of run T6
+(Own checks). The BIST inputs of the nine SRAMs are tied off inside the
+macro, so the SRAMs have no test access from the pins.
+
+Power
+-----
+
+The macro has one supply, ``VDD`` and ``VSS``. The SRAMs' array supply is tied
+to ``VDD`` inside the macro. The supply pins are the TopMetal1 and TopMetal2
+ring and straps, and the chip's grid connects to the TopMetal2 shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shapes
+     - ``VDD``
+     - ``VSS``
+   * - TopMetal2 straps, 4 um wide, east to west from x = 10.08 to 3,409.92 um
+     - lower edge at y = 69.34 + 60 ``k`` um, ``k`` = 0 to 27
+     - lower edge at y = 99.34 + 60 ``k`` um, ``k`` = 0 to 27
+   * - TopMetal2 ring sides, 8 um wide
+     - y = 20 to 28 um and 1,770 to 1,778 um (outer)
+     - y = 33 to 41 um and 1,757 to 1,765 um (inner)
+   * - TopMetal1 straps, 4 um wide, south to north
+     - x = 68.08 + 60 ``k`` um
+     - x = 98.08 + 60 ``k`` um
+   * - pin shapes on TopMetal2 and TopMetal1
+     - 32 and 62
+     - 30 and 60
+
+The ``VDD`` count on TopMetal2 includes two short pieces at y = 1,749.34 um
+beside the ring. The ring sides are wider than 5 um, so a chip TopMetal2 line
+that runs beside them for more than 50 um must keep 5 um from them, and so
+must a chip line wider than 5 um beside any TopMetal2 shape of the macro (the
+kit's TM2.bR).
+
+The static IR-drop budget of the macro is 3% per rail, split as 1% inside the
+tile and 2% in the top grid, since the drops of the two levels add. Sign-off
+holds the supplies ideal at each level's pins, the tile's Metal4 straps and
+the top's TopMetal2 shapes, so the drop from the chip's supply to the
+TopMetal2 shapes is outside the macro's 3% and belongs to the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - tile
+     - 1%
+     - 0.037% (0.44 mV)
+     - 0.032% (0.39 mV)
+     - S3
+   * - top
+     - 2%
+     - 0.089% (1.07 mV)
+     - 0.082% (0.98 mV)
+     - S4
+   * - macro
+     - 3%
+     - 0.126%
+     - 0.114%
+     - S3 and S4 added
+
+The power drawn on the final netlists of run T6, in the sustained workload
+(full load) and with the clocks running and no valid input (idle), is given
+below in mW (Own checks, Idle and full-load power). The simulation has no
+delays, so glitch power is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells, full load
+     - SRAMs, full load
+     - Standard cells, idle
+     - SRAMs, idle
+   * - slow
+     - 77.05
+     - 35.67
+     - 20.19
+     - 0.016
+   * - typical
+     - 93.65
+     - 43.80
+     - 24.94
+     - 0.003
+
+Views and corners
+-----------------
+
+``make handoff`` writes the views of both levels under ``build/handoff/``
+from each level's final database and parasitics, and ``make signoff`` ends
+with it. The tile's views are delivered so that the top can be timed with its
+tiles as macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files under ``build/handoff/``
+     - Target
+   * - layout
+     - ``rsmp_tile/rsmp_tile.gds``, ``rsmp_top/rsmp_top.gds``
+     - ``handoff-tile``, ``handoff-top``
+   * - abstract
+     - ``rsmp_tile/rsmp_tile.lef``, ``rsmp_top/rsmp_top.lef``
+     - ``handoff-tile``, ``handoff-top``
+   * - timing model at the slow, typical and fast corners
+     - ``rsmp_tile/rsmp_tile_{slow,typ,fast}.lib``,
+       ``rsmp_top/rsmp_top_{slow,typ,fast}.lib``
+     - ``handoff-tile``, ``handoff-top``
+   * - netlist
+     - ``rsmp_tile/rsmp_tile.v``, ``rsmp_top/rsmp_top.v``
+     - ``handoff-tile``, ``handoff-top``
+   * - netlist with fillers and supplies
+     - ``rsmp_tile/rsmp_tile_physical.v``, ``rsmp_top/rsmp_top_physical.v``
+     - ``handoff-tile``, ``handoff-top``
+   * - parasitics at max and min RC
+     - ``rsmp_tile/rsmp_tile_{max,min}.spef``,
+       ``rsmp_top/rsmp_top_{max,min}.spef``
+     - ``handoff-tile``, ``handoff-top``
+   * - constraints of the func and shift modes
+     - ``rsmp_tile/rsmp_tile_{func,shift}.sdc``,
+       ``rsmp_top/rsmp_top_{func,shift}.sdc``
+     - ``handoff-tile``, ``handoff-top``
+   * - checks of the views
+     - ``logs/``
+     - ``handoff-check``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty
+     - Parasitics
+   * - ``slow_1p08V_125C``
+     - ``_slow``
+     - max RC
+   * - ``typ_1p20V_25C``
+     - ``_typ``
+     - typical extraction
+   * - ``fast_1p32V_m40C``
+     - ``_fast``
+     - min RC
+
+The Liberty views are written one corner per session, with only that
+corner's libraries and parasitics loaded, because with several corners loaded
+every view gets the slow clock-to-output. They are written without a driving
+cell on the inputs, and the test controls are left free, so the scan arcs
+remain. The kit's extraction rules are nominal only, so the max and min RC
+parasitics are scaled copies of the nominal extraction.
+
+The GDS contains the tiles' layout and the kit's SRAM layouts. The flow
+places filler cells and adds no metal fill, and the density rules were not
+checked in run S4. The logical netlist keeps the tie cells and antenna
+diodes, whose pins the SPEF names, and leaves out the fillers.
+
+Not signed off
+--------------
+
+The tile gave SIGNOFF PASS in run S3, but its RTL has since gained the hold of
+a line's last pixel, so the tile must be rebuilt and signed off again. The top
+gives SIGNOFF OPEN in run S4 on the layout of run T6, with 27 checks passed
+and slack, clocks and goals open. The misses below are listed in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - setup, func, slow
+     - -0.368 ns on 6 of 7,955 endpoints (-1.435 ns in all), on the
+       interpolator's ``dy_floor`` and ``dx_sum`` arithmetic
+     - T6, S4
+   * - hold, func and shift
+     - -0.145 ns slow (between the feed's item-credit stages), -0.119 ns
+       typical and -0.161 ns fast (``ofs_data`` into the offset intake), on up
+       to 7 endpoints a corner
+     - T6, S4
+   * - port-register spread of ``clk``
+     - 0.933 ns slow and 0.646 ns typical against 0.5 ns, the offset intake's
+       registers the latest
+     - T6, S4
+   * - flat timing across both levels
+     - fails on the same misses, and finds hold -0.054 ns at the slow corner
+       on ``prm_data`` into tile 2, which the tile's timing view hides
+     - T6, own check
+   * - idle power
+     - 26.2% of full load (20.19 of 77.05 mW) at the slow corner against 15%
+     - T6, own check
+   * - line spacing
+     - 513 cycles against 512 in run S4, which predates the tile's hold of a
+       line's last pixel. The top testbench gives 512 since that change, and
+       no sign-off run has confirmed it.
+     - S4, testbench
+   * - planned cell counts
+     - the locked 34,000 a tile and 20,000 at the top are twice the
+       estimates of the requirements (17,000 and 10,000)
+     - sign-off limits
+
+Density was not checked in run S4, and the IR figures stop at the TopMetal2
+shapes. The clock tree script and the ECO have changed since run T6, so the
+next layout of the top will replace the figures of the layout given here.

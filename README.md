@@ -204,5 +204,8 @@ The checks read every view back. The tile's models go through the top's netlist 
   what happens where requests meet.
 - `doc/design_review.rst`: the review of the architecture and where each finding is
   tested.
+- `doc/integration.rst`: pin plan, clocks and insertion delays, resets, port
+  budgets, latency, scan, supply and IR-drop share, and the hand-off views,
+  for chip integration.
 - `runs/`: the table of flow runs and a record of each run that decided
   something.
