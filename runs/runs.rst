@@ -200,4 +200,5 @@ the clock tree. Area is standard-cell area after the stage.
      - Interpolator pipeline
 
 Testbench runs that decided something are recorded as Column FIFO depth,
-Line spacing in the workload, and Coverage of both benches.
+Line spacing in the workload, Coverage of both benches, and Root clock
+gates in the RTL.

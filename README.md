@@ -89,7 +89,11 @@ Open, in the order of the work:
 - idle power on the final netlists: 26.2% of full load at the slow corner
   against 15%. The trees above the clock gates draw 16.4 mW of the 20.2 mW in
   idle, 6.4 mW of it in the tree builder's delay buffers, so the gates must
-  move toward the roots of the trees (`runs/own_checks.rst`);
+  move toward the roots of the trees (`runs/own_checks.rst`). Root clock
+  gates that stop those trees between swaths are planned and reviewed in
+  `doc/clock_gating.rst` (estimate 5.3%), but they are not in the design,
+  because an implementation passed both benches and coverage and then missed
+  the top's mutant bar, and it was never laid out (`runs/root_gating.rst`);
 - the project's own flat timing across both levels (`make
   check-flat-timing`) now agrees with sign-off within 3 ps on every worst
   setup and hold figure of func and shift, and fails on the same misses. It
@@ -202,8 +206,11 @@ The checks read every view back. The tile's models go through the top's netlist 
   throughput, latency, clocking, resets and floorplan.
 - `doc/interface.rst`: ports, registers, bus formats, reset behaviour and
   what happens where requests meet.
-- `doc/design_review.rst`: the review of the architecture and where each finding is
-  tested.
+- `doc/clock_gating.rst`: the planned root clock gating, with its activity
+  terms, hang-overs, reset, scan and SRAM clock rules and the idle estimate.
+  It is not yet in the RTL or the layout.
+- `doc/design_review.rst`: the review of the architecture and of the planned
+  root clock gating, and where each finding is tested.
 - `doc/integration.rst`: pin plan, clocks and insertion delays, resets, port
   budgets, latency, scan, supply and IR-drop share, and the hand-off views,
   for chip integration.
