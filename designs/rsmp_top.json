@@ -114,7 +114,7 @@
   },
   "goal": {
     "figure": "bench_line_cycles",
-    "claimed": 513
+    "claimed": 512
   },
   "lineage": {
     "kind": "own",
