@@ -15,22 +15,22 @@ rsmp_tile,setup_slack_ns,0.184392
 rsmp_tile,synth_cells,24687
 rsmp_tile,timed_endpoints,23458
 rsmp_tile,wire_length_um,1.3809e+06
-rsmp_top,bench_full_load_end_ns,398786
-rsmp_top,bench_full_load_start_ns,118296
+rsmp_top,bench_full_load_end_ns,398846
+rsmp_top,bench_full_load_start_ns,118348
 rsmp_top,bench_idle_end_ns,37245
 rsmp_top,bench_idle_start_ns,2461
-rsmp_top,bench_line_cycles,513
+rsmp_top,bench_line_cycles,512
 rsmp_top,bench_line_cycles_mean,512
-rsmp_top,cell_area_um2,442953
+rsmp_top,cell_area_um2,437256
 rsmp_top,core_area_um2,6.0273e+06
 rsmp_top,die_area_um2,6.14916e+06
-rsmp_top,excepted_endpoints,6498
+rsmp_top,excepted_endpoints,6892
 rsmp_top,exceptions,9
-rsmp_top,hold_slack_ns,-0.161137
-rsmp_top,max_delays_ns,74.3238
+rsmp_top,hold_slack_ns,0.008394
+rsmp_top,max_delays_ns,73.5534
 rsmp_top,period_ns,8.6956
-rsmp_top,power_mw,134.084
-rsmp_top,setup_slack_ns,-0.367903
-rsmp_top,synth_cells,16119
-rsmp_top,timed_endpoints,21729
-rsmp_top,wire_length_um,1.94323e+06
+rsmp_top,power_mw,133.475
+rsmp_top,setup_slack_ns,-0.016553
+rsmp_top,synth_cells,16210
+rsmp_top,timed_endpoints,22981
+rsmp_top,wire_length_um,1.941e+06
