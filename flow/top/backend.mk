@@ -38,7 +38,7 @@ $(TOP)/5_3_route.odb: $(TOP)/route.stamp
 $(TOP)/eco.stamp: FORCE | $(TOP)/5_3_route.odb
 	$(call stamp,$(TOP)/5_3_route.odb flow/top/eco.tcl $(TOP_BACKEND),threads=$(THREADS))
 
-# Rounds repeat on fresh extraction until timing is met before a round, three rounds at most. A round after
+# Rounds repeat on fresh extraction until timing is met before a round, four rounds at most. A round after
 # the first that stops (the router refused congested guides after antenna repair in one) leaves the database
 # of the round before, and the rounds after it carry that on.
 define eco_round
@@ -64,7 +64,10 @@ $(TOP)/5_4_eco_2.odb: $(TOP)/5_4_eco_1.odb
 $(TOP)/5_4_eco_3.odb: $(TOP)/5_4_eco_2.odb
 	$(call eco_round,3)
 
-$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_3.odb
+$(TOP)/5_4_eco_4.odb: $(TOP)/5_4_eco_3.odb
+	$(call eco_round,4)
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_4.odb
 	cp $< $@
 
 # fillers
