@@ -67,7 +67,18 @@ $(TOP)/5_4_eco_3.odb: $(TOP)/5_4_eco_2.odb
 $(TOP)/5_4_eco_4.odb: $(TOP)/5_4_eco_3.odb
 	$(call eco_round,4)
 
-$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_4.odb
+# clock round: port registers to the mean arrival and register clock slew, on the last round's extraction, and a
+# sizing round after it
+$(TOP)/eco_clock.stamp: FORCE | $(TOP)/5_4_eco_4.odb
+	$(call stamp,$(TOP)/5_4_eco_4.odb flow/top/eco_clock.tcl $(TOP_BACKEND),threads=$(THREADS))
+
+$(TOP)/5_4_eco_5.odb: $(TOP)/eco_clock.stamp
+	$(TOP_ENV) $(OPENROAD) flow/top/eco_clock.tcl 2>&1 | tee $(TOP)/5_4_eco_5.log
+
+$(TOP)/5_4_eco_6.odb: $(TOP)/5_4_eco_5.odb
+	ECO_ROUND=6 $(TOP_ENV) $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP)/5_4_eco_6.log
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_6.odb
 	cp $< $@
 
 # fillers

@@ -1,0 +1,263 @@
+source [file dirname [info script]]/setup.tcl
+
+# Clock round after the timing rounds, on their last database and its extraction. It brings every port register
+# within 0.4 ns of the mean clock arrival and every register clock pin under the slew limit, and a sizing round
+# then repairs what that moves. The tree stage judges port registers through buffers alone, which left the pixel lanes' ready
+# registers, behind logic from pix_ready, 0.5 to 0.8 ns from the mean in run T8, and a leaf buffer 300 um from
+# its flops gave 0.254 ns of clock slew at the slow corner.
+set round clock
+set source 5_4_eco_4
+read_db $build/$source.odb
+read_corners {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_top_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# Repair can upsize a capture cell fixed at an SRAM pin onto its neighbour, so the fixed cells may move when the
+# repairs are legalized.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The repairs buffer along global routes, and a database read from disk holds none: setup repair stopped at the
+# first net that it buffered (RSZ-0074). The nets get global routes with the routing stage's settings, and an
+# estimate from them, so that a net that a repair makes or changes has parasitics: with none, repair judged
+# 16 new nets by wire-load models (EST-0027), sized their buffers for no wire, and left setup at -1.22 ns
+# where it had reported +0.03. The extracted parasitics then replace the estimate on every other net.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+global_route -allow_congestion -congestion_report_file $build/5_4_congestion_start.rpt
+estimate_parasitics -global_routing
+
+# timing on the parasitics extracted after routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/${source}_$corner.spef
+}
+report_stage 5_4_eco_clock_before
+
+proc is_flop {inst} {
+  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+}
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master findMTerm SCD] eq "NULL" && [$master getName] ne "sg13g2_slgcp_1"}]
+}
+
+proc arrival {iterm} {
+  return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# registers at the data ports, through any logic
+proc port_loads {net depth} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend registers $inst
+    } elseif {$depth < 12 && [is_logic $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[port_loads [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc port_drivers {net depth} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend registers $inst
+    } elseif {$depth < 12 && [is_logic $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend registers {*}[port_drivers [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+set port_registers {}
+foreach port [$block getBTerms] {
+  if {![regexp {^(ref_|ofs_|pix_)} [$port getName]] || [$port getNet] eq "NULL"} continue
+  if {[$port getIoType] eq "INPUT"} {
+    lappend port_registers {*}[port_loads [$port getNet] 0]
+  } else {
+    lappend port_registers {*}[port_drivers [$port getNet] 0]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+
+# port registers to the mean
+# An early register gets delay stages of sg13g2_buf_4 on its clock pin, about 0.1 ns each at the slow corner. A
+# late one gets a buffer of its own on the net of its clock tree that arrives earliest within 300 um.
+set mean [mean_clock_arrival clk slow]
+set moved 0
+set edited {}
+foreach register $port_registers {
+  set pin [$register findITerm CLK]
+  set error [expr {[arrival $pin] - $mean}]
+  if {abs($error) <= 0.4} continue
+  puts [format "eco: %s clocked %+.3f ns from the mean of %.3f ns" [$register getName] $error $mean]
+  lassign [$register getLocation] x y
+  set name [string map {. _ [ _ ] _ $ _} [$register getName]]
+  if {$error < 0} {
+    set stages [expr {round(-$error / 0.1)}]
+    set clock [$pin getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_clock_delay_$stage]
+      set delayed [odb::dbNet_create $block ${name}_clock_delayed_$stage]
+      $delayed setSigType CLOCK
+      $pin disconnect
+      [$delay findITerm A] connect $clock
+      [$delay findITerm X] connect $delayed
+      $pin connect $delayed
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set clock $delayed
+    }
+  } else {
+    set reach [expr {300 * $dbu}]
+    set best ""
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal] || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+        set target [expr {[arrival $pin] - $error - 0.15}]
+        set miss [expr {abs([arrival $driver] - $target)}]
+        if {$best eq "" || $miss < $best_miss} {
+          set best $net
+          set best_miss $miss
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: no clock net within reach of [$register getName]"
+      continue
+    }
+    lappend edited [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_clock_buffer]
+    set branch [odb::dbNet_create $block ${name}_clock]
+    $branch setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $branch
+    $pin connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  incr moved
+}
+puts "eco: $moved port registers moved toward the mean"
+
+# clock slew
+# A clock net whose registers see more than 0.2 ns of slew at the slow corner (about 0.15 ns at the typical one)
+# gets a buffer beside them.
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_flop [$iterm getInst]]} continue
+    lappend loads $iterm
+    set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > 0.2 && [llength $loads]} {
+    lappend slow_nets [list $net $loads $worst]
+  }
+}
+foreach entry $slow_nets {
+  lassign $entry net loads worst
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [centre [[$iterm getInst] getBBox]] load_x load_y
+    set x [expr {$x + $load_x / [llength $loads]}]
+    set y [expr {$y + $load_y / [llength $loads]}]
+  }
+  set name [string map {. _ [ _ ] _ $ _} [$net getName]]_slew
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: clock net %s, %.3f ns of slew, buffered beside its %d sinks" [$net getName] $worst [llength $loads]]
+}
+detailed_placement
+
+# The timing repair that follows the edits is the next round's, because repair stopped with EST-0104 on the
+# estimate of the new nets in this session.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique [concat $touched $edited]]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_4_congestion.rpt
+
+detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+  # Antenna repair reroutes its nets globally, and without -allow_congestion the guides of a round whose global
+  # routes overflow are marked congested, which the detailed router refuses (DRT-0352 in a second round).
+  global_route -start_incremental -allow_congestion
+  repair_antennas sg13g2_antennanp -iterations 1
+  global_route -end_incremental -allow_congestion
+  global_connect
+  detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $build/5_4_antennas.rpt
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+write_db $build/5_4_eco_5.odb
+write_parasitics 5_4_eco_5
+report_stage 5_4_eco_5
