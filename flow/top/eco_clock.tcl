@@ -113,9 +113,48 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# the clock pin that heads a register's branch: its gate's, or its own
+proc clock_head {pin} {
+  set net [$pin getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      return $pin
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return [$inst findITerm CLK]
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return $pin
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# ungated nets of the clk tree
+set ungated {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend ungated $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm X] getNet]
+    }
+  }
+}
+set heads {}
+
 # port registers to the mean
 # An early register gets delay stages of sg13g2_buf_4 on its clock pin, about 0.1 ns each at the slow corner. A
-# late one gets a buffer of its own on the net of its clock tree that arrives earliest within 300 um.
+# late one has its branch moved to the ungated net within 300 um whose arrival comes nearest to its target.
 set mean [mean_clock_arrival clk slow]
 set moved 0
 set edited {}
@@ -142,15 +181,22 @@ foreach register $port_registers {
       set clock $delayed
     }
   } else {
+    # The register keeps its clock gate, so the branch that is moved is the gate's, or the register's own where
+    # no gate lies between it and the clock port, and it goes to an ungated net of the tree.
+    set head [clock_head $pin]
+    if {[lsearch -exact $heads $head] >= 0} continue
+    lappend heads $head
+    lassign [centre [[$head getInst] getBBox]] x y
+    set name [string map {. _ [ _ ] _ $ _} [[$head getInst] getName]]
+    set target [expr {[arrival $head] - $error - 0.15}]
     set reach [expr {300 * $dbu}]
     set best ""
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8} continue
+    foreach net $ungated {
+      if {[llength [$net getITerms]] > 8} continue
       foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal] || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        if {![$driver isOutputSignal]} continue
         lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
         if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
-        set target [expr {[arrival $pin] - $error - 0.15}]
         set miss [expr {abs([arrival $driver] - $target)}]
         if {$best eq "" || $miss < $best_miss} {
           set best $net
@@ -159,17 +205,17 @@ foreach register $port_registers {
       }
     }
     if {$best eq ""} {
-      puts "eco: no clock net within reach of [$register getName]"
+      puts "eco: no ungated clock net within reach of [[$head getInst] getName]"
       continue
     }
-    lappend edited [$pin getNet]
+    lappend edited [$head getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_clock_buffer]
     set branch [odb::dbNet_create $block ${name}_clock]
     $branch setSigType CLOCK
-    $pin disconnect
+    $head disconnect
     [$buffer findITerm A] connect $best
     [$buffer findITerm X] connect $branch
-    $pin connect $branch
+    $head connect $branch
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
