@@ -654,10 +654,10 @@ diodes, whose pins the SPEF names, and leaves out the fillers.
 Not signed off
 --------------
 
-The tile gave SIGNOFF PASS in run S3, but its RTL has since gained the hold of
-a line's last pixel, so the tile must be rebuilt and signed off again. The top
-gives SIGNOFF OPEN in run S4 on the layout of run T6, with 27 checks passed
-and slack, clocks and goals open. The misses below are listed in
+The tile gives SIGNOFF PASS in run S5, on the layout rebuilt with the hold of
+a line's last pixel. The top's layout of run T10 meets setup (+0.060 ns at the
+slow corner) and hold (+0.008 ns at the fast corner) in its sign-off run S9,
+and its DRC, LVS, IR drop and equivalence pass. The misses below are listed in
 ``signoff/pending``.
 
 .. list-table::
@@ -666,36 +666,21 @@ and slack, clocks and goals open. The misses below are listed in
    * - Item
      - Figure
      - Run
-   * - setup, func, slow
-     - -0.368 ns on 6 of 7,955 endpoints (-1.435 ns in all), on the
-       interpolator's ``dy_floor`` and ``dx_sum`` arithmetic
-     - T6, S4
-   * - hold, func and shift
-     - -0.145 ns slow (between the feed's item-credit stages), -0.119 ns
-       typical and -0.161 ns fast (``ofs_data`` into the offset intake), on up
-       to 7 endpoints a corner
-     - T6, S4
-   * - port-register spread of ``clk``
-     - 0.933 ns slow and 0.646 ns typical against 0.5 ns, the offset intake's
-       registers the latest
-     - T6, S4
-   * - flat timing across both levels
-     - fails on the same misses, and finds hold -0.054 ns at the slow corner
-       on ``prm_data`` into tile 2, which the tile's timing view hides
-     - T6, own check
+   * - port-register spread of ``clk``, slow corner
+     - 0.757 ns against 0.5 ns on 15 of 185 registers, the pixel lanes'
+       ``tile_ready`` and state registers clocked early; within the allowance
+       at the typical and fast corners
+     - T10, S9
    * - idle power
-     - 26.2% of full load (20.19 of 77.05 mW) at the slow corner against 15%
-     - T6, own check
-   * - line spacing
-     - 513 cycles against 512 in run S4, which predates the tile's hold of a
-       line's last pixel. The top testbench gives 512 since that change, and
-       no sign-off run has confirmed it.
-     - S4, testbench
+     - 26.6% of full load (20.37 of 76.66 mW) at the slow corner against 15%
+     - T10, own check
    * - planned cell counts
      - the locked 34,000 a tile and 20,000 at the top are twice the
        estimates of the requirements (17,000 and 10,000)
      - sign-off limits
 
-Density was not checked in run S4, and the IR figures stop at the TopMetal2
-shapes. The clock tree script and the ECO have changed since run T6, so the
-next layout of the top will replace the figures of the layout given here.
+Density was not checked by sign-off, and the IR figures stop at the TopMetal2
+shapes. The pin plan is the same in run T10 as in run T6. The clock arrivals
+and port figures given above with runs T6 and S4 predate the clock tree and
+ECO changes of runs T7 to T10, which moved the mean clock arrival at the
+slow corner from 4.165 ns (S4) to 3.795 ns (S9).

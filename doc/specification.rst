@@ -642,3 +642,49 @@ as one synchronous pair. The top's chains 0 and 1 split its ``clk`` flops at
 the median ``x``, and chain 2 takes every ``cfg_clk`` flop, so that no chain
 changes clock or edge and no lockup latch is needed. Each synchronizer's
 first stage is followed directly by its second in the chain.
+
+After the tree is built, the gates and ungated flops that clock the top's
+port registers are moved, where they lie more than 0.15 ns from the mean
+arrival, to the ungated net that brings them nearest to it. A clock round
+after the ECO corrects the port registers found on extraction and buffers
+any register clock net over 0.2 ns of slew at the slow corner.
+
+Power
+-----
+
+Power is computed by ``make check-idle-power`` from the testbench's idle run
+(clocks running, no valid input) and its sustained workload, simulated on the
+final netlists of both levels and timed with their extracted parasitics. The
+requirements judge it at the slow corner. The figures below are those of run
+T10 with the tile of run S5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Slow, idle
+     - Slow, full load
+     - Typical, idle
+     - Typical, full load
+   * - standard cells
+     - 20.37
+     - 76.66
+     - 25.11
+     - 93.08
+   * - of which clock network
+     - 19.38
+     - 40.16
+     - 24.00
+     - 49.80
+   * - SRAM macros
+     - 0.02
+     - 35.66
+     - 0.00
+     - 43.79
+
+The idle share of standard-cell power is 26.6% at the slow corner and 27.0%
+at the typical one, against the limit of 15%, and 98.8% of the 18,740 flops
+sit behind clock gates. The SRAM figures come from the kit's slow and typical
+views of the macros. Glitch power is not included, because the simulation
+has no delays. Root clock gating, which would stop the trees above the gates
+between swaths, is planned in the document "Root clock gating".

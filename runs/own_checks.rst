@@ -392,3 +392,49 @@ combinational switching at full load is a lower bound, which makes the idle
 share slightly pessimistic. The SRAMs' power tables are scalar per access
 and per clock state. The fast corner was not computed, since no target
 applies there.
+
+Run T10
+-------
+
+The own checks were run again on the final netlists and parasitics of run T10
+(tile of S5) with ``make check-flat-timing``, ``make check-scan-top`` and
+``make check-idle-power``:
+
+.. code-block:: none
+
+   PASS flat_timing func_slow: setup WNS 0.060 TNS 0.000 ns, hold WNS 0.073 TNS 0.000 ns
+   PASS flat_timing func_fast: setup WNS 2.580 TNS 0.000 ns, hold WNS 0.008 TNS 0.000 ns
+   PASS flat_timing shift_slow: setup WNS 11.879 TNS 0.000 ns, hold WNS 0.073 TNS 0.000 ns
+   PASS flat_timing shift_fast: setup WNS 19.305 TNS 0.000 ns, hold WNS 0.008 TNS 0.000 ns
+   PASS scan_shift rsmp_top: 11 chains of 1700, 1698, 54, 1910, 1912, 1910, 1912, 1910, 1912, 1910, 1912 flops shifted intact
+   PASS gated_flops: 18524 of 18740 flops (98.8%) behind clock gates, 4 tile copies, at least 95%
+   FAIL idle_power slow: idle 20.369 mW is 26.6% of full load 76.658 mW (limit 15% at the slow corner)
+   INFO idle_power typical: idle 25.106 mW is 27.0% of full load 93.077 mW (limit 15% at the slow corner)
+
+.. list-table:: Slow corner, run T10 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Idle
+     - Full load
+   * - clock network
+     - 19.376
+     - 40.160
+   * - registers
+     - 0.919
+     - 25.015
+   * - combinational
+     - 0.074
+     - 11.483
+   * - standard cells
+     - 20.369
+     - 76.658
+   * - SRAM macros (slow views)
+     - 0.016
+     - 35.658
+
+Of the 19.376 mW of clock network in idle, the top's trunk draws 6.255 mW and
+each tile's trunk 2.651 mW, the SRAM and tile lead buffers 0.359 mW, and the
+clock gates 1.55 mW in all. The flat hold figure at the slow corner rose from
+-0.054 ns into tile 2 (T6) to +0.073 ns with the extra hold uncertainty at
+the tiles' clock pins in the top's flow.

@@ -198,6 +198,96 @@ the clock tree. Area is standard-cell area after the stage.
      - not run
      - 361,419
      - Interpolator pipeline
+   * - S5
+     - ab57716
+     - tile, last-pixel hold
+     - whole sign-off, SIGNOFF PASS
+     - +0.184 / 0 (slow, max RC)
+     - +0.033 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 512,940
+     - Line spacing in the workload
+   * - T7
+     - dde5bc1
+     - top, interpolator pipeline, port-register branches, shared ties
+     - routed, three ECO rounds, GDS
+     - -0.017 / -0.017
+     - +0.008 (fast)
+     - 0
+     - 0
+     - 20,699 cells
+     - Port-register branches of the top's clock tree
+   * - S6
+     - ab57716
+     - top, layout of T7
+     - whole sign-off
+     - -0.0166 (one endpoint)
+     - +0.008 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 20,699 cells
+     - Port-register branches of the top's clock tree
+   * - T8
+     - e235cc3
+     - top, fourth ECO round
+     - routed, GDS
+     - +0.006 / 0
+     - +0.009 (fast)
+     - 0
+     - 0
+     - 
+     - Port-register branches of the top's clock tree
+   * - S7
+     - e235cc3
+     - top, layout of T8
+     - sign-off, setup and hold met, clock items failed; drc, lvs, power, ir stopped
+     - met
+     - met
+     - 0
+     - not run
+     - 
+     - Port-register branches of the top's clock tree
+   * - T9
+     - 5c5962f
+     - top, clock round and sizing round
+     - routed, GDS
+     - +0.025 / 0
+     - +0.008 (fast)
+     - 0
+     - 0
+     - 20,719 cells
+     - Port-register branches of the top's clock tree
+   * - S8
+     - 5c5962f
+     - top, layout of T9
+     - stopped after equivalence failed on two registers
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - 
+     - Port-register branches of the top's clock tree
+   * - T10
+     - 54d003c
+     - top, clock round with gates moved
+     - routed, GDS
+     - +0.060 / 0
+     - +0.008 (fast)
+     - 0
+     - 0
+     - 20,728 cells
+     - Port-register branches of the top's clock tree
+   * - S9
+     - 54d003c
+     - top, layout of T10
+     - whole sign-off
+     - @S9SETUPROW@
+     - @S9HOLDROW@
+     - 0
+     - @S9DRCROW@
+     - @S9CELLS@ cells
+     - Port-register branches of the top's clock tree
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock
