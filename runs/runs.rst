@@ -282,11 +282,11 @@ the clock tree. Area is standard-cell area after the stage.
      - 54d003c
      - top, layout of T10
      - whole sign-off
-     - @S9SETUPROW@
-     - @S9HOLDROW@
+     - +0.060 / 0 (slow, max RC)
+     - +0.008 (fast)
      - 0
-     - @S9DRCROW@
-     - @S9CELLS@ cells
+     - 0 (kit's decks)
+     - 20,728 cells
      - Port-register branches of the top's clock tree
 
 Testbench runs that decided something are recorded as Column FIFO depth,
