@@ -288,6 +288,16 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 20,728 cells
      - Port-register branches of the top's clock tree
+   * - S10
+     - 0b671dc
+     - top, layout of T10, pending list brought up to date
+     - whole sign-off, SIGNOFF OPEN (29 passed, clocks open)
+     - +0.060 / 0 (slow, max RC)
+     - +0.008 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 20,728 cells
+     - Port-register branches of the top's clock tree
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

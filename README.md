@@ -8,113 +8,96 @@ grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical hardened
 tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
 The design is **not signed off**. The RTL of both levels is complete at full
-size, frozen, and passes its testbenches with full coverage. The tile was
-routed, streamed to GDS and gave **SIGNOFF PASS** in a whole sign-off run
-(setup +0.132 ns at the slow corner, hold +0.063 ns at the fast one) before
-its last change of RTL, and must be rebuilt from it. The
-top is now built by `make` from its netlist to a routed, DRC-clean GDS
-(run T6), and its whole sign-off run (S4) gives **SIGNOFF OPEN**: DRC, LVS,
-IR drop, equivalence, gate-level simulation, crossings and the electrical
-checks pass, and what fails is listed in `signoff/pending`: setup misses by
-0.368 ns on the interpolator's arithmetic, hold by up to 0.161 ns on up to
-seven endpoints a corner, and the offset intake's registers are clocked up
-to 0.93 ns from the mean arrival against a 0.5 ns allowance (see Status).
+size and passes its testbenches with full coverage. The tile is rebuilt from
+its last RTL change and gives **SIGNOFF PASS** in a whole sign-off run (S5:
+setup +0.184 ns at the slow corner, hold +0.033 ns at the fast one). The top
+is built by `make` to a routed, DRC-clean GDS (run T10), and its whole
+sign-off run (S10) gives **SIGNOFF OPEN**: 29 checks pass, setup and hold
+among them, and the one open item is the port-register skew at the slow
+corner (0.757 ns against 0.5 ns on 15 of 185 registers, listed in
+`signoff/pending`). Idle power stays at 26% of full load
+against 15%, because the clock trees above the gates run between swaths;
+root clock gates that stop them are planned and reviewed but not in the
+design (see Status).
 
 ![routed top](doc/images/rsmp_top_final.png)
 
-The picture is `build/top/rsmp_top_final.png` of run T6, drawn by `make top-gds` (`flow/top/image.tcl`) without the power grid and the fillers.
+The picture is `build/top/rsmp_top_final.png` of run T10, drawn by `make top-gds` (`flow/top/image.tcl`) without the power grid and the fillers.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/` at the commit given there; the
-commit of this table is given at its end.
+Figures are from the runs named in `runs/` (runs/runs.rst gives each run's
+commit). The table was brought up to date after commit 0b671dc, with the
+layout of run T10 and the sign-off runs S5 (tile) and S9 and S10 (top, the
+same layout; S10 read the pending list without the rows that S9 found met).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile routed and extracted: +0.132 ns at max RC; top routed and extracted: -0.368 ns (6 endpoints, interpolator arithmetic) | S3, S4 | tile met; top missed, listed |
-| hold | 50 ps uncertainty, slow and fast corners | tile +0.063 ns fast, routed and extracted; top -0.145 ns slow, -0.119 ns typical, -0.161 ns fast (up to 7 endpoints each) | S3, S4 | tile met; top missed, listed |
+| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.184 ns; top +0.060 ns, routed and extracted at max RC; flat across both levels +0.060 ns (T10, `make check-flat-timing`) | S5, S9 | met |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.033 ns (fast); top +0.073 ns slow, +0.040 ns typical, +0.008 ns fast; flat +0.073 ns slow and +0.008 ns fast (T10) | S5, S9 | met |
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
-| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; flow gate passes in shift | P6 | met in constraints |
-| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, with `at_mean_arrival`; sign-off `sdc` 21 of 21; port registers within 0.5 ns of the mean arrival: 83 of 185 over at the slow corner (0.93 ns, offset intake) | S4 | constraints met; port-register skew missed, listed |
-| modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | S3, T6, own checks | met |
-| flops behind clock gates | at least 95% | 98.9% of 18,527 flops in the final netlists of four tiles and the top (`make check-idle-power`), as in the synthesized ones (`make check-gating`) | T6, own checks | met |
-| idle power | at most 15% of full load (standard cells), slow corner | 26.2% (20.19 of 77.05 mW) at the slow corner on the final netlists with max-RC parasitics, 26.6% at the typical corner (`make check-idle-power`); the clock network above the gates, the gates included, draws 95% of the idle power, the tiles' trunks 10.3 mW and the top's 6.1 mW. The synthesized estimate without clock trees was 7.6% | T6, own checks | missed, listed |
-| static IR drop | 3% per rail (1% tile, 2% top) | both levels pass their budgets in sign-off (top: supplies ideal at the TopMetal2 pins) | S3, S4 | met |
-| outline | about 2:1, tiles south, SRAMs north | 3,420 x 1,798 um (1.90:1); floorplan check passes | P7 | met |
-| tile utilization | 58% at the start of placement | 58.2% (62% after placement repairs) | P6 | met |
+| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; sign-off times shift at every corner | S5, S9 | met |
+| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, from the mean clock arrival at the port registers; port registers within 0.5 ns of that mean: 15 of 185 over at the slow corner (0.757 ns, the lanes' `tile_ready` and state registers clocked early); all within at the typical and fast corners | S9 | constraints met; port-register skew missed at the slow corner, listed |
+| clock slew | 150 ps at the typical corner (sign-off's bar) | every register clock pin within the bar (four pins at 209 ps in S6 were buffered in the clock round) | S9 | met |
+| modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | T10, own checks | met |
+| flops behind clock gates | at least 95% | 98.8% of 18,740 flops in the final netlists of four tiles and the top (`make check-idle-power`) | T10, own checks | met |
+| idle power | at most 15% of full load (standard cells), slow corner | 26.6% (20.37 of 76.66 mW) at the slow corner on the final netlists with max-RC parasitics, 27.0% at the typical corner (`make check-idle-power`); the clock network above the gates draws most of the idle power (record: `runs/own_checks.rst`, run T6) | T10, own checks | missed, listed |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.033%, top 0.089% (top: supplies ideal at the TopMetal2 pins) | S5, S9 | met |
+| outline | about 2:1, tiles south, SRAMs north; die area goals of the floorplan | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2 against 6,150,000); tile 772.32 x 950.46 um (734,059 um2 against 734,100); floorplan check passes | S5, S9 | met |
+| tile utilization | 58% at the start of placement | 58.2% (70.3% with the tree, repairs and ties in S5) | P6, S5 | met |
 | channels | plain channels at most 30 um | 29.76 um | P7 | met |
 | pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check passes | P7 | met |
-| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S3, S4 | met |
-| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations; the top's density was not checked by sign-off | S3, S4 | met |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons (`--only coverage`) | coverage record | met, in CI |
+| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S5, S9 | met |
+| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations; the top's density was not checked by sign-off | S5, S9 | met |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons | S5, S9 | met, in CI |
 | TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest | P5 | met |
-| latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | bench | met |
-| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 (top bench `test=workload`, 63 steady-state lines, at commit f02e643); every tile line within 1/32 in 512 (tile bench) | bench | met |
-| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | synthesized 23,039 a tile at `HTAPS = 4` and 13,021 at the top, buffers and ties aside; routed 28,744 a tile and 22,747 at the top, diodes and ties included (137,723 in all) | P6, S1, T6 | planned size corrected in the specification |
-
-The table was last brought up to date at commit e0335aa (layout of run T6, sign-off run S4), with the figures of the runs named (runs/runs.rst gives each run's commit).
+| latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | S5 | met |
+| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 in the top workload (`bench_line_cycles` 512); every tile line within 1/32 in 512 (tile bench) | S5, S9 | met |
+| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | routed 28,890 a tile and 20,728 at the top, diodes and ties included (136,288 in all); by class in `runs/cell_classes.rst` | S5, T10 | planned size corrected in the specification |
 
 ## Status
 
-Both levels' RTL is complete at full size, `HTAPS` is 4, and the RTL of both
-levels passes its testbench under `signoff run --only lock,design,bench`
-(tile: 12 runs, top: 11 runs, every pixel checked against the reference
-model in `model/`), and both benches catch enough mutants (at commit
-f02e643: tile 26 of 30 and 18 of 20, top 26 of 30 and 18 of 20). Under `--only coverage` the
-benches reach 100% of the lines and branches at both levels. The code that
-no legal input reaches is excluded in the sign-off configurations, each
-exclusion with its reason, and coverage joins CI at the RTL freeze. Both
-levels are placed on the designed floorplan within the period.
+Both levels' RTL is complete at full size, `HTAPS` is 4, and both benches
+pass with full coverage and enough caught mutants under `signoff run --only
+lock,design,bench,coverage,mutants`, which CI runs.
 
-The RTL is frozen at commit b17368d (see RTL freeze below).
+Closed in this pass:
 
-Open, in the order of the work:
+- the tile's last-pixel hold: line ends now follow the input, 512 cycles
+  apart in the workload (`runs/line_cycles.rst`). The tile was rebuilt and
+  signed off (S5, SIGNOFF PASS);
+- the interpolator's arithmetic has four register stages, which took its
+  sums from 8.10 to 6.05 ns at placement (`runs/interp_pipeline.rst`);
+- the top's clock tree: the port registers' branches are hung at the mean
+  arrival after the tree is built, and a clock round after the timing rounds
+  corrects the rest on extraction (`runs/top_clock_tree.rst`). Hold is met at
+  every corner and mode since T7, and setup since T8;
+- tie cells: one tie serves up to eight neighbouring SRAM pins, 1,681 fewer
+  cells (`runs/cell_classes.rst`);
+- the project's own flat timing across both levels agrees with sign-off
+  within 3 ps and passes on T10 in func and shift (`runs/own_checks.rst`);
+- the hand-off views are built by `make handoff` (see Hand-off views), and
+  the integration manual is `doc/integration.rst`.
 
-- the top's timing. Its whole sign-off run (S4, on the layout of run T6 at
-  commit e0335aa) lists these misses in `signoff/pending`: setup -0.368 ns
-  at the slow corner on six endpoints of the interpolator's `dy_floor` and
-  `dx_sum` arithmetic in the west column; hold -0.119 to -0.161 ns on up to
-  seven endpoints per corner, from `ofs_data` into the offset intake and
-  between the feed's item-credit stages; and the port-register skew, with
-  the offset intake's registers up to 0.93 ns after the mean clock arrival
-  against 0.5 ns. The ECO's first round took setup from -0.463 to -0.368 ns
-  and hold from -0.977 to -0.145 ns; its second round, which had reached
-  +0.021 ns of hold, stopped when the router refused congested guides after
-  antenna repair (DRT-0352), so the first round's database stands
-  (record: `runs/top_routing.rst`). The ECO now wraps antenna repair in an
-  incremental global route that allows congestion; run by hand on T6's
-  first-round database, the second round then finished with hold +0.050 ns
-  slow and +0.001 ns fast and setup -0.373 ns. T6 and S4 predate that
-  change, so the next `make top-gds` reruns the ECO;
-- idle power on the final netlists: 26.2% of full load at the slow corner
-  against 15%. The trees above the clock gates draw 16.4 mW of the 20.2 mW in
-  idle, 6.4 mW of it in the tree builder's delay buffers, so the gates must
-  move toward the roots of the trees (`runs/own_checks.rst`). Root clock
-  gates that stop those trees between swaths are planned and reviewed in
-  `doc/clock_gating.rst` (estimate 5.3%), but they are not in the design,
-  because an implementation passed both benches and coverage and then missed
-  the top's mutant bar, and it was never laid out (`runs/root_gating.rst`);
-- the project's own flat timing across both levels (`make
-  check-flat-timing`) now agrees with sign-off within 3 ps on every worst
-  setup and hold figure of func and shift, and fails on the same misses. It
-  also finds a hold miss of -0.054 ns at the slow corner on `prm_data` into
-  tile 2, which the tile's timing view hides because it holds the tile's
-  clock insertion without the 5% derate (`runs/own_checks.rst`). The earlier
-  figures (-2.877 ns setup, -3.869 ns hold) came from a mean clock arrival
-  that counted the tiles' own registers;
-- the tile's layout. The tile's hold of a line's last pixel (commit
-  9aa97bc) came after its layout and its sign-off run S3, so the tile must
-  be rebuilt with `make tile-gds` and signed off again before the top;
+Open:
+
+- the port-register skew at the slow corner: 0.757 ns against 0.5 ns on 15
+  of 185 registers in S9, the pixel lanes' `tile_ready` and state registers
+  of lanes 2 and 3 clocked early. Three attempts are recorded in
+  `runs/top_clock_tree.rst`. The clock round moved the gate of lane 3's
+  `tile_ready` from +0.825 ns to -0.758 ns, because it takes the nearest
+  ungated net within 300 um however far that net misses its target;
+- idle power: 26.6% of full load at the slow corner on T10 (20.37 of
+  76.66 mW) against 15%. The trees above the clock gates run between
+  swaths. Root clock gates that stop them are planned and reviewed in
+  `doc/clock_gating.rst` (estimate 5.3%), but they are not in the design: an
+  implementation passed both benches and coverage and then missed the top's
+  mutant bar (23 of 30 against 26), and it was never laid out
+  (`runs/root_gating.rst`);
 - `signoff/pending` also lists the locked planned cell counts, which are
-  twice the requirements' estimates.
-
-Closed in this pass: the top is routed to 0 violations, antenna-clean and
-streamed to GDS by `make top-gds`; its DRC, LVS, IR drop, equivalence,
-gate-level simulation, crossings, electrical, power, coverage and mutant
-checks pass in sign-off, 27 checks in all (record: `runs/top_signoff.rst`);
-all eleven scan chains shift intact on the final netlists. The global-route overflow of 1,073 that had stopped the top came
-from 2,004 tie cells placed far from the SRAM pins that they tie; with each
-tie beside its load the overflow is 0 (`runs/top_routing.rst`).
+  twice the requirements' estimates;
+- release 1.0 is not made. It waits for the misses above and for one `make
+  signoff` from a clean checkout, which has not been run.
 
 Weaknesses found and not yet resolved:
 
@@ -122,38 +105,30 @@ Weaknesses found and not yet resolved:
   over the read rule holds a line back until the next input line arrives, so
   line spacings then exceed 512 cycles. The eight-line store cannot hide it.
 - The top bench cannot see whether a read takes the write-through, so only
-  the coverage data show that `test=write_through` takes it (63 times with
-  the reference stalls of its seed).
-- The global-route estimate of the top, with the platform's layer figures,
-  read setup 0.9 ns better than extraction, because Metal5 over the tiles
-  and SRAMs has more than twice the platform's capacitance. The flow now
-  uses figures fitted to the routed top (`make top-fit-layer-rc`); their
-  fit leaves an rms error of 22% per net.
-- The ECO's later rounds only size and swap pins, because buffering needs a
-  global route of each net that it changes, and a round that stops in
-  routing is dropped whole.
-- The fanout split still names each buffer and its net alike; the final
-  stage renames the nets before the netlist is written.
+  the coverage data show that `test=write_through` takes it.
+- The tree stage judges port registers through buffers alone, and the clock
+  round after the ECO corrects the rest on extraction. Moving every gate of
+  the top to the mean at the tree stage did not converge in three attempts.
+- The synthesis script's mapping ignores the delay target that Yosys passes
+  to ABC (`map -B 0.9` without `-D`), so depth is not traded for area even
+  where a path is long. It is unchanged, because the tile and the top both
+  meet timing with it.
+- The fitted layer capacitance leaves a 22% rms error per net; the estimate
+  is still not extraction.
 - The tile's surviving mutants sit in logic that no legal parameter header
-  reaches (span beyond the last centre), and one in the release of a
-  parameter slot. That slot waits for both the column input and the
-  accumulator to finish its line, and since the last-pixel hold the
-  accumulator always finishes second, so no test can catch a mutant that
-  skips the wait for the column input.
+  reaches, and one in the release of a parameter slot that the last-pixel
+  hold makes unobservable. The top's include a reset of `floor_end`, which is
+  always loaded before it is read.
 
 ## RTL freeze
 
-The RTL of both levels is frozen at commit b17368d, where `HTAPS` was set
-to 4. The first full pass through scan, clock trees, routing and sign-off
-called for no RTL change: its misses are in the floorplan and the back end.
-A later RTL change needs a reason from a report, a review or a failing test,
-and the coverage check of both benches runs in CI from the freeze on.
-
-One change has been made since. The workload's largest line spacing was 513
-cycles against the locked goal of 512, because a line ended with the last
-column that its last pixel reads. The tile now holds each line's last pixel
-until the line's column 511 has been taken (commit 9aa97bc, record:
-`runs/line_cycles.rst`).
+The RTL of both levels was frozen at commit b17368d, where `HTAPS` was set
+to 4. Two changes have been made since, each from a report: the tile holds
+each line's last pixel until the line's column 511 has been taken (the
+workload's largest line spacing was 513 cycles against 512, commit 9aa97bc,
+record `runs/line_cycles.rst`), and the interpolator's arithmetic has four
+register stages (sign-off S4 missed setup by 0.368 ns on it, record
+`runs/interp_pipeline.rst`). Both levels were rebuilt from them.
 
 ## Using it
 
@@ -175,6 +150,8 @@ platform views from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `signoff run signoff/rsmp_tile.toml` | the sign-off of a level (the same for `rsmp_top`) |
 
 A stage is redone when the content of its inputs changes, not their dates.
+The stamps also hold the thread count, so a run with another `THREADS` than
+the default of 4 rebuilds every stage from synthesis.
 `build/` is not committed.
 
 ## Hand-off views
@@ -198,7 +175,7 @@ Each timing model is written by `write_timing_model` in a session of its own wit
 
 The logical netlist leaves out the fillers and keeps the ties and the antenna diodes, whose pins the SPEF names. The SDC of each mode is the project's own, read after the clock tree with both corners loaded and written out with every value resolved. Its port delays count from the register clock pin nearest the mean clock arrival (`-reference_pin`), so the clocks must be propagated. The bounds on the top's resets hold the slow corner's mean arrival.
 
-The checks read every view back. The tile's models go through the top's netlist at each corner, the top's models are linked in a wrapper of one instance, and each SDC is read with its netlist and parasitics. A check fails on any warning, an unlinked instance, an unconstrained endpoint or a port without an arc (the constant outputs and unread inputs allowed in `signoff/rsmp_top.toml` aside), and on a fast model whose clock-to-output is not below the slow one. In the first run of `make handoff`, on the layout of run T6, the top's netlist with the tile's models read setup -0.368 ns at the slow corner and hold -0.145, -0.109 and -0.147 ns at the slow, typical and fast corners. The fast models' clock-to-output was 0.40 to 0.44 of the slow ones.
+The checks read every view back. The tile's models go through the top's netlist at each corner, the top's models are linked in a wrapper of one instance, and each SDC is read with its netlist and parasitics. A check fails on any warning, an unlinked instance, an unconstrained endpoint or a port without an arc (the constant outputs and unread inputs allowed in `signoff/rsmp_top.toml` aside), and on a fast model whose clock-to-output is not below the slow one. In `make handoff` on the layout of run T10, the top's netlist with the tile's models read setup +0.060 ns at the slow corner and hold +0.073, +0.040 and +0.008 ns at the slow, typical and fast corners, as sign-off S9 did.
 
 ## Documents
 
