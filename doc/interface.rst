@@ -414,6 +414,13 @@ handshake, so it must not be used until 4 cycles after ``rst_n`` is released. A
 coefficient write reaches the table at the end of the cycle after it is
 applied at the port.
 
+Clock. The top stops the tile's ``clk`` between transfers, and the tile
+holds its state while it is stopped. ``clk`` must run in every cycle in
+which ``col_valid``, ``prm_valid`` or ``coef_write`` is high or a
+coefficient address is applied for read-back, while any credit is
+outstanding, while ``pix_ready`` is low, while ``rst_n`` is asserted, and
+for 12 cycles after the last of these. It may stop at any other time.
+
 Output lane. The tile issues a pixel only in a cycle after it has sampled
 ``pix_ready`` high, and every issued pixel appears on ``pix_data`` with
 ``pix_valid`` exactly 7 cycles after its issue. The top must take every pixel.

@@ -504,11 +504,183 @@ its test enable, the reset synchronizers are bypassed, and both clocks run at
 domain. Each tile has two chains, and the top has two chains on ``clk`` and one
 on ``cfg_clk``, each on its own ``scan_in`` and ``scan_out`` pin.
 
-At least 95% of flops sit behind clock gates (``sg13g2_slgcp_1`` behind the
-clock gate wrapper), grouped by pipeline stage and register bank, with their
-enables from the valid of that stage. Idle power (clocks running, no valid
-input) must stay under 15% of full-load standard-cell power, so the gates sit
-near the root of each tile's tree.
+Clock gating
+------------
+
+The clock is gated at two levels. A root gate stands at the head of each
+large branch of the ``clk`` tree, and the leaf gates stay below it, grouped
+by pipeline stage and register bank, with their enables from the valid of
+that stage. Both levels use ``sg13g2_slgcp_1`` behind the clock gate wrapper.
+A root gate stops the whole branch below it, including the branch's trunk,
+its lead buffers and, for a tile, the tile's own tree from its ``clk`` pin
+down. At least 95% of flops sit behind a gate of either level, counted
+across both levels of the hierarchy.
+
+Each root gate is an instance of ``rsmp_clock_root``, which holds the gate,
+an enable register and a hang-over counter. The enable register is loaded
+with the OR of the branch's activity terms, the counter's state and the
+reset term, so that the gate passes the edge after the one at which a term
+was seen. Every activity term is therefore taken one cycle before the
+branch first samples the event that it announces, from the D input of the
+register that drives the event where no earlier signal exists (for
+example ``prm_offer``, the D input of ``prm_valid``). The counter is loaded
+with the branch's hang-over ``N`` while any term is high and counts down to
+0 otherwise, and the gate stays open while it is nonzero. The enable
+register resets to 1 and the counter to ``N``, both asynchronously with
+``core_rst_n``.
+
+The root gates, their enable registers and the counters are placed in one
+cluster where ``clk`` enters the core, in the channel between tiles 1 and 2,
+and the trunk above them is the only part of the ``clk`` tree that runs at
+idle. Each branch's tree, including any lead buffer, is built below its
+gate. The activity terms reach the enable registers from across the die in
+a full cycle less the branch's lead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 44 8
+
+   * - Branch
+     - Gate instance
+     - Activity terms (for tile or feeder ``i``)
+     - ``N``
+   * - tile ``i`` (its ``clk`` pin)
+     - ``u_tile_root[i]``
+     - feeder ``i``: ``valid_3``, ``col_valid``, ``credit != COLUMN_ENTRIES``,
+       ``credit_in``; interpolator: ``prm_offer[i]``, ``prm_valid[i]``;
+       coefficient bus: ``coef_write_start``, ``coef_write``,
+       ``coef_read_start``, ``coef_read_busy``; lane ``i``: ``tile_valid``,
+       ``pix_valid``, ``body_level != 0``, ``!tile_ready``
+     - 12
+   * - feeder ``i`` and its SRAM pair
+     - ``u_feeder_root[i]``
+     - ``stage_valid[i]`` and ``item_valid[i]`` of the lane pipeline stage
+       before the feeder, ``fifo_not_empty``, ``current_valid``,
+       ``next_valid``, ``write_go``, ``read_go``, ``valid_1`` to ``valid_3``,
+       ``col_valid``, ``credit != COLUMN_ENTRIES``, ``beat_credit``,
+       ``item_credit``
+     - 4
+   * - reference intake, line items and lane pipeline
+     - ``u_feed_root``
+     - ``ref_valid & ref_ready``, ``intake_valid``, skid FIFO not empty,
+       ``line_valid``, every beat and item valid and credit of the four
+       stages
+     - 4
+   * - offset framing, offset store and its SRAM
+     - ``u_offsets_root``
+     - ``ofs_valid & ofs_ready``, ``word_valid``, ``read_request``,
+       ``read_pending``, ``release_rows != 0``
+     - 4
+   * - interpolator
+     - ``u_interp_root``
+     - ``state != IDLE``, ``rows_held_next != 0``, any ``prm_valid``,
+       ``line_valid``
+     - 4
+   * - pixel lanes
+     - ``u_lanes_root``
+     - any tile root's enable register, any ``tile_valid``, ``pix_valid``
+       or ``body_level != 0``
+     - 4
+
+Every enable also holds the reset term ``!core_rst_n``. The port registers
+of the two input streams (the reference intake's skid input and the offset
+intake's ``u_port_gate`` register with ``word_valid`` and ``ofs_ready``)
+stay on the trunk behind their own leaf gates, because ``ref_valid`` and
+``ofs_valid`` arrive with no earlier signal and a word can be offered in
+any cycle in which ready is high. The register interface also stays on the
+trunk: its ``clk`` side must see the request toggle in any cycle, and its
+status registers take one-cycle pulses from the other branches. Its trees
+drew 0.70 mW at idle in run T6, and its flops are leaf-gated as before.
+
+A tile's hang-over covers the work that the top cannot see. The feeder
+counts a credit home two cycles after the tile pops the column (the tile's
+``col_credit`` and the feeder's ``credit_in`` registers), the last pixel
+may issue one cycle after the last pop, and the pixel reaches ``pix_valid``
+7 cycles after its issue, where lane ``i`` sees it as ``tile_valid``. That
+is 10 cycles, and the enable register and the gate's latch add 2, so ``N``
+is 12. The same 12 cycles cover a pixel that waits for the permission:
+``!tile_ready`` holds the gate open while the lane is full, and after the
+permission rises the tile needs 1 cycle to sample it, 1 to issue and 7 to
+the pin. They also cover the tile's reset release (two synchronizer stages
+and the ``prm_ready`` register) and the processing of a parameter header,
+which the tile finishes within 2 cycles of taking it, since the first
+column may follow in the next cycle. In the top's branches every register
+that carries work is itself a term, and ``N = 4`` covers the registers that
+change once more after the last term falls (the credit and ready registers,
+two stages) and the enable path.
+
+Rules that the enables keep:
+
+- No column, parameter word or coefficient write reaches a tile pin, and no
+  coefficient read-back is captured, in a cycle in which that tile's gate
+  is closed. A credit returns only while ``credit != COLUMN_ENTRIES``, which
+  keeps the feeder's gate open.
+- A valid/ready transfer on the parameter bus is seen by both sides at the
+  same edge, because ``prm_offer`` opens the tile's gate before
+  ``prm_valid`` rises and ``prm_valid`` keeps it open until it is taken. A
+  stopped tile's ``prm_ready`` is still correct, because nothing that it
+  counts changes while the tile is stopped.
+- A stopped tile's permission register may hold a stale ``pix_ready``. The
+  tile never restarts with pixels left to issue and a stale high
+  permission, because a low ``tile_ready`` is itself a term.
+- A reset opens every root gate at once and holds it open while
+  ``core_rst_n`` is low and ``N`` cycles after its release, which is 2
+  cycles after ``rst_n`` rises. The tile's own synchronizer releases 2 edges
+  after ``rst_n`` rises, within that window. Reset assertion needs no clock.
+- In shift every root gate is open through its test enable (``scan_en``),
+  like the leaf gates, so the enable registers and counters shift with the
+  rest of the top's ``clk`` flops and no chain passes a closed gate. With
+  ``test_mode`` high the reset term comes from the bypassed synchronizer,
+  that is from ``rst_n`` directly.
+
+Idle power
+~~~~~~~~~~
+
+Idle power (clocks running, no valid input, as between swaths) must stay at
+or below 15% of full-load standard-cell power at the slow corner. With the
+leaf gates alone, run T6 gave 24.88 mW at idle against 93.60 mW at full
+load (26.6%) at the typical corner, 23.8 mW of it in the clock network. By
+branch, from the instance power of that run's final netlists under its idle
+activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the idle power (run T6, typical corner)
+     - mW
+     - With root gates
+   * - the four tiles' trees, from their ``clk`` pins to the leaf gates
+     - 15.07
+     - stopped
+   * - the top's clock cells that serve one branch (feeders, lanes,
+       intake, offsets, interpolator) or two of them, and their leaf gates
+     - 4.27
+     - stopped
+   * - the top's trunk over three or more branches, with its delay chains
+     - 3.70
+     - rebuilt as a short trunk to the gate cluster
+   * - register interface and reset synchronizer trees on ``clk`` and
+       ``cfg_clk``
+     - 0.70
+     - unchanged
+   * - ungated flops (212, most of them in the tiles)
+     - 1.05
+     - about 0.45 (ungated top flops and the roots' registers)
+   * - combinational logic and leakage
+     - 0.07
+     - unchanged
+
+At idle no branch has a term high, so only the trunk to the gate cluster,
+the register interface and the ungated flops run. Even if the new trunk
+drew as much as the whole shared trunk of run T6, idle would be
+3.70 + 0.70 + 0.45 + 0.07, about 4.9 mW, or 5.3% of full load, and a register
+access adds only the leaf-gated register interface and, for a coefficient
+access, the four tiles for about 15 cycles. The estimate assumes that full-load power
+stays within 5% of run T6's, since every root gate is open under load, and
+that the ratio of idle to full-load power moves little between the typical
+and the slow corner, because both are mostly clock and flop power. The
+figure is an estimate until ``make check-idle-power`` runs on the new final
+netlists.
 
 Levels
 ------
@@ -627,16 +799,24 @@ Clock trees and scan chains
 ---------------------------
 
 Each tile has its own tree below its ``clk`` pin, built within the kit's
-fanout limit of 8, with the clock gates next to the root so that a closed
-gate stops its whole branch. The tile's two scan chains split its flops by
-location, each ordered by nearest neighbour from its ``scan_in`` pin.
+fanout limit of 8, with the leaf gates next to the root so that a closed
+gate stops its whole branch. The top's root gate in front of the tile stops
+the rest. The tile's two scan chains split its flops by location, each
+ordered by nearest neighbour from its ``scan_in`` pin.
 
-At the top, each SRAM gets its own buffer on the ungated part of the ``clk``
-tree, chosen to clock it about 1.0 ns ahead of its registers at the slow
-corner, because the SRAM inputs need up to 1.38 ns of hold while their setup
-times are negative. Each tile's clock pin is reached ahead of the top's mean
-register arrival by the insertion delay that its Liberty view gives, so that
-the tiles' registers arrive with the top's. ``cfg_clk`` is brought to the
+At the top, the trunk runs from ``clk`` to the cluster of root gates, and
+every other part of the tree is built below a root gate. Each SRAM gets its
+own buffer on the net of its branch's root gate (the feeder's for the
+feeder SRAMs, ``u_offsets_root`` for the offset store), chosen to clock it
+about 1.0 ns ahead of its registers at the slow corner, because the SRAM
+inputs need up to 1.38 ns of hold while their setup times are negative. The
+registers of that branch are placed 1.0 ns deeper below the same gate, so
+the SRAM and its registers see the same edges and keep the lead whether the
+gate is open or closed. Each tile's clock pin is reached from its own root
+gate ahead of the top's mean register arrival by the insertion delay that
+its Liberty view gives, so that the tiles' registers arrive with the top's.
+The root gates then sit at least that insertion delay ahead of the mean, and
+their enable registers are clocked with them on the trunk. ``cfg_clk`` is brought to the
 arrival of ``clk`` with delay cells after its port, because the two are timed
 as one synchronous pair. The top's chains 0 and 1 split its ``clk`` flops at
 the median ``x``, and chain 2 takes every ``cfg_clk`` flop, so that no chain
