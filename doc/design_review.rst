@@ -3,8 +3,8 @@ Design review
 
 The compass-rsmp architecture was reviewed against the compass-rsmp
 statement of work before design work began, again later by a second
-reading of the architecture, and a third time for the planned root clock
-gating before its RTL was written. Each finding below was
+reading of the architecture, and a third time when root clock gates were
+added to the clocking plan. Each finding below was
 worked through as a concrete case. The table gives the fix that the
 architecture or the specification now contains and the testbench run or flow
 run that covers it. Runs are named as in the testbench's plusargs.
@@ -161,20 +161,15 @@ Second review
 Clock gating review
 -------------------
 
-The plan of Root clock gating was worked through as first written, before
-any of its RTL existed. Its tile hang-over of 12 cycles covers every latency
-that the documents give (credit return, last issue and the 7 cycles to
-``pix_valid``, the permission, a parameter header, coefficient write and
-read-back, reset release). Every reset opens the gates without a clock, the
-enable register sits beside its gate, and the figures of run T6 do give
-4.92 mW, or 5.3% of full load. The faults are in the terms between branches
-and in the clock structure.
-
-The fixes are in the plan, which is not yet in the design. An implementation
-of the plan added the testbench runs ``test=gating`` (top) and ``test=stops``
-(tile) and the assertions named below, and all of them passed there, but
-they are not yet in the repository's benches. The runs that are still to be
-made are marked as such.
+The root gates, their activity terms and the idle estimate of the
+specification's Clock gating and Idle power sections were worked through
+before their RTL was written. The tile's hang-over of 12 cycles covers every
+latency that the documents give (credit return, last issue and the 7 cycles
+to ``pix_valid``, the permission, the header, coefficient write and
+read-back, reset release), every reset opens the gates without a clock, the
+enable register sits beside its gate, and run T6's figures do give 4.92 mW,
+or 5.3% of full load. The faults are in the terms between branches and in
+the clock structure.
 
 .. list-table::
    :header-rows: 1
@@ -183,82 +178,79 @@ made are marked as such.
    * - Id
      - Failing case
      - Severity
-     - Fix in the plan
+     - Fix
      - Covered by
    * - G1
      - A swath starts after idle. Beat 0 leaves the lane stage before feeder
        ``i`` with ``stage_valid[i]`` high in cycle ``s``, and the feeder must
-       take it at edge ``s + 1``. With the terms taken from that stage's
-       outputs, ``u_feeder_root[i]`` sees them at edge ``s + 1`` and first
-       passes edge ``s + 2``. The first beat or item of every swath is lost,
-       and so is the first one after any pause in which the feeder stopped.
+       take it at edge ``s + 1``. ``stage_valid[i]`` and ``item_valid[i]``
+       are that stage's outputs, so ``u_feeder_root[i]`` sees them at edge
+       ``s + 1`` and first passes edge ``s + 2``. The first beat or item of
+       every swath is lost, and so is the first one after any pause in which
+       the feeder has stopped.
      - serious
-     - The feeder's terms are taken from the inputs of the lane stage in front
-       of it (the beat and item valids of the stage before, or the intake's
-       send and the line take for feeder 0).
-     - ``test=gating`` (reference pauses of 2 to 40 cycles in swath 0,
-       offsets before and after their reference lines) and every other run,
-       with an assertion in ``rsmp_feed`` that a beat or item reaches a
-       feeder only on an edge of its gated clock. Terms from the stage
-       outputs alone fail it in ``test=gating``.
+     - The feeder's terms are taken from the D inputs of that stage (its
+       load enable and the valid of the stage before it), as the rule for
+       activity terms requires.
+     - ``test=workload`` with an assertion that each feeder writes 512 beats
+       of every input line, and a new ``test=stream_gaps`` with pauses of 2
+       to 40 cycles on the reference stream
    * - G2
      - From the third line of a swath ``ref_ready`` can stay low for up to
        128 cycles while a feeder's write FIFO is nearly full. The skid and
-       the lane stages drain into the FIFOs, and ``u_feed_root`` closes a few
-       cycles later. When the window moves on, the feeder writes the held
-       beats and returns ``beat_credit`` to lane stage ``i``, whose clock is
-       stopped, because no term of ``u_feed_root`` comes from a feeder. The
-       credits are lost, the intake still counts the FIFO as nearly full,
-       ``ref_ready`` never rises again and the swath hangs.
+       the lane stages drain into the FIFOs, and ``u_feed_root`` closes a
+       few cycles later. When the window moves on, the feeder writes the
+       held beats and returns ``beat_credit`` to lane stage ``i``, whose
+       clock is stopped, because no term of ``u_feed_root`` comes from a
+       feeder. The credits are lost, the intake still counts the FIFO as
+       nearly full, ``ref_ready`` never rises again and the swath hangs.
      - serious
-     - ``u_feed_root`` has a term for each feeder's ``write_go`` and retire,
-       the D inputs of the beat and item credit registers. A beat or item
-       held in a feeder keeps the feed branch running only while the feeder
-       can release it.
-     - ``test=gating``, whose four-line swath holds ``pix_ready`` low for
-       3,000 cycles after the writer has stopped at the window, with an
-       assertion in ``rsmp_feed`` that a credit reaches the lane stages only
-       on an edge of the feed clock. Without the new term it fails there, and
-       ``test=workload`` does not see the fault.
+     - ``u_feed_root`` gets a term for beats and items outstanding in any
+       feeder (a stage's credit count below its full value), as
+       ``credit != COLUMN_ENTRIES`` does for the column bus.
+     - ``test=workload`` and ``test=spread`` with an assertion that the
+       intake's credit count equals each write FIFO's level, and a new
+       ``test=late_offsets`` whose offsets arrive 20 lines after the
+       reference lines
    * - G3
      - A swath's offsets may arrive up to three patch rows ahead of its
-       reference lines, so the next swath's first row can be held through the
-       gap. ``rows_held_next != 0`` then keeps ``u_interp_root`` open, and the
-       interpolator sends lines 0 and 1 to the tiles and holds
-       ``prm_valid[i]`` high for line 2. That keeps all four tile roots open
-       until the reference lines arrive, so idle is at least
-       4.92 + 15.07 = 19.99 mW, or 21.4% of 93.60 mW, against 15%.
+       reference lines, so the next swath's first row can be held through
+       the gap. ``rows_held_next != 0`` then keeps ``u_interp_root`` open,
+       and the interpolator sends lines 0 and 1 to the tiles and holds
+       ``prm_valid[i]`` high for line 2. That keeps all four ``u_tile_root``
+       gates open until the reference lines arrive, so idle is at least
+       4.92 + 15.07 = 19.99 mW, or 21.4% of 93.60 mW, against the limit of
+       15%.
      - serious
-     - A term announces only a transfer that can take place.
-       ``prm_offer[i]`` and ``prm_valid[i]`` count for the tile only together
-       with its ``prm_ready``, and ``prm_valid[i]`` counts for the
-       interpolator only while the tile runs or is ready.
-       ``rows_held_next != 0`` is replaced by a change of the count, and a
-       held line item, a skid beat without credit and the interpolator's wait
-       states are not terms.
-     - ``test=gating`` (the next swath's patch row arrives 2,000 cycles before
-       its reference lines) and ``test=random`` with ``ofs_delay``, with an
-       assertion in ``rsmp_top`` that every root enable is low once no port
-       has moved for 512 cycles. A held word as a term fails it in
-       ``test=gating``. ``make check-idle-power`` on final netlists with the
-       root gates is still to be run.
+     - A term must announce a transfer that can take place, not one that
+       waits. ``prm_offer[i]`` and ``prm_valid[i]`` count only together with
+       the tile's ``prm_ready``, which a stopped tile holds correctly. A tile
+       raises ``prm_ready`` only while it runs, so a held word is still
+       taken within its hang-over. ``rows_held_next != 0`` is replaced by a
+       change of the count, and the interpolator's wait states and the
+       feeders' held line parameters are treated the same way.
+     - a new ``test=idle`` in which the next swath's three patch rows arrive
+       before the gap, with an assertion that every root gate is closed from
+       ``N + 2`` cycles after the last transfer at any port, and
+       ``make check-idle-power`` on its activity at the slow corner
    * - G4
      - All root gates and enable registers share one trunk arrival, so every
        term loses the largest lead of any branch, not its own. The offsets
        root's lead is the 1.0 ns SRAM lead plus about 3 mm of clock route
        from the channel between tiles 1 and 2 to the north-west corner. The
-       port terms also start at the input delay, so ``ofs_valid & ofs_ready``
-       has 8.70 - 4.70 - 0.26 = 3.74 ns, less that lead, to cross back about
-       2.8 mm from the west edge through an AND, the OR of the terms and the
-       register's setup. None of this was budgeted.
+       port terms also start at the input delay, so
+       ``ofs_valid & ofs_ready`` has 8.70 - 4.70 - 0.26 = 3.74 ns, less that
+       lead, to cross back about 2.8 mm from the west edge through an AND,
+       the OR of the terms and the register's setup. The plan budgets none
+       of this.
      - minor
-     - The reference skid and its write pointer stay on the trunk, so the
-       feed root's port term is ``port_valid``, a trunk register. The offset
-       framing keeps ``ofs_valid & ofs_ready`` with its 3.74 ns less the
-       cluster's lead, and the enable registers are reported as a path group
-       of their own.
-     - setup at the slow corner in the top's sign-off run on a gated layout,
-       still to be run
+     - The port terms are taken from the trunk port registers (``word_valid``
+       and the skid input's valid), and each input branch gets one more
+       trunk register stage. That costs a cycle on streams without a latency
+       target and one more skid entry. The term budget is stated as the
+       period less the cluster's lead.
+     - setup at the slow corner in the top's sign-off run, with the enable
+       registers of ``rsmp_clock_root`` in a path group of their own
    * - G5
      - The enable registers and counters are clocked with the root gates, at
        least the tiles' insertion delay ahead of the top's other ``clk``
@@ -267,25 +259,21 @@ made are marked as such.
        needs more than the lead of data delay to meet hold. The reason given
        for needing no lockup latch covers clock and edge, not this skew.
      - minor
-     - The cluster's flops are stitched last on their chain, just before its
-       ``scan_out`` pin, so every shift path into them runs from a later
-       clock to an earlier one. The flow's scan step does not apply this rule
-       yet.
-     - hold in shift mode at the fast corner in the top's sign-off run, still
-       to be run, and the assertion in ``rsmp_clock_root`` that every root
-       gate passes every edge while ``scan_en`` is high (``test=gating``)
+     - The cluster's flops are placed last on the chain that holds them,
+       just before its ``scan_out`` pin, so every shift path into them runs
+       from a later clock to an earlier one.
+     - hold in shift mode at the fast corner in the top's sign-off run
    * - G6
      - Each SRAM's buffer sits on the root gate's own net, so the SRAM clock
        and its registers' clock part at the cluster and each runs the 1.5 to
-       3.1 mm to the SRAMs separately. With 5% OCV on both routes and about
+       3.1 mm to the SRAMs separately. With 5% OCV on both runs and about
        1.2 ns of route at the slow corner, the hold check keeps
-       0.95 x 2.2 - 1.05 x 1.2 = 0.83 ns of the 1.0 ns lead, against 0.94 ns
-       with the route in common. Every SRAM input then needs about 0.1 ns
-       more delay against up to 1.38 ns of hold.
+       0.95 x 2.2 - 1.05 x 1.2 = 0.83 ns of the 1.0 ns lead, against
+       0.94 ns with the route in common. Every SRAM input then needs about
+       0.1 ns more delay against up to 1.38 ns of hold.
      - minor
      - One clock net runs from the gate to each SRAM site, and the SRAM
        buffer and the registers' tree split from it within about 100 um of
-       the SRAM, so only the 1.0 ns lead is derated. The clock tree step does
-       not apply this rule yet.
+       the SRAM, so only the 1.0 ns lead is derated.
      - SRAM hold at both corners in the top's sign-off run, with the common
-       point of each SRAM hold path in the report, still to be run
+       point of each SRAM hold path in the report
