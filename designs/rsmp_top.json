@@ -3,6 +3,7 @@
   "files": [
     "rtl/rsmp_pkg.sv",
     "rtl/common/rsmp_clock_gate.sv",
+    "rtl/common/rsmp_clock_root.sv",
     "rtl/common/rsmp_reset_sync.sv",
     "rtl/common/rsmp_sync.sv",
     "rtl/tile/rsmp_tile.sv",

@@ -1,5 +1,7 @@
 module rsmp_feed (
   input  logic         clk,
+  input  logic         feed_clk,
+  input  logic [3:0]   feeder_clk,
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
@@ -11,6 +13,7 @@ module rsmp_feed (
   input  logic [11:0]  swath_lines,
 
   input  logic         line_valid,
+  input  logic         line_offer,
   output logic         line_ready,
   input  logic [3:0]   line_dmin,
   input  logic [3:0]   line_dmax,
@@ -24,7 +27,11 @@ module rsmp_feed (
   output logic [3:0]   col_valid,
   input  logic [3:0]   col_credit,
 
-  output logic         ref_frame_error
+  output logic         ref_frame_error,
+
+  output logic         feed_activity,
+  output logic [3:0]   feeder_activity,
+  output logic [3:0]   column_activity
 );
 
   // reference intake
@@ -32,8 +39,11 @@ module rsmp_feed (
   logic [31:0] intake_data;
   logic [3:0]  beat_credit_west;
 
+  logic       intake_activity;
+
   rsmp_ref_intake u_intake (
     .clk             (clk),
+    .branch_clk      (feed_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .ref_data        (ref_data),
@@ -44,7 +54,8 @@ module rsmp_feed (
     .beat_valid      (intake_valid),
     .beat_data       (intake_data),
     .beat_credit     (beat_credit_west),
-    .ref_frame_error (ref_frame_error)
+    .ref_frame_error (ref_frame_error),
+    .activity        (intake_activity)
   );
 
   // line items
@@ -53,9 +64,10 @@ module rsmp_feed (
   logic [3:0] lines_dmax;
   logic       lines_last;
   logic [3:0] item_credit_west;
+  logic       lines_activity;
 
   rsmp_feeder_lines u_lines (
-    .clk         (clk),
+    .clk         (feed_clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .line_valid  (line_valid),
@@ -67,7 +79,8 @@ module rsmp_feed (
     .item_dmin   (lines_dmin),
     .item_dmax   (lines_dmax),
     .item_last   (lines_last),
-    .item_credit (item_credit_west)
+    .item_credit (item_credit_west),
+    .activity    (lines_activity)
   );
 
   // lane pipeline, one stage per tile pitch
@@ -90,6 +103,8 @@ module rsmp_feed (
   logic        stage3_item_credit;
   logic        feeder_beat_credit [4];
   logic        feeder_item_credit [4];
+  logic [3:0]  stage_activity;
+  logic [3:0]  credit_offer;
 
   assign beat_credit_west = stage0_beat_credit;
   assign item_credit_west = stage0_item_credit;
@@ -97,7 +112,7 @@ module rsmp_feed (
   rsmp_lane_pipe #(
     .LANES (4)
   ) u_stage0 (
-    .clk             (clk),
+    .clk             (feed_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .beat_valid_in   (intake_valid),
@@ -115,13 +130,14 @@ module rsmp_feed (
     .beat_credit_in  ({stage1_beat_credit, feeder_beat_credit[0]}),
     .beat_credit_out (stage0_beat_credit),
     .item_credit_in  ({stage1_item_credit, feeder_item_credit[0]}),
-    .item_credit_out (stage0_item_credit)
+    .item_credit_out (stage0_item_credit),
+    .activity        (stage_activity[0])
   );
 
   rsmp_lane_pipe #(
     .LANES (3)
   ) u_stage1 (
-    .clk             (clk),
+    .clk             (feed_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .beat_valid_in   (stage_valid[0]),
@@ -139,13 +155,14 @@ module rsmp_feed (
     .beat_credit_in  ({stage2_beat_credit, feeder_beat_credit[1]}),
     .beat_credit_out (stage1_beat_credit),
     .item_credit_in  ({stage2_item_credit, feeder_item_credit[1]}),
-    .item_credit_out (stage1_item_credit)
+    .item_credit_out (stage1_item_credit),
+    .activity        (stage_activity[1])
   );
 
   rsmp_lane_pipe #(
     .LANES (2)
   ) u_stage2 (
-    .clk             (clk),
+    .clk             (feed_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .beat_valid_in   (stage_valid[1]),
@@ -163,13 +180,14 @@ module rsmp_feed (
     .beat_credit_in  ({stage3_beat_credit, feeder_beat_credit[2]}),
     .beat_credit_out (stage2_beat_credit),
     .item_credit_in  ({stage3_item_credit, feeder_item_credit[2]}),
-    .item_credit_out (stage2_item_credit)
+    .item_credit_out (stage2_item_credit),
+    .activity        (stage_activity[2])
   );
 
   rsmp_lane_pipe #(
     .LANES (1)
   ) u_stage3 (
-    .clk             (clk),
+    .clk             (feed_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .beat_valid_in   (stage_valid[2]),
@@ -187,11 +205,13 @@ module rsmp_feed (
     .beat_credit_in  (feeder_beat_credit[3]),
     .beat_credit_out (stage3_beat_credit),
     .item_credit_in  (feeder_item_credit[3]),
-    .item_credit_out (stage3_item_credit)
+    .item_credit_out (stage3_item_credit),
+    .activity        (stage_activity[3])
   );
 
   // feeders
   logic [7:0] feeder_byte [4];
+  logic [3:0] feeder_own_activity;
 
   assign feeder_byte[0] = stage0_data[7:0];
   assign feeder_byte[1] = stage1_data[7:0];
@@ -199,7 +219,7 @@ module rsmp_feed (
   assign feeder_byte[3] = stage3_data;
 
   rsmp_feeder u_feeder0 (
-    .clk         (clk),
+    .clk         (feeder_clk[0]),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -213,11 +233,14 @@ module rsmp_feed (
     .item_credit (feeder_item_credit[0]),
     .col_data    (col_data[63:0]),
     .col_valid   (col_valid[0]),
-    .col_credit  (col_credit[0])
+    .col_credit  (col_credit[0]),
+    .activity        (feeder_own_activity[0]),
+    .credit_offer    (credit_offer[0]),
+    .column_activity (column_activity[0])
   );
 
   rsmp_feeder u_feeder1 (
-    .clk         (clk),
+    .clk         (feeder_clk[1]),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -231,11 +254,14 @@ module rsmp_feed (
     .item_credit (feeder_item_credit[1]),
     .col_data    (col_data[127:64]),
     .col_valid   (col_valid[1]),
-    .col_credit  (col_credit[1])
+    .col_credit  (col_credit[1]),
+    .activity        (feeder_own_activity[1]),
+    .credit_offer    (credit_offer[1]),
+    .column_activity (column_activity[1])
   );
 
   rsmp_feeder u_feeder2 (
-    .clk         (clk),
+    .clk         (feeder_clk[2]),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -249,11 +275,14 @@ module rsmp_feed (
     .item_credit (feeder_item_credit[2]),
     .col_data    (col_data[191:128]),
     .col_valid   (col_valid[2]),
-    .col_credit  (col_credit[2])
+    .col_credit  (col_credit[2]),
+    .activity        (feeder_own_activity[2]),
+    .credit_offer    (credit_offer[2]),
+    .column_activity (column_activity[2])
   );
 
   rsmp_feeder u_feeder3 (
-    .clk         (clk),
+    .clk         (feeder_clk[3]),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -267,7 +296,26 @@ module rsmp_feed (
     .item_credit (feeder_item_credit[3]),
     .col_data    (col_data[255:192]),
     .col_valid   (col_valid[3]),
-    .col_credit  (col_credit[3])
+    .col_credit  (col_credit[3]),
+    .activity        (feeder_own_activity[3]),
+    .credit_offer    (credit_offer[3]),
+    .column_activity (column_activity[3])
   );
+
+  // root terms
+  // a feeder takes a beat or an item in the cycle after its lane stage, so the stage's inputs
+  // announce it. the lane stages carry the feeders' credits west, so the feed branch also runs
+  // on every write and retire that returns one
+  assign feeder_activity[0] = intake_valid | lines_valid | stage_valid[0] | item_valid[0]
+                            | feeder_own_activity[0];
+  assign feeder_activity[1] = stage_valid[0] | item_valid[0] | stage_valid[1] | item_valid[1]
+                            | feeder_own_activity[1];
+  assign feeder_activity[2] = stage_valid[1] | item_valid[1] | stage_valid[2] | item_valid[2]
+                            | feeder_own_activity[2];
+  assign feeder_activity[3] = stage_valid[2] | item_valid[2] | stage_valid[3] | item_valid[3]
+                            | feeder_own_activity[3];
+
+  assign feed_activity = intake_activity | lines_activity | ((line_offer | line_valid) & line_ready)
+                       | (|stage_activity) | (|credit_offer);
 
 endmodule

@@ -18,7 +18,11 @@ module rsmp_feeder
 
   output logic [63:0] col_data,
   output logic        col_valid,
-  input  logic        col_credit
+  input  logic        col_credit,
+
+  output logic        activity,
+  output logic        credit_offer,
+  output logic        column_activity
 );
 
   // line numbers run modulo 1024 and are compared by their signed difference, which is exact because
@@ -419,5 +423,15 @@ module rsmp_feeder
       credit <= credit - CREDIT_WIDTH'(read_go) + CREDIT_WIDTH'(credit_in);
     end
   end
+
+  // root gate terms
+  logic credits_out;
+
+  assign credits_out = credit != CREDIT_WIDTH'(COLUMN_ENTRIES);
+  assign credit_offer = write_go | retire;
+  assign column_activity = valid_3 | col_valid | credits_out | credit_in;
+  assign activity = write_go | read_go | write_west | write_east | read_west | read_east
+                  | valid_1 | valid_2 | valid_3 | col_valid | beat_credit | item_credit
+                  | credits_out | credit_in;
 
 endmodule

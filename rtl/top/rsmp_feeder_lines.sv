@@ -13,7 +13,8 @@ module rsmp_feeder_lines (
   output logic [3:0] item_dmin,
   output logic [3:0] item_dmax,
   output logic       item_last,
-  input  logic [3:0] item_credit
+  input  logic [3:0] item_credit,
+  output logic       activity
 );
 
   // every feeder queues the line it reads and the one after it
@@ -37,9 +38,11 @@ module rsmp_feeder_lines (
     assign room[lane] = slots_next[lane] != 2'd0;
   end
 
+  assign activity = take | (|item_credit);
+
   rsmp_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (take | (|item_credit)),
+    .enable      (activity),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );

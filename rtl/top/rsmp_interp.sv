@@ -21,7 +21,10 @@ module rsmp_interp
   output logic [3:0]                 line_dmax,
   output logic                       line_first,
   output logic                       line_last,
-  output logic                       spread_clamped
+  output logic                       spread_clamped,
+  output logic [TILES-1:0]           prm_offer,
+  output logic                       line_offer,
+  output logic                       activity
 );
 
   localparam int PATCH = 64;
@@ -624,6 +627,7 @@ module rsmp_interp
     end
 
     assign prm_data[PRM_WIDTH*tile +: PRM_WIDTH] = word;
+    assign prm_offer[tile] = load;
   end
 
   // line item to the feeders
@@ -660,5 +664,11 @@ module rsmp_interp
       spread_clamped <= load_item & clamp;
     end
   end
+
+  // interpolator root term
+  // a wait on rows, parameter words or the feeders is not a term, because the branch that ends it
+  // announces itself
+  assign line_offer = load_item;
+  assign activity = sequence_enable | result_valid | edge_valid | (|prm_offer) | spread_clamped;
 
 endmodule

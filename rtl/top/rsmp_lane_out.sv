@@ -9,7 +9,9 @@ module rsmp_lane_out (
 
   output logic [9:0] pix_data,
   output logic       pix_valid,
-  input  logic       pix_ready
+  input  logic       pix_ready,
+
+  output logic       busy
 );
 
   // the pin register is the head and the body holds the other eleven entries
@@ -106,6 +108,8 @@ module rsmp_lane_out (
       body_level <= body_level + 4'(body_push) - 4'(head_from_body);
     end
   end
+
+  assign busy = tile_valid | pix_valid | body_not_empty;
 
   // permission to the tile
   // nine pixels can follow a falling permission: two issue slots (this register, the tile's) and seven in the tile

@@ -22,13 +22,14 @@ module rsmp_lane_pipe #(
   input  logic [LANES-1:0]     beat_credit_in,
   output logic [LANES-1:0]     beat_credit_out,
   input  logic [LANES-1:0]     item_credit_in,
-  output logic [LANES-1:0]     item_credit_out
+  output logic [LANES-1:0]     item_credit_out,
+
+  output logic                 activity
 );
 
   logic beat_clk;
   logic item_clk;
   logic control_clk;
-  logic control_active;
 
   // beat
   rsmp_clock_gate u_beat_gate (
@@ -67,13 +68,13 @@ module rsmp_lane_pipe #(
   end
 
   // valids east, credits west
-  assign control_active = beat_valid_in | beat_valid_out | item_valid_in | item_valid_out
+  assign activity = beat_valid_in | beat_valid_out | item_valid_in | item_valid_out
                         | (|beat_credit_in) | (|beat_credit_out)
                         | (|item_credit_in) | (|item_credit_out);
 
   rsmp_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (control_active),
+    .enable      (activity),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

@@ -15,7 +15,8 @@ module rsmp_offset_store (
   input  logic [1:0]  release_rows,
   output logic [1:0]  rows_held,
   output logic [1:0]  rows_held_next,
-  output logic [35:0] slot_lines
+  output logic [35:0] slot_lines,
+  output logic        activity
 );
 
   localparam int SLOTS = 3;
@@ -72,6 +73,8 @@ module rsmp_offset_store (
       rows_held <= rows_held_next;
     end
   end
+
+  assign activity = read_request | read_pending | (release_rows != 2'd0);
 
   // swath lines of each slot
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot

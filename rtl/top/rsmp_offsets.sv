@@ -2,6 +2,8 @@ module rsmp_offsets
   import rsmp_pkg::TILES, rsmp_pkg::PRM_WIDTH;
 (
   input  logic                       clk,
+  input  logic                       offsets_clk,
+  input  logic                       interp_clk,
   input  logic                       rst_n,
   input  logic                       test_mode,
   input  logic                       scan_en,
@@ -20,7 +22,11 @@ module rsmp_offsets
   output logic                       line_first,
   output logic                       line_last,
   output logic                       ofs_frame_error,
-  output logic                       spread_clamped
+  output logic                       spread_clamped,
+  output logic [TILES-1:0]           prm_offer,
+  output logic                       line_offer,
+  output logic                       offsets_activity,
+  output logic                       interp_activity
 );
 
   logic        write_valid;
@@ -36,9 +42,13 @@ module rsmp_offsets
   logic [1:0]  rows_held;
   logic [1:0]  rows_held_next;
   logic [35:0] slot_lines;
+  logic        intake_activity;
+  logic        store_activity;
+  logic        sequence_activity;
 
   rsmp_ofs_intake u_intake (
     .clk             (clk),
+    .branch_clk      (offsets_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .ofs_data        (ofs_data),
@@ -52,11 +62,12 @@ module rsmp_offsets
     .write_data      (write_data),
     .row_done        (row_done),
     .row_lines       (row_lines),
-    .ofs_frame_error (ofs_frame_error)
+    .ofs_frame_error (ofs_frame_error),
+    .activity        (intake_activity)
   );
 
   rsmp_offset_store u_store (
-    .clk            (clk),
+    .clk            (offsets_clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -72,11 +83,12 @@ module rsmp_offsets
     .release_rows   (release_rows),
     .rows_held      (rows_held),
     .rows_held_next (rows_held_next),
-    .slot_lines     (slot_lines)
+    .slot_lines     (slot_lines),
+    .activity       (store_activity)
   );
 
   rsmp_interp u_interp (
-    .clk            (clk),
+    .clk            (interp_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .rows_held      (rows_held),
@@ -95,7 +107,15 @@ module rsmp_offsets
     .line_dmax      (line_dmax),
     .line_first     (line_first),
     .line_last      (line_last),
-    .spread_clamped (spread_clamped)
+    .spread_clamped (spread_clamped),
+    .prm_offer      (prm_offer),
+    .line_offer     (line_offer),
+    .activity       (sequence_activity)
   );
+
+  // root terms
+  // the store grants reads in the cycle of the request, so it runs whenever the interpolator does
+  assign interp_activity = sequence_activity | (rows_held_next != rows_held);
+  assign offsets_activity = intake_activity | store_activity | interp_activity;
 
 endmodule

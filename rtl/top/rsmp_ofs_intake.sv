@@ -1,5 +1,6 @@
 module rsmp_ofs_intake (
   input  logic        clk,
+  input  logic        branch_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   // verilator lint_off UNUSEDSIGNAL
@@ -15,7 +16,8 @@ module rsmp_ofs_intake (
   output logic [47:0] write_data,
   output logic        row_done,
   output logic [11:0] row_lines,
-  output logic        ofs_frame_error
+  output logic        ofs_frame_error,
+  output logic        activity
 );
 
   localparam logic [3:0] LAST_WORD = 4'd14;
@@ -88,7 +90,7 @@ module rsmp_ofs_intake (
   end
 
   rsmp_clock_gate u_frame_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (word_valid),
     .test_enable (scan_en),
     .gated_clk   (frame_clk)
@@ -116,6 +118,10 @@ module rsmp_ofs_intake (
       end
     end
   end
+
+  // offsets root term
+  // the framing takes a word in the cycle after the port register, so the term starts at the port
+  assign activity = accept | word_valid;
 
   // A word taken in this cycle is written in the next one and may fill the
   // last free slot there, so ready is computed as if that row were held already.

@@ -13,7 +13,9 @@ module rsmp_pixel_out (
 
   output logic [39:0] pix_data,
   output logic [3:0]  pix_valid,
-  input  logic        pix_ready
+  input  logic        pix_ready,
+
+  output logic [3:0]  lane_busy
 );
 
   rsmp_lane_out u_lane0 (
@@ -25,7 +27,8 @@ module rsmp_pixel_out (
     .tile_ready (tile_pix_ready[0]),
     .pix_data   (pix_data[9:0]),
     .pix_valid  (pix_valid[0]),
-    .pix_ready  (pix_ready)
+    .pix_ready  (pix_ready),
+    .busy       (lane_busy[0])
   );
 
   rsmp_lane_out u_lane1 (
@@ -37,7 +40,8 @@ module rsmp_pixel_out (
     .tile_ready (tile_pix_ready[1]),
     .pix_data   (pix_data[19:10]),
     .pix_valid  (pix_valid[1]),
-    .pix_ready  (pix_ready)
+    .pix_ready  (pix_ready),
+    .busy       (lane_busy[1])
   );
 
   rsmp_lane_out u_lane2 (
@@ -49,7 +53,8 @@ module rsmp_pixel_out (
     .tile_ready (tile_pix_ready[2]),
     .pix_data   (pix_data[29:20]),
     .pix_valid  (pix_valid[2]),
-    .pix_ready  (pix_ready)
+    .pix_ready  (pix_ready),
+    .busy       (lane_busy[2])
   );
 
   rsmp_lane_out u_lane3 (
@@ -61,7 +66,8 @@ module rsmp_pixel_out (
     .tile_ready (tile_pix_ready[3]),
     .pix_data   (pix_data[39:30]),
     .pix_valid  (pix_valid[3]),
-    .pix_ready  (pix_ready)
+    .pix_ready  (pix_ready),
+    .busy       (lane_busy[3])
   );
 
 endmodule

@@ -1,5 +1,6 @@
 module rsmp_ref_intake (
   input  logic        clk,
+  input  logic        branch_clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -13,7 +14,8 @@ module rsmp_ref_intake (
   output logic [31:0] beat_data,
   input  logic [3:0]  beat_credit,
 
-  output logic        ref_frame_error
+  output logic        ref_frame_error,
+  output logic        activity
 );
 
   localparam int SKID_DEPTH = 4;
@@ -87,7 +89,7 @@ module rsmp_ref_intake (
   );
 
   rsmp_clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (pop),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
@@ -139,7 +141,7 @@ module rsmp_ref_intake (
   assign credits_ok = &credit_nonzero;
 
   rsmp_clock_gate u_credit_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (send | (|beat_credit)),
     .test_enable (scan_en),
     .gated_clk   (credit_clk)
@@ -175,7 +177,7 @@ module rsmp_ref_intake (
   assign swath_end = column == 9'd511 && line == last_line;
 
   rsmp_clock_gate u_frame_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (send),
     .test_enable (scan_en),
     .gated_clk   (frame_clk)
@@ -197,7 +199,7 @@ module rsmp_ref_intake (
 
   // last line of the swath
   rsmp_clock_gate u_open_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (opening),
     .test_enable (scan_en),
     .gated_clk   (open_clk)
@@ -212,6 +214,11 @@ module rsmp_ref_intake (
   end
 
   assign beat_valid = send;
+
+  // feed root term
+  // the skid input valid announces a write one cycle ahead, and only a beat that can leave the
+  // skid counts, so that beats held back by the feeders' credits let the branch stop
+  assign activity = port_valid | pop | (|beat_credit);
   assign beat_data = head_data;
 
   // framing errors

@@ -39,7 +39,9 @@ module rsmp_regif
   output logic coef_write,
   output logic [7:0] coef_address,
   output logic [COEF_WIDTH-1:0] coef_wdata,
-  input  logic [TILES*COEF_WIDTH-1:0] coef_rdata
+  input  logic [TILES*COEF_WIDTH-1:0] coef_rdata,
+  output logic coef_starting,
+  output logic coef_reading
 );
 
   localparam int ADDRESS_BITS = 10;
@@ -180,5 +182,8 @@ module rsmp_regif
     .coef_wdata   (coef_wdata),
     .coef_rdata   (coef_rdata)
   );
+
+  assign coef_starting = coef_write_start | coef_read_start;
+  assign coef_reading = coef_read_busy;
 
 endmodule

@@ -85,8 +85,120 @@ module rsmp_top
   logic [TILES-1:0] tile_pix_valid;
   logic [TILES-1:0] tile_pix_ready;
 
+  logic feed_activity;
+  logic [TILES-1:0] feeder_activity;
+  logic [TILES-1:0] column_activity;
+  logic offsets_activity;
+  logic interp_activity;
+  logic [TILES-1:0] prm_offer;
+  logic line_offer;
+  logic coef_starting;
+  logic coef_reading;
+  logic [TILES-1:0] lane_busy;
+
   // top chains 0 to 2 are stitched by the scan insertion
   assign scan_out[2:0] = 3'b000;
+
+  // root clock gates
+  localparam int TILE_HANG_OVER = 12;
+  localparam int BRANCH_HANG_OVER = 4;
+
+  logic [TILES-1:0] tile_enable;
+  logic [TILES-1:0] tile_clk;
+  logic [TILES-1:0] feeder_enable;
+  logic [TILES-1:0] feeder_clk;
+  logic feed_enable;
+  logic feed_clk;
+  logic offsets_enable;
+  logic offsets_clk;
+  logic interp_enable;
+  logic interp_clk;
+  logic lanes_enable;
+  logic lanes_clk;
+  logic [TILES-1:0] tile_activity;
+  logic [TILES-1:0] prm_waiting;
+  logic handover_activity;
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile_root
+    // a word held for a stopped tile is not a term, because the tile raises prm_ready only while it runs
+    assign tile_activity[tile] = column_activity[tile]
+                               | ((prm_offer[tile] | prm_valid[tile]) & prm_ready[tile])
+                               | coef_starting | coef_write | coef_reading
+                               | lane_busy[tile] | ~tile_pix_ready[tile];
+
+    rsmp_clock_root #(
+      .HANG_OVER (TILE_HANG_OVER)
+    ) u_root (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .activity  (tile_activity[tile]),
+      .enable    (tile_enable[tile]),
+      .gated_clk (tile_clk[tile])
+    );
+
+    assign prm_waiting[tile] = prm_valid[tile] & (prm_ready[tile] | tile_enable[tile]);
+  end
+
+  for (genvar feeder = 0; feeder < TILES; feeder++) begin : g_feeder_root
+    rsmp_clock_root #(
+      .HANG_OVER (BRANCH_HANG_OVER)
+    ) u_root (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .activity  (feeder_activity[feeder]),
+      .enable    (feeder_enable[feeder]),
+      .gated_clk (feeder_clk[feeder])
+    );
+  end
+
+  rsmp_clock_root #(
+    .HANG_OVER (BRANCH_HANG_OVER)
+  ) u_feed_root (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .activity  (feed_activity),
+    .enable    (feed_enable),
+    .gated_clk (feed_clk)
+  );
+
+  // the interpolator and the store see a handshake completed by a running tile or feed branch
+  assign handover_activity = (|prm_waiting) | (line_valid & (line_ready | feed_enable));
+
+  rsmp_clock_root #(
+    .HANG_OVER (BRANCH_HANG_OVER)
+  ) u_offsets_root (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .activity  (offsets_activity | handover_activity),
+    .enable    (offsets_enable),
+    .gated_clk (offsets_clk)
+  );
+
+  rsmp_clock_root #(
+    .HANG_OVER (BRANCH_HANG_OVER)
+  ) u_interp_root (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .activity  (interp_activity | handover_activity),
+    .enable    (interp_enable),
+    .gated_clk (interp_clk)
+  );
+
+  rsmp_clock_root #(
+    .HANG_OVER (BRANCH_HANG_OVER)
+  ) u_lanes_root (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .activity  ((|tile_enable) | (|lane_busy)),
+    .enable    (lanes_enable),
+    .gated_clk (lanes_clk)
+  );
 
   rsmp_reset_ctrl u_reset_ctrl (
     .clk            (clk),
@@ -134,11 +246,15 @@ module rsmp_top
     .coef_write      (coef_write),
     .coef_address    (coef_address),
     .coef_wdata      (coef_wdata),
-    .coef_rdata      (coef_rdata)
+    .coef_rdata      (coef_rdata),
+    .coef_starting   (coef_starting),
+    .coef_reading    (coef_reading)
   );
 
   rsmp_feed u_feed (
     .clk             (clk),
+    .feed_clk        (feed_clk),
+    .feeder_clk      (feeder_clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -148,6 +264,7 @@ module rsmp_top
     .ref_ready       (ref_ready),
     .swath_lines     (swath_lines),
     .line_valid      (line_valid),
+    .line_offer      (line_offer),
     .line_ready      (line_ready),
     .line_dmin       (line_dmin),
     .line_dmax       (line_dmax),
@@ -156,34 +273,43 @@ module rsmp_top
     .col_data        (col_data),
     .col_valid       (col_valid),
     .col_credit      (col_credit),
-    .ref_frame_error (ref_frame_error)
+    .ref_frame_error (ref_frame_error),
+    .feed_activity   (feed_activity),
+    .feeder_activity (feeder_activity),
+    .column_activity (column_activity)
   );
 
   rsmp_offsets u_offsets (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
-    .scan_en         (scan_en),
-    .ofs_data        (ofs_data),
-    .ofs_sof         (ofs_sof),
-    .ofs_valid       (ofs_valid),
-    .ofs_ready       (ofs_ready),
-    .swath_lines     (swath_lines),
-    .prm_data        (prm_data),
-    .prm_valid       (prm_valid),
-    .prm_ready       (prm_ready),
-    .line_valid      (line_valid),
-    .line_ready      (line_ready),
-    .line_dmin       (line_dmin),
-    .line_dmax       (line_dmax),
-    .line_first      (line_first),
-    .line_last       (line_last),
-    .ofs_frame_error (ofs_frame_error),
-    .spread_clamped  (spread_clamped)
+    .clk              (clk),
+    .offsets_clk      (offsets_clk),
+    .interp_clk       (interp_clk),
+    .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .ofs_data         (ofs_data),
+    .ofs_sof          (ofs_sof),
+    .ofs_valid        (ofs_valid),
+    .ofs_ready        (ofs_ready),
+    .swath_lines      (swath_lines),
+    .prm_data         (prm_data),
+    .prm_valid        (prm_valid),
+    .prm_ready        (prm_ready),
+    .line_valid       (line_valid),
+    .line_ready       (line_ready),
+    .line_dmin        (line_dmin),
+    .line_dmax        (line_dmax),
+    .line_first       (line_first),
+    .line_last        (line_last),
+    .ofs_frame_error  (ofs_frame_error),
+    .spread_clamped   (spread_clamped),
+    .prm_offer        (prm_offer),
+    .line_offer       (line_offer),
+    .offsets_activity (offsets_activity),
+    .interp_activity  (interp_activity)
   );
 
   rsmp_pixel_out u_pixel_out (
-    .clk            (clk),
+    .clk            (lanes_clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -192,12 +318,13 @@ module rsmp_top
     .tile_pix_ready (tile_pix_ready),
     .pix_data       (pix_data),
     .pix_valid      (pix_valid),
-    .pix_ready      (pix_ready)
+    .pix_ready      (pix_ready),
+    .lane_busy      (lane_busy)
   );
 
   // tiles synchronize the port reset themselves
   rsmp_tile u_tile0 (
-    .clk          (clk),
+    .clk          (tile_clk[0]),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -219,7 +346,7 @@ module rsmp_top
   );
 
   rsmp_tile u_tile1 (
-    .clk          (clk),
+    .clk          (tile_clk[1]),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -241,7 +368,7 @@ module rsmp_top
   );
 
   rsmp_tile u_tile2 (
-    .clk          (clk),
+    .clk          (tile_clk[2]),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -263,7 +390,7 @@ module rsmp_top
   );
 
   rsmp_tile u_tile3 (
-    .clk          (clk),
+    .clk          (tile_clk[3]),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -283,5 +410,63 @@ module rsmp_top
     .pix_valid    (tile_pix_valid[3]),
     .pix_ready    (tile_pix_ready[3])
   );
+
+  // root gate checks
+  localparam int QUIET_CYCLES = 512;
+
+  logic [4:0] released_cycles;
+  logic [9:0] quiet_cycles;
+  logic port_activity;
+
+  assign port_activity = (ref_valid & ref_ready) | (ofs_valid & ofs_ready) | (|pix_valid)
+                       | cfg_awvalid | cfg_wvalid | cfg_bvalid | cfg_arvalid | cfg_rvalid;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      released_cycles <= '0;
+      quiet_cycles <= '0;
+    end else begin
+      if (released_cycles != 5'd31) begin
+        released_cycles <= released_cycles + 1'b1;
+      end
+      if (port_activity) begin
+        quiet_cycles <= '0;
+      end else if (quiet_cycles != 10'd1023) begin
+        quiet_cycles <= quiet_cycles + 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n && !scan_en) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (col_valid[tile] || (prm_valid[tile] && prm_ready[tile]) || coef_write || coef_reading) begin
+          assert (tile_enable[tile]);
+        end
+        if (col_credit[tile]) begin
+          assert (feeder_enable[tile]);
+        end
+        if (released_cycles < 5'(TILE_HANG_OVER)) begin
+          assert (tile_enable[tile]);
+        end
+        if (released_cycles < 5'(BRANCH_HANG_OVER)) begin
+          assert (feeder_enable[tile]);
+        end
+      end
+      if (released_cycles < 5'(BRANCH_HANG_OVER)) begin
+        assert (feed_enable && offsets_enable && interp_enable && lanes_enable);
+      end
+      if (quiet_cycles >= 10'(QUIET_CYCLES)) begin
+        assert (tile_enable == '0 && feeder_enable == '0);
+        assert (!feed_enable && !offsets_enable && !interp_enable && !lanes_enable);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (quiet_cycles == 10'(QUIET_CYCLES)) begin
+      cover (!feed_enable && !offsets_enable && !interp_enable && !lanes_enable);
+    end
+  end
 
 endmodule
