@@ -82,7 +82,8 @@
       "tests/cases/random.hex",
       "tests/cases/idle.hex",
       "tests/cases/reset_traffic.hex",
-      "tests/cases/reset_crossing.hex"
+      "tests/cases/reset_crossing.hex",
+      "tests/cases/gating.hex"
     ],
     "plusargs": [
       "+test=workload",
@@ -95,7 +96,8 @@
       "+test=random +seed=2 +ofs_delay=20000",
       "+test=idle",
       "+test=reset_traffic",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",

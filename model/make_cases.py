@@ -270,6 +270,16 @@ def random_run(rng, htaps):
     return [entries], [swath]
 
 
+def gating(rng, htaps):
+    """Three short swaths, for reference pauses, early offsets and late offsets."""
+    entries = lanczos_entries(htaps)
+    swaths = []
+    for lines, kind, seed in ((4, LAYOUT, 0x5BE0CD19), (2, NOISE, 0x9B05688C), (3, LAYOUT, 0x1F83D9AB)):
+        swaths.append(SwathCase(lines, kind, seed, [walk(rng, -3.0, 3.0, 384)],
+                                [walk(rng, -0.9, 1.9, 256)], 0))
+    return [entries], swaths
+
+
 RUNS = {
     "workload": workload,
     "offsets": offsets,
@@ -281,6 +291,7 @@ RUNS = {
     "idle": idle,
     "reset_traffic": reset_traffic,
     "reset_crossing": reset_crossing,
+    "gating": gating,
 }
 
 

@@ -52,3 +52,9 @@ reason = "the line setup reads the last centre only for a span beyond it, and no
 module = "rsmp_tile_segment"
 text = ["next_index <= load_index == 4'(LAST_CENTRE)"]
 reason = "a walker is loaded at centre index 3 or lower, because with u0 at 48, -48, -16 or -112 and the first column at 22 or less every span ends before centre p0 + 3"
+
+# clk stopped in random gaps wherever the interface allows it
+[[extra_bench]]
+top = "rsmp_tile_tb"
+files = ["tb/rsmp_tile_tb.sv"]
+plusargs = ["+test=stops +case=tile_offsets +seed=6"]

@@ -62,8 +62,13 @@ module rsmp_tile_tb;
   logic test_mode = 1'b0;
   logic [1:0] scan_out;
 
+  logic tile_clk;
+  logic clock_on = 1'b1;
+
+  assign tile_clk = clk & clock_on;
+
   rsmp_tile dut (
-    .clk          (clk),
+    .clk          (tile_clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .scan_en      (1'b0),
@@ -95,6 +100,7 @@ module rsmp_tile_tb;
   bit param_late = 1'b0;
   bit check_rate = 1'b0;
   bit background_reads = 1'b0;
+  bit clock_stops = 1'b0;
 
   bit judge_outputs = 1'b0;
   int errors = 0;
@@ -499,6 +505,38 @@ module rsmp_tile_tb;
     release_cycles <= rst_n ? release_cycles + 1 : 0;
   end
 
+  // clock stops
+  // the clock stops only where the interface allows it, for a random number of cycles, and
+  // changes while clk is low so that tile_clk has no short pulse
+  localparam int CLOCK_HANG_OVER = 12;
+
+  int clock_hang = CLOCK_HANG_OVER;
+  int clock_stop = 0;
+  int clock_stopped_cycles = 0;
+  logic [31:0] clock_random = 32'h0C10C4;
+
+  always @(negedge clk) begin
+    bit needed;
+    logic [31:0] random;
+    random = next_random(clock_random);
+    clock_random <= random;
+    needed = col_valid || prm_valid || coef_write || coef_reading || credits != CREDITS
+          || !pix_ready || !rst_n;
+    if (needed) begin
+      clock_hang = CLOCK_HANG_OVER;
+      clock_stop = 0;
+    end else if (clock_hang > 0) begin
+      clock_hang--;
+    end else if (clock_stops && clock_stop == 0 && random[3:0] == 4'd0) begin
+      clock_stop = 1 + int'(random[11:4]);
+    end
+    if (clock_stop > 0)
+      clock_stop--;
+    clock_on = needed || clock_hang > 0 || clock_stop == 0;
+    if (!clock_on)
+      clock_stopped_cycles++;
+  end
+
   // coefficient read-back
 
   bit coef_reading = 1'b0;
@@ -761,6 +799,11 @@ module rsmp_tile_tb;
       fail($sformatf("%0d of %0d parameter words taken", param_index, PARAM_WORDS * line_count));
     if (check_rate)
       check_line_rate();
+    if (clock_stops) begin
+      $display("clk stopped in %0d cycles", clock_stopped_cycles);
+      if (clock_stopped_cycles < 1000)
+        fail($sformatf("clk stopped in only %0d cycles", clock_stopped_cycles));
+    end
 
     $display("%0d pixels in %0d lines, %0d wrong, %0d coefficient reads checked", pixels_received,
              line_count, pixel_errors, reads_checked);
@@ -820,6 +863,11 @@ module rsmp_tile_tb;
       end
       "latency": ready_mode = READY_DROPS;
       "reset": ;
+      "stops": begin
+        feed_gaps = 1'b1;
+        param_gaps = 1'b1;
+        clock_stops = 1'b1;
+      end
       "random": begin
         ready_mode = READY_PATTERN;
         feed_gaps = 1'b1;

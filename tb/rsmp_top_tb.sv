@@ -741,6 +741,7 @@ module rsmp_top_tb;
 
   // input streams
   int ref_stall_percent = 0;
+  int ref_pause_percent = 0;
   int ofs_stall_percent = 0;
   int ofs_delay_cycles = 0;
   int misplaced_ref_sof [MAX_EXPECTED];
@@ -760,6 +761,13 @@ module rsmp_top_tb;
   // one beat, held from a falling edge until it is taken or rst_n cuts it
   task automatic ref_beat(input logic [31:0] data, input logic sof, input int epoch, output bit taken);
     taken = 1'b0;
+    if (ref_pause_percent > 0 && chance(ref_pause_percent)) begin
+      ref_valid = 1'b0;
+      repeat (2 + bench_random() % 39)
+        @(negedge clk);
+      if (epoch != core_epoch)
+        return;
+    end
     while (ref_stall_percent > 0 && chance(ref_stall_percent)) begin
       ref_valid = 1'b0;
       @(negedge clk);
@@ -894,6 +902,20 @@ module rsmp_top_tb;
     ref_queue[ref_queue_tail] = swath;
     ref_queue_epoch[ref_queue_tail] = core_epoch;
     ref_queue_tail = ref_queue_tail + 1;
+    ofs_queue[ofs_queue_tail] = swath;
+    ofs_queue_epoch[ofs_queue_tail] = core_epoch;
+    ofs_queue_tail = ofs_queue_tail + 1;
+  endtask
+
+  task automatic start_reference(input int swath);
+    ref_swaths_started = ref_swaths_started + 1;
+    ref_queue[ref_queue_tail] = swath;
+    ref_queue_epoch[ref_queue_tail] = core_epoch;
+    ref_queue_tail = ref_queue_tail + 1;
+  endtask
+
+  task automatic start_offsets(input int swath);
+    ofs_swaths_started = ofs_swaths_started + 1;
     ofs_queue[ofs_queue_tail] = swath;
     ofs_queue_epoch[ofs_queue_tail] = core_epoch;
     ofs_queue_tail = ofs_queue_tail + 1;

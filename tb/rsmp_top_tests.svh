@@ -228,6 +228,49 @@
     check_status(3'b000);
   endtask
 
+  // root clock gates
+  // every branch stops in the gaps, where the design checks that all root gates close
+  task automatic test_gating();
+    start_up();
+    step = "swath 0 with pauses in ref_valid";
+    ref_pause_percent = 1;
+    play(0, 0);
+    wait_output();
+    ref_pause_percent = 0;
+
+    step = "swath 1, offsets before a gap";
+    set_swath_lines(1);
+    expect_swath(1);
+    start_offsets(1);
+    while (ofs_queue_head != ofs_queue_tail)
+      @(negedge clk);
+    wait_cycles(2000);
+    last_progress = cycle;
+    start_reference(1);
+
+    step = "swath 2, offsets after its first lines";
+    set_swath_lines(2);
+    expect_swath(2);
+    start_reference(2);
+    wait_cycles(8000);
+    last_progress = cycle;
+    start_offsets(2);
+    wait_output();
+    check_status(clamped_status(0, 2));
+
+    // shift edges reach every branch, then a reset clears what they loaded
+    step = "shift";
+    wait_cycles(1000);
+    scan_en = 1'b1;
+    wait_cycles(2);
+    assert_resets(1'b1, 1'b0);
+    @(negedge clk);
+    scan_en = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    release_resets();
+    wait_cycles(100);
+  endtask
+
   // resets in mid-traffic
 
   task automatic random_inputs();
@@ -502,6 +545,7 @@
       "idle": test_idle();
       "reset_traffic": test_reset_traffic();
       "reset_crossing": test_reset_crossing();
+      "gating": test_gating();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
