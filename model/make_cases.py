@@ -274,7 +274,7 @@ def gating(rng, htaps):
     """Three short swaths, for reference pauses, early offsets and late offsets."""
     entries = lanczos_entries(htaps)
     swaths = []
-    for lines, kind, seed in ((4, LAYOUT, 0x5BE0CD19), (2, NOISE, 0x9B05688C), (3, LAYOUT, 0x1F83D9AB)):
+    for lines, kind, seed in ((3, LAYOUT, 0x5BE0CD19), (4, NOISE, 0x9B05688C), (3, LAYOUT, 0x1F83D9AB)):
         swaths.append(SwathCase(lines, kind, seed, [walk(rng, -3.0, 3.0, 384)],
                                 [walk(rng, -0.9, 1.9, 256)], 0))
     return [entries], swaths

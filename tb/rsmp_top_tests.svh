@@ -231,22 +231,34 @@
   // root clock gates
   // every branch stops in the gaps, where the design checks that all root gates close
   task automatic test_gating();
+    longint first_pixels;
     start_up();
-    step = "swath 0 with pauses in ref_valid";
+    step = "swath 0 with pauses in ref_valid and pix_ready";
     ref_pause_percent = 1;
+    ready_percent = 50;
     play(0, 0);
     wait_output();
     ref_pause_percent = 0;
+    ready_percent = 100;
 
     step = "swath 1, offsets before a gap";
     set_swath_lines(1);
     expect_swath(1);
     start_offsets(1);
+    first_pixels = lane_count[0];
     while (ofs_queue_head != ofs_queue_tail)
       @(negedge clk);
     wait_cycles(2000);
     last_progress = cycle;
     start_reference(1);
+
+    // a long stall in the second line, after the writer has stopped at the window
+    while (lane_count[0] < first_pixels + STRIP_PIXELS + 100)
+      @(negedge clk);
+    ready_scripted = 1'b1;
+    drive_ready(1'b0, 3000);
+    ready_scripted = 1'b0;
+    last_progress = cycle;
 
     step = "swath 2, offsets after its first lines";
     set_swath_lines(2);

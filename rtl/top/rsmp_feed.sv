@@ -318,4 +318,18 @@ module rsmp_feed (
   assign feed_activity = intake_activity | lines_activity | ((line_offer | line_valid) & line_ready)
                        | (|stage_activity) | (|credit_offer);
 
+  // beats, items and credits cross only on edges that reach their branch
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (stage_valid[lane] || item_valid[lane]) begin
+          assert (feeder_clk[lane]);
+        end
+        if (feeder_beat_credit[lane] || feeder_item_credit[lane]) begin
+          assert (feed_clk);
+        end
+      end
+    end
+  end
+
 endmodule
