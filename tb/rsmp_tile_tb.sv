@@ -520,7 +520,7 @@ module rsmp_tile_tb;
     logic [31:0] random;
     random = next_random(clock_random);
     clock_random <= random;
-    needed = col_valid || prm_valid || coef_write || coef_reading || credits != CREDITS
+    needed = col_valid || prm_valid && prm_ready || coef_write || coef_reading || credits != CREDITS
           || !pix_ready || !rst_n;
     if (needed) begin
       clock_hang = CLOCK_HANG_OVER;
