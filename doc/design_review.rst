@@ -189,12 +189,15 @@ the clock structure.
        every swath is lost, and so is the first one after any pause in which
        the feeder has stopped.
      - serious
-     - The feeder's terms are taken from the D inputs of that stage (its
-       load enable and the valid of the stage before it), as the rule for
-       activity terms requires.
-     - ``test=workload`` with an assertion that each feeder writes 512 beats
-       of every input line, and a new ``test=stream_gaps`` with pauses of 2
-       to 40 cycles on the reference stream
+     - The feeder's terms are taken from the inputs of the lane stage in front
+       of it (the beat and item valids of the stage before it, or the intake's
+       send and the line take for feeder 0), as the rule for activity terms
+       requires.
+     - ``test=gating`` (reference pauses of 2 to 40 cycles in swath 0, offsets
+       before and after their reference lines) and every other run, with an
+       assertion in ``rsmp_feed`` that a beat or item reaches a feeder only on
+       an edge of its gated clock. Terms from the stage outputs alone fail it
+       in ``test=gating``.
    * - G2
      - From the third line of a swath ``ref_ready`` can stay low for up to
        128 cycles while a feeder's write FIFO is nearly full. The skid and
@@ -205,13 +208,15 @@ the clock structure.
        feeder. The credits are lost, the intake still counts the FIFO as
        nearly full, ``ref_ready`` never rises again and the swath hangs.
      - serious
-     - ``u_feed_root`` gets a term for beats and items outstanding in any
-       feeder (a stage's credit count below its full value), as
-       ``credit != COLUMN_ENTRIES`` does for the column bus.
-     - ``test=workload`` and ``test=spread`` with an assertion that the
-       intake's credit count equals each write FIFO's level, and a new
-       ``test=late_offsets`` whose offsets arrive 20 lines after the
-       reference lines
+     - ``u_feed_root`` has a term for each feeder's ``write_go`` and retire,
+       the D inputs of the beat and item credit registers, so a beat or item
+       held in a feeder keeps the feed branch running only while the feeder can
+       release it.
+     - ``test=gating``, whose four-line swath stalls ``pix_ready`` for 3,000
+       cycles after the writer has stopped at the window, with an assertion in
+       ``rsmp_feed`` that a credit reaches the lane stages only on an edge of
+       the feed clock. Without the new term it fails there, and without any
+       credit term the swath hangs.
    * - G3
      - A swath's offsets may arrive up to three patch rows ahead of its
        reference lines, so the next swath's first row can be held through
@@ -222,17 +227,19 @@ the clock structure.
        4.92 + 15.07 = 19.99 mW, or 21.4% of 93.60 mW, against the limit of
        15%.
      - serious
-     - A term must announce a transfer that can take place, not one that
-       waits. ``prm_offer[i]`` and ``prm_valid[i]`` count only together with
-       the tile's ``prm_ready``, which a stopped tile holds correctly. A tile
-       raises ``prm_ready`` only while it runs, so a held word is still
-       taken within its hang-over. ``rows_held_next != 0`` is replaced by a
-       change of the count, and the interpolator's wait states and the
-       feeders' held line parameters are treated the same way.
-     - a new ``test=idle`` in which the next swath's three patch rows arrive
-       before the gap, with an assertion that every root gate is closed from
-       ``N + 2`` cycles after the last transfer at any port, and
-       ``make check-idle-power`` on its activity at the slow corner
+     - A term must announce a transfer that can take place, not one that waits.
+       ``prm_offer[i]`` and ``prm_valid[i]`` count for the tile only together
+       with its ``prm_ready``, which a stopped tile holds correctly, and
+       ``prm_valid[i]`` counts for the interpolator only while the tile runs or
+       is ready. ``rows_held_next != 0`` is replaced by a change of the count,
+       and a held line item, a skid beat without credit and the interpolator's
+       wait states are not terms.
+     - ``test=gating`` (the next swath's patch row arrives 2,000 cycles before
+       its reference lines) and ``test=random`` with ``ofs_delay``, with an
+       assertion in ``rsmp_top`` that every root enable is low once no port has
+       moved for 512 cycles. The held word as a term fails it in
+       ``test=gating``. ``make check-idle-power`` on the new netlists is not
+       yet run.
    * - G4
      - All root gates and enable registers share one trunk arrival, so every
        term loses the largest lead of any branch, not its own. The offsets
@@ -244,13 +251,14 @@ the clock structure.
        the OR of the terms and the register's setup. The plan budgets none
        of this.
      - minor
-     - The port terms are taken from the trunk port registers (``word_valid``
-       and the skid input's valid), and each input branch gets one more
-       trunk register stage. That costs a cycle on streams without a latency
-       target and one more skid entry. The term budget is stated as the
-       period less the cluster's lead.
-     - setup at the slow corner in the top's sign-off run, with the enable
-       registers of ``rsmp_clock_root`` in a path group of their own
+     - The reference skid and its write pointer stay on the trunk, so the feed
+       root's port term is ``port_valid``, a trunk register, with no cycle or
+       skid entry added. The offset framing takes ``word_valid`` in the cycle
+       after the port, so its term stays ``ofs_valid & ofs_ready``, with its
+       3.74 ns less the cluster's lead stated in the specification. The enable
+       registers are reported as a path group of their own.
+     - setup at the slow corner in the top's sign-off run, not yet run on the
+       gated netlist
    * - G5
      - The enable registers and counters are clocked with the root gates, at
        least the tiles' insertion delay ahead of the top's other ``clk``
@@ -259,10 +267,13 @@ the clock structure.
        needs more than the lead of data delay to meet hold. The reason given
        for needing no lockup latch covers clock and edge, not this skew.
      - minor
-     - The cluster's flops are placed last on the chain that holds them,
-       just before its ``scan_out`` pin, so every shift path into them runs
-       from a later clock to an earlier one.
-     - hold in shift mode at the fast corner in the top's sign-off run
+     - The cluster's flops are stitched last on their chain, just before its
+       ``scan_out`` pin, so every shift path into them runs from a later clock
+       to an earlier one. This is a rule for the flow's scan step, which does
+       not apply it yet.
+     - hold in shift mode at the fast corner in the top's sign-off run, not yet
+       run, and the RTL assertion in ``rsmp_clock_root`` that every root gate
+       passes every edge while ``scan_en`` is high (``test=gating``)
    * - G6
      - Each SRAM's buffer sits on the root gate's own net, so the SRAM clock
        and its registers' clock part at the cluster and each runs the 1.5 to
@@ -272,8 +283,9 @@ the clock structure.
        0.94 ns with the route in common. Every SRAM input then needs about
        0.1 ns more delay against up to 1.38 ns of hold.
      - minor
-     - One clock net runs from the gate to each SRAM site, and the SRAM
-       buffer and the registers' tree split from it within about 100 um of
-       the SRAM, so only the 1.0 ns lead is derated.
+     - One clock net runs from the gate to each SRAM site, and the SRAM buffer
+       and the registers' tree split from it within about 100 um of the SRAM,
+       so only the 1.0 ns lead is derated. This is a rule for the clock tree
+       step.
      - SRAM hold at both corners in the top's sign-off run, with the common
-       point of each SRAM hold path in the report
+       point of each SRAM hold path in the report, not yet run

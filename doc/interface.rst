@@ -416,10 +416,13 @@ applied at the port.
 
 Clock. The top stops the tile's ``clk`` between transfers, and the tile
 holds its state while it is stopped. ``clk`` must run in every cycle in
-which ``col_valid``, ``prm_valid`` or ``coef_write`` is high or a
-coefficient address is applied for read-back, while any credit is
-outstanding, while ``pix_ready`` is low, while ``rst_n`` is asserted, and
-for 12 cycles after the last of these. It may stop at any other time.
+which ``col_valid`` or ``coef_write`` is high, ``prm_valid`` and
+``prm_ready`` are both high, or a coefficient address is applied for
+read-back, while any credit is outstanding, while ``pix_ready`` is low,
+while ``rst_n`` is asserted, and for 12 cycles after the last of these. It
+may stop at any other time, also while ``prm_valid`` waits on a low
+``prm_ready``, because the tile raises ``prm_ready`` only on an edge of
+``clk``.
 
 Output lane. The tile issues a pixel only in a cycle after it has sampled
 ``pix_ready`` high, and every issued pixel appears on ``pix_data`` with

@@ -514,67 +514,74 @@ that stage. Both levels use ``sg13g2_slgcp_1`` behind the clock gate wrapper.
 A root gate stops the whole branch below it, including the branch's trunk,
 its lead buffers and, for a tile, the tile's own tree from its ``clk`` pin
 down. At least 95% of flops sit behind a gate of either level, counted
-across both levels of the hierarchy.
+across both levels of the hierarchy, and every flop of a tile counts as
+gated because the tile's ``clk`` pin is driven by its root gate.
 
 Each root gate is an instance of ``rsmp_clock_root``, which holds the gate,
 an enable register and a hang-over counter. The enable register is loaded
-with the OR of the branch's activity terms, the counter's state and the
-reset term, so that the gate passes the edge after the one at which a term
-was seen. Every activity term is therefore taken one cycle before the
-branch first samples the event that it announces, from the D input of the
-register that drives the event where no earlier signal exists (for
-example ``prm_offer``, the D input of ``prm_valid``). The counter is loaded
-with the branch's hang-over ``N`` while any term is high and counts down to
-0 otherwise, and the gate stays open while it is nonzero. The enable
-register resets to 1 and the counter to ``N``, both asynchronously with
-``core_rst_n``.
+with the OR of the branch's activity terms and the counter's state, so the
+gate passes the edge after the one at which a term was seen. The counter is
+loaded with the branch's hang-over ``N`` while any term is high and counts
+down to 0 otherwise, and the gate stays open while it is nonzero. Both
+registers are reset asynchronously by ``core_rst_n``, the enable to 1 and
+the counter to ``N``, so a reset opens every root gate without a clock.
 
-The root gates, their enable registers and the counters are placed in one
-cluster where ``clk`` enters the core, in the channel between tiles 1 and 2,
-and the trunk above them is the only part of the ``clk`` tree that runs at
-idle. Each branch's tree, including any lead buffer, is built below its
-gate. The activity terms reach the enable registers from across the die in
-a full cycle less the branch's lead.
+Every term must be seen one cycle before the branch first samples the event
+that it announces. Where the event is a register of another branch, the term
+is taken from that register's D input (for example ``prm_offer``, the D
+input of ``prm_valid``, or the inputs of the lane stage in front of a
+feeder). A term counts only a transfer that can take place. A valid that
+waits on a low ready, a held line item and a count of held rows are not
+terms, because the branch that ends the wait has a term of its own and
+announces the change. A branch that waits on its own state needs no term
+either, because nothing that it holds changes while it is stopped.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 44 8
+   :widths: 18 16 50 8
 
    * - Branch
      - Gate instance
      - Activity terms (for tile or feeder ``i``)
      - ``N``
    * - tile ``i`` (its ``clk`` pin)
-     - ``u_tile_root[i]``
+     - ``g_tile_root[i].u_root``
      - feeder ``i``: ``valid_3``, ``col_valid``, ``credit != COLUMN_ENTRIES``,
-       ``credit_in``; interpolator: ``prm_offer[i]``, ``prm_valid[i]``;
-       coefficient bus: ``coef_write_start``, ``coef_write``,
-       ``coef_read_start``, ``coef_read_busy``; lane ``i``: ``tile_valid``,
-       ``pix_valid``, ``body_level != 0``, ``!tile_ready``
+       ``credit_in``; interpolator: ``prm_offer[i] & prm_ready[i]``,
+       ``prm_valid[i] & prm_ready[i]``; register interface:
+       ``coef_write_start``, ``coef_read_start``, ``coef_write``,
+       ``coef_read_busy``; lane ``i``: ``tile_valid``, ``pix_valid``,
+       ``body_level != 0``, ``!tile_ready``
      - 12
    * - feeder ``i`` and its SRAM pair
-     - ``u_feeder_root[i]``
-     - ``stage_valid[i]`` and ``item_valid[i]`` of the lane pipeline stage
-       before the feeder, ``fifo_not_empty``, ``current_valid``,
-       ``next_valid``, ``write_go``, ``read_go``, ``valid_1`` to ``valid_3``,
-       ``col_valid``, ``credit != COLUMN_ENTRIES``, ``beat_credit``,
-       ``item_credit``
+     - ``g_feeder_root[i].u_root``
+     - the beat and item valids into lane stage ``i`` and out of it,
+       ``write_go``, ``read_go``, the SRAM enable registers, ``valid_1`` to
+       ``valid_3``, ``col_valid``, ``beat_credit``, ``item_credit``,
+       ``credit != COLUMN_ENTRIES``, ``credit_in``
      - 4
-   * - reference intake, line items and lane pipeline
+   * - reference intake after the skid, line items and lane pipeline
      - ``u_feed_root``
-     - ``ref_valid & ref_ready``, ``intake_valid``, skid FIFO not empty,
-       ``line_valid``, every beat and item valid and credit of the four
-       stages
+     - ``port_valid`` (the skid input), a pop of the skid, the beat credits
+       at the intake, a line item taken or offered while ``line_ready`` is
+       high, every beat and item valid and credit of the four stages, and
+       every feeder's ``write_go`` and retire, which return a beat or item
+       credit
      - 4
    * - offset framing, offset store and its SRAM
      - ``u_offsets_root``
      - ``ofs_valid & ofs_ready``, ``word_valid``, ``read_request``,
-       ``read_pending``, ``release_rows != 0``
+       ``read_pending``, ``release_rows != 0``, and every term of the
+       interpolator, because the store grants a read in the cycle of the
+       request
      - 4
    * - interpolator
      - ``u_interp_root``
-     - ``state != IDLE``, ``rows_held_next != 0``, any ``prm_valid``,
-       ``line_valid``
+     - its sequencer enable, ``result_valid``, ``edge_valid``, any
+       ``prm_offer``, ``spread_clamped``, a change of ``rows_held``,
+       ``prm_valid[i]`` while ``prm_ready[i]`` or tile ``i``'s root enable is
+       high, and ``line_valid`` while ``line_ready`` or the feed root's enable
+       is high
      - 4
    * - pixel lanes
      - ``u_lanes_root``
@@ -582,15 +589,25 @@ a full cycle less the branch's lead.
        or ``body_level != 0``
      - 4
 
-Every enable also holds the reset term ``!core_rst_n``. The port registers
-of the two input streams (the reference intake's skid input and the offset
-intake's ``u_port_gate`` register with ``word_valid`` and ``ofs_ready``)
-stay on the trunk behind their own leaf gates, because ``ref_valid`` and
-``ofs_valid`` arrive with no earlier signal and a word can be offered in
-any cycle in which ready is high. The register interface also stays on the
-trunk: its ``clk`` side must see the request toggle in any cycle, and its
-status registers take one-cycle pulses from the other branches. Its trees
-drew 0.70 mW at idle in run T6, and its flops are leaf-gated as before.
+The port registers of the two input streams stay on the trunk behind their
+own leaf gates, because ``ref_valid`` and ``ofs_valid`` arrive with no
+earlier signal and a word can be offered in any cycle in which ready is high.
+On the reference stream the skid entries and their write pointer also stay
+on the trunk, so the feed root's port term is ``port_valid``, a trunk
+register, and no term runs from an input pin. The offset framing takes
+``word_valid`` in the cycle after the port register, so its term is
+``ofs_valid & ofs_ready`` and starts at the pins. The register interface
+also stays on the trunk. Its ``clk`` side must see the request toggle in any
+cycle, and its status registers take one-cycle pulses from the other
+branches. Its trees drew 0.70 mW at idle in run T6, and its flops are
+leaf-gated as before.
+
+The activity terms reach the enable registers from across the die in a full
+cycle less the lead of the cluster over the registers that drive them. The
+enable registers of ``rsmp_clock_root`` are reported as a path group of
+their own in the top's timing for that reason. The offset term, which starts
+4.7 ns into the cycle at the west edge, has 8.70 - 4.70 - 0.26 = 3.74 ns less
+that lead.
 
 A tile's hang-over covers the work that the top cannot see. The feeder
 counts a credit home two cycles after the tile pops the column (the tile's
@@ -615,11 +632,14 @@ Rules that the enables keep:
   coefficient read-back is captured, in a cycle in which that tile's gate
   is closed. A credit returns only while ``credit != COLUMN_ENTRIES``, which
   keeps the feeder's gate open.
-- A valid/ready transfer on the parameter bus is seen by both sides at the
-  same edge, because ``prm_offer`` opens the tile's gate before
-  ``prm_valid`` rises and ``prm_valid`` keeps it open until it is taken. A
-  stopped tile's ``prm_ready`` is still correct, because nothing that it
-  counts changes while the tile is stopped.
+- A beat or line item reaches a feeder, and a beat or item credit reaches
+  the lane stages, only on an edge that the receiving branch passes.
+- A parameter word is taken on the edge at which both sides run. A word
+  offered to a stopped tile whose ``prm_ready`` is high opens the tile's
+  gate through ``prm_offer[i] & prm_ready[i]``. A stopped tile's
+  ``prm_ready`` is still correct, because nothing that it counts changes
+  while it is stopped, and a tile raises ``prm_ready`` only while it runs,
+  which holds the interpolator open through its enable term.
 - A stopped tile's permission register may hold a stale ``pix_ready``. The
   tile never restarts with pixels left to issue and a stale high
   permission, because a low ``tile_ready`` is itself a term.
@@ -630,8 +650,11 @@ Rules that the enables keep:
 - In shift every root gate is open through its test enable (``scan_en``),
   like the leaf gates, so the enable registers and counters shift with the
   rest of the top's ``clk`` flops and no chain passes a closed gate. With
-  ``test_mode`` high the reset term comes from the bypassed synchronizer,
+  ``test_mode`` high ``core_rst_n`` comes from the bypassed synchronizer,
   that is from ``rst_n`` directly.
+- Between swaths every root gate closes. Once no transfer has taken place
+  at any port (either input stream, any ``pix_valid`` bit, any AXI4-Lite
+  valid) for 512 cycles, every root enable is low.
 
 Idle power
 ~~~~~~~~~~
@@ -671,7 +694,9 @@ activity:
      - unchanged
 
 At idle no branch has a term high, so only the trunk to the gate cluster,
-the register interface and the ungated flops run. Even if the new trunk
+the register interface and the ungated flops run. This holds also when the
+next swath's offsets arrive before its reference lines, because the
+parameter words and line items that they leave waiting are not terms. Even if the new trunk
 drew as much as the whole shared trunk of run T6, idle would be
 3.70 + 0.70 + 0.45 + 0.07, about 4.9 mW, or 5.3% of full load, and a register
 access adds only the leaf-gated register interface and, for a coefficient
@@ -805,14 +830,16 @@ the rest. The tile's two scan chains split its flops by location, each
 ordered by nearest neighbour from its ``scan_in`` pin.
 
 At the top, the trunk runs from ``clk`` to the cluster of root gates, and
-every other part of the tree is built below a root gate. Each SRAM gets its
-own buffer on the net of its branch's root gate (the feeder's for the
-feeder SRAMs, ``u_offsets_root`` for the offset store), chosen to clock it
-about 1.0 ns ahead of its registers at the slow corner, because the SRAM
-inputs need up to 1.38 ns of hold while their setup times are negative. The
-registers of that branch are placed 1.0 ns deeper below the same gate, so
-the SRAM and its registers see the same edges and keep the lead whether the
-gate is open or closed. Each tile's clock pin is reached from its own root
+every other part of the tree is built below a root gate. One clock net runs from a
+branch's root gate (the feeder's for the feeder SRAMs, ``u_offsets_root``
+for the offset store) to each SRAM site. The SRAM's own buffer and the tree
+of that branch's registers split from it within about 100 um of the SRAM,
+so that only the SRAM's lead is derated by OCV and not the 1.5 to 3.1 mm
+from the gate cluster. The SRAM buffer is chosen to clock the SRAM about
+1.0 ns ahead of its registers at the slow corner, because the SRAM inputs
+need up to 1.38 ns of hold while their setup times are negative. The SRAM
+and its registers see the same edges and keep the lead whether the gate is
+open or closed. Each tile's clock pin is reached from its own root
 gate ahead of the top's mean register arrival by the insertion delay that
 its Liberty view gives, so that the tiles' registers arrive with the top's.
 The root gates then sit at least that insertion delay ahead of the mean, and
@@ -821,7 +848,13 @@ arrival of ``clk`` with delay cells after its port, because the two are timed
 as one synchronous pair. The top's chains 0 and 1 split its ``clk`` flops at
 the median ``x``, and chain 2 takes every ``cfg_clk`` flop, so that no chain
 changes clock or edge and no lockup latch is needed. Each synchronizer's
-first stage is followed directly by its second in the chain.
+first stage is followed directly by its second in the chain. The flops of
+the gate cluster (the enable registers and counters of every
+``rsmp_clock_root``) are clocked at least a tile's insertion delay ahead of
+the other ``clk`` flops, so they are stitched last on their chain, just
+before its ``scan_out`` pin. Every shift path into them then runs from a
+later clock to an earlier one. The chains are stitched by the flow's scan
+step, which must keep that order.
 
 After the tree is built, the gates and ungated flops that clock the top's
 port registers are moved, where they lie more than 0.15 ns from the mean
