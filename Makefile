@@ -176,4 +176,4 @@ check-xprop:
 	scripts/xcheck.sh $(BUILD)/xcheck
 
 check-gating: $(TILE)/1_synth.v $(TOP)/1_synth.v
-	$(PYTHON) scripts/gated_flops.py $(TILE)/1_synth.v $(TILE)/1_synth.v $(TILE)/1_synth.v $(TILE)/1_synth.v $(TOP)/1_synth.v
+	$(PYTHON) scripts/gated_flops.py --block rsmp_tile=$(TILE)/1_synth.v $(TOP)/1_synth.v
