@@ -23,7 +23,7 @@ top-place: $(TOP)/4_place.odb
 top-report: $(TOP)/reports/4_summary.rpt
 
 # synthesis
-$(TOP)/synth.stamp: FORCE
+$(TOP)/synth.stamp: FORCE | $(TILE_VIEW_FILES)
 	$(call stamp,$(TOP_RTL) $(TILE_VIEWS)/rsmp_tile_slow.lib flow/synth.tcl flow/top/synth.tcl $(COMMON),top=rsmp_top period=$(PERIOD))
 
 $(TOP)/1_synth.v: $(TOP)/synth.stamp | $(TILE_VIEW_FILES)
