@@ -91,6 +91,35 @@ foreach macro [$block getInsts] {
 }
 puts "capture cells fixed at SRAM pins: $fixed"
 
+# root gate cluster
+# The clock enters through the channel between tiles 1 and 2, and the root gates sit where that channel meets the
+# band, so that only the trunk up the channel runs while they are closed. They are fixed in rows of six before
+# global placement, which then places their enable logic. The enable registers and counters stay free, because
+# they are clocked at the mean arrival and their terms come from every part of the die.
+set west_tile [[$block findInst u_tile1] getBBox]
+set east_tile [[$block findInst u_tile2] getBBox]
+set cluster_x [expr {([$west_tile xMax] + [$east_tile xMin]) / 2}]
+set cluster_y [expr {[$west_tile yMax] + round(8 * $dbu)}]
+set roots [lsort [lmap inst [$block getInsts] {expr {[string match *_root.u_gate.u_cell [$inst getName]] ? $inst : [continue]}}]]
+set column 0
+set row_y $cluster_y
+foreach inst $roots {
+  set width [[$inst getMaster] getWidth]
+  if {$column == 0} {
+    lassign [row_at $cluster_x $row_y] y orientation row_x site
+    set x [expr {$row_x + ($cluster_x - 3 * $width - $row_x) / $site * $site}]
+  }
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $width}]
+  if {[incr column] == 6} {
+    set column 0
+    set row_y [expr {$y + round(3.78 * $dbu)}]
+  }
+}
+puts "root gate cluster: [llength $roots] gates fixed at ([ord::dbu_to_microns $cluster_x], [ord::dbu_to_microns $cluster_y]) um"
+
 # Global placement stops at 30% overflow and leaves the rest to the legalizer, because the Nesterov
 # loop diverges between 27% and 18% on this floorplan, with or without timing weights.
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -overflow 0.3
@@ -188,6 +217,7 @@ dict for {key members} $groups {
   }
 }
 puts "ties shared between neighbouring macro pins: $removed removed"
+
 
 # supplies of the buffers that placement added
 global_connect
