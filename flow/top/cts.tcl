@@ -12,21 +12,116 @@ set block [ord::get_db_block]
 # The tree builder would put the SRAMs and the tiles on one macro tree, so their clock pins are taken off the clock
 # and hung on the register tree once it is built, each at the point that gives it its own lead.
 set macro_clocks [dict create]
+set macro_roots [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {A_CLK B_CLK clk}} {
+      set root [[[$iterm getNet] getFirstOutput] getInst]
+      if {![string match *_root.u_gate.u_cell [$root getName]]} {
+        error "cts: [$inst getName] is clocked by [$root getName], not by a root gate"
+      }
+      dict set macro_roots $inst $root
       dict lappend macro_clocks $inst $iterm
       $iterm disconnect
     }
   }
 }
 
-# clock tree
-# Leaf clusters hold 8 sinks at most, because the cell fanout limit of 8 binds the tree too. The clock nets get
-# no wider rule, since the doubled spacing overflowed global routing in the south strip and the band. Dummy
-# loads are off, because with two corners loaded the builder finds no master for them (CTS-0118).
+proc is_root_gate {inst} {
+  return [string match *_root.u_gate.u_cell [$inst getName]]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+
+# A line of sg13g2_buf_16 repeaters 300 um apart from a point toward another, first across and then up or down.
+# It returns the net at its far end.
+proc lead_line {net from_x from_y x y name} {
+  set block [ord::get_db_block]
+  set step [expr {300 * [$block getDbUnitsPerMicron]}]
+  set here_x $from_x
+  set here_y $from_y
+  set count 0
+  while {abs($x - $here_x) + abs($y - $here_y) > $step} {
+    set move [expr {min($step, abs($x - $here_x))}]
+    if {$move > 0} {
+      set here_x [expr {$here_x + ($x > $here_x ? $move : -$move)}]
+    } else {
+      set here_y [expr {$here_y + ($y > $here_y ? $step : -$step)}]
+    }
+    set net [buffer_at $net sg13g2_buf_16 $here_x $here_y ${name}_lead_$count]
+    incr count
+  }
+  return $net
+}
+
+proc buffer_at {net master x y name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# trunk to the root gates
+# The trunk is laid by hand from the clk pin up the channel between tiles 1 and 2 to the gate cluster, so that the
+# tree builder buffers no shared part of it again. Two buffers at the cluster feed six root gates each, within the
+# fanout limit of 8, and a third feeds every other sink of the trunk (the input streams' port gates, the register
+# interface's clk side and the ungated flops, the cluster's own among them).
+set clock_net [[$block findBTerm clk] getNet]
+set roots {}
+set trunk_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[is_root_gate [$iterm getInst]]} {
+    lappend roots [$iterm getInst]
+  } elseif {[$iterm isInputSignal]} {
+    lappend trunk_sinks $iterm
+  }
+}
+set roots [lsort $roots]
+set cluster_box [[lindex $roots 0] getBBox]
+lassign [centre $cluster_box] cluster_x cluster_y
+lassign [centre [[$block findBTerm clk] getBBox]] port_x port_y
+foreach iterm [concat $trunk_sinks [lmap root $roots {$root findITerm CLK}]] {
+  $iterm disconnect
+}
+set trunk [lead_line $clock_net $port_x $port_y $cluster_x $cluster_y clock_trunk]
+set trunk [buffer_at $trunk sg13g2_buf_16 $cluster_x $cluster_y clock_trunk_end]
+foreach half {0 1} {
+  set feed [buffer_at $trunk sg13g2_buf_16 $cluster_x $cluster_y clock_roots_$half]
+  foreach root [lrange $roots [expr {6 * $half}] [expr {6 * $half + 5}]] {
+    [$root findITerm CLK] connect $feed
+  }
+}
+set trunk_registers [buffer_at $trunk sg13g2_buf_16 $cluster_x $cluster_y clock_trunk_registers]
+foreach iterm $trunk_sinks {
+  $iterm connect $trunk_registers
+}
+puts "cts: trunk from the clk pin to [llength $roots] root gates at the cluster, [llength $trunk_sinks] other trunk sinks"
+
+# trees below the trunk
+# Only the nets named get a tree: the trunk's register net, every gated net, and cfg_clk. A tile's root gate
+# drives nothing until its pin is hung. Leaf clusters hold 8 sinks at most, because the cell fanout limit of 8
+# binds the tree too. The clock nets get no wider rule, since the doubled spacing overflowed global routing in the
+# south strip and the band. Dummy loads are off, because with two corners loaded the builder finds no master for
+# them (CTS-0118).
+set tree_roots [list [$trunk_registers getName] [[[$block findBTerm cfg_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [llength [$gated getITerms]] < 2} continue
+  lappend tree_roots [$gated getName]
+}
+detailed_placement
 clock_tree_synthesis \
+  -clk_nets [join $tree_roots " "] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable \
@@ -58,28 +153,30 @@ proc is_flop {inst} {
   return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
 }
 
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# ungated part of the clk tree, which alone may clock a macro
-proc ungated_tree {} {
-  set nets {}
-  set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
+# branches of the clk tree
+# Every buffered net of the tree belongs to the trunk or to the branch of one root gate. A macro or a port register
+# is hung only on a net of its own branch, because a net of another branch runs while its own gate is closed.
+proc clock_branches {} {
+  set branches [dict create]
+  set pending [list [list [[[ord::get_db_block] findBTerm clk] getNet] trunk]]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net branch
     set pending [lrange $pending 1 end]
-    lappend nets $net
+    dict set branches $net $branch
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm X] getNet]
+      if {![$iterm isInputSignal]} continue
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [list [[$inst findITerm X] getNet] $branch]
+      } elseif {[is_root_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
       }
     }
   }
-  return $nets
+  return $branches
 }
-set tree_nets [ungated_tree]
+set branches [clock_branches]
+set tree_nets [dict keys $branches]
 
 # The wire to a far net is charged at 0.5 ps/um, about one 300 um repeater stage with its wire. The buffer sits
 # beside the net's driver, so that the tree net keeps its load and its arrival.
@@ -88,9 +185,103 @@ set wire_delay 0.0005
 # A net that is too early for a branch gets delay stages of sg13g2_buf_4, about 0.1 ns each at the slow corner.
 set stage_delay 0.1
 
-# A macro's clock pins get a buffer of their own, fed from the net of the ungated tree, within reach and with
-# room for one more load, whose arrival at the slow corner comes nearest to the target.
-proc hang_on_tree {macro pins target reach master {suffix clock}} {
+# branches to one arrival
+# The trees below the trunk are built apart and are not balanced against each other. Every branch whose registers
+# come earlier on average than those of the latest branch gets delay stages of sg13g2_buf_4, about 0.1 ns each at
+# the slow corner, just below its root gate, so that they stop with the branch. The trunk's own registers get
+# theirs ahead of their buffer at the cluster.
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  while {![dict exists $::branches $net]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]] getNet]
+  }
+  return [dict get $::branches $net]
+}
+
+proc branch_means {} {
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_flop $inst]} continue
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] eq "NULL"} continue
+    set branch [branch_of $pin]
+    if {$branch eq ""} continue
+    dict update sums $branch entry {
+      lassign [expr {[info exists entry] ? $entry : {0 0}}] total count
+      set entry [list [expr {$total + [late_arrival $inst CLK]}] [expr {$count + 1}]]
+    }
+  }
+  return [dict map {branch entry} $sums {expr {[lindex $entry 0] / [lindex $entry 1]}}]
+}
+
+# A stage drives one like it, so it is slower than on a loaded net. The first pass rounds down and the second
+# corrects toward the same arrival.
+set balance_stage 0.13
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  set means [branch_means]
+  if {$pass == 1} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  dict for {branch mean} $means {
+    set stages [expr {$pass == 1 ? int(($latest - $mean) / $balance_stage) : round(($latest - $mean) / $balance_stage)}]
+    set stages [expr {max($stages, 0)}]
+    puts [format "cts: balance pass %d, %s at %.3f ns, %d stages to %.3f ns" $pass $branch $mean $stages $latest]
+    if {$stages == 0} continue
+    if {$branch eq "trunk"} {
+      # the tree builder moves the trunk's register buffer to the middle of its sinks, so the stages stay at
+      # the cluster on the net toward it
+      foreach iterm [[[$block findInst clock_trunk_end] findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_roots_* [[$iterm getInst] getName]]} {
+          set head $iterm
+        }
+      }
+    } else {
+      set gated [[[$block findInst $branch] findITerm GCLK] getNet]
+    }
+    set name [string map {. _ [ _ ] _ \\ {}} $branch]_balance_$pass
+    if {$branch eq "trunk"} {
+      set source [$head getNet]
+      $head disconnect
+      lassign [centre [[$block findInst clock_trunk_end] getBBox]] x y
+      set net $source
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [buffer_at $net sg13g2_buf_4 $x $y ${name}_$stage]
+      }
+      $head connect $net
+    } else {
+      set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      foreach iterm $loads {
+        $iterm disconnect
+      }
+      lassign [centre [[$block findInst $branch] getBBox]] x y
+      set net $gated
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [buffer_at $net sg13g2_buf_4 $x $y ${name}_$stage]
+      }
+      foreach iterm $loads {
+        $iterm connect $net
+      }
+    }
+  }
+  detailed_placement
+  set branches [clock_branches]
+  set tree_nets [dict keys $branches]
+}
+
+proc branch_nets {branch} {
+  return [dict keys [dict filter $::branches script {net name} {expr {$name eq $branch}}]]
+}
+
+
+# A macro's clock pins get a buffer of their own, fed from the net of its branch, within reach and with room for
+# one more load, whose arrival at the slow corner comes nearest to the target.
+proc hang_on_tree {macro pins target reach master nets {suffix clock} {dry 0}} {
   set block [ord::get_db_block]
   set x 0
   set y 0
@@ -102,18 +293,19 @@ proc hang_on_tree {macro pins target reach master {suffix clock}} {
 
   set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
   set best ""
-  foreach net $::tree_nets {
+  foreach net $nets {
     if {[llength [$net getITerms]] > 8} continue
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
       if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
       set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([$block getDbUnitsPerMicron])}]
-      set early [expr {$target - [late_arrival [$driver getInst] X] - $::wire_delay * $distance}]
+      set early [expr {$target - [late_arrival [$driver getInst] [[$driver getMTerm] getName]] - $::wire_delay * $distance}]
       set stages [expr {$early > 0 ? round($early / $::stage_delay) : 0}]
       set error [expr {abs($early - $stages * $::stage_delay)}]
       if {$best eq "" || $error + 0.02 * $stages < $best_error + 0.02 * $best_stages} {
         set best $net
+        set best_branch [dict get $::branches $net]
         set best_error $error
         set best_stages $stages
         set best_x $driver_x
@@ -121,8 +313,11 @@ proc hang_on_tree {macro pins target reach master {suffix clock}} {
       }
     }
   }
+  if {$dry} {
+    return [expr {$best eq "" ? 1e9 : $best_error}]
+  }
   if {$best eq ""} {
-    error "cts: no ungated clock net with room for a load lies within reach of [$macro getName]"
+    error "cts: no clock net of its branch with room for a load lies within reach of [$macro getName]"
   }
 
   puts [format "cts: %s hung %.0f um away with %d delay stages, %.3f ns from the target of %.3f ns, %d pins" \
@@ -153,6 +348,40 @@ proc hang_on_tree {macro pins target reach master {suffix clock}} {
   $buffer setLocation $best_x $best_y
   $buffer setPlacementStatus PLACED
   lappend ::tree_nets $branch
+  dict set ::branches $branch $best_branch
+  return $branch
+}
+
+# A macro's clock pins taken off the buffer and delay stages that hang_on_tree gave them under a name prefix.
+proc unhang {pins prefix} {
+  set net [[lindex $pins 0] getNet]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${prefix}_* [[$driver getInst] getName]]} break
+    set input [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    dict unset ::branches $net
+    set ::tree_nets [lsearch -all -inline -not -exact $::tree_nets $net]
+    set net $input
+  }
+}
+
+# The wire model misses a macro's pin by up to 0.3 ns at the end of a long line, so a macro that lands more than
+# 0.07 ns off its target is hung again with the target moved by the miss.
+proc hang_and_check {macro pins target reach master nets} {
+  hang_on_tree $macro $pins $target $reach $master $nets
+  detailed_placement
+  estimate_parasitics -placement
+  set miss [expr {[late_arrival $macro [[[lindex $pins 0] getMTerm] getName]] - $target}]
+  if {abs($miss) <= 0.07} return
+  puts [format "cts: %s %+.3f ns from its target, hung again" [$macro getName] $miss]
+  unhang $pins [string map {. _} [$macro getName]]_clock
+  estimate_parasitics -placement
+  hang_on_tree $macro $pins [expr {$target - $miss}] $reach $master $nets clock_again
 }
 
 # registers that an SRAM reads from or writes to, directly or through one cell
@@ -209,9 +438,12 @@ proc mean_arrival {registers} {
   return [expr {[tcl::mathop::+ {*}[lmap flop $registers {late_arrival $flop CLK}]] / [llength $registers]}]
 }
 
-# registers at the data ports, through buffers and inverters
-proc is_repeater {inst} {
-  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+# registers at the data ports, through any logic
+# The lanes' ready registers sit behind logic from pix_ready, and judged through buffers alone they were left 0.5
+# to 0.8 ns from the mean in run T8.
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master findMTerm SCD] eq "NULL" && [$master getName] ne "sg13g2_slgcp_1"}]
 }
 
 proc port_loads {net depth} {
@@ -221,25 +453,33 @@ proc port_loads {net depth} {
     set inst [$iterm getInst]
     if {[is_flop $inst]} {
       lappend registers $inst
-    } elseif {$depth < 4 && [is_repeater $inst]} {
-      lappend registers {*}[port_loads [[$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet] [expr {$depth + 1}]]
+    } elseif {$depth < 12 && [is_logic $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[port_loads [$output getNet] [expr {$depth + 1}]]
+        }
+      }
     }
   }
   return $registers
 }
 
 proc port_driver {net depth} {
+  set registers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[is_flop $inst]} {
-      return [list $inst]
-    }
-    if {$depth < 4 && [is_repeater $inst]} {
-      return [port_driver [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+      lappend registers $inst
+    } elseif {$depth < 12 && [is_logic $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend registers {*}[port_driver [$input getNet] [expr {$depth + 1}]]
+        }
+      }
     }
   }
-  return {}
+  return $registers
 }
 
 set port_registers {}
@@ -276,14 +516,17 @@ foreach pass {1 2 3} {
   set off {}
   set residuals {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    if {[is_root_gate $inst]} {
+      continue
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
       set registers [gate_registers [[$inst findITerm GCLK] getNet]]
     } elseif {[is_flop $inst]} {
       set registers [list $inst]
     } else {
       continue
     }
-    if {[lsearch -exact $tree_nets [[$inst findITerm CLK] getNet]] < 0 || ![holds_port_register $registers]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![dict exists $branches $clock_net] || ![holds_port_register $registers]} continue
     set error [expr {[mean_arrival $registers] - $register_mean}]
     if {[dict exists $targets $inst]} {
       lappend residuals $error
@@ -296,7 +539,7 @@ foreach pass {1 2 3} {
       set target [expr {[late_arrival $inst CLK] - $error - $buffer_delay}]
     }
     lassign [centre [$inst getBBox]] x y
-    lappend off [list $x $y $inst $target]
+    lappend off [list $x $y $inst $target [dict get $branches $clock_net]]
   }
 
   # A branch moved before is corrected by its own error. The model of buffer and wire leaves a common error on
@@ -315,12 +558,13 @@ foreach pass {1 2 3} {
 
   set off [lsort -integer -index 0 $off]
   while {[llength $off]} {
-    lassign [lindex $off 0] seed_x seed_y seed target
+    lassign [lindex $off 0] seed_x seed_y seed target seed_branch
     set members [list [lindex $off 0]]
     set rest {}
     foreach entry [lrange $off 1 end] {
-      lassign $entry x y gate gate_target
-      if {[llength $members] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_reach && abs($gate_target - $target) <= 0.1} {
+      lassign $entry x y gate gate_target gate_branch
+      if {[llength $members] < 8 && $gate_branch eq $seed_branch && abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_reach
+          && abs($gate_target - $target) <= 0.1} {
         lappend members $entry
       } else {
         lappend rest $entry
@@ -334,7 +578,7 @@ foreach pass {1 2 3} {
       lappend pins $pin
     }
     set target [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / [llength $members]}]
-    hang_on_tree $seed $pins $target 800 sg13g2_buf_16 clock_$pass
+    hang_on_tree $seed $pins $target 800 sg13g2_buf_16 [branch_nets $seed_branch] clock_$pass
   }
   detailed_placement
 }
@@ -354,6 +598,7 @@ while {$removed} {
     set driver [lindex [$net getITerms] 0]
     if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
     set tree_nets [lsearch -all -inline -not -exact $tree_nets $net]
+    dict unset branches $net
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
     incr unloaded
@@ -366,25 +611,36 @@ puts "cts: $unloaded clock buffers without loads removed"
 estimate_parasitics -placement
 set worst 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+  if {[is_root_gate $inst]} {
+    continue
+  } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     set registers [gate_registers [[$inst findITerm GCLK] getNet]]
   } elseif {[is_flop $inst]} {
     set registers [list $inst]
   } else {
     continue
   }
-  if {[lsearch -exact $tree_nets [[$inst findITerm CLK] getNet]] < 0 || ![holds_port_register $registers]} continue
+  if {![dict exists $branches [[$inst findITerm CLK] getNet]] || ![holds_port_register $registers]} continue
   set worst [expr {max($worst, abs([mean_arrival $registers] - $register_mean))}]
 }
 puts [format "cts: port register branches within %.3f ns of the first mean of %.3f ns, the mean now %.3f ns" $worst $register_mean [mean_clock_arrival clk slow]]
 
 # tiles
 # A tile is clocked ahead of the top's registers by its insertion delay, so that its own registers line up with
-# them. The tile pins lie below the band, so the reach is wider than for the SRAMs.
+# them. Its root gate drives nothing else, so a line of repeaters 300 um apart runs from the gate along the band
+# to the tile's pin, and the delay stages at its end bring the pin to the target.
 set register_mean [mean_clock_arrival clk slow]
 dict for {macro pins} $macro_clocks {
   if {[[$macro getMaster] getName] ne "rsmp_tile"} continue
-  hang_on_tree $macro $pins [expr {$register_mean - $insertion}] 800 sg13g2_buf_16
+  set root [dict get $macro_roots $macro]
+  lassign [centre [[lindex $pins 0] getBBox]] pin_x pin_y
+  lassign [centre [$root getBBox]] root_x root_y
+  set feed [lead_line [[$root findITerm GCLK] getNet] $root_x $root_y $pin_x $pin_y [string map {. _} [$macro getName]]]
+  dict set branches $feed [$root getName]
+  lappend tree_nets $feed
+  detailed_placement
+  estimate_parasitics -placement
+  hang_and_check $macro $pins [expr {$register_mean - $insertion}] 400 sg13g2_buf_16 [list $feed]
 }
 
 # SRAMs
@@ -396,7 +652,22 @@ dict for {macro pins} $macro_clocks {
   set registers [sram_registers $macro]
   set reference [expr {[tcl::mathop::+ {*}[lmap flop $registers {late_arrival $flop CLK}]] / [llength $registers]}]
   dict set references $macro $reference
-  hang_on_tree $macro $pins [expr {$reference - $lead}] 400 sg13g2_buf_8
+  set root [dict get $macro_roots $macro]
+  set nets [branch_nets [$root getName]]
+
+  # A branch with no net early enough near its SRAM gets a line of repeaters from its root gate.
+  if {[hang_on_tree $macro $pins [expr {$reference - $lead}] 400 sg13g2_buf_8 $nets clock 1] > 0.15} {
+    lassign [centre [$root getBBox]] root_x root_y
+    lassign [centre [[lindex $pins 0] getBBox]] pin_x pin_y
+    set line [lead_line [[$root findITerm GCLK] getNet] $root_x $root_y $pin_x $pin_y [string map {. _ \\ {}} [$macro getName]]]
+    dict set branches $line [$root getName]
+    lappend tree_nets $line
+    detailed_placement
+    estimate_parasitics -placement
+    set nets [list $line]
+    puts "cts: [$macro getName] gets a line of repeaters from [$root getName]"
+  }
+  hang_and_check $macro $pins [expr {$reference - $lead}] 400 sg13g2_buf_8 $nets
 }
 detailed_placement
 
@@ -445,6 +716,10 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # repair at the slow and fast corners
+# Within the library's limits the top's long nets reached 3.2 ns of slew at this stage, and a term of the feed
+# root lost 4 ns on three of them that setup repair left alone, so design repair here works to 0.8 ns.
+set_max_transition 0.8 [current_design]
+repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
@@ -454,7 +729,20 @@ if {[remove_rebuffer_chains]} {
 }
 repair_timing -hold -hold_margin 0.05
 split_wide_nets SIGNAL sg13g2_buf_2
+
+# Repair can upsize a capture cell fixed at an SRAM pin onto its neighbour, so the fixed cells may move for this
+# legalization and are fixed again after it.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    lappend fixed_cells $inst
+  }
+}
 detailed_placement
+foreach inst $fixed_cells {
+  $inst setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -113,20 +113,39 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# the clock pin that heads a register's branch: its gate's, or its own
+# branches of the clk tree, as at the tree stage
+proc is_root_gate {inst} {
+  return [string match *_root.u_gate.u_cell [$inst getName]]
+}
+
+set branches [dict create]
+set pending [list [list [[$block findBTerm clk] getNet] trunk]]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net branch
+  set pending [lrange $pending 1 end]
+  dict set branches $net $branch
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend pending [list [[$inst findITerm X] getNet] $branch]
+    } elseif {[is_root_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+    }
+  }
+}
+
+# the clock pin that heads a register's branch: its leaf gate's, or its own
 proc clock_head {pin} {
   set net [$pin getNet]
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
       return $pin
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1"} {
+    if {$master eq "sg13g2_slgcp_1" && ![is_root_gate $inst]} {
       return [$inst findITerm CLK]
     }
     if {![string match sg13g2_buf_* $master]} {
@@ -136,32 +155,44 @@ proc clock_head {pin} {
   }
 }
 
-# ungated nets of the clk tree
-set ungated {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend ungated $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm X] getNet]
+# port registers below a clock pin
+proc carried {head} {
+  set inst [$head getInst]
+  if {[is_flop $inst]} {
+    return [list $inst]
+  }
+  set registers {}
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[is_flop $load]} {
+        lappend registers $load
+      } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm X] getNet]
+      }
     }
   }
+  return [lmap register $registers {expr {$register in $::port_registers ? $register : [continue]}}]
 }
 set heads {}
 
 # port registers to the mean
 # An early register gets delay stages of sg13g2_buf_4 on its clock pin, about 0.1 ns each at the slow corner. A
-# late one has its branch moved to the ungated net within 300 um whose arrival comes nearest to its target.
+# late one has its head (its leaf gate, or its own pin) moved to a net of its own branch within 300 um, and only
+# where every port register that the head carries then lands within 0.4 ns of the mean. In run T10 a move to the
+# nearest net of any arrival took lane 3's tile_ready from +0.825 to -0.758 ns.
 set mean [mean_clock_arrival clk slow]
+set allowance 0.4
 set moved 0
 set edited {}
 foreach register $port_registers {
   set pin [$register findITerm CLK]
   set error [expr {[arrival $pin] - $mean}]
-  if {abs($error) <= 0.4} continue
+  if {abs($error) <= $allowance} continue
   puts [format "eco: %s clocked %+.3f ns from the mean of %.3f ns" [$register getName] $error $mean]
   lassign [$register getLocation] x y
   set name [string map {. _ [ _ ] _ $ _} [$register getName]]
@@ -181,41 +212,51 @@ foreach register $port_registers {
       set clock $delayed
     }
   } else {
-    # The register keeps its clock gate, so the branch that is moved is the gate's, or the register's own where
-    # no gate lies between it and the clock port, and it goes to an ungated net of the tree.
     set head [clock_head $pin]
     if {[lsearch -exact $heads $head] >= 0} continue
     lappend heads $head
-    lassign [centre [[$head getInst] getBBox]] x y
-    set name [string map {. _ [ _ ] _ $ _} [[$head getInst] getName]]
-    set target [expr {[arrival $head] - $error - 0.15}]
-    set reach [expr {300 * $dbu}]
-    set best ""
-    foreach net $ungated {
-      if {[llength [$net getITerms]] > 8} continue
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
-        if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
-        set miss [expr {abs([arrival $driver] - $target)}]
-        if {$best eq "" || $miss < $best_miss} {
-          set best $net
-          set best_miss $miss
-        }
-      }
-    }
-    if {$best eq ""} {
-      puts "eco: no ungated clock net within reach of [[$head getInst] getName]"
+    if {![dict exists $branches [$head getNet]]} {
+      puts "eco: [[$head getInst] getName] is not on a net of the tree, left as it is"
       continue
     }
+    set branch [dict get $branches [$head getNet]]
+    set registers [carried $head]
+    lassign [centre [[$head getInst] getBBox]] x y
+    set name [string map {. _ [ _ ] _ $ _} [[$head getInst] getName]]
+    set reach [expr {300 * $dbu}]
+    set best ""
+    dict for {net net_branch} $branches {
+      if {$net_branch ne $branch || $net eq [$head getNet] || [llength [$net getITerms]] > 8} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+      # the new buffer adds about 0.15 ns
+      set shift [expr {[arrival $driver] + 0.15 - [arrival $head]}]
+      set worst 0
+      foreach carried_register $registers {
+        set worst [expr {max($worst, abs([arrival [$carried_register findITerm CLK]] + $shift - $mean))}]
+      }
+      if {$best eq "" || $worst < $best_worst} {
+        set best $net
+        set best_worst $worst
+      }
+    }
+    if {$best eq "" || $best_worst > $allowance} {
+      puts [format "eco: no net of its branch within reach of %s keeps its %d port registers within %.2f ns" \
+        [[$head getInst] getName] [llength $registers] $allowance]
+      continue
+    }
+    puts [format "eco: %s moved, its %d port registers expected within %.3f ns" [[$head getInst] getName] \
+      [llength $registers] $best_worst]
     lappend edited [$head getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_clock_buffer]
-    set branch [odb::dbNet_create $block ${name}_clock]
-    $branch setSigType CLOCK
+    set moved_net [odb::dbNet_create $block ${name}_clock]
+    $moved_net setSigType CLOCK
     $head disconnect
     [$buffer findITerm A] connect $best
-    [$buffer findITerm X] connect $branch
-    $head connect $branch
+    [$buffer findITerm X] connect $moved_net
+    $head connect $moved_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
