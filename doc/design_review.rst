@@ -254,11 +254,13 @@ the clock structure.
      - The reference skid and its write pointer stay on the trunk, so the feed
        root's port term is ``port_valid``, a trunk register, with no cycle or
        skid entry added. The offset framing takes ``word_valid`` in the cycle
-       after the port, so its term stays ``ofs_valid & ofs_ready``, with its
-       3.74 ns less the cluster's lead stated in the specification. The enable
-       registers are reported as a path group of their own.
-     - setup at the slow corner in the top's sign-off run, not yet run on the
-       gated netlist
+       after the port, so its term stays ``ofs_valid & ofs_ready``. The enable
+       registers and counters are not clocked with their gates but from the
+       trunk's register tree at the mean arrival, so every term has a full
+       cycle (3.74 ns for the offset term) and only the enable's short path
+       to its gate loses the gate's lead.
+     - setup at the slow corner in the top's sign-off run on the layout with
+       the root gates
    * - G5
      - The enable registers and counters are clocked with the root gates, at
        least the tiles' insertion delay ahead of the top's other ``clk``
@@ -267,13 +269,14 @@ the clock structure.
        needs more than the lead of data delay to meet hold. The reason given
        for needing no lockup latch covers clock and edge, not this skew.
      - minor
-     - The cluster's flops are stitched last on their chain, just before its
-       ``scan_out`` pin, so every shift path into them runs from a later clock
-       to an earlier one. This is a rule for the flow's scan step, which does
-       not apply it yet.
-     - hold in shift mode at the fast corner in the top's sign-off run, not yet
-       run, and the RTL assertion in ``rsmp_clock_root`` that every root gate
-       passes every edge while ``scan_en`` is high (``test=gating``)
+     - The enable registers and counters are clocked at the mean arrival with
+       the other ``clk`` flops (G4), so no shift path into or out of them
+       crosses the cluster's lead, and the chains keep their order by
+       location.
+     - hold in shift mode at the fast corner in the top's sign-off run on the
+       layout with the root gates, ``make check-scan-top``, and the RTL
+       assertion in ``rsmp_clock_root`` that every root gate passes every
+       edge while ``scan_en`` is high (``test=gating``)
    * - G6
      - Each SRAM's buffer sits on the root gate's own net, so the SRAM clock
        and its registers' clock part at the cluster and each runs the 1.5 to
@@ -283,9 +286,10 @@ the clock structure.
        0.94 ns with the route in common. Every SRAM input then needs about
        0.1 ns more delay against up to 1.38 ns of hold.
      - minor
-     - One clock net runs from the gate to each SRAM site, and the SRAM buffer
-       and the registers' tree split from it within about 100 um of the SRAM,
-       so only the 1.0 ns lead is derated. This is a rule for the clock tree
-       step.
-     - SRAM hold at both corners in the top's sign-off run, with the common
-       point of each SRAM hold path in the report, not yet run
+     - Each SRAM buffer hangs on a net of its own branch within 400 um that
+       gives the 1.0 ns lead, so the SRAM clock and its registers' clock
+       share the branch's route up to that net. Where the branch has no net
+       early enough, a line of repeaters runs from the root gate to the SRAM,
+       and that SRAM keeps the separate routes and their derate.
+     - SRAM hold at both corners in the top's sign-off run on the layout with
+       the root gates

@@ -602,12 +602,12 @@ cycle, and its status registers take one-cycle pulses from the other
 branches. Its trees drew 0.70 mW at idle in run T6, and its flops are
 leaf-gated as before.
 
-The activity terms reach the enable registers from across the die in a full
-cycle less the lead of the cluster over the registers that drive them. The
-enable registers of ``rsmp_clock_root`` are reported as a path group of
-their own in the top's timing for that reason. The offset term, which starts
-4.7 ns into the cycle at the west edge, has 8.70 - 4.70 - 0.26 = 3.74 ns less
-that lead.
+The enable registers and counters are clocked at the mean arrival of the
+top's registers, while their gates sit early at the cluster, so the terms
+reach the enable registers from across the die in a full cycle, and each
+enable reaches its gate in the cycle less the gate's lead. The offset term,
+which starts 4.7 ns into the cycle at the west edge, has
+8.70 - 4.70 - 0.26 = 3.74 ns.
 
 A tile's hang-over covers the work that the top cannot see. The feeder
 counts a credit home two cycles after the tile pops the column (the tile's
@@ -829,38 +829,46 @@ gate stops its whole branch. The top's root gate in front of the tile stops
 the rest. The tile's two scan chains split its flops by location, each
 ordered by nearest neighbour from its ``scan_in`` pin.
 
-At the top, the trunk runs from ``clk`` to the cluster of root gates, and
-every other part of the tree is built below a root gate. One clock net runs from a
-branch's root gate (the feeder's for the feeder SRAMs, ``u_offsets_root``
-for the offset store) to each SRAM site. The SRAM's own buffer and the tree
-of that branch's registers split from it within about 100 um of the SRAM,
-so that only the SRAM's lead is derated by OCV and not the 1.5 to 3.1 mm
-from the gate cluster. The SRAM buffer is chosen to clock the SRAM about
-1.0 ns ahead of its registers at the slow corner, because the SRAM inputs
-need up to 1.38 ns of hold while their setup times are negative. The SRAM
-and its registers see the same edges and keep the lead whether the gate is
-open or closed. Each tile's clock pin is reached from its own root
-gate ahead of the top's mean register arrival by the insertion delay that
-its Liberty view gives, so that the tiles' registers arrive with the top's.
-The root gates then sit at least that insertion delay ahead of the mean, and
-their enable registers are clocked with them on the trunk. ``cfg_clk`` is brought to the
-arrival of ``clk`` with delay cells after its port, because the two are timed
-as one synchronous pair. The top's chains 0 and 1 split its ``clk`` flops at
-the median ``x``, and chain 2 takes every ``cfg_clk`` flop, so that no chain
-changes clock or edge and no lockup latch is needed. Each synchronizer's
-first stage is followed directly by its second in the chain. The flops of
-the gate cluster (the enable registers and counters of every
-``rsmp_clock_root``) are clocked at least a tile's insertion delay ahead of
-the other ``clk`` flops, so they are stitched last on their chain, just
-before its ``scan_out`` pin. Every shift path into them then runs from a
-later clock to an earlier one. The chains are stitched by the flow's scan
-step, which must keep that order.
+At the top, the clock enters through the channel between tiles 1 and 2. A
+trunk of repeaters runs up the channel to the cluster of root gates, which
+stands where the channel meets the band, and every other part of the tree
+is built below it. The trunk's own sinks (the input streams' port gates, the
+``clk`` side of the register interface and the ungated flops, among them the
+enable registers and counters of every ``rsmp_clock_root``) get one tree from
+a buffer at the cluster, and each root gate gets a tree of its own. The trees
+are built apart, so every branch whose registers come earlier on average than
+those of the latest branch gets delay stages just below its root gate, where
+they stop with it. The enable registers and counters are therefore clocked at
+the mean arrival like the registers that drive their terms, and no shift path
+into or out of them crosses a skew.
 
-After the tree is built, the gates and ungated flops that clock the top's
-port registers are moved, where they lie more than 0.15 ns from the mean
-arrival, to the ungated net that brings them nearest to it. A clock round
-after the ECO corrects the port registers found on extraction and buffers
-any register clock net over 0.2 ns of slew at the slow corner.
+Each tile's clock pin is fed from its own root gate by a line of repeaters
+along the band, timed to arrive ahead of the top's mean register arrival by
+the insertion delay that the tile's Liberty view gives, so that the tile's
+registers arrive with the top's. Each SRAM is clocked from a net of its own
+branch within 400 um, about 1.0 ns ahead of its registers at the slow corner,
+because the SRAM inputs need up to 1.38 ns of hold while their setup times
+are negative. Where no net of the branch is early enough, a line of
+repeaters from the root gate serves the SRAM. The SRAM and its registers see
+the same edges and keep the lead whether the gate is open or closed.
+``cfg_clk`` is brought to the arrival of ``clk`` with delay cells after its
+port, because the two are timed as one synchronous pair.
+
+The top's chains 0 and 1 split its ``clk`` flops at the median ``x``, and
+chain 2 takes every ``cfg_clk`` flop, so that no chain changes clock or edge
+and no lockup latch is needed. Each synchronizer's first stage is followed
+directly by its second in the chain.
+
+Every register reached from a data port through any logic is a port register
+(186 of them on the current netlist). After the branches are balanced, each
+leaf gate or ungated flop that clocks port registers and lies more than
+0.15 ns from the mean arrival is hung on the net of its own branch that
+brings it nearest to the mean, because a net of another branch runs while its
+own root gate is closed. A clock round after the ECO corrects the port
+registers found on extraction. An early register gets delay stages on its
+clock pin, and a late head is moved within its branch only where every port
+register that it carries then lands within 0.4 ns of the mean. The round also
+buffers any register clock net over 0.2 ns of slew at the slow corner.
 
 Power
 -----
