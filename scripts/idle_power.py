@@ -127,18 +127,25 @@ def simulate(model, build, test, start_name, end_name, timeout):
     return window
 
 
-def gated_share(arguments, copies):
-    total = 0
-    behind = 0
-    for path, count in ((arguments.top, 1), (arguments.tile, copies)):
-        drivers, flops = gated_flops.read(path)
-        gated = sum(gated_flops.gated(clock, drivers) for _, clock in flops)
-        print(f"{path}: {gated} of {len(flops)} flops behind clock gates, counted {count} times")
-        total += count * len(flops)
-        behind += count * gated
+# every flop of a tile whose clk pin is driven by a gate is behind that gate
+def gated_share(arguments):
+    drivers, flops, _ = gated_flops.read(arguments.tile)
+    size = len(flops)
+    own = sum(gated_flops.gated(clock, drivers) for _, clock in flops)
+    print(f"{arguments.tile}: {own} of {size} flops behind clock gates")
+
+    drivers, flops, tiles = gated_flops.read(arguments.top, [clock_tree.TILE])
+    behind = sum(gated_flops.gated(clock, drivers) for _, clock in flops)
+    total = len(flops)
+    print(f"{arguments.top}: {behind} of {total} flops behind clock gates")
+    for _, name, clock in tiles:
+        inside = size if gated_flops.gated(clock, drivers) else own
+        print(f"{arguments.top}: {name}: {inside} of {size} flops behind clock gates")
+        behind += inside
+        total += size
     if total == 0:
         raise CheckError("no flops found")
-    return behind, total
+    return behind, total, len(tiles)
 
 
 def clock_parts(arguments, build):
@@ -278,7 +285,7 @@ def main():
             if name.endswith((".saif", ".json", ".log", ".txt")):
                 os.remove(os.path.join(build, name))
         cells, tiles = clock_parts(arguments, build)
-        behind, total = gated_share(arguments, len(tiles))
+        behind, total, copies = gated_share(arguments)
     except (CheckError, OSError, RecursionError) as error:
         print(f"FAIL gated_flops: {error}")
         print(f"FAIL idle_power: {error}")
@@ -287,7 +294,7 @@ def main():
     verdict = "PASS" if share >= arguments.gated_minimum else "FAIL"
     status |= verdict != "PASS"
     print(f"{verdict} gated_flops: {behind} of {total} flops ({share:.1f}%) behind clock gates, "
-          f"{len(tiles)} tile copies, at least {arguments.gated_minimum:g}%")
+          f"{copies} tile copies, at least {arguments.gated_minimum:g}%")
 
     try:
         spef = {corner: (top, tile) for corner, top, tile in arguments.spef}
