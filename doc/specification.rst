@@ -901,3 +901,44 @@ sit behind clock gates. The SRAM figures come from the kit's slow and typical
 views of the macros. Glitch power is not included, because the simulation
 has no delays. Root clock gating, which would stop the trees above the gates
 between swaths, is planned in the document "Root clock gating".
+
+The check also reports the clock network by part. Each part is traced from
+the netlists, starting at the ``clk`` and ``cfg_clk`` ports and passing
+through buffers, inverters and delay cells. A root gate is the gate cell of
+an ``rsmp_clock_root`` instance, found by its name (for example
+``g_tile_root[0].u_root.u_gate.u_cell``), and every other clock gate is a
+leaf gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - root gates
+     - the gate cells of the ``rsmp_clock_root`` instances
+   * - root enables
+     - the register that drives each root gate's ``GATE`` pin through buffers
+   * - trunk
+     - buffers from the clock ports to the root gates and to the leaf gates
+       and ungated flops of the trunk
+   * - branch (one for each root gate)
+     - buffers between a root gate and the leaf gates, flops and macros below
+       it
+   * - SRAM leads
+     - buffers that clock SRAM clock pins and nothing else
+   * - tile leads
+     - buffers that clock tile ``clk`` pins and nothing else
+   * - no load
+     - buffers that clock no pin
+   * - leaf gates
+     - every clock gate that is not a root gate
+   * - below leaf gates
+     - buffers driven from a leaf gate
+
+Each tile's tree is reported as its own trunk, no load, leaf gates and below
+leaf gates. The root enables are in the register group, so they are left
+out when the parts are added up. Every other part is in the clock group, and
+the parts must add up to it within 0.002 mW. The check fails when the clock
+reaches a pin of any other cell (antenna diodes aside), when a root gate is
+clocked from below another gate or is not reached from ``clk``, and when no
+register drives a root gate's ``GATE`` pin.

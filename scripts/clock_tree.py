@@ -11,11 +11,21 @@ FLOPS = re.compile(r"sg13g2_s?df\w*")
 SRAMS = re.compile(r"RM_IHPSG13_\w+")
 SRAM_CLOCKS = {"A_CLK", "B_CLK"}
 OUTPUTS = {"X", "Y", "GCLK"}
+DRIVERS = OUTPUTS | {"Q", "Q_N"}
 TILE = "rsmp_tile"
 
-# parts of the clock network, in report order
-TOP_PARTS = ["trunk", "SRAM leads", "tile leads", "no load", "clock gates", "below gates"]
-TILE_PARTS = ["trunk", "no load", "clock gates", "below gates"]
+# the gate cell of an rsmp_clock_root, as g_tile_root[0].u_root or u_feed_root
+ROOT_GATE = re.compile(r"(g_(\w+)_root\[(\d+)\]\.u_root|u_(\w+)_root)\.u_gate\.u_cell")
+
+# parts of the clock network in report order, with the branches of the root gates in place of "branches"
+TOP_PARTS = ["root gates", "root enables", "trunk", "branches", "SRAM leads", "tile leads", "no load", "leaf gates",
+             "below leaf gates"]
+TILE_PARTS = ["trunk", "no load", "leaf gates", "below leaf gates"]
+REGISTER_PARTS = {"root enables"}
+
+
+class ClockError(Exception):
+    pass
 
 
 def plain(name):
@@ -55,14 +65,45 @@ def sink_kind(cell, pin):
     return "other"
 
 
-def classify(path, roots):
+def branch_of(match):
+    if match.group(2):
+        return f"branch {match.group(2)} {match.group(3)}"
+    return f"branch {match.group(4)}"
+
+
+# The enable register is found by structure, because synthesis names it after the net that it drives.
+def enable_register(gate, instances, loads):
+    net = instances[gate][1].get("GATE")
+    for _ in range(64):
+        drivers = [name for name, pin in loads.get(net, []) if pin in DRIVERS]
+        if len(drivers) != 1:
+            break
+        cell, pins = instances[drivers[0]]
+        if FLOPS.fullmatch(cell):
+            return drivers[0]
+        if not PASSING.fullmatch(cell):
+            break
+        net = pins.get("A")
+    raise ClockError(f"root gate {gate}: no enable register drives its GATE pin through buffers")
+
+
+def classify(path, clocks):
     instances, loads = read(path)
+    roots = {}
+    for name, (cell, _) in instances.items():
+        match = ROOT_GATE.fullmatch(name)
+        if match is None:
+            continue
+        if not GATES.fullmatch(cell):
+            raise ClockError(f"{name} is a {cell}, not a clock gate")
+        roots[name] = branch_of(match)
+
     parts = {}
+    regions = {}
     cones = {}
-    ends = collections.Counter()
 
     # a cell's cone is the set of load kinds that it clocks, up to and including the first clock gate
-    def cone(net, below):
+    def cone(net, region):
         kinds = set()
         for name, pin in loads.get(net, []):
             cell, pins = instances[name]
@@ -70,38 +111,62 @@ def classify(path, roots):
                 continue
             if PASSING.fullmatch(cell) and pin == "A":
                 if name not in cones:
+                    regions[name] = region
                     cones[name] = set()
-                    parts[name] = "below gates" if below else None
-                    cones[name] = cone(output_of(cell, pins), below)
+                    cones[name] = cone(output_of(cell, pins), region)
                 kinds |= cones[name]
                 continue
             kind = sink_kind(cell, pin)
             if kind is None:
                 continue
-            ends[("below" if below else "above", kind, cell if kind == "other" else "")] += 1
+            if kind == "other":
+                raise ClockError(f"the clock reaches pin {pin} of {name} ({cell}), "
+                                 "which fits no part of the clock network")
             kinds.add(kind)
-            if kind == "gate" and name not in parts:
-                parts[name] = "clock gates"
-                cone(output_of(cell, pins), True)
+            if kind != "gate" or name in parts:
+                continue
+            if name in roots:
+                if region != "trunk":
+                    raise ClockError(f"root gate {name} is clocked from the {region}, not from the trunk")
+                parts[name] = "root gates"
+                cone(output_of(cell, pins), roots[name])
+            else:
+                parts[name] = "leaf gates"
+                cone(output_of(cell, pins), "leaf gates")
         return kinds
 
-    for root in roots:
-        cone(root, False)
+    for clock in clocks:
+        cone(clock, "trunk")
 
-    for name, part in parts.items():
-        kinds = cones.get(name)
-        if kinds is not None and not kinds:
+    for name in roots:
+        if name not in parts:
+            raise ClockError(f"root gate {name} is not reached from {', '.join(clocks)}")
+        parts[enable_register(name, instances, loads)] = "root enables"
+
+    for name, region in regions.items():
+        kinds = cones[name]
+        if not kinds:
             parts[name] = "no load"
-        elif part is not None:
-            continue
+        elif region == "leaf gates":
+            parts[name] = "below leaf gates"
         elif kinds == {"sram"}:
             parts[name] = "SRAM leads"
         elif kinds == {"tile"}:
             parts[name] = "tile leads"
         else:
-            parts[name] = "trunk"
+            parts[name] = region
+
     tiles = [name for name, (cell, _) in instances.items() if cell == TILE]
-    return parts, ends, tiles
+    return parts, tiles, sorted(roots.values())
+
+
+# report order of a level's parts, which fails on a part found that has no place in it
+def order(found, names, branches=()):
+    names = [name for part in names for name in (branches if part == "branches" else [part])]
+    unknown = set(found) - set(names)
+    if unknown:
+        raise ClockError(f"clock parts {', '.join(sorted(unknown))} have no place in the report")
+    return names
 
 
 def family(name):

@@ -23,6 +23,7 @@ GROUPS = [("Clock", "clock network"), ("Sequential", "registers"), ("Combination
 KINDS = ["internal", "switching", "leakage", "total"]
 TOP_ROOTS = ["clk", "cfg_clk"]
 TILE_ROOTS = ["clk"]
+PARTS_TOLERANCE = 2e-6
 
 
 class CheckError(Exception):
@@ -149,21 +150,21 @@ def gated_share(arguments):
 
 
 def clock_parts(arguments, build):
-    top_parts, top_ends, tiles = clock_tree.classify(arguments.top, TOP_ROOTS)
-    tile_parts, tile_ends, _ = clock_tree.classify(arguments.tile, TILE_ROOTS)
+    top_parts, tiles, branches = clock_tree.classify(arguments.top, TOP_ROOTS)
+    tile_parts, inner, tile_branches = clock_tree.classify(arguments.tile, TILE_ROOTS)
     if not tiles:
         raise CheckError(f"{arguments.top} holds no {clock_tree.TILE}")
-    for level, ends in (("top", top_ends), ("tile", tile_ends)):
-        for (position, kind, cell), count in sorted(ends.items()):
-            if kind == "other":
-                print(f"note: the {level} clock {position} the gates reaches {count} pins of {cell}")
+    if inner or tile_branches:
+        raise CheckError(f"{arguments.tile} holds a {clock_tree.TILE} or a root gate of its own")
 
     cells = {name: ("top", part) for name, part in top_parts.items()}
     for tile in tiles:
         cells.update({f"{tile}/{name}": (tile, part) for name, part in tile_parts.items()})
+    levels = [("top", clock_tree.order(top_parts.values(), clock_tree.TOP_PARTS, branches))]
+    levels += [(tile, clock_tree.order(tile_parts.values(), clock_tree.TILE_PARTS)) for tile in tiles]
     with open(os.path.join(build, "clock_cells.txt"), "w") as handle:
         handle.writelines(f"{name}\n" for name in cells)
-    return cells, tiles
+    return cells, levels
 
 
 def read_power(build, corner, test, cells):
@@ -181,8 +182,9 @@ def read_power(build, corner, test, cells):
             raise CheckError(f"{corner} {test}: clock cell {name} was not asked for")
         level, part = cells[name]
         parts[(level, part)] += float(entry["total"])
-        if part in ("trunk", "no load"):
-            families[("top" if level == "top" else "tile", part, clock_tree.family(name.split("/")[-1]))] += \
+        if part in ("trunk", "no load") or part.startswith("branch "):
+            kind = "branches" if part.startswith("branch ") else part
+            families[("top" if level == "top" else "tile", kind, clock_tree.family(name.split("/")[-1]))] += \
                 float(entry["total"])
         found += 1
     if found != len(cells):
@@ -230,7 +232,7 @@ def power_corner(arguments, build, corner, windows, spef, cells):
     return results, estimate
 
 
-def print_corner(corner, results, estimate, tiles):
+def print_corner(corner, results, estimate, cells, levels):
     print(f"{corner} corner, standard cells and SRAM macros (mW)")
     print(f"  {'group':<22}{'run':<10}" + "".join(f"{kind:>10}" for kind in KINDS))
     totals = {}
@@ -244,18 +246,24 @@ def print_corner(corner, results, estimate, tiles):
             print(f"  {label:<22}{test:<10}" + "".join(f"{values[kind] * 1e3:10.3f}" for kind in KINDS))
 
     print(f"{corner} corner, clock network by part (mW)")
-    print(f"  {'level':<10}{'part':<14}{'idle':>10}{'workload':>10}")
-    for level, names in [("top", clock_tree.TOP_PARTS)] + [(tile, clock_tree.TILE_PARTS) for tile in tiles]:
+    print(f"  {'level':<10}{'part':<18}{'cells':>7}{'idle':>10}{'workload':>10}")
+    counts = collections.Counter(cells.values())
+    for level, names in levels:
         for part in names:
             idle = results["idle"][1].get((level, part), 0.0)
             load = results["workload"][1].get((level, part), 0.0)
-            print(f"  {level:<10}{part:<14}{milliwatts(idle):>10}{milliwatts(load):>10}")
+            print(f"  {level:<10}{part:<18}{counts[(level, part)]:>7}{milliwatts(idle):>10}{milliwatts(load):>10}")
+
+    # The enable registers of the root gates are in the register group, so they are left out of the sum. A sum short
+    # of the clock group means a clock cell outside every part.
     for test in ("idle", "workload"):
-        parts = sum(results[test][1].values())
+        parts = sum(value for (_, part), value in results[test][1].items() if part not in clock_tree.REGISTER_PARTS)
         group = results[test][0]["Clock"]["total"]
         print(f"{corner} {test}: clock parts add up to {parts * 1e3:.3f} mW, the clock group is {group * 1e3:.3f} mW")
+        if abs(parts - group) > PARTS_TOLERANCE:
+            raise CheckError(f"{corner} {test}: the clock parts miss {(group - parts) * 1e3:.3f} mW of the clock group")
 
-    print(f"{corner} corner, above the gates by cell name (mW, idle, all tiles together)")
+    print(f"{corner} corner, above the leaf gates by cell name (mW, idle, all tiles together)")
     families = results["idle"][2]
     for (level, part, family), value in sorted(families.items(), key=lambda item: -item[1]):
         print(f"  {level:<6}{part:<10}{family:<34}{milliwatts(value)}")
@@ -284,9 +292,9 @@ def main():
         for name in os.listdir(build):
             if name.endswith((".saif", ".json", ".log", ".txt")):
                 os.remove(os.path.join(build, name))
-        cells, tiles = clock_parts(arguments, build)
+        cells, levels = clock_parts(arguments, build)
         behind, total, copies = gated_share(arguments)
-    except (CheckError, OSError, RecursionError) as error:
+    except (CheckError, clock_tree.ClockError, OSError, RecursionError) as error:
         print(f"FAIL gated_flops: {error}")
         print(f"FAIL idle_power: {error}")
         return 1
@@ -312,7 +320,7 @@ def main():
         summary = {}
         for corner in CORNERS:
             results, estimate = power_corner(arguments, build, corner, windows, spef, cells)
-            totals = print_corner(corner, results, estimate, tiles)
+            totals = print_corner(corner, results, estimate, cells, levels)
             if totals["workload"] <= 0:
                 raise CheckError(f"no full-load power at the {corner} corner")
             shares[corner] = (totals["idle"], totals["workload"], 100.0 * totals["idle"] / totals["workload"])
