@@ -526,6 +526,10 @@ down to 0 otherwise, and the gate stays open while it is nonzero. Both
 registers are reset asynchronously by ``core_rst_n``, the enable to 1 and
 the counter to ``N``, so a reset opens every root gate without a clock.
 
+A term that is high in the cycle before edge ``k`` opens edges ``k + 1`` to
+``k + N + 1``. Once no term is high, the gate therefore passes exactly ``N``
+edges after the last edge that a term opened and stops the next one.
+
 Every term must be seen one cycle before the branch first samples the event
 that it announces. Where the event is a register of another branch, the term
 is taken from that register's D input (for example ``prm_offer``, the D
@@ -556,15 +560,18 @@ either, because nothing that it holds changes while it is stopped.
    * - feeder ``i`` and its SRAM pair
      - ``g_feeder_root[i].u_root``
      - the beat and item valids into lane stage ``i`` and out of it,
-       ``write_go``, ``read_go``, the SRAM enable registers, ``valid_1`` to
-       ``valid_3``, ``col_valid``, ``beat_credit``, ``item_credit``,
-       ``credit != COLUMN_ENTRIES``, ``credit_in``
+       ``write_go``, ``read_go``, the SRAM enable registers (``write_west``,
+       ``write_east``, ``through_west``, ``through_east``, ``read_west``,
+       ``read_east``), ``valid_1`` to ``valid_3``, ``col_valid``,
+       ``beat_credit``, ``item_credit``, ``credit != COLUMN_ENTRIES``,
+       ``credit_in``
      - 4
    * - reference intake after the skid, line items and lane pipeline
      - ``u_feed_root``
-     - ``port_valid`` (the skid input), a pop of the skid, the beat credits
-       at the intake, a line item taken or offered while ``line_ready`` is
-       high, every beat and item valid and credit of the four stages, and
+     - ``port_valid`` (the skid input), ``pop`` of the skid, the beat credits
+       into the intake, ``(line_valid | line_offer) & line_ready``, where
+       ``line_offer`` loads ``line_valid``, every beat and item valid and
+       credit at the inputs and outputs of the four stages, and
        every feeder's ``write_go`` and retire, which return a beat or item
        credit
      - 4
@@ -577,11 +584,12 @@ either, because nothing that it holds changes while it is stopped.
      - 4
    * - interpolator
      - ``u_interp_root``
-     - its sequencer enable, ``result_valid``, ``edge_valid``, any
-       ``prm_offer``, ``spread_clamped``, a change of ``rows_held``,
-       ``prm_valid[i]`` while ``prm_ready[i]`` or tile ``i``'s root enable is
-       high, and ``line_valid`` while ``line_ready`` or the feed root's enable
-       is high
+     - its sequencer enable (``sequence_enable``), ``result_valid``,
+       ``edge_valid``, any ``prm_offer``, ``spread_clamped``,
+       ``rows_held_next != rows_held``, ``prm_valid[i]`` while
+       ``prm_ready[i]`` or the enable register of tile ``i``'s root is high,
+       and ``line_valid`` while ``line_ready`` or the feed root's enable
+       register is high
      - 4
    * - pixel lanes
      - ``u_lanes_root``
@@ -644,14 +652,17 @@ Rules that the enables keep:
   tile never restarts with pixels left to issue and a stale high
   permission, because a low ``tile_ready`` is itself a term.
 - A reset opens every root gate at once and holds it open while
-  ``core_rst_n`` is low and ``N`` cycles after its release, which is 2
-  cycles after ``rst_n`` rises. The tile's own synchronizer releases 2 edges
-  after ``rst_n`` rises, within that window. Reset assertion needs no clock.
+  ``core_rst_n`` is low and for ``N + 1`` edges after the edge that releases
+  it, which comes 2 cycles after ``rst_n`` rises. The tile's own
+  synchronizer releases 2 edges after ``rst_n`` rises, within that window.
+  Reset assertion needs no clock.
 - In shift every root gate is open through its test enable (``scan_en``),
   like the leaf gates, so the enable registers and counters shift with the
   rest of the top's ``clk`` flops and no chain passes a closed gate. With
   ``test_mode`` high ``core_rst_n`` comes from the bypassed synchronizer,
-  that is from ``rst_n`` directly.
+  that is from ``rst_n`` directly. After shift the enable registers and
+  counters hold shifted data, so the gates keep the rules above again from
+  the next reset.
 - Between swaths every root gate closes. Once no transfer has taken place
   at any port (either input stream, any ``pix_valid`` bit, any AXI4-Lite
   valid) for 512 cycles, every root enable is low.
