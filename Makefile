@@ -123,9 +123,9 @@ signoff: tile-signoff top-signoff checks handoff
 
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
-CI_STEPS := ci-lock ci-bench-tile ci-bench-top ci-model check-xprop ci-tile early-tile early-top ci-floorplan-tile ci-floorplan-top check-gating
+CI_STEPS := ci-lock ci-bench-tile ci-bench-top check-root-gates ci-model check-xprop ci-tile early-tile early-top ci-floorplan-tile ci-floorplan-top check-gating
 
-.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating
+.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
 
 # every step runs after a failure too, so that one run reports them all, and the exit status is the verdict
 ci:
@@ -174,6 +174,10 @@ ci-floorplan-top: $(TOP)/4_place.odb $(TOP)/3_tm2_spacing.log
 # own checks
 check-xprop:
 	scripts/xcheck.sh $(BUILD)/xcheck
+
+# the sign-off bench may not reach inside dut, so the root gates are checked around it on the RTL
+check-root-gates:
+	scripts/root_gates.sh $(BUILD)/root_gates
 
 check-gating: $(TILE)/1_synth.v $(TOP)/1_synth.v
 	$(PYTHON) scripts/gated_flops.py --block rsmp_tile=$(TILE)/1_synth.v $(TOP)/1_synth.v
