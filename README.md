@@ -140,7 +140,7 @@ platform views from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, both testbenches with mutants, model tests, the tile through global placement with the flow gate, the early sign-off of both levels and the floorplan check; ends with `N passed, N failed` |
+| `make ci` | the test command: lock, both testbenches with mutants, the root gate check (`make check-root-gates`), model tests, the tile through global placement with the flow gate, the early sign-off of both levels and the floorplan check; ends with `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through placement, one script per stage, each saving a database under `build/` |
 | `make tile-abstract` | the placed tile's LEF and Liberty at each corner, under `build/tile/abstract`, for the top's early stages and CI |
 | `make tile-gds`, `make top-gds` | a level through scan, clock tree, routing, fill and GDS (the top needs the routed tile) |
