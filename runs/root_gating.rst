@@ -1,173 +1,292 @@
 Root clock gates in the RTL
 ===========================
 
-An implementation of the plan in Root clock gating placed an
-``rsmp_clock_root`` at the head of every tile, every feeder, the feed, the
-offsets, the interpolator and the pixel lanes of the top, with the activity
-terms and hang-overs of the plan's table. The tile RTL was unchanged. The
-implementation was made on the RTL as it stood before the tile's hold of a
-line's last pixel and the interpolator's register stages, so it predates
-both. Both levels were run with
-``signoff run --only lock,design,bench,coverage,mutants``. The
-implementation is not in the design, because the top's mutant check failed
-and no synthesis by make, layout or power run was made on it.
+The RTL places an ``rsmp_clock_root`` at the head of every tile, every
+feeder, the feed, the offsets, the interpolator and the pixel lanes of the
+top, with the activity terms and hang-overs of the gate table in the
+specification (section Clock gating). It stands on the current RTL, with the
+tile's hold of a line's last pixel and the interpolator's register stages.
+The tile RTL has no root gate of its own. Both levels were run with
+``signoff run --only lock,design,bench,coverage,mutants``, and the root
+gates were checked with ``make check-root-gates``. No synthesis by make,
+layout or power run was made on this RTL.
 
 Checks
 ------
 
-The top carried immediate assertions for the rules that the enables keep.
-The tile's ``clk`` had to pass every edge that carries a column, a parameter
-transfer, a coefficient write or a read-back, and the feeder's clock every
-edge that carries ``col_credit``. Beats and items had to reach a feeder, and
-credits the lane stages, only on edges of the receiving branch's clock
-(``rsmp_feed``). Every root had to be open for its hang-over after
-``core_rst_n`` rises and to pass every edge while ``scan_en`` is high
-(``rsmp_clock_root``), and every root enable had to be low once no port had
-moved for 512 cycles (``rsmp_top``).
+The top carries immediate assertions for some of the rules that the
+enables keep (a column, parameter transfer, coefficient access or credit on
+an open gate, beats, items and credits only on edges of the receiving
+branch, every root open for its hang-over after ``core_rst_n`` rises and in
+shift, every root enable low after 512 quiet cycles).
 
-Two runs were added. ``test=gating`` on the top plays three short swaths
-with pauses of 2 to 40 cycles in ``ref_valid``, one swath's offsets 2,000
-cycles before its reference lines and another's after its first lines, a
-3,000-cycle stall of ``pix_ready`` in the second line of a four-line swath,
-and shift edges at idle. ``test=stops`` on the tile, an extra bench with the
-case ``tile_offsets`` and seed 6, stops ``clk`` in random gaps wherever the
-tile clock rule allows it and fails if ``clk`` stops in fewer than 1,000
-cycles. Neither run nor any of the assertions is in the repository's benches.
+The root gate check (``tb/rsmp_top_gates_tb.sv``) places the top's
+testbench inside a wrapper that predicts every root gate from the gate
+table alone. Once a cycle, just before the rising edge of ``clk``, it forms
+the OR of each branch's terms from the named signals, keeps its own enable
+register and hang-over counter, and compares the gated clock (the tile's
+``clk`` pin, or the branch clock net for the other roots) at the following
+edge. It fails on an edge missed while the model holds the gate open, which
+is a dropped or repeated transfer when a term announced that edge, and on an
+edge passed after the hang-over has run out. The gate is expected open
+while ``core_rst_n`` is low and while ``scan_en`` is high, and after shift
+the model waits for the next reset. The enable terms that depend on another
+root (the tile and feed enables in the interpolator's terms, the tile
+enables in the lane root's) use the model's own enable registers. A run
+that never compares an edge both ways fails.
 
-Each check was seen to fail once on a temporary edit of the RTL or the bench,
-which was then reverted:
+The check is not part of the sign-off bench, because that bench may not
+reach inside ``dut``. The mutant runs simulate a flattened netlist in which
+the branch names do not exist. A build of the wrapper against the netlist of
+the top's mutant run stopped with:
+
+.. code-block:: none
+
+   %Error: tb/rsmp_top_gates_tb.sv:24:44: Can't find definition of 'lanes_clk' in dotted variable/method: 'bench.dut.lanes_clk'
+
+``make check-root-gates`` therefore builds the wrapper on the RTL and runs
+it with each of the top bench's 12 plusargs. CI runs it after the top's
+bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Edges compared
+     - Stops compared
+   * - ``test=workload``
+     - 580,542
+     - 260,250
+   * - ``test=offsets``
+     - 714,346
+     - 195,134
+   * - ``test=spread``
+     - 586,370
+     - 262,654
+   * - ``test=backpressure``
+     - 231,302
+     - 150,466
+   * - ``test=write_through``
+     - 306,693
+     - 151,203
+   * - ``test=registers``
+     - 313,304
+     - 144,328
+   * - ``test=random +seed=1``
+     - 161,223
+     - 180,345
+   * - ``test=random +seed=2 +ofs_delay=20000``
+     - 162,571
+     - 308,021
+   * - ``test=idle``
+     - 208
+     - 65,360
+   * - ``test=reset_traffic``
+     - 291,945
+     - 379,491
+   * - ``test=reset_crossing``
+     - 24,778
+     - 75,086
+   * - ``test=gating``
+     - 375,103
+     - 443,669
+
+All 12 runs end with ``BENCH PASS`` and the script with ``PASS root_gates``.
+The check and the RTL agree in every compared cycle.
+
+Edits that the check caught
+---------------------------
+
+Each edit was made on a copy of the RTL, built with the wrapper and run
+once. None of them was kept.
 
 .. list-table::
    :header-rows: 1
 
    * - Edit
      - Run
-     - Result
-   * - tile root without the feeder's column terms
+     - First line of the result
+   * - tile hang-over 13
      - ``test=gating``
-     - assertion, tile enable low with a column on the bus
-   * - feeder root without ``credit != COLUMN_ENTRIES`` and ``credit_in``
+     - ``g_tile_root[0].u_root passed edge 13 after the last term's edge, beyond its hang-over of 12``
+   * - branch hang-over 3
      - ``test=gating``
-     - assertion, ``col_credit`` with the feeder's root closed
-   * - tile roots with a hang-over of 1
+     - ``g_feeder_root[0].u_root missed edge 4 of its hang-over of 4``
+   * - ``interp_activity`` stuck at 1
      - ``test=gating``
-     - assertion, tile enable low 2 cycles after the reset release
-   * - root gates with the test enable tied low
+     - ``u_offsets_root passed edge 5 after the last term's edge, beyond its hang-over of 4``
+   * - feeder 0 without the terms of lane stage 0's inputs
      - ``test=gating``
-     - assertion in ``rsmp_clock_root``, no edge in shift
-   * - tile term on a held ``prm_valid`` (G3 as first planned)
+     - ``g_feeder_root[0].u_root missed the edge that a term announced (a dropped or repeated transfer)``
+   * - lane root without the tile roots' enables
      - ``test=gating``
-     - assertion, roots open after 512 quiet cycles
-   * - feeder terms from the stage outputs only (G1 as first planned)
+     - ``u_lanes_root missed the edge that a term announced (a dropped or repeated transfer)``
+   * - root enable register held at 1
+     - ``test=idle``
+     - ``g_feeder_root[0].u_root passed edge 5 after the last term's edge, beyond its hang-over of 4``
+   * - root test enable tied low
      - ``test=gating``
-     - assertion in ``rsmp_feed``, a beat on a closed feeder
-   * - feed root without the feeders' write and retire (G2 as first planned)
+     - ``g_tile_root[0].u_root missed an edge in shift``
+   * - root counter reset to 0
      - ``test=gating``
-     - assertion in ``rsmp_feed``, a credit on a closed feed branch
-   * - tile bench with a hang-over of 1, or without the credit rule
-     - ``test=stops``
-     - wrong pixels against the model
+     - ``g_feeder_root[0].u_root missed edge 1 of its hang-over of 4``
 
-The G2 edit passes ``test=workload``, because there the writes never pause
-for longer than the hang-over while beats are held. Only ``test=gating``
-catches it.
+In the two edits of ``rsmp_clock_root`` the RTL assertions fired as well.
+An edit that drops ``valid_3`` from the tile's feeder terms passed
+``test=gating`` and ``test=workload`` with the same counts, because
+``credit != COLUMN_ENTRIES`` is high whenever ``valid_3``, ``col_valid`` or
+``credit_in`` is. Those three terms add nothing to the OR, so no check at
+the gate can see them.
 
-Results
--------
+Sign-off runs
+-------------
+
+Both runs used ``signoff run -j 2 CONFIG --only
+lock,design,bench,coverage,mutants``, the tile's with ``--out
+build/signoff/tile`` and the top's with ``--out build/signoff/top``. The
+sign-off benches are those of the repository, the top's 12 runs with
+``test=gating`` and the tile's 12 runs and its extra bench ``test=stops``.
 
 .. code-block:: none
 
    rsmp_tile
-   PASS  bench        15 of 15 items passed, 59 s
-   PASS  coverage     5 of 5 items passed, 60 s
-           note: lines: 100.0% by the design's own bench alone, which is what binds at a release
-           note: branches: 100.0% by the design's own bench alone, which is what binds at a release
-   PASS  mutants      2 of 2 items passed, 197 s
-           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 64 s
+   PASS  coverage     5 of 5 items passed, 65 s
+   PASS  mutants      2 of 2 items passed, 250 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PARTIAL rsmp_tile (not signed off): 4 passed; not applicable: lock; not run: ...
 
    rsmp_top
-   PASS  bench        16 of 16 items passed, 109 s
-   PASS  coverage     9 of 9 items passed, 146 s
-   FAIL  mutants      1 of 2 items passed, 779 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  coverage     9 of 9 items passed, 153 s
+   PASS  bench        16 of 16 items passed, 167 s
+   FAIL  mutants      1 of 2 items passed, 1279 s
            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
-   SIGNOFF FAIL rsmp_top (not signed off): 4 passed; failed: mutants
+   SIGNOFF FAIL rsmp_top (not signed off): 3 passed; failed: mutants; not applicable: lock; not run: ...
 
-The tile's bench has its 12 runs and ``test=stops``, and the top's has its
-12 runs with ``test=gating``.
+The top's control draw passed at 17 of 20 (85%, bar 70%) and the tile's
+draws at 26 of 30 and 18 of 20. The workload's line spacing was 512 cycles
+at most and 512 on average.
+
+Surviving mutants
+-----------------
+
+None of the top's survivors changed a port in the 12 runs, and the table
+gives the reason for each. The proof that would replace them as equivalent
+settled none of them on the top. Each root-gate survivor was applied to a
+copy of the RTL as the mutant report describes it, and
+``make check-root-gates`` caught it in ``test=gating``. The counts of loads
+and waits in the table come from a temporary probe in the wrapper, which
+was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Survivor
+     - Change
+     - Why the ports cannot show it
+   * - 1
+     - tile 0's ``load_slope[9]`` stuck at 0
+     - tile 0 loads its column walker left of the first patch centre, where
+       the offset is flat, so its loaded slope is always 0 (no load with a
+       nonzero slope in ``test=workload``, ``test=offsets``, ``test=random``
+       or ``test=gating``)
+   * - 17
+     - bit 1 of ``slots - take`` stuck at 1 in the feeders' line slots
+     - the interpolator offers the item of line ``y + 2`` only after every
+       tile has taken that line's words, which needs the tile to have
+       received column 511 of line ``y``, after the feeders retired it, so
+       ``line_ready`` is never low while ``line_valid`` is high (no such
+       cycle in any of the 12 runs)
+   * - 18
+     - feeder 3's term ``item_valid[3]`` stuck at 0
+     - the hang-over ends one edge sooner after the last item, where
+       ``item_valid[2]`` has already opened the edge that takes the item.
+       The check: ``g_feeder_root[3].u_root missed edge 4 of its hang-over
+       of 4``
+   * - 20
+     - ``word_valid`` inverted in the offset intake's term
+     - the offsets root stays open. The check: ``u_offsets_root passed edge
+       5 after the last term's edge, beyond its hang-over of 4``
+   * - 23
+     - bit 0 of the offsets root's counter stuck at 1 when no term is high
+     - the counter never reaches 0 and the gate stays open. The check:
+       ``u_offsets_root passed edge 5 after the last term's edge, beyond its
+       hang-over of 4``
+   * - 24
+     - ``prm_valid[3]`` stuck at 1 in tile 3's parameter term
+     - tile 3's root stays open while ``prm_ready[3]`` is high. The check:
+       ``g_tile_root[3].u_root passed edge 13 after the last term's edge,
+       beyond its hang-over of 12``
+   * - 28
+     - ``interp_activity`` stuck at 1
+     - the offsets and interpolator roots stay open. The check: as the
+       edit of the same name above
+   * - 92 (control)
+     - ``line_ready`` stuck at 1 in the hold of ``line_valid``
+     - as survivor 17, ``line_valid`` never waits for ``line_ready``
+   * - 99 (control)
+     - ``floor_end`` not reset
+     - ``floor_end`` is read only with ``floor_valid``, which follows the
+       ``edge_valid`` that loads it
+   * - 100 (control)
+     - feeder 1's ``write_go | read_go`` and SRAM enable terms inverted
+     - feeder 1's root stays open. The check: ``g_feeder_root[1].u_root
+       passed edge 5 after the last term's edge, beyond its hang-over of 4``
+
+The tile passes with four survivors of the full draw: bit 2 of the column
+walker's centre count at a reload (2), the column half of a parameter slot's
+release (11), and two in the handling of the last centre (25, 27), which the
+coverage exclusions of both levels give as unreachable from a legal header.
+Its control survivors (98, 101) are in the same last-centre test.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Leaf gates only
-     - Root gates
+     - Record before the rebase
+     - Current RTL
    * - top mutants, all
-     - 26 of 30
+     - 23 of 30
      - 23 of 30
    * - top mutants, control
-     - 19 of 20
      - 17 of 20
+     - 17 of 20
+   * - tile mutants by its own bench, all
+     - 90.0%
+     - 86.7% (26 of 30)
+   * - tile mutants by its own bench, control
+     - 90.0%
+     - 90.0% (18 of 20)
    * - workload line spacing (largest, mean)
      - 513, 512
-     - 513, 512
-   * - flops behind a gate of either level, synthesized netlists
-     - 18,315 of 18,531 (98.8%)
-     - 18,497 of 18,579 (99.6%)
+     - 512, 512
+   * - root gate edges compared with the gate table
+     - none
+     - 3,748,385 edges and 2,616,007 stops in 12 runs
 
-The line spacing of 513 in both columns belongs to the older RTL, before the
-tile's hold of a line's last pixel.
-
-Surviving mutants
+Failed or not run
 -----------------
 
-The top's survivors, from the mutants report:
+The top's mutant check fails at 23 of 30, against 26. Five of the seven
+survivors are root-gate terms that only keep a gate open or close it an
+edge sooner, and two are logic that no legal input reaches. Reaching the
+bar needs the proof to settle them or a sign-off bench that can see the
+gated clocks, and no change to the testbench or its cases was made for
+them.
 
-.. code-block:: none
+The root gate check runs on the RTL only, in ``make check-root-gates``. It
+is not in the sign-off bench, so gate-level simulation and the mutant runs
+do not see it.
 
-   survivor 1 (all): rtl/tile/rsmp_tile_segment.sv:52: u_tile0.u_column.u_segment.load_slope[9] stuck at 0
-   survivor 17 (all): rtl/top/rsmp_feeder_lines.sv:37: bit 1 of 'slots[lane] - 2'(take)' stuck at 1
-   survivor 18 (all): rtl/top/rsmp_feed.sv:315: u_feed.u_feeder3.item_valid stuck at 0 ... in the logic of u_feed.feeder_activity
-   survivor 20 (all): rtl/top/rsmp_ofs_intake.sv:124: u_offsets.u_intake.word_valid inverted in 'accept | word_valid'
-   survivor 23 (all): rtl/common/rsmp_clock_root.sv:27: bit 0 ... stuck at 1 in 'count <= COUNT_WIDTH'(HANG_OVER);', in the logic of u_offsets_root.count
-   survivor 24 (all): rtl/top/rsmp_top.sv:125: u_offsets.u_interp.prm_valid[3] stuck at 1 in 'prm_offer[tile] | prm_valid[tile]'
-   survivor 28 (all): rtl/top/rsmp_offsets.sv:118: u_offsets.interp_activity stuck at 1
-   survivor 92 (control): rtl/top/rsmp_interp.sv:514: u_feed.u_lines.line_ready stuck at 1 in '~line_ready'
-   survivor 99 (control): rtl/top/rsmp_feeder.sv:433: ... inverted in 'assign activity = write_go | read_go | ...'
-   survivor 105 (control): rtl/top/rsmp_feeder.sv:247: 'assign control_active = read_go | write_go | item_valid' stuck at 1
-
-Three survivors were there before the change (the slope bit of tile 0, the
-feeders' item slots and the interpolator's ``line_ready`` hold). The others
-are in the new gating logic. Four only keep a root gate open longer (the
-offset intake's ``word_valid`` inverted, the offsets hang-over reloaded with
-5 instead of 4, tile 3's held parameter word and the interpolator's terms
-stuck at 1), and one removes a stage output whose D input is already a term.
-The control draw adds the activity of feeder 1 and the leaf enable of
-feeder 0. None of them changes what a port shows, but the equivalence proof
-does not settle them on the top within its time, so they stay survivors and
-the check fails. The top catches 23 of 30 against 26 before the change, and
-the bar is 85%.
-
-Not run
--------
-
-The gated-flop figures come from ``scripts/gated_flops.py``, changed so that
-every flop of a tile whose ``clk`` pin is driven by a gate counts as gated.
-The tile's netlist was synthesized from its own RTL. The top's came from a
-direct Yosys run of ``flow/top/synth.tcl`` on the tile views of an existing
-build, because ``make top-synth`` also rebuilt the tile's layout for its
-views and was stopped. So the synthesis count was not made by make, and
-``make check-gating`` was not run.
-
-No layout was built with the root gates. No sign-off check beyond lock,
+No layout was built with the root gates, no sign-off check beyond lock,
 design, bench, coverage and mutants was run, and ``make check-idle-power``
-was never run on netlists with the root gates, so the idle figure of 5.3%
-stays an estimate and the design's measured idle power is still 26.2% at the
-slow corner (run T6). The findings G4, G5 and G6 are rules for the timing
-constraints, the scan step and the clock tree step, which were not changed,
-so no run covers them.
-
-``test=stops`` on the case ``tile_stalls`` with seed 6 ends with 2 of 32
-credits outstanding also when the clock never stops, because its final check
-comes before a feed pause has ended. The extra bench therefore uses
-``tile_offsets``.
+was not run on netlists with the root gates. The idle figure of 5.3% stays
+an estimate. The findings G4, G5 and G6 of the clock gating review are
+rules for the timing constraints, the scan step and the clock tree step,
+which were not changed, so no run covers them.
