@@ -197,7 +197,8 @@ the clock structure.
        before and after their reference lines) and every other run, with an
        assertion in ``rsmp_feed`` that a beat or item reaches a feeder only on
        an edge of its gated clock. Terms from the stage outputs alone fail it
-       in ``test=gating``.
+       in ``test=gating``. ``make check-root-gates`` compares every edge of
+       each root with the gate table in all the top's runs.
    * - G2
      - From the third line of a swath ``ref_ready`` can stay low for up to
        128 cycles while a feeder's write FIFO is nearly full. The skid and
