@@ -120,6 +120,24 @@ foreach inst $roots {
 }
 puts "root gate cluster: [llength $roots] gates fixed at ([ord::dbu_to_microns $cluster_x], [ord::dbu_to_microns $cluster_y]) um"
 
+# The clock tree step adds about a hundred buffers and delay stages beside the gates, and with the band full round
+# them the legalizer put the trunk's register buffer 800 um away in the channel between tiles 0 and 1. A soft
+# blockage keeps global placement out of 120 x 60 um round the gates, which the legalizer may still fill.
+set room [odb::dbBlockage_create $block [expr {$cluster_x - round(60 * $dbu)}] [$west_tile yMax] \
+  [expr {$cluster_x + round(60 * $dbu)}] [expr {[$west_tile yMax] + round(60 * $dbu)}]]
+$room setSoft
+
+# The tree step's buffers that found no room in the band went into the upper ends of the 30 um channels between
+# the tiles, and their nets, with no horizontal Metal4 and Metal5 tracks there, took detours of up to 5 mm at
+# global route (1.9 ns of clock delay on one net). The channels' upper 300 um hold no cells, and the clock
+# channel's upper 100 um none either, because the trunk runs up it.
+for {set index 0} {$index < 3} {incr index} {
+  set west [[$block findInst u_tile$index] getBBox]
+  set east [[$block findInst u_tile[expr {$index + 1}]] getBBox]
+  set depth [expr {round(($index == 1 ? 100 : 300) * $dbu)}]
+  odb::dbBlockage_create $block [$west xMax] [expr {[$west yMax] - $depth}] [$east xMin] [$west yMax]
+}
+
 # Global placement stops at 30% overflow and leaves the rest to the legalizer, because the Nesterov
 # loop diverges between 27% and 18% on this floorplan, with or without timing weights.
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -overflow 0.3
