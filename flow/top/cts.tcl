@@ -236,7 +236,7 @@ foreach pass {1 2} {
     if {$branch eq "trunk"} {
       # the tree builder moves the trunk's register buffer to the middle of its sinks, so the stages stay at
       # the cluster on the net toward it
-      foreach iterm [[[$block findInst clock_trunk_end] findITerm X] getNet] getITerms] {
+      foreach iterm [[[[$block findInst clock_trunk_end] findITerm X] getNet] getITerms] {
         if {[$iterm isInputSignal] && ![string match clock_roots_* [[$iterm getInst] getName]]} {
           set head $iterm
         }
