@@ -53,6 +53,11 @@ module rsmp_top_xcheck_tb;
 
   assign control = {ref_ready, ofs_ready, cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid, pix_valid, 2'b00};
 
+  // root gate enables, which decide whether a branch's clock runs at all
+  logic [11:0] root_enables;
+  assign root_enables = {dut.tile_enable, dut.feeder_enable, dut.feed_enable, dut.offsets_enable,
+                         dut.interp_enable, dut.lanes_enable};
+
   int unknown = 0;
 
   initial begin
@@ -61,16 +66,17 @@ module rsmp_top_xcheck_tb;
     cfg_rst_n = 1'b1;
     repeat (CHECK_CYCLES) begin
       @(negedge clk);
-      if ($isunknown(control) || $isunknown(scan_out)) begin
+      if ($isunknown(control) || $isunknown(scan_out) || $isunknown(root_enables)) begin
         if (unknown < 10)
-          $display("unknown control output at %0t: ready/valid %b, scan_out %b", $realtime, control, scan_out);
+          $display("unknown control output at %0t: ready/valid %b, scan_out %b, root enables %b", $realtime,
+                   control, scan_out, root_enables);
         unknown++;
       end
     end
     if (unknown == 0)
-      $display("PASS xcheck: no control output unknown in %0d cycles after reset", CHECK_CYCLES);
+      $display("PASS xcheck: no control output or root enable unknown in %0d cycles after reset", CHECK_CYCLES);
     else
-      $display("FAIL xcheck: %0d cycles with an unknown control output after reset", unknown);
+      $display("FAIL xcheck: %0d cycles with an unknown control output or root enable after reset", unknown);
     $finish;
   end
 
