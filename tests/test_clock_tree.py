@@ -45,8 +45,20 @@ module small (clk, enable, d, q);
     .clk(tile_clock)
   );
   sg13g2_buf_16 u_tile0_clock_buffer (
-    .A(trunk),
+    .A(tile_root_clock),
     .X(tile_clock)
+  );
+  sg13g2_slgcp_1 \\g_tile_root[0].u_root.u_gate.u_cell  (
+    .CLK(trunk),
+    .GATE(tile_enable),
+    .GCLK(tile_root_clock),
+    .SCE(1'b0)
+  );
+  sg13g2_dfrbpq_1 \\g_tile_root[0].u_root.enable$_DFF_PN1_  (
+    .CLK(trunk),
+    .D(d),
+    .Q(tile_enable),
+    .RESET_B(1'b1)
   );
 endmodule
 """
@@ -55,14 +67,16 @@ endmodule
 def test_parts_of_the_clock_network(tmp_path):
     netlist = tmp_path / "small.v"
     netlist.write_text(NETLIST)
-    parts, ends, tiles = clock_tree.classify(str(netlist), ["clk"])
+    parts, tiles, branches = clock_tree.classify(str(netlist), ["clk"])
     assert parts == {
         "clkbuf_0_clk": "trunk",
-        "u_gate": "clock gates",
-        "clkbuf_0_gated": "below gates",
+        "u_gate": "leaf gates",
+        "clkbuf_0_gated": "below leaf gates",
         "u_macro_clock_buffer": "SRAM leads",
         "delaybuf_0_clk": "no load",
         "u_tile0_clock_buffer": "tile leads",
+        "g_tile_root[0].u_root.u_gate.u_cell": "root gates",
+        "g_tile_root[0].u_root.enable$_DFF_PN1_": "root enables",
     }
     assert tiles == ["u_tile0"]
-    assert ends[("below", "flop", "")] == 1
+    assert branches == ["branch tile 0"]
