@@ -123,8 +123,12 @@ global_connect
 detailed_route -output_drc $build/5_3_route_drc.rpt -output_maze $build/5_3_maze.log -drc_report_iter_step 5 -verbose 1
 
 # antennas that only the final wires show
+# Antenna repair reroutes its nets globally, and without -allow_congestion the guides of a congested region are
+# refused by the detailed router (DRT-0352 in the second round of a clean build).
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  global_route -start_incremental -allow_congestion
   repair_antennas sg13g2_antennanp -iterations 1
+  global_route -end_incremental -allow_congestion
   global_connect
   detailed_route -output_drc $build/5_3_route_drc.rpt -verbose 1
 }
