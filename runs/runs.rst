@@ -298,6 +298,16 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 20,728 cells
      - Port-register branches of the top's clock tree
+   * - T11
+     - 58f08a6
+     - top, root gates, tree below them, tile of S5
+     - detailed route (ECO rounds running)
+     - -0.327 / -0.83 at the tree stage; -0.762 / -3.68 routed and extracted
+     - +0.051 tree stage; -0.399 slow, -0.197 fast routed
+     - 0
+     - 0 after the route stage
+     - 21,246 cells after the route stage
+     - Top clock tree (section Tree below the root gates)
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

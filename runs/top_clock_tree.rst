@@ -188,3 +188,92 @@ tried.
 
 Not checked: the typical corner was judged only by sign-off, and the tree
 stage's own figures rest on placement parasitics.
+
+Tree below the root gates
+-------------------------
+
+With the root gates of the document Root clock gating in the RTL, the tree
+is built in a new order. ``flow/top/place_global.tcl`` fixes the twelve
+gates in two rows where the clock channel between tiles 1 and 2 meets the
+band, before global placement. ``flow/top/cts.tcl`` lays a trunk of
+``sg13g2_buf_16`` from the ``clk`` pin up that channel to the gates, and the
+tree builder then builds trees only below it (``-clk_nets``): one for the
+trunk's own sinks, one below each root gate and one below every leaf gate.
+The trees are balanced against each other by ``sg13g2_buf_4`` stages just
+below each root gate, the tiles are fed by lines of repeaters from their
+own root gates, and every head of a port register is hung within its own
+branch. Run T11 is this flow on the signed-off tile of S5.
+
+The first four tree runs of this order each showed one fault, which the
+next fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree run
+     - Seen
+     - Cause and fix
+   * - stock builder over the whole ``clk`` net
+     - mean register arrival 5.05 ns, tiles 0 and 3 clocked 3.4 ns after
+       their target
+     - the builder delayed the root gates to the trunk's latency; the trunk
+       is now laid by hand and only the nets below it get trees
+   * - own trunk, first balance
+     - hold -2.21 ns at global route
+     - the tree builder moved the trunk's register buffer 800 um into the
+       channel between tiles 0 and 1, and its balance stages went with it;
+       they now stay at the cluster
+   * - balance stages at the cluster
+     - overflow 45 at global route, clock nets detoured by up to 5 mm,
+       hold -1.78 ns
+     - tree buffers that found no room in the band were legalized into the
+       upper ends of the 30 um channels, where Metal4 and Metal5 have no
+       horizontal tracks; those ends now hold no cells, and a soft blockage
+       beside the gates leaves room for the tree's buffers
+   * - T11
+     - overflow 0, hold -0.55 ns at global route (T10: -0.24 ns)
+     - kept
+
+Tree stage of T11 (``build/top/5_2_cts.log``):
+
+.. code-block:: none
+
+   cts: balance pass 2, trunk at 3.969 ns, 0 stages to 4.004 ns
+   cts: 186 port registers on the core clock
+   cts: port register branches within 0.169 ns of the first mean of 3.796 ns, the mean now 3.784 ns
+   cts: u_tile0 clocked at 2.669 ns, its registers at 4.346 ns with the 1.677 ns insertion delay
+   cts: u_tile1 clocked at 2.223 ns, its registers at 3.901 ns with the 1.677 ns insertion delay
+   cts: mean register arrival at slow, clk 3.912 ns, cfg_clk 3.982 ns
+   5_2_cts: slow setup slack -0.327 tns -0.830, hold slack 0.051 tns 0.000 ns
+   5_2_cts: fast setup slack 2.198 tns 0.000, hold slack 0.010 tns 0.000 ns
+   5_3_global_route_repaired: slow setup slack -1.588 tns -6.125, hold slack -0.755 tns -5.417 ns
+
+Tiles 0 and 3 lie 1.2 mm from the gates, and their lines of repeaters reach
+their pins 0.56 ns after the target even with no delay stage, so their
+registers are clocked about 0.44 ns after the mean. The balance takes the
+latest branch as its target and not the latest tile, which would have put
+every branch 0.44 ns later.
+
+Setup at global route misses on the feed root's terms: the OR of every
+beat and item valid and credit of the four lane stages, which lie 2.4 mm
+apart, reaches ``feed_enable`` and its counter through nets of up to
+0.3 pF driven by single cells (``sg13g2_or4_2``, ``sg13g2_nor4_1``). The
+repair at the tree stage, which now works to 0.8 ns of slew, had left them
+at -0.33 ns on the placement estimate.
+
+The idle power of the clock network, estimated on the tree stage's netlist
+without parasitics (``scripts/idle_power.py`` on ``5_2_cts.odb`` written as
+Verilog), is 1.17 mW of the 1.61 mW of idle standard-cell power at the slow
+corner, against 19.38 mW of clock network at idle in T10 with parasitics:
+
+.. code-block:: none
+
+     top       root gates             12     0.016     0.056
+     top       root enables           12     0.049     0.049
+     top       trunk                 131     1.084     1.084
+     top       branch lanes           57     0.000     0.609
+     top       SRAM leads             44     0.000     0.435
+     top       tile leads             14     0.000     0.228
+     top       leaf gates            217     0.022     0.554
+     u_tile0   trunk                 180     0.001     2.114
+   PASS idle_power slow: idle 1.611 mW is 2.5% of full load 63.533 mW (limit 15% at the slow corner)

@@ -8,17 +8,22 @@ grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical hardened
 tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
 The design is **not signed off**. The RTL of both levels is complete at full
-size and passes its testbenches with full coverage. The tile is rebuilt from
-its last RTL change and gives **SIGNOFF PASS** in a whole sign-off run (S5:
-setup +0.184 ns at the slow corner, hold +0.033 ns at the fast one). The top
-is built by `make` to a routed, DRC-clean GDS (run T10), and its whole
-sign-off run (S10) gives **SIGNOFF OPEN**: 29 checks pass, setup and hold
-among them, and the one open item is the port-register skew at the slow
-corner (0.757 ns against 0.5 ns on 15 of 185 registers, listed in
-`signoff/pending`). Idle power stays at 26% of full load
-against 15%, because the clock trees above the gates run between swaths;
-root clock gates that stop them are planned and reviewed but not in the
-design (see Status).
+size and passes its testbenches with full coverage. It now holds root clock
+gates: twelve gates at the head of the top's clock branches (each tile,
+each feeder with its SRAMs, the feed, the offsets, the interpolator and the
+pixel lanes), which stop those branches between swaths. The top's clock
+tree flow was rebuilt around them: a trunk from the `clk` pin to the gates,
+trees built only below them, balanced by delay stages under each gate, and
+every port register hung within its own branch. The layout with the root
+gates (run T11) is routed and in its ECO rounds; its tree stage puts the
+port registers within 0.169 ns of the mean and estimates the clock
+network's idle power at 1.17 mW, against 19.38 mW in T10. The sign-off
+figures in the table below are still those of T10, which has no root gates:
+the tile gives **SIGNOFF PASS** (S5) and the top **SIGNOFF OPEN** (S10, the
+port-register skew at the slow corner). The top's mutant check stands in
+`signoff/pending` as a tool item, because five of its thirty drawn mutants
+only move the edges of a root gate, which no port shows; `make
+check-root-gates` catches each of them (see Status).
 
 ![routed top](doc/images/rsmp_top_final.png)
 
@@ -58,46 +63,60 @@ same layout; S10 read the pending list without the rows that S9 found met).
 ## Status
 
 Both levels' RTL is complete at full size, `HTAPS` is 4, and both benches
-pass with full coverage and enough caught mutants under `signoff run --only
-lock,design,bench,coverage,mutants`, which CI runs.
+pass with full coverage under `signoff run --only
+lock,design,bench,coverage,mutants`, which CI runs. The tile's mutants pass
+(26 of 30); the top's stand at 23 of 30 against 26 and are listed as a tool
+item (below).
 
 Closed in this pass:
 
-- the tile's last-pixel hold: line ends now follow the input, 512 cycles
-  apart in the workload (`runs/line_cycles.rst`). The tile was rebuilt and
-  signed off (S5, SIGNOFF PASS);
-- the interpolator's arithmetic has four register stages, which took its
-  sums from 8.10 to 6.05 ns at placement (`runs/interp_pipeline.rst`);
-- the top's clock tree: the port registers' branches are hung at the mean
-  arrival after the tree is built, and a clock round after the timing rounds
-  corrects the rest on extraction (`runs/top_clock_tree.rst`). Hold is met at
-  every corner and mode since T7, and setup since T8;
-- tie cells: one tie serves up to eight neighbouring SRAM pins, 1,681 fewer
-  cells (`runs/cell_classes.rst`);
-- the project's own flat timing across both levels agrees with sign-off
-  within 3 ps and passes on T10 in func and shift (`runs/own_checks.rst`);
-- the hand-off views are built by `make handoff` (see Hand-off views), and
-  the integration manual is `doc/integration.rst`.
+- root clock gates are in the RTL (`rtl/common/rsmp_clock_root.sv`, twelve
+  instances in `rtl/top/rsmp_top.sv`), with the gate table, exact edges and
+  hang-overs in the specification (Clock gating). `make check-root-gates`
+  (in CI) runs the top's bench with every root gate's gated clock compared,
+  edge by edge, against the table: 3.7 million edges and 2.6 million stops in
+  the 12 runs, and eight bad edits each caught (`runs/root_gating.rst`);
+- the four-state check also requires every root enable to be known after
+  reset, and fails when the enable register's reset value is removed;
+- the idle-power check reports the clock network by part (root gates and
+  enables, trunk, each branch, SRAM and tile leads, leaf gates, each tile's
+  tree) and fails on a clock cell that fits no part
+  (`runs/idle_power_parts.rst`); with the root gates the flops behind a gate
+  of either level are 99.6% (synthesized netlists);
+- the top's clock tree below the root gates (`flow/top/cts.tcl`,
+  `flow/top/place_global.tcl`): the tree stage of T11 has the 186 port
+  registers within 0.169 ns of the mean, no overflow at global route and
+  hold -0.55 ns there against -0.24 ns in T10 (`runs/top_clock_tree.rst`,
+  section Tree below the root gates). The clock round after the ECO moves a
+  head only within its branch and only where all its port registers stay
+  within 0.4 ns (the T10 attempt took the nearest net however far it
+  missed);
+- a clean `make signoff` (on commit a48a411, build folder empty) stopped at
+  the top's synthesis stamp, which read the tile's Liberty before it was
+  built, and later at DRT-0352 in the route stage's second antenna round.
+  Both are fixed; that run also showed that the tile of S5 is not what make
+  rebuilds (setup +0.157 ns against +0.184 ns, one mirrored cell different
+  after the tree stage, whose S5 log shows it ran without the four-thread
+  setting).
 
 Open:
 
-- the port-register skew at the slow corner: 0.757 ns against 0.5 ns on 15
-  of 185 registers in S9, the pixel lanes' `tile_ready` and state registers
-  of lanes 2 and 3 clocked early. Three attempts are recorded in
-  `runs/top_clock_tree.rst`. The clock round moved the gate of lane 3's
-  `tile_ready` from +0.825 ns to -0.758 ns, because it takes the nearest
-  ungated net within 300 um however far that net misses its target;
-- idle power: 26.6% of full load at the slow corner on T10 (20.37 of
-  76.66 mW) against 15%. The trees above the clock gates run between
-  swaths. Root clock gates that stop them are planned and reviewed in
-  `doc/clock_gating.rst` (estimate 5.3%), but they are not in the design: an
-  implementation passed both benches and coverage and then missed the top's
-  mutant bar (23 of 30 against 26), and it was never laid out
-  (`runs/root_gating.rst`);
-- `signoff/pending` also lists the locked planned cell counts, which are
-  twice the requirements' estimates;
-- release 1.0 is not made. It waits for the misses above and for one `make
-  signoff` from a clean checkout, which has not been run.
+- the layout with the root gates (T11) is not finished: at detailed route
+  setup misses by 0.762 ns on the feed root's terms (an OR across the four
+  lane stages, 2.4 mm apart), and tiles 0 and 3 are clocked 0.44 ns after
+  the mean at the tree stage. No sign-off has been run on it, so the
+  port-register skew and idle power have no extracted figure yet;
+- the top's mutant check: `signoff/pending` holds it with a reason that
+  starts with `tool:`. The mutant runs simulate Yosys's flat netlist of the
+  RTL without assertions and judge only the ports, and five survivors only
+  move a root gate's edges; `make check-root-gates` stands in and catches
+  all five. Assertions bound into the RTL were tried and do not reach those
+  runs (`runs/root_gating.rst`);
+- idle power on a layout: 26.6% of full load at the slow corner on T10
+  (20.37 of 76.66 mW), without root gates; the tree stage of T11 estimates
+  2.5% without parasitics;
+- release 1.0 is not made; a release run from a clean checkout of this
+  design was started and has not finished.
 
 Weaknesses found and not yet resolved:
 
@@ -106,9 +125,12 @@ Weaknesses found and not yet resolved:
   line spacings then exceed 512 cycles. The eight-line store cannot hide it.
 - The top bench cannot see whether a read takes the write-through, so only
   the coverage data show that `test=write_through` takes it.
-- The tree stage judges port registers through buffers alone, and the clock
-  round after the ECO corrects the rest on extraction. Moving every gate of
-  the top to the mean at the tree stage did not converge in three attempts.
+- The balance of the top's branches takes the latest branch as its target,
+  not the latest tile feed, so tiles 0 and 3, 1.2 mm from the root gates,
+  are clocked about 0.44 ns after the mean at the tree stage of T11.
+- The feed root's terms form one OR across the four lane stages, 2.4 mm
+  apart, and reach its enable register in a single cycle; at detailed route
+  of T11 that path misses setup by 0.762 ns before the ECO rounds.
 - The synthesis script's mapping ignores the delay target that Yosys passes
   to ABC (`map -B 0.9` without `-D`), so depth is not traded for area even
   where a path is long. It is unchanged, because the tile and the top both
@@ -128,7 +150,10 @@ each line's last pixel until the line's column 511 has been taken (the
 workload's largest line spacing was 513 cycles against 512, commit 9aa97bc,
 record `runs/line_cycles.rst`), and the interpolator's arithmetic has four
 register stages (sign-off S4 missed setup by 0.368 ns on it, record
-`runs/interp_pipeline.rst`). Both levels were rebuilt from them.
+`runs/interp_pipeline.rst`). Both levels were rebuilt from them. A third
+change adds the root clock gates at the top, from the idle-power report of
+T10 (26.6% against 15%); the tile's RTL is unchanged by it, and only the top
+is rebuilt (`runs/root_gating.rst`).
 
 ## Using it
 
