@@ -2,19 +2,15 @@ Root clock gating
 =================
 
 Root clock gating stops whole branches of the ``clk`` tree between swaths.
-The design as built stops only the flops behind its leaf gates, while the
-trees above those gates keep running. Root gating is a planned change to the
-clocking of the compass-rsmp specification (sections Clocks, resets and
-modes, and Clock trees and scan chains). It is not yet in the RTL or the
-layout.
-
-Until it is, the design keeps the leaf gates only, and its idle power is
-26.2% of full load at the slow corner in run T6 (20.19 of 77.05 mW) against
-the limit of 15%. The plan below contains the fixes of its review (Design
-review, section Clock gating review). An implementation of the plan passed
-the testbenches and coverage of both levels but not the top's mutant check,
-and it was never synthesized by make or laid out (run record Root clock gates
-in the RTL).
+With leaf gates alone, only the flops behind them stop, while the trees above
+those gates keep running. This document is the plan of root gating as it was
+reviewed (Design review, section Clock gating review). The change is now in
+the RTL, and the specification (sections Clock gating and Clock trees and
+scan chains) is its reference. The layout with the root gates (run T11) was
+routed but not finished, so the idle figures below remain the plan's
+estimate. The tree stage of T11 estimated idle power at 2.5% of full load at
+the slow corner, without parasitics (run record Top clock tree, section Tree
+below the root gates).
 
 Gates
 -----

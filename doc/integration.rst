@@ -655,10 +655,13 @@ Not signed off
 --------------
 
 The tile gives SIGNOFF PASS in run S5, on the layout rebuilt with the hold of
-a line's last pixel. The top's layout of run T10 meets setup (+0.060 ns at the
-slow corner) and hold (+0.008 ns at the fast corner) in its sign-off run S9,
-and its DRC, LVS, IR drop and equivalence pass. The misses below are listed in
-``signoff/pending``.
+a line's last pixel, and its rebuild from a clean checkout gives it again
+(setup +0.157 ns, hold +0.032 ns). The top's last signed-off layout, run T10,
+has no root clock gates: it meets setup (+0.060 ns at the slow corner) and
+hold (+0.008 ns at the fast corner) in its sign-off run S9, and its DRC, LVS,
+IR drop and equivalence pass. The design now holds root clock gates, whose
+layout (run T11) was routed but not finished, so the top has no sign-off on
+the current RTL. The items below are open.
 
 .. list-table::
    :header-rows: 1
@@ -667,17 +670,20 @@ and its DRC, LVS, IR drop and equivalence pass. The misses below are listed in
      - Figure
      - Run
    * - port-register spread of ``clk``, slow corner
-     - 0.757 ns against 0.5 ns on 15 of 185 registers, the pixel lanes'
-       ``tile_ready`` and state registers clocked early; within the allowance
-       at the typical and fast corners
-     - T10, S9
+     - 0.757 ns against 0.5 ns on 15 of 185 registers in T10; 0.169 ns on
+       the 186 port registers of the current RTL at the tree stage of T11,
+       with no extracted figure
+     - T10, S9; T11
    * - idle power
-     - 26.6% of full load (20.37 of 76.66 mW) at the slow corner against 15%
-     - T10, own check
-   * - planned cell counts
-     - the locked 34,000 a tile and 20,000 at the top are twice the
-       estimates of the requirements (17,000 and 10,000)
-     - sign-off limits
+     - 26.6% of full load (20.37 of 76.66 mW) at the slow corner in T10,
+       against 15%; 2.5% estimated at the tree stage of T11, without
+       parasitics
+     - T10 and T11, own check
+   * - top mutants
+     - 23 of 30 caught against 26; five survivors only move a root gate's
+       edges, which no port shows, and the project's root gate check
+       catches them (a tool item in ``signoff/pending``)
+     - RTL, sign-off mutant check
 
 Density was not checked by sign-off, and the IR figures stop at the TopMetal2
 shapes. The pin plan is the same in run T10 as in run T6. The clock arrivals

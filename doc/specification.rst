@@ -918,8 +918,11 @@ The idle share of standard-cell power is 26.6% at the slow corner and 27.0%
 at the typical one, against the limit of 15%, and 98.8% of the 18,740 flops
 sit behind clock gates. The SRAM figures come from the kit's slow and typical
 views of the macros. Glitch power is not included, because the simulation
-has no delays. Root clock gating, which would stop the trees above the gates
-between swaths, is planned in the document "Root clock gating".
+has no delays. These figures come from run T10, which has no root clock
+gates. The root gates of the section Clock gating stop the trees above the
+leaf gates between swaths; at the tree stage of run T11, without
+parasitics, the idle share was 2.5% at the slow corner and the clock
+network drew 1.17 mW at idle.
 
 The check also reports the clock network by part. Each part is traced from
 the netlists, starting at the ``clk`` and ``cfg_clk`` ports and passing

@@ -301,7 +301,7 @@ the clock tree. Area is standard-cell area after the stage.
    * - T11
      - 58f08a6
      - top, root gates, tree below them, tile of S5
-     - detailed route (ECO rounds running)
+     - routed; first ECO round stopped at 48 routing violations
      - -0.327 / -0.83 at the tree stage; -0.762 / -3.68 routed and extracted
      - +0.051 tree stage; -0.399 slow, -0.197 fast routed
      - 0

@@ -277,3 +277,26 @@ corner, against 19.38 mW of clock network at idle in T10 with parasitics:
      top       leaf gates            217     0.022     0.554
      u_tile0   trunk                 180     0.001     2.114
    PASS idle_power slow: idle 1.611 mW is 2.5% of full load 63.533 mW (limit 15% at the slow corner)
+
+Routing and the first ECO round of T11 (``build/top/5_3_route.log``,
+``build/top/5_4_eco_1.log``):
+
+.. code-block:: none
+
+   5_3_route: slow setup slack -0.762 tns -3.679, hold slack -0.399 tns -8.676 ns
+   5_3_route: fast setup slack 2.222 tns 0.000, hold slack -0.197 tns -4.738 ns
+   5_3_route: instances 21246
+   final |       0 |      10 |        6 |      0 |     9 |    +0.0% |    0.038 |     -490.7 |        0.0 |      0 | u_offsets.u_interp.edge_slope\[18\]$_DFF_PN0_/D
+   [INFO RSZ-0032] Inserted 24 hold buffers.
+   [INFO DRT-0199]   Number of violations = 48.
+   [INFO DRT-0195] Start 13th stubborn tiles iteration.
+
+The routed database had no violation and no overflow. The first ECO round's
+setup repair met its estimate (+0.038 ns) with 6 buffers and 10 resized
+cells, and its hold repair added 24 buffers, but its detailed routing of the
+1,580 nets that it touched stalled at 48 violations: each of its guide-tile
+iterations ran single-threaded for about 11 minutes. The round was stopped
+after about an hour, in its 13th iteration, so the layout has no final
+database, no extraction after the ECO and no sign-off. Where the 48
+violations lie was not reported, because the router writes its report only
+at the end.

@@ -9,15 +9,15 @@ tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
 The design is **not signed off**. The RTL of both levels is complete at full
 size and passes its testbenches with full coverage. It now holds root clock
-gates: twelve gates at the head of the top's clock branches (each tile,
-each feeder with its SRAMs, the feed, the offsets, the interpolator and the
-pixel lanes), which stop those branches between swaths. The top's clock
-tree flow was rebuilt around them: a trunk from the `clk` pin to the gates,
-trees built only below them, balanced by delay stages under each gate, and
-every port register hung within its own branch. The layout with the root
-gates (run T11) is routed and in its ECO rounds; its tree stage puts the
-port registers within 0.169 ns of the mean and estimates the clock
-network's idle power at 1.17 mW, against 19.38 mW in T10. The sign-off
+gates: twelve gates at the head of the top's clock branches (each tile, each
+feeder with its SRAMs, the feed, the offsets, the interpolator and the pixel
+lanes), which stop those branches between swaths. The top's clock tree flow
+was rebuilt around them: a trunk from the `clk` pin to the gates, trees
+built only below them, balanced by delay stages under each gate, and every
+port register hung within its own branch. The layout with the root gates
+(run T11) was routed, but its first ECO round did not converge; its tree
+stage puts the port registers within 0.169 ns of the mean and estimates the
+clock network's idle power at 1.17 mW, against 19.38 mW in T10. The sign-off
 figures in the table below are still those of T10, which has no root gates:
 the tile gives **SIGNOFF PASS** (S5) and the top **SIGNOFF OPEN** (S10, the
 port-register skew at the slow corner). The top's mutant check stands in
@@ -101,11 +101,13 @@ Closed in this pass:
 
 Open:
 
-- the layout with the root gates (T11) is not finished: at detailed route
-  setup misses by 0.762 ns on the feed root's terms (an OR across the four
-  lane stages, 2.4 mm apart), and tiles 0 and 3 are clocked 0.44 ns after
-  the mean at the tree stage. No sign-off has been run on it, so the
-  port-register skew and idle power have no extracted figure yet;
+- the layout with the root gates (T11) is not finished. It routed with no
+  violation and no overflow, with setup -0.762 ns on the feed root's terms
+  (an OR across the four lane stages, 2.4 mm apart), and the first ECO round
+  met setup on its estimate, but that round's detailed routing stalled at 48
+  violations in single-threaded iterations and was stopped after about an
+  hour. No sign-off has been run on it, so the port-register skew and idle
+  power have no extracted figure on the current RTL;
 - the top's mutant check: `signoff/pending` holds it with a reason that
   starts with `tool:`. The mutant runs simulate Yosys's flat netlist of the
   RTL without assertions and judge only the ports, and five survivors only
@@ -115,8 +117,11 @@ Open:
 - idle power on a layout: 26.6% of full load at the slow corner on T10
   (20.37 of 76.66 mW), without root gates; the tree stage of T11 estimates
   2.5% without parasitics;
-- release 1.0 is not made; a release run from a clean checkout of this
-  design was started and has not finished.
+- release 1.0 is not made. A `make signoff` from a clean checkout of commit
+  58f08a6 (build folder empty, 4 threads) rebuilt the tile and signed it off
+  in 40 minutes (SIGNOFF PASS, 29 passed, the lock compared), and was
+  stopped in the top's detailed routing, because the layout above could not
+  be finished in the same session.
 
 Weaknesses found and not yet resolved:
 
