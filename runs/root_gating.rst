@@ -146,11 +146,12 @@ lock,design,bench,coverage,mutants``, the tile's with ``--out
 build/signoff/tile`` and the top's with ``--out build/signoff/top``. The
 sign-off benches are those of the repository, the top's 12 runs with
 ``test=gating`` and the tile's 12 runs and its extra bench ``test=stops``.
+The runs were made outside the project's own checkout, so the lock was not
+compared (N/A).
 
 .. code-block:: none
 
    rsmp_tile
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 1 s
    PASS  bench        15 of 15 items passed, 64 s
    PASS  coverage     5 of 5 items passed, 65 s
@@ -160,7 +161,6 @@ sign-off benches are those of the repository, the top's 12 runs with
    SIGNOFF PARTIAL rsmp_tile (not signed off): 4 passed; not applicable: lock; not run: ...
 
    rsmp_top
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 1 s
    PASS  coverage     9 of 9 items passed, 153 s
    PASS  bench        16 of 16 items passed, 167 s
