@@ -93,11 +93,11 @@ Closed in this pass:
   missed);
 - a clean `make signoff` (on commit a48a411, build folder empty) stopped at
   the top's synthesis stamp, which read the tile's Liberty before it was
-  built, and later at DRT-0352 in the route stage's second antenna round.
-  Both are fixed; that run also showed that the tile of S5 is not what make
+  built, and, with that fixed, at DRT-0352 in the route stage's second
+  antenna round. Both are fixed; that run also showed that the tile of S5 is not what make
   rebuilds (setup +0.157 ns against +0.184 ns, one mirrored cell different
-  after the tree stage, whose S5 log shows it ran without the four-thread
-  setting).
+  after the tree stage, whose log in the S5 build has no thread-count
+  line).
 
 Open:
 
