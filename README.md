@@ -68,7 +68,7 @@ lock,design,bench,coverage,mutants`, which CI runs. The tile's mutants pass
 (26 of 30); the top's stand at 23 of 30 against 26 and are listed as a tool
 item (below).
 
-Closed in this pass:
+Landed in this pass (none of it closes an open item yet):
 
 - root clock gates are in the RTL (`rtl/common/rsmp_clock_root.sv`, twelve
   instances in `rtl/top/rsmp_top.sv`), with the gate table, exact edges and
@@ -94,10 +94,10 @@ Closed in this pass:
 - a clean `make signoff` (on commit a48a411, build folder empty) stopped at
   the top's synthesis stamp, which read the tile's Liberty before it was
   built, and, with that fixed, at DRT-0352 in the route stage's second
-  antenna round. Both are fixed; that run also showed that the tile of S5 is not what make
-  rebuilds (setup +0.157 ns against +0.184 ns, one mirrored cell different
-  after the tree stage, whose log in the S5 build has no thread-count
-  line).
+  antenna round. Both are fixed; that run also showed that the tile of S5 is
+  not what make rebuilds (setup +0.157 ns against +0.184 ns, one mirrored
+  cell different after the tree stage, whose log in the S5 build has no
+  thread-count line).
 
 Open:
 
