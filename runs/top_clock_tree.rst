@@ -300,3 +300,16 @@ after about an hour, in its 13th iteration, so the layout has no final
 database, no extraction after the ECO and no sign-off. Where the 48
 violations lie was not reported, because the router writes its report only
 at the end.
+
+A second run of that round with a report after each routing iteration (a copy
+of ``flow/top/eco.tcl`` with ``-drc_report_iter_step 1``, output outside the
+build's stages) placed its violations. After the fifth iteration, 236
+violations remained, all of them in the band between x = 1,181 and 1,420 um
+and y = 1,044 and 1,114 um, west of the root gates. Counted on the routed
+database in 50 um squares of the band (cells by their origin), the three
+densest squares, at x = 1,300 to 1,450 um, hold 2,470 to 2,670 um2 of cells,
+against 38 to 470 um2 in the squares of the soft blockage beside the gates.
+Whether that blockage, which takes 7,200 um2 of the band out of global
+placement, caused the crowding west of it was not tested. A smaller or
+partial blockage, sized to the tree's buffers, is the next change to try; it
+has not been run.
