@@ -305,11 +305,13 @@ A second run of that round with a report after each routing iteration (a copy
 of ``flow/top/eco.tcl`` with ``-drc_report_iter_step 1``, output outside the
 build's stages) placed its violations. After the fifth iteration, 236
 violations remained, all of them in the band between x = 1,181 and 1,420 um
-and y = 1,044 and 1,114 um, west of the root gates. Counted on the routed
-database in 50 um squares of the band (cells by their origin), the three
-densest squares, at x = 1,300 to 1,450 um, hold 2,470 to 2,670 um2 of cells,
-against 38 to 470 um2 in the squares of the soft blockage beside the gates.
-Whether that blockage, which takes 7,200 um2 of the band out of global
-placement, caused the crowding west of it was not tested. A smaller or
-partial blockage, sized to the tree's buffers, is the next change to try; it
-has not been run.
+and y = 1,044 and 1,114 um, west of the root gates. Counted in 50 um squares
+of the band at y = 1,050 to 1,100 um (cell area by the cells' origins), the
+routed database of T11 holds 1,520 to 2,671 um2 in the six squares from x =
+1,200 to 1,500 um, and that of T10, whose ECO routed, 1,130 to 2,725 um2 in
+the same squares. At placement, before the tree, the same squares hold 762 to
+1,702 um2 in T11 and 677 to 1,544 um2 in T10. The crowding is therefore added
+at the tree and repair stages, and the band was nearly as full there in T10,
+so the cause of the stall is not settled. At placement the squares of the
+soft blockage beside the gates (x = 1,700 to 1,850 um) hold 0 to 430 um2 in
+T11, against 15 to 711 um2 in T10.
