@@ -106,7 +106,9 @@ Open:
   (an OR across the four lane stages, 2.4 mm apart), and the first ECO round
   met setup on its estimate, but that round's detailed routing stalled at 48
   violations in single-threaded iterations and was stopped after about an
-  hour. No sign-off has been run on it, so the port-register skew and idle
+  hour; a rerun that reports each iteration found all its violations in the
+  band just west of the root gates, in squares that are as full as T10's
+  were. No sign-off has been run on it, so the port-register skew and idle
   power have no extracted figure on the current RTL;
 - the top's mutant check: `signoff/pending` holds it with a reason that
   starts with `tool:`. The mutant runs simulate Yosys's flat netlist of the
