@@ -308,6 +308,26 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 after the route stage
      - 21,246 cells after the route stage
      - Top clock tree (section Tree below the root gates)
+   * - C1
+     - a48a411
+     - both, make signoff from a clean checkout
+     - tile signed off (SIGNOFF PASS); stopped at the top's synthesis stamp
+     - tile +0.157 / 0
+     - tile +0.032 (fast)
+     - 0
+     - 0 (kit's decks)
+     - tile 0.734 mm2 die
+     - README, Status
+   * - C2
+     - 58f08a6
+     - both, make signoff from a clean checkout, 4 threads
+     - tile signed off in 40 minutes (SIGNOFF PASS, 29 passed, lock compared); top stopped by hand in detailed route
+     - tile +0.157 / 0; top -1.663 / -6.43 at global route
+     - tile +0.032 (fast); top -0.552 at global route
+     - 0
+     - tile 0 (kit's decks)
+     - 
+     - README, Status
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock
