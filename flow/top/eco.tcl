@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/spef_names.tcl
 
 # Each round is a session of its own, because extraction rewrites the session's wires. The first round reads the
 # routing stage's database and parasitics, each later one those of the round before.
@@ -34,9 +35,7 @@ global_route -allow_congestion -congestion_report_file $build/5_4_congestion_sta
 estimate_parasitics -global_routing
 
 # timing on the parasitics extracted after routing
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/${source}_$corner.spef
-}
+read_extraction $source
 report_stage 5_4_eco_${round}_before
 
 set missed 0
@@ -77,7 +76,24 @@ if {$missed} {
   }
   eco_repair repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -skip_buffer_removal
   split_wide_nets SIGNAL sg13g2_buf_2
+  # Only new and resized cells are legalized: every other cell is locked in place around the placer, so that
+  # only the nets of the repair are routed again. With all cells free, legalizing the first round of T11 moved
+  # cells by up to 113 um in the crowded band west of the root gates, 1,580 nets were routed again, and
+  # detailed routing stalled there at 48 violations.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] cells locked during legalization"
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   global_connect
 
@@ -93,6 +109,14 @@ if {$missed} {
     }
   }
   set touched [lsort -unique $touched]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      incr moved
+    }
+  }
+  puts "eco: $moved cells new, resized or moved"
   foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -102,7 +126,35 @@ if {$missed} {
   puts "eco: [llength $touched] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/5_4_congestion.rpt
 
-  detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
+  # The first round carries most of the changes, and routing them into the finished wires stalled in T11: its
+  # detailed routing of 1,502 nets began with 6,149 violations, most of them shorts on Metal2 and Metal3 where
+  # the logic between the SRAMs meets the strip above the tiles, and it fell to 48 in guide iterations of 11
+  # minutes each without reaching 0. That round therefore routes the whole design again from fresh global
+  # routes, as the routing stage does, which took 29 minutes there. A later round routes its nets into the
+  # existing wires, and does the same if ten iterations leave a violation.
+  set afresh [expr {$round == 1}]
+  if {!$afresh} {
+    detailed_route -output_drc $build/5_4_route_drc.rpt -droute_end_iter 10 -verbose 1
+    set left [detailed_route_num_drvs]
+    if {$left > 0} {
+      puts "eco: $left violations after ten iterations of routing into the existing wires"
+      set afresh 1
+    }
+  }
+  if {$afresh} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "eco: the wires of all $destroyed routed nets removed, and the design routed again"
+    global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/5_4_congestion_afresh.rpt
+    detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
+  }
   for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     # Antenna repair reroutes its nets globally, and without -allow_congestion the guides of a round whose global
     # routes overflow are marked congested, which the detailed router refuses (DRT-0352 in a second round).
@@ -121,6 +173,8 @@ if {$missed} {
 if {!$missed} {
   puts "eco: timing met before round $round"
 }
+# new buffers of this round may share their names with their nets
+rename_nets_apart
 write_db $build/5_4_eco_$round.odb
 write_parasitics 5_4_eco_$round
 report_stage 5_4_eco_$round

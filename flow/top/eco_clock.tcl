@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/spef_names.tcl
 
 # Clock round after the timing rounds, on their last database and its extraction. It brings every port register
 # within 0.4 ns of the mean clock arrival and every register clock pin under the slew limit, and a sizing round
@@ -37,9 +38,7 @@ global_route -allow_congestion -congestion_report_file $build/5_4_congestion_sta
 estimate_parasitics -global_routing
 
 # timing on the parasitics extracted after routing
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/${source}_$corner.spef
-}
+read_extraction $source
 report_stage 5_4_eco_clock_before
 
 proc is_flop {inst} {
@@ -345,6 +344,8 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
+# new buffers of this round may share their names with their nets
+rename_nets_apart
 write_db $build/5_4_eco_5.odb
 write_parasitics 5_4_eco_5
 report_stage 5_4_eco_5
