@@ -302,6 +302,23 @@ The checkers were not kept, because they change the draw without reaching
 it. The top's mutant check stands in ``signoff/pending`` with a reason that
 starts with ``tool:``, and ``make check-root-gates`` stands in for it.
 
+The check was run again with sign-off 1.6d on commit 6c7c550 (``signoff
+run signoff/rsmp_top.toml --only mutants``, its own output folder) and gave
+the same draw and the same verdict, with the same five root-gate survivors
+(18, 20, 23, 24 and 28):
+
+.. code-block:: none
+
+   OPEN  mutants      1 of 2 items passed, 309 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+Each mutant's equivalence proof runs under ``prlimit --cpu=20`` (the
+command line beside its log), and its log ends empty for these five. A
+second run with the configuration's ``patience`` raised from 4 to 16, in a
+scratch copy, gave the same result in 308 s with the same 20 s limit on
+every proof, so the setting does not reach the proofs; ``patience`` stays
+at 4.
+
 The layout with the root gates, its sign-off and the idle power measured
 on it are in the run records Top clock tree (section Tree below the root
 gates) and Own checks.
