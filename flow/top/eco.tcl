@@ -67,11 +67,12 @@ if {$missed} {
   if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
     eco_repair repair_design -slew_margin 20 -cap_margin 10
   }
-  # The first round may buffer; later ones only size and swap pins, because buffering needs a global route
-  # of each net that it changes.
-  if {$round == 1} {
-    eco_repair repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
-  } else {
+  # Every round may buffer, since every net has a global route from the start of the round. Sizing alone in
+  # the rounds after the first left T11's second round at -0.21 ns on its estimate, on an enable term whose
+  # last net, 0.61 pF after the first round routed afresh, reaches its register with 1.03 ns of slew. Where
+  # buffering stops on a global route that misses a pin (RSZ-0074), the round sizes and swaps pins instead.
+  if {[catch {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal} message]} {
+    puts "eco: repair_timing stopped: $message; sizing only"
     eco_repair repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal -sequence "sizeup,swap"
   }
   eco_repair repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -skip_buffer_removal
