@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/spef_names.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 # Each round is a session of its own, because extraction rewrites the session's wires. The first round reads the
 # routing stage's database and parasitics, each later one those of the round before.
@@ -127,48 +128,9 @@ if {$missed} {
   puts "eco: [llength $touched] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/5_4_congestion.rpt
 
-  # The first round carries most of the changes, and routing them into the finished wires stalled in T11: its
-  # detailed routing of 1,502 nets began with 6,149 violations, most of them shorts on Metal2 and Metal3 where
-  # the logic between the SRAMs meets the strip above the tiles, and it fell to 48 in guide iterations of 11
-  # minutes each without reaching 0. That round therefore routes the whole design again from fresh global
-  # routes, as the routing stage does, which took 29 minutes there. A later round routes its nets into the
-  # existing wires, and does the same if ten iterations leave a violation.
-  set afresh [expr {$round == 1}]
-  if {!$afresh} {
-    detailed_route -output_drc $build/5_4_route_drc.rpt -droute_end_iter 10 -verbose 1
-    set left [detailed_route_num_drvs]
-    if {$left > 0} {
-      puts "eco: $left violations after ten iterations of routing into the existing wires"
-      set afresh 1
-    }
-  }
-  if {$afresh} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
-    puts "eco: the wires of all $destroyed routed nets removed, and the design routed again"
-    global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/5_4_congestion_afresh.rpt
-    detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
-  }
-  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-    # Antenna repair reroutes its nets globally, and without -allow_congestion the guides of a round whose global
-    # routes overflow are marked congested, which the detailed router refuses (DRT-0352 in a second round).
-    global_route -start_incremental -allow_congestion
-    repair_antennas sg13g2_antennanp -iterations 1
-    global_route -end_incremental -allow_congestion
-    global_connect
-    detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
-  }
-  check_antennas -report_file $build/5_4_antennas.rpt
-  if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-  }
+  # The first round carries most of the changes and routes the whole design afresh; later rounds route their
+  # nets into the existing wires first (flow/top/eco_route.tcl).
+  eco_route [expr {$round == 1}]
 }
 
 if {!$missed} {

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/spef_names.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 # Clock round after the timing rounds, on their last database and its extraction. It brings every port register
 # within 0.4 ns of the mean clock arrival and every register clock pin under the slew limit, and a sizing round
@@ -329,20 +330,7 @@ foreach net $touched {
 puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_4_congestion.rpt
 
-detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
-for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-  # Antenna repair reroutes its nets globally, and without -allow_congestion the guides of a round whose global
-  # routes overflow are marked congested, which the detailed router refuses (DRT-0352 in a second round).
-  global_route -start_incremental -allow_congestion
-  repair_antennas sg13g2_antennanp -iterations 1
-  global_route -end_incremental -allow_congestion
-  global_connect
-  detailed_route -output_drc $build/5_4_route_drc.rpt -verbose 1
-}
-check_antennas -report_file $build/5_4_antennas.rpt
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
+eco_route 0
 
 # new buffers of this round may share their names with their nets
 rename_nets_apart
