@@ -315,3 +315,56 @@ at the tree and repair stages, and the band was nearly as full there in T10,
 so the cause of the stall is not settled. At placement the squares of the
 soft blockage beside the gates (x = 1,700 to 1,850 um) hold 0 to 430 um2 in
 T11, against 15 to 711 um2 in T10.
+
+ECO rounds routed afresh
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stall was traced further on the routed database of T11 (``5_3_route``),
+with the ECO scripts of commits ddc3cf3 to 965a0e7, in a build of its own.
+
+- Extraction names. The fanout split and the tile-output buffers name each
+  buffer and its net alike, so ``read_spef`` took the inner nodes of 250
+  nets for pins of an instance (STA-1652, over 1,000 warnings) and dropped
+  them from the repair's timing. ``flow/top/spef_names.tcl`` now renames
+  such nets and reads the extraction through a copy whose name map carries
+  the new names; on ``5_3_route`` no STA-1652 is left, and the slack reads
+  as before (setup -0.762 ns, hold -0.399 ns slow, -0.197 ns fast).
+- Legalization. With every unchanged cell locked around the round's own
+  ``detailed_placement``, the first round still changed or moved 785 cells
+  and routed 1,395 nets again, because the hold repair legalizes its
+  buffers itself and moves their neighbours. Its incremental detailed
+  routing began at 6,149 violations (Metal2 and Metal3 shorts, 1,776 and
+  2,210) and stood at 2,233 after the next iteration, the same course as
+  the stalled run (6,766 and 2,229), and it was stopped.
+- Routing afresh. The first round then removed the wires of all 20,054
+  routed nets and routed the design again from fresh global routes. Its
+  detailed routing went from 18,429 violations to 0 in 31 minutes (the
+  routing stage's took 29), and the antenna rounds after it (100 diodes,
+  then 5) routed clean.
+
+.. code-block:: none
+
+   eco: 785 cells new, resized or moved
+   eco: 1395 nets routed again
+   eco: the wires of all 20054 routed nets removed, and the design routed again
+   [INFO DRT-0199]   Number of violations = 18429.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 01:40:03, elapsed time = 00:31:17, memory = 2564.59 (MB), peak = 2857.20 (MB)
+   5_4_eco_1: slow setup slack -0.357 tns -1.216, hold slack -0.057 tns -0.061 ns
+   5_4_eco_1: fast setup slack 2.006 tns 0.000, hold slack -0.031 tns -0.121 ns
+
+The worst setup path after it ends at the offset root's enable register
+(``offsets_enable``), from ``ofs_valid`` through the offset intake's terms:
+its last net, driven by ``wire207`` (``sg13g2_buf_8``), carries 0.61 pF
+and reaches the register with 1.03 ns of slew, which alone costs 0.52 ns
+of wire delay and 0.57 ns of setup time. The second round, which then
+could only size cells and swap pins, estimated -0.21 ns on that path. Its
+251 nets, routed into the existing wires, went from 1,612 violations to 46
+in six iterations and then slowed to several minutes an iteration; it was
+stopped in its eighth. Every round of T10 had reached 0 by its sixth
+iteration.
+
+From commit 965a0e7 every round may buffer (and sizes only where buffering
+stops on a global route that misses a pin, RSZ-0074), the first round
+routes afresh, and a later round, or the clock round, routes into the
+existing wires for at most eight iterations and then afresh.
