@@ -177,6 +177,33 @@ that this driver gives at the pins:
      - 16 ps
      - S4
 
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+Inside the macro the ``clk`` tree is cut into twelve branches, each behind
+a root clock gate (compass-rsmp specification, Clock gating): one for each
+tile, one for each feeder with its SRAM pair, and one each for the
+reference feed, the offsets, the interpolator and the pixel lanes. The port
+registers of both input streams and the register interface stay on the
+ungated trunk, behind their own leaf gates. As the chip sees them:
+
+- The gates change no protocol, latency or throughput at any port. A gate
+  opens on activity that the macro sees at its ports and between its
+  branches, one cycle before the branch samples it, and closes a fixed
+  number of cycles after the last activity (12 for a tile, 4 for the
+  others).
+- A reset opens every gate without a clock and holds it open until some
+  cycles after ``core_rst_n`` is released, so ``clk`` must run through the
+  reset release, as it must for the reset synchronizers.
+- In shift (``scan_en`` high) every gate is open, so scan shifts as on a
+  design without root gates. After shift the gates' enable registers hold
+  shifted data until the next reset.
+- When no transfer has taken place at any port for 512 cycles, every root
+  gate is closed, and ``clk`` then drives only the trunk to the gates, the
+  port registers of the two input streams and the register interface. The chip need not
+  stop ``clk`` between swaths to reach the idle power of the section
+  Power.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 
