@@ -264,6 +264,49 @@ foreach register $port_registers {
 }
 puts "eco: $moved port registers moved toward the mean"
 
+# registers that miss setup behind a long net
+# A register whose data misses setup at the slow corner, where the net into its data pin runs more than 400 um
+# from its driver, gets a buffer (sg13g2_buf_8) halfway along that net, which drives the data pin alone. In
+# T11 the offset root's enable register, which sits by its gate at the cluster and takes its terms from the
+# west edge, missed by 0.229 ns after two rounds behind a net of 0.54 pF that ran 856 um from its driver
+# (wire207) and reached the pin with 1.03 ns of slew: the repair could not buffer it, because the global
+# route of the net before it misses its driver's pin (RSZ-0075).
+proc pin_slack {inst pin} {
+  return [get_property [sta::find_pin "[$inst getName]/$pin"] slack_max]
+}
+set split 0
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} continue
+  set slack [pin_slack $inst D]
+  if {$slack >= 0} continue
+  set load [$inst findITerm D]
+  set net [$load getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+  lassign [centre [$inst getBBox]] x y
+  set span [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$span <= 400} {
+    puts [format "eco: %s misses setup by %.3f ns, %.0f um from its driver, left to the repair" [$inst getName] \
+      [expr {-$slack}] $span]
+    continue
+  }
+  set name [string map {. _ [ _ ] _ $ _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_data_buffer]
+  set branch [odb::dbNet_create $block ${name}_data]
+  $load disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $load connect $branch
+  $buffer setLocation [expr {round(($x + $driver_x) / 2)}] [expr {round(($y + $driver_y) / 2)}]
+  $buffer setPlacementStatus PLACED
+  lappend edited $net
+  puts [format "eco: %s misses setup by %.3f ns, %.0f um from its driver: a buffer halfway" [$inst getName] \
+    [expr {-$slack}] $span]
+  incr split
+}
+puts "eco: $split long nets into registers that miss setup buffered halfway"
+
 # clock slew
 # A clock net whose registers see more than 0.2 ns of slew at the slow corner (about 0.15 ns at the typical one)
 # gets a buffer beside them.
