@@ -42,6 +42,13 @@ estimate_parasitics -global_routing
 read_extraction $source
 report_stage 5_4_eco_clock_before
 
+# a name for new cells and nets from an existing one, with letters, digits and underscores only: a register of a
+# bus keeps its escaped brackets in the database (pix_data\[34\]), and a net named from it with the backslashes
+# left in stopped the round's own extraction from being read back (STA-1670)
+proc plain_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]} $name _]
+}
+
 proc is_flop {inst} {
   return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
 }
@@ -195,7 +202,7 @@ foreach register $port_registers {
   if {abs($error) <= $allowance} continue
   puts [format "eco: %s clocked %+.3f ns from the mean of %.3f ns" [$register getName] $error $mean]
   lassign [$register getLocation] x y
-  set name [string map {. _ [ _ ] _ $ _} [$register getName]]
+  set name [plain_name [$register getName]]
   if {$error < 0} {
     set stages [expr {round(-$error / 0.1)}]
     set clock [$pin getNet]
@@ -222,7 +229,7 @@ foreach register $port_registers {
     set branch [dict get $branches [$head getNet]]
     set registers [carried $head]
     lassign [centre [[$head getInst] getBBox]] x y
-    set name [string map {. _ [ _ ] _ $ _} [[$head getInst] getName]]
+    set name [plain_name [[$head getInst] getName]]
     set reach [expr {300 * $dbu}]
     set best ""
     dict for {net net_branch} $branches {
@@ -291,7 +298,7 @@ foreach inst [$block getInsts] {
       [expr {-$slack}] $span]
     continue
   }
-  set name [string map {. _ [ _ ] _ $ _} [$inst getName]]
+  set name [plain_name [$inst getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_data_buffer]
   set branch [odb::dbNet_create $block ${name}_data]
   $load disconnect
@@ -334,7 +341,7 @@ foreach entry $slow_nets {
     set x [expr {$x + $load_x / [llength $loads]}]
     set y [expr {$y + $load_y / [llength $loads]}]
   }
-  set name [string map {. _ [ _ ] _ $ _} [$net getName]]_slew
+  set name [plain_name [$net getName]]_slew
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
   set branch [odb::dbNet_create $block $name]
   $branch setSigType CLOCK
