@@ -368,3 +368,39 @@ From commit 965a0e7 every round may buffer (and sizes only where buffering
 stops on a global route that misses a pin, RSZ-0074), the first round
 routes afresh, and a later round, or the clock round, routes into the
 existing wires for at most eight iterations and then afresh.
+
+The rounds after the first, with the scripts of commit 22ae36a to 634fa79
+(``build/top/5_4_eco_N.log``):
+
+.. code-block:: none
+
+   round 2: 2 buffers, 4 resized, 16 hold buffers; 155 cells, 281 nets routed into the existing wires,
+            1,840 violations to 0 in eight iterations
+   5_4_eco_2: slow setup slack -0.229 tns -0.229, hold slack 0.068 tns 0.000 ns
+   5_4_eco_2: fast setup slack 2.045 tns 0.000, hold slack -0.008 tns -0.008 ns
+   round 3: 6 resized; 10 nets routed again
+   5_4_eco_3: slow setup slack 0.019 tns 0.000, hold slack 0.068 tns 0.000 ns
+   5_4_eco_3: fast setup slack 2.455 tns 0.000, hold slack -0.007 tns -0.007 ns
+   round 4: no change
+   5_4_eco_4: slow setup slack 0.009 tns 0.000, hold slack 0.068 tns 0.000 ns
+
+In the second and third rounds the repair's estimate of the offset enable's
+path read -1.2 and -0.85 ns after its moves, because the global route of
+the net behind ``rebuffer4253`` misses that buffer's output pin (EST-0026,
+RSZ-0075); the extraction after the third round's six resized cells gave
++0.019 ns. The clock round's first run moved 60 port registers, all of the
+pixel lanes (0.41 to 0.63 ns early against a mean of 4.201 ns at the slow
+corner), and routed 1,174 nets into the existing wires in five iterations,
+but its extraction could not be read back (STA-1670): the delay stages
+were named after ``pix_data\[34\]`` with the backslashes left in. Names of
+new cells and nets now keep letters, digits and underscores only, and the
+round was run again.
+
+An experiment on the first round's database, outside the flow
+(``global_route`` and ``detailed_route`` afresh with the layer adjustments
+that the kit's notes give for detailed-routing time, 0.65 on Metal2, 0.5
+on Metal3 and 0.15 above, in place of the flow's 0.3, 0.2 and 0.1), left
+331 overflows at global route against none, and its detailed routing
+reached 0 violations in 10.6 minutes against 31.3, with 2,309,067 um of
+wire against 2,096,493 um. Its timing was not extracted, and the flow was
+not changed.
