@@ -375,7 +375,7 @@ The rounds after the first, with the scripts of commit 22ae36a to 634fa79
 .. code-block:: none
 
    round 2: 2 buffers, 4 resized, 16 hold buffers; 155 cells, 281 nets routed into the existing wires,
-            1,840 violations to 0 in eight iterations
+            1,840 violations to 0 without falling back to routing afresh
    5_4_eco_2: slow setup slack -0.229 tns -0.229, hold slack 0.068 tns 0.000 ns
    5_4_eco_2: fast setup slack 2.045 tns 0.000, hold slack -0.008 tns -0.008 ns
    round 3: 6 resized; 10 nets routed again
