@@ -188,36 +188,29 @@ proc carried {head} {
 set heads {}
 
 # port registers to the mean
-# An early register gets delay stages of sg13g2_buf_4 on its clock pin, about 0.1 ns each at the slow corner. A
-# late one has its head (its leaf gate, or its own pin) moved to a net of its own branch within 300 um, and only
-# where every port register that the head carries then lands within 0.4 ns of the mean. In run T10 a move to the
-# nearest net of any arrival took lane 3's tile_ready from +0.825 to -0.758 ns.
+# An early register more than 0.25 ns from the mean gets delay stages of sg13g2_buf_4 on its clock pin, enough
+# to bring it to the mean. A stage adds about 0.14 ns at the slow corner once routed and extracted: in T11, 60
+# registers given stages counted at 0.1 ns landed 0.13 to 0.15 ns a stage later, up to +0.36 ns past the mean.
+# The early side is held closer than the 0.5 ns of sign-off, because sign-off's extraction put the pixel lanes'
+# registers of T11 0.18 ns earlier than the flow's (lane 1's body_level[0] at -0.581 ns against -0.401 ns, with
+# both means at 4.189 ns). A late one has its head (its leaf gate, or its own pin) moved to a net of its own
+# branch within 300 um, and only where every port register that the head carries then lands within 0.4 ns of
+# the mean. In run T10 a move to the nearest net of any arrival took lane 3's tile_ready from +0.825 to
+# -0.758 ns.
 set mean [mean_clock_arrival clk slow]
 set allowance 0.4
+set early_allowance 0.25
+set stage_delay 0.14
 set moved 0
 set edited {}
+set early [dict create]
 foreach register $port_registers {
   set pin [$register findITerm CLK]
   set error [expr {[arrival $pin] - $mean}]
-  if {abs($error) <= $allowance} continue
+  if {$error >= -$early_allowance && $error <= $allowance} continue
   puts [format "eco: %s clocked %+.3f ns from the mean of %.3f ns" [$register getName] $error $mean]
-  lassign [$register getLocation] x y
-  set name [plain_name [$register getName]]
   if {$error < 0} {
-    set stages [expr {round(-$error / 0.1)}]
-    set clock [$pin getNet]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_clock_delay_$stage]
-      set delayed [odb::dbNet_create $block ${name}_clock_delayed_$stage]
-      $delayed setSigType CLOCK
-      $pin disconnect
-      [$delay findITerm A] connect $clock
-      [$delay findITerm X] connect $delayed
-      $pin connect $delayed
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      set clock $delayed
-    }
+    dict lappend early [$pin getNet] $error
   } else {
     set head [clock_head $pin]
     if {[lsearch -exact $heads $head] >= 0} continue
@@ -269,6 +262,46 @@ foreach register $port_registers {
   }
   incr moved
 }
+# The early registers are delayed by clock net, since the registers of one leaf net arrive together: T11 had
+# 145 port registers early by 0.31 to 0.68 ns, which one stage chain each would have given 455 buffers. The
+# stages come in front of all the loads of the net, as many as bring the mean of its early port registers to the
+# mean arrival.
+dict for {net errors} $early {
+  set average [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+  set stages [expr {round(-$average / $stage_delay)}]
+  if {$stages == 0} continue
+  set loads {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+  }
+  foreach iterm $loads {
+    lassign [centre [[$iterm getInst] getBBox]] load_x load_y
+    set x [expr {$x + $load_x / [llength $loads]}]
+    set y [expr {$y + $load_y / [llength $loads]}]
+  }
+  set name [plain_name [$net getName]]
+  set clock $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_clock_delay_$stage]
+    set delayed [odb::dbNet_create $block ${name}_clock_delayed_$stage]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $clock
+    [$delay findITerm X] connect $delayed
+    $delay setLocation [expr {round($x)}] [expr {round($y)}]
+    $delay setPlacementStatus PLACED
+    set clock $delayed
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $clock
+  }
+  lappend edited $net
+  puts [format "eco: clock net %s, %d early port registers of %d loads, %.3f ns early on average: %d delay stages" \
+    [$net getName] [llength $errors] [llength $loads] [expr {-$average}] $stages]
+}
 puts "eco: $moved port registers moved toward the mean"
 
 # registers that miss setup behind a long net
@@ -314,9 +347,40 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $split long nets into registers that miss setup buffered halfway"
 
+# slew at the SRAM pins
+# Every round's repair_design stopped on a global route that reaches only one of a net's two pins (RSZ-0074),
+# and T11 was left with 0.897 ns of slew at an SRAM data pin whose limit is 0.595 ns at the slow corner. An
+# SRAM input with more than 0.45 ns of slew at the slow corner gets a buffer (sg13g2_buf_4) below the pin,
+# which drives that pin alone.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 0.45} continue
+    set net [$iterm getNet]
+    set name [plain_name "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_slew_buffer]
+    set branch [odb::dbNet_create $block ${name}_slew]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $iterm connect $branch
+    lassign [centre [$iterm getBBox]] x y
+    $buffer setLocation $x [expr {[[$inst getBBox] yMin] - round(5 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend edited $net
+    puts [format "eco: %s/%s, %.3f ns of slew, buffered below the pin" [$inst getName] [[$iterm getMTerm] getName] $slew]
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers SRAM pins buffered for slew"
+
 # clock slew
-# A clock net whose registers see more than 0.2 ns of slew at the slow corner (about 0.15 ns at the typical one)
-# gets a buffer beside them.
+# A clock net whose registers see more than 0.18 ns of slew at the slow corner gets a buffer beside them. The
+# bar is sign-off's 0.15 ns at the typical corner; at 0.2 ns a pin of T11 was left at 150.02 ps there.
 set slow_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -328,7 +392,7 @@ foreach net [$block getNets] {
     set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
     set worst [expr {max($worst, $slew)}]
   }
-  if {$worst > 0.2 && [llength $loads]} {
+  if {$worst > 0.18 && [llength $loads]} {
     lappend slow_nets [list $net $loads $worst]
   }
 }
