@@ -120,6 +120,11 @@ Top-level ports
      - scan chains: 0 and 1 top ``clk``, 2 top ``cfg_clk``, ``3 + 2 i`` and
        ``4 + 2 i`` tile ``i``
 
+While ``scan_en`` is high every register loads its scan input, so every
+output, ``pix_valid`` and the AXI4-Lite responses included, carries shifted
+data. Both resets (``rst_n`` and ``cfg_rst_n``) must be asserted after a
+shift before the macro is used again.
+
 Reference stream
 ~~~~~~~~~~~~~~~~
 

@@ -271,15 +271,19 @@
     check_status(clamped_status(0, 2));
 
     // shift edges reach every branch, then a reset clears what they loaded
+    // Outputs are not checked while scan_en is high: with scan flops every register loads its chain neighbour,
+    // so pix_valid and the AXI4-Lite responses carry shifted data until both resets.
     step = "shift";
     wait_cycles(1000);
+    armed = 1'b0;
     scan_en = 1'b1;
     wait_cycles(2);
-    assert_resets(1'b1, 1'b0);
+    assert_resets(1'b1, 1'b1);
     @(negedge clk);
     scan_en = 1'b0;
     wait_cycles(RESET_CYCLES);
     release_resets();
+    armed = 1'b1;
     wait_cycles(100);
   endtask
 
