@@ -404,3 +404,49 @@ on Metal3 and 0.15 above, in place of the flow's 0.3, 0.2 and 0.1), left
 reached 0 violations in 10.6 minutes against 31.3, with 2,309,067 um of
 wire against 2,096,493 um. Its timing was not extracted, and the flow was
 not changed.
+
+Sign-off of T11
+~~~~~~~~~~~~~~~
+
+The first whole sign-off of T11 (run S11, ``signoff run
+signoff/rsmp_top.toml --record`` from commit 634fa79's checkout on the
+build of T11, after the clock round that delayed 60 registers one by one)
+failed four groups:
+
+.. code-block:: none
+
+   FAIL  electrical   13 of 19 items passed, 537 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_offsets.u_store.u_sram.u_macro/A_DIN[8] 0.8972 ns (at most 0.5952)
+   FAIL  slack        38 of 39 items passed, 537 s
+           fail setup/func/slow_1p08V_125C: -0.052609 ns (at least 0), pix_ready to u_pixel_out.u_lane1.body_level[3]$_DFF_PN0_/D; 1 of 8494 endpoints miss
+   FAIL  clocks       13 of 16 items passed, 757 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.58128 ns (at most 0.5), u_pixel_out.u_lane1.body_level[0]$_DFF_PN0_/CLK at 3.608, mean 4.189; 86 of 187 port registers over
+           fail slew/func/typ_1p20V_25C: 150.02 ps (at most 150), u_feed.stage0_data[8]$_DFF_PN0_/CLK; 1 of 3504 pins over
+   FAIL  gatesim      23 of 24 items passed, 1073 s
+           fail final/test=gating: fails from seed1, seed2, seed3, ones: BENCH FAIL at 582166.8 ns, cycle 66946: lane 1: pixel 121 with no swath expected
+
+The four causes:
+
+- Port skew. The flow's extraction and sign-off's agree on the mean
+  (4.189 ns) but not on the pixel lanes, which sign-off puts about 0.18 ns
+  earlier (lane 1's ``body_level[0]`` at -0.581 ns against the flow's
+  -0.401 ns). The clock round had allowed 0.4 ns and assumed 0.1 ns a
+  stage, and its stages landed at 0.13 to 0.15 ns, so registers that it
+  delayed ended up to +0.36 ns past the mean while lane 1 and 2 were left.
+  The round now delays early registers from 0.25 ns, by clock net, at
+  0.14 ns a stage (28 nets with 2 to 5 stages, in place of 455 stages for
+  single registers).
+- SRAM pin slew. Every round's ``repair_design`` stopped at the same net
+  (RSZ-0074), so no round repaired slew. The clock round now buffers an
+  SRAM input with more than 0.45 ns of slew.
+- Clock slew at the typical corner. The round's bar is now 0.18 ns at the
+  slow corner, which takes in the pin at 150.02 ps.
+- Gate-level simulation. The gating test raised ``scan_en`` for two edges
+  with its output checks armed. With scan flops every register loads its
+  chain neighbour, so ``pix_valid`` and the AXI4-Lite responses carried
+  shifted data (the synthesized netlist, which has no scan flops yet,
+  passed). Bisection with the same run on earlier databases found the
+  failure from placement on, where ``scan_replace`` has run. The test now
+  disarms its output checks during the shift and resets both domains after
+  it, and the interface document says that outputs carry shifted data while
+  ``scan_en`` is high.

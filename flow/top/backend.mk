@@ -78,7 +78,14 @@ $(TOP)/5_4_eco_5.odb: $(TOP)/eco_clock.stamp
 $(TOP)/5_4_eco_6.odb: $(TOP)/5_4_eco_5.odb
 	ECO_ROUND=6 $(TOP_ENV) $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP)/5_4_eco_6.log
 
-$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_6.odb
+# electrical round: drivers of the nets left over the slew or capacitance limit
+$(TOP)/eco_electrical.stamp: FORCE | $(TOP)/5_4_eco_6.odb
+	$(call stamp,$(TOP)/5_4_eco_6.odb flow/top/eco_electrical.tcl flow/top/spef_names.tcl flow/top/eco_route.tcl $(TOP_BACKEND),threads=$(THREADS))
+
+$(TOP)/5_4_eco_7.odb: $(TOP)/eco_electrical.stamp
+	$(TOP_ENV) $(OPENROAD) flow/top/eco_electrical.tcl 2>&1 | tee $(TOP)/5_4_eco_7.log
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_7.odb
 	cp $< $@
 
 # fillers
