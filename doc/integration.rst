@@ -207,56 +207,38 @@ ungated trunk, behind their own leaf gates. As the chip sees them:
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Each clock has its own tree inside the macro. The tiles' clock pins are
-clocked ahead of the top's registers by the tile's own insertion delay, so
-that the tiles' registers line up with the top's, and the SRAMs are clocked
-ahead of their registers (aimed at 1.0 ns, 0.32 to 0.92 ns in run T6).
-``cfg_clk`` passes 15 delay cells after its pin (run T6), which bring its
-mean arrival to that of ``clk``. The mean arrival at the top's registers is
-therefore the insertion delay that the chip sees at each clock pin.
+Each clock has its own tree inside the macro. The ``clk`` tree runs from
+its pin along a trunk to the twelve root gates, which stand at the top of
+the channel between tiles 1 and 2, and each gate drives the tree of its own
+branch. The tiles' clock pins are fed from their gates by lines of
+repeaters, ahead of the top's registers by the tile's own insertion delay,
+and the SRAMs are clocked ahead of their registers. The mean arrival at the
+top's registers is the insertion delay that the chip sees at each clock
+pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Corner
-     - Clock tree stage, T6 (ns)
-     - Sign-off, S4 (ns)
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
    * - ``clk``
-     - slow
-     - 3.975
-     - 4.165
-   * - ``clk``
-     - typical
-     - not computed
-     - 2.622
-   * - ``clk``
-     - fast
-     - 1.885
-     - 1.765
+     - 4.194
+     - 2.612
+     - 1.733
    * - ``cfg_clk``
-     - slow
-     - 3.979
-     - 4.072
-   * - ``cfg_clk``
-     - typical
-     - not computed
-     - 2.523
-   * - ``cfg_clk``
-     - fast
-     - 1.658
-     - 1.666
+     - 4.084
+     - 2.530
+     - 1.672
 
-The T6 figures are the clock tree stage's own estimate on placement
-parasitics. The S4 figures come from the routed and extracted layout, as
-sign-off's port-skew check reports them, and are taken over the top's own
-registers with the tiles and SRAMs read as macros. The clock tree script has
-been changed since run T6 to hang the port registers' branches at the mean
-arrival, so these figures will change with the next layout.
+The figures come from sign-off S13 on the routed and extracted layout of
+run T11, as its port-skew check reports them, over the top's own registers
+with the tiles and SRAMs read as macros.
 
 Sign-off allows each port register a clock arrival within 0.5 ns of its
-clock's mean (0.522 ns on ``cfg_clk``). In run S4 the offset intake's
-registers on ``clk`` were later than that:
+clock's mean (0.522 ns on ``cfg_clk``). In run S13 one register on ``clk``
+is later than that at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -266,19 +248,19 @@ registers on ``clk`` were later than that:
      - Farthest from the mean, slow
      - Typical
      - Fast
-   * - ``clk`` (185 port registers)
+   * - ``clk`` (187 port registers)
      - 0.5 ns
-     - 0.933 ns, 83 over
-     - 0.646 ns, 6 over
-     - 0.475 ns, 0 over
+     - 0.559 ns, 1 over
+     - 0.321 ns
+     - 0.190 ns
    * - ``cfg_clk`` (41 port registers)
      - 0.522 ns
-     - 0.042 ns
+     - 0.046 ns
      - 0.030 ns
-     - 0.016 ns
+     - 0.014 ns
 
-The latest ``clk`` port register is in the offset intake
-(``u_offsets.u_intake.word_data[42]``, 5.098 ns at the slow corner in S4).
+The late ``clk`` port register is in feeder 3
+(``u_feed.u_feeder3.next_rule[6]``, 4.753 ns at the slow corner in S13).
 
 Resets
 ------
@@ -584,10 +566,10 @@ TopMetal2 shapes is outside the macro's 3% and belongs to the chip's budget.
      - 0.114%
      - S3 and S4 added
 
-The power drawn on the final netlists of run T6, in the sustained workload
+The power drawn on the final netlists of run T11, in the sustained workload
 (full load) and with the clocks running and no valid input (idle), is given
-below in mW (Own checks, Idle and full-load power). The simulation has no
-delays, so glitch power is missing.
+below in mW (``make check-idle-power``). The simulation has no delays, so
+glitch power is missing.
 
 .. list-table::
    :header-rows: 1
@@ -598,14 +580,14 @@ delays, so glitch power is missing.
      - Standard cells, idle
      - SRAMs, idle
    * - slow
-     - 77.05
-     - 35.67
-     - 20.19
+     - 77.61
+     - 35.66
+     - 2.43
      - 0.016
    * - typical
-     - 93.65
-     - 43.80
-     - 24.94
+     - 94.18
+     - 43.79
+     - 2.77
      - 0.003
 
 Views and corners
@@ -682,13 +664,12 @@ Not signed off
 --------------
 
 The tile gives SIGNOFF PASS in run S5, on the layout rebuilt with the hold of
-a line's last pixel, and its rebuild from a clean checkout gives it again
-(setup +0.157 ns, hold +0.032 ns). The top's last signed-off layout, run T10,
-has no root clock gates: it meets setup (+0.060 ns at the slow corner) and
-hold (+0.008 ns at the fast corner) in its sign-off run S9, and its DRC, LVS,
-IR drop and equivalence pass. The design now holds root clock gates, whose
-layout (run T11) was routed but not finished, so the top has no sign-off on
-the current RTL. The items below are open.
+a line's last pixel, and its rebuilds from a clean checkout give it again
+(setup +0.157 ns, hold +0.032 ns). The top's layout with the root clock
+gates, run T11, meets setup (+0.019 ns at the slow corner) and hold
+(+0.002 ns at the fast corner) in its sign-off run S13, and its DRC, LVS,
+IR drop, equivalence and gate-level simulation pass. The items below are
+open.
 
 .. list-table::
    :header-rows: 1
@@ -697,15 +678,8 @@ the current RTL. The items below are open.
      - Figure
      - Run
    * - port-register spread of ``clk``, slow corner
-     - 0.757 ns against 0.5 ns on 15 of 185 registers in T10; 0.169 ns on
-       the 186 port registers of the current RTL at the tree stage of T11,
-       with no extracted figure
-     - T10, S9; T11
-   * - idle power
-     - 26.6% of full load (20.37 of 76.66 mW) at the slow corner in T10,
-       against 15%; 2.5% estimated at the tree stage of T11, without
-       parasitics
-     - T10 and T11, own check
+     - 0.559 ns against 0.5 ns on 1 of 187 registers
+     - T11, S13
    * - top mutants
      - 23 of 30 caught against 26; five survivors only move a root gate's
        edges, which no port shows, and the project's root gate check
@@ -713,7 +687,4 @@ the current RTL. The items below are open.
      - RTL, sign-off mutant check
 
 Density was not checked by sign-off, and the IR figures stop at the TopMetal2
-shapes. The pin plan is the same in run T10 as in run T6. The clock arrivals
-and port figures given above with runs T6 and S4 predate the clock tree and
-ECO changes of runs T7 to T10, which moved the mean clock arrival at the
-slow corner from 4.165 ns (S4) to 3.795 ns (S9).
+shapes. The pin plan is the same in run T11 as in run T6.

@@ -888,7 +888,7 @@ Power is computed by ``make check-idle-power`` from the testbench's idle run
 (clocks running, no valid input) and its sustained workload, simulated on the
 final netlists of both levels and timed with their extracted parasitics. The
 requirements judge it at the slow corner. The figures below are those of run
-T10 with the tile of run S5.
+T11 with the tile of run S5.
 
 .. list-table::
    :header-rows: 1
@@ -899,30 +899,28 @@ T10 with the tile of run S5.
      - Typical, idle
      - Typical, full load
    * - standard cells
-     - 20.37
-     - 76.66
-     - 25.11
-     - 93.08
+     - 2.43
+     - 77.61
+     - 2.77
+     - 94.18
    * - of which clock network
-     - 19.38
-     - 40.16
-     - 24.00
-     - 49.80
+     - 1.98
+     - 40.63
+     - 2.34
+     - 50.33
    * - SRAM macros
      - 0.02
      - 35.66
      - 0.00
      - 43.79
 
-The idle share of standard-cell power is 26.6% at the slow corner and 27.0%
-at the typical one, against the limit of 15%, and 98.8% of the 18,740 flops
-sit behind clock gates. The SRAM figures come from the kit's slow and typical
-views of the macros. Glitch power is not included, because the simulation
-has no delays. These figures come from run T10, which has no root clock
-gates. The root gates of the section Clock gating stop the trees above the
-leaf gates between swaths; at the tree stage of run T11, without
-parasitics, the idle share was 2.5% at the slow corner and the clock
-network drew 1.17 mW at idle.
+The idle share of standard-cell power is 3.1% at the slow corner and 2.9%
+at the typical one, against the limit of 15%, and 99.6% of the 18,792 flops
+sit behind a clock gate of either level. The SRAM figures come from the kit's
+slow and typical views of the macros. Glitch power is not included, because
+the simulation has no delays. Run T10, which had no root clock gates, drew
+20.37 mW of standard-cell power at idle at the slow corner (26.6%), 19.38 mW
+of it in the clock network.
 
 The check also reports the clock network by part. Each part is traced from
 the netlists, starting at the ``clk`` and ``cfg_clk`` ports and passing

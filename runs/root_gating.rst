@@ -319,6 +319,72 @@ scratch copy, gave the same result in 308 s with the same 20 s limit on
 every proof, so the setting does not reach the proofs; ``patience`` stays
 at 4.
 
-The layout with the root gates, its sign-off and the idle power measured
-on it are in the run records Top clock tree (section Tree below the root
-gates) and Own checks.
+Layout and sign-off
+-------------------
+
+The layout with the root gates is run T11 (tile of S5). Its tree, ECO
+rounds and sign-off are in the run record Top clock tree (sections Tree
+below the root gates, ECO rounds routed afresh and Sign-off of T11). Its
+whole sign-off S13 (commit 170e49b) ends:
+
+.. code-block:: none
+
+   FAIL  clocks       15 of 16 items passed, 483 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.55877 ns (at most 0.5), u_feed.u_feeder3.next_rule[6]$_DFF_PN0_/CLK at 4.753, mean 4.194; 1 of 187 port registers over
+   SIGNOFF FAIL rsmp_top (not signed off): 28 passed; failed: clocks; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+The port-skew row was added to ``signoff/pending`` after that run started.
+``make check-idle-power`` on T11's final netlists and parasitics:
+
+.. code-block:: none
+
+   PASS gated_flops: 18710 of 18792 flops (99.6%) behind clock gates, 4 tile copies, at least 95%
+   slow idle: clock parts add up to 1.983 mW, the clock group is 1.983 mW
+   PASS idle_power slow: idle 2.432 mW is 3.1% of full load 77.607 mW (limit 15% at the slow corner)
+   INFO idle_power typical: idle 2.767 mW is 2.9% of full load 94.183 mW (limit 15% at the slow corner)
+
+.. list-table:: Before and after the root gates (slow corner unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - T10 (S9, own checks)
+     - T11 (S13, own checks)
+   * - standard-cell power at idle
+     - 20.37 mW, 26.6% of full load
+     - 2.43 mW, 3.1% of full load
+   * - clock network at idle
+     - 19.38 mW
+     - 1.98 mW
+   * - top's trunk at idle
+     - 6.26 mW (411 cells)
+     - 1.90 mW (131 cells)
+   * - tile 0's trunk at idle (180 cells)
+     - 2.651 mW
+     - 0.001 mW
+   * - standard-cell power at full load
+     - 76.66 mW
+     - 77.61 mW
+   * - flops behind a clock gate
+     - 98.8% of 18,740
+     - 99.6% of 18,792
+   * - clock tree cells at the top
+     - 1,703
+     - 1,813
+   * - clock gates at the top
+     - 217
+     - 229
+   * - setup
+     - +0.060 ns
+     - +0.019 ns
+   * - hold, slow and fast
+     - +0.073 ns, +0.008 ns
+     - +0.068 ns, +0.002 ns
+   * - port-register spread of ``clk``
+     - 0.757 ns, 15 of 185 over
+     - 0.559 ns, 1 of 187 over
+   * - cells at the top (logic, flops, repair, hold, ties, diodes)
+     - 20,728
+     - 21,645
+
+The cell counts are ``scripts/cell_classes.tcl`` on each final database.
+Not run on T11: ``make handoff`` and a ``--release`` sign-off.

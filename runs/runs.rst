@@ -299,15 +299,15 @@ the clock tree. Area is standard-cell area after the stage.
      - 20,728 cells
      - Port-register branches of the top's clock tree
    * - T11
-     - 58f08a6
+     - 58f08a6 to the route stage, 170e49b for the ECO rounds
      - top, root gates, tree below them, tile of S5
-     - routed; first ECO round stopped at 48 routing violations
-     - -0.327 / -0.83 at the tree stage; -0.762 / -3.68 routed and extracted
-     - +0.051 tree stage; -0.399 slow, -0.197 fast routed
+     - routed, ECO rounds (the first routed afresh), clock and electrical rounds, GDS
+     - -0.327 / -0.83 at the tree stage; -0.762 / -3.68 routed; +0.019 / 0 final
+     - +0.051 tree stage; -0.399 slow, -0.197 fast routed; +0.068 slow, +0.002 fast final
      - 0
-     - 0 after the route stage
-     - 21,246 cells after the route stage
-     - Top clock tree (section Tree below the root gates)
+     - 0
+     - 21,645 cells
+     - Top clock tree (sections Tree below the root gates, ECO rounds routed afresh, Sign-off of T11)
    * - C1
      - a48a411
      - both, make signoff from a clean checkout
@@ -332,3 +332,43 @@ the clock tree. Area is standard-cell area after the stage.
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock
 gates in the RTL.
+   * - S11
+     - 634fa79
+     - top, layout of T11 after the first clock round
+     - whole sign-off, SIGNOFF FAIL (electrical, slack, clocks, gatesim)
+     - -0.053 / -0.053 (slow, max RC)
+     - +0.002 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 21,867 cells
+     - Top clock tree (section Sign-off of T11)
+   * - S12
+     - bd5072a with the testbench of a2a389f
+     - top, layout of T11 after the second clock round
+     - whole sign-off, SIGNOFF FAIL (electrical, clocks); mutants open
+     - +0.019 / 0 (slow, max RC)
+     - +0.002 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 21,643 cells
+     - Top clock tree (section Sign-off of T11)
+   * - S13
+     - 170e49b
+     - top, layout of T11 after the electrical round
+     - whole sign-off; only the skew of one port register fails, mutants open
+     - +0.019 / 0 (slow, max RC)
+     - +0.002 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 21,645 cells
+     - Top clock tree (section Sign-off of T11)
+   * - C3
+     - ddc3cf3, moved to bd5072a before the top's ECO rounds
+     - both, make signoff from a clean checkout, 4 threads
+     - tile signed off (SIGNOFF PASS, 29 passed, lock compared); top through its ECO rounds when this pass ended
+     - tile +0.157 / 0
+     - tile +0.032 (fast)
+     - 0
+     - tile 0 (kit's decks)
+     - 
+     - README, Status

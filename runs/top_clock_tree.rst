@@ -450,3 +450,41 @@ The four causes:
   disarms its output checks during the shift and resets both domains after
   it, and the interface document says that outputs carry shifted data while
   ``scan_en`` is high.
+
+The clock round was run again with those changes (commit bd5072a), with
+the sizing round after it. Sign-off S12 on that layout passed gate-level
+simulation (24 of 24, with the testbench of commit a2a389f), slack and the
+clock slew, and left one port register over and two nets over the
+electrical limits, both detoured by the clock round's rerouting at the west
+end of the strip:
+
+.. code-block:: none
+
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst _21103_/A1 4.167 ns (at most 2.507), _21101_/Y 4.155 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout597/X 372.8 fF (at most 300)
+   fail port_skew/func/slow_1p08V_125C/clk: 0.55864 ns (at most 0.5), u_feed.u_feeder3.next_rule[6]$_DFF_PN0_/CLK at 4.753, mean 4.194; 1 of 187 port registers over
+   SIGNOFF FAIL rsmp_top (not signed off): 27 passed; failed: clocks, electrical; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+The electrical round (``flow/top/eco_electrical.tcl``, commit 170e49b)
+gave two of the drivers a ``sg13g2_buf_8`` and sized ``fanout597`` up,
+and routed 6 nets again. Sign-off S13 on the result:
+
+.. code-block:: none
+
+   PASS  electrical   19 of 19 items passed, 382 s
+   PASS  slack        39 of 39 items passed, 383 s
+   FAIL  clocks       15 of 16 items passed, 483 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.55877 ns (at most 0.5), u_feed.u_feeder3.next_rule[6]$_DFF_PN0_/CLK at 4.753, mean 4.194; 1 of 187 port registers over
+   PASS  drc          3 of 3 items passed, 904 s
+   PASS  gatesim      24 of 24 items passed, 839 s
+   SIGNOFF FAIL rsmp_top (not signed off): 28 passed; failed: clocks; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+``next_rule[6]`` of feeder 3 was within the clock round's allowance when
+the round judged it, and the flow's own extraction of the final database
+puts it 0.796 ns late. Its clock runs through two buffers that the routing
+stage's repair put on long clock nets (``wire2608``, ``wire2846``). No
+round after the clock round judges the port registers, so the round's own
+rerouting and the rounds after it can move a register past the allowance
+unseen. The flat timing, scan shift, floorplan and TopMetal2 checks pass on
+the final layout, and the idle share is 3.1% at the slow corner (record
+Root clock gates in the RTL, section Layout and sign-off).

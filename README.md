@@ -8,57 +8,54 @@ grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical hardened
 tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
 The design is **not signed off**. The RTL of both levels is complete at full
-size and passes its testbenches with full coverage. It now holds root clock
-gates: twelve gates at the head of the top's clock branches (each tile, each
+size and passes its testbenches with full coverage. The top holds root clock
+gates: twelve gates at the head of its clock branches (each tile, each
 feeder with its SRAMs, the feed, the offsets, the interpolator and the pixel
-lanes), which stop those branches between swaths. The top's clock tree flow
-was rebuilt around them: a trunk from the `clk` pin to the gates, trees
-built only below them, balanced by delay stages under each gate, and every
-port register hung within its own branch. The layout with the root gates
-(run T11) was routed, but its first ECO round did not converge; its tree
-stage puts the port registers within 0.169 ns of the mean and estimates the
-clock network's idle power at 1.17 mW, against 19.38 mW in T10. The sign-off
-figures in the table below are still those of T10, which has no root gates:
-the tile gives **SIGNOFF PASS** (S5) and the top **SIGNOFF OPEN** (S10, the
-port-register skew at the slow corner). The top's mutant check stands in
-`signoff/pending` as a tool item, because five of its thirty drawn mutants
-only move the edges of a root gate, which no port shows; `make
-check-root-gates` catches each of them (see Status).
+lanes), which stop those branches between swaths. The layout with them (run
+T11, on the tile of S5) is routed and has been through a whole sign-off
+(S13): it meets setup, hold, slew, capacitance, DRC, LVS, IR drop and
+gate-level simulation, and fails one item, the clock arrival of one port
+register, 0.559 ns after the mean against 0.5 ns at the slow corner. The
+top's mutant check stands as a tool item, because five of its thirty drawn
+mutants only move the edges of a root gate, which no port shows and `make
+check-root-gates` catches. Both items are in `signoff/pending`, so the top's
+verdict is **SIGNOFF FAIL** until the skew is met, and the tile's is
+**SIGNOFF PASS** (S5, and again in the clean run C3 on its own rebuilt
+tile). See Status.
 
 ![routed top](doc/images/rsmp_top_final.png)
 
-The picture is `build/top/rsmp_top_final.png` of run T10, drawn by `make top-gds` (`flow/top/image.tcl`) without the power grid and the fillers.
+The picture is `build/top/rsmp_top_final.png` of run T11, drawn by `make top-gds` (`flow/top/image.tcl`) without the power grid and the fillers.
 
 ## Targets and results
 
 Figures are from the runs named in `runs/` (runs/runs.rst gives each run's
-commit). The table was brought up to date after commit 0b671dc, with the
-layout of run T10 and the sign-off runs S5 (tile) and S9 and S10 (top, the
-same layout; S10 read the pending list without the rows that S9 found met).
+commit). The top's figures are from the layout of run T11 and its sign-off
+S13 (commit 170e49b's flow and testbench), the tile's from run S5.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.184 ns; top +0.060 ns, routed and extracted at max RC; flat across both levels +0.060 ns (T10, `make check-flat-timing`) | S5, S9 | met |
-| hold | 50 ps uncertainty, slow and fast corners | tile +0.033 ns (fast); top +0.073 ns slow, +0.040 ns typical, +0.008 ns fast; flat +0.073 ns slow and +0.008 ns fast (T10) | S5, S9 | met |
+| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.184 ns; top +0.019 ns, routed and extracted at max RC; flat across both levels +0.019 ns (T11, `make check-flat-timing`) | S5, S13 | met |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.033 ns (fast); top +0.068 ns slow, +0.034 ns typical, +0.002 ns fast; flat +0.068 ns slow and +0.002 ns fast (T11) | S5, S13 | met |
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
-| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; sign-off times shift at every corner | S5, S9 | met |
-| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, from the mean clock arrival at the port registers; port registers within 0.5 ns of that mean: 15 of 185 over at the slow corner (0.757 ns, the lanes' `tile_ready` and state registers clocked early); all within at the typical and fast corners | S9 | constraints met; port-register skew missed at the slow corner, listed |
-| clock slew | 150 ps at the typical corner (sign-off's bar) | every register clock pin within the bar (four pins at 209 ps in S6 were buffered in the clock round) | S9 | met |
-| modes | func and shift, full scan, clock gating | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | T10, own checks | met |
-| flops behind clock gates | at least 95% | 98.8% of 18,740 flops in the final netlists of four tiles and the top (`make check-idle-power`) | T10, own checks | met |
-| idle power | at most 15% of full load (standard cells), slow corner | 26.6% (20.37 of 76.66 mW) at the slow corner on the final netlists with max-RC parasitics, 27.0% at the typical corner (`make check-idle-power`); the clock network above the gates draws most of the idle power (record: `runs/own_checks.rst`, run T6) | T10, own checks | missed, listed |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.033%, top 0.089% (top: supplies ideal at the TopMetal2 pins) | S5, S9 | met |
-| outline | about 2:1, tiles south, SRAMs north; die area goals of the floorplan | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2 against 6,150,000); tile 772.32 x 950.46 um (734,059 um2 against 734,100); floorplan check passes | S5, S9 | met |
+| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; sign-off times shift at every corner | S5, S13 | met |
+| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, from the mean clock arrival at the port registers; port registers within 0.5 ns of that mean: 1 of 187 over at the slow corner (0.559 ns, `u_feed.u_feeder3.next_rule[6]` clocked late), 0.321 ns at the typical corner and 0.190 ns at the fast one | S13 | constraints met; port-register skew missed at the slow corner by one register, listed |
+| clock slew | 150 ps at the typical corner (sign-off's bar) | 110 ps at the worst register clock pin | S13 | met |
+| modes | func and shift, full scan, clock gating at two levels | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | T11, own checks | met |
+| flops behind clock gates | at least 95% | 99.6% of 18,792 flops in the final netlists of four tiles and the top, counting root and leaf gates (`make check-idle-power`) | T11, own checks | met |
+| idle power | at most 15% of full load (standard cells), slow corner | 3.1% (2.432 of 77.607 mW) at the slow corner on the final netlists with max-RC parasitics, 2.9% at the typical corner (`make check-idle-power`); the clock network draws 1.98 mW at idle against 19.38 mW in T10, which had no root gates | T11, own checks | met |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.033%, top 0.092% (top: supplies ideal at the TopMetal2 pins) | S5, S13 | met |
+| outline | about 2:1, tiles south, SRAMs north; die area goals of the floorplan | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2 against 6,150,000); tile 772.32 x 950.46 um (734,059 um2 against 734,100); floorplan check passes | S5, S13 | met |
 | tile utilization | 58% at the start of placement | 58.2% (70.3% with the tree, repairs and ties in S5) | P6, S5 | met |
 | channels | plain channels at most 30 um | 29.76 um | P7 | met |
 | pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check passes | P7 | met |
-| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S5, S9 | met |
-| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations; the top's density was not checked by sign-off | S5, S9 | met |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons | S5, S9 | met, in CI |
-| TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest | P5 | met |
+| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S5, S13 | met |
+| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations; the top's density was not checked by sign-off | S5, S13 | met |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons | S5, S13 | met, in CI |
+| TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest | T11 | met |
 | latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | S5 | met |
-| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 in the top workload (`bench_line_cycles` 512); every tile line within 1/32 in 512 (tile bench) | S5, S9 | met |
-| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | routed 28,890 a tile and 20,728 at the top, diodes and ties included (136,288 in all); by class in `runs/cell_classes.rst` | S5, T10 | planned size corrected in the specification |
+| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 in the top workload (`bench_line_cycles` 512); every tile line within 1/32 in 512 (tile bench) | S5, S13 | met |
+| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | routed 28,890 a tile and 21,645 at the top, diodes and ties included (137,205 in all); by class in `runs/cell_classes.rst` | S5, T11 | planned size corrected in the specification |
 
 ## Status
 
@@ -68,62 +65,54 @@ lock,design,bench,coverage,mutants`, which CI runs. The tile's mutants pass
 (26 of 30); the top's stand at 23 of 30 against 26 and are listed as a tool
 item (below).
 
-Landed in this pass (none of it closes an open item yet):
+Landed in this pass:
 
-- root clock gates are in the RTL (`rtl/common/rsmp_clock_root.sv`, twelve
-  instances in `rtl/top/rsmp_top.sv`), with the gate table, exact edges and
-  hang-overs in the specification (Clock gating). `make check-root-gates`
-  (in CI) runs the top's bench with every root gate's gated clock compared,
-  edge by edge, against the table: 3.7 million edges and 2.6 million stops in
-  the 12 runs, and eight bad edits each caught (`runs/root_gating.rst`);
-- the four-state check also requires every root enable to be known after
-  reset, and fails when the enable register's reset value is removed;
-- the idle-power check reports the clock network by part (root gates and
-  enables, trunk, each branch, SRAM and tile leads, leaf gates, each tile's
-  tree) and fails on a clock cell that fits no part
-  (`runs/idle_power_parts.rst`); with the root gates the flops behind a gate
-  of either level are 99.6% (synthesized netlists);
-- the top's clock tree below the root gates (`flow/top/cts.tcl`,
-  `flow/top/place_global.tcl`): the tree stage of T11 has the 186 port
-  registers within 0.169 ns of the mean, no overflow at global route and
-  hold -0.55 ns there against -0.24 ns in T10 (`runs/top_clock_tree.rst`,
-  section Tree below the root gates). The clock round after the ECO moves a
-  head only within its branch and only where all its port registers stay
-  within 0.4 ns (the T10 attempt took the nearest net however far it
-  missed);
-- a clean `make signoff` (on commit a48a411, build folder empty) stopped at
-  the top's synthesis stamp, which read the tile's Liberty before it was
-  built, and, with that fixed, at DRT-0352 in the route stage's second
-  antenna round. Both are fixed; that run also showed that the tile of S5 is
-  not what make rebuilds (setup +0.157 ns against +0.184 ns, one mirrored
-  cell different after the tree stage, whose log in the S5 build has no
-  thread-count line).
+- the ECO rounds after routing were made to converge on the root-gated top.
+  Routing the changed nets into the finished wires stalled in the strip
+  between the tiles and the SRAMs, so the first round now routes the whole
+  design again from fresh global routes (31 minutes of detailed routing),
+  and a later round that still has a violation after eight iterations does
+  the same (`flow/top/eco_route.tcl`). The extraction is read with nets
+  renamed apart from instances of the same name, which had cost 250 nets
+  their parasitics (`flow/top/spef_names.tcl`), and every round may buffer;
+- the clock round delays early port registers by clock net, at a measured
+  0.14 ns a stage, and buffers SRAM inputs and register clock nets with
+  too much slew; an electrical round after it sizes or buffers the drivers
+  of nets left over the slew or capacitance limit, since every round's
+  `repair_design` stops at one net (RSZ-0074);
+- the gating test no longer checks outputs during its two shift edges, and
+  both resets follow the shift: with scan flops the outputs carry shifted
+  data then, which failed gate-level simulation from placement on. The
+  interface document says so;
+- run T11 finished: routed with no violation, setup +0.019 ns, hold
+  +0.068 ns slow and +0.002 ns fast, and a whole sign-off (S13) that fails
+  only the port-register skew of one register at the slow corner, with
+  the flat timing, scan shift, floorplan and TopMetal2 checks passing on
+  the new layout (`runs/top_clock_tree.rst`, sections ECO rounds routed
+  afresh and Sign-off of T11);
+- the top's mutant check was run again with `signoff` 1.6d and gives the
+  same 23 of 30 (`runs/root_gating.rst`).
 
 Open:
 
-- the layout with the root gates (T11) is not finished. It routed with no
-  violation and no overflow, with setup -0.762 ns on the feed root's terms
-  (an OR across the four lane stages, 2.4 mm apart), and the first ECO round
-  met setup on its estimate, but that round's detailed routing stalled at 48
-  violations in single-threaded iterations and was stopped after about an
-  hour; a rerun that reports each iteration found all its violations in the
-  band just west of the root gates, in squares that are as full as T10's
-  were. No sign-off has been run on it, so the port-register skew and idle
-  power have no extracted figure on the current RTL;
+- port-register skew at the slow corner: `u_feed.u_feeder3.next_rule[6]`
+  is clocked 0.559 ns after the mean against 0.5 ns (S13). The clock round
+  found it within its allowance before its own edits, and no round after it
+  judges the port registers; the row in `signoff/pending` gives the history;
 - the top's mutant check: `signoff/pending` holds it with a reason that
   starts with `tool:`. The mutant runs simulate Yosys's flat netlist of the
   RTL without assertions and judge only the ports, and five survivors only
   move a root gate's edges; `make check-root-gates` stands in and catches
   all five. Assertions bound into the RTL were tried and do not reach those
-  runs (`runs/root_gating.rst`);
-- idle power on a layout: 26.6% of full load at the slow corner on T10
-  (20.37 of 76.66 mW), without root gates; the tree stage of T11 estimates
-  2.5% without parasitics;
-- release 1.0 is not made. A `make signoff` from a clean checkout of commit
-  58f08a6 (build folder empty, 4 threads) rebuilt the tile and signed it off
-  in 40 minutes (SIGNOFF PASS, 29 passed, the lock compared), and was
-  stopped in the top's detailed routing, because the layout above could not
-  be finished in the same session.
+  runs, and raising the configuration's `patience` does not lengthen the
+  20 s limit of each equivalence proof (`runs/root_gating.rst`);
+- release 1.0 is not made. A `make signoff` from a clean checkout (run C3,
+  started on commit ddc3cf3 and moved forward to bd5072a before the stages
+  that the later commits change, 4 threads) rebuilt and signed off the tile
+  (SIGNOFF PASS, 29 passed, the lock compared) and had reached the top's
+  ECO rounds when this pass ended; it runs without the electrical round;
+- T11 was laid out on the tile of S5, which make does not rebuild exactly
+  (see the weaknesses).
 
 Weaknesses found and not yet resolved:
 
@@ -137,7 +126,26 @@ Weaknesses found and not yet resolved:
   are clocked about 0.44 ns after the mean at the tree stage of T11.
 - The feed root's terms form one OR across the four lane stages, 2.4 mm
   apart, and reach its enable register in a single cycle; at detailed route
-  of T11 that path misses setup by 0.762 ns before the ECO rounds.
+  of T11 that path missed setup by 0.762 ns, which the ECO rounds repaired.
+- The flow extracts once and scales only the capacitance for the slow
+  corner, while sign-off extracts each corner itself. They agree on the
+  mean clock arrival of T11 (4.189 ns) but put registers up to about
+  0.18 ns apart, which is why the clock round now holds early registers to
+  0.25 ns.
+- Every ECO round's `repair_design` stops at the same net (RSZ-0074, a
+  global route that reaches one of its two pins), and the timing repair's
+  estimate of one net misses its driver's pin (EST-0026), so the repair
+  read -1.2 ns on a path that extraction put at +0.019 ns. The electrical
+  round after the clock round covers slew and capacitance in their place.
+- The strip between the tiles and the SRAMs carries most of the top's
+  wiring, and routing changes into its finished wires stalls, so the ECO
+  rounds route afresh there (31 minutes a time). Global-route adjustments
+  of 0.65, 0.5 and 0.15 routed the design afresh in 10.6 minutes with 10%
+  more wire in one experiment, whose timing was not extracted.
+- The tile of S5, which T11 uses, is not what make rebuilds: the clean runs
+  C2 and C3 rebuilt a tile with setup +0.157 ns against +0.184 ns (one
+  mirrored cell differs after the tree stage, whose log in the S5 build has
+  no thread-count line). Both tiles sign off.
 - The synthesis script's mapping ignores the delay target that Yosys passes
   to ABC (`map -B 0.9` without `-D`), so depth is not traded for area even
   where a path is long. It is unchanged, because the tile and the top both
@@ -215,9 +223,9 @@ The checks read every view back. The tile's models go through the top's netlist 
   throughput, latency, clocking, resets and floorplan.
 - `doc/interface.rst`: ports, registers, bus formats, reset behaviour and
   what happens where requests meet.
-- `doc/clock_gating.rst`: the planned root clock gating, with its activity
-  terms, hang-overs, reset, scan and SRAM clock rules and the idle estimate.
-  It is not yet in the RTL or the layout.
+- `doc/clock_gating.rst`: the root clock gating, with its activity terms,
+  hang-overs, reset, scan and SRAM clock rules and the idle estimate. It is
+  in the RTL and in the layout of run T11.
 - `doc/design_review.rst`: the review of the architecture and of the planned
   root clock gating, and where each finding is tested.
 - `doc/integration.rst`: pin plan, clocks and insertion delays, resets, port
