@@ -364,11 +364,11 @@ gates in the RTL.
      - Top clock tree (section Sign-off of T11)
    * - C3
      - ddc3cf3, moved to bd5072a before the top's ECO rounds
-     - both, make signoff from a clean checkout, 4 threads
-     - tile signed off (SIGNOFF PASS, 29 passed, lock compared); top through its ECO rounds when this pass ended
-     - tile +0.157 / 0
-     - tile +0.032 (fast)
+     - both, make signoff from a clean checkout, 4 threads, 4 h 25 min
+     - tile signed off (SIGNOFF PASS, 29 passed, lock compared); top to GDS and sign-off, SIGNOFF FAIL (gatesim with the earlier testbench, slack, clocks, electrical, record); make stopped there, so the own checks and hand-off did not run
+     - tile +0.157 / 0; top -0.017 / -0.017
+     - tile +0.032 (fast); top -0.001 (slow)
      - 0
-     - tile 0 (kit's decks)
+     - 0 (kit's decks)
      - 
      - README, Status

@@ -18,10 +18,11 @@ gate-level simulation, and fails one item, the clock arrival of one port
 register, 0.559 ns after the mean against 0.5 ns at the slow corner. The
 top's mutant check stands as a tool item, because five of its thirty drawn
 mutants only move the edges of a root gate, which no port shows and `make
-check-root-gates` catches. Both items are in `signoff/pending`, so the top's
-verdict is **SIGNOFF FAIL** until the skew is met, and the tile's is
-**SIGNOFF PASS** (S5, and again in the clean run C3 on its own rebuilt
-tile). See Status.
+check-root-gates` catches. S13 ended **SIGNOFF FAIL** on the skew, which
+then entered `signoff/pending` beside the mutant item (a run of the clocks
+check alone now reports it open), so the top is not signed off. The tile
+gives **SIGNOFF PASS** (S5, and again in the clean run C3 on its own
+rebuilt tile). See Status.
 
 ![routed top](doc/images/rsmp_top_final.png)
 
@@ -108,9 +109,14 @@ Open:
   20 s limit of each equivalence proof (`runs/root_gating.rst`);
 - release 1.0 is not made. A `make signoff` from a clean checkout (run C3,
   started on commit ddc3cf3 and moved forward to bd5072a before the stages
-  that the later commits change, 4 threads) rebuilt and signed off the tile
-  (SIGNOFF PASS, 29 passed, the lock compared) and had reached the top's
-  ECO rounds when this pass ended; it runs without the electrical round;
+  that the later commits change, 4 threads) ran in 4 h 25 min. It rebuilt
+  and signed off the tile (SIGNOFF PASS, 29 passed, the lock compared) and
+  laid out the top on that tile without the electrical round and with the
+  earlier gating test. The top's sign-off failed gate-level simulation
+  (the shift step, since fixed), setup by 0.017 ns and hold by 0.001 ns at
+  the slow corner, 325 fF on one net, the skew of the same feeder 3
+  register (0.637 ns) and the record check against T10's figures, and
+  make stopped there, before the own checks and the hand-off views;
 - T11 was laid out on the tile of S5, which make does not rebuild exactly
   (see the weaknesses).
 
