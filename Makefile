@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 .DEFAULT_GOAL := ci
 
-THREADS ?= 4
+THREADS ?= 8
 PERIOD := 8.6956
 BUILD := build
 

@@ -518,13 +518,28 @@ across both levels of the hierarchy, and every flop of a tile counts as
 gated because the tile's ``clk`` pin is driven by its root gate.
 
 Each root gate is an instance of ``rsmp_clock_root``, which holds the gate,
-an enable register and a hang-over counter. The enable register is loaded
-with the OR of the branch's activity terms and the counter's state, so the
-gate passes the edge after the one at which a term was seen. The counter is
-loaded with the branch's hang-over ``N`` while any term is high and counts
-down to 0 otherwise, and the gate stays open while it is nonzero. Both
-registers are reset asynchronously by ``core_rst_n``, the enable to 1 and
-the counter to ``N``, so a reset opens every root gate without a clock.
+one term register for each region that the branch's terms come from, and a
+hang-over counter. Each term register is loaded with the OR of its region's
+terms, and the gate's enable is the OR of the term registers and of the
+counter's state, so the gate passes the edge after the one at which a term
+was seen. The counter is loaded with the branch's hang-over ``N`` while any
+term register is high and counts down to 0 otherwise, and the gate stays
+open while it is nonzero. The term registers and the counter are reset
+asynchronously by ``core_rst_n``, the term registers to 1 and the counter
+to ``N``, so a reset opens every root gate without a clock. The enable is
+then in every cycle what one enable register would hold that is loaded with
+the OR of every term and of a counter loaded from the terms themselves: the
+counter, loaded a cycle later from the term registers, holds in each cycle
+the state that such a counter held a cycle before. Below, "the enable
+register" means the OR of the term registers and the counter, which stands
+in for that single register.
+
+A term register is the only register between its region's terms and the
+gate, so the long nets from a region to the gate cluster start at a
+register, and the terms themselves travel only within their region. In run
+T11 one enable register took the OR of the feed root's terms from four lane
+stages 2.4 mm apart, through nets of 0.3 pF driven by single small cells,
+and its routed path missed setup by 0.762 ns before the ECO rounds.
 
 A term that is high in the cycle before edge ``k`` opens edges ``k + 1`` to
 ``k + N + 1``. Once no term is high, the gate therefore passes exactly ``N``
@@ -546,16 +561,16 @@ either, because nothing that it holds changes while it is stopped.
 
    * - Branch
      - Gate instance
-     - Activity terms (for tile or feeder ``i``)
+     - Activity terms (for tile or feeder ``i``), by term register
      - ``N``
    * - tile ``i`` (its ``clk`` pin)
      - ``g_tile_root[i].u_root``
-     - feeder ``i``: ``valid_3``, ``col_valid``, ``credit != COLUMN_ENTRIES``,
-       ``credit_in``; interpolator: ``prm_offer[i] & prm_ready[i]``,
-       ``prm_valid[i] & prm_ready[i]``; register interface:
-       ``coef_write_start``, ``coef_read_start``, ``coef_write``,
-       ``coef_read_busy``; lane ``i``: ``tile_valid``, ``pix_valid``,
-       ``body_level != 0``, ``!tile_ready``
+     - four term registers. Feeder ``i``: ``valid_3``, ``col_valid``,
+       ``credit != COLUMN_ENTRIES``, ``credit_in``. Interpolator:
+       ``prm_offer[i] & prm_ready[i]``, ``prm_valid[i] & prm_ready[i]``.
+       Register interface: ``coef_write_start``, ``coef_read_start``,
+       ``coef_write``, ``coef_read_busy``. Lane ``i``: ``tile_valid``,
+       ``pix_valid``, ``body_level != 0``, ``!tile_ready``
      - 12
    * - feeder ``i`` and its SRAM pair
      - ``g_feeder_root[i].u_root``
@@ -564,37 +579,43 @@ either, because nothing that it holds changes while it is stopped.
        ``write_east``, ``through_west``, ``through_east``, ``read_west``,
        ``read_east``), ``valid_1`` to ``valid_3``, ``col_valid``,
        ``beat_credit``, ``item_credit``, ``credit != COLUMN_ENTRIES``,
-       ``credit_in``
+       ``credit_in``; one term register, since the terms come from lane
+       stage ``i`` and its feeder, and from stage ``i - 1`` (or the intake)
+       one tile pitch west
      - 4
    * - reference intake after the skid, line items and lane pipeline
      - ``u_feed_root``
-     - ``port_valid`` (the skid input), ``pop`` of the skid, the beat credits
-       into the intake, ``(line_valid | line_offer) & line_ready``, where
-       ``line_offer`` loads ``line_valid``, every beat and item valid and
-       credit at the inputs and outputs of the four stages, and
-       every feeder's ``write_go`` and retire, which return a beat or item
-       credit
+     - five term registers. West edge: ``port_valid`` (the skid input),
+       ``pop`` of the skid, the beat credits into the intake,
+       ``(line_valid | line_offer) & line_ready``, where ``line_offer`` loads
+       ``line_valid``, and the line items' own terms. Lane stage ``j`` (one
+       register each): every beat and item valid and credit at the stage's
+       inputs and outputs, and feeder ``j``'s ``write_go`` and retire, which
+       return a beat or item credit
      - 4
    * - offset framing, offset store and its SRAM
      - ``u_offsets_root``
-     - ``ofs_valid & ofs_ready``, ``word_valid``, ``read_request``,
-       ``read_pending``, ``release_rows != 0``, and every term of the
-       interpolator, because the store grants a read in the cycle of the
-       request
+     - two term registers. The offset framing and store:
+       ``ofs_valid & ofs_ready``, ``word_valid``, ``read_request``,
+       ``read_pending``, ``release_rows != 0``, and the interpolator's own
+       terms, because the store grants a read in the cycle of the request.
+       The hand-overs: the interpolator's terms that depend on the tile and
+       feed roots (the last two below)
      - 4
    * - interpolator
      - ``u_interp_root``
-     - its sequencer enable (``sequence_enable``), ``result_valid``,
-       ``edge_valid``, any ``prm_offer``, ``spread_clamped``,
-       ``rows_held_next != rows_held``, ``prm_valid[i]`` while
-       ``prm_ready[i]`` or the enable register of tile ``i``'s root is high,
-       and ``line_valid`` while ``line_ready`` or the feed root's enable
-       register is high
+     - two term registers. Its own: its sequencer enable
+       (``sequence_enable``), ``result_valid``, ``edge_valid``, any
+       ``prm_offer``, ``spread_clamped``, ``rows_held_next != rows_held``.
+       The hand-overs: ``prm_valid[i]`` while ``prm_ready[i]`` or the enable
+       of tile ``i``'s root is high, and ``line_valid`` while ``line_ready``
+       or the feed root's enable is high
      - 4
    * - pixel lanes
      - ``u_lanes_root``
-     - any tile root's enable register, any ``tile_valid``, ``pix_valid``
-       or ``body_level != 0``
+     - five term registers: any tile root's enable (at the gate cluster),
+       and for each lane ``i`` its ``tile_valid``, ``pix_valid`` or
+       ``body_level != 0``
      - 4
 
 The port registers of the two input streams stay on the trunk behind their
@@ -610,10 +631,11 @@ cycle, and its status registers take one-cycle pulses from the other
 branches. Its trees drew 0.70 mW at idle in run T6, and its flops are
 leaf-gated as before.
 
-The enable registers and counters are clocked at the mean arrival of the
+The term registers and counters are clocked at the mean arrival of the
 top's registers, while their gates sit early at the cluster, so the terms
-reach the enable registers from across the die in a full cycle, and each
-enable reaches its gate in the cycle less the gate's lead. The offset term,
+reach the term registers within their region in a full cycle, and each term
+register's output reaches its gate, through the OR, in the cycle less the
+gate's lead. The offset term,
 which starts 4.7 ns into the cycle at the west edge, has
 8.70 - 4.70 - 0.26 = 3.74 ns.
 
@@ -845,12 +867,13 @@ trunk of repeaters runs up the channel to the cluster of root gates, which
 stands where the channel meets the band, and every other part of the tree
 is built below it. The trunk's own sinks (the input streams' port gates, the
 ``clk`` side of the register interface and the ungated flops, among them the
-enable registers and counters of every ``rsmp_clock_root``) get one tree from
+term registers and counters of every ``rsmp_clock_root``) get one tree from
 a buffer at the cluster, and each root gate gets a tree of its own. The trees
 are built apart, so every branch whose registers come earlier on average than
 those of the latest branch gets delay stages just below its root gate, where
-they stop with it. The enable registers and counters are therefore clocked at
-the mean arrival like the registers that drive their terms, and no shift path
+they stop with it. The term registers, which stand in their regions, and the
+counters are therefore clocked at the mean arrival like the registers that
+drive their terms, and no shift path
 into or out of them crosses a skew.
 
 Each tile's clock pin is fed from its own root gate by a line of repeaters

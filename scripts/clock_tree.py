@@ -12,6 +12,7 @@ SRAMS = re.compile(r"RM_IHPSG13_\w+")
 SRAM_CLOCKS = {"A_CLK", "B_CLK"}
 OUTPUTS = {"X", "Y", "GCLK"}
 DRIVERS = OUTPUTS | {"Q", "Q_N"}
+TIES = {"L_HI", "L_LO"}
 TILE = "rsmp_tile"
 
 # the gate cell of an rsmp_clock_root, as g_tile_root[0].u_root or u_feed_root
@@ -71,20 +72,35 @@ def branch_of(match):
     return f"branch {match.group(4)}"
 
 
-# The enable register is found by structure, because synthesis names it after the net that it drives.
-def enable_register(gate, instances, loads):
-    net = instances[gate][1].get("GATE")
-    for _ in range(64):
+# The enable registers are found by structure, because synthesis names them after the nets that they drive: they
+# are the flops in the fan-in of the gate's GATE pin through buffers and logic (the term registers of each region
+# and the hang-over counter, which an OR joins ahead of the gate).
+def enable_registers(gate, instances, loads):
+    found = set()
+    seen = set()
+    pending = [instances[gate][1].get("GATE")]
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if len(seen) > 256:
+            raise ClockError(f"root gate {gate}: the fan-in of its GATE pin runs past 256 nets before the registers")
+        if any(pin in TIES for _, pin in loads.get(net, [])):
+            continue
         drivers = [name for name, pin in loads.get(net, []) if pin in DRIVERS]
         if len(drivers) != 1:
-            break
+            raise ClockError(f"root gate {gate}: net {net} in the fan-in of its GATE pin has {len(drivers)} drivers")
         cell, pins = instances[drivers[0]]
         if FLOPS.fullmatch(cell):
-            return drivers[0]
-        if not PASSING.fullmatch(cell):
-            break
-        net = pins.get("A")
-    raise ClockError(f"root gate {gate}: no enable register drives its GATE pin through buffers")
+            found.add(drivers[0])
+            continue
+        if GATES.fullmatch(cell) or SRAMS.fullmatch(cell) or cell == TILE:
+            raise ClockError(f"root gate {gate}: {drivers[0]} ({cell}) drives its GATE pin")
+        pending.extend(net for pin, net in pins.items() if pin not in DRIVERS and not net.startswith("1'b"))
+    if not found:
+        raise ClockError(f"root gate {gate}: no enable register drives its GATE pin")
+    return sorted(found)
 
 
 def classify(path, clocks):
@@ -141,7 +157,8 @@ def classify(path, clocks):
     for name in roots:
         if name not in parts:
             raise ClockError(f"root gate {name} is not reached from {', '.join(clocks)}")
-        parts[enable_register(name, instances, loads)] = "root enables"
+        for register in enable_registers(name, instances, loads):
+            parts[register] = "root enables"
 
     for name, region in regions.items():
         kinds = cones[name]

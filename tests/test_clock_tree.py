@@ -54,10 +54,37 @@ module small (clk, enable, d, q);
     .GCLK(tile_root_clock),
     .SCE(1'b0)
   );
-  sg13g2_dfrbpq_1 \\g_tile_root[0].u_root.enable$_DFF_PN1_  (
+  sg13g2_or3_1 \\g_tile_root[0].u_root.seen  (
+    .A(term_0),
+    .B(term_1),
+    .C(counting),
+    .X(tile_enable)
+  );
+  sg13g2_dfrbpq_1 \\g_tile_root[0].u_root.term[0]$_DFF_PN1_  (
     .CLK(trunk),
     .D(d),
-    .Q(tile_enable),
+    .Q(term_0),
+    .RESET_B(1'b1)
+  );
+  sg13g2_sdfrbpq_1 \\g_tile_root[0].u_root.term[1]$_DFF_PN1_  (
+    .CLK(trunk),
+    .D(d),
+    .SCD(q),
+    .SCE(tie_low),
+    .Q(term_1),
+    .RESET_B(1'b1)
+  );
+  sg13g2_tielo tie (
+    .L_LO(tie_low)
+  );
+  sg13g2_buf_1 count_buffer (
+    .A(count_q),
+    .X(counting)
+  );
+  sg13g2_dfrbpq_1 \\g_tile_root[0].u_root.count$_DFF_PN1_  (
+    .CLK(trunk),
+    .D(d),
+    .Q(count_q),
     .RESET_B(1'b1)
   );
 endmodule
@@ -76,7 +103,21 @@ def test_parts_of_the_clock_network(tmp_path):
         "delaybuf_0_clk": "no load",
         "u_tile0_clock_buffer": "tile leads",
         "g_tile_root[0].u_root.u_gate.u_cell": "root gates",
-        "g_tile_root[0].u_root.enable$_DFF_PN1_": "root enables",
+        "g_tile_root[0].u_root.term[0]$_DFF_PN1_": "root enables",
+        "g_tile_root[0].u_root.term[1]$_DFF_PN1_": "root enables",
+        "g_tile_root[0].u_root.count$_DFF_PN1_": "root enables",
     }
     assert tiles == ["u_tile0"]
     assert branches == ["branch tile 0"]
+
+
+def test_a_root_gate_without_an_enable_register_fails(tmp_path):
+    netlist = tmp_path / "small.v"
+    netlist.write_text(NETLIST.replace(".C(counting)", ".C(enable)").replace(".A(term_0)", ".A(enable)")
+                       .replace(".B(term_1)", ".B(enable)"))
+    try:
+        clock_tree.classify(str(netlist), ["clk"])
+    except clock_tree.ClockError as error:
+        assert "fan-in of its GATE pin" in str(error)
+    else:
+        raise AssertionError("a GATE pin fed from a port passed")

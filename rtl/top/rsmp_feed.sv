@@ -29,7 +29,7 @@ module rsmp_feed (
 
   output logic         ref_frame_error,
 
-  output logic         feed_activity,
+  output logic [4:0]   feed_activity,
   output logic [3:0]   feeder_activity,
   output logic [3:0]   column_activity
 );
@@ -315,8 +315,12 @@ module rsmp_feed (
   assign feeder_activity[3] = stage_valid[2] | item_valid[2] | stage_valid[3] | item_valid[3]
                             | feeder_own_activity[3];
 
-  assign feed_activity = intake_activity | lines_activity | ((line_offer | line_valid) & line_ready)
-                       | (|stage_activity) | (|credit_offer);
+  // the feed root's terms by region: the intake and line items at the west edge, then each lane stage with the
+  // credits that its feeder returns, since the stage and its feeder share a tile pitch
+  assign feed_activity[0] = intake_activity | lines_activity | ((line_offer | line_valid) & line_ready);
+  for (genvar stage = 0; stage < 4; stage++) begin : g_feed_terms
+    assign feed_activity[stage + 1] = stage_activity[stage] | credit_offer[stage];
+  end
 
   // beats, items and credits cross only on edges that reach their branch
   always @(posedge clk) begin

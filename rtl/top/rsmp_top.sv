@@ -85,7 +85,7 @@ module rsmp_top
   logic [TILES-1:0] tile_pix_valid;
   logic [TILES-1:0] tile_pix_ready;
 
-  logic feed_activity;
+  logic [4:0] feed_activity;
   logic [TILES-1:0] feeder_activity;
   logic [TILES-1:0] column_activity;
   logic offsets_activity;
@@ -115,19 +115,21 @@ module rsmp_top
   logic interp_clk;
   logic lanes_enable;
   logic lanes_clk;
-  logic [TILES-1:0] tile_activity;
+  logic [3:0] tile_activity [TILES];
   logic [TILES-1:0] prm_waiting;
   logic handover_activity;
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile_root
-    // a word held for a stopped tile is not a term, because the tile raises prm_ready only while it runs
-    assign tile_activity[tile] = column_activity[tile]
-                               | ((prm_offer[tile] | prm_valid[tile]) & prm_ready[tile])
-                               | coef_starting | coef_write | coef_reading
-                               | lane_busy[tile] | ~tile_pix_ready[tile];
+    // a word held for a stopped tile is not a term, because the tile raises prm_ready only while it runs.
+    // The terms by region: the feeder, the interpolator's parameter port, the register interface and the lane
+    assign tile_activity[tile][0] = column_activity[tile];
+    assign tile_activity[tile][1] = (prm_offer[tile] | prm_valid[tile]) & prm_ready[tile];
+    assign tile_activity[tile][2] = coef_starting | coef_write | coef_reading;
+    assign tile_activity[tile][3] = lane_busy[tile] | ~tile_pix_ready[tile];
 
     rsmp_clock_root #(
-      .HANG_OVER (TILE_HANG_OVER)
+      .HANG_OVER (TILE_HANG_OVER),
+      .TERMS     (4)
     ) u_root (
       .clk       (clk),
       .rst_n     (core_rst_n),
@@ -154,7 +156,8 @@ module rsmp_top
   end
 
   rsmp_clock_root #(
-    .HANG_OVER (BRANCH_HANG_OVER)
+    .HANG_OVER (BRANCH_HANG_OVER),
+    .TERMS     (5)
   ) u_feed_root (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -168,34 +171,38 @@ module rsmp_top
   assign handover_activity = (|prm_waiting) | (line_valid & (line_ready | feed_enable));
 
   rsmp_clock_root #(
-    .HANG_OVER (BRANCH_HANG_OVER)
+    .HANG_OVER (BRANCH_HANG_OVER),
+    .TERMS     (2)
   ) u_offsets_root (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
-    .activity  (offsets_activity | handover_activity),
+    .activity  ({handover_activity, offsets_activity}),
     .enable    (offsets_enable),
     .gated_clk (offsets_clk)
   );
 
   rsmp_clock_root #(
-    .HANG_OVER (BRANCH_HANG_OVER)
+    .HANG_OVER (BRANCH_HANG_OVER),
+    .TERMS     (2)
   ) u_interp_root (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
-    .activity  (interp_activity | handover_activity),
+    .activity  ({handover_activity, interp_activity}),
     .enable    (interp_enable),
     .gated_clk (interp_clk)
   );
 
+  // the lanes root's terms: the tile roots at the gate cluster, then each lane
   rsmp_clock_root #(
-    .HANG_OVER (BRANCH_HANG_OVER)
+    .HANG_OVER (BRANCH_HANG_OVER),
+    .TERMS     (1 + TILES)
   ) u_lanes_root (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
-    .activity  ((|tile_enable) | (|lane_busy)),
+    .activity  ({lane_busy, |tile_enable}),
     .enable    (lanes_enable),
     .gated_clk (lanes_clk)
   );
