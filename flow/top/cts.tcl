@@ -185,100 +185,6 @@ set wire_delay 0.0005
 # A net that is too early for a branch gets delay stages of sg13g2_buf_4, about 0.1 ns each at the slow corner.
 set stage_delay 0.1
 
-# branches to one arrival
-# The trees below the trunk are built apart and are not balanced against each other. Every branch whose registers
-# come earlier on average than those of the latest branch gets delay stages of sg13g2_buf_4, about 0.1 ns each at
-# the slow corner, just below its root gate, so that they stop with the branch. The trunk's own registers get
-# theirs ahead of their buffer at the cluster.
-proc branch_of {iterm} {
-  set net [$iterm getNet]
-  while {![dict exists $::branches $net]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set net [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]] getNet]
-  }
-  return [dict get $::branches $net]
-}
-
-proc branch_means {} {
-  set sums [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_flop $inst]} continue
-    set pin [$inst findITerm CLK]
-    if {[$pin getNet] eq "NULL"} continue
-    set branch [branch_of $pin]
-    if {$branch eq ""} continue
-    dict update sums $branch entry {
-      lassign [expr {[info exists entry] ? $entry : {0 0}}] total count
-      set entry [list [expr {$total + [late_arrival $inst CLK]}] [expr {$count + 1}]]
-    }
-  }
-  return [dict map {branch entry} $sums {expr {[lindex $entry 0] / [lindex $entry 1]}}]
-}
-
-# A stage drives one like it, so it is slower than on a loaded net. The first pass rounds down and the second
-# corrects toward the same arrival.
-set balance_stage 0.13
-foreach pass {1 2} {
-  estimate_parasitics -placement
-  set means [branch_means]
-  if {$pass == 1} {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-  }
-  dict for {branch mean} $means {
-    set stages [expr {$pass == 1 ? int(($latest - $mean) / $balance_stage) : round(($latest - $mean) / $balance_stage)}]
-    set stages [expr {max($stages, 0)}]
-    puts [format "cts: balance pass %d, %s at %.3f ns, %d stages to %.3f ns" $pass $branch $mean $stages $latest]
-    if {$stages == 0} continue
-    if {$branch eq "trunk"} {
-      # the tree builder moves the trunk's register buffer to the middle of its sinks, so the stages stay at
-      # the cluster on the net toward it
-      foreach iterm [[[[$block findInst clock_trunk_end] findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && ![string match clock_roots_* [[$iterm getInst] getName]]} {
-          set head $iterm
-        }
-      }
-    } else {
-      set gated [[[$block findInst $branch] findITerm GCLK] getNet]
-    }
-    set name [string map {. _ [ _ ] _ \\ {}} $branch]_balance_$pass
-    if {$branch eq "trunk"} {
-      set source [$head getNet]
-      $head disconnect
-      lassign [centre [[$block findInst clock_trunk_end] getBBox]] x y
-      set net $source
-      for {set stage 0} {$stage < $stages} {incr stage} {
-        set net [buffer_at $net sg13g2_buf_4 $x $y ${name}_$stage]
-      }
-      $head connect $net
-    } else {
-      set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      foreach iterm $loads {
-        $iterm disconnect
-      }
-      lassign [centre [[$block findInst $branch] getBBox]] x y
-      set net $gated
-      for {set stage 0} {$stage < $stages} {incr stage} {
-        set net [buffer_at $net sg13g2_buf_4 $x $y ${name}_$stage]
-      }
-      foreach iterm $loads {
-        $iterm connect $net
-      }
-    }
-  }
-  detailed_placement
-  set branches [clock_branches]
-  set tree_nets [dict keys $branches]
-}
-
-proc branch_nets {branch} {
-  return [dict keys [dict filter $::branches script {net name} {expr {$name eq $branch}}]]
-}
-
-
 # A macro's clock pins get a buffer of their own, fed from the net of its branch, within reach and with room for
 # one more load, whose arrival at the slow corner comes nearest to the target.
 proc hang_on_tree {macro pins target reach master nets {suffix clock} {dry 0}} {
@@ -413,6 +319,135 @@ set view [open $tile_views/rsmp_tile_slow.lib]
 regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $view] -> insertion
 close $view
 
+# tile feeds
+# A tile is clocked ahead of the top's registers by its insertion delay, so that its own registers line up with
+# them. Its root gate drives nothing else, so a line of repeaters 300 um apart runs from the gate along the band
+# to the tile's pin. The lines are laid before the branches are balanced, and each tile is hung once at its end
+# with no delay stage, so that the balance can take the latest tile's registers into its target: in T11, tiles 0
+# and 3, 1.2 mm from the gates, reached their pins 0.56 ns after their target with no stage, and their registers
+# were clocked about 0.44 ns after the mean of the balanced branches.
+set tile_feeds [dict create]
+set tile_floor 0
+dict for {macro pins} $macro_clocks {
+  if {[[$macro getMaster] getName] ne "rsmp_tile"} continue
+  set root [dict get $macro_roots $macro]
+  lassign [centre [[lindex $pins 0] getBBox]] pin_x pin_y
+  lassign [centre [$root getBBox]] root_x root_y
+  set feed [lead_line [[$root findITerm GCLK] getNet] $root_x $root_y $pin_x $pin_y [string map {. _} [$macro getName]]]
+  dict set branches $feed [$root getName]
+  lappend tree_nets $feed
+  dict set tile_feeds $macro $feed
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {macro feed} $tile_feeds {
+  set pins [dict get $macro_clocks $macro]
+  hang_on_tree $macro $pins -100 400 sg13g2_buf_16 [list $feed] probe
+  estimate_parasitics -placement
+  set earliest [expr {[late_arrival $macro [[[lindex $pins 0] getMTerm] getName]] + $insertion}]
+  puts [format "cts: %s registers at %.3f ns at the earliest, with no delay stage" [$macro getName] $earliest]
+  set tile_floor [expr {max($tile_floor, $earliest)}]
+  unhang $pins [string map {. _} [$macro getName]]_probe
+}
+estimate_parasitics -placement
+
+# branches to one arrival
+# The trees below the trunk are built apart and are not balanced against each other. Every branch whose registers
+# come earlier on average than those of the latest branch gets delay stages of sg13g2_buf_4, about 0.1 ns each at
+# the slow corner, just below its root gate, so that they stop with the branch. The trunk's own registers get
+# theirs ahead of their buffer at the cluster.
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  while {![dict exists $::branches $net]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]] getNet]
+  }
+  return [dict get $::branches $net]
+}
+
+proc branch_means {} {
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_flop $inst]} continue
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] eq "NULL"} continue
+    set branch [branch_of $pin]
+    if {$branch eq ""} continue
+    dict update sums $branch entry {
+      lassign [expr {[info exists entry] ? $entry : {0 0}}] total count
+      set entry [list [expr {$total + [late_arrival $inst CLK]}] [expr {$count + 1}]]
+    }
+  }
+  return [dict map {branch entry} $sums {expr {[lindex $entry 0] / [lindex $entry 1]}}]
+}
+
+# A stage drives one like it, so it is slower than on a loaded net. The first pass rounds down and the second
+# corrects toward the same arrival.
+set balance_stage 0.13
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  set means [branch_means]
+  if {$pass == 1} {
+    # the latest branch, or the latest tile's registers with the 0.07 ns that a hung tile may miss by
+    set latest [tcl::mathfunc::max {*}[dict values $means] [expr {$tile_floor + 0.07}]]
+    puts [format "cts: balance target %.3f ns, the latest tile's registers at %.3f ns at the earliest" $latest $tile_floor]
+  }
+  dict for {branch mean} $means {
+    set stages [expr {$pass == 1 ? int(($latest - $mean) / $balance_stage) : round(($latest - $mean) / $balance_stage)}]
+    set stages [expr {max($stages, 0)}]
+    puts [format "cts: balance pass %d, %s at %.3f ns, %d stages to %.3f ns" $pass $branch $mean $stages $latest]
+    if {$stages == 0} continue
+    if {$branch eq "trunk"} {
+      # the tree builder moves the trunk's register buffer to the middle of its sinks, so the stages stay at
+      # the cluster on the net toward it
+      foreach iterm [[[[$block findInst clock_trunk_end] findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_roots_* [[$iterm getInst] getName]]} {
+          set head $iterm
+        }
+      }
+    } else {
+      set gated [[[$block findInst $branch] findITerm GCLK] getNet]
+    }
+    set name [string map {. _ [ _ ] _ \\ {}} $branch]_balance_$pass
+    if {$branch eq "trunk"} {
+      set source [$head getNet]
+      $head disconnect
+      lassign [centre [[$block findInst clock_trunk_end] getBBox]] x y
+      set net $source
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [buffer_at $net sg13g2_buf_4 $x $y ${name}_$stage]
+      }
+      $head connect $net
+    } else {
+      set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      foreach iterm $loads {
+        $iterm disconnect
+      }
+      lassign [centre [[$block findInst $branch] getBBox]] x y
+      set net $gated
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [buffer_at $net sg13g2_buf_4 $x $y ${name}_$stage]
+      }
+      foreach iterm $loads {
+        $iterm connect $net
+      }
+    }
+  }
+  detailed_placement
+  set branches [clock_branches]
+  set tree_nets [dict keys $branches]
+}
+
+proc branch_nets {branch} {
+  return [dict keys [dict filter $::branches script {net name} {expr {$name eq $branch}}]]
+}
+
+
+
 # port register branches
 # The builder balances gated branches coarsely. In run T6 the offset intake's registers were clocked 0.93 ns after
 # the mean, against the 0.5 ns that port registers are allowed. Each gate or ungated flop that clocks a port
@@ -482,9 +517,16 @@ proc port_driver {net depth} {
   return $registers
 }
 
+# The ports of the core clock's streams, and the scan outputs of its chains: sign-off counts the register at
+# the end of a chain among the registers on port paths, and in T11 the last register of chain 1 (feeder 3's
+# next_rule[6]), which the flow did not count, was the only one that sign-off found beyond 0.5 ns of the mean.
+# Chain 2 is on cfg_clk.
 set port_registers {}
 foreach port [$block getBTerms] {
-  if {![regexp {^(ref_|ofs_|pix_)} [$port getName]] || [$port getNet] eq "NULL"} continue
+  set port_name [$port getName]
+  if {![regexp {^(ref_|ofs_|pix_|scan_out)} $port_name] || $port_name eq {scan_out[2]} || [$port getNet] eq "NULL"} {
+    continue
+  }
   if {[$port getIoType] eq "INPUT"} {
     lappend port_registers {*}[port_loads [$port getNet] 0]
   } else {
@@ -584,12 +626,14 @@ foreach pass {1 2 3} {
 }
 
 # buffers that lost every load to the new branches
+# The tiles' lines of repeaters have no load until the tiles are hung on them, and stay.
 set removed 1
 set unloaded 0
+set feeds [dict values $tile_feeds]
 while {$removed} {
   set removed 0
   foreach net $tree_nets {
-    if {$net eq "NULL" || [$net getBTerms] ne ""} continue
+    if {$net eq "NULL" || [$net getBTerms] ne "" || [lsearch -exact $feeds $net] >= 0} continue
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { incr loads }
@@ -626,21 +670,12 @@ foreach inst [$block getInsts] {
 puts [format "cts: port register branches within %.3f ns of the first mean of %.3f ns, the mean now %.3f ns" $worst $register_mean [mean_clock_arrival clk slow]]
 
 # tiles
-# A tile is clocked ahead of the top's registers by its insertion delay, so that its own registers line up with
-# them. Its root gate drives nothing else, so a line of repeaters 300 um apart runs from the gate along the band
-# to the tile's pin, and the delay stages at its end bring the pin to the target.
+# Each tile is hung at the end of its line of repeaters, with the delay stages that bring its pin to the target.
 set register_mean [mean_clock_arrival clk slow]
-dict for {macro pins} $macro_clocks {
-  if {[[$macro getMaster] getName] ne "rsmp_tile"} continue
-  set root [dict get $macro_roots $macro]
-  lassign [centre [[lindex $pins 0] getBBox]] pin_x pin_y
-  lassign [centre [$root getBBox]] root_x root_y
-  set feed [lead_line [[$root findITerm GCLK] getNet] $root_x $root_y $pin_x $pin_y [string map {. _} [$macro getName]]]
-  dict set branches $feed [$root getName]
-  lappend tree_nets $feed
-  detailed_placement
+dict for {macro feed} $tile_feeds {
   estimate_parasitics -placement
-  hang_and_check $macro $pins [expr {$register_mean - $insertion}] 400 sg13g2_buf_16 [list $feed]
+  hang_and_check $macro [dict get $macro_clocks $macro] [expr {$register_mean - $insertion}] 400 sg13g2_buf_16 \
+    [list $feed]
 }
 
 # SRAMs

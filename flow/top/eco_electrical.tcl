@@ -32,6 +32,12 @@ estimate_parasitics -global_routing
 read_extraction $source
 report_stage 5_4_eco_7_before
 
+# Port registers are reported here and not moved, because no repair follows this round. On T11's database,
+# moving feeder 3's next_gate here to bring next_rule[6] from +0.796 ns to the mean left hold at -0.568 ns on
+# the round's estimate.
+source [file dirname [info script]]/arrivals.tcl
+report_arrivals 5_4_eco_7_before
+
 # drivers of the nets over a limit
 with_output_to_variable violations {
   report_check_types -max_slew -max_capacitance -violators

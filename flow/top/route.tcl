@@ -75,6 +75,8 @@ detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 global_connect
 
+source [file dirname [info script]]/arrivals.tcl
+
 # global routing
 # The capacity cuts are smaller than at placement, because the SRAM supply vias leave Metal5 over each feeder
 # SRAM a fraction of its tracks and the feeder nets cross there. What overflow remains after 30 rounds is
@@ -90,6 +92,7 @@ pin_access
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/5_3_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_3_global_route
+report_arrivals 5_3_global_route
 
 # repair against the routed estimate
 # Nets are held to 30% of the cell slew limit, as in the tile, because a buf_1 branch of the core reset tree
@@ -101,9 +104,12 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 
 estimate_parasitics -global_routing
 # Rebuffer chains are not removed here, because remove_buffers on the globally routed database crashed the
-# session (signal 11). Hold is left to the repair on extracted parasitics: against this estimate, with clock
-# nets detoured round the band, it reported -3.96 ns and its repair ran 15 minutes without finishing.
+# session (signal 11). Hold is repaired here only to 0, and the rounds on extracted parasitics repair it to their
+# margin. In T11, with clock nets detoured round the band, this estimate read -3.96 ns and a full hold repair ran
+# 15 minutes without finishing. In run T12a it read -0.141 ns, on two credit paths of feeder 1 and four other
+# endpoints.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.0
 global_route -start_incremental
 split_wide_nets SIGNAL sg13g2_buf_2
 detailed_placement -max_displacement {1000 200}
@@ -111,6 +117,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 
 estimate_parasitics -global_routing
 report_stage 5_3_global_route_repaired
+report_arrivals 5_3_global_route_repaired
 
 # antennas
 # Each round of antenna repair before detailed routing reroutes the nets that it touched in the router's
