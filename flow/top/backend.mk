@@ -11,7 +11,7 @@ top-route: $(TOP)/5_3_route.odb
 top-eco: $(TOP)/5_4_eco.odb
 top-fill: $(TOP)/5_5_fill.odb
 top-final: $(TOP)/6_final.odb
-top-gds: $(TOP)/6_final.gds $(TOP)/rsmp_top_final.png
+top-gds: $(TOP)/6_final.gds $(TOP)/rsmp_top_final.png $(TOP)/rsmp_top_band.png
 
 # scan chains
 $(TOP)/scan.stamp: FORCE | $(TOP)/4_place.odb
@@ -112,7 +112,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE_VIEWS)/6_final.gds flow/top/stream
 	  -rd block_gds=$(abspath $(TILE_VIEWS)/6_final.gds) 2>&1 | tee $(TOP)/6_stream.log
 
 # layout picture of the routed top
-$(TOP)/rsmp_top_final.png: $(TOP)/6_final.odb flow/top/image.tcl
+$(TOP)/rsmp_top_final.png $(TOP)/rsmp_top_band.png &: $(TOP)/6_final.odb flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP) $(OPENROAD) flow/top/image.tcl 2>&1 | tee $(TOP)/6_image.log
 
 # sign-off of the top, after the tile's
