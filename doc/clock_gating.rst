@@ -6,11 +6,13 @@ With leaf gates alone, only the flops behind them stop, while the trees above
 those gates keep running. This document is the plan of root gating as it was
 reviewed (Design review, section Clock gating review). The change is now in
 the RTL, and the specification (sections Clock gating and Clock trees and
-scan chains) is its reference. The layout with the root gates (run T11) was
-routed but not finished, so the idle figures below remain the plan's
-estimate. The tree stage of T11 estimated idle power at 2.5% of full load at
-the slow corner, without parasitics (run record Top clock tree, section Tree
-below the root gates).
+scan chains) is its reference. Since then, each root's single enable
+register has been split into one term register for each region that its
+terms come from, with the gate's enable the OR of those registers and the
+hang-over counter, which gives the same enable in every cycle. The idle
+figures below remain the plan's estimate; the measured ones are in the
+specification's section Idle power and in the run record Root clock gates
+in the RTL.
 
 Gates
 -----

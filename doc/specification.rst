@@ -873,13 +873,15 @@ are built apart, so every branch whose registers come earlier on average than
 those of the latest branch gets delay stages just below its root gate, where
 they stop with it. The term registers, which stand in their regions, and the
 counters are therefore clocked at the mean arrival like the registers that
-drive their terms, and no shift path
-into or out of them crosses a skew.
+drive their terms, and no shift path into or out of them crosses a skew.
 
 Each tile's clock pin is fed from its own root gate by a line of repeaters
 along the band, timed to arrive ahead of the top's mean register arrival by
 the insertion delay that the tile's Liberty view gives, so that the tile's
-registers arrive with the top's. Each SRAM is clocked from a net of its own
+registers arrive with the top's. The lines are laid before the branches are
+balanced, and the balance target is the later of the latest branch and the
+latest tile's registers fed with no delay stage, so that tiles 0 and 3, the
+farthest from the gates, can reach the mean as well. Each SRAM is clocked from a net of its own
 branch within 400 um, about 1.0 ns ahead of its registers at the slow corner,
 because the SRAM inputs need up to 1.38 ns of hold while their setup times
 are negative. Where no net of the branch is early enough, a line of
@@ -893,8 +895,9 @@ chain 2 takes every ``cfg_clk`` flop, so that no chain changes clock or edge
 and no lockup latch is needed. Each synchronizer's first stage is followed
 directly by its second in the chain.
 
-Every register reached from a data port through any logic is a port register
-(186 of them on the current netlist). After the branches are balanced, each
+Every register reached from a data port of the ``clk`` domain through any
+logic, or driving a ``clk`` chain's ``scan_out`` pin, is a port register (185
+of them on the netlist of run T12a). After the branches are balanced, each
 leaf gate or ungated flop that clocks port registers and lies more than
 0.15 ns from the mean arrival is hung on the net of its own branch that
 brings it nearest to the mean, because a net of another branch runs while its
@@ -902,7 +905,7 @@ own root gate is closed. A clock round after the ECO corrects the port
 registers found on extraction. An early register gets delay stages on its
 clock pin, and a late head is moved within its branch only where every port
 register that it carries then lands within 0.4 ns of the mean. The round also
-buffers any register clock net over 0.2 ns of slew at the slow corner.
+buffers any register clock net over 0.18 ns of slew at the slow corner.
 
 Power
 -----

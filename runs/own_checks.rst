@@ -323,8 +323,7 @@ trunk, each tile            178    2.569      2.569           3.204         3.20
 no load, each tile          207    0.113      0.124           0.141         0.154
 clock gates, each tile      238    0.316      0.384           0.418         0.505
 below the gates, each tile  1,146  0.008      2.896           0.002         3.616
-==========================  =====  =========  ==============  ============  =================
-whole clock network               19.215     40.458          23.850        50.245
+whole clock network                19.215     40.458          23.850        50.245
 ==========================  =====  =========  ==============  ============  =================
 
 Above the gates by cell name, at the slow corner in idle (mW, run T6):

@@ -328,10 +328,6 @@ the clock tree. Area is standard-cell area after the stage.
      - tile 0 (kit's decks)
      - 
      - README, Status
-
-Testbench runs that decided something are recorded as Column FIFO depth,
-Line spacing in the workload, Coverage of both benches, and Root clock
-gates in the RTL.
    * - S11
      - 634fa79
      - top, layout of T11 after the first clock round
@@ -372,3 +368,7 @@ gates in the RTL.
      - 0 (kit's decks)
      - 
      - README, Status
+
+Testbench runs that decided something are recorded as Column FIFO depth,
+Line spacing in the workload, Coverage of both benches, and Root clock
+gates in the RTL.

@@ -488,3 +488,101 @@ rerouting and the rounds after it can move a register past the allowance
 unseen. The flat timing, scan shift, floorplan and TopMetal2 checks pass on
 the final layout, and the idle share is 3.1% at the slow corner (record
 Root clock gates in the RTL, section Layout and sign-off).
+
+Causes read from T11's routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T11's routed database (``5_3_route`` with its slow and fast extraction), its
+tree stage (``5_2_cts``) and the routing reports of the stalled round were
+read again, with T10's databases beside them. No routing was run for this.
+The repair part of the stalled round was repeated on ``5_3_route`` without
+routing, and its counts match the round's log (6 setup buffers, 10 resized
+cells, 1,580 nets routed again). Its hold repair inserted 127
+``sg13g2_dlygate4sd3_1`` cells, although the log line above reports 24.
+
+Violations of the stalled round. After the first iteration 827 of the 2,229
+violations lay in the band, and after the fifth all 236 did, in two
+clusters (x = 1,181 to 1,220 um and 1,380 to 1,420 um, y = 1,060 to
+1,110 um) under the south edge of feeder 1's west SRAM. They are Metal2
+(160) and Metal3 (50) shorts and spacing for the most part. Each violation
+is counted once, under the first class that its nets fall in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets of the violation
+     - Iteration 1, band
+     - Iteration 5
+   * - clock trunk or branch trunk
+     - 0
+     - 0
+   * - tile or SRAM lead, tree net below a gate
+     - 31
+     - 10
+   * - hold cell of the round
+     - 0
+     - 0
+   * - setup buffer or resized cell of the round
+     - 78
+     - 14
+   * - earlier repair buffers (``wire``, ``fanout``, ``rebuffer``, ``hold``)
+     - 317
+     - 81
+   * - other signals
+     - 401
+     - 131
+
+The stall is therefore neither the trunks and tree buffers that leave the
+cluster westward nor pin access among the hold cells: only one of the 127
+hold cells lies in the band, and no violation names it. The nets most often
+named are the interpolator's edge and slope logic (``dx_sum``,
+``edge_left_next``) and the fanout buffers that drive it. There the round's
+setup repair inserted 5 buffers and sized up 6 cells, and its legalization
+moved 72 cells. The tree acts on the band through its wire. Against T10 the
+band carries 68% more clock wire on Metal5 (the westward leads to tile 0,
+feeder 0 and the offset store, and the trunk's register tree), and its
+signals use 6% less Metal5 and 11 to 13% more Metal2 and Metal3. Whether
+that alone caused the stall was not tested by routing.
+
+Hold after routing. No hold path into a tile misses at either corner; the
+closest, lane 0's ``tile_ready`` into tile 0, has +0.02 ns at the fast
+corner. The misses are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch branch, capture branch
+     - Slow corner
+     - Fast corner
+   * - pixel lanes, output ports
+     - 37 paths, -0.36 ns
+     - 39 paths, -0.14 ns
+   * - feed root, within the branch
+     - 5 paths, -0.40 ns
+     - 5 paths, -0.20 ns
+   * - tile 2's coefficient read-back, trunk
+     - 8 paths, -0.21 ns
+     - 9 paths, -0.14 ns
+   * - root counters on the trunk
+     - 4 paths, -0.20 ns
+     - 7 paths, -0.15 ns
+
+Each miss is a skew between a launch clocked early and a capture clocked
+late: lane 3's registers 0.76 ns before the register that the output delays
+count from, and within the feed root the capture of ``item_credit_west``
+2.47 ns after ``line_ready``, behind two chains of ``wire`` buffers and a
+detoured net. Skew is a share of the insertion delay, which is 2.4 times as
+long at the slow corner, so the misses are larger there.
+
+Clock wire. The routed clock nets hold 311,900 um against a Steiner
+estimate of 305,059 um at the tree stage. Seven nets are routed more than
+1.5 times their estimate (7,358 um in all), and six of them lie in the band
+west of the gates, detoured north between the SRAMs by up to 1.6 mm. The
+buffer-to-buffer nets keep to Metal4 and Metal5 (``set_routing_layers
+-clock``), and with Metal4 blocked over the tiles and Metal5 full in the
+band they go round. The nets that reach register clock pins are routed like
+signals, which puts 118 mm of the clock wire on Metal2 and Metal3, as in
+T10 (119 mm).
+
+The first ECO round routes the design afresh since T11 (section ECO rounds
+routed afresh above), which cleared the stall without a change to the band.
