@@ -239,6 +239,22 @@ was not kept.
      - feeder 1's root stays open. The check: ``g_feeder_root[1].u_root
        passed edge 5 after the last term's edge, beyond its hang-over of 4``
 
+With the term registers (commit 01eb198), ``signoff run --only
+lock,design,bench,coverage,mutants`` at the top drew the same changes under
+other numbers and caught 23 of 30 again: survivors 2 and 18 are survivors 1
+and 17 above, and 19, 21, 24 and 28 are 18, 20, 23 and 28. Survivor 1 is new:
+the register interface's ``read_busy`` stuck at 1 in the tiles' coefficient
+term, which holds every tile root open. Each of the five root-gate survivors
+was applied to a copy of that RTL (survivor 24 to every root's counter, since
+the copy cannot reach one instance), and ``make check-root-gates`` failed on
+each: ``g_tile_root[0].u_root passed edge 13 after the last term's edge,
+beyond its hang-over of 12`` for survivor 1, and the messages quoted above
+for the others. The control draw caught 16 of 20 (bar 70%), with 92, 99 and
+100 as above and 106, feeder 0's leaf-gate enable ``control_active`` stuck
+at 1, which clocks that bank in every cycle. No port showed it in the 12
+runs, and no test for it has been written yet; it is listed as a weakness
+in the README.
+
 The tile passes with four survivors of the full draw: bit 2 of the column
 walker's centre count at a reload (2), the column half of a parameter slot's
 release (11), and two in the handling of the last centre (25, 27), which the
