@@ -400,15 +400,36 @@ foreach pass {1 2} {
     set stages [expr {$pass == 1 ? int(($latest - $mean) / $balance_stage) : round(($latest - $mean) / $balance_stage)}]
     set stages [expr {max($stages, 0)}]
     puts [format "cts: balance pass %d, %s at %.3f ns, %d stages to %.3f ns" $pass $branch $mean $stages $latest]
+    # a trunk that the first pass took past the target loses stages again
+    if {$pass == 2 && $branch eq "trunk" && $mean > $latest + $balance_stage / 2} {
+      set head [[$block findInst clock_trunk_registers] findITerm A]
+      set removed 0
+      while {$removed < round(($mean - $latest) / $balance_stage)} {
+        set driver [[$head getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match trunk_balance_1_* [[$driver getInst] getName]]} break
+        set stage [$driver getInst]
+        set input [[$stage findITerm A] getNet]
+        set output [$head getNet]
+        $head disconnect
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+        $head connect $input
+        incr removed
+      }
+      puts "cts: balance pass 2, $removed trunk stages removed"
+      continue
+    }
+    if {$pass == 2 && $mean > $latest + 0.3} {
+      error [format "cts: %s at %.3f ns after the first pass, beyond its target of %.3f ns" $branch $mean $latest]
+    }
     if {$stages == 0} continue
     if {$branch eq "trunk"} {
-      # the tree builder moves the trunk's register buffer to the middle of its sinks, so the stages stay at
-      # the cluster on the net toward it
-      foreach iterm [[[[$block findInst clock_trunk_end] findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && ![string match clock_roots_* [[$iterm getInst] getName]]} {
-          set head $iterm
-        }
-      }
+      # The wire repair may put buffers between the cluster and both the trunk's register buffer and the root
+      # gates' feeds, so the stages go in front of that buffer's own input: run T12b (make signoff on 0458b7d)
+      # took the first repair buffer for the head, and its 8 stages delayed every root gate by 1.1 ns with the
+      # trunk. They stand beside the register buffer, where the tree builder has left it, since with the stages
+      # at the cluster the line from them ran back 1 mm to it and 8 stages added 1.6 ns.
+      set head [[$block findInst clock_trunk_registers] findITerm A]
     } else {
       set gated [[[$block findInst $branch] findITerm GCLK] getNet]
     }
@@ -416,7 +437,7 @@ foreach pass {1 2} {
     if {$branch eq "trunk"} {
       set source [$head getNet]
       $head disconnect
-      lassign [centre [[$block findInst clock_trunk_end] getBBox]] x y
+      lassign [centre [[$block findInst clock_trunk_registers] getBBox]] x y
       set net $source
       for {set stage 0} {$stage < $stages} {incr stage} {
         set net [buffer_at $net sg13g2_buf_4 $x $y ${name}_$stage]
