@@ -586,3 +586,74 @@ T10 (119 mm).
 
 The first ECO round routes the design afresh since T11 (section ECO rounds
 routed afresh above), which cleared the stall without a change to the band.
+
+Term registers and tile feeds (T12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T12 takes in four changes, each at the cause read above or in the sign-off
+of T11:
+
+- The feed root's terms, and those of the tile, lanes, interpolator and
+  offset roots, are registered by region, and each gate sees the OR of its
+  term registers and its counter (specification, section Clock gating). The
+  enable is the same in every cycle: ``make check-root-gates`` gives the
+  same edge and stop counts in all 12 runs as before, and with the stage 3
+  term of the feed root left out it fails (``u_feed_root missed edge 4 of
+  its hang-over of 4``). The top's bench and coverage pass, and the
+  mutant draws catch 23 of 30 again and 16 of 20 in the control draw
+  against 17 (run record Root clock gates in the RTL).
+- The tiles' lines of repeaters are laid before the branches are balanced,
+  and the balance target covers the latest tile fed with no delay stage.
+- The registers that drive the ``clk`` chains' ``scan_out`` pins count as
+  port registers at the tree stage and in the clock round. Sign-off counts
+  them, and feeder 3's ``next_rule[6]``, T11's only skew miss, is the last
+  register of chain 1, which the flow had not counted, so no round judged
+  it. On T11's databases, the clock round with this change moved its leaf
+  gate and expected it within 0.061 ns of the mean.
+- Hold is repaired to 0 at global route, and the arrivals of the port
+  registers and the tiles' registers are printed there, so that a run is
+  judged before its detailed routing. The electrical round prints them
+  too. It does not move them, because no repair follows it: on T11's
+  database a move there left hold at -0.568 ns on the round's estimate.
+
+The runs, at the slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree stage, setup / hold (fast)
+     - Global route repaired, setup / hold (fast)
+     - Port registers at global route
+     - Tiles' registers at global route
+   * - T12a, tile of S5, 4 threads, route stage without the hold repair
+     - -0.266 / +0.086 (+0.024)
+     - +0.019 / -0.141 (-0.032)
+     - -0.347 to 0.000 ns, none beyond 0.4 ns
+     - -0.317 to -0.184 ns
+   * - T12b, ``make signoff`` on 0458b7d, 8 threads
+     - -0.069 / +0.039 (+0.046)
+     - -2.352 / +0.007 (+0.005)
+     - -0.411 to +0.268 ns, 27 beyond 0.4 ns
+     - -0.122 to +0.201 ns
+   * - tree and global route of 9543c66 on T12b's placement
+     - +0.045 / +0.073 (+0.039)
+     - -0.041 / +0.006 (+0.003)
+     - -0.435 to +0.546 ns, 41 beyond 0.4 ns
+     - -0.342 to -0.143 ns
+
+T12b was stopped at detailed routing. Its tree's trunk stages had gone in
+front of a buffer that the wire repair had placed between the cluster and
+both the trunk's register buffer and the root gates' feeds, so every root
+gate came 1.1 ns late with the trunk (``cts: balance pass 2,
+g_feeder_root[0] at 5.717 ns, 0 stages to 4.641 ns``). The stages now go in
+front of the register buffer's own input and beside it, a trunk past its
+target loses stages again, and a branch left more than 0.3 ns past the
+target stops the stage; with T12b's placement and the old choice of head,
+that stop fired (``g_feeder_root[0] at 6.717 ns after the first pass,
+beyond its target of 4.641 ns``). The global route of 9543c66 had no
+overflow. Setup, hold and the tiles were within the bars set for detailed
+routing, and the port registers were not: 41 lay more than 0.4 ns from the
+mean, the latest at +0.546 ns, because the mean moved 0.14 ns later from
+the tree stage's estimate to the global route's. The clock round corrects
+them on extraction.
