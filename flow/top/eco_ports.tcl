@@ -226,8 +226,9 @@ proc ports_to_mean {allowance early_allowance} {
   }
   # The early registers are delayed by clock net, since the registers of one leaf net arrive together: T11 had
   # 145 port registers early by 0.31 to 0.68 ns, which one stage chain each would have given 455 buffers. The
-  # stages come in front of all the loads of the net, as many as bring the mean of its early port registers to the
-  # mean arrival.
+  # stages come in front of the registers of the net, as many as bring the mean of its early port registers to the
+  # mean arrival. A buffer or gate on the net stays in front of them: in T12a lane 0's tile_ready hung below
+  # lane 1's, and with stages before both it came +0.714 ns late.
   dict for {net errors} $early {
     set average [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
     set stages [expr {round(-$average / $stage_delay)}]
@@ -236,7 +237,7 @@ proc ports_to_mean {allowance early_allowance} {
     set x 0
     set y 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {![$iterm isInputSignal] || ![is_flop [$iterm getInst]]} continue
       lappend loads $iterm
     }
     foreach iterm $loads {
