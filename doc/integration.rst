@@ -11,9 +11,10 @@ function, ports and registers are defined in the compass-rsmp specification
 and the compass-rsmp interface description.
 
 Each figure below names the run that produced it, as listed in the Runs
-table. The layout is that of run T6, checked by its sign-off run S4, and the
-tiles inside it are the layout of run S3. Figures of the layout will change
-with the next layout of either level.
+table. The released layout is that of run T12 (release 1.0, commit
+9543c66), checked by its sign-off runs S15 (tile) and S16 (top). The pin
+coordinates and supply figures come from earlier runs with the same
+floorplan, as each names.
 
 Outline and pins
 ----------------
@@ -196,11 +197,12 @@ ungated trunk, behind their own leaf gates. As the chip sees them:
   cycles after ``core_rst_n`` is released, so ``clk`` must run through the
   reset release, as it must for the reset synchronizers.
 - In shift (``scan_en`` high) every gate is open, so scan shifts as on a
-  design without root gates. After shift the gates' enable registers hold
-  shifted data until the next reset.
+  design without root gates. After shift the gates' term registers and
+  counters hold shifted data until the next reset.
 - When no transfer has taken place at any port for 512 cycles, every root
   gate is closed, and ``clk`` then drives only the trunk to the gates, the
-  port registers of the two input streams and the register interface. The chip need not
+  gates' term registers, the port registers of the two input streams and
+  the register interface. The chip need not
   stop ``clk`` between swaths to reach the idle power of the section
   Power.
 
@@ -224,21 +226,21 @@ pin.
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 4.194
-     - 2.612
-     - 1.733
+     - 4.767
+     - 2.973
+     - 1.982
    * - ``cfg_clk``
-     - 4.084
-     - 2.530
-     - 1.672
+     - 4.759
+     - 2.939
+     - 1.936
 
-The figures come from sign-off S13 on the routed and extracted layout of
-run T11, as its port-skew check reports them, over the top's own registers
-with the tiles and SRAMs read as macros.
+The figures come from sign-off S16 on the routed and extracted layout of
+release run T12, as its port-skew check reports them, over the top's own
+registers with the tiles and SRAMs read as macros.
 
 Sign-off allows each port register a clock arrival within 0.5 ns of its
-clock's mean (0.522 ns on ``cfg_clk``). In run S13 one register on ``clk``
-is later than that at the slow corner:
+clock's mean (0.522 ns on ``cfg_clk``). In run S16 every port register is
+within it:
 
 .. list-table::
    :header-rows: 1
@@ -248,19 +250,19 @@ is later than that at the slow corner:
      - Farthest from the mean, slow
      - Typical
      - Fast
-   * - ``clk`` (187 port registers)
+   * - ``clk`` (185 port registers)
      - 0.5 ns
-     - 0.559 ns, 1 over
-     - 0.321 ns
-     - 0.190 ns
-   * - ``cfg_clk`` (41 port registers)
+     - 0.477 ns
+     - 0.269 ns
+     - 0.173 ns
+   * - ``cfg_clk`` (42 port registers)
      - 0.522 ns
-     - 0.046 ns
-     - 0.030 ns
+     - 0.042 ns
+     - 0.029 ns
      - 0.014 ns
 
-The late ``clk`` port register is in feeder 3
-(``u_feed.u_feeder3.next_rule[6]``, 4.753 ns at the slow corner in S13).
+The farthest ``clk`` port register at the slow corner is the reference
+intake's ``port_data[9]``, 0.477 ns early.
 
 Resets
 ------
@@ -566,7 +568,7 @@ TopMetal2 shapes is outside the macro's 3% and belongs to the chip's budget.
      - 0.114%
      - S3 and S4 added
 
-The power drawn on the final netlists of run T11, in the sustained workload
+The power drawn on the final netlists of release run T12, in the sustained workload
 (full load) and with the clocks running and no valid input (idle), is given
 below in mW (``make check-idle-power``). The simulation has no delays, so
 glitch power is missing.
@@ -580,14 +582,14 @@ glitch power is missing.
      - Standard cells, idle
      - SRAMs, idle
    * - slow
-     - 77.61
+     - 78.21
      - 35.66
-     - 2.43
+     - 2.91
      - 0.016
    * - typical
-     - 94.18
+     - 94.92
      - 43.79
-     - 2.77
+     - 3.35
      - 0.003
 
 Views and corners
@@ -663,13 +665,13 @@ diodes, whose pins the SPEF names, and leaves out the fillers.
 Not signed off
 --------------
 
-The tile gives SIGNOFF PASS in run S5, on the layout rebuilt with the hold of
-a line's last pixel, and its rebuilds from a clean checkout give it again
-(setup +0.157 ns, hold +0.032 ns). The top's layout with the root clock
-gates, run T11, meets setup (+0.019 ns at the slow corner) and hold
-(+0.002 ns at the fast corner) in its sign-off run S13, and its DRC, LVS,
-IR drop, equivalence and gate-level simulation pass. The items below are
-open.
+Release 1.0 (commit 9543c66, run T12) signs off the tile: SIGNOFF PASS in
+its sign-off run S15 and under ``signoff run --release``. The top's layout
+in the same run meets hold (+0.019 ns at the fast corner), the port-register
+spread, slew and capacitance, and its DRC, LVS, IR drop, equivalence and
+gate-level simulation pass. With the items below in ``signoff/pending`` its
+sign-off gives SIGNOFF OPEN (S17), and the release sign-off, which allows
+nothing open, SIGNOFF FAIL.
 
 .. list-table::
    :header-rows: 1
@@ -677,9 +679,10 @@ open.
    * - Item
      - Figure
      - Run
-   * - port-register spread of ``clk``, slow corner
-     - 0.559 ns against 0.5 ns on 1 of 187 registers
-     - T11, S13
+   * - setup of ``clk``, slow corner
+     - -0.101 ns on 2 of 8,530 endpoints, the interpolator's edge slope
+       (TNS -0.142 ns)
+     - T12, S16 and S17
    * - top mutants
      - 23 of 30 caught against 26; five survivors only move a root gate's
        edges, which no port shows, and the project's root gate check
@@ -687,4 +690,4 @@ open.
      - RTL, sign-off mutant check
 
 Density was not checked by sign-off, and the IR figures stop at the TopMetal2
-shapes. The pin plan is the same in run T11 as in run T6.
+shapes. The pin plan is the same in run T12 as in run T6.

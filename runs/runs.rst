@@ -368,6 +368,66 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 
      - README, Status
+   * - T12a
+     - 0458b7d's scripts, with the routing stage before the hold repair at global route
+     - top, term registers, tile of S5, 4 threads, a preview
+     - tree, global route, routed, ECO rounds, GDS, sign-off S14
+     - -0.266 / -0.69 at the tree stage; +0.019 / 0 at global route; -0.332 / -1.75 routed; +0.016 / 0 final (S14)
+     - +0.086 tree stage; -0.141 global route; -0.240 slow, -0.064 fast routed; +0.078 slow, +0.0002 fast final
+     - 0
+     - not judged (S14 had no tile sign-off report in its build)
+     - 21,660 cells
+     - Top clock tree (section Term registers and tile feeds (T12))
+   * - S14
+     - 0458b7d
+     - top, layout of T12a
+     - whole sign-off, SIGNOFF FAIL: DRC, LVS, power, IR and levels could not read the tile's sign-off report, which that build lacked; the port-skew row had nothing left to fail (0.461 ns); record against T11's figures
+     - +0.016 / 0 (slow, max RC)
+     - +0.0002 (fast)
+     - 0
+     - not run (no tile report)
+     - 21,660 cells
+     - Top clock tree (section Term registers and tile feeds (T12))
+   * - T12b
+     - 0458b7d
+     - both, make signoff from a clean checkout, 8 threads
+     - tile signed off (SIGNOFF PASS, 29 passed); top stopped by hand in detailed routing after its tree stage delayed every root gate by 1.1 ns
+     - tile +0.157 / 0; top -0.069 tree stage, -2.352 at global route
+     - top +0.007 at global route
+     - 0
+     - tile 0 (kit's decks)
+     - 
+     - Top clock tree (section Term registers and tile feeds (T12))
+   * - T12
+     - 9543c66 (release 1.0)
+     - both, make signoff from a clean checkout, 8 threads, 2 h 40 min
+     - both levels to GDS, both sign-off runs (S15, S16), the own checks and the hand-off views
+     - tile +0.184 / 0; top +0.015 / 0 tree stage, +0.032 / 0 global route, -0.406 / -3.52 routed, -0.101 / -0.142 final
+     - tile +0.033 (fast); top +0.002 global route, +0.029 slow and +0.019 fast final
+     - 0
+     - 0 (kit's decks)
+     - tile 28,890 cells; top 21,608 placed cells
+     - Top clock tree (section Term registers and tile feeds (T12)), README (Release 1.0)
+   * - S15
+     - 9543c66
+     - tile, layout of T12
+     - whole sign-off, SIGNOFF PASS (29 passed, lock compared); again with --release
+     - +0.184 / 0 (slow, max RC)
+     - +0.033 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 28,890 cells
+     - README (Release 1.0)
+   * - S16
+     - 9543c66
+     - top, layout of T12
+     - whole sign-off, SIGNOFF FAIL: setup at the slow corner, the port-skew row with nothing left to fail, the record against T11's figures; mutants open
+     - -0.101 / -0.142 (slow, max RC)
+     - +0.019 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 21,608 placed cells
+     - Top clock tree (section Term registers and tile feeds (T12))
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

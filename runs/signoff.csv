@@ -21,16 +21,16 @@ rsmp_top,bench_idle_end_ns,37245
 rsmp_top,bench_idle_start_ns,2461
 rsmp_top,bench_line_cycles,512
 rsmp_top,bench_line_cycles_mean,512
-rsmp_top,cell_area_um2,453052
+rsmp_top,cell_area_um2,452912
 rsmp_top,core_area_um2,6.0273e+06
 rsmp_top,die_area_um2,6.14916e+06
-rsmp_top,excepted_endpoints,7054
+rsmp_top,excepted_endpoints,7058
 rsmp_top,exceptions,9
-rsmp_top,hold_slack_ns,0.001957
-rsmp_top,max_delays_ns,74.3649
+rsmp_top,hold_slack_ns,0.018885
+rsmp_top,max_delays_ns,75.6125
 rsmp_top,period_ns,8.6956
-rsmp_top,power_mw,134.621
-rsmp_top,setup_slack_ns,0.01884
-rsmp_top,synth_cells,16494
-rsmp_top,timed_endpoints,23346
-rsmp_top,wire_length_um,2.10433e+06
+rsmp_top,power_mw,135.349
+rsmp_top,setup_slack_ns,-0.10052
+rsmp_top,synth_cells,16549
+rsmp_top,timed_endpoints,23438
+rsmp_top,wire_length_um,2.02306e+06

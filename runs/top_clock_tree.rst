@@ -657,3 +657,51 @@ routing, and the port registers were not: 41 lay more than 0.4 ns from the
 mean, the latest at +0.546 ns, because the mean moved 0.14 ns later from
 the tree stage's estimate to the global route's. The clock round corrects
 them on extraction.
+
+Release run T12 (commit 9543c66, ``make signoff`` from a clean checkout at
+8 threads, 2 h 40 min) built the tile again (sign-off S15, SIGNOFF PASS) and
+laid out the top on it. Its tree stage and global route are those of the
+third row above, with the tile of T12 (tree stage setup +0.015 ns, hold
++0.073 ns slow and +0.039 ns fast; global route +0.032 ns and +0.002 ns
+slow, +0.001 ns fast, no overflow, 54 port registers beyond 0.4 ns). The
+routed database read -0.406 ns and -0.215 ns slow, -0.106 ns fast. The
+rounds on extraction:
+
+.. code-block:: none
+
+   5_4_eco_1: slow setup slack -0.039 tns -0.039, hold slack -0.135 tns -0.463 ns
+   5_4_eco_3: slow setup slack -0.218 tns -0.376, hold slack 0.030 tns 0.000 ns
+   5_4_eco_4: slow setup slack -0.093 tns -0.126, hold slack 0.030 tns 0.000 ns
+   eco: 98 port registers moved toward the mean
+   5_4_eco_6: slow setup slack -0.101 tns -0.142, hold slack 0.029 tns 0.000 ns
+   5_4_eco_7_before: 185 port registers from -0.262 to +0.347 ns of the mean of 4.767 ns at slow, 0 beyond 0.4 ns
+   5_4_eco_7_before: u_tile1 registers at 4.322 ns at slow, -0.444 ns from the mean
+
+Sign-off S16 of the final layout:
+
+.. code-block:: none
+
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.10052 ns (at least 0), u_offsets.u_interp.result_valid$_DFF_PN0_/Q to u_offsets.u_interp.edge_slope[18]$_DFF_PN0_/D; 2 of 8530 endpoints miss, by 0.1419 ns in all
+   FAIL  clocks       16 of 17 items passed
+           fail pending/port_skew/func/slow_1p08V_125C/clk: nothing fails under the pending row rsmp_top:clocks:port_skew/func/slow_1p08V_125C/clk: remove the row
+   SIGNOFF FAIL rsmp_top (not signed off): 27 passed; failed: slack, clocks, record; open: mutants
+
+The port-register skew is met at every corner (0.477 ns slow, 0.269 ns
+typical and 0.173 ns fast, over the 185 registers that the flow counts too),
+so its row left the pending list. Hold is +0.029 ns slow and +0.019 ns fast.
+Setup misses by 0.101 ns on the interpolator's edge slope, a path that every
+round's repair estimated met after its buffers (+0.026 ns after the fourth
+round) and that each extraction put back near -0.1 ns. A fifth timing round
+on the final database, outside the flow, estimated the same and routed to
+-0.111 ns, so another round is not the fix. The same path met in T11 (+0.019
+ns) and T12a (+0.016 ns). The miss now stands in the pending list with its
+figure, and sign-off S17 (the same layout, with that list) gives SIGNOFF
+OPEN.
+
+With the commit after the release, the clock round places an early net's
+stages in front of its registers only. In T12a, lane 0's ``tile_ready``
+hung below lane 1's, and with stages in front of both it ended +0.714 ns
+late on the flow's extraction; on T12a's fourth round the changed round
+left every port register within -0.241 to +0.054 ns of the mean. Release
+1.0 does not contain it.
