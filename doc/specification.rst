@@ -913,8 +913,8 @@ Power
 Power is computed by ``make check-idle-power`` from the testbench's idle run
 (clocks running, no valid input) and its sustained workload, simulated on the
 final netlists of both levels and timed with their extracted parasitics. The
-requirements judge it at the slow corner. The figures below are those of run
-T11 with the tile of run S5.
+requirements judge it at the slow corner. The figures below are those of
+release run T12.
 
 .. list-table::
    :header-rows: 1
@@ -925,24 +925,25 @@ T11 with the tile of run S5.
      - Typical, idle
      - Typical, full load
    * - standard cells
-     - 2.43
-     - 77.61
-     - 2.77
-     - 94.18
+     - 2.91
+     - 78.21
+     - 3.35
+     - 94.92
    * - of which clock network
-     - 1.98
-     - 40.63
-     - 2.34
-     - 50.33
+     - 2.39
+     - 41.31
+     - 2.82
+     - 51.16
    * - SRAM macros
      - 0.02
      - 35.66
      - 0.00
      - 43.79
 
-The idle share of standard-cell power is 3.1% at the slow corner and 2.9%
-at the typical one, against the limit of 15%, and 99.6% of the 18,792 flops
-sit behind a clock gate of either level. The SRAM figures come from the kit's
+The idle share of standard-cell power is 3.7% at the slow corner and 3.5%
+at the typical one, against the limit of 15%, and 99.5% of the 18,810 flops
+sit behind a clock gate of either level. T11, before the term registers,
+drew 2.43 mW at idle at the slow corner. The SRAM figures come from the kit's
 slow and typical views of the macros. Glitch power is not included, because
 the simulation has no delays. Run T10, which had no root clock gates, drew
 20.37 mW of standard-cell power at idle at the slow corner (26.6%), 19.38 mW
@@ -963,7 +964,8 @@ leaf gate.
    * - root gates
      - the gate cells of the ``rsmp_clock_root`` instances
    * - root enables
-     - the register that drives each root gate's ``GATE`` pin through buffers
+     - the term registers and counters in the fan-in of each root gate's
+       ``GATE`` pin
    * - trunk
      - buffers from the clock ports to the root gates and to the leaf gates
        and ungated flops of the trunk

@@ -428,6 +428,36 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 21,608 placed cells
      - Top clock tree (section Term registers and tile feeds (T12))
+   * - S17
+     - d8f129e's pending list, on T12's build
+     - top, layout of T12, with --record
+     - whole sign-off, SIGNOFF OPEN (28 passed; open: mutants, slack); figures recorded in runs/signoff.csv
+     - -0.101 / -0.142 (slow, max RC)
+     - +0.019 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 21,608 placed cells
+     - README (Release 1.0)
+   * - S18
+     - 9543c66
+     - tile, layout of T12, --release
+     - SIGNOFF PASS, 29 passed
+     - +0.184 / 0
+     - +0.033 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 28,890 cells
+     - README (Release 1.0)
+   * - S19
+     - 9543c66
+     - top, layout of T12, --release
+     - SIGNOFF FAIL: mutants, slack, clocks (the stale port-skew row), record
+     - -0.101 / -0.142
+     - +0.019 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 21,608 placed cells
+     - README (Release 1.0)
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

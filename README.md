@@ -70,8 +70,8 @@ sign-off runs, the own checks and `make handoff`.
 
 | Level | Sign-off in the run | With the pending list of the docs commit | `signoff run --release` |
 |---|---|---|---|
-| `rsmp_tile` | S15: SIGNOFF PASS, 29 passed, lock compared | the same | SIGNOFF PASS, 29 passed |
-| `rsmp_top` | S16: SIGNOFF FAIL (slack, clocks, record; mutants open) | S17: SIGNOFF OPEN, 28 passed; open: mutants, slack | SIGNOFF FAIL: mutants, slack, clocks, record |
+| `rsmp_tile` | S15: SIGNOFF PASS, 29 passed, lock compared | the same | S18: SIGNOFF PASS, 29 passed |
+| `rsmp_top` | S16: SIGNOFF FAIL (slack, clocks, record; mutants open) | S17: SIGNOFF OPEN, 28 passed; open: mutants, slack | S19: SIGNOFF FAIL: mutants, slack, clocks, record |
 
 S16 failed three checks. Setup missed by 0.101 ns at the slow corner. The
 release commit's pending list still held the port-skew row of T11, which
