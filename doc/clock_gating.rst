@@ -99,7 +99,8 @@ state needs no term, since nothing that it holds changes while it is stopped.
      - 4
    * - interpolator
      - ``u_interp_root``
-     - its sequencer enable, ``result_valid``, ``edge_valid``, any
+     - its sequencer enable, ``result_valid``, the valids of the four
+       strip-edge stages (``edge_valid`` to ``floor_valid``), any
        ``prm_offer``, ``spread_clamped``, a change of ``rows_held``,
        ``prm_valid[i]`` while ``prm_ready[i]`` or tile ``i``'s root enable is
        high, and ``line_valid`` while ``line_ready`` or the feed root's enable

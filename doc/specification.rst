@@ -335,28 +335,103 @@ the valid of the stage before it.
      - tile bus register, ``dmin``, ``dmax``
      - centre sent to its tile, line window updated
    * - edge
-     - ``edge_left``, ``edge_slope``, ``edge_weight``
+     - ``edge_left``, ``edge_right``, ``edge_weight``
      - the two centres around a strip edge
+   * - slope
+     - ``slope_left``, ``edge_slope``, ``slope_weight``
+     - right centre less left centre
+   * - scale
+     - ``scale_left``, ``scale_low``, ``scale_high``
+     - slope times weight bits 2 to 0, and times bits 5 to 3
    * - floor
      - ``floor_left``, ``floor_product``
-     - slope times weight, then the edge floor into the tile's header
+     - partial products added, then the edge floor into the tile's header
 
 A centre reaches its tile's bus register 6 cycles after the grant of its
 second read. The second read is issued only while that tile's bus register
 is empty. The second reads of two centres of one tile are 8 reads apart, so
 the check sees the previous centre taken as long as delivery follows the
 grant by at most 7 cycles, and a deeper pipeline would need a guard of its
-own.
+own. The bus register takes the centre in a cycle in which ``result_valid``
+is high and the header otherwise. A header is loaded only once every stage
+has drained, so the register's select is ``result_valid`` itself.
+
+The strip edge of a tile lies between two of its centres, and the edge
+stages find the floor of ``dx`` there for the tile's header. The stages
+after delivery each hold one step of that work, so that no register of
+the interpolator sees a select and an add, or a multiply and an add, in one
+cycle. At the delivery of the right centre, the edge stage takes the left
+centre from the tile's bus register (or from the sum, for an edge on a
+centre) together with the right one and the edge's weight. The slope, the
+two partial products and their sum follow one stage each, and the edge
+floor is written into the tile's header register in the cycle after the
+floor stage. Each edge stage is behind its own clock gate, enabled by the
+valid of the stage before it. Deliveries are at least 2 cycles apart, so
+the edges of consecutive tiles pass through these stages one behind the
+other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event, counted from the grant of a centre's second read
+     - Cycle
+   * - centre in the tile's bus register (delivery)
+     - 6
+   * - edge stage loaded
+     - 7
+   * - slope stage loaded
+     - 8
+   * - scale stage loaded
+     - 9
+   * - floor stage loaded
+     - 10
+   * - edge floor in the tile's header register
+     - 11
 
 With a read granted every cycle and every tile ready, the interpolator
-spends 93 cycles on a line: 2 for the line setup, 80 reads, 8 to drain the
+spends 95 cycles on a line: 2 for the line setup, 80 reads, 10 to drain the
 pipeline through the floor stage, and 3 to hand over the headers and the
-line item. It starts the next line as soon as it has loaded a line's item,
-and loads the next item once the feeders have taken that one, so it runs up
-to one line ahead of them. The remaining 419 cycles of the 512
-absorb reads delayed by the offset intake's writes and tiles that take their
-words late. The first line of a swath waits for these 93 cycles after its
-patch rows are held.
+line item. The headers wait for every stage to drain, so an edge that
+falls on the last centre of the line is in its header, 5 cycles after that
+centre's delivery. The interpolator starts the next line as soon as it has
+loaded a line's item, and loads the next item once the feeders have taken
+that one, so it runs up to one line ahead of them.
+
+A tile holds the words of two lines. It takes the words of line ``y + 1``
+once it has released line ``y - 1``, which is when its pixel issue and its
+column input have both finished that line, and the feeders need the item of
+line ``y + 1`` only after the 512 cycles of line ``y``. The budget for the
+interpolator's line is therefore the cycles below, and every term fits with
+a wide margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cycles that the interpolator needs
+     - Cycles available
+   * - steady state, every tile ready
+     - 95
+     - 512
+   * - lanes apart (a tile that releases its slot late holds its own reads
+       and, through the round-robin order, every later read)
+     - 95 plus the lag of the latest lane, a few tens of cycles
+     - 512
+   * - a patch-row seam (``LINE`` releases a row and ``ROWS`` waits for the
+       next row to be held)
+     - 95 plus the offset intake's wait for the new row
+     - 512 for each of the 64 lines of a patch row, since the intake may
+       write row ``r + 2`` as soon as row ``r`` is released
+   * - reads delayed by the offset intake's writes
+     - one cycle for each of the 15 words of a patch row
+     - 512
+
+The first line of a swath waits for its 95 cycles after its patch rows are
+held. Its feeders wait in any case for input line ``19 + Dmax`` of the
+swath, so the interpolator delays that line only when its patch rows arrive
+less than 95 cycles before that input line is written. A reset in the middle
+of a line clears every register of the interpolator and the offset store,
+and the interpolator starts again from ``IDLE`` once rows are held again.
 
 Tile
 ----
@@ -605,7 +680,8 @@ either, because nothing that it holds changes while it is stopped.
    * - interpolator
      - ``u_interp_root``
      - two term registers. Its own: its sequencer enable
-       (``sequence_enable``), ``result_valid``, ``edge_valid``, any
+       (``sequence_enable``), ``result_valid``, ``edge_valid``,
+       ``slope_valid``, ``scale_valid``, ``floor_valid``, any
        ``prm_offer``, ``spread_clamped``, ``rows_held_next != rows_held``.
        The hand-overs: ``prm_valid[i]`` while ``prm_ready[i]`` or the enable
        of tile ``i``'s root is high, and ``line_valid`` while ``line_ready``

@@ -187,7 +187,9 @@ module rsmp_top_gates_tb;
     for (int tile = 0; tile < 4; tile++)
       held_words[tile] = bench.dut.prm_valid[tile] & (bench.dut.prm_ready[tile] | root_enable[tile]);
     interp_terms = bench.dut.u_offsets.u_interp.sequence_enable | bench.dut.u_offsets.u_interp.result_valid
-                 | bench.dut.u_offsets.u_interp.edge_valid | (|bench.dut.prm_offer) | bench.dut.spread_clamped
+                 | bench.dut.u_offsets.u_interp.edge_valid | bench.dut.u_offsets.u_interp.slope_valid
+                 | bench.dut.u_offsets.u_interp.scale_valid | bench.dut.u_offsets.u_interp.floor_valid
+                 | (|bench.dut.prm_offer) | bench.dut.spread_clamped
                  | (bench.dut.u_offsets.rows_held_next != bench.dut.u_offsets.rows_held)
                  | (|held_words) | (bench.dut.line_valid & (bench.dut.line_ready | root_enable[FEED_ROOT]));
     offsets_terms = interp_terms | (bench.ofs_valid & bench.ofs_ready)

@@ -162,8 +162,21 @@ module rsmp_interp
   logic        edge_end;
   logic [5:0]  edge_weight;
   logic signed [17:0] edge_left;
+  logic signed [17:0] edge_right;
+  logic        slope_clk;
+  logic        slope_valid;
+  logic [1:0]  slope_tile;
+  logic        slope_end;
+  logic [5:0]  slope_weight;
+  logic signed [17:0] slope_left;
   logic signed [18:0] edge_slope;
-  logic signed [23:0] edge_product_next;
+  logic        scale_clk;
+  logic        scale_valid;
+  logic [1:0]  scale_tile;
+  logic        scale_end;
+  logic signed [17:0] scale_left;
+  logic signed [21:0] scale_low;
+  logic signed [21:0] scale_high;
   logic        floor_clk;
   logic        floor_valid;
   logic [1:0]  floor_tile;
@@ -205,7 +218,7 @@ module rsmp_interp
 
   // handover
   assign drained = ~fetch_valid & ~data_valid & ~operand_valid & ~partial_valid & ~product_valid & ~result_valid
-                 & ~edge_valid & ~floor_valid;
+                 & ~edge_valid & ~slope_valid & ~scale_valid & ~floor_valid;
   assign load_headers = (state == HEADERS) & drained & (prm_valid == '0);
   // The item waits for an empty line register rather than for line_ready, so
   // that the ready from the four feeders only reaches the line_valid flop.
@@ -446,7 +459,7 @@ module rsmp_interp
 
   rsmp_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (result_valid | edge_valid | floor_valid | (state == LINE)),
+    .enable      (result_valid | edge_valid | slope_valid | scale_valid | floor_valid | (state == LINE)),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -458,15 +471,21 @@ module rsmp_interp
       dmin <= '0;
       dmax <= '0;
       edge_valid <= 1'b0;
+      slope_valid <= 1'b0;
+      scale_valid <= 1'b0;
       floor_valid <= 1'b0;
     end else if (state == LINE) begin
       deliver_tile <= '0;
       deliver_index <= '0;
       edge_valid <= 1'b0;
+      slope_valid <= 1'b0;
+      scale_valid <= 1'b0;
       floor_valid <= 1'b0;
     end else begin
       edge_valid <= edge_hit;
-      floor_valid <= edge_valid;
+      slope_valid <= edge_valid;
+      scale_valid <= slope_valid;
+      floor_valid <= scale_valid;
       if (result_valid) begin
         deliver_tile <= (deliver_tile == LAST_TILE) ? 2'd0 : deliver_tile + 2'd1;
       end
@@ -485,9 +504,8 @@ module rsmp_interp
   // strip edge columns
   // The offset at a strip edge lies between two centres of the same tile.
   // The left centre is still in that tile's bus register when the right one
-  // is delivered, so no copy of it is kept. The product is taken one cycle
-  // later to keep the multiply off the delivery path, and the sum and floor
-  // one cycle after that to keep the add apart from the multiply.
+  // is delivered, so no copy of it is kept. The select, the subtract, the two
+  // partial products and their sum each take a stage of their own.
   always_comb begin
     edge_hit = 1'b0;
     edge_at_end = 1'b0;
@@ -518,21 +536,68 @@ module rsmp_interp
       edge_end <= 1'b0;
       edge_weight <= '0;
       edge_left <= '0;
-      edge_slope <= '0;
+      edge_right <= '0;
     end else begin
       edge_tile <= deliver_tile;
       edge_end <= edge_at_end;
       edge_weight <= edge_weight_next;
       edge_left <= edge_left_next;
-      edge_slope <= 19'(dx_sum) - 19'(edge_left_next);
+      edge_right <= dx_sum;
     end
   end
 
-  assign edge_product_next = 24'(edge_slope) * 24'($signed({1'b0, edge_weight}));
-
-  rsmp_clock_gate u_floor_gate (
+  // slope
+  rsmp_clock_gate u_slope_gate (
     .clk         (clk),
     .enable      (edge_valid),
+    .test_enable (scan_en),
+    .gated_clk   (slope_clk)
+  );
+
+  always_ff @(posedge slope_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_tile <= '0;
+      slope_end <= 1'b0;
+      slope_weight <= '0;
+      slope_left <= '0;
+      edge_slope <= '0;
+    end else begin
+      slope_tile <= edge_tile;
+      slope_end <= edge_end;
+      slope_weight <= edge_weight;
+      slope_left <= edge_left;
+      edge_slope <= 19'(edge_right) - 19'(edge_left);
+    end
+  end
+
+  // partial products of slope and weight
+  rsmp_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (slope_valid),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_tile <= '0;
+      scale_end <= 1'b0;
+      scale_left <= '0;
+      scale_low <= '0;
+      scale_high <= '0;
+    end else begin
+      scale_tile <= slope_tile;
+      scale_end <= slope_end;
+      scale_left <= slope_left;
+      scale_low <= 22'(edge_slope) * 22'($signed({1'b0, slope_weight[2:0]}));
+      scale_high <= 22'(edge_slope) * 22'($signed({1'b0, slope_weight[5:3]}));
+    end
+  end
+
+  // floor
+  rsmp_clock_gate u_floor_gate (
+    .clk         (clk),
+    .enable      (scale_valid),
     .test_enable (scan_en),
     .gated_clk   (floor_clk)
   );
@@ -544,10 +609,10 @@ module rsmp_interp
       floor_left <= '0;
       floor_product <= '0;
     end else begin
-      floor_tile <= edge_tile;
-      floor_end <= edge_end;
-      floor_left <= edge_left;
-      floor_product <= edge_product_next;
+      floor_tile <= scale_tile;
+      floor_end <= scale_end;
+      floor_left <= scale_left;
+      floor_product <= 24'(scale_low) + (24'(scale_high) <<< 3);
     end
   end
 
@@ -601,6 +666,8 @@ module rsmp_interp
     assign last_column = LAST_COLUMN_BASE + {{5{end_floor[3]}}, end_floor};
     assign header = {4'd0, last_column, first_column, dmin, FIRST_CENTRE_COLUMN};
 
+    // A header is loaded only once the pipeline has drained, so the word select
+    // is the valid register itself rather than the drain decode behind load_headers.
     assign load = delivering | load_headers;
 
     rsmp_clock_gate u_word_gate (
@@ -614,7 +681,7 @@ module rsmp_interp
       if (!rst_n) begin
         word <= '0;
       end else begin
-        word <= load_headers ? header : {dy_sum, dx_sum};
+        word <= result_valid ? {dy_sum, dx_sum} : header;
       end
     end
 
@@ -669,6 +736,7 @@ module rsmp_interp
   // a wait on rows, parameter words or the feeders is not a term, because the branch that ends it
   // announces itself
   assign line_offer = load_item;
-  assign activity = sequence_enable | result_valid | edge_valid | (|prm_offer) | spread_clamped;
+  assign activity = sequence_enable | result_valid | edge_valid | slope_valid | scale_valid | floor_valid
+                  | (|prm_offer) | spread_clamped;
 
 endmodule
