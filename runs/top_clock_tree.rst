@@ -705,3 +705,76 @@ hung below lane 1's, and with stages in front of both it ended +0.714 ns
 late on the flow's extraction; on T12a's fourth round the changed round
 left every port register within -0.241 to +0.054 ns of the mean. Release
 1.0 does not contain it.
+
+Clock wire estimate (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage estimated the clock nets with the platform's clock wire
+figures (2.49e-3 kOhm and 1.45e-4 pF per um) and let the global router use
+Metal2 to Metal5 for them, while the routing stage gives clock nets Metal4
+and Metal5 only. Those two layers have about a quarter of that resistance
+and, with the capacitance fitted to the top's extraction, more capacitance.
+The tree therefore balanced against a wire that global routing does not
+build. Read on T12's tree database (``5_2_cts.odb``) with the flow's
+placement estimate and three settings for the clock wire, against the
+global route of the same database in T12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire
+     - Port registers from the mean (ns)
+     - Beyond 0.4 ns
+     - Tiles from the mean (ns)
+     - Mean (ns)
+   * - platform figures (the tree stage of T12)
+     - -0.249 to +0.448
+     - 1
+     - -0.176 to -0.219
+     - 4.503
+   * - Metal4 and Metal5, averaged
+     - -0.435 to +0.547
+     - 47
+     - -0.247 to -0.278
+     - 4.488
+   * - Metal4 only
+     - -0.351 to +0.453
+     - 1
+     - -0.055 to -0.121
+     - 4.273
+   * - Metal5 only
+     - -0.449 to +0.534
+     - 60
+     - -0.357 to -0.389
+     - 4.690
+   * - global route of T12
+     - -0.445 to +0.536
+     - 54
+     - -0.224 to -0.274
+     - 4.673
+
+The average of the two layers repeats global routing's spread of the port
+registers within 0.02 ns and each tile within 0.05 ns, and misses only its
+mean, which moves every register alike. The top's layer setting now gives
+the clock nets Metal4 and Metal5 from the tree stage on and sets the clock
+wire of each corner to the average of those layers, with the fitted
+capacitance. The tree then balances against the wire that is routed.
+
+A trial of the changed flow and RTL (the top alone, on T12's tile views, at
+4 threads, stopped after global routing) gave at global route:
+
+.. code-block:: none
+
+   5_3_global_route: slow setup slack -0.609 tns -6.431, hold slack 0.030 tns 0.000 ns
+   5_3_global_route: 185 port registers from -0.185 to +0.172 ns of the mean of 4.539 ns at slow, 0 beyond 0.4 ns
+   5_3_global_route: u_tile0 registers at 4.469 ns at slow, -0.070 ns from the mean
+   5_3_global_route: u_tile1 registers at 4.308 ns at slow, -0.231 ns from the mean
+   5_3_global_route: u_tile2 registers at 4.442 ns at slow, -0.097 ns from the mean
+   5_3_global_route: u_tile3 registers at 4.459 ns at slow, -0.080 ns from the mean
+
+against -1.064 ns (TNS -38.103), 54 port registers beyond 0.4 ns and the
+tiles 0.22 to 0.27 ns early at the global route of T12. Its worst paths at
+global route ran from ``result_valid`` into the tiles' bus registers
+through the drain decode of ``load_headers`` (-0.61 ns before repair),
+which led to the change of the bus register's select in the interpolator
+pipeline record.

@@ -799,7 +799,7 @@ detailed_placement
 foreach inst $fixed_cells {
   $inst setPlacementStatus FIRM
 }
-optimize_mirroring
+# no mirroring pass: optimize_mirroring orders its candidates by memory address and gave two results at 8 threads
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -22,7 +22,7 @@ estimate_parasitics -placement
 repair_timing -setup
 
 detailed_placement
-optimize_mirroring
+# no mirroring pass: optimize_mirroring orders its candidates by memory address and gave two results at 8 threads
 check_placement -verbose
 
 # supplies of the buffers that placement added

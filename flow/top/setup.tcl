@@ -31,7 +31,17 @@ proc set_top_layers {} {
       set_layer_rc -layer $layer -capacitance [expr {$capacitance * [dict get $scale slow]}]
     }
   }
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  # The clock nets are routed on Metal4 and Metal5, so the tree stage estimates them with those layers. On T12's
+  # tree database the platform's clock wire figures put the earliest port register at -0.249 ns from the mean,
+  # global routing at -0.445 ns, and the two layers' figures at -0.435 ns.
+  foreach scene $scenes {
+    if {[llength $scenes] > 1} {
+      set_wire_rc -clock -layers {Metal4 Metal5} -corner $scene
+    } else {
+      set_wire_rc -clock -layers {Metal4 Metal5}
+    }
+  }
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
