@@ -238,6 +238,10 @@ was not kept.
      - feeder 1's ``write_go | read_go`` and SRAM enable terms inverted
      - feeder 1's root stays open. The check: ``g_feeder_root[1].u_root
        passed edge 5 after the last term's edge, beyond its hang-over of 4``
+   * - 106 (control)
+     - feeder 0's leaf-gate enable ``control_active`` stuck at 1
+     - while the enable is low every bank bit already holds the value that
+       it would load, so the extra edges change nothing (below)
 
 With the term registers (commit 01eb198), ``signoff run --only
 lock,design,bench,coverage,mutants`` at the top drew the same changes under
@@ -251,9 +255,27 @@ each: ``g_tile_root[0].u_root passed edge 13 after the last term's edge,
 beyond its hang-over of 12`` for survivor 1, and the messages quoted above
 for the others. The control draw caught 16 of 20 (bar 70%), with 92, 99 and
 100 as above and 106, feeder 0's leaf-gate enable ``control_active`` stuck
-at 1, which clocks that bank in every cycle. No port showed it in the 12
-runs, and no test for it has been written yet; it is listed as a weakness
-in the README.
+at 1, which clocks that bank in every cycle.
+
+No port can show survivor 106. The bank behind ``u_control_gate`` contains
+the SRAM enables and write-through flags, the read valids up to
+``col_valid``, the two credits and the line-queue flags ``current_valid``
+and ``next_valid``. Its enable is low only when ``read_go``, ``write_go``,
+``item_valid`` and every bank bit apart from the write-through and queue
+flags are low. In such a cycle the enables, valids and credits load 0,
+which they already hold. A write-through flag is set only together with its
+write enable, so it is 0 as well. The queue flags load their own values,
+because ``retire`` and ``item_valid`` are low and ``next_valid`` is never
+set without ``current_valid``. An extra edge therefore loads the bank with
+the value that it holds. With the mutation applied to feeder 0 in a copy of
+the RTL (commit b77d544), all 12 runs of the top's bench gave the same
+values on every port and every bank bit in every cycle as the RTL, over
+78,476 extra edges, and a k-induction proof of the same property on the
+feeder alone (SymbiYosys with smtbmc and Z3, SRAMs as black boxes, func
+mode) passed; the same proof failed as it should with ``item_valid`` left
+out of the enable. The trace probe and the proof were run outside the
+repository and are not kept. No test was written for the mutant, since it
+changes only the power.
 
 The tile passes with four survivors of the full draw: bit 2 of the column
 walker's centre count at a reload (2), the column half of a parameter slot's

@@ -154,9 +154,10 @@ Weaknesses found and not yet resolved:
   insertion and differ from `5_2_cts` on (setup +0.157 against +0.184 ns
   at sign-off, the same two figures as C2 and S5). Both tiles signed off.
 - Feeder 0's leaf-gate enable `control_active` stuck at 1 survives the
-  top's control draw of mutants, and no test reaches it: the ports do not
-  show a bank that is clocked in every cycle, and the root-gate check
-  follows only the root gates.
+  top's control draw of mutants. It is equivalent in function: while the
+  enable is low every bit of that bank already holds what it would load
+  (`runs/root_gating.rst`), so only the power changes, and no test can
+  catch it.
 - The flow extracts once and scales only the capacitance for the slow
   corner, while sign-off extracts each corner itself. They agree on the
   mean clock arrival of T11 (4.189 ns) but put registers up to about
