@@ -118,6 +118,9 @@ include scripts/checks.mk
 include flow/handoff.mk
 
 # every level from the sources to GDS, then the sign-off runs, the project's own checks and the hand-off views
+# The checks name no database as a prerequisite, so under -j they would read whatever databases stand in the build
+# folder. Each step therefore waits for the one before it.
+.NOTPARALLEL: signoff
 .PHONY: signoff
 signoff: tile-signoff top-signoff checks handoff
 

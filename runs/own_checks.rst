@@ -437,3 +437,144 @@ each tile's trunk 2.651 mW, the SRAM and tile lead buffers 0.359 mW, and the
 clock gates 1.55 mW in all. The flat hold figure at the slow corner rose from
 -0.054 ns into tile 2 (T6) to +0.073 ns with the extra hold uncertainty at
 the tiles' clock pins in the top's flow.
+
+Checks in make signoff
+----------------------
+
+``make signoff`` builds both levels, runs their sign-off and then
+``checks`` (``scripts/checks.mk``), and ends with the hand-off views. A check
+that reads a layout names the final database of its level. The one exception
+is the tile's utilization, whose target applies at the start of placement and
+is judged on ``3_pdn.odb`` of the same build. No database is a prerequisite
+of a check, because the flow's stamps would then rebuild it, so a missing
+database fails its check. ``make -k signoff`` runs every check after a
+failure too, and the exit status is the verdict. The steps of ``signoff``
+run one after another even under ``-j``, so that no check reads a database
+left by an earlier build.
+
+With ``STAGE=final``, ``scripts/check_floorplan.tcl`` fails where a chain is
+still tied low, and reports the tile's utilization without judging it.
+
+====================================  ==================================  ====================================  ============  =====================
+Check                                 Target                              Reads                                 make signoff  CI
+====================================  ==================================  ====================================  ============  =====================
+four-state outputs after reset        ``check-xprop``                     RTL of ``rsmp_top``                   yes           yes
+root gate edges against their terms   ``check-root-gates``                RTL of ``rsmp_top``, 12 bench runs    yes           yes
+scan shift of the tile                ``check-scan-tile``                 tile ``6_final.v``                    yes           no
+scan shift of all 11 chains           ``check-scan-top``                  ``6_final.v`` of both levels          yes           no
+flat timing across both levels        ``check-flat-timing``               ``6_final.v``, slow and fast SPEF     yes           no
+idle power, share of gated flops      ``check-idle-power``                ``6_final.v``, slow and typical SPEF  yes           no
+floorplan and scan targets, tile      ``check-floorplan-tile``            tile ``6_final.odb``                  yes           on ``3_pdn.odb``
+tile utilization                      ``check-floorplan-tile-placement``  tile ``3_pdn.odb``                    yes           ``ci-floorplan-tile``
+floorplan and scan targets, top       ``check-floorplan-top``             top ``6_final.odb``                   yes           on ``4_place.odb``
+TopMetal2 wide-line spacing           ``check-tm2-spacing``               top ``6_final.odb``                   yes           on ``3_pdn.odb``
+stream of each level                  ``tile-gds``, ``top-gds``           ``6_final.def``                       yes           no
+hand-off views                        ``handoff-check``                   views under ``build/handoff``         yes           no
+share of gated flops after synthesis  ``check-gating``                    ``1_synth.v`` of both levels          no            yes
+reference model and script tests      ``ci-model``                        ``model/``, ``scripts/``              no            yes
+flow gate through global placement    ``ci-tile``                         tile ``4_1_global_place.odb``         no            yes
+====================================  ==================================  ====================================  ============  =====================
+
+The tile has no TopMetal2, so the spacing check reads only the top. The
+floorplan check on the tile's final database holds its grid to Metal1 and
+Metal4 and its signal pins to Metal4.
+
+``check-gating`` stays in CI only. ``check-idle-power`` judges the share of
+gated flops with the same script (``scripts/gated_flops.py``) on the final
+netlists, so the synthesized netlists add nothing to the verdict. The
+prerequisites of ``check-gating`` are the synthesized netlists, whose stamps
+would rebuild synthesis in a build of another commit. ``ci-model`` also stays
+in CI. It tests the reference model and the netlist readers of the gated-flop
+and clock-network scripts on small cases, reads nothing that the build makes,
+and decides no target. ``check-scan-tile-stitched``,
+``check-flat-timing-placed`` and ``check-idle-power-synth`` are earlier views
+of the checks above and are not run.
+
+Release build
+~~~~~~~~~~~~~
+
+Every check of ``checks`` was run on the build folder of release run T12,
+with the scripts of commit b77d544 and the changes that add them to
+``checks``, on links to that build's files and with an output folder of its
+own. ``check-xprop`` and ``check-root-gates`` read the RTL of that commit,
+not of the release. The times are wall clock, with up to four checks running
+at once (one thread each, three for ``check-idle-power``).
+
+==================================  =================================  =======
+Target                              Verdict                            Time
+==================================  =================================  =======
+``check-xprop``                     PASS                               1 s
+``check-root-gates``                PASS (12 runs)                     91 s
+``check-scan-tile``                 PASS                               43 s
+``check-scan-top``                  PASS                               347 s
+``check-flat-timing``               FAIL (func slow, setup -0.101 ns)  182 s
+``check-idle-power``                PASS                               1,313 s
+``check-floorplan-tile``            PASS                               1 s
+``check-floorplan-tile-placement``  PASS                               1 s
+``check-floorplan-top``             PASS                               3 s
+``check-tm2-spacing``               PASS                               34 s
+==================================  =================================  =======
+
+The flat timing fails on the top's listed setup miss, as it did in T12. The
+lines that decide the new checks:
+
+.. code-block:: none
+
+   PASS xcheck: no control output or root enable unknown in 400 cycles after reset
+   PASS root_gates
+   PASS chains: 2 of 2 chains stitched
+   INFO utilization: 70.3% of a 729842 um2 core after the tree and repairs
+   PASS utilization: 58.2% of a 729842 um2 core, target 58% within 3 points
+   PASS keep_outs: 0 cells in 25 keep-outs
+   PASS chains: 11 of 11 chains stitched
+   PASS tm2_spacing: 4350 shapes, closest parallel neighbour of a wide line 5.000 um
+
+The other checks gave the verdicts and figures that T12 recorded:
+
+.. code-block:: none
+
+   PASS scan_shift rsmp_top: 11 chains of 1734, 1734, 54, 1910, 1912, 1910, 1912, 1910, 1912, 1910, 1912 flops shifted intact
+   FAIL flat_timing func_slow: setup WNS -0.101 TNS -0.142 ns, hold WNS 0.029 TNS 0.000 ns
+   PASS gated_flops: 18710 of 18810 flops (99.5%) behind clock gates, 4 tile copies, at least 95%
+   PASS idle_power slow: idle 2.911 mW is 3.7% of full load 78.208 mW (limit 15% at the slow corner)
+
+Bad inputs
+~~~~~~~~~~
+
+Each check that now reads a final database was run through its make target
+on a bad copy of T12's files. One buffer of the top (``_12404_``) was moved
+2 um east of the offset store, inside its halo, in a copy of the top's final
+database:
+
+.. code-block:: none
+
+   FAIL keep_outs: 1 cells in 25 keep-outs, {_12404_ in u_offsets.u_store.u_sram.u_macro}
+
+A 6 um TopMetal2 line of ``VDD``, 100 um long, was added 3 um north of the
+ring in another copy:
+
+.. code-block:: none
+
+   FAIL tm2_spacing: 3.000 um over 100.0 um between VDD (40.0 1781.0 140.0 1787.0) and VDD (20.0 1770.0 3400.0 1778.0)
+   FAIL tm2_spacing: 2 violations in 4351 shapes, closest parallel neighbour of a wide line 3.000 um
+
+The ring's box is also a pin shape of ``VDD``, so the one line counts twice. With the tile's ``3_pdn.odb`` given as its final database,
+whose chains are still tied:
+
+.. code-block:: none
+
+   FAIL chains: 0 of 2 chains stitched, 2 tied low
+
+Without the databases, each of the four targets failed at once and named the
+one it missed (the path of the build folder is shortened to ``build``):
+
+.. code-block:: none
+
+   FAIL database: missing build/top/6_final.odb
+   FAIL database: missing build/tile/6_final.odb
+   FAIL database: missing build/tile/3_pdn.odb
+   FAIL tm2_spacing: missing build/top/6_final.odb
+
+Every one of these runs ended with exit status 2 from make. Not run: a full
+``make -k signoff``, which rebuilds both levels. The order of its steps was
+read from ``make -n signoff``.

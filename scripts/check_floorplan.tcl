@@ -1,11 +1,18 @@
 # Holds a placed rsmp_tile or rsmp_top database to the floorplan and scan targets of the
 # specification. Prints one line per check and exits with 1 if any fails.
 #   ODB=build/top/4_1_global_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# With STAGE=final every chain must be stitched, and the tile's utilization is only reported,
+# because its target applies to the database that enters placement.
 
-if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
+if {![info exists ::env(ODB)]} {
   puts "FAIL database: no database (set ODB)"
   exit 1
 }
+if {![file exists $::env(ODB)]} {
+  puts "FAIL database: missing $::env(ODB)"
+  exit 1
+}
+set final [expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "final"}]
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -167,10 +174,10 @@ for {set index 0} {$index < $chains} {incr index} {
 }
 if {$stitched == $chains} {
   report chains 1 "$stitched of $chains chains stitched"
-} elseif {![llength $other]} {
+} elseif {![llength $other] && !$final} {
   puts "NOTE chains: $stitched of $chains chains stitched, $tied still tied low, so their count is checked once the flow stitches them"
 } else {
-  report chains 0 "$stitched of $chains chains stitched, [join $other {, }]"
+  report chains 0 "$stitched of $chains chains stitched, $tied tied low[expr {[llength $other] ? ", [join $other {, }]" : ""}]"
 }
 
 # pin sides
@@ -215,8 +222,12 @@ if {$design eq "rsmp_tile"} {
   set core [$block getCoreArea]
   set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  report utilization [expr {abs($utilization - 58.0) <= 3.0}] \
-    [format "%.1f%% of a %.0f um2 core, target 58%% within 3 points" $utilization $core_area]
+  if {$final} {
+    puts [format "INFO utilization: %.1f%% of a %.0f um2 core after the tree and repairs" $utilization $core_area]
+  } else {
+    report utilization [expr {abs($utilization - 58.0) <= 3.0}] \
+      [format "%.1f%% of a %.0f um2 core, target 58%% within 3 points" $utilization $core_area]
+  }
 
   if {$failures} { exit 1 }
   exit 0

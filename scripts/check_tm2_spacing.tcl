@@ -7,8 +7,12 @@ set wide_width 5.0
 set min_space 5.0
 set min_run 50.0
 
-if {![info exists ::env(DB)] || ![file exists $::env(DB)]} {
+if {![info exists ::env(DB)]} {
   puts "FAIL tm2_spacing: no database (set DB)"
+  exit 1
+}
+if {![file exists $::env(DB)]} {
+  puts "FAIL tm2_spacing: missing $::env(DB)"
   exit 1
 }
 read_db $::env(DB)

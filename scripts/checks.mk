@@ -4,8 +4,10 @@ CHECK_THREADS ?= 3
 
 # the sign-off runs read the final views, the early ones the stage that exists first
 .PHONY: checks check-scan-tile check-scan-top check-flat-timing check-idle-power
+.PHONY: check-floorplan-tile check-floorplan-tile-placement check-floorplan-top check-tm2-spacing
 .PHONY: check-scan-tile-stitched check-flat-timing-placed check-idle-power-synth
-checks: check-scan-tile check-scan-top check-flat-timing check-idle-power
+checks: check-xprop check-root-gates check-scan-tile check-scan-top check-flat-timing check-idle-power \
+  check-floorplan-tile check-floorplan-tile-placement check-floorplan-top check-tm2-spacing
 
 # The flow writes no netlist at these stages, so one is written from the database. The databases are read as they
 # stand and never named as prerequisites, because the flow's own rules would then rebuild them.
@@ -55,3 +57,26 @@ check-idle-power:
 
 check-idle-power-synth:
 	$(IDLE_POWER) --build $(CHECKS)/power_synth --top $(TOP)/1_synth.v --tile $(TILE)/1_synth.v
+
+# floorplan and scan targets
+# The tile's utilization target is the one at the start of placement, so it is judged on the database that enters
+# placement, and every other target on the final one.
+FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-tile:
+	@mkdir -p $(CHECKS)
+	STAGE=final ODB=$(TILE)/6_final.odb $(FLOORPLAN) 2>&1 | tee $(CHECKS)/floorplan_tile.log
+
+check-floorplan-tile-placement:
+	@mkdir -p $(CHECKS)
+	ODB=$(TILE)/3_pdn.odb $(FLOORPLAN) 2>&1 | tee $(CHECKS)/floorplan_tile_placement.log
+
+check-floorplan-top:
+	@mkdir -p $(CHECKS)
+	STAGE=final ODB=$(TOP)/6_final.odb $(FLOORPLAN) 2>&1 | tee $(CHECKS)/floorplan_top.log
+
+# TopMetal2 wide-line spacing
+# Only the top has TopMetal2, which its grid's straps and ring use.
+check-tm2-spacing:
+	@mkdir -p $(CHECKS)
+	DB=$(TOP)/6_final.odb $(OPENROAD) scripts/check_tm2_spacing.tcl 2>&1 | tee $(CHECKS)/tm2_spacing.log
