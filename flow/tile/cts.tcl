@@ -74,7 +74,7 @@ report_clock_skew -hold
 # repair at the slow and fast corners
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
 detailed_placement
-optimize_mirroring
+# optimize_mirroring is left out because its result depends on memory order (10690 or 10691 cells mirrored at 8 threads)
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -22,6 +22,7 @@ set cells_before [cell_list]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
+pin_access
 global_route -congestion_report_file $build/5_4_congestion_start.rpt
 global_route -start_incremental
 
@@ -43,4 +44,8 @@ if {[cell_list] ne $cells_before} {
   puts "eco: no cell added or resized"
 }
 
+# access points are numbered in thread order, as in the route stage
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
 write_db $build/5_4_eco.odb

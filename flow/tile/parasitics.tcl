@@ -8,9 +8,14 @@ proc extract_corners {stem} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $stem.spef
 
+  # write_spef stamps the date, which is blanked so that a rebuild gives the same files
   set file [open $stem.spef]
-  set text [read $file]
+  set text [regsub -line {^\*DATE ".*"$} [read $file] {*DATE ""}]
   close $file
+  set file [open $stem.spef w]
+  puts -nonewline $file $text
+  close $file
+
   foreach {corner scale} $::rc_scales {
     set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
     set scaled [regsub -line {^\*R_UNIT 1 OHM$} $scaled "*R_UNIT $scale OHM"]

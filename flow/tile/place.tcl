@@ -15,7 +15,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 detailed_placement
-optimize_mirroring
+# optimize_mirroring is left out because its result depends on memory order, which gave two outcomes at 8 threads
+# in the clock tree stage
 check_placement -verbose
 
 # reports at the slow corner

@@ -54,6 +54,12 @@ check_antennas -report_file $build/5_3_antennas.rpt
 if {![design_is_routed]} {
   error "route: the design has unrouted nets"
 }
+
+# the access points are removed before the write, because the router numbers those of late pin access in thread
+# order and the database would differ from run to run. The repair stage computes them again
+foreach access_point [[ord::get_db_block] getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
 write_db $build/5_3_route.odb
 
 # extracted timing

@@ -21,6 +21,11 @@ foreach net [$block getNets] {
 puts "final: $renamed nets renamed apart from instances"
 
 # final database and netlist
+# The router numbers the access points of its incremental pin access in thread order, so they are removed and the
+# database repeats from run to run. Nothing after this stage reads them.
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v

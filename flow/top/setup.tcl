@@ -179,8 +179,12 @@ proc write_parasitics {name} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $::build/$name.spef
 
+  # write_spef stamps the date, which is blanked so that a rebuild gives the same files
   set file [open $::build/$name.spef]
-  set text [read $file]
+  set text [regsub -line {^\*DATE ".*"$} [read $file] {*DATE ""}]
+  close $file
+  set file [open $::build/$name.spef w]
+  puts -nonewline $file $text
   close $file
   if {![regexp {\*C_UNIT 1 PF} $text]} {
     error "parasitics: $name.spef does not give its capacitance in PF"

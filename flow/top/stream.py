@@ -90,6 +90,9 @@ for name, (layer, datatype) in cut_layers.items():
     if count == 0:
         errors += 1
 
-stream.write(output)
+# no dates in the library and cell headers, so that a rebuild gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(output, save_options)
 print(f"stream: {output} written with {errors} errors")
 sys.exit(1 if errors else 0)
