@@ -99,7 +99,7 @@ state needs no term, since nothing that it holds changes while it is stopped.
      - 4
    * - interpolator
      - ``u_interp_root``
-     - its sequencer enable, ``result_valid``, the valids of the four
+     - its sequencer enable, ``read_request``, ``result_valid``, the valids of the four
        strip-edge stages (``edge_valid`` to ``floor_valid``), any
        ``prm_offer``, ``spread_clamped``, a change of ``rows_held``,
        ``prm_valid[i]`` while ``prm_ready[i]`` or tile ``i``'s root enable is

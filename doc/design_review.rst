@@ -3,8 +3,9 @@ Design review
 
 The compass-rsmp architecture was reviewed against the compass-rsmp
 statement of work before design work began, again later by a second
-reading of the architecture, and a third time when root clock gates were
-added to the clocking plan. Each finding below was
+reading of the architecture, a third time when root clock gates were
+added to the clocking plan, and a fourth time when the interpolator's
+strip-edge work was split into stages after the release 1.0 layout. Each finding below was
 worked through as a concrete case. The table gives the fix that the
 architecture or the specification now contains and the testbench run or flow
 run that covers it. Runs are named as in the testbench's plusargs.
@@ -294,3 +295,63 @@ the clock structure.
        and that SRAM keeps the separate routes and their derate.
      - SRAM hold at both corners in the top's sign-off run on the layout with
        the root gates
+
+Interpolator edge stages review
+-------------------------------
+
+The changed sections of the specification (the interpolator's stages, their
+cycles, the line budget and the gate table) were read against the
+requirements, and four cases were worked through the new stages: the first
+line after a swath start, seams in consecutive patches, a strip edge on the
+last centre of a line, and a reset in the middle of a line. All four gave
+the right centres, headers and line items. The new product equals the old
+one modulo 2^24 for every slope and weight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The cycle table put the bus register at cycle 6 and the edge stage
+       at cycle 7, although both are loaded at the same edge.
+     - minor
+     - The table counts the cycle in which each valid is high.
+     - the specification's cycle table
+   * - E2
+     - The budget said that row ``r + 2`` can be written once row ``r`` is
+       released. Line ``64 r + 96`` releases row ``r`` and already needs row
+       ``r + 2``.
+     - minor
+     - Row ``r + 2`` can be written once row ``r - 1`` is released at line
+       ``64 r + 32``, 64 lines before the seam.
+     - ``test=offsets`` and ``test=random`` with late offset rows
+   * - E3
+     - The claim that no interpolator register sees a select and an add in
+       one cycle is too broad: the header floors, the bus register's header
+       and ``dmin``/``dmax`` still do.
+     - minor
+     - The claim covers the edge stages only.
+     - the interpolator's paths at placement (``scripts/interp_paths.tcl``)
+   * - E4
+     - The first line's 95 cycles leave out the cycle in ``IDLE``, so rows
+       held to ``line_valid`` is 96 cycles, and the item then passes the
+       lane stages.
+     - minor
+     - The specification gives 96 cycles and the lane stages.
+     - ``test=offsets``
+   * - E5
+     - With the centre pipeline empty, a run of 7 or more offset writes
+       blocks the reads and leaves the interpolator without a term, so its
+       root gate closes. The grant at the end of the run then comes at an
+       edge that the interpolator does not see, and the store reads the
+       SRAM once more. No data is lost, but the grant was not announced.
+       The same holds for the design before the split.
+     - minor
+     - ``read_request`` is a term of the interpolator's root gate.
+     - ``make check-root-gates``, which now also fails when the
+       interpolator's root stops the edge of a read grant

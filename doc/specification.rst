@@ -335,11 +335,11 @@ the valid of the stage before it.
      - tile bus register, ``dmin``, ``dmax``
      - centre sent to its tile, line window updated
    * - edge
-     - ``edge_left``, ``edge_right``, ``edge_weight``
-     - the two centres around a strip edge
+     - ``edge_left``, ``edge_weight``
+     - the left centre of a strip edge, from the tile's bus register
    * - slope
      - ``slope_left``, ``edge_slope``, ``slope_weight``
-     - right centre less left centre
+     - right centre (still in ``dx_sum``) less left centre
    * - scale
      - ``scale_left``, ``scale_low``, ``scale_high``
      - slope times weight bits 2 to 0, and times bits 5 to 3
@@ -359,41 +359,48 @@ has drained, so the register's select is ``result_valid`` itself.
 The strip edge of a tile lies between two of its centres, and the edge
 stages find the floor of ``dx`` there for the tile's header. The stages
 after delivery each hold one step of that work, so that no register of
-the interpolator sees a select and an add, or a multiply and an add, in one
+the edge stages sees a select and an add, or a multiply and an add, in one
 cycle. At the delivery of the right centre, the edge stage takes the left
 centre from the tile's bus register (or from the sum, for an edge on a
-centre) together with the right one and the edge's weight. The slope, the
-two partial products and their sum follow one stage each, and the edge
-floor is written into the tile's header register in the cycle after the
-floor stage. Each edge stage is behind its own clock gate, enabled by the
-valid of the stage before it. Deliveries are at least 2 cycles apart, so
-the edges of consecutive tiles pass through these stages one behind the
-other.
+centre) and the edge's weight. The slope, the two partial products and
+their sum follow one stage each, and the edge floor is written into the
+tile's header register in the cycle after the floor stage. Deliveries are
+at least 2 cycles apart, because the reads of a centre alternate, so the
+right centre is still in ``dx_sum`` when the slope is taken, and the edges
+of consecutive tiles pass through the stages one behind the other. The four
+stages share one clock gate, enabled by the edge hit and by the valids of
+the edge, slope and scale stages, and shift together while any of them
+holds an edge. A stage's registers are read only in the cycle in which its
+valid is high, and each stage then holds the edge that its valid carries,
+because the stage before it was loaded in the cycle before. With one gate,
+no stage passes its registers to another clock branch.
 
 .. list-table::
    :header-rows: 1
 
-   * - Event, counted from the grant of a centre's second read
+   * - Valid high, counted from the grant of a centre's second read
      - Cycle
-   * - centre in the tile's bus register (delivery)
+   * - ``result_valid`` (the centre enters the bus register and the edge
+       stage at the end of the cycle)
      - 6
-   * - edge stage loaded
+   * - ``edge_valid``
      - 7
-   * - slope stage loaded
+   * - ``slope_valid``
      - 8
-   * - scale stage loaded
+   * - ``scale_valid``
      - 9
-   * - floor stage loaded
+   * - ``floor_valid`` (the edge floor enters the header register at the
+       end of the cycle)
      - 10
-   * - edge floor in the tile's header register
+   * - earliest header load (``load_headers``)
      - 11
 
 With a read granted every cycle and every tile ready, the interpolator
 spends 95 cycles on a line: 2 for the line setup, 80 reads, 10 to drain the
 pipeline through the floor stage, and 3 to hand over the headers and the
 line item. The headers wait for every stage to drain, so an edge that
-falls on the last centre of the line is in its header, 5 cycles after that
-centre's delivery. The interpolator starts the next line as soon as it has
+falls on the last centre of the line is in its header, which is loaded 5
+cycles after that centre's delivery. The interpolator starts the next line as soon as it has
 loaded a line's item, and loads the next item once the feeders have taken
 that one, so it runs up to one line ahead of them.
 
@@ -420,16 +427,19 @@ a wide margin.
    * - a patch-row seam (``LINE`` releases a row and ``ROWS`` waits for the
        next row to be held)
      - 95 plus the offset intake's wait for the new row
-     - 512 for each of the 64 lines of a patch row, since the intake may
-       write row ``r + 2`` as soon as row ``r`` is released
+     - 512, since the intake may write row ``r + 2`` once row ``r - 1``
+       is released at line ``64 r + 32``, 64 lines before the seam at line
+       ``64 r + 96`` that needs it
    * - reads delayed by the offset intake's writes
      - one cycle for each of the 15 words of a patch row
      - 512
 
-The first line of a swath waits for its 95 cycles after its patch rows are
-held. Its feeders wait in any case for input line ``19 + Dmax`` of the
-swath, so the interpolator delays that line only when its patch rows arrive
-less than 95 cycles before that input line is written. A reset in the middle
+The first line of a swath waits for 96 cycles after its patch rows are
+held (the 95 above and the cycle in ``IDLE``), and its item then passes the
+lane stages to the feeders. Its feeders wait in any case for input line
+``19 + Dmax`` of the swath, so the interpolator delays that line only when
+its patch rows arrive less than about 100 cycles before that input line is
+written. A reset in the middle
 of a line clears every register of the interpolator and the offset store,
 and the interpolator starts again from ``IDLE`` once rows are held again.
 
@@ -680,7 +690,7 @@ either, because nothing that it holds changes while it is stopped.
    * - interpolator
      - ``u_interp_root``
      - two term registers. Its own: its sequencer enable
-       (``sequence_enable``), ``result_valid``, ``edge_valid``,
+       (``sequence_enable``), ``read_request``, ``result_valid``, ``edge_valid``,
        ``slope_valid``, ``scale_valid``, ``floor_valid``, any
        ``prm_offer``, ``spread_clamped``, ``rows_held_next != rows_held``.
        The hand-overs: ``prm_valid[i]`` while ``prm_ready[i]`` or the enable

@@ -760,20 +760,25 @@ the clock nets Metal4 and Metal5 from the tree stage on and sets the clock
 wire of each corner to the average of those layers, with the fitted
 capacitance. The tree then balances against the wire that is routed.
 
-A trial of the changed flow and RTL (the top alone, on T12's tile views, at
-4 threads, stopped after global routing) gave at global route:
+Trials of the changed flow and RTL (the top alone, on T12's tile views, at
+4 threads, stopped after the routing stage's repair) gave at global route:
 
 .. code-block:: none
 
-   5_3_global_route: slow setup slack -0.609 tns -6.431, hold slack 0.030 tns 0.000 ns
-   5_3_global_route: 185 port registers from -0.185 to +0.172 ns of the mean of 4.539 ns at slow, 0 beyond 0.4 ns
-   5_3_global_route: u_tile0 registers at 4.469 ns at slow, -0.070 ns from the mean
-   5_3_global_route: u_tile1 registers at 4.308 ns at slow, -0.231 ns from the mean
-   5_3_global_route: u_tile2 registers at 4.442 ns at slow, -0.097 ns from the mean
-   5_3_global_route: u_tile3 registers at 4.459 ns at slow, -0.080 ns from the mean
+   T13a 5_3_global_route: slow setup slack -0.609 tns -6.431, hold slack 0.030 tns 0.000 ns
+   T13a 5_3_global_route: 185 port registers from -0.185 to +0.172 ns of the mean of 4.539 ns at slow, 0 beyond 0.4 ns
+   T13a 5_3_global_route: tiles -0.231 to -0.070 ns from the mean
+   T13c 5_3_global_route: slow setup slack 0.047 tns 0.000, hold slack -0.033 tns -0.044 ns
+   T13c 5_3_global_route: 185 port registers from -0.282 to +1.050 ns of the mean of 4.476 ns at slow, 1 beyond 0.4 ns
+   T13c 5_3_global_route: tiles -0.341 to -0.213 ns from the mean
 
 against -1.064 ns (TNS -38.103), 54 port registers beyond 0.4 ns and the
-tiles 0.22 to 0.27 ns early at the global route of T12. Its worst paths at
+tiles 0.22 to 0.27 ns early at the global route of T12. The tree stage's
+own estimate of T13c gave the same picture (the outlier at +1.036 ns, the
+tiles -0.332 to -0.231 ns), so the two now agree. The one register beyond
+0.4 ns in T13c is ``u_feed.u_feeder3.capture_east[15]``, a capture
+register fixed at its SRAM's pins. The tree stage did not bring it back,
+and the clock round on extraction handles it. T13a's worst paths at
 global route ran from ``result_valid`` into the tiles' bus registers
 through the drain decode of ``load_headers`` (-0.61 ns before repair),
 which led to the change of the bus register's select in the interpolator

@@ -41,6 +41,7 @@ module rsmp_top_gates_tb;
   logic coef_terms;
   logic feed_terms;
   logic interp_terms;
+  logic grant_seen = 1'b0;
   logic offsets_terms;
   logic line_term;
 
@@ -153,6 +154,11 @@ module rsmp_top_gates_tb;
     for (int root = 0; root < ROOTS; root++)
       compare_edge(root);
 
+    // the store grants a read in the cycle of the request, so the interpolator must take every grant
+    if (grant_seen && bench.armed && !bench.scan_en && !root_passed[INTERP_ROOT])
+      bench.fail("u_interp_root stopped the edge of a read grant");
+    grant_seen = bench.dut.u_offsets.read_grant;
+
     // feeders
     feed_terms = 1'b0;
     `RSMP_FEEDER_TERMS(0, bench.dut.u_feed.u_feeder0, bench.dut.u_feed.u_stage0)
@@ -187,6 +193,7 @@ module rsmp_top_gates_tb;
     for (int tile = 0; tile < 4; tile++)
       held_words[tile] = bench.dut.prm_valid[tile] & (bench.dut.prm_ready[tile] | root_enable[tile]);
     interp_terms = bench.dut.u_offsets.u_interp.sequence_enable | bench.dut.u_offsets.u_interp.result_valid
+                 | bench.dut.u_offsets.u_interp.read_request
                  | bench.dut.u_offsets.u_interp.edge_valid | bench.dut.u_offsets.u_interp.slope_valid
                  | bench.dut.u_offsets.u_interp.scale_valid | bench.dut.u_offsets.u_interp.floor_valid
                  | (|bench.dut.prm_offer) | bench.dut.spread_clamped

@@ -115,6 +115,15 @@ split_wide_nets SIGNAL sg13g2_buf_2
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_congestion_timing.rpt
 
+# The hold buffers crowd the interpolator, and the incremental route can then detour a net that the first repair
+# left on a small driver: in trial T13b a core reset branch came back at 0.83 pF behind a buf_1, with a slew of
+# 4.8 ns and recovery 7.6 ns short. A second repair buffers what the detours left.
+estimate_parasitics -global_routing
+repair_design -slew_margin 70
+global_route -start_incremental
+detailed_placement -max_displacement {1000 200}
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_congestion_design.rpt
+
 estimate_parasitics -global_routing
 report_stage 5_3_global_route_repaired
 report_arrivals 5_3_global_route_repaired

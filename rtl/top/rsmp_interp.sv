@@ -162,22 +162,18 @@ module rsmp_interp
   logic        edge_end;
   logic [5:0]  edge_weight;
   logic signed [17:0] edge_left;
-  logic signed [17:0] edge_right;
-  logic        slope_clk;
   logic        slope_valid;
   logic [1:0]  slope_tile;
   logic        slope_end;
   logic [5:0]  slope_weight;
   logic signed [17:0] slope_left;
   logic signed [18:0] edge_slope;
-  logic        scale_clk;
   logic        scale_valid;
   logic [1:0]  scale_tile;
   logic        scale_end;
   logic signed [17:0] scale_left;
   logic signed [21:0] scale_low;
   logic signed [21:0] scale_high;
-  logic        floor_clk;
   logic        floor_valid;
   logic [1:0]  floor_tile;
   logic        floor_end;
@@ -504,8 +500,10 @@ module rsmp_interp
   // strip edge columns
   // The offset at a strip edge lies between two centres of the same tile.
   // The left centre is still in that tile's bus register when the right one
-  // is delivered, so no copy of it is kept. The select, the subtract, the two
-  // partial products and their sum each take a stage of their own.
+  // is delivered, so no copy of it is kept, and the right one stays in dx_sum
+  // for the cycle after its delivery, since deliveries are 2 cycles apart.
+  // The select, the subtract, the two partial products and their sum each
+  // take a stage of their own.
   always_comb begin
     edge_hit = 1'b0;
     edge_at_end = 1'b0;
@@ -523,9 +521,12 @@ module rsmp_interp
     end
   end
 
+  // The four stages share one gate and shift together whenever one of them
+  // holds an edge, so that no register passes its value to another branch.
+  // Each stage is read only in the cycle in which its valid is high.
   rsmp_clock_gate u_edge_gate (
     .clk         (clk),
-    .enable      (edge_hit),
+    .enable      (edge_hit | edge_valid | slope_valid | scale_valid),
     .test_enable (scan_en),
     .gated_clk   (edge_clk)
   );
@@ -536,79 +537,42 @@ module rsmp_interp
       edge_end <= 1'b0;
       edge_weight <= '0;
       edge_left <= '0;
-      edge_right <= '0;
-    end else begin
-      edge_tile <= deliver_tile;
-      edge_end <= edge_at_end;
-      edge_weight <= edge_weight_next;
-      edge_left <= edge_left_next;
-      edge_right <= dx_sum;
-    end
-  end
-
-  // slope
-  rsmp_clock_gate u_slope_gate (
-    .clk         (clk),
-    .enable      (edge_valid),
-    .test_enable (scan_en),
-    .gated_clk   (slope_clk)
-  );
-
-  always_ff @(posedge slope_clk or negedge rst_n) begin
-    if (!rst_n) begin
       slope_tile <= '0;
       slope_end <= 1'b0;
       slope_weight <= '0;
       slope_left <= '0;
       edge_slope <= '0;
-    end else begin
-      slope_tile <= edge_tile;
-      slope_end <= edge_end;
-      slope_weight <= edge_weight;
-      slope_left <= edge_left;
-      edge_slope <= 19'(edge_right) - 19'(edge_left);
-    end
-  end
-
-  // partial products of slope and weight
-  rsmp_clock_gate u_scale_gate (
-    .clk         (clk),
-    .enable      (slope_valid),
-    .test_enable (scan_en),
-    .gated_clk   (scale_clk)
-  );
-
-  always_ff @(posedge scale_clk or negedge rst_n) begin
-    if (!rst_n) begin
       scale_tile <= '0;
       scale_end <= 1'b0;
       scale_left <= '0;
       scale_low <= '0;
       scale_high <= '0;
-    end else begin
-      scale_tile <= slope_tile;
-      scale_end <= slope_end;
-      scale_left <= slope_left;
-      scale_low <= 22'(edge_slope) * 22'($signed({1'b0, slope_weight[2:0]}));
-      scale_high <= 22'(edge_slope) * 22'($signed({1'b0, slope_weight[5:3]}));
-    end
-  end
-
-  // floor
-  rsmp_clock_gate u_floor_gate (
-    .clk         (clk),
-    .enable      (scale_valid),
-    .test_enable (scan_en),
-    .gated_clk   (floor_clk)
-  );
-
-  always_ff @(posedge floor_clk or negedge rst_n) begin
-    if (!rst_n) begin
       floor_tile <= '0;
       floor_end <= 1'b0;
       floor_left <= '0;
       floor_product <= '0;
     end else begin
+      // edge
+      edge_tile <= deliver_tile;
+      edge_end <= edge_at_end;
+      edge_weight <= edge_weight_next;
+      edge_left <= edge_left_next;
+
+      // slope
+      slope_tile <= edge_tile;
+      slope_end <= edge_end;
+      slope_weight <= edge_weight;
+      slope_left <= edge_left;
+      edge_slope <= 19'(dx_sum) - 19'(edge_left);
+
+      // partial products of slope and weight
+      scale_tile <= slope_tile;
+      scale_end <= slope_end;
+      scale_left <= slope_left;
+      scale_low <= 22'(edge_slope) * 22'($signed({1'b0, slope_weight[2:0]}));
+      scale_high <= 22'(edge_slope) * 22'($signed({1'b0, slope_weight[5:3]}));
+
+      // floor
       floor_tile <= scale_tile;
       floor_end <= scale_end;
       floor_left <= scale_left;
@@ -736,7 +700,8 @@ module rsmp_interp
   // a wait on rows, parameter words or the feeders is not a term, because the branch that ends it
   // announces itself
   assign line_offer = load_item;
-  assign activity = sequence_enable | result_valid | edge_valid | slope_valid | scale_valid | floor_valid
-                  | (|prm_offer) | spread_clamped;
+  // a pending read is a term, because the store may grant it after a run of offset writes with nothing else running
+  assign activity = sequence_enable | read_request | result_valid | edge_valid | slope_valid | scale_valid
+                  | floor_valid | (|prm_offer) | spread_clamped;
 
 endmodule
