@@ -69,4 +69,4 @@ $(TILE)/rsmp_tile_%.lib: $(TILE)/6_final.odb $(TILE)/6_final_%.spef flow/tile/li
 
 # sign-off of the tile
 tile-signoff: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/1_synth.v
-	$(SIGNOFF) signoff/rsmp_tile.toml --out $(BUILD)/signoff/rsmp_tile
+	$(SIGNOFF) signoff/rsmp_tile.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rsmp_tile

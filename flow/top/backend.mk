@@ -117,7 +117,7 @@ $(TOP)/rsmp_top_final.png $(TOP)/rsmp_top_band.png &: $(TOP)/6_final.odb flow/to
 
 # sign-off of the top, after the tile's
 top-signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth.v
-	$(SIGNOFF) signoff/rsmp_top.toml --out $(BUILD)/signoff/rsmp_top
+	$(SIGNOFF) signoff/rsmp_top.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rsmp_top
 
 # capacitance of the routing layers fitted to the routed top's extraction; set_top_layers in flow/top/setup.tcl
 # holds the figures that it printed
