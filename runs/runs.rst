@@ -458,6 +458,36 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 21,608 placed cells
      - README (Release 1.0)
+   * - T13a
+     - 539df45's RTL without its bus register select, 8637e9c's flow
+     - top alone on T12's tile views, 4 threads, a trial
+     - placement, tree, global route and its repair, stopped in detailed routing
+     - +0.072 / 0 tree stage; -0.609 / -6.431 at global route, +0.031 / 0 after its repair
+     - +0.030 at global route after its repair
+     - 0 at global route
+     - not run
+     - 300,923 um2 after synthesis
+     - Top clock tree (section Clock wire estimate (release 1.1))
+   * - T13b
+     - 539df45 with 8637e9c's flow
+     - top alone on T12's tile views, 4 threads, a trial
+     - placement, tree, global route and its repair
+     - +0.129 / 0 tree stage; -0.542 / -2.706 at global route, -7.628 / -206.956 after its repair (detoured floor and reset nets)
+     - +0.030 after the repair at global route
+     - overflow after the hold buffers
+     - not run
+     - 
+     - Interpolator pipeline (section Strip-edge stages)
+   * - T13c
+     - 313c945
+     - top alone on T12's tile views, 4 threads, a trial
+     - placement, tree, global route and its repair, detailed routing; stopped at the first ECO round
+     - +0.047 / 0 at global route, +0.205 / 0 after its repair, +0.199 / 0 routed and extracted
+     - +0.001 after the repair at global route; -0.250 slow and -0.139 fast routed
+     - 0
+     - 0 router violations
+     - 
+     - Interpolator pipeline (section Strip-edge stages)
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock
