@@ -32,6 +32,28 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.03
 
+# clock branches with a slow edge
+# Sign-off holds every register clock pin to 150 ps at the typical corner, about 0.23 ns at the slow corner here. A
+# tree net can still span most of the tile's height, as one with six flops from y = 70 to 940 um did in run T13
+# (158 ps typical), so the driver of any clock net over 0.20 ns at the slow corner is upsized.
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] eq $strong_buffer} continue
+  if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > 0.20} {
+    puts [format "eco: %s upsized, clock slew %.3f ns at the slow corner" [[$driver getInst] getName] $worst]
+    [$driver getInst] swapMaster $strong_buffer
+  }
+}
+
 if {[cell_list] ne $cells_before} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/5_4_congestion.rpt
