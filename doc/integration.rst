@@ -11,8 +11,8 @@ function, ports and registers are defined in the compass-rsmp specification
 and the compass-rsmp interface description.
 
 Each figure below names the run that produced it, as listed in the Runs
-table. The released layout is that of run T12 (release 1.0, commit
-9543c66), checked by its sign-off runs S15 (tile) and S16 (top). The pin
+table. The released layout is that of run T14 (release 1.1, commit
+65a0131), checked by its sign-off runs S21 (tile) and S22 (top). The pin
 coordinates and supply figures come from earlier runs with the same
 floorplan, as each names.
 
@@ -226,20 +226,20 @@ pin.
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 4.767
-     - 2.973
-     - 1.982
+     - 4.695
+     - 2.932
+     - 1.961
    * - ``cfg_clk``
-     - 4.759
-     - 2.939
-     - 1.936
+     - 4.420
+     - 2.741
+     - 1.816
 
-The figures come from sign-off S16 on the routed and extracted layout of
-release run T12, as its port-skew check reports them, over the top's own
+The figures come from sign-off S22 on the routed and extracted layout of
+release run T14, as its port-skew check reports them, over the top's own
 registers with the tiles and SRAMs read as macros.
 
 Sign-off allows each port register a clock arrival within 0.5 ns of its
-clock's mean (0.522 ns on ``cfg_clk``). In run S16 every port register is
+clock's mean (0.522 ns on ``cfg_clk``). In run S22 every port register is
 within it:
 
 .. list-table::
@@ -250,19 +250,19 @@ within it:
      - Farthest from the mean, slow
      - Typical
      - Fast
-   * - ``clk`` (185 port registers)
+   * - ``clk`` (184 port registers)
      - 0.5 ns
-     - 0.477 ns
-     - 0.269 ns
-     - 0.173 ns
+     - 0.439 ns
+     - 0.274 ns
+     - 0.172 ns
    * - ``cfg_clk`` (42 port registers)
      - 0.522 ns
-     - 0.042 ns
-     - 0.029 ns
-     - 0.014 ns
+     - 0.043 ns
+     - 0.028 ns
+     - 0.013 ns
 
-The farthest ``clk`` port register at the slow corner is the reference
-intake's ``port_data[9]``, 0.477 ns early.
+The farthest ``clk`` port register at the slow corner is pixel lane 2's
+``tile_ready``, 0.439 ns early.
 
 Resets
 ------
@@ -568,7 +568,7 @@ TopMetal2 shapes is outside the macro's 3% and belongs to the chip's budget.
      - 0.114%
      - S3 and S4 added
 
-The power drawn on the final netlists of release run T12, in the sustained workload
+The power drawn on the final netlists of release run T14, in the sustained workload
 (full load) and with the clocks running and no valid input (idle), is given
 below in mW (``make check-idle-power``). The simulation has no delays, so
 glitch power is missing.
@@ -582,14 +582,14 @@ glitch power is missing.
      - Standard cells, idle
      - SRAMs, idle
    * - slow
-     - 78.21
+     - 77.77
      - 35.66
-     - 2.91
+     - 2.80
      - 0.016
    * - typical
-     - 94.92
+     - 94.36
      - 43.79
-     - 3.35
+     - 3.22
      - 0.003
 
 Views and corners
@@ -665,13 +665,14 @@ diodes, whose pins the SPEF names, and leaves out the fillers.
 Not signed off
 --------------
 
-Release 1.0 (commit 9543c66, run T12) signs off the tile: SIGNOFF PASS in
-its sign-off run S15 and under ``signoff run --release``. The top's layout
-in the same run meets hold (+0.019 ns at the fast corner), the port-register
+Release 1.1 (commit 65a0131, run T14) signs off the tile: SIGNOFF PASS in
+its sign-off run S21 and under ``signoff run --release`` (S23). The top's
+layout in the same run meets setup (+0.057 ns at the slow corner), hold on
+every register path (+0.007 ns at the fast corner), the port-register
 spread, slew and capacitance, and its DRC, LVS, IR drop, equivalence and
 gate-level simulation pass. With the items below in ``signoff/pending`` its
-sign-off gives SIGNOFF OPEN (S17), and the release sign-off, which allows
-nothing open, SIGNOFF FAIL.
+sign-off gives SIGNOFF OPEN (S24), and the release sign-off, which allows nothing
+open, SIGNOFF FAIL (S25).
 
 .. list-table::
    :header-rows: 1
@@ -679,10 +680,14 @@ nothing open, SIGNOFF FAIL.
    * - Item
      - Figure
      - Run
-   * - setup of ``clk``, slow corner
-     - -0.101 ns on 2 of 8,530 endpoints, the interpolator's edge slope
-       (TNS -0.142 ns)
-     - T12, S16 and S17
+   * - antenna rule on the top's nets
+     - ``net1120`` on Metal2 at the offset store SRAM's ``A_DIN[24]``,
+       cumulative area ratio 273.46 against 200
+     - T14, S22
+   * - output hold of ``clk``, fast corner
+     - -0.0035 ns on 4 of 76 output endpoints (``pix_data[17]`` and its
+       neighbours), in func and shift mode
+     - T14, S22
    * - top mutants
      - 23 of 30 caught against 26; five survivors only move a root gate's
        edges, which no port shows, and the project's root gate check
@@ -690,4 +695,4 @@ nothing open, SIGNOFF FAIL.
      - RTL, sign-off mutant check
 
 Density was not checked by sign-off, and the IR figures stop at the TopMetal2
-shapes. The pin plan is the same in run T12 as in run T6.
+shapes. The pin plan is the same in run T14 as in run T6.

@@ -575,6 +575,21 @@ one it missed (the path of the build folder is shortened to ``build``):
    FAIL database: missing build/tile/3_pdn.odb
    FAIL tm2_spacing: missing build/top/6_final.odb
 
-Every one of these runs ended with exit status 2 from make. Not run: a full
-``make -k signoff``, which rebuilds both levels. The order of its steps was
-read from ``make -n signoff``.
+Every one of these runs ended with exit status 2 from make.
+
+Release run T14
+~~~~~~~~~~~~~~~
+
+Release run T14 (commit 65a0131) ran ``make -k signoff`` with these checks
+in it. Every check passed apart from flat timing at the fast corner, which
+failed on the output hold of four ``pix_data`` pins, as sign-off S22 did:
+
+.. code-block:: none
+
+   FAIL flat_timing func_fast: setup WNS 2.569 TNS 0.000 ns, hold WNS -0.002 TNS -0.005 ns
+   PASS idle_power slow: idle 2.803 mW is 3.6% of full load 77.765 mW (limit 15% at the slow corner)
+   PASS gated_flops: 18796 of 18896 flops (99.5%) behind clock gates, 4 tile copies, at least 95%
+   PASS scan_shift rsmp_top: 11 chains of 1777, 1777, 54, 1910, 1912, 1910, 1912, 1910, 1912, 1910, 1912 flops shifted intact
+   PASS keep_outs: 0 cells in 25 keep-outs
+   PASS tm2_spacing: 4350 shapes, closest parallel neighbour of a wide line 5.000 um
+   PASS root_gates

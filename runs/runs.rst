@@ -488,6 +488,96 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 router violations
      - 
      - Interpolator pipeline (section Strip-edge stages)
+   * - T13
+     - 819e6c7
+     - both, make signoff from a clean checkout, 8 threads
+     - tile to GDS and sign-off S20; top stopped by hand in detailed routing once S20 had failed
+     - tile +0.198 / 0; top +0.244 / 0 tree stage, +0.054 / 0 after the repair at global route
+     - tile +0.034 (fast); top +0.039 after the repair at global route
+     - 0
+     - tile 0 (kit's decks)
+     - 
+     - Release 1.1
+   * - S20
+     - 819e6c7
+     - tile, layout of T13
+     - whole sign-off, SIGNOFF FAIL: clock slew 157.75 ps against 150 at the typical corner on one pin
+     - +0.204 / 0
+     - +0.034 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 28,861 cells
+     - Release 1.1
+   * - T14
+     - 65a0131 (release 1.1)
+     - both, make -k signoff SIGNOFF_RECORD=--record from a clean checkout, 8 threads, 2 h 44 min (9,865 s)
+     - both levels to GDS, both sign-off runs (S21, S22), every own check and the hand-off views
+     - tile +0.204 / 0; top +0.244 / 0 tree stage, -0.424 / -1.32 at global route and +0.054 / 0 after its repair, +0.199 / 0 routed, +0.057 / 0 final
+     - tile +0.034 (fast); top +0.039 after the repair at global route, +0.051 slow and +0.007 fast final (output ports -0.0035 fast)
+     - 0
+     - 0 (kit's decks)
+     - tile 28,861 cells; top 21,683 placed cells
+     - Release 1.1, README (Release 1.1)
+   * - T14r
+     - 65a0131
+     - tile from an empty folder, 8 threads; the top's tree and routing stages again from T14's databases
+     - make tile-gds (1,210 s); top tree and routing stages
+     - as T14, every file the same
+     - as T14
+     - 0
+     - 
+     - 
+     - Release 1.1 (section Repeat)
+   * - S21
+     - 65a0131
+     - tile, layout of T14, with --record
+     - whole sign-off, SIGNOFF PASS (28 passed; record written)
+     - +0.204 / 0 (slow, max RC)
+     - +0.034 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 28,861 cells
+     - Release 1.1
+   * - S22
+     - 65a0131
+     - top, layout of T14, with --record
+     - whole sign-off, SIGNOFF FAIL: one antenna net, output hold at the fast corner; mutants open; record written
+     - +0.057 / 0 (slow, max RC)
+     - -0.0035 (fast, output ports); +0.007 (fast, registers)
+     - 0
+     - 0 (kit's decks)
+     - 21,683 placed cells
+     - Release 1.1
+   * - S23
+     - 65a0131 with the figures of S21
+     - tile, layout of T14, --release
+     - SIGNOFF PASS, 29 passed
+     - +0.204 / 0
+     - +0.034 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 28,861 cells
+     - README (Release 1.1)
+   * - S24
+     - 9411913's pending list, on T14's build
+     - top, layout of T14
+     - SIGNOFF OPEN, 28 passed; open: mutants, antenna, slack
+     - +0.057 / 0
+     - -0.0035 (fast, output ports)
+     - 0
+     - 0 (kit's decks)
+     - 21,683 placed cells
+     - README (Release 1.1)
+   * - S25
+     - 9411913, on T14's build
+     - top, layout of T14, --release
+     - SIGNOFF FAIL: mutants, antenna, slack (the release bars fail every pending item); 28 passed, the record among them
+     - +0.057 / 0
+     - -0.0035 (fast, output ports)
+     - 0
+     - 0 (kit's decks)
+     - 21,683 placed cells
+     - README (Release 1.1)
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

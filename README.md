@@ -7,23 +7,27 @@ sixteen phases, so that the comparator sees reference and sensor on the same
 grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical hardened
 tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
-Release 1.0 is commit 9543c66, built by one `make signoff` from a clean
-checkout at 8 threads (run T12, 2 h 40 min). The tile is **signed off**:
-SIGNOFF PASS in that run (S15) and again under `signoff run --release`.
-The top is **not signed off**. Its layout meets hold, the port-register
-skew, slew, capacitance, DRC, LVS, IR drop and gate-level simulation, and
-misses setup by 0.101 ns at the slow corner on two endpoints of the
-interpolator's edge slope. With that miss and the tool item of its mutant
-check in `signoff/pending`, its sign-off gives **SIGNOFF OPEN** (S17);
-`signoff run --release`, which allows nothing open, gives SIGNOFF FAIL. The
-top holds twelve root clock gates, at the head of its clock branches (each
-tile, each feeder with its SRAMs, the feed, the offsets, the interpolator
-and the pixel lanes), which stop those branches between swaths: idle power
-is 3.7% of full load at the slow corner. See Release 1.0 and Status.
+Release 1.1 is commit 65a0131, built by one `make signoff` from a clean
+checkout at 8 threads (run T14, 2 h 44 min). The tile is **signed off**:
+SIGNOFF PASS in that run (S21) and again under `signoff run --release`
+(S23). The top is **not signed off**. Its layout meets setup (+0.057 ns at
+the slow corner, where release 1.0 missed by 0.101 ns), register hold, the
+port-register skew, slew, capacitance, DRC, LVS, IR drop and gate-level
+simulation, and misses two checks: one antenna net at the offset store's
+SRAM (ratio 273 against 200) and output hold by 3.5 ps on four `pix_data`
+pins at the fast corner. With those misses and the tool item of its mutant
+check in `signoff/pending`, its sign-off gives **SIGNOFF OPEN** (S24), and
+`signoff run --release` gives SIGNOFF FAIL (S25). The tile's build repeats file for
+file at a fixed thread count. The top holds twelve root clock gates, at the
+head of its clock branches (each tile, each feeder with its SRAMs, the
+feed, the offsets, the interpolator and the pixel lanes), which stop those
+branches between swaths: idle power is 3.6% of full load at the slow
+corner. See Release 1.1 and Status; release 1.0 (commit 9543c66, run T12)
+is kept below.
 
 ![routed top](doc/images/rsmp_top_final.png)
 
-The picture is `build/top/rsmp_top_final.png` of run T12, drawn by
+The picture is `build/top/rsmp_top_final.png` of run T14, drawn by
 `flow/top/image.tcl` (`make top-gds`) without the power grid and the
 fillers. `doc/images/rsmp_top_band.png`, from the same script, is a close
 view of the band around the root gates.
@@ -31,33 +35,85 @@ view of the band around the root gates.
 ## Targets and results
 
 Figures are from the runs named in `runs/` (runs/runs.rst gives each run's
-commit). Both levels' figures are from release run T12 (commit 9543c66):
-the tile's from its sign-off S15, the top's from its sign-off S16 and S17
-and the project's own checks in the same run.
+commit). Both levels' figures are from release run T14 (commit 65a0131):
+the tile's from its sign-off S21, the top's from its sign-off S22 and the
+project's own checks in the same run.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.184 ns; top -0.101 ns (2 of 8,530 endpoints, the interpolator's edge slope, TNS -0.142 ns), routed and extracted at max RC; flat across both levels -0.101 ns (`make check-flat-timing`) | S15, S16 | tile met; top missed by 0.101 ns, listed |
-| hold | 50 ps uncertainty, slow and fast corners | tile +0.033 ns (fast); top +0.029 ns slow, +0.027 ns typical, +0.019 ns fast; flat +0.029 ns slow and +0.019 ns fast | S15, S16 | met |
+| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.204 ns; top +0.057 ns (the feed root's term register), routed and extracted at max RC; flat across both levels +0.057 ns, hold +0.029 ns slow and -0.002 ns fast on the same output pins (`make check-flat-timing`) | S21, S22 | met |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.034 ns (fast); top register paths +0.051 ns slow, +0.038 ns typical, +0.007 ns fast; top output ports -0.0035 ns fast (4 of 76 `pix_data` pins) | S21, S22 | top output hold missed by 3.5 ps, listed |
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
-| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; sign-off times shift at every corner (setup +11.445 ns, hold +0.026 ns) | S15, S16 | met |
-| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, from the mean clock arrival at the port registers; port registers within 0.5 ns of that mean: 0.477 ns at the slow corner (185 registers on `clk`), 0.269 ns typical, 0.173 ns fast; 0.042 ns on `cfg_clk` | S16 | met |
-| clock slew | 150 ps at the typical corner (sign-off's bar) | tile 143 ps, top 86 ps at the worst register clock pin | S15, S16 | met |
-| modes | func and shift, full scan, clock gating at two levels | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | T12, own checks | met |
-| flops behind clock gates | at least 95% | 99.5% of 18,810 flops in the final netlists of four tiles and the top, counting root and leaf gates (`make check-idle-power`) | T12, own checks | met |
-| idle power | at most 15% of full load (standard cells), slow corner | 3.7% (2.911 of 78.208 mW) at the slow corner on the final netlists with max-RC parasitics, 3.5% at the typical corner (`make check-idle-power`); the clock network draws 2.39 mW at idle, against 19.38 mW in T10, which had no root gates | T12, own checks | met |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.033%, top 0.092% (top: supplies ideal at the TopMetal2 pins) | S15, S16 | met |
-| outline | about 2:1, tiles south, SRAMs north; die area goals of the floorplan | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2 against 6,150,000); tile 772.32 x 950.46 um (734,059 um2 against 734,100); floorplan check passes on T12's final database | S15, S16 | met |
-| tile utilization | 58% at the start of placement | 58.2% (70.3% with the tree, repairs and ties in S5) | P6, S5 | met |
+| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; sign-off times shift at every corner (top setup +13.094 ns; hold as in func mode) | S21, S22 | met, apart from the output hold above |
+| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, from the mean clock arrival at the port registers; port registers within 0.5 ns of that mean: 0.439 ns at the slow corner (184 registers on `clk`), 0.274 ns typical, 0.172 ns fast; 0.043 ns on `cfg_clk` | S22 | met |
+| clock slew | 150 ps at the typical corner (sign-off's bar) | tile 120 ps, top 85 ps at the worst register clock pin | S21, S22 | met |
+| modes | func and shift, full scan, clock gating at two levels | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | T14, own checks | met |
+| flops behind clock gates | at least 95% | 99.5% of 18,896 flops in the final netlists of four tiles and the top, counting root and leaf gates (`make check-idle-power`) | T14, own checks | met |
+| idle power | at most 15% of full load (standard cells), slow corner | 3.6% (2.803 of 77.765 mW) at the slow corner on the final netlists with max-RC parasitics, 3.4% at the typical corner (`make check-idle-power`); the clock network draws 2.28 mW at idle | T14, own checks | met |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.033%, top 0.092% (top: supplies ideal at the TopMetal2 pins) | S21, S22 | met |
+| outline | about 2:1, tiles south, SRAMs north; die area goals of the floorplan | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2 against 6,150,000); tile 772.32 x 950.46 um (734,059 um2 against 734,100); the floorplan and scan target check passes on both final databases | S21, S22, own checks | met |
+| tile utilization | 58% at the start of placement | 58.2% (`make check-floorplan-tile-placement`) | T14 | met |
 | channels | plain channels at most 30 um | 29.76 um | P7 | met |
-| pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check passes | T12 | met |
-| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S15, S16 | met |
-| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations; the top's density was not checked by sign-off | S15, S16 | met |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons | S15, S16 | met, in CI |
-| TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest on T12's final database | T12 | met |
-| latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | S15 | met |
-| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 in the top workload (`bench_line_cycles` 512); every tile line within 1/32 in 512 (tile bench) | S15, S16 | met |
-| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | 28,890 a tile and 21,608 at the top, diodes and ties included (137,168 in all); by class for T11 in `runs/cell_classes.rst` | S15, S16 | planned size corrected in the specification |
+| pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check on the final database | T14 | met |
+| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S21, S22 | met |
+| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations; the top's density was not checked by sign-off | S21, S22 | met |
+| antennas | the kit's rules | tile 0 nets; top 1 net (`net1120` on Metal2 at the offset store SRAM's `A_DIN[24]`, ratio 273 against 200) | S21, S22 | top missed on one net, listed |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons | S21, S22 | met, in CI |
+| TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest on T14's final database (`make check-tm2-spacing`) | T14, own checks | met |
+| latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | S21 | met |
+| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 in the top workload (`bench_line_cycles` 512); every tile line within 1/32 in 512 (tile bench) | S21, S22 | met |
+| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | 28,861 a tile and 21,683 at the top, diodes and ties included; by class for T11 in `runs/cell_classes.rst` | S21, S22 | planned size corrected in the specification |
+
+## Release 1.1
+
+Release 1.1 is commit 65a0131. Run T14 built it with `make -k signoff
+SIGNOFF_RECORD=--record` from a clean checkout of that commit, with
+`build/` linked to an empty folder and 8 threads, in 2 h 44 min (9,865 s). The run took
+both levels from the sources to GDS, through the top's ECO rounds, both
+sign-off runs, every own check of the project (`make checks`) and `make
+handoff`, and recorded the sign-off figures in `runs/signoff.csv`, which the
+commit after it holds. The record is `runs/release_1_1.rst`, with a table
+against release 1.0.
+
+| Level | Sign-off in the run | With the pending list of the docs commit | `signoff run --release` |
+|---|---|---|---|
+| `rsmp_tile` | S21: SIGNOFF PASS, 28 passed, figures recorded | the same | S23: SIGNOFF PASS, 29 passed |
+| `rsmp_top` | S22: SIGNOFF FAIL (antenna, slack; mutants open), figures recorded | S24: SIGNOFF OPEN, 28 passed; open: mutants, antenna, slack | S25: SIGNOFF FAIL: mutants, antenna, slack (the release bars fail every pending item); 28 passed, the record among them |
+
+The top's two misses, in `signoff/pending` with figure, cause and next
+step:
+
+- `rsmp_top:antenna:nets`: `net1120` on Metal2 at the offset store SRAM's
+  `A_DIN[24]`, ratio 273.46 against 200. The flow's own check of the final
+  database shows the same net, and three passes of antenna repair in each
+  of the ECO rounds 5 and 7 left it.
+- `rsmp_top:slack:output_hold/func/fast_1p32V_m40C` (and the same in shift
+  mode): -0.0035 ns on four `pix_data` pins. The flow read them met on its
+  own extraction, which it scales for the fast corner, while sign-off
+  extracts each corner.
+- `rsmp_top:mutants:all` stays a tool item, as in release 1.0, with the
+  same five root-gate survivors under signoff 1.6d.
+
+Neither miss was repaired after the run, since the release is what one
+`make signoff` of its commit gives. A first release run of the commit
+before, T13 (819e6c7), failed the tile on one clock pin (157.75 ps against
+150 ps); the tile's ECO stage now upsizes such a net's driver, and T14 was
+started afresh.
+
+The build repeats. The tile built twice from commit 65a0131 at 8 threads,
+each from an empty folder (T14 and T14r), gave the same files at every
+stage, byte for byte, `6_final.odb` (`3fb9886679be`) and `6_final.gds`
+(`b9c15a40878b`) included. The top's tree and routing stages, run again
+from T14's databases, gave the same databases; its ECO rounds and later
+stages were not run twice. Two steps did not repeat before: the mirroring
+pass (`optimize_mirroring`), whose result followed memory addresses and gave
+the tile's tree stage two outcomes at 8 threads, is no longer run, and the
+router's incremental pin access numbers access points in thread order, so
+the routed databases drop them before they are written. The SPEF and GDS
+files carry no date.
+
+Building the release again takes `git checkout 65a0131`, an empty
+`build/`, and `make -k signoff`.
 
 ## Release 1.0
 
@@ -67,6 +123,13 @@ the default of 8 threads, in 2 h 40 min (9,619 s). The `-k` lets the own
 checks and the hand-off views run after a failing sign-off. The run took
 both levels from the sources to GDS, through the top's ECO rounds, both
 sign-off runs, the own checks and `make handoff`.
+
+The figures of release 1.0 are those of run T12 alone, and a clean rebuild
+of 9543c66 need not repeat them. Its tile's tree stage gives one of two
+databases from the same inputs at 8 threads, because of the mirroring pass
+(section Release 1.1): T12b, from the same tile inputs, gave the tile
++0.157 ns against T12's +0.184 ns, and a top built on the other tile takes
+another course from global route on.
 
 | Level | Sign-off in the run | With the pending list of the docs commit | `signoff run --release` |
 |---|---|---|---|
@@ -105,37 +168,33 @@ lock,design,bench,coverage,mutants`, which CI runs. The tile's mutants pass
 (26 of 30); the top's stand at 23 of 30 against 26 and are listed as a tool
 item.
 
-Landed in this pass:
+Landed in this pass (release 1.1):
 
-- each root gate's terms are registered by region in term registers, and
-  the gate sees their OR with its hang-over counter. The enable is the same
-  in every cycle (`make check-root-gates` gives the same edge and stop
-  counts in all 12 runs) and the feed root's terms no longer cross the die
-  in one cycle;
-- the top's tree lays the tiles' lines of repeaters before the balance,
-  whose target covers the latest tile, counts the registers at the scan
-  outputs as port registers (T11's only skew miss was one of them), puts
-  the trunk's balance stages in front of its register buffer only, and
-  stops when a branch is left past its target;
-- the routing stage repairs hold to 0 at global route and prints the port
-  registers' and the tiles' arrivals there;
-- runs T12a (a preview on the tile of S5) and T12 (the release) were laid
-  out; the port-register skew is met in both at sign-off (0.461 and
-  0.477 ns), and T12 misses setup by 0.101 ns;
-- after the release, the clock round puts an early net's delay stages in
-  front of its registers only, which on T12a's data kept every port
-  register within 0.25 ns of the mean (`runs/top_clock_tree.rst`). Release
-  1.0 does not contain it.
+- the interpolator's strip-edge work takes four stages on one clock gate
+  and the tiles' bus registers select on `result_valid`, from the near-critical
+  endpoints of S16 (`runs/interp_pipeline.rst`); every interpolator setup
+  endpoint had +0.751 ns at placement in trial T13c, and the top meets setup
+  at sign-off (+0.057 ns). A review of the changed specification worked four
+  cases through the stages and found five minor faults, all fixed (design
+  review, section Interpolator edge stages review), one of them by adding
+  `read_request` to the interpolator's root-gate terms;
+- the top's clock nets are routed on Metal4 and Metal5 from the tree stage
+  on and estimated with those layers: at the global route of T14 every port
+  register lay within -0.189 to +0.143 ns of the mean and the tiles within
+  -0.071 to -0.246 ns, against 54 registers beyond 0.4 ns in T12;
+- the build repeats at a fixed thread count (section Release 1.1);
+- `make signoff` runs every own check of the project, each on the final
+  database where it reads a layout (`runs/own_checks.rst`);
+- the tile's ECO stage upsizes the driver of a clock net with a slow edge;
+- control mutant 106 is shown to be equivalent in function
+  (`runs/root_gating.rst`).
 
 Open:
 
-- the top's setup miss and its mutant item, as listed above;
-- at global route of T12, 54 of the 185 port registers lay more than 0.4 ns
-  from the mean, against none at the tree stage, so that bar for starting
-  detailed routing was not met; the clock round brought them within
-  -0.262 to +0.347 ns, and sign-off within 0.477 ns;
-- tile 1's registers read 0.444 ns before the mean on the flow's last
-  extraction of T12; flat timing across both levels meets hold.
+- the top's antenna net at the offset store SRAM and its output hold miss
+  of 3.5 ps at the fast corner, and the mutant tool item, as listed above;
+- the port-register spread at sign-off is 0.439 ns, within the limit of
+  0.5 ns but not within the aim of 0.4 ns.
 
 Weaknesses found and not yet resolved:
 
@@ -144,17 +203,14 @@ Weaknesses found and not yet resolved:
   line spacings then exceed 512 cycles. The eight-line store cannot hide it.
 - The top bench cannot see whether a read takes the write-through, so only
   the coverage data show that `test=write_through` takes it.
-- The port registers spread again between the tree stage and global
-  route, because the mean clock arrival moves later by about 0.14 ns and
-  their nets are routed on other layers than estimated: at the global route
-  of T12, 54 of 185 lay more than 0.4 ns from the mean, against none at the
-  tree stage. Only the clock round on extraction brings them back.
-- The tile's tree stage does not repeat: the builds of T12b and T12, at 8
-  threads from the same inputs, have identical databases up to scan
-  insertion and differ from `5_2_cts` on (setup +0.157 against +0.184 ns
-  at sign-off, the same two figures as C2 and S5). Both tiles signed off.
-- Feeder 0's leaf-gate enable `control_active` stuck at 1 survives the
-  top's control draw of mutants. It is equivalent in function: while the
+- The top's ECO rounds and later stages were not built twice, so only its
+  tree and routing stages are shown to repeat.
+- The interpolator's new root-gate terms are redundant at its hang-over of
+  4: the sequencer enable holds the gate open up to the header load, so a
+  copy of the RTL without them passes `make check-root-gates`
+  (`runs/interp_pipeline.rst`).
+- Feeder 0's leaf-gate enable `control_active` stuck at 1 survived the
+  top's control draw of mutants at commit 01eb198. It is equivalent in function: while the
   enable is low every bit of that bank already holds what it would load
   (`runs/root_gating.rst`), so only the power changes, and no test can
   catch it.
@@ -178,15 +234,18 @@ Weaknesses found and not yet resolved:
   design afresh in 10.6 minutes with 10% more wire in one experiment, whose
   timing was not extracted.
 - The synthesis script's mapping ignores the delay target that Yosys passes
-  to ABC (`map -B 0.9` without `-D`), so depth is not traded for area even
-  where a path is long. It is unchanged. The tile meets timing with it, and
-  the top's one setup miss is on the interpolator's edge slope.
+  to ABC (`map -B 0.9` without `-D`), so depth is not traded for area. It
+  is kept: after the interpolator's split no setup path of the top comes
+  within 0.5 ns of its budget by logic depth at placement, and the other
+  near-critical paths of S16 are long by clock skew or wire
+  (`runs/interp_pipeline.rst`).
 - The fitted layer capacitance leaves a 22% rms error per net; the estimate
   is still not extraction.
 - The tile's surviving mutants sit in logic that no legal parameter header
   reaches, and one in the release of a parameter slot that the last-pixel
-  hold makes unobservable. The top's include a reset of `floor_end`, which is
-  always loaded before it is read.
+  hold makes unobservable. The top's control survivors are `line_ready`
+  held at 1 in the hold of `line_valid` and an inverted feeder term, which
+  `make check-root-gates` catches.
 
 ## RTL freeze
 
@@ -202,7 +261,14 @@ T10 (26.6% against 15%); the tile's RTL is unchanged by it, and only the top
 is rebuilt (`runs/root_gating.rst`). A fourth splits each root gate's enable
 register into term registers by region, from the routed setup report of
 T11, where the feed root's terms missed by 0.762 ns across the die; the
-enable is the same in every cycle (specification, section Clock gating).
+enable is the same in every cycle (specification, section Clock gating). A
+fifth, from sign-off S16 of release 1.0 (setup -0.101 ns on the
+interpolator's edge slope), splits the interpolator's strip-edge work into
+four stages on one clock gate, gives the tiles' bus registers their select
+from `result_valid`, and adds `read_request` to the interpolator's root-gate
+terms after a review of the new stages (record `runs/interp_pipeline.rst`,
+design review section Interpolator edge stages review). The tile's RTL is
+unchanged by it.
 
 ## Using it
 
@@ -218,15 +284,16 @@ platform views from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make tile-place`, `make top-place` | a level through placement, one script per stage, each saving a database under `build/` |
 | `make tile-abstract` | the placed tile's LEF and Liberty at each corner, under `build/tile/abstract`, for the top's early stages and CI |
 | `make tile-gds`, `make top-gds` | a level through scan, clock tree, routing, fill and GDS (the top needs the routed tile) |
-| `make signoff` | every level from the sources to GDS, both sign-off runs and the project's own checks |
-| `make check-scan-top`, `make check-idle-power`, `make check-flat-timing` | the project's own checks on the final netlists (`scripts/checks.mk`) |
+| `make signoff` | every level from the sources to GDS, both sign-off runs, every one of the project's own checks (`make checks`) and the hand-off views; `SIGNOFF_RECORD=--record` records the sign-off figures in `runs/signoff.csv`, as a release run does |
+| `make checks` | the project's own checks: four-state simulation, the root gate check, scan shift on the final netlists, flat timing, gated flops and idle power, the floorplan and scan target check on both final databases and the TopMetal2 spacing check on the top's (`scripts/checks.mk`, record `runs/own_checks.rst`) |
 | `make top-fit-layer-rc` | fits each routing layer's capacitance to the routed top's extraction; `set_top_layers` in `flow/top/setup.tcl` holds the figures |
 | `signoff run signoff/rsmp_tile.toml` | the sign-off of a level (the same for `rsmp_top`) |
 
 A stage is redone when the content of its inputs changes, not their dates.
 The stamps also hold the thread count, so a run with another `THREADS` than
-the default of 8 rebuilds every stage from synthesis. Release 1.0 was built
-with the default.
+the default of 8 rebuilds every stage from synthesis. Releases 1.0 and 1.1
+were built with the default. At a fixed thread count the tile's build
+repeats file for file (section Release 1.1).
 `build/` is not committed.
 
 ## Hand-off views
@@ -260,7 +327,7 @@ The checks read every view back. The tile's models go through the top's netlist 
   what happens where requests meet.
 - `doc/clock_gating.rst`: the root clock gating as planned, with its
   activity terms, hang-overs, reset, scan and SRAM clock rules and the idle
-  estimate. It is in the RTL and in the layouts of runs T11 and T12.
+  estimate. It is in the RTL and in the layouts of runs T11, T12 and T14.
 - `doc/design_review.rst`: the review of the architecture and of the planned
   root clock gating, and where each finding is tested.
 - `doc/integration.rst`: pin plan, clocks and insertion delays, resets, port
