@@ -141,7 +141,8 @@ release commit's pending list still held the port-skew row of T11, which
 had nothing left to fail (0.477 ns against 0.5). The record check compared
 the layout with T11's recorded figures. In the commit after it, the pending
 list drops the port-skew row and holds the setup miss, and S17 (`signoff run
---record` on the same build) records T12's figures in `runs/signoff.csv`.
+--record` on the same build) recorded T12's figures in `runs/signoff.csv`,
+which release 1.1's figures have since replaced.
 The release sign-off allows nothing open, so it fails the top on the two
 pending items, and on the stale row and the record as in S16.
 
@@ -317,7 +318,7 @@ Each timing model is written by `write_timing_model` in a session of its own wit
 
 The logical netlist leaves out the fillers and keeps the ties and the antenna diodes, whose pins the SPEF names. The SDC of each mode is the project's own, read after the clock tree with both corners loaded and written out with every value resolved. Its port delays count from the register clock pin nearest the mean clock arrival (`-reference_pin`), so the clocks must be propagated. The bounds on the top's resets hold the slow corner's mean arrival.
 
-The checks read every view back. The tile's models go through the top's netlist at each corner, the top's models are linked in a wrapper of one instance, and each SDC is read with its netlist and parasitics. A check fails on any warning, an unlinked instance, an unconstrained endpoint or a port without an arc (the constant outputs and unread inputs allowed in `signoff/rsmp_top.toml` aside), and on a fast model whose clock-to-output is not below the slow one. In `make handoff` of release run T12, the top's netlist with the tile's models read setup -0.101 ns at the slow corner and hold +0.029, +0.027 and +0.019 ns at the slow, typical and fast corners, as sign-off S16 did, and the fast models' clock-to-output was 0.40 to 0.43 times the slow ones'.
+The checks read every view back. The tile's models go through the top's netlist at each corner, the top's models are linked in a wrapper of one instance, and each SDC is read with its netlist and parasitics. A check fails on any warning, an unlinked instance, an unconstrained endpoint or a port without an arc (the constant outputs and unread inputs allowed in `signoff/rsmp_top.toml` aside), and on a fast model whose clock-to-output is not below the slow one. In `make handoff` of release run T14, the top's netlist with the tile's models read setup +0.057 ns at the slow corner and hold +0.030, +0.006 and -0.004 ns at the slow, typical and fast corners, where sign-off S22 read -0.0035 ns on four `pix_data` output pins, and the fast models' clock-to-output was 0.41 to 0.44 times the slow ones'. The check of the top's timing view does not judge slack, so it passes.
 
 ## Documents
 
