@@ -122,7 +122,16 @@ include flow/handoff.mk
 # folder. Each step therefore waits for the one before it.
 .NOTPARALLEL: signoff
 .PHONY: signoff
-signoff: tile-signoff top-signoff checks handoff
+signoff: tile-signoff top-signoff agreement checks handoff
+
+# the flow's last read-back of each level against its sign-off's timing
+.PHONY: agreement
+agreement:
+	$(PYTHON) scripts/timing_agreement.py $(TILE)/6_final_endpoints.tsv $(BUILD)/signoff/rsmp_tile \
+	  > $(BUILD)/agreement_tile.rpt
+	$(PYTHON) scripts/timing_agreement.py $(TOP)/6_final_endpoints.tsv $(BUILD)/signoff/rsmp_top \
+	  > $(BUILD)/agreement_top.rpt
+	head -n 9 $(BUILD)/agreement_tile.rpt $(BUILD)/agreement_top.rpt
 
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)

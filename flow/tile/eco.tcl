@@ -5,8 +5,9 @@ source $::env(FLOW_DIR)/tile/parasitics.tcl
 set build $::env(BUILD_DIR)
 read_db $build/5_3_route.odb
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/tile/timing.tcl
+# the SDC comes after the parasitics, because at_mean_arrival picks its reference register from the arrivals
 read_corners $build/5_3_route
+source $::env(FLOW_DIR)/tile/timing.tcl
 report_stage 5_4_eco_start
 set block [ord::get_db_block]
 

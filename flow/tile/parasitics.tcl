@@ -1,6 +1,7 @@
 # rc corners
-# the extraction rules are nominal and the max and min RC corners lie about 11% from them, so the slow corner is timed
-# with resistance and capacitance 12% over the extracted values and the fast corner 12% under
+# The extraction rules are nominal and the max and min RC corners lie about 11% from them in capacitance, so the slow
+# corner is timed with capacitance 12% over the extracted values and the fast corner 12% under, as sign-off times
+# them. Resistance stays as extracted, since the sign-off scales only capacitance.
 set rc_scales {slow 1.12 typ 1.0 fast 0.88}
 
 proc extract_corners {stem} {
@@ -18,7 +19,6 @@ proc extract_corners {stem} {
 
   foreach {corner scale} $::rc_scales {
     set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    set scaled [regsub -line {^\*R_UNIT 1 OHM$} $scaled "*R_UNIT $scale OHM"]
     set file [open ${stem}_$corner.spef w]
     puts -nonewline $file $scaled
     close $file

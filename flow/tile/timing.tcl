@@ -1,4 +1,10 @@
+source $::env(FLOW_DIR)/common/port_budgets.tcl
+record_port_delays
 read_sdc $::env(SDC)
+stop_recording_port_delays
+if {[llength [sta::scenes]] > 1} {
+  apply_port_budgets fast slow
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4

@@ -115,8 +115,13 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE_VIEWS)/6_final.gds flow/top/stream
 $(TOP)/rsmp_top_final.png $(TOP)/rsmp_top_band.png &: $(TOP)/6_final.odb flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP) $(OPENROAD) flow/top/image.tcl 2>&1 | tee $(TOP)/6_image.log
 
+# antenna ratios at the SRAM input pins
+$(TOP)/6_final_sram_antennas.rpt: $(TOP)/6_final.odb flow/top/sram_antennas.tcl
+	SRAM_ANTENNA_DB=$< SRAM_ANTENNA_REPORT=$@ $(OPENROAD) flow/top/sram_antennas.tcl > $(TOP)/6_sram_antennas.log 2>&1
+	tail -n 1 $(TOP)/6_sram_antennas.log
+
 # sign-off of the top, after the tile's
-top-signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth.v
+top-signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth.v $(TOP)/6_final_sram_antennas.rpt
 	$(SIGNOFF) signoff/rsmp_top.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rsmp_top
 
 # capacitance of the routing layers fitted to the routed top's extraction; set_top_layers in flow/top/setup.tcl

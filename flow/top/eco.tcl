@@ -9,7 +9,6 @@ set source [expr {$round == 1 ? "5_3_route" : "5_4_eco_[expr {$round - 1}]"}]
 read_db $build/$source.odb
 read_corners {slow fast}
 set ::clock_tree_built 1
-read_constraints
 set_top_layers
 set_dont_use $dont_use_cells
 
@@ -37,12 +36,23 @@ estimate_parasitics -global_routing
 
 # timing on the parasitics extracted after routing
 read_extraction $source
+# The SDC is read once the extraction is, because at_mean_arrival picks the reference register of the port
+# budgets from the arrivals that the session has then. Read on the unrouted database, in T14, it picked a
+# register 0.023 ns off the fast corner's mean.
+read_constraints
 report_stage 5_4_eco_${round}_before
 
+# A round also runs while an output's hold is under 0.01 ns at either corner, since the typical corner is not
+# loaded here and sign-off judged it 0.010 ns above the fast corner on the pixel outputs of T14.
 set missed 0
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+    set missed 1
+  }
+  set output_hold [get_property [lindex [find_timing_paths -corner $scene -path_delay min -to [all_outputs]] 0] slack]
+  puts [format "eco: worst output hold at the %s corner %.4f ns" $corner $output_hold]
+  if {$output_hold < 0.01} {
     set missed 1
   }
 }

@@ -12,7 +12,6 @@ set source 5_4_eco_4
 read_db $build/$source.odb
 read_corners {slow fast}
 set ::clock_tree_built 1
-read_constraints
 set_top_layers
 set_dont_use $dont_use_cells
 
@@ -40,6 +39,10 @@ estimate_parasitics -global_routing
 
 # timing on the parasitics extracted after routing
 read_extraction $source
+# The SDC is read once the extraction is, because at_mean_arrival picks the reference register of the port
+# budgets from the arrivals that the session has then. Read on the unrouted database, in T14, it picked a
+# register 0.023 ns off the fast corner's mean.
+read_constraints
 report_stage 5_4_eco_clock_before
 
 source [file dirname [info script]]/eco_ports.tcl

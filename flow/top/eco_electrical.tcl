@@ -12,7 +12,6 @@ set source 5_4_eco_6
 read_db $build/$source.odb
 read_corners {slow fast}
 set ::clock_tree_built 1
-read_constraints
 set_top_layers
 set_dont_use $dont_use_cells
 
@@ -30,6 +29,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -allow_congestion -congestion_report_file $build/5_4_congestion_start.rpt
 estimate_parasitics -global_routing
 read_extraction $source
+# The SDC is read once the extraction is, because at_mean_arrival picks the reference register of the port
+# budgets from the arrivals that the session has then. Read on the unrouted database, in T14, it picked a
+# register 0.023 ns off the fast corner's mean.
+read_constraints
 report_stage 5_4_eco_7_before
 
 # Port registers are reported here and not moved, because no repair follows this round. On T11's database,

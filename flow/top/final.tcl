@@ -3,7 +3,6 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/5_5_fill.odb
 read_corners {slow fast}
 set ::clock_tree_built 1
-read_constraints
 set_top_layers
 
 # Verilog keeps nets and instances in one name space, and the fanout split names each new buffer and its net
@@ -32,7 +31,9 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 
 # reports at the slow and fast corners on extracted parasitics
 write_parasitics 6_final
+read_constraints
 report_stage 6_final
+report_endpoints $build 6_final
 report_clock_skew -setup
 report_clock_skew -hold
 check_antennas -report_file $build/6_final_antennas.rpt

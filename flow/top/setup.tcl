@@ -1,4 +1,6 @@
 source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/../common/port_budgets.tcl
+source [file dirname [info script]]/../common/endpoints.tcl
 
 set build $::env(BUILD_DIR)
 set tile_views $::env(TILE_VIEWS)
@@ -61,7 +63,12 @@ proc read_corners {corners} {
 # Functional constraints with scan_en left free, so that the shift paths into SCD get hold repair. test_mode
 # stays at 0, because it reaches the reset trees and the SRAM enables, whose shift timing is judged at 40 ns.
 proc read_constraints {} {
+  record_port_delays
   read_sdc $::env(SDC)
+  stop_recording_port_delays
+  if {[llength [sta::scenes]] > 1} {
+    apply_port_budgets fast slow
+  }
   unset_case_analysis [get_ports scan_en]
   # the scan enable changes only between shift and capture, so its setup is judged at the shift period
   set_false_path -setup -from [get_ports scan_en]
