@@ -131,7 +131,7 @@ agreement:
 	  > $(BUILD)/agreement_tile.rpt
 	$(PYTHON) scripts/timing_agreement.py $(TOP)/6_final_endpoints.tsv $(BUILD)/signoff/rsmp_top \
 	  > $(BUILD)/agreement_top.rpt
-	head -n 9 $(BUILD)/agreement_tile.rpt $(BUILD)/agreement_top.rpt
+	head -n 10 $(BUILD)/agreement_tile.rpt $(BUILD)/agreement_top.rpt
 
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)

@@ -64,6 +64,7 @@ def main():
     arguments = parser.parse_args()
 
     flow = read_flow(arguments.flow)
+    print(f"# written by scripts/timing_agreement.py from {arguments.flow} and {arguments.signoff} (mode {arguments.mode})")
     print(f"{'corner':6} {'kind':13} {'flow':>9} {'sign-off':>9} {'difference':>10}")
     details = []
     for corner in CORNERS:
