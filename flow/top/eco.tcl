@@ -148,6 +148,7 @@ if {!$missed} {
 }
 # new buffers of this round may share their names with their nets
 rename_nets_apart
+drop_access_points
 write_db $build/5_4_eco_$round.odb
 write_parasitics 5_4_eco_$round
 report_stage 5_4_eco_$round

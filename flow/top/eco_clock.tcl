@@ -202,6 +202,7 @@ eco_route 0
 
 # new buffers of this round may share their names with their nets
 rename_nets_apart
+drop_access_points
 write_db $build/5_4_eco_5.odb
 write_parasitics 5_4_eco_5
 report_stage 5_4_eco_5

@@ -137,6 +137,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 eco_route 0
 
 rename_nets_apart
+drop_access_points
 write_db $build/5_4_eco_7.odb
 write_parasitics 5_4_eco_7
 report_stage 5_4_eco_7

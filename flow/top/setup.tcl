@@ -95,6 +95,14 @@ proc report_stage {stage} {
     > $::build/${stage}_hold.rpt
 }
 
+# The router numbers the access points of its incremental pin access in thread order, so a database written with
+# them differs from run to run. Every round after routing drops them before its write, and the next computes them again.
+proc drop_access_points {} {
+  foreach access_point [[ord::get_db_block] getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+}
+
 # Nets over the fanout limit of 8 get their loads split by position among new buffers. The tree builder can leave
 # a clock buffer of a dense branch with up to 16 loads, and repair leaves some signal nets, such as synthesis
 # buffers that drive the select pins of the fixed SRAM capture cells.
