@@ -157,9 +157,11 @@ proc ports_to_mean {allowance early_allowance} {
   # sg13g2_buf_4 on its clock pin, enough to bring it to the mean. A stage adds about 0.14 ns at the slow corner
   # once routed and extracted: in T11, 60 registers given stages counted at 0.1 ns landed 0.13 to 0.15 ns a stage
   # later, up to +0.36 ns past the mean.
-  # The early side is held closer than the 0.5 ns of sign-off, because sign-off's extraction put the pixel lanes'
-  # registers of T11 0.18 ns earlier than the flow's (lane 1's body_level[0] at -0.581 ns against -0.401 ns, with
-  # both means at 4.189 ns). A late one has its head (its leaf gate, or its own pin) moved to a net of its own
+  # The early side is held closer than the 0.5 ns of sign-off. That bar came from T11, where sign-off put the pixel
+  # lanes' registers 0.18 ns earlier than the flow. On T14's final database the flow's clock arrivals equal
+  # sign-off's at all 3,608 register clock pins, so that reason is gone. The bar stays, because an early port
+  # register costs output hold, as pix_data[17] showed at 0.15 ns before the reference register at the fast
+  # corner (-0.0035 ns of hold in T14). A late one has its head (its leaf gate, or its own pin) moved to a net of its own
   # branch within 300 um, and only where every port register that the head carries then lands within allowance
   # (0.4 ns) of the mean. In run T10 a move to the nearest net of any arrival took lane 3's tile_ready from
   # +0.825 to -0.758 ns.
