@@ -50,7 +50,7 @@ foreach corner {slow fast} {
   if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
     set missed 1
   }
-  set output_hold [get_property [lindex [find_timing_paths -corner $scene -path_delay min -to [all_outputs]] 0] slack]
+  set output_hold [get_property [lindex [find_timing_paths -corner $scene -path_delay min -to [all_outputs] -sort_by_slack] 0] slack]
   puts [format "eco: worst output hold at the %s corner %.4f ns" $corner $output_hold]
   if {$output_hold < 0.01} {
     set missed 1
