@@ -29,14 +29,14 @@ $(TOP)/5_2_cts.odb: $(TOP)/cts.stamp
 
 # routing
 $(TOP)/route.stamp: FORCE | $(TOP)/5_2_cts.odb
-	$(call stamp,$(TOP)/5_2_cts.odb flow/top/route.tcl flow/top/arrivals.tcl flow/top/eco_ports.tcl $(TOP_BACKEND),threads=$(THREADS))
+	$(call stamp,$(TOP)/5_2_cts.odb flow/top/route.tcl flow/top/arrivals.tcl flow/top/eco_ports.tcl flow/top/eco_route.tcl flow/top/sram_antennas.tcl $(TOP_BACKEND),threads=$(THREADS))
 
 $(TOP)/5_3_route.odb: $(TOP)/route.stamp
 	$(TOP_ENV) $(OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP)/5_3_route.log
 
 # repair of what routing left
 $(TOP)/eco.stamp: FORCE | $(TOP)/5_3_route.odb
-	$(call stamp,$(TOP)/5_3_route.odb flow/top/eco.tcl flow/top/spef_names.tcl flow/top/eco_route.tcl $(TOP_BACKEND),threads=$(THREADS))
+	$(call stamp,$(TOP)/5_3_route.odb flow/top/eco.tcl flow/top/spef_names.tcl flow/top/eco_route.tcl flow/top/sram_antennas.tcl $(TOP_BACKEND),threads=$(THREADS))
 
 # Rounds repeat on fresh extraction until timing is met before a round, four rounds at most. A round after
 # the first that stops (the router refused congested guides after antenna repair in one) leaves the database
@@ -70,7 +70,7 @@ $(TOP)/5_4_eco_4.odb: $(TOP)/5_4_eco_3.odb
 # clock round: port registers to the mean arrival and register clock slew, on the last round's extraction, and a
 # sizing round after it
 $(TOP)/eco_clock.stamp: FORCE | $(TOP)/5_4_eco_4.odb
-	$(call stamp,$(TOP)/5_4_eco_4.odb flow/top/eco_clock.tcl flow/top/eco_ports.tcl flow/top/spef_names.tcl flow/top/eco_route.tcl $(TOP_BACKEND),threads=$(THREADS))
+	$(call stamp,$(TOP)/5_4_eco_4.odb flow/top/eco_clock.tcl flow/top/eco_ports.tcl flow/top/spef_names.tcl flow/top/eco_route.tcl flow/top/sram_antennas.tcl $(TOP_BACKEND),threads=$(THREADS))
 
 $(TOP)/5_4_eco_5.odb: $(TOP)/eco_clock.stamp
 	$(TOP_ENV) $(OPENROAD) flow/top/eco_clock.tcl 2>&1 | tee $(TOP)/5_4_eco_5.log
@@ -80,7 +80,7 @@ $(TOP)/5_4_eco_6.odb: $(TOP)/5_4_eco_5.odb
 
 # electrical round: drivers of the nets left over the slew or capacitance limit
 $(TOP)/eco_electrical.stamp: FORCE | $(TOP)/5_4_eco_6.odb
-	$(call stamp,$(TOP)/5_4_eco_6.odb flow/top/eco_electrical.tcl flow/top/arrivals.tcl flow/top/eco_ports.tcl flow/top/spef_names.tcl flow/top/eco_route.tcl $(TOP_BACKEND),threads=$(THREADS))
+	$(call stamp,$(TOP)/5_4_eco_6.odb flow/top/eco_electrical.tcl flow/top/arrivals.tcl flow/top/eco_ports.tcl flow/top/spef_names.tcl flow/top/eco_route.tcl flow/top/sram_antennas.tcl $(TOP_BACKEND),threads=$(THREADS))
 
 $(TOP)/5_4_eco_7.odb: $(TOP)/eco_electrical.stamp
 	$(TOP_ENV) $(OPENROAD) flow/top/eco_electrical.tcl 2>&1 | tee $(TOP)/5_4_eco_7.log

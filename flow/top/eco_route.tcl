@@ -1,3 +1,5 @@
+source [file dirname [info script]]/sram_antennas.tcl
+
 # Detailed routing of a round after the routing stage, with the antenna repair after it.
 #
 # A round routes the nets that it changed into the existing wires unless it is told to route afresh. Routing
@@ -40,8 +42,64 @@ proc eco_route {afresh} {
     global_connect
     detailed_route -output_drc $::build/5_4_route_drc.rpt -verbose 1
   }
+  guard_sram_pins $::build/5_4_route_drc.rpt
   check_antennas -report_file $::build/5_4_antennas.rpt
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
+}
+
+# diodes at the SRAM input pins that come near their antenna limit
+# A net whose ratio at an SRAM input pin lies above half of its limit gets a diode in the row level with the pin,
+# just outside the pin-edge keep-out, so that a later reroute of the net stays clear of the limit. Only the new
+# diodes are legalized, every other cell is locked in place, and the changed nets are routed into the existing
+# wires.
+proc guard_sram_pins {drc_report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set dbu [$block getDbUnitsPerMicron]
+  set keep_out [expr {round(14.0 * $dbu)}]
+  set diodes {}
+  global_route -start_incremental -allow_congestion
+  foreach row [sram_pin_shares $::build/sram_antennas.net] {
+    lassign $row share pin name
+    if {$share <= 0.5} break
+    set split [string last / $pin]
+    set sram [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [$sram findITerm [string range $pin [expr {$split + 1}] end]]
+    set y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    if {[$sram getOrient] eq "R90"} {
+      set x [expr {[[$sram getBBox] xMax] + $keep_out}]
+    } else {
+      set x [expr {[[$sram getBBox] xMin] - $keep_out - [$master getWidth]}]
+    }
+    set index 0
+    while {[$block findInst sram_diode_$index] ne "NULL"} { incr index }
+    set diode [odb::dbInst_create $block $master sram_diode_$index]
+    [$diode findITerm A] connect [$block findNet $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+    puts [format "route: diode beside %s, %.3f of its limit (%s)" $pin $share [lindex $row 3]]
+  }
+  if {[llength $diodes]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement -max_displacement {1000 200}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
+  global_route -end_incremental -allow_congestion
+  if {[llength $diodes]} {
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  puts "route: [llength $diodes] diodes at SRAM input pins above half of a limit"
 }

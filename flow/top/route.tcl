@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 read_db $build/5_2_cts.odb
 read_corners {slow fast}
@@ -77,6 +78,66 @@ global_connect
 
 source [file dirname [info script]]/arrivals.tcl
 
+# metal2 at the sram pin edges
+# The keep-out at each SRAM's pin edge leaves its Metal2 tracks free. In T14 the first ECO round, which routes
+# the whole design again, ran a net 267 um along the offset store's edge on Metal2 straight into an A_DIN pin.
+# That run hangs on the SRAM gate alone at the Metal2 step, and the repair diodes, which stand outside the
+# keep-out, join such a net on Metal3. Metal2 is therefore obstructed over the keep-out, except for a window
+# round each connected pin, so every net leaves its pin by a via up or a stub of a few tracks. The obstructions
+# stay in the database for the ECO rounds. Pins at 0.51 um pitch share a window, the longest under 10 um.
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+set dbu [$block getDbUnitsPerMicron]
+lassign [[$block findTrackGrid $metal2] getGridPatternX 0] origin count step
+# The window's side is placed a half width and the 0.24 um spacing to a wide shape beyond a track, because an
+# obstruction edge between two tracks left its near track short of spacing and the router did not converge.
+set clearance [expr {[$metal2 getWidth] / 2 + round(0.24 * $dbu)}]
+set reach [expr {round(2.5 * $dbu)}]
+set depth [expr {round(13.5 * $dbu)}]
+set margin [expr {round(0.5 * $dbu)}]
+set end [expr {round(3.5 * $dbu)}]
+set obstructions 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+  set box [$sram getBBox]
+  if {[$sram getOrient] eq "R90"} {
+    set edge [$box xMax]
+    set track [expr {$origin + ($edge + $reach - $clearance - $origin) / $step * $step}]
+    set window [expr {$track + $clearance}]
+    set outer [expr {$edge + $depth}]
+  } else {
+    set edge [$box xMin]
+    set track [expr {$origin - ($origin - $edge + $reach - $clearance) / $step * $step}]
+    set window [expr {$track - $clearance}]
+    set outer [expr {$edge - $depth}]
+  }
+  set bottom [expr {[$box yMin] - $end}]
+  set top [expr {[$box yMax] + $end}]
+  odb::dbObstruction_create $block $metal2 [expr {min($window, $outer)}] $bottom [expr {max($window, $outer)}] $top
+  incr obstructions
+
+  set pins {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend pins [list [expr {[[$iterm getBBox] yMin] - $margin}] [expr {[[$iterm getBBox] yMax] + $margin}]]
+  }
+  set open $bottom
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin low high
+    if {$low - $open >= $margin} {
+      odb::dbObstruction_create $block $metal2 [expr {min($edge, $window)}] $open [expr {max($edge, $window)}] $low
+      incr obstructions
+    }
+    set open [expr {max($open, $high)}]
+  }
+  odb::dbObstruction_create $block $metal2 [expr {min($edge, $window)}] $open [expr {max($edge, $window)}] $top
+  incr obstructions
+}
+if {$obstructions == 0} {
+  error "route: no SRAM pin edge found for the Metal2 obstructions"
+}
+puts "route: $obstructions Metal2 obstructions at the SRAM pin edges"
+
 # global routing
 # The capacity cuts are smaller than at placement, because the SRAM supply vias leave Metal5 over each feeder
 # SRAM a fraction of its tracks and the feeder nets cross there. What overflow remains after 30 rounds is
@@ -148,6 +209,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   global_connect
   detailed_route -output_drc $build/5_3_route_drc.rpt -verbose 1
 }
+guard_sram_pins $build/5_3_route_drc.rpt
 check_antennas -report_file $build/5_3_antennas.rpt
 
 if {![design_is_routed]} {
