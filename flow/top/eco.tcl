@@ -44,6 +44,64 @@ report_stage 5_4_eco_${round}_before
 
 # A round also runs while an output's hold is under 0.01 ns at either corner, since the typical corner is not
 # loaded here and sign-off judged it 0.010 ns above the fast corner on the pixel outputs of T14.
+# hold endpoints that the repair left
+# repair_timing -hold can leave an endpoint as it is: in a build of 1c6ac89 the interpolator's operand_weight[4]
+# stayed at -0.023 ns at the fast corner through three rounds, each reporting it (RSZ-0046) and moving nothing.
+# From the second round on, the register pins under the hold floor at either corner on the extracted parasitics
+# are taken before the repairs, and each whose setup slack at the slow corner leaves room gets a delay cell in
+# front of it after them. Inserted ahead of the repairs, the cell's unrouted net stopped them (EST-0104).
+proc hold_endpoints {floor setup_room} {
+  set pins {}
+  foreach corner {fast slow} {
+    set scene [sta::find_scene $corner]
+    foreach path [find_timing_paths -corner $scene -path_delay min -slack_max $floor -group_path_count 50 \
+        -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[string first / [get_full_name $pin]] >= 0 && [lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  set iterms {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set setup [get_property [lindex [find_timing_paths -corner [sta::find_scene slow] -path_delay max -to $pin] 0] slack]
+    if {$setup < $setup_room} {
+      puts [format "eco: hold endpoint %s left, setup slack %.3f ns" $name $setup]
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "no pin $name in the database"
+    }
+    puts [format "eco: hold endpoint %s, setup slack %.3f ns" $name $setup]
+    lappend iterms $iterm
+  }
+  return $iterms
+}
+
+# The cell is placed on the pin and legalized with the round's other changes. insert_buffer stopped the session
+# here (signal 8 in the legalizer that it calls).
+proc delay_in_front {iterms} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  foreach iterm $iterms {
+    set cell hold_delay_[incr ::hold_delay_count]
+    set buffer [odb::dbInst_create $block $master $cell]
+    set branch [odb::dbNet_create $block ${cell}_net]
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "eco: [llength $iterms] delay cells at hold endpoints that the repair left"
+}
+set hold_delay_count [expr {100 * $round}]
+
 set missed 0
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
@@ -75,6 +133,10 @@ if {$missed} {
       puts "eco: [lindex $args 0] stopped: $message"
     }
   }
+  set held {}
+  if {$round > 1} {
+    eco_repair eval {set held [hold_endpoints 0.0 0.6]}
+  }
   if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
     eco_repair repair_design -slew_margin 20 -cap_margin 10
   }
@@ -87,6 +149,7 @@ if {$missed} {
     eco_repair repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal -sequence "sizeup,swap"
   }
   eco_repair repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -skip_buffer_removal
+  eco_repair delay_in_front $held
   split_wide_nets SIGNAL sg13g2_buf_2
   # Only new and resized cells are legalized: every other cell is locked in place around the placer, so that
   # only the nets of the repair are routed again. With all cells free, legalizing the first round of T11 moved
