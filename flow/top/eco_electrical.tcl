@@ -48,12 +48,17 @@ with_output_to_variable violations {
 set drivers {}
 foreach line [split $violations "\n"] {
   if {![string match "*(VIOLATED)*" $line]} continue
+  # the report gives the timer's names, which the database holds with escaped brackets
   set pin [lindex $line 0]
-  set term [$block findITerm $pin]
-  if {$term eq "NULL"} {
+  set object [sta::find_pin $pin]
+  if {$object ne "NULL"} {
+    set net [[lindex [sta::sta_to_db_pin $object] 0] getNet]
+  } elseif {[set port [$block findBTerm $pin]] ne "NULL"} {
+    set net [$port getNet]
+  } else {
     error "eco: no pin $pin in the database"
   }
-  set driver [[$term getNet] getFirstOutput]
+  set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     error "eco: the net of $pin has no driver"
   }
