@@ -139,8 +139,12 @@ for {set index 0} {$index < 3} {incr index} {
 }
 
 # Global placement stops at 30% overflow and leaves the rest to the legalizer, because the Nesterov
-# loop diverges between 27% and 18% on this floorplan, with or without timing weights.
+# loop diverges between 27% and 18% on this floorplan, with or without timing weights. It runs on one thread:
+# at 8 threads the initial placement's conjugate gradient gave a different residual from its first iteration in
+# each of two runs on one database, and one thread took no longer (50 s for the stage).
+set_thread_count 1
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -overflow 0.3
+set_thread_count $::env(THREADS)
 
 # tie cells beside their loads
 # Synthesis gives each constant input its own tie cell, and each tie has one load. Global placement, which
