@@ -85,7 +85,7 @@ foreach iterm [$clock_net getITerms] {
     lappend trunk_sinks $iterm
   }
 }
-set roots [lsort $roots]
+set roots [by_name $roots]
 set cluster_box [[lindex $roots 0] getBBox]
 lassign [centre $cluster_box] cluster_x cluster_y
 lassign [centre [[$block findBTerm clk] getBBox]] port_x port_y
@@ -311,7 +311,7 @@ proc sram_registers {sram} {
       }
     }
   }
-  return [lsort -unique $registers]
+  return [by_name $registers]
 }
 
 # early insertion delay of the tile at the slow corner, from its Liberty view
@@ -554,7 +554,7 @@ foreach port [$block getBTerms] {
     lappend port_registers {*}[port_driver [$port getNet] 0]
   }
 }
-set port_registers [lsort -unique $port_registers]
+set port_registers [by_name $port_registers]
 puts "cts: [llength $port_registers] port registers on the core clock"
 
 proc holds_port_register {registers} {

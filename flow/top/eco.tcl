@@ -183,7 +183,7 @@ if {$missed} {
       }
     }
   }
-  set touched [lsort -unique $touched]
+  set touched [by_name $touched]
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -188,7 +188,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [lsort -unique [concat $touched $edited]]
+set touched [by_name [concat $touched $edited]]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

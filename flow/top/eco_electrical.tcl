@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [lsort -unique $touched]
+set touched [by_name $touched]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -78,7 +78,7 @@ foreach port [$block getBTerms] {
     lappend port_registers {*}[port_drivers [$port getNet] 0]
   }
 }
-set port_registers [lsort -unique $port_registers]
+set port_registers [by_name $port_registers]
 
 
 # branches of the clk tree, as at the tree stage

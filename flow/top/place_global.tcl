@@ -20,7 +20,7 @@ proc input_loads {net} {
       lappend loads [$iterm getInst]
     }
   }
-  return [lsort -unique $loads]
+  return [by_name $loads]
 }
 
 # Row under a point, as its y and orientation, so that a fixed cell sits legally.
@@ -100,7 +100,7 @@ set west_tile [[$block findInst u_tile1] getBBox]
 set east_tile [[$block findInst u_tile2] getBBox]
 set cluster_x [expr {([$west_tile xMax] + [$east_tile xMin]) / 2}]
 set cluster_y [expr {[$west_tile yMax] + round(8 * $dbu)}]
-set roots [lsort [lmap inst [$block getInsts] {expr {[string match *_root.u_gate.u_cell [$inst getName]] ? $inst : [continue]}}]]
+set roots [by_name [lmap inst [$block getInsts] {expr {[string match *_root.u_gate.u_cell [$inst getName]] ? $inst : [continue]}}]]
 set column 0
 set row_y $cluster_y
 foreach inst $roots {

@@ -95,6 +95,17 @@ proc report_stage {stage} {
     > $::build/${stage}_hold.rpt
 }
 
+# Database objects in the order of their names. Tcl sorts them by their handles, which follow memory addresses:
+# the root gates, sorted so, met the trunk's two feed nets in a different order in each of two builds of 004c6f4,
+# and the routes differed from there on.
+proc by_name {objects} {
+  set pairs {}
+  foreach object [lsort -unique $objects] {
+    lappend pairs [list [$object getName] $object]
+  }
+  return [lmap pair [lsort -index 0 $pairs] {lindex $pair 1}]
+}
+
 # The router numbers the access points of its incremental pin access in thread order, so a database written with
 # them differs from run to run. Every round after routing drops them before its write, and the next computes them again.
 proc drop_access_points {} {
