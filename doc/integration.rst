@@ -11,8 +11,8 @@ function, ports and registers are defined in the compass-rsmp specification
 and the compass-rsmp interface description.
 
 Each figure below names the run that produced it, as listed in the Runs
-table. The released layout is that of run T14 (release 1.1, commit
-65a0131), checked by its sign-off runs S21 (tile) and S22 (top). The pin
+table. The released layout is that of run T16 (release 1.2, commit
+004c6f4), checked by its sign-off runs S29 (tile) and S30 (top). The pin
 coordinates and supply figures come from earlier runs with the same
 floorplan, as each names.
 
@@ -226,20 +226,20 @@ pin.
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 4.695
-     - 2.932
-     - 1.961
+     - 4.693
+     - 2.928
+     - 1.956
    * - ``cfg_clk``
-     - 4.420
-     - 2.741
-     - 1.816
+     - 4.463
+     - 2.764
+     - 1.828
 
-The figures come from sign-off S22 on the routed and extracted layout of
-release run T14, as its port-skew check reports them, over the top's own
+The figures come from sign-off S30 on the routed and extracted layout of
+release run T16, as its port-skew check reports them, over the top's own
 registers with the tiles and SRAMs read as macros.
 
 Sign-off allows each port register a clock arrival within 0.5 ns of its
-clock's mean (0.522 ns on ``cfg_clk``). In run S22 every port register is
+clock's mean (0.522 ns on ``cfg_clk``). In run S30 every port register is
 within it:
 
 .. list-table::
@@ -252,17 +252,17 @@ within it:
      - Fast
    * - ``clk`` (184 port registers)
      - 0.5 ns
-     - 0.439 ns
-     - 0.274 ns
-     - 0.172 ns
+     - 0.451 ns
+     - 0.266 ns
+     - 0.160 ns
    * - ``cfg_clk`` (42 port registers)
      - 0.522 ns
-     - 0.043 ns
-     - 0.028 ns
+     - 0.040 ns
+     - 0.027 ns
      - 0.013 ns
 
 The farthest ``clk`` port register at the slow corner is pixel lane 2's
-``tile_ready``, 0.439 ns early.
+``read_index[0]``, 0.451 ns early.
 
 Resets
 ------
@@ -568,7 +568,7 @@ TopMetal2 shapes is outside the macro's 3% and belongs to the chip's budget.
      - 0.114%
      - S3 and S4 added
 
-The power drawn on the final netlists of release run T14, in the sustained workload
+The power drawn on the final netlists of release run T16, in the sustained workload
 (full load) and with the clocks running and no valid input (idle), is given
 below in mW (``make check-idle-power``). The simulation has no delays, so
 glitch power is missing.
@@ -582,14 +582,14 @@ glitch power is missing.
      - Standard cells, idle
      - SRAMs, idle
    * - slow
-     - 77.77
+     - 78.42
      - 35.66
-     - 2.80
+     - 2.87
      - 0.016
    * - typical
-     - 94.36
+     - 95.16
      - 43.79
-     - 3.22
+     - 3.29
      - 0.003
 
 Views and corners
@@ -665,14 +665,15 @@ diodes, whose pins the SPEF names, and leaves out the fillers.
 Not signed off
 --------------
 
-Release 1.1 (commit 65a0131, run T14) signs off the tile: SIGNOFF PASS in
-its sign-off run S21 and under ``signoff run --release`` (S23). The top's
-layout in the same run meets setup (+0.057 ns at the slow corner), hold on
-every register path (+0.007 ns at the fast corner), the port-register
-spread, slew and capacitance, and its DRC, LVS, IR drop, equivalence and
-gate-level simulation pass. With the items below in ``signoff/pending`` its
-sign-off gives SIGNOFF OPEN (S24), and the release sign-off, which allows nothing
-open, SIGNOFF FAIL (S25).
+Release 1.2 (commit 004c6f4, run T16) signs off the tile: SIGNOFF PASS in
+its sign-off run S29 and under ``signoff run --release`` (S31). The top's
+layout in the same run meets setup (+0.116 ns at the slow corner), hold on
+every register path (+0.020 ns at the fast corner) and at every output
+(+0.152 ns at the fast corner in shift mode), the port-register spread,
+slew, capacitance and the antenna rules, and its DRC, LVS, IR drop,
+equivalence and gate-level simulation pass. With the item below in
+``signoff/pending`` its sign-off gives SIGNOFF OPEN (S30), and the release
+sign-off, which allows nothing open, SIGNOFF FAIL on that item alone (S32).
 
 .. list-table::
    :header-rows: 1
@@ -680,19 +681,11 @@ open, SIGNOFF FAIL (S25).
    * - Item
      - Figure
      - Run
-   * - antenna rule on the top's nets
-     - ``net1120`` on Metal2 at the offset store SRAM's ``A_DIN[24]``,
-       cumulative area ratio 273.46 against 200
-     - T14, S22
-   * - output hold of ``clk``, fast corner
-     - -0.0035 ns on 4 of 76 output endpoints (``pix_data[17]`` and its
-       neighbours), in func and shift mode
-     - T14, S22
    * - top mutants
      - 23 of 30 caught against 26; five survivors only move a root gate's
        edges, which no port shows, and the project's root gate check
        catches them (a tool item in ``signoff/pending``)
-     - RTL, sign-off mutant check
+     - RTL, sign-off mutant check (S30)
 
 Density was not checked by sign-off, and the IR figures stop at the TopMetal2
-shapes. The pin plan is the same in run T14 as in run T6.
+shapes. The pin plan is the same in run T16 as in run T6.

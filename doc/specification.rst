@@ -983,7 +983,7 @@ directly by its second in the chain.
 
 Every register reached from a data port of the ``clk`` domain through any
 logic, or driving a ``clk`` chain's ``scan_out`` pin, is a port register (185
-of them on the netlist of run T12a, 184 on that of release run T14). After the branches are balanced, each
+of them on the netlist of run T12a, 184 on those of release runs T14 and T16). After the branches are balanced, each
 leaf gate or ungated flop that clocks port registers and lies more than
 0.15 ns from the mean arrival is hung on the net of its own branch that
 brings it nearest to the mean, because a net of another branch runs while its
@@ -1000,7 +1000,7 @@ Power is computed by ``make check-idle-power`` from the testbench's idle run
 (clocks running, no valid input) and its sustained workload, simulated on the
 final netlists of both levels and timed with their extracted parasitics. The
 requirements judge it at the slow corner. The figures below are those of
-release run T14.
+release run T16.
 
 .. list-table::
    :header-rows: 1
@@ -1011,25 +1011,25 @@ release run T14.
      - Typical, idle
      - Typical, full load
    * - standard cells
-     - 2.80
-     - 77.77
-     - 3.22
-     - 94.36
+     - 2.87
+     - 78.42
+     - 3.29
+     - 95.16
    * - of which clock network
-     - 2.28
-     - 40.76
-     - 2.70
-     - 50.48
+     - 2.34
+     - 41.34
+     - 2.77
+     - 51.17
    * - SRAM macros
      - 0.02
      - 35.66
      - 0.00
      - 43.79
 
-The idle share of standard-cell power is 3.6% at the slow corner and 3.4%
+The idle share of standard-cell power is 3.7% at the slow corner and 3.5%
 at the typical one, against the limit of 15%, and 99.5% of the 18,896 flops
-sit behind a clock gate of either level. T12 drew 2.91 mW at idle at the
-slow corner (3.7%), and T11, before the term registers, 2.43 mW. The SRAM figures come from the kit's
+sit behind a clock gate of either level. T14 drew 2.80 mW at idle at the
+slow corner (3.6%), T12 2.91 mW (3.7%), and T11, before the term registers, 2.43 mW. The SRAM figures come from the kit's
 slow and typical views of the macros. Glitch power is not included, because
 the simulation has no delays. Run T10, which had no root clock gates, drew
 20.37 mW of standard-cell power at idle at the slow corner (26.6%), 19.38 mW

@@ -578,6 +578,186 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 21,683 placed cells
      - README (Release 1.1)
+   * - T15a
+     - 24f81bb with the Metal2 obstructions of 5eff11e
+     - top alone on T14's tree database and tile views, 8 threads, a trial
+     - routing stage, then the first ECO round with the scripts of e8399a9
+     - +0.081 / 0 routed and extracted (T14 +0.199); -0.010 / -0.010 after the first ECO round
+     - -0.108 slow, -0.095 fast routed; -0.006 slow, -0.045 fast after the first ECO round
+     - 0
+     - 0 router violations; 0 antenna nets after the repair passes of both stages (T14: 1 and 1)
+     - 
+     - Release 1.2 (section Antennas at the SRAM pins)
+   * - T15b
+     - 2ad08f6 (a working copy taken just before the commit)
+     - top ECO rounds, fill and final stage from T14's routed database and tile views, 8 threads, a trial
+     - to GDS
+     - +0.104 / 0 final
+     - +0.062 slow, +0.005 fast (registers); output ports +0.136 slow, +0.031 fast
+     - 0
+     - 
+     - 21,774 instances before fill
+     - Release 1.2 (section Flow and sign-off)
+   * - S26
+     - 1c6ac89's configuration, on T15b's build with T14's tile
+     - top, signoff run --only timing
+     - slack passes at every corner in both modes; the check fails only on T14's two pending output-hold rows, which nothing fails any more
+     - +0.104 / 0
+     - +0.0054 (fast, registers); output ports +0.031 fast, +0.068 typical, +0.135 slow
+     - 
+     - 
+     - 
+     - Release 1.2 (section Flow and sign-off)
+   * - T15c
+     - 5eff11e
+     - diodes at the SRAM pins on T15a's routed database, a trial
+     - guard_sram_pins alone: 15 diodes, detailed routing to 0 violations
+     - 
+     - 
+     - 
+     - 0 router violations, 0 antenna nets; no SRAM input pin above half of a limit (worst 0.494)
+     - 
+     - Release 1.2 (section Antennas at the SRAM pins)
+   * - T15
+     - 1c6ac89
+     - both, make -k signoff SIGNOFF_RECORD=--record from a clean checkout, 8 threads, a release run that failed
+     - tile to GDS and sign-off S27; top through ECO round 6, stopped by an error of the electrical round (a violating pin looked up by its timer name in the database)
+     - tile +0.198 / 0; top +0.089 / 0 after ECO round 6
+     - tile +0.033 (fast); top +0.026 slow, +0.012 fast after ECO round 6
+     - 0
+     - tile 0 router violations
+     - tile 28,859 cells before fill
+     - Release 1.2 (section Two release runs of 1c6ac89)
+   * - S27
+     - 1c6ac89
+     - tile, layout of T15, with --record (the record stayed in T15's checkout)
+     - whole sign-off, SIGNOFF PASS (28 passed)
+     - +0.198 / 0 (slow, max RC)
+     - +0.033 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 
+     - Release 1.2 (section Two release runs of 1c6ac89)
+   * - T15r
+     - 1c6ac89
+     - both from an empty folder, 8 threads (make -k top-gds), beside T15
+     - tile to GDS; top through ECO round 6, stopped by the same error
+     - tile as T15, every file the same apart from the logs; top +0.118 / 0 after ECO round 4
+     - top -0.005 slow, -0.023 fast after ECO rounds 2, 3 and 4 (``operand_weight[4]``, left by hold repair)
+     - 0
+     - 
+     - 
+     - Release 1.2 (section Two release runs of 1c6ac89)
+   * - T15d
+     - acd4e34 and de01e4b
+     - one ECO round, then the electrical round, on T15r's databases, trials
+     - ECO round on T15r's round 4: one delay cell, hold +0.033 slow and +0.019 fast; electrical round on T15r's round 6: one driver given a buffer
+     - +0.118 / 0
+     - +0.033 slow, +0.019 fast
+     - 
+     - 
+     - 
+     - Release 1.2 (section Two release runs of 1c6ac89)
+   * - T15e
+     - de01e4b
+     - top global placement four times on T15r's power-grid database, trials
+     - two runs at 8 threads gave different databases (initial placement residual 0.00446992 and 0.00403448 at its first iteration); two at one thread gave the same database, 50 s each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2 (section Repeat)
+   * - T15f
+     - de01e4b
+     - top ECO rounds, fill and final stage from T15r's routed database and tile views, 8 threads, a trial
+     - to GDS; 13 delay cells in ECO round 2 and 3 in round 6, one driver buffered in the electrical round
+     - +0.116 / 0 final
+     - +0.032 slow, +0.020 fast final
+     - 0
+     - 0 antenna nets; no SRAM input pin above half of a limit (worst 0.484)
+     - 21,819 instances before fill
+     - Release 1.2 (section Two release runs of 1c6ac89)
+   * - S28
+     - de01e4b's configuration, on T15f's build with T15's tile
+     - top, signoff run --only timing,antenna
+     - 9 passed, among them slack (39 items, every corner and mode) and antenna
+     - +0.116 / 0
+     - +0.020 (fast, registers); output ports +0.168 fast, +0.277 typical, +0.483 slow
+     - 
+     - antenna passes
+     - 
+     - Release 1.2 (section Two release runs of 1c6ac89)
+   * - T16
+     - 004c6f4 (release 1.2)
+     - both, make -k signoff SIGNOFF_RECORD=--record from a clean checkout, 8 threads, 2 h 32 min (9,102 s)
+     - both levels to GDS, both sign-off runs (S29, S30), every own check and the hand-off views
+     - tile +0.198 / 0; top +0.014 / 0 routed, +0.116 / 0 final
+     - tile +0.033 (fast); top +0.032 slow and +0.020 fast final
+     - 0
+     - 0 (kit's decks); top 0 antenna nets
+     - tile 28,859 cells; top 21,806 placed cells
+     - Release 1.2, README (Release 1.2)
+   * - T16r
+     - 004c6f4
+     - both from an empty folder, 8 threads (make -k top-gds), beside T16
+     - tile to GDS; top stopped after routing
+     - tile as T16, every file the same apart from the logs; top the same through the scan stage, the tree stage's database differing in the order of one net's connections, -0.001 / -0.001 routed
+     - as T16 for the tile
+     - 0
+     - 
+     - 
+     - Release 1.2 (section Repeat)
+   * - T16e
+     - 474b05e
+     - ECO round 2 twice from T16's first-round database, 8 threads each
+     - one round each
+     - +0.116 / 0
+     - +0.032 slow, +0.013 fast
+     - 
+     - 
+     - 21,792 instances
+     - Release 1.2 (section Repeat)
+   * - S29
+     - 004c6f4
+     - tile, layout of T16, with --record
+     - whole sign-off, SIGNOFF PASS (28 passed; record written)
+     - +0.198 / 0 (slow, max RC)
+     - +0.033 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 28,859 cells
+     - Release 1.2
+   * - S30
+     - 004c6f4
+     - top, layout of T16, with --record
+     - whole sign-off, SIGNOFF OPEN (29 passed; open: mutants, the tool item; record written)
+     - +0.116 / 0 (slow, max RC)
+     - +0.020 (fast, registers); output ports +0.168 fast, +0.277 typical, +0.483 slow
+     - 0
+     - 0 (kit's decks); 0 antenna nets
+     - 21,806 placed cells
+     - Release 1.2
+   * - S31
+     - 004c6f4 with the figures of S29
+     - tile, layout of T16, --release
+     - SIGNOFF PASS, 29 passed
+     - +0.198 / 0
+     - +0.033 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 28,859 cells
+     - README (Release 1.2)
+   * - S32
+     - 004c6f4 with the figures of S29 and S30
+     - top, layout of T16, --release
+     - SIGNOFF FAIL: mutants (the release bars fail every pending item); 30 passed, the record among them
+     - +0.116 / 0
+     - +0.020 (fast, registers)
+     - 0
+     - 0 (kit's decks)
+     - 21,806 placed cells
+     - README (Release 1.2)
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

@@ -7,27 +7,23 @@ sixteen phases, so that the comparator sees reference and sensor on the same
 grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical hardened
 tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
-Release 1.1 is commit 65a0131, built by one `make signoff` from a clean
-checkout at 8 threads (run T14, 2 h 44 min). The tile is **signed off**:
-SIGNOFF PASS in that run (S21) and again under `signoff run --release`
-(S23). The top is **not signed off**. Its layout meets setup (+0.057 ns at
-the slow corner, where release 1.0 missed by 0.101 ns), register hold, the
-port-register skew, slew, capacitance, DRC, LVS, IR drop and gate-level
-simulation, and misses two checks: one antenna net at the offset store's
-SRAM (ratio 273 against 200) and output hold by 3.5 ps on four `pix_data`
-pins at the fast corner. With those misses and the tool item of its mutant
-check in `signoff/pending`, its sign-off gives **SIGNOFF OPEN** (S24), and
-`signoff run --release` gives SIGNOFF FAIL (S25). The tile's build repeats file for
-file at a fixed thread count. The top holds twelve root clock gates, at the
-head of its clock branches (each tile, each feeder with its SRAMs, the
-feed, the offsets, the interpolator and the pixel lanes), which stop those
-branches between swaths: idle power is 3.6% of full load at the slow
-corner. See Release 1.1 and Status; release 1.0 (commit 9543c66, run T12)
-is kept below.
+Release 1.2 is commit 004c6f4, built by one `make signoff` from a clean
+checkout at 8 threads (run T16, 2 h 32 min (9,102 s)). The tile is **signed off**:
+SIGNOFF PASS in that run (S29) and again under `signoff run --release`
+(S31). The top's sign-off in the same run gives **SIGNOFF OPEN** on the
+mutant tool item alone (S30, 29 passed): its layout meets setup (+0.116 ns
+at the slow corner), register hold and output hold at every corner in both
+modes, the port-register skew, slew, capacitance, antennas (0 nets), DRC,
+LVS, IR drop and gate-level simulation. `signoff run --release` gives SIGNOFF FAIL on that item alone (S32), since the release bars fail every pending item. The top holds twelve
+root clock gates, at the head of its clock branches (each tile, each feeder
+with its SRAMs, the feed, the offsets, the interpolator and the pixel
+lanes), which stop those branches between swaths: idle power is 3.7% of
+full load at the slow corner. See Release 1.2 and Status; releases 1.1
+(commit 65a0131, run T14) and 1.0 (commit 9543c66, run T12) are kept below.
 
 ![routed top](doc/images/rsmp_top_final.png)
 
-The picture is `build/top/rsmp_top_final.png` of run T14, drawn by
+The picture is `build/top/rsmp_top_final.png` of run T16, drawn by
 `flow/top/image.tcl` (`make top-gds`) without the power grid and the
 fillers. `doc/images/rsmp_top_band.png`, from the same script, is a close
 view of the band around the root gates.
@@ -35,34 +31,85 @@ view of the band around the root gates.
 ## Targets and results
 
 Figures are from the runs named in `runs/` (runs/runs.rst gives each run's
-commit). Both levels' figures are from release run T14 (commit 65a0131):
-the tile's from its sign-off S21, the top's from its sign-off S22 and the
+commit). Both levels' figures are from release run T16 (commit 004c6f4):
+the tile's from its sign-off S29, the top's from its sign-off S30 and the
 project's own checks in the same run.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.204 ns; top +0.057 ns (the feed root's term register), routed and extracted at max RC; flat across both levels +0.057 ns, hold +0.029 ns slow and -0.002 ns fast on the same output pins (`make check-flat-timing`) | S21, S22 | met |
-| hold | 50 ps uncertainty, slow and fast corners | tile +0.034 ns (fast); top register paths +0.051 ns slow, +0.038 ns typical, +0.007 ns fast; top output ports -0.0035 ns fast (4 of 76 `pix_data` pins) | S21, S22 | top output hold missed by 3.5 ps, listed |
+| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.198 ns; top +0.116 ns (feeder 0's root-gate term), routed and extracted at max RC; flat across both levels +0.116 ns, hold +0.032 ns slow and +0.020 ns fast (`make check-flat-timing`) | S29, S30 | met |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.033 ns (fast); top register paths +0.032 ns slow, +0.029 ns typical, +0.020 ns fast; top output ports +0.483 ns slow, +0.277 ns typical, +0.168 ns fast (func), +0.152 ns fast (shift) | S29, S30 | met |
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
-| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; sign-off times shift at every corner (top setup +13.094 ns; hold as in func mode) | S21, S22 | met, apart from the output hold above |
-| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, from the mean clock arrival at the port registers; port registers within 0.5 ns of that mean: 0.439 ns at the slow corner (184 registers on `clk`), 0.274 ns typical, 0.172 ns fast; 0.043 ns on `cfg_clk` | S22 | met |
-| clock slew | 150 ps at the typical corner (sign-off's bar) | tile 120 ps, top 85 ps at the worst register clock pin | S21, S22 | met |
-| modes | func and shift, full scan, clock gating at two levels | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | T14, own checks | met |
-| flops behind clock gates | at least 95% | 99.5% of 18,896 flops in the final netlists of four tiles and the top, counting root and leaf gates (`make check-idle-power`) | T14, own checks | met |
-| idle power | at most 15% of full load (standard cells), slow corner | 3.6% (2.803 of 77.765 mW) at the slow corner on the final netlists with max-RC parasitics, 3.4% at the typical corner (`make check-idle-power`); the clock network draws 2.28 mW at idle | T14, own checks | met |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.033%, top 0.092% (top: supplies ideal at the TopMetal2 pins) | S21, S22 | met |
-| outline | about 2:1, tiles south, SRAMs north; die area goals of the floorplan | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2 against 6,150,000); tile 772.32 x 950.46 um (734,059 um2 against 734,100); the floorplan and scan target check passes on both final databases | S21, S22, own checks | met |
-| tile utilization | 58% at the start of placement | 58.2% (`make check-floorplan-tile-placement`) | T14 | met |
+| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; sign-off times shift at every corner (top setup +11.235 ns; hold as in func mode) | S29, S30 | met |
+| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, from the mean clock arrival at the port registers; port registers within 0.5 ns of that mean: 0.451 ns at the slow corner (184 registers on `clk`), 0.266 ns typical, 0.160 ns fast; 0.040 ns on `cfg_clk` | S30 | met |
+| clock slew | 150 ps at the typical corner (sign-off's bar) | tile 120 ps, top 99 ps at the worst register clock pin | S29, S30 | met |
+| modes | func and shift, full scan, clock gating at two levels | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | T16, own checks | met |
+| flops behind clock gates | at least 95% | 99.5% of 18,896 flops in the final netlists of four tiles and the top, counting root and leaf gates (`make check-idle-power`) | T16, own checks | met |
+| idle power | at most 15% of full load (standard cells), slow corner | 3.7% (2.866 of 78.424 mW) at the slow corner on the final netlists with max-RC parasitics, 3.5% at the typical corner (`make check-idle-power`) | T16, own checks | met |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.033%, top 0.088% (top: supplies ideal at the TopMetal2 pins) | S29, S30 | met |
+| outline | about 2:1, tiles south, SRAMs north; die area goals of the floorplan | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2 against 6,150,000); tile 772.32 x 950.46 um (734,059 um2 against 734,100); the floorplan and scan target check passes on both final databases | S29, S30, own checks | met |
+| tile utilization | 58% at the start of placement | 58.2% (`make check-floorplan-tile-placement`) | T16 | met |
 | channels | plain channels at most 30 um | 29.76 um | P7 | met |
-| pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check on the final database | T14 | met |
-| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S21, S22 | met |
-| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations; the top's density was not checked by sign-off | S21, S22 | met |
-| antennas | the kit's rules | tile 0 nets; top 1 net (`net1120` on Metal2 at the offset store SRAM's `A_DIN[24]`, ratio 273 against 200) | S21, S22 | top missed on one net, listed |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons | S21, S22 | met, in CI |
-| TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest on T14's final database (`make check-tm2-spacing`) | T14, own checks | met |
-| latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | S21 | met |
-| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 in the top workload (`bench_line_cycles` 512); every tile line within 1/32 in 512 (tile bench) | S21, S22 | met |
-| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | 28,861 a tile and 21,683 at the top, diodes and ties included; by class for T11 in `runs/cell_classes.rst` | S21, S22 | planned size corrected in the specification |
+| pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check on the final database | T16 | met |
+| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S29, S30 | met |
+| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations; the top's density was not checked by sign-off | S29, S30 | met |
+| antennas | the kit's rules | tile 0 nets; top 0 nets, and no SRAM input pin above half of a limit (worst 0.484, `6_final_sram_antennas.rpt`) | S29, S30 | met |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons | S29, S30 | met, in CI |
+| TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest on T16's final database (`make check-tm2-spacing`) | T16, own checks | met |
+| latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | S29 | met |
+| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 in the top workload (`bench_line_cycles` 512); every tile line within 1/32 in 512 (tile bench) | S29, S30 | met |
+| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | 28,859 a tile and 21,806 at the top, diodes and ties included; by class for T11 in `runs/cell_classes.rst` | S29, S30 | planned size corrected in the specification |
+
+## Release 1.2
+
+Release 1.2 is commit 004c6f4. Run T16 built it with `make -k signoff
+SIGNOFF_RECORD=--record` from a clean checkout of that commit, with `build/`
+linked to an empty folder and 8 threads, in 2 h 32 min (9,102 s). The record is
+`runs/release_1_2.rst`, with a table against release 1.1.
+
+| Level | Sign-off in the run | `signoff run --release` |
+|---|---|---|
+| `rsmp_tile` | S29: SIGNOFF PASS, 28 passed, figures recorded | S31: SIGNOFF PASS, 29 passed |
+| `rsmp_top` | S30: SIGNOFF OPEN, 29 passed; open: mutants (the tool item), figures recorded | S32: SIGNOFF FAIL: mutants (the release bars fail every pending item); 30 passed, the record among them |
+
+The top's two misses of release 1.1 are fixed in the flow:
+
+- Antennas at the SRAM pins. The keep-out at each SRAM's pin edge left its
+  Metal2 tracks free, and a net routed along that strip into an SRAM gate
+  could not be repaired, because the diodes stood outside the keep-out and
+  joined it on Metal3. The routing stage now obstructs Metal2 there except
+  round each pin, and a net still above half of a limit at an SRAM input
+  pin gets a diode beside the pin. T16 has no antenna net, and no SRAM
+  input pin above half of a limit (worst 0.484).
+- Output hold. The flow read its port budgets against a reference register
+  picked before the parasitics were read, 0.023 ns off sign-off's at the
+  fast corner. Every read-back that decides a repair now reads the SDC
+  after the parasitics and states each port delay against sign-off's
+  register for the judging corner, and the flow agrees with sign-off
+  within 0.4 ps on every kind of endpoint that a corner judges, at both
+  levels (`make agreement`).
+  The extraction was never the difference: the flow's final SPEF of T14
+  equals sign-off's, byte for byte apart from the date.
+
+A first release run of 1c6ac89 (T15) and a second build beside it (T15r)
+found three more faults of the flow, each fixed before T16: the electrical
+round looked pins up by a name that the database escapes, hold repair left
+one register endpoint in three rounds running, and the top's global
+placement did not repeat at 8 threads (section Two release runs of
+1c6ac89 of the record).
+
+The build repeats only in part. A second build of 004c6f4 beside T16
+(T16r) gave the same tile, file for file apart from the logs, and the same
+top up to its scan stage. The top's tree stage sorted the root gates by
+their Tcl handles, which follow memory addresses, and the two builds
+differed from there on. Two runs of the ECO rounds from one routed
+database (T16 and the trial T15f) gave the same first round and different
+databases from the second round on, for the same reason. Commit 474b05e,
+after the release, orders those objects by name; two runs of the second
+ECO round with it gave the same files.
+
+Building the release again takes `git checkout 004c6f4`, an empty
+`build/`, and `make -k signoff`.
 
 ## Release 1.1
 
@@ -80,8 +127,8 @@ against release 1.0.
 | `rsmp_tile` | S21: SIGNOFF PASS, 28 passed, figures recorded | the same | S23: SIGNOFF PASS, 29 passed |
 | `rsmp_top` | S22: SIGNOFF FAIL (antenna, slack; mutants open), figures recorded | S24: SIGNOFF OPEN, 28 passed; open: mutants, antenna, slack | S25: SIGNOFF FAIL: mutants, antenna, slack (the release bars fail every pending item); 28 passed, the record among them |
 
-The top's two misses, in `signoff/pending` with figure, cause and next
-step:
+The top's two misses, listed then in `signoff/pending` with figure, cause
+and next step (both fixed in release 1.2):
 
 - `rsmp_top:antenna:nets`: `net1120` on Metal2 at the offset store SRAM's
   `A_DIN[24]`, ratio 273.46 against 200. The flow's own check of the final
@@ -169,33 +216,40 @@ lock,design,bench,coverage,mutants`, which CI runs. The tile's mutants pass
 (26 of 30); the top's stand at 23 of 30 against 26 and are listed as a tool
 item.
 
-Landed in this pass (release 1.1):
+Landed in this pass (release 1.2):
 
-- the interpolator's strip-edge work takes four stages on one clock gate
-  and the tiles' bus registers select on `result_valid`, from the near-critical
-  endpoints of S16 (`runs/interp_pipeline.rst`); every interpolator setup
-  endpoint had +0.751 ns at placement in trial T13c, and the top meets setup
-  at sign-off (+0.057 ns). A review of the changed specification worked four
-  cases through the stages and found five minor faults, all fixed (design
-  review, section Interpolator edge stages review), one of them by adding
-  `read_request` to the interpolator's root-gate terms;
-- the top's clock nets are routed on Metal4 and Metal5 from the tree stage
-  on and estimated with those layers: at the global route of T14 every port
-  register lay within -0.189 to +0.143 ns of the mean and the tiles within
-  -0.071 to -0.246 ns, against 54 registers beyond 0.4 ns in T12;
-- the build repeats at a fixed thread count (section Release 1.1);
-- `make signoff` runs every own check of the project, each on the final
-  database where it reads a layout (`runs/own_checks.rst`);
-- the tile's ECO stage upsizes the driver of a clock net with a slow edge;
-- control mutant 106 is shown to be equivalent in function
-  (`runs/root_gating.rst`).
+- the top's routing stage obstructs Metal2 over each SRAM's pin-edge
+  keep-out except a window round each pin, so no net runs along that strip
+  on Metal2 into an SRAM gate, and a net still above half of an antenna
+  limit at an SRAM input pin gets a diode beside the pin
+  (`runs/release_1_2.rst`, section Antennas at the SRAM pins);
+- every read-back that decides a repair or the clock round reads the SDC
+  after the parasitics and states each port delay against the register
+  that sign-off's session of the judging corner takes, and the tile's
+  corners scale capacitance alone, as sign-off does; the flow then agrees
+  with sign-off within 0.4 ps on every kind of endpoint that a corner
+  judges (`runs/release_1_2.rst`, section Flow and sign-off; `make
+  agreement`);
+- the ECO rounds repair output hold on those budgets, and put a delay cell
+  in front of a register pin that hold repair leaves;
+- the electrical round finds its pins through the timer;
+- the top's global placement runs on one thread, and its ECO rounds drop
+  the router's access points before each write, so that a rebuild can give
+  the same files.
+
+Landed in release 1.1: the interpolator's strip-edge stages, the top's
+clock nets on Metal4 and Metal5, the repeatable build, `make signoff` with
+every own check, and the tile's clock-edge repair (section Release 1.1).
 
 Open:
 
-- the top's antenna net at the offset store SRAM and its output hold miss
-  of 3.5 ps at the fast corner, and the mutant tool item, as listed above;
-- the port-register spread at sign-off is 0.439 ns, within the limit of
-  0.5 ns but not within the aim of 0.4 ns.
+- the mutant tool item of the top, as listed above (23 of 30 caught in
+  S30, the same survivors as in release 1.1 under signoff 1.6d);
+- the port-register spread at sign-off is 0.451 ns, within the limit of
+  0.5 ns but not within the aim of 0.4 ns;
+- the top's build did not repeat in release 1.2 (section Release 1.2); the
+  ordering by name of commit 474b05e, after the release, is shown only on
+  one ECO round run twice.
 
 Weaknesses found and not yet resolved:
 
@@ -204,8 +258,12 @@ Weaknesses found and not yet resolved:
   line spacings then exceed 512 cycles. The eight-line store cannot hide it.
 - The top bench cannot see whether a read takes the write-through, so only
   the coverage data show that `test=write_through` takes it.
-- The top's ECO rounds and later stages were not built twice, so only its
-  tree and routing stages are shown to repeat.
+- The top's tree stage and ECO rounds sorted database objects by their
+  Tcl handles, which follow memory addresses, so two builds of release 1.2
+  differed from the tree stage on, and two runs of the ECO rounds from one
+  routed database from the second round on (`runs/release_1_2.rst`,
+  section Repeat). Commit 474b05e orders them by name; a full build twice
+  with it has not been run.
 - The interpolator's new root-gate terms are redundant at its hang-over of
   4: the sequencer enable holds the gate open up to the header load, so a
   copy of the RTL without them passes `make check-root-gates`
@@ -215,11 +273,14 @@ Weaknesses found and not yet resolved:
   enable is low every bit of that bank already holds what it would load
   (`runs/root_gating.rst`), so only the power changes, and no test can
   catch it.
-- The flow extracts once and scales only the capacitance for the slow
-  corner, while sign-off extracts each corner itself. They agree on the
-  mean clock arrival of T11 (4.189 ns) but put registers up to about
-  0.18 ns apart, which is why the clock round now holds early registers to
-  0.25 ns.
+- The flow's read-backs at two corners in one session can match sign-off's
+  port budgets exactly only at the corner that judges each delay (fast for
+  `-min`, slow for `-max`). In T16 the top's input and output setup at the
+  fast corner read 6.7 ps apart from sign-off's, with over 2.5 ns of
+  slack. The flow's
+  extraction is not a source of difference: its final SPEF equals
+  sign-off's, byte for byte apart from the date, and every register's clock
+  arrival agrees (`runs/release_1_2.rst`, section Flow and sign-off).
 - Every ECO round's `repair_design` stops at the same net (RSZ-0074, a
   global route that reaches one of its two pins), and the timing repair's
   estimate of one net misses its driver's pin (EST-0026), so the repair
@@ -318,7 +379,7 @@ Each timing model is written by `write_timing_model` in a session of its own wit
 
 The logical netlist leaves out the fillers and keeps the ties and the antenna diodes, whose pins the SPEF names. The SDC of each mode is the project's own, read after the clock tree with both corners loaded and written out with every value resolved. Its port delays count from the register clock pin nearest the mean clock arrival (`-reference_pin`), so the clocks must be propagated. The bounds on the top's resets hold the slow corner's mean arrival.
 
-The checks read every view back. The tile's models go through the top's netlist at each corner, the top's models are linked in a wrapper of one instance, and each SDC is read with its netlist and parasitics. A check fails on any warning, an unlinked instance, an unconstrained endpoint or a port without an arc (the constant outputs and unread inputs allowed in `signoff/rsmp_top.toml` aside), and on a fast model whose clock-to-output is not below the slow one. In `make handoff` of release run T14, the top's netlist with the tile's models read setup +0.057 ns at the slow corner and hold +0.030, +0.006 and -0.004 ns at the slow, typical and fast corners, where sign-off S22 read -0.0035 ns on four `pix_data` output pins, and the fast models' clock-to-output was 0.41 to 0.44 times the slow ones'. The check of the top's timing view does not judge slack, so it passes.
+The checks read every view back. The tile's models go through the top's netlist at each corner, the top's models are linked in a wrapper of one instance, and each SDC is read with its netlist and parasitics. A check fails on any warning, an unlinked instance, an unconstrained endpoint or a port without an arc (the constant outputs and unread inputs allowed in `signoff/rsmp_top.toml` aside), and on a fast model whose clock-to-output is not below the slow one. In `make handoff` of release run T16, the top's netlist with the tile's models read setup +0.116 ns at the slow corner and hold +0.032, +0.029 and +0.020 ns at the slow, typical and fast corners, as sign-off S30 read them, and the fast models' clock-to-output was 0.40 to 0.44 times the slow ones'. The check of the top's timing view does not judge slack, so it passes.
 
 ## Documents
 
