@@ -687,5 +687,14 @@ sign-off, which allows nothing open, SIGNOFF FAIL on that item alone (S32).
        catches them (a tool item in ``signoff/pending``)
      - RTL, sign-off mutant check (S30)
 
+A rebuild of the release gives the same tile, file for file, and the same
+top up to its scan stage. From the top's tree stage on, two builds of
+commit 004c6f4 differed, because the tree stage and the ECO rounds sorted
+database objects by handles that follow memory addresses. The layouts of
+two such builds are each checked by their own sign-off, but they are not
+the same layout. Commit 474b05e orders those objects by name; it was not
+part of the release and has not been built twice in full
+(``runs/release_1_2.rst``, section Repeat).
+
 Density was not checked by sign-off, and the IR figures stop at the TopMetal2
 shapes. The pin plan is the same in run T16 as in run T6.
