@@ -21,12 +21,13 @@ endef
 SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py --timeout $(CHECK_TIMEOUT)
 
 check-scan-tile:
-	$(SCAN_SHIFT) --top rsmp_tile --chains 2 --bench tb/rsmp_tile_scan_tb.sv --build $(CHECKS)/scan_tile \
-	  $(TILE)/6_final.v
+	$(SCAN_SHIFT) --top rsmp_tile --chains 2 --chain-clocks clk,clk --bench tb/rsmp_tile_scan_tb.sv \
+	  --build $(CHECKS)/scan_tile $(TILE)/6_final.v
 
+# chains 3 to 10 run through the tiles, two to a tile from tile 0
 check-scan-top:
-	$(SCAN_SHIFT) --top rsmp_top --chains 11 --bench tb/rsmp_top_scan_tb.sv --build $(CHECKS)/scan_top \
-	  $(TOP)/6_final.v $(TILE)/6_final.v
+	$(SCAN_SHIFT) --top rsmp_top --chains 11 --chain-clocks clk,clk,cfg_clk,clk,clk,clk,clk,clk,clk,clk,clk \
+	  --bench tb/rsmp_top_scan_tb.sv --build $(CHECKS)/scan_top $(TOP)/6_final.v $(TILE)/6_final.v
 
 check-scan-tile-stitched:
 	$(call netlist_of,$(TILE)/5_1_scan.odb,$(CHECKS)/netlists/tile_5_1_scan.v,scan_shift rsmp_tile)

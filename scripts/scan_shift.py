@@ -19,6 +19,14 @@ SRAM_MODELS = [
 # cells that carry the scan data unchanged from A to X
 PASSING = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+STAGE = re.compile(r"\.stage\$")
+
+# clock tree cells with their clock input and output, and whether they invert
+CLOCK_CELLS = [
+    (re.compile(r"sg13g2_slgcp_\d+"), "CLK", "GCLK", False),
+    (PASSING, "A", "X", False),
+    (re.compile(r"sg13g2_inv_\d+"), "A", "Y", True),
+]
 
 
 class NetlistError(Exception):
@@ -195,19 +203,59 @@ class Tracer:
         self.modules = modules
         self.sinks = {}
         self.outputs = {}
+        self.drivers = {}
+        self.sources = {}
         self.memo = {}
         for name, module in modules.items():
             sinks = {}
             outputs = {}
+            drivers = {}
             for cell, instance, pins in module.instances:
                 for pin, bits in pins.items():
                     for port_bit, net in bus_bits(modules, cell, pin, bits).items():
                         sinks.setdefault(net, []).append((cell, instance, port_bit))
                         outputs[(instance, port_bit)] = net
+                for pattern, clock_input, clock_output, inverting in CLOCK_CELLS:
+                    if pattern.fullmatch(cell) and (instance, clock_output) in outputs:
+                        drivers[outputs[(instance, clock_output)]] = (instance, clock_input, inverting)
             for source, target in module.aliases:
                 sinks.setdefault(source, []).append(("assign", target, "A"))
             self.sinks[name] = sinks
             self.outputs[name] = outputs
+            self.drivers[name] = drivers
+            self.sources[name] = {target: source for source, target in module.aliases}
+
+    # the input port behind a clock pin, and whether it arrives inverted
+    def clock(self, module, instance, pin):
+        net = self.outputs[module].get((instance, pin))
+        inverted = False
+        seen = set()
+        while self.modules[module].ports.get(net) != "input":
+            if net in seen or not (net in self.sources[module] or net in self.drivers[module]):
+                raise NetlistError(f"{module}: the clock of {instance}.{pin} stops at {net or 'an open pin'}, which no "
+                                   f"port, clock gate, buffer or inverter drives")
+            seen.add(net)
+            if net in self.sources[module]:
+                net = self.sources[module][net]
+                continue
+            driver, clock_input, inverting = self.drivers[module][net]
+            inverted ^= inverting
+            net = self.outputs[module].get((driver, clock_input))
+        return net, inverted
+
+    # flops whose D a net reaches through buffers, delay cells and assigns
+    def loads(self, module, net):
+        found = set()
+        for cell, instance, pin in self.sinks[module].get(net, []):
+            if cell == "assign":
+                found |= self.loads(module, instance)
+            elif PASSING.fullmatch(cell) and pin == "A":
+                output = self.outputs[module].get((instance, "X"))
+                if output is not None:
+                    found |= self.loads(module, output)
+            elif SCAN_FLOP.fullmatch(cell) and pin == "D":
+                found.add(instance)
+        return found
 
     # the next chain element reached from a net, through buffers and assigns only
     def next_elements(self, module, net, seen=None):
@@ -231,13 +279,16 @@ class Tracer:
                 found.append(("block", instance, (cell, pin)))
         return found
 
+    # length, exit pin and clocks of the chain from one scan input, with each clock's flop count and first flop
     def trace(self, module, start):
         key = (module, start)
         if key in self.memo:
             return self.memo[key]
         length = 0
+        clocks = {}
         net = start
         where = f"{module}.{start}"
+        stage = None
         while True:
             found = self.next_elements(module, net)
             if not found:
@@ -246,26 +297,52 @@ class Tracer:
                 names = ", ".join(name for _, name, _ in found)
                 raise NetlistError(f"{module}: chain from {start} forks after {where} to {names}")
             kind, name, detail = found[0]
+
+            # A synchronizer's first stage may pass its bit only to the flop that its Q drives, never to another
+            # flop or a chain end.
+            if stage is not None:
+                followers = sorted(self.loads(module, self.outputs[module].get((stage, "Q"))))
+                if kind == "port":
+                    raise NetlistError(f"{module}: chain from {start} ends on the synchronizer stage {stage}")
+                if kind != "flop" or name not in followers:
+                    target = f"{name}.{detail[1]}" if kind == "block" else name
+                    raise NetlistError(f"{module}: chain from {start} goes from the synchronizer stage {stage} to "
+                                       f"{target}, while its Q drives {', '.join(followers) or 'no flop'}")
+
             if kind == "port":
-                self.memo[key] = (length, name)
-                return length, name
+                self.memo[key] = (length, name, clocks)
+                return length, name, clocks
             if kind == "flop":
                 length += 1
+                clock = self.clock(module, name, "CLK")
+                count, first = clocks.get(clock, (0, name))
+                clocks[clock] = (count + 1, first)
+                stage = name if STAGE.search(name) else None
                 net = self.outputs[module].get((name, "Q"))
                 where = name
                 if net is None:
                     raise NetlistError(f"{module}: scan flop {name} has no Q net")
             else:
                 cell, pin = detail
-                inner, leaving = self.trace(cell, pin)
+                inner, leaving, inner_clocks = self.trace(cell, pin)
                 length += inner
+                for (port, inverted), (inner_count, inner_first) in inner_clocks.items():
+                    source, outer_inverted = self.clock(module, name, port)
+                    clock = (source, inverted != outer_inverted)
+                    count, first = clocks.get(clock, (0, f"{name}/{inner_first}"))
+                    clocks[clock] = (count + inner_count, first)
                 net = self.outputs[module].get((name, leaving))
                 where = f"{name}.{leaving}"
                 if net is None:
                     raise NetlistError(f"{module}: {name}.{leaving} is not connected")
 
 
-def chain_lengths(netlists, top):
+def clock_name(clock):
+    return f"{clock[0]} inverted" if clock[1] else clock[0]
+
+
+# one PASS or FAIL line per chain, on its length, end and clock
+def check_chains(netlists, top, chains, expected, label):
     modules = {}
     for path in netlists:
         modules.update(Parser(path).parse())
@@ -274,13 +351,35 @@ def chain_lengths(netlists, top):
     width = modules[top].widths.get("scan_in")
     if width is None:
         raise NetlistError(f"{top} has no scan_in bus")
+    if max(width) - min(width) + 1 != chains:
+        raise NetlistError(f"{max(width) - min(width) + 1} chains found, {chains} expected")
+    if expected is not None and len(expected) != chains:
+        raise NetlistError(f"{len(expected)} chain clocks given for {chains} chains")
     tracer = Tracer(modules)
     lengths = []
+    failed = 0
     for chain in range(min(width), max(width) + 1):
-        length, end = tracer.trace(top, f"scan_in[{chain}]")
-        if end != f"scan_out[{chain}]":
-            raise NetlistError(f"{top}: chain scan_in[{chain}] leaves at {end}")
+        try:
+            length, end, clocks = tracer.trace(top, f"scan_in[{chain}]")
+            if end != f"scan_out[{chain}]":
+                raise NetlistError(f"leaves at {end}")
+            if length == 0:
+                raise NetlistError("holds no flop")
+            if len(clocks) > 1:
+                counts = ", ".join(f"{count} on {clock_name(clock)} (first {first})"
+                                   for clock, (count, first) in sorted(clocks.items()))
+                raise NetlistError(f"{length} flops on more than one clock: {counts}")
+            clock = clock_name(next(iter(clocks)))
+            if expected is not None and clock != expected[chain - min(width)]:
+                raise NetlistError(f"{length} flops on {clock}, {expected[chain - min(width)]} expected")
+        except NetlistError as error:
+            print(f"FAIL {label}: chain {chain}: {error}")
+            failed += 1
+            continue
+        print(f"PASS {label}: chain {chain}, {length} flops on {clock}")
         lengths.append(length)
+    if failed:
+        raise NetlistError(f"{failed} of {chains} chains fail")
     return lengths
 
 
@@ -304,22 +403,19 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--chain-clocks", help="clock port of each chain, comma separated, from chain 0")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("netlist", nargs="+")
     arguments = parser.parse_args()
     label = f"scan_shift {arguments.top}"
+    expected = arguments.chain_clocks.split(",") if arguments.chain_clocks else None
 
     try:
         for path in arguments.netlist:
             if not os.path.isfile(path):
                 raise NetlistError(f"missing netlist {path}")
-        lengths = chain_lengths(arguments.netlist, arguments.top)
-        if len(lengths) != arguments.chains:
-            raise NetlistError(f"{len(lengths)} chains found, {arguments.chains} expected")
-        for chain, length in enumerate(lengths):
-            print(f"chain {chain}: {length} flops in the netlist")
-        if min(lengths) == 0:
-            raise NetlistError("a chain holds no flop")
+        lengths = check_chains(arguments.netlist, arguments.top, arguments.chains, expected,
+                               f"scan_chains {arguments.top}")
 
         os.makedirs(arguments.build, exist_ok=True)
         sram = [os.path.join(os.environ["PDK_ROOT"], SRAM_VERILOG, name) for name in SRAM_MODELS]
