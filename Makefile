@@ -116,6 +116,7 @@ include flow/tile/backend.mk
 include flow/top/top.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco/eco.mk
 
 # every level from the sources to GDS, then the sign-off runs, the project's own checks and the hand-off views
 # The checks name no database as a prerequisite, so under -j they would read whatever databases stand in the build

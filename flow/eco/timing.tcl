@@ -1,0 +1,160 @@
+source [file dirname [info script]]/../top/setup.tcl
+source [file dirname [info script]]/../top/spef_names.tcl
+
+# Each round is a session of its own on the database and extraction of the one before.
+set round $::env(ECO_ROUND)
+set source [expr {$round == 1 ? "eco_2_route" : "eco_3_timing_[expr {$round - 1}]"}]
+read_db $build/$source.odb
+read_corners {slow fast}
+set ::clock_tree_built 1
+set_top_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+source [file dirname [info script]]/routing.tcl
+
+# The repairs buffer along global routes, so the design gets them first, and the extraction of the routed
+# change then replaces the estimate on every net. The SDC follows the extraction, so that the port budgets
+# count from the same registers as sign-off.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+global_route -allow_congestion -congestion_report_file $build/eco_congestion_timing.rpt
+estimate_parasitics -global_routing
+read_extraction $source
+read_constraints
+report_stage eco_3_timing_${round}_before
+
+set missed 0
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+    set missed 1
+  }
+  set output_hold [get_property [lindex [find_timing_paths -corner $scene -path_delay min -to [all_outputs] -sort_by_slack] 0] slack]
+  puts [format "eco: worst output hold at the %s corner %.4f ns" $corner $output_hold]
+  if {$output_hold < 0.01} {
+    set missed 1
+  }
+}
+
+# repair of the change
+# Only the change's cells and the nets that it touched may be repaired. Every cell of the start and every other
+# net is held, so the repairs buffer the change's nets and size only its own cells. A repair that would have to
+# reconnect a held cell stops with RSZ-3006, and the round goes on with the next one.
+proc eco_repair {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    puts "eco: [lindex $args 0] stopped: $message"
+  }
+}
+
+# Hold misses that the repair leaves at the change's registers get delay cells in front of them, one for each
+# 0.15 ns missed at the fast corner, made in odb and legalized with the other new cells.
+proc hold_delays {floor} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set added 0
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -corner [sta::find_scene $corner] -path_delay min -slack_max $floor \
+        -group_path_count 100 -endpoint_path_count 1] {
+      set iterm [lindex [sta::sta_to_db_pin [get_property $path endpoint]] 0]
+      if {$iterm eq "" || $iterm eq "NULL" || [dict exists $::start_cells [[$iterm getInst] getName]]} continue
+      set count [expr {int(ceil(($floor - [get_property $path slack]) / 0.15))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set cell eco_hold_[incr ::hold_delay_count]
+        set buffer [odb::dbInst_create $block $master $cell]
+        set branch [odb::dbNet_create $block ${cell}_net]
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $branch
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+      }
+      puts [format "eco: %d delay cells in front of %s, %.3f ns of hold at the %s corner" $count \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack] $corner]
+    }
+  }
+  return $added
+}
+set hold_delay_count 0
+
+if {$missed} {
+  set file [open $build/eco_touched.txt]
+  set touched [dict create]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set touched $name 1
+  }
+  close $file
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  # The repairs judge the change's nets on estimates from placement. On the global routes, repair_design stopped at
+  # the first touched net whose route missed a new pin (RSZ-0074), and left the change's long nets over the slew
+  # limit.
+  global_route -start_incremental
+  estimate_parasitics -placement
+  eco_repair repair_design -slew_margin 20 -cap_margin 10
+  eco_repair repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+  eco_repair repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+  hold_delays 0.03
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && ![string match eco_* $name]} {
+      $inst rename eco_$name
+    }
+  }
+  legalize_new
+  global_connect
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend changed $net
+      }
+    }
+  }
+  set changed [by_name $changed]
+  destroy_wires $changed
+  puts "eco: [llength $changed] nets routed again after the repairs"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $build/eco_3_timing_${round}_route_drc.rpt -verbose 1
+  if {[detailed_route_num_drvs] > 0} {
+    error "eco: [detailed_route_num_drvs] routing violations left"
+  }
+  guard_antennas eco_3_timing_$round
+} else {
+  puts "eco: timing met before round $round"
+}
+
+rename_nets_apart
+drop_access_points
+write_db $build/eco_3_timing_$round.odb
+write_parasitics eco_3_timing_$round
+report_stage eco_3_timing_$round
+report_endpoints $build eco_3_timing_$round
