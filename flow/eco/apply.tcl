@@ -347,12 +347,15 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Only the start's buffers count: a copied cone buffer on the net would otherwise offer its own output to its
+# input, which closed four loops in a first trial.
 proc buffered_copies {net} {
   set copies [list $net]
   for {set index 0} {$index < [llength $copies]} {incr index} {
     foreach iterm [[lindex $copies $index] getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {![dict exists $::before [$inst getName]]} continue
       set branch [[$inst findITerm X] getNet]
       if {$branch ne "NULL" && [lsearch -exact $copies $branch] < 0} {
         lappend copies $branch
@@ -665,7 +668,7 @@ foreach inst [$block getInsts] {
 set file [open $build/eco_start_cells.txt w]
 foreach name [lsort [dict keys $before]] {
   if {[$block findInst $name] ne "NULL"} {
-    puts $file $name
+    puts $file [list $name [lindex [dict get $before $name] 0]]
   }
 }
 close $file

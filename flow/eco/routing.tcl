@@ -1,14 +1,18 @@
 # Cells of the start stay where they are while new cells are legalized.
 set file [open $::build/eco_start_cells.txt]
 set start_cells [dict create]
-foreach name [split [string trim [read $file]] \n] {
-  dict set start_cells $name 1
+foreach line [split [string trim [read $file]] \n] {
+  dict set start_cells {*}$line
 }
 close $file
+
+# A start cell that a repair resized is legalized with the new cells, and the change record lists it.
 proc legalize_new {} {
   set locked {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

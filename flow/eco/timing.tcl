@@ -12,20 +12,22 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 source [file dirname [info script]]/routing.tcl
 
-# The repairs buffer along global routes, so the design gets them first, and the extraction of the routed
-# change then replaces the estimate on every net. The SDC follows the extraction, so that the port budgets
-# count from the same registers as sign-off.
+# The design gets global routes for the incremental routing after the repairs. The repairs judge a net that they
+# make on an estimate from placement and every other net on the extraction of the routed change: on the global
+# routes, repair_design stopped at the first touched net whose route missed a new pin (RSZ-0074), and on
+# estimates alone it left a new gate at 350 fF of extracted load. The SDC follows the extraction, so that the
+# port budgets count from the same registers as sign-off.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -allow_congestion -congestion_report_file $build/eco_congestion_timing.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_extraction $source
 read_constraints
 report_stage eco_3_timing_${round}_before
 
-set missed 0
+set missed [expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
@@ -89,8 +91,34 @@ if {$missed} {
     dict set touched $name 1
   }
   close $file
+
+  set free [dict create]
+
+  # A start net that the router moved aside for the change can come out over a limit (310.8 fF on an offset
+  # intake register's output in a trial). Every net over a slew or capacitance limit is therefore repaired too,
+  # and listed. Its loads are freed, so that a buffer can take them over, while its driver stays held.
+  report_check_types -max_slew -max_capacitance -violators > $build/eco_3_timing_${round}_electrical.rpt
+  set file [open $build/eco_3_timing_${round}_electrical.rpt]
+  foreach line [split [read $file] \n] {
+    set pin [lindex $line 0]
+    if {![string match */* $pin] || ![string match *VIOLATED* $line]} continue
+    set iterm [lindex [sta::sta_to_db_pin [sta::find_pin $pin]] 0]
+    if {$iterm ne "" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {![dict exists $touched [$net getName]]} {
+        puts "eco: [$net getName] of the start over an electrical limit at $pin, repaired"
+      }
+      dict set touched [$net getName] 1
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          dict set free [[$load getInst] getName] 1
+        }
+      }
+    }
+  }
+  close $file
   foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
+    if {[dict exists $start_cells [$inst getName]] && ![dict exists $free [$inst getName]]} {
       $inst setDoNotTouch 1
     }
   }
@@ -104,11 +132,7 @@ if {$missed} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  # The repairs judge the change's nets on estimates from placement. On the global routes, repair_design stopped at
-  # the first touched net whose route missed a new pin (RSZ-0074), and left the change's long nets over the slew
-  # limit.
   global_route -start_incremental
-  estimate_parasitics -placement
   eco_repair repair_design -slew_margin 20 -cap_margin 10
   eco_repair repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
   eco_repair repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
