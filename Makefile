@@ -117,6 +117,7 @@ include flow/top/top.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco/eco.mk
+include scripts/eco_checks.mk
 
 # every level from the sources to GDS, then the sign-off runs, the project's own checks and the hand-off views
 # The checks name no database as a prerequisite, so under -j they would read whatever databases stand in the build
@@ -138,9 +139,10 @@ agreement:
 SIGNOFF := signoff run -j $(THREADS)
 # a release run records its figures in runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
-CI_STEPS := ci-lock ci-bench-tile ci-bench-top check-root-gates ci-model check-xprop ci-tile early-tile early-top ci-floorplan-tile ci-floorplan-top check-gating
+CI_STEPS := ci-lock ci-bench-tile ci-bench-top ci-bench-eco check-root-gates eco-check-root-gates ci-model check-xprop \
+  eco-check-xprop ci-tile early-tile early-top ci-floorplan-tile ci-floorplan-top check-gating
 
-.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
+.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-bench-eco ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
 
 # every step runs after a failure too, so that one run reports them all, and the exit status is the verdict
 ci:
@@ -165,6 +167,10 @@ ci-bench-tile:
 
 ci-bench-top:
 	$(SIGNOFF) signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
+
+# the changed design of the functional ECO, from the frozen sources and the patches
+ci-bench-eco: $(ECO_SRC)/applied
+	$(SIGNOFF) signoff/rsmp_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/

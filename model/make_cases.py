@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Writes the testbench cases of rsmp_top_tb to tests/cases."""
+"""Writes the testbench cases of rsmp_top_tb to tests/cases.
+
+With --event-count it also writes RUN_events.hex for each run whose swaths
+clamp the spread, with the EVENT_COUNT register of the changed design in the
+model. These files are generated too, and the cases of the released design
+stay as they are.
+"""
 
 import argparse
 import math
@@ -328,10 +334,12 @@ def run_words(name, htaps):
     header = len(swaths) | len(sets) << 8 | htaps << 16
     words = [header] + [0] * (len(swaths) + len(sets))
     notes = []
+    results = []
     for index, case in enumerate(swaths):
         words[1 + index] = len(words)
         block, result = swath_words(case, sets[case.coefficient_set], htaps)
         words += block
+        results.append(result)
         low = min(window[0] for window in result.windows)
         high = max(window[1] - window[0] for window in result.windows)
         notes.append("H=%d lines=%d Dmin>=%d spread<=%d%s" % (
@@ -339,7 +347,25 @@ def run_words(name, htaps):
     for index, entries in enumerate(sets):
         words[1 + len(swaths) + index] = len(words)
         words += entries
-    return words, notes
+    return words, notes, results
+
+
+# event counts file
+#   header        swaths
+#   each swath    SPREAD_CLAMPED count [7:0] of EVENT_COUNT after the swath from reset
+
+def event_words(results):
+    return [len(results)] + [model.swath_events(result) & 0xFF for result in results]
+
+
+def write_or_check(path, words, check):
+    text = FIRST_LINE + "\n" + "".join("%016x\n" % (word & WORD_MASK) for word in words)
+    if check:
+        with open(path) as case_file:
+            return case_file.read() == text
+    with open(path, "w") as case_file:
+        case_file.write(text)
+    return True
 
 
 def main():
@@ -349,23 +375,28 @@ def main():
     parser.add_argument("--htaps", type=int, default=None, help="default: rsmp_pkg")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in --out instead of writing them")
+    parser.add_argument("--event-count", action="store_true",
+                        help="also write RUN_events.hex for the runs whose swaths clamp")
     arguments = parser.parse_args()
     htaps = arguments.htaps or package_htaps()
     os.makedirs(arguments.out, exist_ok=True)
     differences = 0
     for name in arguments.runs:
-        words, notes = run_words(name, htaps)
-        text = FIRST_LINE + "\n" + "".join("%016x\n" % (word & WORD_MASK) for word in words)
-        path = os.path.join(arguments.out, name + ".hex")
-        if arguments.check:
-            with open(path) as case_file:
-                same = case_file.read() == text
+        words, notes, results = run_words(name, htaps)
+        files = [(name, words)]
+        if arguments.event_count and any(result.clamped for result in results):
+            files.append((name + "_events", event_words(results)))
+        for file_name, file_words in files:
+            same = write_or_check(os.path.join(arguments.out, file_name + ".hex"), file_words,
+                                  arguments.check)
             differences += not same
-            print("%-15s %s" % (name, "same" if same else "DIFFERS"))
-            continue
-        with open(path, "w") as case_file:
-            case_file.write(text)
-        print("%-15s %6d words  %s" % (name, len(words), "; ".join(notes)))
+            if arguments.check:
+                print("%-15s %s" % (file_name, "same" if same else "DIFFERS"))
+            elif file_name == name:
+                print("%-15s %6d words  %s" % (name, len(words), "; ".join(notes)))
+            else:
+                print("%-15s %6d words  %s" % (file_name, len(file_words),
+                                               " ".join(str(word) for word in file_words[1:])))
     return 1 if differences else 0
 
 

@@ -14,6 +14,10 @@ VTAPS = 6
 MAX_SPREAD = 2
 COEF_ENTRIES = 256
 HORIZONTAL_BASE = 128
+STATUS_ADDRESS = 0x004
+EVENT_COUNT_ADDRESS = 0x018
+STATUS_BITS = 3
+EVENT_LIMIT = 255
 
 
 def signed(value, bits):
@@ -147,6 +151,10 @@ class Swath:
     def clamped(self):
         return any(high - low > MAX_SPREAD for low, high in self.windows)
 
+    @property
+    def clamped_lines(self):
+        return sum(high - low > MAX_SPREAD for low, high in self.windows)
+
 
 def resample(ref, dx_rows, dy_rows, entries, lines, htaps=HTAPS, count=None):
     """Resample a swath of `lines` output lines.
@@ -173,6 +181,58 @@ def resample(ref, dx_rows, dy_rows, entries, lines, htaps=HTAPS, count=None):
             swath.lanes[strip].append(
                 horizontal_filter(columns, dx_centres, horizontal, strip, htaps))
     return swath
+
+
+# status
+
+class Status:
+    """STATUS as the clk side keeps it, and EVENT_COUNT with event_count set.
+
+    Bit i of STATUS (SPREAD_CLAMPED, REF_FRAME_ERROR, OFS_FRAME_ERROR) is set
+    in a cycle whose set condition i is raised, and count i of EVENT_COUNT
+    counts those cycles up to 255. A write of 1 with cfg_wstrb[0] clears a bit
+    and its count, and a set in the cycle of the clear wins. Without
+    event_count the address of EVENT_COUNT is unmapped.
+    """
+
+    def __init__(self, event_count=False):
+        self.event_count = event_count
+        self.bits = 0
+        self.counts = [0] * STATUS_BITS
+
+    def cycle(self, raised=0, cleared=0):
+        for bit in range(STATUS_BITS):
+            if cleared >> bit & 1:
+                self.counts[bit] = 0
+            if raised >> bit & 1:
+                self.counts[bit] = min(self.counts[bit] + 1, EVENT_LIMIT)
+        self.bits = (self.bits & ~cleared | raised) & ((1 << STATUS_BITS) - 1)
+
+    def write(self, address, data, strobes, raised=0):
+        """A register write applied in a cycle with the set conditions raised."""
+        cleared = 0
+        if address & 0xFFC == STATUS_ADDRESS and strobes & 1:
+            cleared = data & ((1 << STATUS_BITS) - 1)
+        self.cycle(raised, cleared)
+
+    def read(self, address):
+        """Read data, or None for an unmapped address (SLVERR)."""
+        address &= 0xFFC
+        if address == STATUS_ADDRESS:
+            return self.bits
+        if address == EVENT_COUNT_ADDRESS:
+            if not self.event_count:
+                return None
+            return sum(count << (8 * bit) for bit, count in enumerate(self.counts))
+        raise ValueError("register %03x is not modelled" % address)
+
+
+def swath_events(swath, event_count=True):
+    """EVENT_COUNT after a swath from reset, from its clamped lines."""
+    status = Status(event_count)
+    for low, high in swath.windows:
+        status.cycle(raised=int(high - low > MAX_SPREAD))
+    return status.read(EVENT_COUNT_ADDRESS)
 
 
 # stream formats

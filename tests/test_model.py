@@ -244,3 +244,63 @@ def test_short_stimulus_is_refused():
     with pytest.raises(ValueError):
         model.resample(ref[:-1], flat_rows(4, 0), flat_rows(4, 0),
                        model.default_entries(), 4)
+
+
+# status and event counts
+
+def test_event_count_is_unmapped_by_default():
+    status = model.Status()
+    status.cycle(raised=0b111)
+    assert status.read(model.STATUS_ADDRESS) == 0b111
+    assert status.read(model.EVENT_COUNT_ADDRESS) is None
+
+
+def test_event_counts_saturate_at_255():
+    status = model.Status(event_count=True)
+    for cycle in range(300):
+        status.cycle(raised=0b101 if cycle < 260 else 0b010)
+    assert status.counts == [255, 40, 255]
+    assert status.read(model.EVENT_COUNT_ADDRESS) == 0xFF28FF
+    assert status.read(model.EVENT_COUNT_ADDRESS | 3) == 0xFF28FF
+
+
+def test_status_write_clears_its_counts_bit_by_bit():
+    status = model.Status(event_count=True)
+    for _ in range(3):
+        status.cycle(raised=0b111)
+    status.write(model.STATUS_ADDRESS, 0b010, 0b0001)
+    assert status.read(model.STATUS_ADDRESS) == 0b101
+    assert status.read(model.EVENT_COUNT_ADDRESS) == 0x030003
+    status.write(model.STATUS_ADDRESS, 0b101, 0b1111)
+    assert status.read(model.EVENT_COUNT_ADDRESS) == 0
+
+
+def test_status_write_without_low_strobe_clears_nothing():
+    status = model.Status(event_count=True)
+    status.cycle(raised=0b110)
+    status.write(model.STATUS_ADDRESS, 0b111, 0b1110)
+    status.write(model.EVENT_COUNT_ADDRESS, 0xFFFFFFFF, 0b1111)
+    assert status.read(model.STATUS_ADDRESS) == 0b110
+    assert status.read(model.EVENT_COUNT_ADDRESS) == 0x010100
+
+
+def test_event_in_the_cycle_of_its_clear_counts_one():
+    status = model.Status(event_count=True)
+    for _ in range(5):
+        status.cycle(raised=0b010)
+    status.write(model.STATUS_ADDRESS, 0b010, 0b0001, raised=0b010)
+    assert status.read(model.STATUS_ADDRESS) == 0b010
+    assert status.read(model.EVENT_COUNT_ADDRESS) == 0x000100
+
+
+def test_clamped_lines_are_counted_line_by_line():
+    # the last dy centre is 3.0 on row 0 and 2.0 on row 1, so lines 0 to 32 have a spread of 3 and the
+    # later lines interpolate below 3
+    ref = image(65, lambda line, strip, column: 0)
+    dy = [[0] * 29 + [0x300], [0] * 29 + [0x200]]
+    swath = model.resample(ref, flat_rows(65, 0), dy, model.default_entries(), 65, count=40)
+    assert swath.windows[32] == (0, 3)
+    assert swath.windows[33] == (0, 2)
+    assert swath.clamped_lines == 33
+    assert model.swath_events(swath) == 33
+    assert model.swath_events(swath, event_count=False) is None

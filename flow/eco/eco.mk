@@ -98,7 +98,7 @@ eco-signoff: eco $(ECO)/1_synth.v
 
 # the project's own layout checks on the changed top, with the start's tile
 .PHONY: eco-check-gating
-eco-checks: eco-check-gating
+eco-checks: eco-check-xprop eco-check-root-gates eco-check-gating
 	$(MAKE) --no-print-directory TOP=$(ECO_TOP) CHECKS=$(ECO)/checks check-scan-top check-flat-timing check-idle-power \
 	  check-floorplan-top check-tm2-spacing
 
