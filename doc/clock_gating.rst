@@ -301,3 +301,53 @@ corner, since both are mostly clock and flop power. In run T6 the ratio was
 26.6% at the typical corner and 26.2% at the slow one. The 5.3% is an
 estimate until ``make check-idle-power`` runs on final netlists that contain
 the root gates.
+
+Event counts
+------------
+
+Release 1.3 adds three event counts to the control registers and widens the
+register read data from 12 to 24 bits (specification, Event counts). Every
+new flop is clocked by a leaf gate that release 1.2 already has, and no enable
+term of a leaf gate or a root gate changes. The twelve root gates, their
+terms and their hang-overs are those of release 1.2.
+
+The counts are clocked by the status gate, whose enable already holds every
+status set term and the write to ``STATUS``. The gate is on the ``clk``
+trunk with the rest of the register interface, and it stays there, never
+below a root gate, for the reasons that the specification gives. The wider
+read data is clocked by the two response gates of the register read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Sinks in release 1.2
+     - Sinks in release 1.3
+     - Added sinks
+   * - ``u_regif.u_control_regs.u_status_gate``
+     - ``clk``
+     - 3 (``STATUS``)
+     - 27
+     - ``event_count``
+   * - ``u_regif.u_request_crossing.u_response_gate``
+     - ``clk``
+     - 14 (the response toggle, 12 data bits and the error bit)
+     - 26
+     - ``response_rdata[23:12]``
+   * - ``u_regif.u_axi_slave.u_response_gate``
+     - ``cfg_clk``
+     - 13 (the error bit and 12 data bits)
+     - 25
+     - ``read_data[23:12]``
+
+The kit's cells have a fanout limit of 8, which binds clock nets as well, so
+each of these gates needs at least four leaf nets below it. The ECO adds leaf
+clock buffers below the three gates until no clock net drives more than 8
+pins, and adds no cell above a gate. The frozen check of the ECO's sign-off
+keeps the clock tree of release 1.2 and lists each new leaf buffer, and each
+start cell that repair resizes, as an exception with its reason. The leaf
+buffers below the bus interface's response gate clock port registers of
+``cfg_clk``, so they must keep those registers within the port-register
+spread around the mean arrival. Clock slew is read at every pin of each clock
+net that the ECO touches.

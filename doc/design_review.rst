@@ -4,8 +4,10 @@ Design review
 The compass-rsmp architecture was reviewed against the compass-rsmp
 statement of work before design work began, again later by a second
 reading of the architecture, a third time when root clock gates were
-added to the clocking plan, and a fourth time when the interpolator's
-strip-edge work was split into stages after the release 1.0 layout. Each finding below was
+added to the clocking plan, a fourth time when the interpolator's
+strip-edge work was split into stages after the release 1.0 layout, and a
+fifth time when the event counts of release 1.3 were planned as a functional
+ECO on the release 1.2 layout. Each finding below was
 worked through as a concrete case. The table gives the fix that the
 architecture or the specification now contains and the testbench run or flow
 run that covers it. Runs are named as in the testbench's plusargs.
@@ -355,3 +357,149 @@ one modulo 2^24 for every slope and weight.
      - ``read_request`` is a term of the interpolator's root gate.
      - ``make check-root-gates``, which now also fails when the
        interpolator's root stops the edge of a read grant
+
+Event counts review
+-------------------
+
+Release 1.3 adds the register ``EVENT_COUNT`` and widens the register read
+path, as an ECO on the routed top of release 1.2 (specification, Event
+counts). The plan of the ECO was read with the specification, the frozen
+RTL and testbench, the top's sign-off configuration and the sign-off tool's
+description of ECOs and of its frozen check, for faults that would make the
+ECO fail or be wrong. Each finding below gives the failing
+case and the fix now in the plan.
+
+First reading
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With ``EVENT_COUNT`` at 0x010, ``test=registers`` of the frozen top
+       testbench, which reads 0x010, 0x3FC and 0x800 expecting SLVERR with
+       data 0 and writes 0x014 expecting SLVERR, gets OKAY at 0x010 and fails
+       on the changed RTL. Those addresses must stay unmapped in both
+       releases.
+     - serious
+     - ``EVENT_COUNT`` is at 0x018, and 0x010 and 0x014 stay unmapped.
+     - every run of the frozen top testbench on the changed RTL
+   * - C2
+     - The counts are clocked below a root gate, for example the
+       interpolator's. After a swath every root gate closes, and firmware
+       then writes 1s to ``STATUS``, whose bits clear on the trunk while the
+       counts get no edge and keep their values. A frame-error pulse from
+       the trunk flops of the reference or offset intake while that root is
+       closed sets its bit and is lost to its count.
+     - serious
+     - The counts are clocked by the status gate, a leaf gate on the trunk
+       whose enable already holds every set term and the ``STATUS`` write.
+       No root-gate term changes.
+     - cases of the changed top testbench that clear ``STATUS`` and read the
+       counts after every root gate has closed, and that raise each frame
+       error while the interpolator's root is closed, and ``make
+       check-root-gates`` on the changed RTL
+   * - C3
+     - The wider read path adds 12 ``cfg_clk`` flops in the bus interface
+       and 12 ``clk`` flops in the crossing, besides the 24 count flops.
+       Stitched into one chain, they make it change clock without a lockup
+       latch, and its shift path sees the skew between the two trees.
+     - serious
+     - ``clk`` flops join chain 0 or 1 and ``cfg_clk`` flops chain 2, and no
+       new flop is stitched between the two stages of a synchronizer.
+     - the scan shift check on the ECO's final netlist, which traces the
+       clock of every chain member and the flop after each synchronizer's
+       first stage, with the chain lengths taken from that netlist
+   * - C4
+     - The status gate goes from 3 to 27 sinks and the two read-data gates
+       from 14 and 13 to 26 and 25, against the cells' fanout limit of 8,
+       which binds clock nets. The ECO must add clock buffers below them, so
+       a keep of the clock tree whose exceptions name only removed cells and
+       added flops fails. A start cell that repair resizes cannot be
+       legalised while it is locked, and may move once it is not.
+     - serious
+     - The new leaf buffers below those gates are listed as exceptions of
+       the frozen check, each with its reason, and so is every start cell
+       that repair resizes.
+     - the frozen check of the ECO's sign-off with its exception list, and
+       clock slew read at every pin of each clock net that the ECO touches
+   * - C5
+     - The four-state and root-gate simulations and the idle-power testbench
+       take their RTL and cases from the frozen design, and the layout
+       checks read the final files of the frozen build, so they pass
+       whatever the ECO did.
+     - serious
+     - The simulations run on the changed RTL and cases, and the layout
+       checks read the ECO's final netlist, parasitics and database.
+     - each of the project's own checks run on the ECO's outputs in the
+       release run, and seen to fail once on a bad ECO input
+
+Second reading
+~~~~~~~~~~~~~~
+
+A second reading took the patch of the changed RTL, the specification and
+the frozen RTL and testbenches, and ran its own cases on a copy of the
+register interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C6
+     - The frozen testbench has no case for ``EVENT_COUNT``. A copy of the
+       changed RTL with the three fields in reverse order and the counts
+       saturating at 15 passed all twelve runs of the frozen testbench.
+     - serious
+     - The changed testbench reads and clears every count, drives the two
+       frame-error counts past 255, and checks the spread count against the
+       model.
+     - the changed top testbench, which fails on six faults put into the
+       counts of a copy (a clear that wins over a set, counts that wrap, a
+       clear without ``cfg_wstrb[0]``, a write to ``EVENT_COUNT`` that
+       clears, counts without ``rst_n``, counts below the interpolator's root
+       gate)
+   * - C7
+     - The scan shift simulation raises ``clk`` and ``cfg_clk`` together, so
+       a chain that changes clock, or a flop stitched between a
+       synchronizer's two stages, shifted without a mismatch.
+     - moderate
+     - The scan check traces each chain member's clock to its port and
+       fails on a chain of two clocks, a chain on another clock than the
+       plan's, and a synchronizer first stage followed by another flop than
+       the one that its Q drives.
+     - ``make check-scan-top``, which fails on netlist copies with a
+       ``cfg_clk`` flop on chain 1 and with a flop between the bus reset
+       synchronizer's stages
+   * - C8
+     - The ECO's sign-off configuration had no frozen table, so the keep of
+       the clock tree and of the placement had nothing to judge.
+     - moderate
+     - The configuration keeps ports, pins, pin order, outline, placement and
+       clock tree of release 1.2, with an exception for each new cell kind.
+     - the frozen check of the ECO's sign-off
+   * - C9
+     - Events that arrive between a read of ``EVENT_COUNT`` and the write that
+       clears its ``STATUS`` bit are counted nowhere. With one event a cycle
+       and the clear written straight after the read, two reads reported 51
+       of 67 events.
+     - minor
+     - The interface states the window. Firmware reads and clears the counts
+       between swaths, when no event can arrive.
+     - none; the count rule is as specified
+   * - C10
+     - The reason of the ``unread_input`` exception for ``cfg_wdata[31:12]``
+       said that no field reaches bit 12, which ``EVENT_COUNT`` does.
+     - minor
+     - The reason names writable fields.
+     - none

@@ -179,6 +179,11 @@ The register interface is an AXI4-Lite slave with a 12-bit byte address and
 offered in the same cycle the write is taken first. A register is written
 per byte lane as ``cfg_wstrb`` gives. Responses are OKAY except as stated.
 
+Release 1.3, the first functional ECO of the design, adds ``EVENT_COUNT`` at
+0x018. Release 1.2, whose RTL is frozen, has no register there and answers
+0x018 with SLVERR like any other unmapped address. Every port and every other
+address behaves the same in both releases.
+
 .. list-table::
    :header-rows: 1
 
@@ -207,6 +212,13 @@ per byte lane as ``cfg_wstrb`` gives. Responses are OKAY except as stated.
      - RO
      - ``HTAPS``
      - [3:0] horizontal taps
+   * - 0x018
+     - ``EVENT_COUNT``
+     - RO
+     - 0x0
+     - [7:0] count of ``SPREAD_CLAMPED``, [15:8] count of
+       ``REF_FRAME_ERROR``, [23:16] count of ``OFS_FRAME_ERROR``
+       (release 1.3 only)
    * - 0x400 + 4 a
      - ``COEF[a]``
      - RW
@@ -214,8 +226,15 @@ per byte lane as ``cfg_wstrb`` gives. Responses are OKAY except as stated.
      - [9:0] coefficient entry ``a`` (0 to 255), signed
 
 Address bits [1:0] are ignored, and so are data bits above a register's
-fields. A write to ``PARAMETERS`` and a write with ``cfg_wstrb`` all zero are
-answered with OKAY and change nothing. A write is offered when ``cfg_awvalid``
+fields. A read returns 0 in every bit above the fields of its register. The
+widest field ends at bit 11 in release 1.2 (``SWATH_LINES``) and at bit 23 in
+release 1.3 (``EVENT_COUNT``), so ``cfg_rdata[31:12]`` is always 0 in release
+1.2 and ``cfg_rdata[31:24]`` in release 1.3. No writable field reaches bit 12
+in either release, so ``cfg_wdata[31:12]`` and ``cfg_wstrb[3:2]`` have no
+effect. A write to ``PARAMETERS`` or, in release 1.3, to ``EVENT_COUNT`` is
+answered with OKAY and changes nothing, whatever its data and strobes, and so
+is a write with ``cfg_wstrb`` all zero to ``SWATH_LINES``, ``STATUS`` or
+``COEF_TILE``. A write is offered when ``cfg_awvalid``
 and ``cfg_wvalid`` are both high, and the address and data are taken
 together. A register write takes 7 ``cfg_clk`` cycles from the address to the
 response, and a coefficient read 9. The response of a write is sent after
@@ -238,6 +257,38 @@ table, which the horizontal filter shares at ``HTAPS = 6``. For other values of
 horizontal table. Entries that the design does not hold read 0 and ignore
 writes. At reset each table holds linear interpolation: tap ``T/2 - 1`` of phase
 ``h`` is ``256 - 16 h``, tap ``T/2`` is ``16 h``, and every other tap is 0.
+
+Event counts
+~~~~~~~~~~~~
+
+In release 1.3 each field of ``EVENT_COUNT`` counts the ``clk`` cycles in
+which the set condition of its ``STATUS`` bit is raised, whether the bit is
+already set or not. The count of ``SPREAD_CLAMPED`` therefore rises by one for
+each output line whose spread is clamped (specification, Vertical window),
+and the counts of ``REF_FRAME_ERROR`` and ``OFS_FRAME_ERROR`` by one for each
+reference beat or offset word with a framing error (sections Reference stream
+and Offset stream). A count stops at 255 and holds that value until it is
+cleared. Reads do not change the counts.
+
+A write of 1 to a bit of ``STATUS`` with ``cfg_wstrb[0]`` set clears the bit
+and its count in the same ``clk`` cycle. A bit written with 0 keeps its
+count, and a write to ``STATUS`` with ``cfg_wstrb[0]`` clear clears no bit and
+no count. A set condition raised in the cycle in which the clear is applied
+wins for the count as it does for the bit (section Register access and
+traffic), so the count is 1 after that cycle. Each count follows its own bit
+alone, and from ``rst_n`` on a count is nonzero exactly when its bit is set.
+
+A read returns the three counts of one ``clk`` cycle between its address
+handshake and its response, and takes as many cycles as a read of
+``STATUS``. ``STATUS`` and ``EVENT_COUNT`` are read by separate transfers, so
+an event that falls between the two reads shows only in the second. Events
+that fall between a read of ``EVENT_COUNT`` and the write that clears their
+bit are cleared with it and counted nowhere, so firmware reads and clears the
+counts between swaths, when no event can arrive.
+
+``rst_n`` clears the counts to 0. ``cfg_rst_n`` alone leaves them, as it
+leaves ``STATUS``. A read of ``EVENT_COUNT`` meets either reset as a read of
+any other register does (section Resets).
 
 Register access and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,8 +322,9 @@ Resets
      - Effect on the other domain
    * - ``rst_n``
      - 8 ``cfg_clk`` cycles
-     - every register of the ``clk`` domain: control and status registers,
-       intake, feeders, offset store state, interpolator, tiles
+     - every register of the ``clk`` domain: control and status registers
+       (with the event counts of release 1.3), intake, feeders, offset store
+       state, interpolator, tiles
      - the bus interface accepts no new transfer while ``rst_n`` is asserted
        and ends one in progress with SLVERR
    * - ``cfg_rst_n``

@@ -11,6 +11,9 @@ top-level logic (``rsmp_top``).
 The ports, registers and bus protocols are given in the compass-rsmp
 interface description. The sections below define the function exactly,
 derive the sizes and budgets, and describe the floorplan and the clocking.
+They hold for release 1.2 and for release 1.3, which adds one register by a
+functional ECO on the layout of release 1.2 (section Event counts). Where the
+two releases differ, both are given.
 
 Data flow
 ---------
@@ -715,7 +718,8 @@ register, and no term runs from an input pin. The offset framing takes
 also stays on the trunk. Its ``clk`` side must see the request toggle in any
 cycle, and its status registers take one-cycle pulses from the other
 branches. Its trees drew 0.70 mW at idle in run T6, and its flops are
-leaf-gated as before.
+leaf-gated as before. The event counts of release 1.3 share the gate of its
+status registers (section Event counts).
 
 The term registers and counters are clocked at the mean arrival of the
 top's registers, while their gates sit early at the cluster, so the terms
@@ -858,6 +862,105 @@ The hold of a line's last pixel in the tile was added after the freeze,
 because the workload's largest line spacing was 513 cycles against the
 locked goal of 512.
 
+Release 1.3 leaves the RTL of release 1.2 as it is, and its one change is
+made by a functional ECO (section Event counts).
+
+Event counts
+------------
+
+``STATUS`` shows firmware that the cause of a bit occurred, but not how
+often it occurred in a swath. Release 1.3 adds the read-only register
+``EVENT_COUNT``, which holds an 8-bit count for each ``STATUS`` bit.
+Its address, fields, count, clear and reset rules are given in the interface
+description (Registers, Event counts).
+
+The change is made as an ECO on release 1.2. The frozen RTL and scripts stay
+as they are, so that ``make`` still rebuilds the database of release 1.2. The
+RTL change is the patch ``eco/event_count.patch``, which ``make eco-src``
+applies to a copy of the RTL and testbench under ``build/eco/src``, and the
+ECO adds the new cells to the routed top of release 1.2. It has a sign-off
+configuration of its own (``rsmp_top_eco``) with the top's limits and a
+frozen table. The tile is not changed, and neither is any port, pin, clock,
+mode, root gate or activity term.
+
+The counts are three registers (``event_count``) of the control register
+block (``rsmp_control_regs``), beside ``STATUS``, and each takes the set and
+clear terms of its bit. The next count is 0 in a cycle in which the bit is
+cleared and the count itself otherwise, and one is added to it when the set
+term is high and it is below 255. Like ``STATUS``, the counts are reset
+asynchronously by ``core_rst_n``, which ``rst_n`` drives through its
+synchronizer.
+
+The counts are clocked by the status gate (``u_status_gate``), a leaf gate on
+the ``clk`` trunk. Its enable is the OR of the three set terms and of any write
+to ``STATUS``, so it passes every edge at which a count can change, and it is
+unchanged from release 1.2. The counts must not be clocked below a root
+gate, because firmware clears them after a swath, when every root gate is
+closed, and because the pulses of ``REF_FRAME_ERROR`` and ``OFS_FRAME_ERROR``
+come from trunk flops of the two intakes and arrive whether a branch runs or
+not. The gate's new sinks and the leaf buffers that the ECO adds below it are
+given in the document Root clock gating, section Event counts.
+
+A read word of the control registers (``done_rdata``) has 24 bits in release
+1.3 and 12 in release 1.2. It reaches ``cfg_clk`` as a held level, as before.
+The crossing holds it on ``clk`` (``response_rdata`` of
+``rsmp_request_crossing``, behind the crossing's response gate), and the bus
+interface captures it on ``cfg_clk`` once the acknowledge has passed its two
+stages (``read_data`` of ``rsmp_axi_slave``, behind that module's response
+gate). Both registers widen from 12 to 24 bits, and ``cfg_rdata[23:12]``,
+tied to 0 in release 1.2, are driven from ``read_data``. The new bits are
+loaded, sampled and cleared with the old ones, the held response by
+``link_clear`` and ``read_data`` by ``cfg_rst_n``, so the crossing keeps the
+rules of section Clocks, resets and modes, and either reset alone acts on a
+read of ``EVENT_COUNT`` as on a read of any other register. The request keeps
+its 12 data bits, because no writable field reaches bit 12.
+
+The ECO adds 48 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Flops
+     - Clock
+     - Clock gate
+     - Scan chain
+   * - ``event_count``
+     - ``rsmp_control_regs``
+     - 24
+     - ``clk``
+     - ``u_status_gate``
+     - 0 or 1
+   * - ``response_rdata[23:12]``
+     - ``rsmp_request_crossing``
+     - 12
+     - ``clk``
+     - ``u_response_gate``
+     - 0 or 1
+   * - ``read_data[23:12]``
+     - ``rsmp_axi_slave``
+     - 12
+     - ``cfg_clk``
+     - ``u_response_gate``
+     - 2
+
+Every new flop is a scan flop on a chain of its own clock, so no chain
+changes clock, and none is stitched between the two stages of a
+synchronizer. Chains 0 and 1 together grow by 36 flops and chain 2 by 12.
+All 48 flops sit behind leaf gates, so the share of gated flops rises
+slightly and stays above the required 95%. The 12 flops of ``read_data``
+drive ``cfg_rdata[23:12]``, so they are port registers of ``cfg_clk``.
+
+At idle the three gates are closed, since the status gate opens only on a
+status event or a write to ``STATUS`` and each response gate only when a
+register transfer ends. The new flops and buffers then draw leakage alone.
+The idle power of release 1.3 has not been measured.
+
+The project's own checks of release 1.3 run their simulations on the changed
+RTL and cases, and read the ECO's final netlist, parasitics and database, not
+those of release 1.2.
+
 Floorplan
 ---------
 
@@ -979,7 +1082,9 @@ port, because the two are timed as one synchronous pair.
 The top's chains 0 and 1 split its ``clk`` flops at the median ``x``, and
 chain 2 takes every ``cfg_clk`` flop, so that no chain changes clock or edge
 and no lockup latch is needed. Each synchronizer's first stage is followed
-directly by its second in the chain.
+directly by its second in the chain. The flops that the ECO of release 1.3
+adds keep each chain on one clock and each synchronizer's stages together
+(section Event counts).
 
 Every register reached from a data port of the ``clk`` domain through any
 logic, or driving a ``clk`` chain's ``scan_out`` pin, is a port register (185
