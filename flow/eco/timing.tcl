@@ -12,6 +12,15 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 source [file dirname [info script]]/routing.tcl
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 # The design gets global routes for the incremental routing after the repairs. The repairs judge a net that they
 # make on an estimate from placement and every other net on the extraction of the routed change: on the global
 # routes, repair_design stopped at the first touched net whose route missed a new pin (RSZ-0074), and on
@@ -134,6 +143,46 @@ if {$missed} {
 
   global_route -start_incremental
   eco_repair repair_design -slew_margin 20 -cap_margin 10
+
+  # A held driver that repair_design left over a limit keeps its nearer loads, and the farther half of them moves
+  # to a new buffer at their centre.
+  report_check_types -max_slew -max_capacitance -violators > $build/eco_3_timing_${round}_electrical_left.rpt
+  set file [open $build/eco_3_timing_${round}_electrical_left.rpt]
+  set split {}
+  foreach line [split [read $file] \n] {
+    set pin [lindex $line 0]
+    if {![string match */* $pin] || ![string match *VIOLATED* $line]} continue
+    set iterm [lindex [sta::sta_to_db_pin [sta::find_pin $pin]] 0]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[$driver getInst] isDoNotTouch] || [lsearch -exact $split $net] >= 0} continue
+    lappend split $net
+    set source [centre [$driver getInst]]
+    set loads [lsort -integer -index 1 [lmap load [$net getITerms] {
+      expr {[$load isInputSignal] ? [list $load [distance $source [centre [$load getInst]]]] : [continue]}
+    }]]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set cell eco_split_${round}_[llength $split]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $cell]
+    set branch [odb::dbNet_create $block ${cell}_net]
+    set x 0
+    set y 0
+    foreach entry $far {
+      set load [lindex $entry 0]
+      lassign [centre [$load getInst]] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [llength $far] loads of [$net getName] moved to $cell"
+  }
+  close $file
   eco_repair repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
   eco_repair repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
   hold_delays 0.03
