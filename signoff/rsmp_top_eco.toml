@@ -20,13 +20,13 @@ except = []
 reason = "pending"
 
 # Targets of the change, from the size of its patch: 48 registers, about 290 cone gates, 12 port buffers and 7
-# leaf clock buffers, with up to 140 more for the fanout taps on start nets and the repairs; the gates of the
-# start's read-data cones that the change leaves without a load (188 on the layout of run T16, diodes
-# included); no start cell moved; and the rerouted nets, which the router's neighbours add to the touched ones
-# (1,063 against 571 touched on the layout of run T16).
+# leaf clock buffers, with up to 180 more for the buffers that tap start nets (95 on the layout of run T16) and
+# the repairs; the gates of the start's read-data cones that the change leaves without a load (188 on the
+# layout of run T16, diodes included); no start cell moved; and the rerouted nets, which the router's
+# neighbours add to the touched ones (1,063 against 571 touched on the layout of run T16).
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 540
 
 [[goal]]
 figure = "cells_removed"

@@ -254,62 +254,81 @@ puts "eco: [llength $removed] cells removed, [join [lsort $removed] { }]"
 puts "eco: $dead_nets nets left without pins removed"
 
 # first places
-# Each new cell starts at the mean of the cells that it shares a net with, new cells at their own estimates,
-# leaving out clock nets and nets of more than 16 pins. Legalization then moves only the new cells.
-proc neighbours {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set pins [$net getITerms]
-    if {[llength $pins] > 16} continue
-    foreach pin $pins {
-      if {[$pin getInst] ne $inst} {
-        lappend found [$pin getInst]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend found [list [$box xMin] [$box yMin]]
-    }
+# A new register starts at the mean of the start's registers of its name (cfg_rdata[12] among cfg_rdata[0] to
+# [11]), or else of its module. A gate starts at the mean of the registers and other cells that its output
+# reaches, so a cone sits by the registers that it feeds, and a long wire to a far cone input is driven by the
+# buffer that taps that input. Placed at the mean of all their neighbours in a first trial, gates stood halfway
+# to far inputs, and a nand4_1 of the count clear drove 0.14 pF with 2.47 ns of slew. Legalization then moves
+# only the new cells.
+proc stem {name} {
+  return [lindex [split [regsub {\$_[A-Z0-9_]+_$} $name {}] "\\\["] 0]
+}
+
+proc mean_place {places} {
+  set x 0.0
+  set y 0.0
+  foreach place $places {
+    set x [expr {$x + [lindex $place 0]}]
+    set y [expr {$y + [lindex $place 1]}]
   }
-  return $found
+  return [list [expr {round($x / [llength $places])}] [expr {round($y / [llength $places])}]]
 }
 
 set estimate [dict create]
-set unplaced {}
-foreach inst $new_cells {
-  if {[lsearch -exact $output_buffers $inst] >= 0} {
-    dict set estimate $inst [centre $inst]
+foreach inst $output_buffers {
+  dict set estimate $inst [centre $inst]
+}
+foreach inst $new_registers {
+  set name [$inst getName]
+  set module [string range $name 0 [string last . [regsub {\\\[.*} $name {}]]]
+  set siblings {}
+  set relatives {}
+  foreach other [$block getInsts] {
+    if {![dict exists $before [$other getName]] || [[$other getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[stem [$other getName]] eq [stem $name]} {
+      lappend siblings [centre $other]
+    } elseif {$module ne "" && [string first $module [$other getName]] == 0} {
+      lappend relatives [centre $other]
+    }
+  }
+  if {[llength $siblings]} {
+    dict set estimate $inst [mean_place $siblings]
+  } elseif {[llength $relatives]} {
+    dict set estimate $inst [mean_place $relatives]
   } else {
-    lappend unplaced $inst
+    error "eco: no register of the start beside which [$inst getName] could stand"
   }
 }
-for {set pass 0} {$pass < 30} {incr pass} {
-  set next [dict create]
-  foreach inst $unplaced {
-    set x 0.0
-    set y 0.0
-    set count 0
-    foreach other [neighbours $inst] {
-      if {[llength $other] == 2} {
-        lassign $other other_x other_y
-      } elseif {[dict exists $estimate $other]} {
-        lassign [dict get $estimate $other] other_x other_y
-      } elseif {[lsearch -exact $new_cells $other] >= 0} {
-        continue
-      } else {
-        lassign [centre $other] other_x other_y
+for {set pass 0} {$pass < 60} {incr pass} {
+  set open 0
+  foreach inst $new_cells {
+    if {[dict exists $estimate $inst]} continue
+    set places {}
+    set ready 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set other [$load getInst]
+        if {$other eq $inst || ![$load isInputSignal]} continue
+        if {[dict exists $estimate $other]} {
+          lappend places [dict get $estimate $other]
+        } elseif {[lsearch -exact $new_cells $other] >= 0} {
+          set ready 0
+        } else {
+          lappend places [centre $other]
+        }
       }
-      set x [expr {$x + $other_x}]
-      set y [expr {$y + $other_y}]
-      incr count
+      foreach bterm [[$iterm getNet] getBTerms] {
+        lappend places [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]]
+      }
     }
-    if {$count} {
-      dict set next $inst [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+    if {$ready && [llength $places]} {
+      dict set estimate $inst [mean_place $places]
+    } else {
+      incr open
     }
   }
-  set estimate [dict merge $estimate $next]
+  if {!$open} break
 }
 foreach inst $new_cells {
   if {![dict exists $estimate $inst]} {
@@ -429,7 +448,7 @@ foreach name [lsort [dict keys $shared]] {
       incr direct
       continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_fanout_$fanout_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_fanout_$fanout_buffers]
     set branch [new_net eco_fanout_${fanout_buffers}_net]
     incr fanout_buffers
     [$buffer findITerm A] connect $copy
