@@ -139,10 +139,10 @@ agreement:
 SIGNOFF := signoff run -j $(THREADS)
 # a release run records its figures in runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
-CI_STEPS := ci-lock ci-bench-tile ci-bench-top ci-bench-eco check-root-gates eco-check-root-gates ci-model check-xprop \
+CI_STEPS := ci-lock ci-bench-tile ci-benches-top check-root-gates eco-check-root-gates ci-model check-xprop \
   eco-check-xprop ci-tile early-tile early-top ci-floorplan-tile ci-floorplan-top check-gating
 
-.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-bench-eco ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
+.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-bench-eco ci-benches-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
 
 # every step runs after a failure too, so that one run reports them all, and the exit status is the verdict
 ci:
@@ -168,7 +168,11 @@ ci-bench-tile:
 ci-bench-top:
 	$(SIGNOFF) signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 
-# the changed design of the functional ECO, from the frozen sources and the patches
+# The released top and the changed design of the functional ECO run side by side, since each sign-off keeps only
+# part of the machine busy in its mutant runs.
+ci-benches-top: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -j 2 ci-bench-top ci-bench-eco
+
 ci-bench-eco: $(ECO_SRC)/applied
 	$(SIGNOFF) signoff/rsmp_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
 
