@@ -61,15 +61,21 @@ $(ECO_TOP)/eco_1_edit.odb: $(ECO_TOP)/apply.stamp
 $(ECO_TOP)/eco_2_route.odb: $(ECO_TOP)/eco_1_edit.odb flow/eco/route.tcl flow/eco/routing.tcl
 	$(ECO_ENV) $(OPENROAD) flow/eco/route.tcl 2>&1 | tee $(ECO_TOP)/eco_2_route.log
 
-# two timing rounds, each on the extraction of the database before it; the second only reports where the first
-# met timing
+# Four timing rounds, each on the extraction of the database before it; a round after timing is met only writes
+# the database again. On the first build of this release two rounds left the count clear 0.24 ns short.
 $(ECO_TOP)/eco_3_timing_1.odb: $(ECO_TOP)/eco_2_route.odb flow/eco/timing.tcl flow/eco/routing.tcl
 	ECO_ROUND=1 $(ECO_ENV) $(OPENROAD) flow/eco/timing.tcl 2>&1 | tee $(ECO_TOP)/eco_3_timing_1.log
 
 $(ECO_TOP)/eco_3_timing_2.odb: $(ECO_TOP)/eco_3_timing_1.odb
 	ECO_ROUND=2 $(ECO_ENV) $(OPENROAD) flow/eco/timing.tcl 2>&1 | tee $(ECO_TOP)/eco_3_timing_2.log
 
-$(ECO_TOP)/5_4_eco.odb: $(ECO_TOP)/eco_3_timing_2.odb
+$(ECO_TOP)/eco_3_timing_3.odb: $(ECO_TOP)/eco_3_timing_2.odb
+	ECO_ROUND=3 $(ECO_ENV) $(OPENROAD) flow/eco/timing.tcl 2>&1 | tee $(ECO_TOP)/eco_3_timing_3.log
+
+$(ECO_TOP)/eco_3_timing_4.odb: $(ECO_TOP)/eco_3_timing_3.odb
+	ECO_ROUND=4 $(ECO_ENV) $(OPENROAD) flow/eco/timing.tcl 2>&1 | tee $(ECO_TOP)/eco_3_timing_4.log
+
+$(ECO_TOP)/5_4_eco.odb: $(ECO_TOP)/eco_3_timing_4.odb
 	cp $< $@
 
 # fill, final database and stream with the frozen flow's scripts

@@ -39,7 +39,7 @@ report_stage eco_3_timing_${round}_before
 set missed [expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0.005} {
     set missed 1
   }
   set output_hold [get_property [lindex [find_timing_paths -corner $scene -path_delay min -to [all_outputs] -sort_by_slack] 0] slack]
@@ -59,9 +59,11 @@ proc eco_repair {args} {
   }
 }
 
-# Hold misses that the repair leaves at the change's registers get delay cells in front of them, one for each
-# 0.15 ns missed at the fast corner, made in odb and legalized with the other new cells.
-proc hold_delays {floor} {
+# Hold misses that the repair leaves get delay cells in front of them, one for each 0.15 ns missed, made in odb
+# and legalized with the other new cells: at the change's registers under its floor, and at a start register
+# under a lower floor, since the router can move a start net aside (a coefficient capture register of the band
+# went from +0.021 to +0.002 ns at the fast corner in a first ECO on the new start).
+proc hold_delays {floor start_floor} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   set added 0
@@ -69,8 +71,10 @@ proc hold_delays {floor} {
     foreach path [find_timing_paths -corner [sta::find_scene $corner] -path_delay min -slack_max $floor \
         -group_path_count 100 -endpoint_path_count 1] {
       set iterm [lindex [sta::sta_to_db_pin [get_property $path endpoint]] 0]
-      if {$iterm eq "" || $iterm eq "NULL" || [dict exists $::start_cells [[$iterm getInst] getName]]} continue
-      set count [expr {int(ceil(($floor - [get_property $path slack]) / 0.15))}]
+      if {$iterm eq "" || $iterm eq "NULL"} continue
+      set target [expr {[dict exists $::start_cells [[$iterm getInst] getName]] ? $start_floor : $floor}]
+      if {[get_property $path slack] >= $target} continue
+      set count [expr {int(ceil(($target - [get_property $path slack]) / 0.15))}]
       for {set index 0} {$index < $count} {incr index} {
         set cell eco_hold_[incr ::hold_delay_count]
         set buffer [odb::dbInst_create $block $master $cell]
@@ -185,7 +189,7 @@ if {$missed} {
   close $file
   eco_repair repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
   eco_repair repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
-  hold_delays 0.03
+  hold_delays 0.03 0.005
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
