@@ -75,6 +75,13 @@ proc hold_delays {floor start_floor} {
       set target [expr {[dict exists $::start_cells [[$iterm getInst] getName]] ? $start_floor : $floor}]
       if {[get_property $path slack] >= $target} continue
       set count [expr {int(ceil(($target - [get_property $path slack]) / 0.15))}]
+      set setup [get_property [lindex [find_timing_paths -corner [sta::find_scene slow] -path_delay max \
+        -to [get_property $path endpoint]] 0] slack]
+      if {$setup < 0.3 * $count + 0.1} {
+        puts [format "eco: %s left at %.3f ns of hold, %.3f ns of setup" \
+          [get_full_name [get_property $path endpoint]] [get_property $path slack] $setup]
+        continue
+      }
       for {set index 0} {$index < $count} {incr index} {
         set cell eco_hold_[incr ::hold_delay_count]
         set buffer [odb::dbInst_create $block $master $cell]
