@@ -196,13 +196,13 @@ if {$missed} {
   close $file
   eco_repair repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
   eco_repair repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
-  hold_delays 0.03 0.005
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
   foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
+  hold_delays 0.03 0.005
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] && ![string match eco_* $name]} {
