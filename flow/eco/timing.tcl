@@ -66,39 +66,49 @@ proc eco_repair {args} {
 proc hold_delays {floor start_floor} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-  set added 0
+
+  # The endpoints are read before any edit, since a path found before an edit is stale after it (signal 11 in
+  # get_property).
+  set ends [dict create]
   foreach corner {fast slow} {
     foreach path [find_timing_paths -corner [sta::find_scene $corner] -path_delay min -slack_max $floor \
         -group_path_count 100 -endpoint_path_count 1] {
-      set iterm [lindex [sta::sta_to_db_pin [get_property $path endpoint]] 0]
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {[dict exists $ends $name] && [lindex [dict get $ends $name] 0] <= $slack} continue
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
       if {$iterm eq "" || $iterm eq "NULL"} continue
-      set target [expr {[dict exists $::start_cells [[$iterm getInst] getName]] ? $start_floor : $floor}]
-      if {[get_property $path slack] >= $target} continue
-      set count [expr {int(ceil(($target - [get_property $path slack]) / 0.15))}]
-      set setup [get_property [lindex [find_timing_paths -corner [sta::find_scene slow] -path_delay max \
-        -to [get_property $path endpoint]] 0] slack]
-      if {$setup < 0.3 * $count + 0.1} {
-        puts [format "eco: %s left at %.3f ns of hold, %.3f ns of setup" \
-          [get_full_name [get_property $path endpoint]] [get_property $path slack] $setup]
-        continue
-      }
-      for {set index 0} {$index < $count} {incr index} {
-        set cell eco_hold_[incr ::hold_delay_count]
-        set buffer [odb::dbInst_create $block $master $cell]
-        set branch [odb::dbNet_create $block ${cell}_net]
-        set net [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $branch
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        lassign [$iterm getAvgXY] found x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr added
-      }
-      puts [format "eco: %d delay cells in front of %s, %.3f ns of hold at the %s corner" $count \
-        [get_full_name [get_property $path endpoint]] [get_property $path slack] $corner]
+      set setup [get_property [lindex [find_timing_paths -corner [sta::find_scene slow] -path_delay max -to $pin] 0] slack]
+      dict set ends $name [list $slack $setup $iterm $corner]
     }
+  }
+
+  set added 0
+  dict for {name end} $ends {
+    lassign $end slack setup iterm corner
+    set target [expr {[dict exists $::start_cells [[$iterm getInst] getName]] ? $start_floor : $floor}]
+    if {$slack >= $target} continue
+    set count [expr {int(ceil(($target - $slack) / 0.15))}]
+    if {$setup < 0.3 * $count + 0.1} {
+      puts [format "eco: %s left at %.3f ns of hold, %.3f ns of setup" $name $slack $setup]
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set cell eco_hold_[incr ::hold_delay_count]
+      set buffer [odb::dbInst_create $block $master $cell]
+      set branch [odb::dbNet_create $block ${cell}_net]
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $branch
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    puts [format "eco: %d delay cells in front of %s, %.3f ns of hold at the %s corner" $count $name $slack $corner]
   }
   return $added
 }
