@@ -79,7 +79,9 @@ proc hold_delays {floor start_floor} {
       if {[dict exists $ends $name] && [lindex [dict get $ends $name] 0] <= $slack} continue
       set iterm [lindex [sta::sta_to_db_pin $pin] 0]
       if {$iterm eq "" || $iterm eq "NULL"} continue
-      set setup [get_property [lindex [find_timing_paths -corner [sta::find_scene slow] -path_delay max -to $pin] 0] slack]
+      # a pin with no setup path (a scan input with scan_en held) has no setup to lose
+      set paths [find_timing_paths -corner [sta::find_scene slow] -path_delay max -to $pin]
+      set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
       dict set ends $name [list $slack $setup $iterm $corner]
     }
   }
