@@ -67,8 +67,8 @@ proc hold_delays {floor start_floor} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
-  # The endpoints are read before any edit, since a path found before an edit is stale after it (signal 11 in
-  # get_property).
+  # The endpoints are read before any edit, and their setup after the hold search, since a new search frees
+  # the paths of the last one (signal 11 in get_property).
   set ends [dict create]
   foreach corner {fast slow} {
     foreach path [find_timing_paths -corner [sta::find_scene $corner] -path_delay min -slack_max $floor \
@@ -77,13 +77,20 @@ proc hold_delays {floor start_floor} {
       set name [get_full_name $pin]
       set slack [get_property $path slack]
       if {[dict exists $ends $name] && [lindex [dict get $ends $name] 0] <= $slack} continue
-      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-      if {$iterm eq "" || $iterm eq "NULL"} continue
-      # a pin with no setup path (a scan input with scan_en held) has no setup to lose
-      set paths [find_timing_paths -corner [sta::find_scene slow] -path_delay max -to $pin]
-      set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
-      dict set ends $name [list $slack $setup $iterm $corner]
+      dict set ends $name [list $slack $pin $corner]
     }
+  }
+  dict for {name end} $ends {
+    lassign $end slack pin corner
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      dict unset ends $name
+      continue
+    }
+    # a pin with no setup path (a scan input with scan_en held) has no setup to lose
+    set paths [find_timing_paths -corner [sta::find_scene slow] -path_delay max -to $pin]
+    set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    dict set ends $name [list $slack $setup $iterm $corner]
   }
 
   set added 0
