@@ -3,8 +3,8 @@ read_db $::env(BUILD_DIR)/6_final.odb
 set block [ord::get_db_block]
 set file [open $::env(BUILD_DIR)/eco_start_cells.txt]
 set start [dict create]
-foreach name [split [string trim [read $file]] \n] {
-  dict set start $name 1
+foreach line [split [string trim [read $file]] \n] {
+  dict set start [lindex $line 0] 1
 }
 close $file
 
