@@ -87,7 +87,9 @@ class Parser:
         value = self.take()
         if not (value[0].isalpha() or value[0] in "_\\"):
             raise NetlistError(f"{self.path}:{self.line()}: unparsed line, expected a name at '{value}'")
-        return value[1:] if value.startswith("\\") else value
+        # An escaped name keeps its backslash, since the escaped net \cfg_rdata[12] and the port bit cfg_rdata[12]
+        # are two nets (a register and its port buffer's output in the ECO's netlist).
+        return value
 
     def range(self):
         if self.peek() != "[":

@@ -105,12 +105,12 @@ def test_scan_chain_fails_between_synchronizer_stages(tmp_path):
     result = scan_run(tmp_path, "clk,cfg_clk", stage_scan="scan_in[0]", first_scan="\\sync.stage ",
                       released_scan="first_q")
     assert result.returncode == 1
-    assert "goes from the synchronizer stage sync.stage$_DFF_PN0_ to first, while its Q drives " \
-        "sync.released$_DFF_PN0_" in result.stdout
+    assert "goes from the synchronizer stage \\sync.stage$_DFF_PN0_ to first, while its Q drives " \
+        "\\sync.released$_DFF_PN0_" in result.stdout
 
 
 def test_scan_chain_fails_on_synchronizer_stage_at_its_end(tmp_path):
     result = scan_run(tmp_path, "clk,cfg_clk", released_scan="first_q", stage_scan="released",
                       chain_end="\\sync.stage ")
     assert result.returncode == 1
-    assert "chain from scan_in[0] ends on the synchronizer stage sync.stage$_DFF_PN0_" in result.stdout
+    assert "chain from scan_in[0] ends on the synchronizer stage \\sync.stage$_DFF_PN0_" in result.stdout
