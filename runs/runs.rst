@@ -758,6 +758,136 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 21,806 placed cells
      - README (Release 1.2)
+   * - T17
+     - 79dcaa1
+     - both levels, empty folder, 8 threads, make -k signoff with --record (start of release 1.3)
+     - signed off as below (S33, S34), own checks and hand-off views passed
+     - +0.220 / 0 (top), +0.198 / 0 (tile)
+     - +0.021 (top, fast), +0.033 (tile, fast)
+     - 0
+     - 0 (kit's decks)
+     - 21,892 placed cells (top)
+     - Release 1.3
+   * - T17r
+     - 79dcaa1
+     - both levels, empty folder, 8 threads, build targets and hand-off views, beside T17
+     - every file of both levels the same as T17's, the logs aside
+     - as T17
+     - as T17
+     - 0
+     - not run
+     - as T17
+     - Release 1.3
+   * - E1
+     - dc8c039 (stage in progress)
+     - top ECO on the layout of T16, trial
+     - routed; repair_antennas stopped (signal 11); -1.634 / -6.89 after routing
+     - -1.634 / -6.89
+     - -0.159 (fast)
+     - 0
+     - not run
+     - 381 cells added, 188 removed
+     - Release 1.3, Trials
+   * - E2
+     - af73904 (stage in progress)
+     - top ECO on the layout of T16, trial, with sign-off of timing, layout and equivalence
+     - final; four loops, 49 registers not equivalent, two nets over 300 fF
+     - +0.063 / 0
+     - +0.016 (fast)
+     - 0
+     - not run
+     - 463 cells added, 180 removed, 0 moved
+     - Release 1.3, Trials
+   * - E3
+     - 54a7fd0
+     - top ECO on the layout of T17r
+     - final; setup missed after two rounds
+     - -0.401 / -1.16
+     - +0.019 (fast)
+     - 0
+     - not run
+     - 459 cells added at the edit
+     - Release 1.3, Trials
+   * - E4
+     - 029ffc3 (scripts of the stage as in ffc7c63 and 3a151b4)
+     - top ECO on the layout of T17, 8 threads (release 1.3)
+     - final, GDS and picture; four timing rounds
+     - +0.033 / 0
+     - +0.015 (fast)
+     - 0
+     - 0 (S37, kit's decks); 0 antenna nets
+     - 484 cells added, 191 removed, 0 moved or resized
+     - Release 1.3
+   * - E4r
+     - as E4
+     - top ECO on the layout of T17r, 8 threads, beside E4
+     - every file the same as E4's, the logs aside
+     - as E4
+     - as E4
+     - 0
+     - not run
+     - as E4
+     - Release 1.3, Repeat
+   * - S33
+     - 79dcaa1
+     - tile, layout of T17, with --record
+     - SIGNOFF PASS, 28 passed
+     - +0.198 / 0
+     - +0.033 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 28,859 cells
+     - Release 1.3
+   * - S34
+     - 79dcaa1
+     - top, layout of T17, with --record
+     - SIGNOFF OPEN, 29 passed; open: mutants (tool item)
+     - +0.220 / 0
+     - +0.021 (fast)
+     - 0
+     - 0 (kit's decks); 0 antenna nets
+     - 21,892 placed cells
+     - Release 1.3
+   * - S35
+     - 79dcaa1 with the figures of S33
+     - tile, layout of T17, --release
+     - SIGNOFF PASS, 29 passed
+     - +0.198 / 0
+     - +0.033 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 28,859 cells
+     - Release 1.3
+   * - S36
+     - 79dcaa1 with the figures of S33 and S34
+     - top, layout of T17, --release
+     - SIGNOFF FAIL: mutants (the release bars fail every pending item); 30 passed
+     - +0.220 / 0
+     - +0.021 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 21,892 placed cells
+     - Release 1.3
+   * - S37
+     - 029ffc3 (configuration as in adeb06c)
+     - top ECO (rsmp_top_eco), layout of E4, with --record
+     - SIGNOFF OPEN, 30 passed; open: mutants (tool item); goals 6 of 6
+     - +0.034 / 0
+     - +0.015 (fast)
+     - 0
+     - 0 (kit's decks); 0 antenna nets
+     - 22,198 placed cells; 484 added, 182 removed, 0 resized or moved, 1,003 nets rerouted
+     - Release 1.3
+   * - S38
+     - as S37, with the figures of S37
+     - top ECO, layout of E4, --release
+     - SIGNOFF FAIL: mutants (the release bars fail every pending item); 31 passed
+     - +0.034 / 0
+     - +0.015 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 22,198 placed cells
+     - Release 1.3
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

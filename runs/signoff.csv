@@ -21,16 +21,35 @@ rsmp_top,bench_idle_end_ns,37245
 rsmp_top,bench_idle_start_ns,2461
 rsmp_top,bench_line_cycles,512
 rsmp_top,bench_line_cycles_mean,512
-rsmp_top,cell_area_um2,459357
+rsmp_top,cell_area_um2,460375
 rsmp_top,core_area_um2,6.0273e+06
 rsmp_top,die_area_um2,6.14916e+06
-rsmp_top,excepted_endpoints,7236
+rsmp_top,excepted_endpoints,7210
 rsmp_top,exceptions,9
-rsmp_top,hold_slack_ns,0.02032
-rsmp_top,max_delays_ns,75.2421
+rsmp_top,hold_slack_ns,0.020904
+rsmp_top,max_delays_ns,75.6374
 rsmp_top,period_ns,8.6956
-rsmp_top,power_mw,135.594
-rsmp_top,setup_slack_ns,0.115937
+rsmp_top,power_mw,135.799
+rsmp_top,setup_slack_ns,0.220363
 rsmp_top,synth_cells,16769
-rsmp_top,timed_endpoints,23955
-rsmp_top,wire_length_um,2.06838e+06
+rsmp_top,timed_endpoints,23942
+rsmp_top,wire_length_um,2.06405e+06
+rsmp_top_eco,bench_full_load_end_ns,398846
+rsmp_top_eco,bench_full_load_start_ns,118348
+rsmp_top_eco,bench_idle_end_ns,37245
+rsmp_top_eco,bench_idle_start_ns,2461
+rsmp_top_eco,bench_line_cycles,512
+rsmp_top_eco,bench_line_cycles_mean,512
+rsmp_top_eco,cell_area_um2,465907
+rsmp_top_eco,core_area_um2,6.0273e+06
+rsmp_top_eco,die_area_um2,6.14916e+06
+rsmp_top_eco,excepted_endpoints,7282
+rsmp_top_eco,exceptions,9
+rsmp_top_eco,hold_slack_ns,0.015165
+rsmp_top_eco,max_delays_ns,75.7549
+rsmp_top_eco,period_ns,8.6956
+rsmp_top_eco,power_mw,135.82
+rsmp_top_eco,setup_slack_ns,0.033682
+rsmp_top_eco,synth_cells,16975
+rsmp_top_eco,timed_endpoints,24230
+rsmp_top_eco,wire_length_um,2.15719e+06
