@@ -745,7 +745,13 @@ sign-off, which allows nothing open, SIGNOFF FAIL on that item alone (S32).
        catches them (a tool item in ``signoff/pending``)
      - RTL, sign-off mutant check (S30)
 
-A rebuild of the release gives the same tile, file for file, and the same
+Release 1.3 keeps that state: its start (run T17) signs off the tile (S33,
+S35) and leaves the top open on the same item (S34, S36), and the ECO's own
+sign-off gives SIGNOFF OPEN on the same tool item alone (S37; S38 fails on
+it under ``--release``). Two builds of the start and two runs of the ECO on
+them gave the same files.
+
+A rebuild of release 1.2 gives the same tile, file for file, and the same
 top up to its scan stage. From the top's tree stage on, two builds of
 commit 004c6f4 differed, because the tree stage and the ECO rounds sorted
 database objects by handles that follow memory addresses. The layouts of

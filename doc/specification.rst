@@ -947,7 +947,8 @@ The ECO adds 48 flops:
 
 Every new flop is a scan flop on a chain of its own clock, so no chain
 changes clock, and none is stitched between the two stages of a
-synchronizer. Chains 0 and 1 together grow by 36 flops and chain 2 by 12.
+synchronizer. The ECO puts the 36 ``clk`` flops on chain 0 and the 12
+``cfg_clk`` flops on chain 2, which then hold 1,814 and 66 flops (run E4).
 All 48 flops sit behind leaf gates, so the share of gated flops rises
 slightly and stays above the required 95%. The 12 flops of ``read_data``
 drive ``cfg_rdata[23:12]``, so they are port registers of ``cfg_clk``.
@@ -955,7 +956,9 @@ drive ``cfg_rdata[23:12]``, so they are port registers of ``cfg_clk``.
 At idle the three gates are closed, since the status gate opens only on a
 status event or a write to ``STATUS`` and each response gate only when a
 register transfer ends. The new flops and buffers then draw leakage alone.
-The idle power of release 1.3 has not been measured.
+In run E4 the standard cells drew 2.939 mW at idle and 78.613 mW at full
+load at the slow corner (3.7%), against 2.937 and 78.594 mW in the start
+(``make eco-checks`` and ``make checks``).
 
 The project's own checks of release 1.3 run their simulations on the changed
 RTL and cases, and read the ECO's final netlist, parasitics and database, not

@@ -18,8 +18,11 @@ LVS, IR drop and gate-level simulation. `signoff run --release` gives SIGNOFF FA
 root clock gates, at the head of its clock branches (each tile, each feeder
 with its SRAMs, the feed, the offsets, the interpolator and the pixel
 lanes), which stop those branches between swaths: idle power is 3.7% of
-full load at the slow corner. See Release 1.2 and Status; releases 1.1
-(commit 65a0131, run T14) and 1.0 (commit 9543c66, run T12) are kept below.
+full load at the slow corner. Release 1.3 (commit 029ffc3) adds the
+register `EVENT_COUNT` to that top as a functional ECO on its layout, signed
+off with a configuration of its own (section Release 1.3). See Release 1.2
+and Status; releases 1.1 (commit 65a0131, run T14) and 1.0 (commit 9543c66,
+run T12) are kept below.
 
 ![routed top](doc/images/rsmp_top_final.png)
 
@@ -59,6 +62,73 @@ project's own checks in the same run.
 | latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | S29 | met |
 | throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 in the top workload (`bench_line_cycles` 512); every tile line within 1/32 in 512 (tile bench) | S29, S30 | met |
 | size | about 78,000 placed cells (17,000 a tile, 10,000 top) | 28,859 a tile and 21,806 at the top, diodes and ties included; by class for T11 in `runs/cell_classes.rst` | S29, S30 | planned size corrected in the specification |
+
+## Release 1.3
+
+Release 1.3 adds the read-only register `EVENT_COUNT` (offset 0x018), which
+counts for each `STATUS` bit the cycles in which its cause was raised, up to
+255, and is cleared with its bit (interface description, Event counts). It
+is a functional ECO on the routed top of release 1.2: the frozen RTL, benches
+and flow stay as they are, the RTL change is the patch
+`eco/event_count.patch`, and a scripted stage (`flow/eco`, `make eco`)
+copies the changed registers' cones into the start's final database. The
+ECO has its own sign-off configuration, `signoff/rsmp_top_eco.toml`, with the
+top's limits and a frozen table that keeps the start's ports, pins, pin
+order, outline, placement and clock tree. The record is
+`runs/release_1_3.rst`.
+
+The start is the frozen design of release 1.2 built by the flow of main,
+which orders the top's database objects by name (commit 79dcaa1 for the
+start; the frozen flow is unchanged in every later commit). Two builds of it
+side by side from empty folders at 8 threads, T17 with `make -k signoff
+SIGNOFF_RECORD=--record` and T17r with the build targets, gave the same
+files at every stage of both levels, the logs aside. The start signs off as
+release 1.2 did: the tile SIGNOFF PASS (S33; S35 under `--release`), the top
+SIGNOFF OPEN on the mutant tool item alone (S34, 29 passed; S36 under
+`--release` fails on that item alone, 30 passed). Its final top database
+and GDS have the SHA-256 sums `61d2e22e...` and `caa35251...`
+(`runs/release_1_3.rst` gives them whole, with the tile's).
+
+The ECO on T17's layout (`make eco`, 26 min of steps against 2 h 03 min for
+the build of the top and tile) adds 48 registers, 290 cone gates, 12 port
+buffers, 7 leaf clock buffers and the buffers that tap start nets and
+repair the change, removes the 182 gates and buffers of the start's old
+read-data cones (and 9 of their diodes), and moves or resizes no start cell.
+The same ECO on T17r gave the same files. The ECO's sign-off
+in the same build gives **SIGNOFF OPEN** on the mutant tool item alone (S37,
+30 passed, its six targets met), and `signoff run --release` SIGNOFF FAIL on
+that item alone (S38, 31 passed). The changed top meets setup and hold at
+every corner in both modes, has no antenna net, and passes DRC, LVS, the
+equivalence with the changed RTL's netlist and the frozen check of the
+start's ports, pins, pin order, outline, placement and clock tree. The
+project's own checks pass on the ECO's outputs (`make eco-checks`): the
+four-state and root-gate simulations of the changed RTL and bench, scan
+shift through the longer chains (1,814, 1,776 and 66 flops at the top),
+flat timing, gated flops (99.5%), idle power, the floorplan and scan
+targets and the TopMetal2 spacing.
+
+| Figure | Start (T17, S34) | ECO (E4, S37) |
+|---|---|---|
+| setup, slow | +0.220 ns | +0.034 ns |
+| register hold, slow / typical / fast | +0.065 / +0.043 / +0.021 ns | +0.094 / +0.047 / +0.015 ns |
+| output hold, slow / typical / fast (func) | +0.491 / +0.281 / +0.171 ns | +0.468 / +0.265 / +0.160 ns |
+| port-register spread (limit 0.5 ns) | 0.447 ns | 0.431 ns |
+| clock slew | 94 ps | 94 ps |
+| placed cells, cell area | 21,892, 460,375 um2 | 22,198, 465,907 um2 |
+| cells added / removed / resized / moved (targets 540 / 200 / none / 0) | | 484 / 182 / 0 / 0 |
+| nets rerouted | | 1,003 (target 1,200) |
+| standard-cell power, full load / idle, slow (`make checks`, `make eco-checks`) | 78.594 / 2.937 mW (3.7%) | 78.613 / 2.939 mW (3.7%) |
+| wall time | 2 h 03 min to the hand-off views (T17r) | 26 min of ECO steps |
+
+Building release 1.3 again takes `git checkout 029ffc3`, an empty `build/`,
+`make -k signoff`, `make eco-signoff eco-checks eco-handoff`.
+
+![ECO cells](doc/images/rsmp_top_eco.png)
+
+The picture is `build/eco/top/rsmp_top_eco.png` of the release build, drawn
+by `flow/eco/picture.py`: the start's cells in blue, the change's in red,
+mostly in the west column by the register interface and, along the band,
+the buffers that tap the tiles' coefficient read-back registers.
 
 ## Release 1.2
 
@@ -216,7 +286,30 @@ lock,design,bench,coverage,mutants`, which CI runs. The tile's mutants pass
 (26 of 30); the top's stand at 23 of 30 against 26 and are listed as a tool
 item.
 
-Landed in this pass (release 1.2):
+Landed in this pass (release 1.3):
+
+- the register `EVENT_COUNT` as a patch to a copy of the frozen RTL
+  (`eco/event_count.patch`), with its specification, the design review of
+  the change, a testbench patch that folds its cases into the top bench's
+  twelve runs (100% of lines and branches; the released bench passes on the
+  changed RTL as an extra bench), the model behind an option, and the four-state and
+  root-gate checks on the changed RTL (`make eco-check-xprop`,
+  `eco-check-root-gates`);
+- the ECO stage on the start's routed database (`flow/eco`, `make eco`):
+  the changed registers found by structure, random vectors and z3, their
+  cones copied in, dead gates swept, new leaf clock buffers, scan chains by
+  clock, placement of new cells only, routing of the touched nets into the
+  existing wires, and timing rounds that repair only the change;
+- the ECO's sign-off configuration with a frozen table and its own targets
+  (`signoff/rsmp_top_eco.toml`), its hand-off views (`make eco-handoff`)
+  and the project's own checks on its outputs (`make eco-checks`);
+- the scan shift check traces each chain's clocks and synchronizer stages,
+  and fails on a chain of two clocks or one that leaves a synchronizer's
+  first stage for another flop;
+- the top's build repeats: two builds of the frozen design gave the same
+  files at every stage, and two runs of the ECO on them gave the same files.
+
+Landed in release 1.2:
 
 - the top's routing stage obstructs Metal2 over each SRAM's pin-edge
   keep-out except a window round each pin, so no net runs along that strip
@@ -247,9 +340,13 @@ Open:
   S30, the same survivors as in release 1.1 under signoff 1.6d);
 - the port-register spread at sign-off is 0.451 ns, within the limit of
   0.5 ns but not within the aim of 0.4 ns;
-- the top's build did not repeat in release 1.2 (section Release 1.2); the
-  ordering by name of commit 474b05e, after the release, is shown only on
-  one ECO round run twice.
+- the mutant tool item of the ECO's configuration, which draws the same 30
+  mutants as the released top and has the same seven survivors, none in the
+  event counts;
+- the release run of 1.3 was not one `make` from a fresh checkout of
+  029ffc3: the start was built at 79dcaa1 (the same frozen flow), and the
+  ECO ran in three `make eco` calls while its timing rounds were mended
+  (`runs/release_1_3.rst`).
 
 Weaknesses found and not yet resolved:
 
@@ -258,12 +355,17 @@ Weaknesses found and not yet resolved:
   line spacings then exceed 512 cycles. The eight-line store cannot hide it.
 - The top bench cannot see whether a read takes the write-through, so only
   the coverage data show that `test=write_through` takes it.
-- The top's tree stage and ECO rounds sorted database objects by their
-  Tcl handles, which follow memory addresses, so two builds of release 1.2
-  differed from the tree stage on, and two runs of the ECO rounds from one
-  routed database from the second round on (`runs/release_1_2.rst`,
-  section Repeat). Commit 474b05e orders them by name; a full build twice
-  with it has not been run.
+- The ECO's count logic runs the clear decode of a register write into the
+  saturating increment through 22 gates, from a `cfg_clk` register whose
+  clock arrives after the count's, so its setup margin is small (+0.033 ns
+  at sign-off S37) and took four timing rounds; RTL that selects the
+  clear after the increment would shorten the path, and was not built.
+- The ECO's timing rounds judge new nets on estimates from placement, which
+  read the count clear 1.4 ns better than its extraction after routing in
+  round 1 of E4; the rounds converge on the extraction, not on the estimate.
+- The changed design's mutant draw, the same as the released one, puts no
+  mutant in the event counts; six faults put into the counts by hand each
+  fail the changed testbench.
 - The interpolator's new root-gate terms are redundant at its hang-over of
   4: the sequencer enable holds the gate open up to the header load, so a
   copy of the RTL without them passes `make check-root-gates`
@@ -342,14 +444,16 @@ platform views from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, both testbenches with mutants, the root gate check (`make check-root-gates`), model tests, the tile through global placement with the flow gate, the early sign-off of both levels and the floorplan check; ends with `N passed, N failed` |
+| `make ci` | the test command: lock, both testbenches and the ECO's changed testbench with coverage and mutants, the root gate check and the four-state check on the released and the changed RTL (`make check-root-gates`, `eco-check-root-gates`), model tests, the tile through global placement with the flow gate, the early sign-off of both levels and the floorplan check; ends with `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through placement, one script per stage, each saving a database under `build/` |
 | `make tile-abstract` | the placed tile's LEF and Liberty at each corner, under `build/tile/abstract`, for the top's early stages and CI |
 | `make tile-gds`, `make top-gds` | a level through scan, clock tree, routing, fill and GDS (the top needs the routed tile) |
 | `make signoff` | every level from the sources to GDS, both sign-off runs, every one of the project's own checks (`make checks`) and the hand-off views; `SIGNOFF_RECORD=--record` records the sign-off figures in `runs/signoff.csv`, as a release run does |
 | `make checks` | the project's own checks: four-state simulation, the root gate check, scan shift on the final netlists, flat timing, gated flops and idle power, the floorplan and scan target check on both final databases and the TopMetal2 spacing check on the top's (`scripts/checks.mk`, record `runs/own_checks.rst`) |
 | `make top-fit-layer-rc` | fits each routing layer's capacitance to the routed top's extraction; `set_top_layers` in `flow/top/setup.tcl` holds the figures |
-| `signoff run signoff/rsmp_tile.toml` | the sign-off of a level (the same for `rsmp_top`) |
+| `make eco` | the functional ECO of release 1.3 on the routed top in `build/top`: the changed RTL's synthesis, the cones, the edit, routing and timing rounds, fill, final database, GDS and picture, under `build/eco` |
+| `make eco-signoff`, `make eco-checks`, `make eco-handoff` | the ECO's sign-off (`signoff/rsmp_top_eco.toml`), the project's own checks on its outputs and simulations of the changed RTL, and its hand-off views |
+| `signoff run signoff/rsmp_tile.toml` | the sign-off of a level (the same for `rsmp_top` and the ECO's `rsmp_top_eco`) |
 
 A stage is redone when the content of its inputs changes, not their dates.
 The stamps also hold the thread count, so a run with another `THREADS` than
@@ -390,8 +494,9 @@ The checks read every view back. The tile's models go through the top's netlist 
 - `doc/clock_gating.rst`: the root clock gating as planned, with its
   activity terms, hang-overs, reset, scan and SRAM clock rules and the idle
   estimate. It is in the RTL and in the layouts of runs T11, T12 and T14.
-- `doc/design_review.rst`: the review of the architecture and of the planned
-  root clock gating, and where each finding is tested.
+- `doc/design_review.rst`: the review of the architecture, of the planned
+  root clock gating, of the interpolator's edge stages and of the event
+  counts, and where each finding is tested.
 - `doc/integration.rst`: pin plan, clocks and insertion delays, resets, port
   budgets, latency, scan, supply and IR-drop share, and the hand-off views,
   for chip integration.
