@@ -347,6 +347,11 @@ Open:
   029ffc3: the start was built at 79dcaa1 (the same frozen flow), and the
   ECO ran in three `make eco` calls while its timing rounds were mended
   (`runs/release_1_3.rst`).
+- of the project's own checks on the ECO's outputs, the four-state and
+  root-gate simulations were seen to fail on broken copies of the changed
+  RTL and the scan check on broken netlists of the start, but flat timing,
+  idle power, gated flops, the floorplan check and the TopMetal2 check were
+  not each run on a deliberately bad ECO output.
 
 Weaknesses found and not yet resolved:
 
