@@ -215,12 +215,39 @@ module rsmp_top_gates_tb;
       predict_edge(tile, tile_terms[tile]);
   end
 
+  // event counts with the roots closed
+  // A pulse sampled here is counted at the coming edge, which root_passed shows at the next strobe.
+  logic [1:0] frame_errors = '0;
+  logic status_clearing = 1'b0;
+  int closed_frame_errors [2] = '{0, 0};
+  int closed_clears = 0;
+
+  always @(posedge bench.strobe) begin
+    if (bench.armed && !bench.scan_en) begin
+      for (int stream = 0; stream < 2; stream++)
+        if (frame_errors[stream] && !root_passed[INTERP_ROOT])
+          closed_frame_errors[stream] += 1;
+      if (status_clearing && root_passed == '0)
+        closed_clears += 1;
+    end
+    frame_errors = {bench.dut.ofs_frame_error, bench.dut.ref_frame_error};
+    status_clearing = |bench.dut.u_regif.u_control_regs.status_clear;
+  end
+
   // a run that never compares an edge both ways checks nothing
   final begin
     $display("ROOT GATES %0d edges and %0d stops compared with the terms", gate_edges_checked,
              gate_stops_checked);
+    $display("ROOT GATES %0d reference and %0d offset frame errors with u_interp_root closed", closed_frame_errors[0],
+             closed_frame_errors[1]);
+    $display("ROOT GATES %0d STATUS clears with every root closed", closed_clears);
     if (gate_edges_checked == 0 || gate_stops_checked == 0)
       $display("ROOT GATES FAIL");
+
+    // the gating run holds the cases of the event counts with the roots closed
+    if (bench.test_name == "gating" && (closed_frame_errors[0] == 0 || closed_frame_errors[1] == 0
+                                        || closed_clears == 0))
+      $display("ROOT GATES FAIL: no event count case with the roots closed");
   end
 
 endmodule

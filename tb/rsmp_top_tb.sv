@@ -18,8 +18,10 @@ module rsmp_top_tb;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] COEF_TILE = 12'h008;
   localparam logic [11:0] PARAMETERS = 12'h00C;
+  localparam logic [11:0] EVENT_COUNT = 12'h018;
   localparam logic [11:0] COEF_BASE = 12'h400;
   localparam logic [31:0] SWATH_LINES_RESET = 32'h3FF;
+  localparam int EVENT_LIMIT = 255;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -181,6 +183,29 @@ module rsmp_top_tb;
       fail({"no case data in ", file_name});
   endtask
 
+  // SPREAD_CLAMPED count of each swath, from the model, for the runs whose swaths clamp the spread
+  logic [63:0] event_word [MAX_EXPECTED + 1];
+
+  task automatic load_events();
+    string file_name;
+    bit clamping;
+    clamping = 1'b0;
+    for (int swath = 0; swath < swath_count; swath++)
+      clamping = clamping || swath_clamped(swath);
+    if (!clamping)
+      return;
+    file_name = {"tests/cases/", test_name, "_events.hex"};
+    for (int index = 0; index <= MAX_EXPECTED; index++)
+      event_word[index] = '0;
+    $readmemh(file_name, event_word);
+    if (int'(event_word[0]) != swath_count)
+      fail({"no event counts for every swath in ", file_name});
+  endtask
+
+  function automatic int spread_events(input int swath);
+    return swath_clamped(swath) ? int'(event_word[1 + swath][15:0]) : 0;
+  endfunction
+
   function automatic int swath_base(input int swath);
     return int'(case_word[1 + swath][31:0]);
   endfunction
@@ -316,6 +341,7 @@ module rsmp_top_tb;
     end
     expected_swath[expected_tail] = swath;
     expected_tail = expected_tail + 1;
+    count_events(0, spread_events(swath));
     for (int lane = 0; lane < LANES; lane++)
       lane_expected[lane] += longint'(swath_expected_lines(swath)) * STRIP_PIXELS;
   endtask
@@ -643,6 +669,8 @@ module rsmp_top_tb;
       fail($sformatf("write of %03h got no response", address));
     else if (response !== wanted)
       fail($sformatf("write of %03h answered %0d, expected %0d", address, response, wanted));
+    if (answered && response === OKAY && address[11:2] == STATUS[11:2] && strobes[0])
+      clear_events(data[2:0]);
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data,
@@ -662,6 +690,27 @@ module rsmp_top_tb;
     read_register(address, data);
     if ((data & mask) !== (wanted & mask))
       fail($sformatf("register %03h reads %08h, expected %08h", address, data & mask, wanted & mask));
+  endtask
+
+  // event counts that the stimulus raised since the last clear, by STATUS bit
+  int events [3] = '{0, 0, 0};
+
+  task automatic count_events(input int field, input int count);
+    events[field] = events[field] + count > EVENT_LIMIT ? EVENT_LIMIT : events[field] + count;
+  endtask
+
+  task automatic clear_events(input logic [2:0] fields);
+    for (int field = 0; field < 3; field++)
+      if (fields[field])
+        events[field] = 0;
+  endtask
+
+  function automatic logic [31:0] events_expected();
+    return {8'h0, 8'(events[2]), 8'(events[1]), 8'(events[0])};
+  endfunction
+
+  task automatic check_event_count();
+    check_register(EVENT_COUNT, 32'hFFFF_FFFF, events_expected());
   endtask
 
   function automatic logic [11:0] coef_address(input int entry);
@@ -699,6 +748,7 @@ module rsmp_top_tb;
       ref_swaths_started = ref_sof_taken;
       ofs_swaths_started = ofs_sof_taken;
       abandon_expected();
+      clear_events(3'b111);
     end
     if (interface_side) begin
       cfg_rst_n = 1'b0;
@@ -831,6 +881,8 @@ module rsmp_top_tb;
           return;
         if (beat == 0)
           ref_sof_taken = ref_sof_taken + 1;
+        if (beat == misplaced_ref_sof[swath])
+          count_events(1, 1);
         beat = beat + 1;
       end
     end
@@ -848,15 +900,21 @@ module rsmp_top_tb;
         return;
       if (index == 0)
         ofs_sof_taken = ofs_sof_taken + 1;
+      if (index == misplaced_ofs_sof[swath])
+        count_events(2, 1);
     end
   endtask
 
   task automatic extra_beats(input int reference, input int offsets);
     bit taken;
-    for (int index = 0; index < reference; index++)
+    for (int index = 0; index < reference; index++) begin
       ref_beat(bench_random(), 1'b0, core_epoch, taken);
-    for (int index = 0; index < offsets; index++)
+      count_events(1, int'(taken));
+    end
+    for (int index = 0; index < offsets; index++) begin
       ofs_word({bench_random(), bench_random()}, 1'b0, core_epoch, taken);
+      count_events(2, int'(taken));
+    end
   endtask
 
   // one sender per stream takes its swaths in order and starts the next in the cycle after the
@@ -975,6 +1033,7 @@ module rsmp_top_tb;
   task automatic finish_test();
     wait_output();
     wait_cycles(1200);
+    check_event_count();
     for (int lane = 0; lane < LANES; lane++) begin
       $display("lane %0d: %0d pixels, %0d compared with the model, %0d expected",
                lane, lane_count[lane], lane_checked[lane], lane_expected[lane]);
@@ -999,6 +1058,7 @@ module rsmp_top_tb;
       bench_state = xorshift(32'h2545F491 ^ seed);
     void'($value$plusargs("ofs_delay=%d", ofs_delay_cycles));
     load_cases();
+    load_events();
     run_test();
     finish_test();
   end

@@ -1,6 +1,7 @@
 module rsmp_axi_slave #(
   parameter int ADDRESS_BITS = 10,
-  parameter int DATA_BITS = 12
+  parameter int DATA_BITS = 12,
+  parameter int READ_BITS = 12
 ) (
   input  logic cfg_clk,
   input  logic bus_rst_n,
@@ -36,7 +37,7 @@ module rsmp_axi_slave #(
   output logic [DATA_BITS-1:0] issue_wdata,
   output logic [1:0] issue_wstrb,
   input  logic acknowledged,
-  input  logic [DATA_BITS-1:0] response_rdata,
+  input  logic [READ_BITS-1:0] response_rdata,
   input  logic response_error
 );
 
@@ -50,7 +51,7 @@ module rsmp_axi_slave #(
   logic finish_write;
   logic finish_error;
   logic slave_error;
-  logic [DATA_BITS-1:0] read_data;
+  logic [READ_BITS-1:0] read_data;
   logic response_gated_clk;
 
   assign link_open = core_rst_bus_n && !link_clear;
@@ -114,6 +115,6 @@ module rsmp_axi_slave #(
 
   assign cfg_bresp = {slave_error, 1'b0};
   assign cfg_rresp = {slave_error, 1'b0};
-  assign cfg_rdata = {{(32 - DATA_BITS){1'b0}}, read_data};
+  assign cfg_rdata = {{(32 - READ_BITS){1'b0}}, read_data};
 
 endmodule

@@ -2,7 +2,8 @@ module rsmp_control_regs
   import rsmp_pkg::*;
 #(
   parameter int ADDRESS_BITS = 10,
-  parameter int DATA_BITS = 12
+  parameter int DATA_BITS = 12,
+  parameter int READ_BITS = 24
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -15,7 +16,7 @@ module rsmp_control_regs
   input  logic [DATA_BITS-1:0] request_wdata,
   input  logic [1:0] request_wstrb,
   output logic request_done,
-  output logic [DATA_BITS-1:0] done_rdata,
+  output logic [READ_BITS-1:0] done_rdata,
   output logic done_error,
 
   // status pulses
@@ -39,11 +40,13 @@ module rsmp_control_regs
   localparam logic [ADDRESS_BITS-1:0] STATUS_WORD = 'h001;
   localparam logic [ADDRESS_BITS-1:0] COEF_TILE_WORD = 'h002;
   localparam logic [ADDRESS_BITS-1:0] PARAMETERS_WORD = 'h003;
+  localparam logic [ADDRESS_BITS-1:0] EVENT_COUNT_WORD = 'h006;
 
   logic is_swath_lines;
   logic is_status;
   logic is_coef_tile;
   logic is_parameters;
+  logic is_event_count;
   logic is_coef;
   logic mapped;
   logic strobes_complete;
@@ -52,6 +55,8 @@ module rsmp_control_regs
   logic [2:0] status;
   logic [2:0] status_set;
   logic [2:0] status_clear;
+  logic [2:0][7:0] event_count;
+  logic [2:0][7:0] event_count_next;
   logic config_gated_clk;
   logic status_gated_clk;
 
@@ -60,8 +65,9 @@ module rsmp_control_regs
   assign is_status = request_address == STATUS_WORD;
   assign is_coef_tile = request_address == COEF_TILE_WORD;
   assign is_parameters = request_address == PARAMETERS_WORD;
+  assign is_event_count = request_address == EVENT_COUNT_WORD;
   assign is_coef = request_address[ADDRESS_BITS-1:8] == 'h1;
-  assign mapped = is_swath_lines || is_status || is_coef_tile || is_parameters || is_coef;
+  assign mapped = is_swath_lines || is_status || is_coef_tile || is_parameters || is_event_count || is_coef;
   assign strobes_complete = &request_wstrb;
 
   assign register_write = request_valid && request_write;
@@ -87,6 +93,9 @@ module rsmp_control_regs
       end
       if (is_parameters) begin
         done_rdata[3:0] = 4'(HTAPS);
+      end
+      if (is_event_count) begin
+        done_rdata[23:0] = event_count;
       end
       if (is_coef) begin
         done_rdata[COEF_WIDTH-1:0] = coef_read_data;
@@ -135,6 +144,24 @@ module rsmp_control_regs
       status <= '0;
     end else begin
       status <= (status & ~status_clear) | status_set;
+    end
+  end
+
+  // event counts, cleared with their status bit and saturating at 255
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      event_count_next[i] = status_clear[i] ? 8'd0 : event_count[i];
+      if (status_set[i] && event_count_next[i] != 8'hff) begin
+        event_count_next[i] = event_count_next[i] + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge status_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_count <= '0;
+    end else begin
+      event_count <= event_count_next;
     end
   end
 

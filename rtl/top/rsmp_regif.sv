@@ -46,6 +46,7 @@ module rsmp_regif
 
   localparam int ADDRESS_BITS = 10;
   localparam int DATA_BITS = 12;
+  localparam int READ_BITS = 24;
 
   logic issue;
   logic issue_write;
@@ -53,7 +54,7 @@ module rsmp_regif
   logic [DATA_BITS-1:0] issue_wdata;
   logic [1:0] issue_wstrb;
   logic acknowledged;
-  logic [DATA_BITS-1:0] response_rdata;
+  logic [READ_BITS-1:0] response_rdata;
   logic response_error;
 
   logic request_valid;
@@ -62,7 +63,7 @@ module rsmp_regif
   logic [DATA_BITS-1:0] request_wdata;
   logic [1:0] request_wstrb;
   logic request_done;
-  logic [DATA_BITS-1:0] done_rdata;
+  logic [READ_BITS-1:0] done_rdata;
   logic done_error;
 
   logic [1:0] coef_tile;
@@ -74,7 +75,8 @@ module rsmp_regif
 
   rsmp_axi_slave #(
     .ADDRESS_BITS (ADDRESS_BITS),
-    .DATA_BITS    (DATA_BITS)
+    .DATA_BITS    (DATA_BITS),
+    .READ_BITS    (READ_BITS)
   ) u_axi_slave (
     .cfg_clk        (cfg_clk),
     .bus_rst_n      (bus_rst_n),
@@ -110,7 +112,8 @@ module rsmp_regif
 
   rsmp_request_crossing #(
     .ADDRESS_BITS (ADDRESS_BITS),
-    .DATA_BITS    (DATA_BITS)
+    .DATA_BITS    (DATA_BITS),
+    .READ_BITS    (READ_BITS)
   ) u_request_crossing (
     .link_clear      (link_clear),
     .scan_en         (scan_en),
@@ -139,7 +142,8 @@ module rsmp_regif
 
   rsmp_control_regs #(
     .ADDRESS_BITS (ADDRESS_BITS),
-    .DATA_BITS    (DATA_BITS)
+    .DATA_BITS    (DATA_BITS),
+    .READ_BITS    (READ_BITS)
   ) u_control_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),

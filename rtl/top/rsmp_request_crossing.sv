@@ -1,6 +1,7 @@
 module rsmp_request_crossing #(
   parameter int ADDRESS_BITS = 10,
-  parameter int DATA_BITS = 12
+  parameter int DATA_BITS = 12,
+  parameter int READ_BITS = 12
 ) (
   input  logic link_clear,
   input  logic scan_en,
@@ -14,7 +15,7 @@ module rsmp_request_crossing #(
   input  logic [DATA_BITS-1:0] issue_wdata,
   input  logic [1:0] issue_wstrb,
   output logic acknowledged,
-  output logic [DATA_BITS-1:0] response_rdata,
+  output logic [READ_BITS-1:0] response_rdata,
   output logic response_error,
 
   // clk side
@@ -27,7 +28,7 @@ module rsmp_request_crossing #(
   output logic [DATA_BITS-1:0] request_wdata,
   output logic [1:0] request_wstrb,
   input  logic request_done,
-  input  logic [DATA_BITS-1:0] done_rdata,
+  input  logic [READ_BITS-1:0] done_rdata,
   input  logic done_error
 );
 
