@@ -117,7 +117,6 @@ include flow/top/top.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco/eco.mk
-include scripts/eco_checks.mk
 
 # every level from the sources to GDS, then the sign-off runs, the project's own checks and the hand-off views
 # The checks name no database as a prerequisite, so under -j they would read whatever databases stand in the build
@@ -139,10 +138,10 @@ agreement:
 SIGNOFF := signoff run -j $(THREADS)
 # a release run records its figures in runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
-CI_STEPS := ci-lock ci-bench-tile ci-benches-top check-root-gates eco-check-root-gates ci-model check-xprop \
-  eco-check-xprop ci-tile early-tile early-top ci-floorplan-tile ci-floorplan-top check-gating
+CI_STEPS := ci-lock ci-bench-tile ci-bench-top check-root-gates ci-model check-xprop ci-tile early-tile early-top \
+  ci-floorplan-tile ci-floorplan-top check-gating
 
-.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-bench-eco ci-benches-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
+.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
 
 # every step runs after a failure too, so that one run reports them all, and the exit status is the verdict
 ci:
@@ -167,14 +166,6 @@ ci-bench-tile:
 
 ci-bench-top:
 	$(SIGNOFF) signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
-
-# The released top and the changed design of the functional ECO run side by side, since each sign-off keeps only
-# part of the machine busy in its mutant runs.
-ci-benches-top: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory -j 2 ci-bench-top ci-bench-eco
-
-ci-bench-eco: $(ECO_SRC)/applied
-	$(SIGNOFF) signoff/rsmp_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/

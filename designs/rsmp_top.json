@@ -76,10 +76,12 @@
       "tests/cases/workload.hex",
       "tests/cases/offsets.hex",
       "tests/cases/spread.hex",
+      "tests/cases/spread_events.hex",
       "tests/cases/backpressure.hex",
       "tests/cases/write_through.hex",
       "tests/cases/registers.hex",
       "tests/cases/random.hex",
+      "tests/cases/random_events.hex",
       "tests/cases/idle.hex",
       "tests/cases/reset_traffic.hex",
       "tests/cases/reset_crossing.hex",

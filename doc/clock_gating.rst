@@ -305,49 +305,43 @@ the root gates.
 Event counts
 ------------
 
-Release 1.3 adds three event counts to the control registers and widens the
-register read data from 12 to 24 bits (specification, Event counts). Every
-new flop is clocked by a leaf gate that release 1.2 already has, and no enable
-term of a leaf gate or a root gate changes. The twelve root gates, their
-terms and their hang-overs are those of release 1.2.
+The event counts and the upper half of the register read data
+(specification, Event counts) are clocked by leaf gates on the ``clk`` and
+``cfg_clk`` trunks. No root gate serves them, and they add no enable term.
 
-The counts are clocked by the status gate, whose enable already holds every
-status set term and the write to ``STATUS``. The gate is on the ``clk``
-trunk with the rest of the register interface, and it stays there, never
-below a root gate, for the reasons that the specification gives. The wider
-read data is clocked by the two response gates of the register read path.
+The counts are clocked by the status gate, whose enable holds every status
+set term and the write to ``STATUS``. The gate is on the ``clk`` trunk with
+the rest of the register interface, and it stays there, never below a root
+gate, for the reasons that the specification gives. The read data is
+clocked by the two response gates of the register read path.
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
      - Clock
-     - Sinks in release 1.2
-     - Sinks in release 1.3
-     - Added sinks
+     - Sinks
+     - Of them for the event counts
    * - ``u_regif.u_control_regs.u_status_gate``
      - ``clk``
-     - 3 (``STATUS``)
-     - 27
-     - ``event_count``
+     - 27 (``STATUS`` and ``event_count``)
+     - 24
    * - ``u_regif.u_request_crossing.u_response_gate``
      - ``clk``
-     - 14 (the response toggle, 12 data bits and the error bit)
-     - 26
-     - ``response_rdata[23:12]``
+     - 26 (the response toggle, 24 data bits and the error bit)
+     - 12 (``response_rdata[23:12]``)
    * - ``u_regif.u_axi_slave.u_response_gate``
      - ``cfg_clk``
-     - 13 (the error bit and 12 data bits)
-     - 25
-     - ``read_data[23:12]``
+     - 25 (the error bit and 24 data bits)
+     - 12 (``read_data[23:12]``)
 
 The kit's cells have a fanout limit of 8, which binds clock nets as well, so
-each of these gates needs at least four leaf nets below it. The ECO adds leaf
-clock buffers below the three gates until no clock net drives more than 8
-pins, and adds no cell above a gate. The frozen check of the ECO's sign-off
-keeps the clock tree of release 1.2 and lists each new leaf buffer, and each
-start cell that repair resizes, as an exception with its reason. The leaf
-buffers below the bus interface's response gate clock port registers of
+each of these gates needs at least four leaf nets below it. The leaf nets
+below the bus interface's response gate clock port registers of
 ``cfg_clk``, so they must keep those registers within the port-register
-spread around the mean arrival. Clock slew is read at every pin of each clock
-net that the ECO touches.
+spread around the mean arrival.
+
+Release 1.2 had 3, 14 and 13 sinks on these gates. Release 1.3 added the 48
+flops by a functional ECO on new leaf clock buffers below the three gates,
+added no cell above a gate, and kept the clock tree of release 1.2, which
+its frozen check confirmed with each new buffer listed as an exception.

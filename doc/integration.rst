@@ -14,7 +14,9 @@ Each figure below names the run that produced it, as listed in the Runs
 table. The released layout is that of run T16 (release 1.2, commit
 004c6f4), checked by its sign-off runs S29 (tile) and S30 (top). The pin
 coordinates and supply figures come from earlier runs with the same
-floorplan, as each names.
+floorplan, as each names. From release 1.4 on the RTL contains the register
+``EVENT_COUNT`` (section Event counts), and the figures of layouts built
+without it stand until the release run of 1.4 gives its own.
 
 Outline and pins
 ----------------
@@ -662,63 +664,38 @@ places filler cells and adds no metal fill, and the density rules were not
 checked in run S4. The logical netlist keeps the tie cells and antenna
 diodes, whose pins the SPEF names, and leaves out the fillers.
 
-Release 1.3
------------
+Event counts
+------------
 
-Release 1.3 is the layout of release 1.2 with one functional change, made as
-an ECO on it: the read-only register ``EVENT_COUNT`` at byte offset 0x018.
-Its fields count, for each ``STATUS`` bit, the ``clk`` cycles in which the
-bit's cause was raised, from 0 to 255, and a count is cleared with its bit
-by the write of 1 to ``STATUS`` (interface description, Event counts).
-Firmware reads the counts and then clears ``STATUS`` between swaths, when no
-event can arrive, because an event between the read and the clear is
-cleared uncounted. ``cfg_rdata[23:12]`` carry the counts and are no longer
-tied to 0; everything else at the pins is unchanged, the pin plan, the
-supply, the clocks and the modes included.
+The read-only register ``EVENT_COUNT`` at byte offset 0x018 counts, for each
+``STATUS`` bit, the ``clk`` cycles in which the bit's cause was raised, from
+0 to 255, and a count is cleared with its bit by the write of 1 to
+``STATUS`` (interface description, Event counts). Firmware reads the counts
+and then clears ``STATUS`` between swaths, when no event can arrive, because
+an event between the read and the clear is cleared uncounted.
+``cfg_rdata[23:12]`` carry the counts and are driven by port registers of
+``cfg_clk``, and ``cfg_rdata[31:24]`` are always 0. The pin plan, the supply,
+the clocks and the modes are those of release 1.2.
 
-The tiles are those of release 1.2, file for file. In the top, the ECO adds
-48 registers: 36 on ``clk`` (the counts and the held response's upper
-bits), which join scan chain 0, and 12 on ``cfg_clk`` (the read data's
-upper bits), which join chain 2 and are port registers of
-``cfg_rdata[23:12]``. Chain 0 then holds 1,814 flops and chain 2 holds 66
-(1,778 and 54 in the start, run T17). The new registers hang on new leaf
-buffers below the status gate and the two read-data gates, so no root or
-enable term changes and no start cell moved.
+The counts and the upper half of the read path add 48 flops to the top: 36
+on ``clk``, which the flow places on chain 0 or 1 by their position, and 12
+on ``cfg_clk``, which join chain 2, so chain 2 holds 12 more flops than the
+scan chain table gives (66 in release 1.3).
 
-The ECO's sign-off S37 reads the port registers of the changed top as
-follows, on the routed and extracted layout of run E4:
+Releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Limit
-     - Farthest from the mean, slow
-     - Typical
-     - Fast
-     - Mean arrival, slow
-   * - ``clk`` (185 port registers)
-     - 0.5 ns
-     - 0.431 ns
-     - 0.249 ns
-     - 0.138 ns
-     - 4.769 ns
-   * - ``cfg_clk`` (54 port registers)
-     - 0.522 ns
-     - 0.062 ns
-     - 0.041 ns
-     - 0.022 ns
-     - 4.899 ns
-
-The mean ``cfg_clk`` arrival at the slow corner rises by 0.109 ns from the
-start's 4.790 ns (S34), and that of ``cfg_awready``, a port register that
-the change does not touch, by 0.092 ns; the cause was not read from the
-layout. The ``clk`` mean arrival is 4.769 ns against 4.761 ns. Setup is met by +0.034 ns at the slow corner,
-register hold by +0.094, +0.047 and +0.015 ns and output hold by +0.468,
-+0.265 and +0.160 ns (slow, typical and fast, func mode).
-
-The hand-off views of the changed top are written by ``make eco-handoff``
-under ``build/eco/handoff/``, in the same form as those of release 1.2.
+Release 1.2 has no ``EVENT_COUNT``. A read of 0x018 is answered with SLVERR,
+and ``cfg_rdata[31:12]`` is tied to 0. Release 1.3 is the layout of release
+1.2 with the register added as a functional ECO on it. Its tiles are those of
+release 1.2, file for file, and in the top the new registers hang on new
+leaf buffers below the status gate and the two read-data gates, so no start
+cell moved. Its chain 0 holds 1,814 flops and chain 2 holds 66 (run E4). The
+ECO's sign-off S37 read the port registers within 0.431 ns of the mean
+arrival on ``clk`` and 0.062 ns on ``cfg_clk`` at the slow corner, setup met
+by +0.034 ns, and output hold by +0.160 ns at the fast corner in func mode.
+Its hand-off views were written by the ECO's own targets at commit 029ffc3,
+in the same form as those of release 1.2.
 
 Not signed off
 --------------

@@ -179,10 +179,11 @@ The register interface is an AXI4-Lite slave with a 12-bit byte address and
 offered in the same cycle the write is taken first. A register is written
 per byte lane as ``cfg_wstrb`` gives. Responses are OKAY except as stated.
 
-Release 1.3, the first functional ECO of the design, adds ``EVENT_COUNT`` at
-0x018. Release 1.2, whose RTL is frozen, has no register there and answers
-0x018 with SLVERR like any other unmapped address. Every port and every other
-address behaves the same in both releases.
+``EVENT_COUNT`` at 0x018 is part of the design from release 1.4 on. Release
+1.3 added it, with the same behaviour, by a functional ECO. Release 1.2 has
+no register there and answers 0x018 with SLVERR like any other unmapped
+address, and its ``cfg_rdata[31:12]`` is always 0. Every port and every other
+address behaves the same in all three releases.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +219,6 @@ address behaves the same in both releases.
      - 0x0
      - [7:0] count of ``SPREAD_CLAMPED``, [15:8] count of
        ``REF_FRAME_ERROR``, [23:16] count of ``OFS_FRAME_ERROR``
-       (release 1.3 only)
    * - 0x400 + 4 a
      - ``COEF[a]``
      - RW
@@ -227,12 +227,10 @@ address behaves the same in both releases.
 
 Address bits [1:0] are ignored, and so are data bits above a register's
 fields. A read returns 0 in every bit above the fields of its register. The
-widest field ends at bit 11 in release 1.2 (``SWATH_LINES``) and at bit 23 in
-release 1.3 (``EVENT_COUNT``), so ``cfg_rdata[31:12]`` is always 0 in release
-1.2 and ``cfg_rdata[31:24]`` in release 1.3. No writable field reaches bit 12
-in either release, so ``cfg_wdata[31:12]`` and ``cfg_wstrb[3:2]`` have no
-effect. A write to ``PARAMETERS`` or, in release 1.3, to ``EVENT_COUNT`` is
-answered with OKAY and changes nothing, whatever its data and strobes, and so
+widest field ends at bit 23 (``EVENT_COUNT``), so ``cfg_rdata[31:24]`` is
+always 0. No writable field reaches bit 12, so ``cfg_wdata[31:12]`` and
+``cfg_wstrb[3:2]`` have no effect. A write to ``PARAMETERS`` or
+``EVENT_COUNT`` is answered with OKAY and changes nothing, whatever its data and strobes, and so
 is a write with ``cfg_wstrb`` all zero to ``SWATH_LINES``, ``STATUS`` or
 ``COEF_TILE``. A write is offered when ``cfg_awvalid``
 and ``cfg_wvalid`` are both high, and the address and data are taken
@@ -261,7 +259,7 @@ writes. At reset each table holds linear interpolation: tap ``T/2 - 1`` of phase
 Event counts
 ~~~~~~~~~~~~
 
-In release 1.3 each field of ``EVENT_COUNT`` counts the ``clk`` cycles in
+Each field of ``EVENT_COUNT`` counts the ``clk`` cycles in
 which the set condition of its ``STATUS`` bit is raised, whether the bit is
 already set or not. The count of ``SPREAD_CLAMPED`` therefore rises by one for
 each output line whose spread is clamped (specification, Vertical window),
@@ -323,7 +321,7 @@ Resets
    * - ``rst_n``
      - 8 ``cfg_clk`` cycles
      - every register of the ``clk`` domain: control and status registers
-       (with the event counts of release 1.3), intake, feeders, offset store
+       (with the event counts), intake, feeders, offset store
        state, interpolator, tiles
      - the bus interface accepts no new transfer while ``rst_n`` is asserted
        and ends one in progress with SLVERR

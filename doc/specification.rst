@@ -11,9 +11,8 @@ top-level logic (``rsmp_top``).
 The ports, registers and bus protocols are given in the compass-rsmp
 interface description. The sections below define the function exactly,
 derive the sizes and budgets, and describe the floorplan and the clocking.
-They hold for release 1.2 and for release 1.3, which adds one register by a
-functional ECO on the layout of release 1.2 (section Event counts). Where the
-two releases differ, both are given.
+They hold from release 1.4 on, whose RTL contains the event counts
+(section Event counts). Releases 1.2 and 1.3 differ from it only there.
 
 Data flow
 ---------
@@ -718,8 +717,8 @@ register, and no term runs from an input pin. The offset framing takes
 also stays on the trunk. Its ``clk`` side must see the request toggle in any
 cycle, and its status registers take one-cycle pulses from the other
 branches. Its trees drew 0.70 mW at idle in run T6, and its flops are
-leaf-gated as before. The event counts of release 1.3 share the gate of its
-status registers (section Event counts).
+leaf-gated as before. The event counts share the gate of its status
+registers (section Event counts).
 
 The term registers and counters are clocked at the mean arrival of the
 top's registers, while their gates sit early at the cluster, so the terms
@@ -862,26 +861,17 @@ The hold of a line's last pixel in the tile was added after the freeze,
 because the workload's largest line spacing was 513 cycles against the
 locked goal of 512.
 
-Release 1.3 leaves the RTL of release 1.2 as it is, and its one change is
-made by a functional ECO (section Event counts).
+The event counts, which release 1.3 added by a functional ECO, are part of
+the RTL from release 1.4 on (section Event counts).
 
 Event counts
 ------------
 
 ``STATUS`` shows firmware that the cause of a bit occurred, but not how
-often it occurred in a swath. Release 1.3 adds the read-only register
-``EVENT_COUNT``, which holds an 8-bit count for each ``STATUS`` bit.
-Its address, fields, count, clear and reset rules are given in the interface
-description (Registers, Event counts).
-
-The change is made as an ECO on release 1.2. The frozen RTL and scripts stay
-as they are, so that ``make`` still rebuilds the database of release 1.2. The
-RTL change is the patch ``eco/event_count.patch``, which ``make eco-src``
-applies to a copy of the RTL and testbench under ``build/eco/src``, and the
-ECO adds the new cells to the routed top of release 1.2. It has a sign-off
-configuration of its own (``rsmp_top_eco``) with the top's limits and a
-frozen table. The tile is not changed, and neither is any port, pin, clock,
-mode, root gate or activity term.
+often it occurred in a swath. The read-only register ``EVENT_COUNT`` holds an
+8-bit count for each ``STATUS`` bit. Its address, fields, count, clear and
+reset rules are given in the interface description (Registers, Event
+counts).
 
 The counts are three registers (``event_count``) of the control register
 block (``rsmp_control_regs``), beside ``STATUS``, and each takes the set and
@@ -893,29 +883,26 @@ synchronizer.
 
 The counts are clocked by the status gate (``u_status_gate``), a leaf gate on
 the ``clk`` trunk. Its enable is the OR of the three set terms and of any write
-to ``STATUS``, so it passes every edge at which a count can change, and it is
-unchanged from release 1.2. The counts must not be clocked below a root
-gate, because firmware clears them after a swath, when every root gate is
-closed, and because the pulses of ``REF_FRAME_ERROR`` and ``OFS_FRAME_ERROR``
-come from trunk flops of the two intakes and arrive whether a branch runs or
-not. The gate's new sinks and the leaf buffers that the ECO adds below it are
-given in the document Root clock gating, section Event counts.
+to ``STATUS``, so it passes every edge at which a count can change. The counts
+must not be clocked below a root gate, because firmware clears them after a
+swath, when every root gate is closed, and because the pulses of
+``REF_FRAME_ERROR`` and ``OFS_FRAME_ERROR`` come from trunk flops of the two
+intakes and arrive whether a branch runs or not. The gate's sinks are given
+in the document Root clock gating, section Event counts.
 
-A read word of the control registers (``done_rdata``) has 24 bits in release
-1.3 and 12 in release 1.2. It reaches ``cfg_clk`` as a held level, as before.
-The crossing holds it on ``clk`` (``response_rdata`` of
-``rsmp_request_crossing``, behind the crossing's response gate), and the bus
-interface captures it on ``cfg_clk`` once the acknowledge has passed its two
-stages (``read_data`` of ``rsmp_axi_slave``, behind that module's response
-gate). Both registers widen from 12 to 24 bits, and ``cfg_rdata[23:12]``,
-tied to 0 in release 1.2, are driven from ``read_data``. The new bits are
-loaded, sampled and cleared with the old ones, the held response by
-``link_clear`` and ``read_data`` by ``cfg_rst_n``, so the crossing keeps the
-rules of section Clocks, resets and modes, and either reset alone acts on a
-read of ``EVENT_COUNT`` as on a read of any other register. The request keeps
-its 12 data bits, because no writable field reaches bit 12.
+A read word of the control registers (``done_rdata``) has 24 bits. It reaches
+``cfg_clk`` as a held level. The crossing holds it on ``clk``
+(``response_rdata`` of ``rsmp_request_crossing``, behind the crossing's
+response gate), and the bus interface captures it on ``cfg_clk`` once the
+acknowledge has passed its two stages (``read_data`` of ``rsmp_axi_slave``,
+behind that module's response gate), which drives ``cfg_rdata[23:0]``. The
+held response is cleared by ``link_clear`` and ``read_data`` by
+``cfg_rst_n``, so the crossing keeps the rules of section Clocks, resets and
+modes, and either reset alone acts on a read of ``EVENT_COUNT`` as on a read
+of any other register. The request carries 12 data bits, because no writable
+field reaches bit 12.
 
-The ECO adds 48 flops:
+The event counts and the upper half of the read path are 48 flops:
 
 .. list-table::
    :header-rows: 1
@@ -945,24 +932,29 @@ The ECO adds 48 flops:
      - ``u_response_gate``
      - 2
 
-Every new flop is a scan flop on a chain of its own clock, so no chain
-changes clock, and none is stitched between the two stages of a
-synchronizer. The ECO puts the 36 ``clk`` flops on chain 0 and the 12
-``cfg_clk`` flops on chain 2, which then hold 1,814 and 66 flops (run E4).
-All 48 flops sit behind leaf gates, so the share of gated flops rises
-slightly and stays above the required 95%. The 12 flops of ``read_data``
-drive ``cfg_rdata[23:12]``, so they are port registers of ``cfg_clk``.
+Each is a scan flop on a chain of its own clock, as every other flop is. All
+48 sit behind leaf gates, and the 12 flops of ``read_data[23:12]`` are port
+registers of ``cfg_clk``. At idle the three gates are closed, since the
+status gate opens only on a status event or a write to ``STATUS`` and each
+response gate only when a register transfer ends, so these flops draw
+leakage alone.
 
-At idle the three gates are closed, since the status gate opens only on a
-status event or a write to ``STATUS`` and each response gate only when a
-register transfer ends. The new flops and buffers then draw leakage alone.
-In run E4 the standard cells drew 2.939 mW at idle and 78.613 mW at full
-load at the slow corner (3.7%), against 2.937 and 78.594 mW in the start
-(``make eco-checks`` and ``make checks``).
+Releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~
 
-The project's own checks of release 1.3 run their simulations on the changed
-RTL and cases, and read the ECO's final netlist, parasitics and database, not
-those of release 1.2.
+Release 1.2 has no ``EVENT_COUNT``. Its read word has 12 bits, so
+``cfg_rdata[31:12]`` is tied to 0 and the 48 flops above are absent.
+Release 1.3 added the register as a functional ECO on the routed top of
+release 1.2, whose RTL, scripts and database stayed as they were. The RTL
+change was a patch that make applied to a copy of the RTL and testbench, the
+ECO added the new cells to the layout of release 1.2 on new leaf clock
+buffers, and it was signed off with a configuration of its own that kept
+the start's ports, pins, placement and clock tree. On its layout (run E4)
+the ECO put the 36 ``clk`` flops on chain 0 and the 12 ``cfg_clk`` flops on
+chain 2, which then held 1,814 and 66 flops, and the standard cells drew
+2.939 mW at idle and 78.613 mW at full load at the slow corner (3.7%),
+against 2.937 and 78.594 mW in the start. From release 1.4 on the counts are
+in the RTL, and the flow builds the whole design with them.
 
 Floorplan
 ---------
@@ -1085,9 +1077,7 @@ port, because the two are timed as one synchronous pair.
 The top's chains 0 and 1 split its ``clk`` flops at the median ``x``, and
 chain 2 takes every ``cfg_clk`` flop, so that no chain changes clock or edge
 and no lockup latch is needed. Each synchronizer's first stage is followed
-directly by its second in the chain. The flops that the ECO of release 1.3
-adds keep each chain on one clock and each synchronizer's stages together
-(section Event counts).
+directly by its second in the chain.
 
 Every register reached from a data port of the ``clk`` domain through any
 logic, or driving a ``clk`` chain's ``scan_out`` pin, is a port register (185

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Writes the testbench cases of rsmp_top_tb to tests/cases.
 
-With --event-count it also writes RUN_events.hex for each run whose swaths
-clamp the spread, with the EVENT_COUNT register of the changed design in the
-model. These files are generated too, and the cases of the released design
-stay as they are.
+It also writes RUN_events.hex for each run whose swaths clamp the spread,
+with the SPREAD_CLAMPED count of EVENT_COUNT after each swath. With
+--no-event-count it writes only the cases of release 1.2, which has no such
+register.
 """
 
 import argparse
@@ -375,8 +375,8 @@ def main():
     parser.add_argument("--htaps", type=int, default=None, help="default: rsmp_pkg")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in --out instead of writing them")
-    parser.add_argument("--event-count", action="store_true",
-                        help="also write RUN_events.hex for the runs whose swaths clamp")
+    parser.add_argument("--no-event-count", dest="event_count", action="store_false",
+                        help="leave out RUN_events.hex, as for release 1.2")
     arguments = parser.parse_args()
     htaps = arguments.htaps or package_htaps()
     os.makedirs(arguments.out, exist_ok=True)

@@ -186,16 +186,17 @@ def resample(ref, dx_rows, dy_rows, entries, lines, htaps=HTAPS, count=None):
 # status
 
 class Status:
-    """STATUS as the clk side keeps it, and EVENT_COUNT with event_count set.
+    """STATUS as the clk side keeps it, and EVENT_COUNT.
 
     Bit i of STATUS (SPREAD_CLAMPED, REF_FRAME_ERROR, OFS_FRAME_ERROR) is set
     in a cycle whose set condition i is raised, and count i of EVENT_COUNT
     counts those cycles up to 255. A write of 1 with cfg_wstrb[0] clears a bit
-    and its count, and a set in the cycle of the clear wins. Without
-    event_count the address of EVENT_COUNT is unmapped.
+    and its count, and a set in the cycle of the clear wins. With event_count
+    false the model is release 1.2's, where the address of EVENT_COUNT is
+    unmapped.
     """
 
-    def __init__(self, event_count=False):
+    def __init__(self, event_count=True):
         self.event_count = event_count
         self.bits = 0
         self.counts = [0] * STATUS_BITS

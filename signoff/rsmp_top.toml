@@ -45,8 +45,8 @@ reason = "responses are OKAY (00) or SLVERR (10) only (Interface, Registers), so
 
 [[allow]]
 what = "constant_output"
-names = ["cfg_rdata[12]", "cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
-reason = "the widest register field is 12 bits (SWATH_LINES), so read data above bit 11 is always 0 (Interface, Registers)"
+names = ["cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "the widest register field is 24 bits (EVENT_COUNT), so read data above bit 23 is always 0 (Interface, Registers)"
 
 [[allow]]
 what = "unread_input"
@@ -56,7 +56,7 @@ reason = "address bits [1:0] are ignored (Interface, Registers)"
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
-reason = "data bits above a register's fields are ignored and no field reaches bit 12, so the upper byte lanes' strobes select nothing (Interface, Registers)"
+reason = "data bits above a register's fields are ignored and no writable field reaches bit 12, so the upper byte lanes' strobes select nothing (Interface, Registers)"
 
 [[allow]]
 what = "unread_input"

@@ -248,15 +248,22 @@ def test_short_stimulus_is_refused():
 
 # status and event counts
 
-def test_event_count_is_unmapped_by_default():
+def test_event_count_is_mapped_by_default():
     status = model.Status()
+    status.cycle(raised=0b111)
+    assert status.read(model.STATUS_ADDRESS) == 0b111
+    assert status.read(model.EVENT_COUNT_ADDRESS) == 0x010101
+
+
+def test_event_count_is_unmapped_in_release_1_2():
+    status = model.Status(event_count=False)
     status.cycle(raised=0b111)
     assert status.read(model.STATUS_ADDRESS) == 0b111
     assert status.read(model.EVENT_COUNT_ADDRESS) is None
 
 
 def test_event_counts_saturate_at_255():
-    status = model.Status(event_count=True)
+    status = model.Status()
     for cycle in range(300):
         status.cycle(raised=0b101 if cycle < 260 else 0b010)
     assert status.counts == [255, 40, 255]
@@ -265,7 +272,7 @@ def test_event_counts_saturate_at_255():
 
 
 def test_status_write_clears_its_counts_bit_by_bit():
-    status = model.Status(event_count=True)
+    status = model.Status()
     for _ in range(3):
         status.cycle(raised=0b111)
     status.write(model.STATUS_ADDRESS, 0b010, 0b0001)
@@ -276,7 +283,7 @@ def test_status_write_clears_its_counts_bit_by_bit():
 
 
 def test_status_write_without_low_strobe_clears_nothing():
-    status = model.Status(event_count=True)
+    status = model.Status()
     status.cycle(raised=0b110)
     status.write(model.STATUS_ADDRESS, 0b111, 0b1110)
     status.write(model.EVENT_COUNT_ADDRESS, 0xFFFFFFFF, 0b1111)
@@ -285,7 +292,7 @@ def test_status_write_without_low_strobe_clears_nothing():
 
 
 def test_event_in_the_cycle_of_its_clear_counts_one():
-    status = model.Status(event_count=True)
+    status = model.Status()
     for _ in range(5):
         status.cycle(raised=0b010)
     status.write(model.STATUS_ADDRESS, 0b010, 0b0001, raised=0b010)

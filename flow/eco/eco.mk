@@ -1,6 +1,22 @@
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# The change is given by its patches on rtl/ and tb/ (make eco ECO_PATCHES="..."), and main holds none between
+# changes. Its sign-off configuration is written with the change.
+ECO_PATCHES ?=
+ECO_CONFIG ?= signoff/rsmp_top_eco.toml
+
+ifneq ($(filter eco eco-% $(ECO)/%,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_PATCHES)),)
+$(error no change given: set ECO_PATCHES to the change's patches on rtl/ and tb/)
+endif
+endif
+
+ifneq ($(filter eco-signoff,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(ECO_CONFIG)),)
+$(error the change has no sign-off configuration: $(ECO_CONFIG) is missing)
+endif
+endif
 
 # changed sources: a copy of the frozen RTL and benches with the patches applied
 $(ECO)/src.stamp: FORCE
@@ -14,10 +30,17 @@ $(ECO_SRC)/applied: $(ECO)/src.stamp
 	touch $@
 
 .PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
+eco-src: $(ECO_SRC)/applied $(ECO)/rsmp_top.json
+
+# design description of the changed copy, for its own simulations and its sign-off configuration
+$(ECO)/rsmp_top.json: $(ECO_SRC)/applied designs/rsmp_top.json
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	  copy = lambda paths: [sys.argv[2] + "/" + path for path in paths]; \
+	  design["files"], bench["files"], bench["inc"] = copy(design["files"]), copy(bench["files"]), copy(bench["inc"]); \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' designs/rsmp_top.json $(ECO_SRC) $@
 
 # synthesis of the changed RTL with the frozen script; the tiles are the start's
-ECO_RTL = $(filter-out $(ECO_SRC)/rtl/tile/%,$(call design_files,designs/rsmp_top_eco.json))
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(filter-out rtl/tile/%,$(call design_files,designs/rsmp_top.json)))
 
 $(ECO)/synth.stamp: FORCE | $(ECO_SRC)/applied $(TILE_VIEW_FILES)
 	$(call stamp,$(ECO_RTL) $(TILE_VIEWS)/rsmp_tile_slow.lib flow/synth.tcl flow/top/synth.tcl $(COMMON),top=rsmp_top period=$(PERIOD))
@@ -62,7 +85,7 @@ $(ECO_TOP)/eco_2_route.odb: $(ECO_TOP)/eco_1_edit.odb flow/eco/route.tcl flow/ec
 	$(ECO_ENV) $(OPENROAD) flow/eco/route.tcl 2>&1 | tee $(ECO_TOP)/eco_2_route.log
 
 # Four timing rounds, each on the extraction of the database before it; a round after timing is met only writes
-# the database again. On the first build of this release two rounds left the count clear 0.24 ns short.
+# the database again. On the first build of release 1.3 two rounds left the count clear 0.24 ns short.
 $(ECO_TOP)/eco_3_timing_1.odb: $(ECO_TOP)/eco_2_route.odb flow/eco/timing.tcl flow/eco/routing.tcl
 	ECO_ROUND=1 $(ECO_ENV) $(OPENROAD) flow/eco/timing.tcl 2>&1 | tee $(ECO_TOP)/eco_3_timing_1.log
 
@@ -99,17 +122,19 @@ $(ECO_TOP)/6_final_sram_antennas.rpt: $(ECO_TOP)/6_final.odb flow/top/sram_anten
 .PHONY: eco eco-signoff eco-checks
 eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final_sram_antennas.rpt $(ECO_TOP)/rsmp_top_eco.png
 
-eco-signoff: eco $(ECO)/1_synth.v
-	$(SIGNOFF) signoff/rsmp_top_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rsmp_top_eco
+eco-signoff: eco $(ECO)/1_synth.v $(ECO)/rsmp_top.json
+	$(SIGNOFF) $(ECO_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rsmp_top_eco
 
-# the project's own layout checks on the changed top, with the start's tile
-.PHONY: eco-check-gating
-eco-checks: eco-check-xprop eco-check-root-gates eco-check-gating
+# the project's own checks on the change: the simulations of the changed RTL and bench, then the layout checks on
+# the changed top with the start's tile
+ECO_SIMULATION := DESIGN_JSON=$(ECO)/rsmp_top.json BENCH_DIR=$(ECO_SRC)/tb
+
+eco-checks: $(ECO)/rsmp_top.json
+	$(ECO_SIMULATION) scripts/xcheck.sh $(ECO)/checks/xcheck
+	$(ECO_SIMULATION) scripts/root_gates.sh $(ECO)/checks/root_gates
+	$(PYTHON) scripts/gated_flops.py --block rsmp_tile=$(TILE)/6_final.v $(ECO_TOP)/6_final.v
 	$(MAKE) --no-print-directory TOP=$(ECO_TOP) CHECKS=$(ECO)/checks check-scan-top check-flat-timing check-idle-power \
 	  check-floorplan-top check-tm2-spacing
-
-eco-check-gating:
-	$(PYTHON) scripts/gated_flops.py --block rsmp_tile=$(TILE)/6_final.v $(ECO_TOP)/6_final.v
 
 # hand-off views of the changed top, as the frozen top's are made
 ECO_HANDOFF := $(ECO)/handoff/rsmp_top
