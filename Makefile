@@ -116,6 +116,7 @@ include flow/tile/backend.mk
 include flow/top/top.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/spares.mk
 include flow/eco/eco.mk
 
 # every level from the sources to GDS, then the sign-off runs, the project's own checks and the hand-off views
@@ -123,7 +124,7 @@ include flow/eco/eco.mk
 # folder. Each step therefore waits for the one before it.
 .NOTPARALLEL: signoff
 .PHONY: signoff
-signoff: tile-signoff top-signoff agreement checks handoff
+signoff: tile-signoff top-signoff agreement checks handoff spares
 
 # the flow's last read-back of each level against its sign-off's timing
 .PHONY: agreement

@@ -6,8 +6,11 @@ CHECK_THREADS ?= 3
 .PHONY: checks check-scan-tile check-scan-top check-flat-timing check-idle-power
 .PHONY: check-floorplan-tile check-floorplan-tile-placement check-floorplan-top check-tm2-spacing
 .PHONY: check-scan-tile-stitched check-flat-timing-placed check-idle-power-synth
+.PHONY: check-spare-reach-tile check-spare-reach-top check-spare-faults check-spare-reach-bad
+.PHONY: check-gate-tied-clock check-handoff-tied-clock
 checks: check-xprop check-root-gates check-scan-tile check-scan-top check-flat-timing check-idle-power \
-  check-floorplan-tile check-floorplan-tile-placement check-floorplan-top check-tm2-spacing
+  check-floorplan-tile check-floorplan-tile-placement check-floorplan-top check-tm2-spacing \
+  check-spare-reach-tile check-spare-reach-top
 
 # The flow writes no netlist at these stages, so one is written from the database. The databases are read as they
 # stand and never named as prerequisites, because the flow's own rules would then rebuild them.
@@ -81,3 +84,54 @@ check-floorplan-top:
 check-tm2-spacing:
 	@mkdir -p $(CHECKS)
 	DB=$(TOP)/6_final.odb $(OPENROAD) scripts/check_tm2_spacing.tcl 2>&1 | tee $(CHECKS)/tm2_spacing.log
+
+# reach of the spare islands
+SPARE_REACH := $(OPENROAD) scripts/check_spare_reach.tcl
+
+check-spare-reach-tile:
+	@mkdir -p $(CHECKS)
+	ODB=$(TILE)/6_final.odb LIMIT=150 $(SPARE_REACH) 2>&1 | tee $(CHECKS)/spare_reach_tile.log
+
+check-spare-reach-top:
+	@mkdir -p $(CHECKS)
+	ODB=$(TOP)/6_final.odb LIMIT=250 $(SPARE_REACH) 2>&1 | tee $(CHECKS)/spare_reach_top.log
+
+# checks on faulty copies of the tile
+# Each target passes when its check fails on a copy of the tile for the fault put in (the islands removed, or a
+# functional flop's clock moved to a tie-low cell). The reason is read from the log, since a copy that could not be
+# read would fail the check as well.
+FAULTS := $(CHECKS)/faults
+tied_flop = $$(sed -n 's|^tie_flop_clock: \(.*\)/CLK moved from .*|\1|p' $(1))
+
+check-spare-faults: check-spare-reach-bad check-gate-tied-clock check-handoff-tied-clock
+
+check-spare-reach-bad:
+	@mkdir -p $(FAULTS)
+	ODB=$(TILE)/6_final.odb OUTPUT=$(FAULTS)/tile_no_spares.odb $(OPENROAD) scripts/remove_spares.tcl
+	! ODB=$(FAULTS)/tile_no_spares.odb LIMIT=150 $(SPARE_REACH) 2>&1 | tee $(FAULTS)/spare_reach_none.log
+	grep -q '^spare_reach: no spare island found' $(FAULTS)/spare_reach_none.log
+	SIDE=west ODB=$(TILE)/6_final.odb OUTPUT=$(FAULTS)/tile_east_spares.odb $(OPENROAD) scripts/remove_spares.tcl
+	! ODB=$(FAULTS)/tile_east_spares.odb LIMIT=150 $(SPARE_REACH) 2>&1 | tee $(FAULTS)/spare_reach_east.log
+	grep -q '^spare_reach: .* cells lie more than 150 um from every island' $(FAULTS)/spare_reach_east.log
+
+check-gate-tied-clock:
+	@mkdir -p $(FAULTS)
+	ODB=$(TILE)/4_1_global_place.odb OUTPUT=$(FAULTS)/tile_gate_tied.odb $(OPENROAD) scripts/tie_flop_clock.tcl \
+	  2>&1 | tee $(FAULTS)/tie_gate.log
+	! ODB=$(FAULTS)/tile_gate_tied.odb SDC=$(TILE_SDC) $(OPENROAD) scripts/flow_gate.tcl 2>&1 | tee $(FAULTS)/gate.log
+	grep 'unclocked register/latch pin' $(FAULTS)/gate.log | grep -qF "$(call tied_flop,$(FAULTS)/tie_gate.log)/CLK"
+
+# the handed-off constraints and parasitics of the tile, with a netlist of the faulty copy
+# The parasitics still place the tied clock pin on its old net, so sta also warns about that pin (1651).
+check-handoff-tied-clock:
+	@mkdir -p $(FAULTS)
+	@for file in $(HANDOFF_TILE)/rsmp_tile_func.sdc $(HANDOFF_TILE)/rsmp_tile_max.spef; do \
+	  test -f $$file || { echo "FAIL check-handoff-tied-clock: missing $$file"; exit 1; }; \
+	done
+	ODB=$(TILE)/6_final.odb OUTPUT=$(FAULTS)/tile_final_tied.odb NETLIST=$(FAULTS)/tile_final_tied.v \
+	  $(OPENROAD) scripts/tie_flop_clock.tcl 2>&1 | tee $(FAULTS)/tie_handoff.log
+	! DESIGN=rsmp_tile NETLIST=$(FAULTS)/tile_final_tied.v CORNER=slow SDC=$(HANDOFF_TILE)/rsmp_tile_func.sdc \
+	  SPEF=$(HANDOFF_TILE)/rsmp_tile_max.spef $(STA) flow/handoff/check_timing.tcl 2>&1 | tee $(FAULTS)/handoff.log
+	grep -q '^FAIL check_timing' $(FAULTS)/handoff.log
+	grep -A1 '^Warning: There is 1 unclocked register/latch pin' $(FAULTS)/handoff.log \
+	  | grep -qF "$(call tied_flop,$(FAULTS)/tie_handoff.log)/CLK"

@@ -30,16 +30,28 @@ foreach query $unmatched {
 }
 
 # unconstrained endpoints and the rest of check_setup
-# until the chains are stitched the scan inputs of the flops are open, so open pins are counted apart and pass
+# Until the chains are stitched the scan inputs of the flops are open, so open pins are counted apart and pass. The
+# spare cells' clock gate is tied off and their flops are held in reset, so their pins pass as well.
 set report [file rootname $::env(ODB)].[file rootname [file tail $::env(SDC)]].check_setup.rpt
 check_setup -verbose > $report
 set file [open $report]
 set open_pins 0
+set spare_pins 0
 set heading ""
+set listed 1
 foreach line [split [read $file] "\n"] {
   if {[string trim $line] eq ""} continue
   if {[string match "Warning:*" $line]} {
+    if {!$listed} {
+      lappend failures "check_setup: $heading"
+    }
     set heading $line
+    set listed 0
+    continue
+  }
+  set listed 1
+  if {[regexp {^(u_tile\d+/)?spare_\d\d_\w+/\w+$} [string trim $line]]} {
+    incr spare_pins
     continue
   }
   set iterm [$block findITerm [string map {[ \\[ ] \\]} [string trim $line]]]
@@ -49,8 +61,12 @@ foreach line [split [read $file] "\n"] {
   }
   lappend failures "check_setup: $heading [string trim $line]"
 }
+if {!$listed} {
+  lappend failures "check_setup: $heading"
+}
 close $file
 puts "gate: $open_pins unconstrained endpoints are open pins"
+puts "gate: $spare_pins pins of spare cells in check_setup"
 
 # macros
 set core [$block getCoreArea]

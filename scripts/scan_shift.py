@@ -19,6 +19,8 @@ SRAM_MODELS = [
 # cells that carry the scan data unchanged from A to X
 PASSING = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+FLOP = re.compile(r"sg13g2_s?df\w+")
+SPARE_FLOP = re.compile(r"spare_\d\d_flop\d+")
 STAGE = re.compile(r"\.stage\$")
 
 # clock tree cells with their clock input and output, and whether they invert
@@ -208,6 +210,7 @@ class Tracer:
         self.drivers = {}
         self.sources = {}
         self.memo = {}
+        self.chained = {}
         for name, module in modules.items():
             sinks = {}
             outputs = {}
@@ -315,6 +318,7 @@ class Tracer:
                 self.memo[key] = (length, name, clocks)
                 return length, name, clocks
             if kind == "flop":
+                self.chained.setdefault(module, set()).add(name)
                 length += 1
                 clock = self.clock(module, name, "CLK")
                 count, first = clocks.get(clock, (0, name))
@@ -382,7 +386,32 @@ def check_chains(netlists, top, chains, expected, label):
         lengths.append(length)
     if failed:
         raise NetlistError(f"{failed} of {chains} chains fail")
+    check_off_chain(modules, top, tracer.chained, label)
     return lengths
+
+
+# Spare flops stay off the chains, so that a metal change can take them without breaking one. Every other flop of
+# each level must be on a chain.
+def check_off_chain(modules, top, chained, label):
+    levels = [top]
+    for module in levels:
+        for cell, _, _ in modules[module].instances:
+            if cell in modules and cell not in levels:
+                levels.append(cell)
+    failures = []
+    for module in levels:
+        flops = {name for cell, name, _ in modules[module].instances if FLOP.fullmatch(cell)}
+        on_chain = chained.get(module, set())
+        spares = sorted(name for name in flops if SPARE_FLOP.fullmatch(name))
+        failures += [f"{module}: spare flop {name} is on a chain" for name in spares if name in on_chain]
+        failures += [f"{module}: flop {name} is on no chain" for name in sorted(flops - on_chain) if name not in spares]
+        print(f"{label}: {module}: {len(flops & on_chain)} flops on the chains, {len(spares)} spare flops off them")
+        if spares:
+            print(f"{label}: {module}: spare flops {' '.join(spares)}")
+    for failure in failures[:50]:
+        print(f"FAIL {label}: {failure}")
+    if failures:
+        raise NetlistError("every flop but the spares must be on a chain, and no spare on one")
 
 
 def kit_cells(build):

@@ -61,6 +61,8 @@ foreach inst [$block getInsts] {
   puts "cts: split [llength $loads] loads of [$net getName] among $groups buffers"
 }
 detailed_placement
+source $::env(FLOW_DIR)/common/spares.tcl
+hold_spare_clocks
 
 # constraints against the built tree
 # the port delays count from the mean clock arrival at the registers, which exists only once the tree is built

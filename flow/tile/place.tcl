@@ -4,6 +4,28 @@ set build $::env(BUILD_DIR)
 read_db $build/4_1_global_place.odb
 source $::env(FLOW_DIR)/tile/timing.tcl
 
+# spare islands
+# The islands lie on a staggered grid of rows of four and five over the core, so that no cell lies more than 150 um
+# from one (the reach check). The utilization is reported without and with them.
+source $::env(FLOW_DIR)/common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set island_points {}
+foreach {row count} {0 4 1 5 2 4 3 5 4 4} {
+  set y [expr {([$core yMin] + ($row + 0.5) * [$core dy] / 5.0) / $dbu}]
+  for {set column 0} {$column < $count} {incr column} {
+    lappend island_points [list [expr {([$core xMin] + ($column + 0.5) * [$core dx] / double($count)) / $dbu}] $y]
+  }
+}
+if {[info exists ::env(SPARE_ISLANDS)]} {
+  set island_points [lmap index $::env(SPARE_ISLANDS) {lindex $island_points $index}]
+}
+puts "utilization without spares:"
+report_design_area
+insert_spare_islands $island_points
+puts "utilization with spares:"
+report_design_area
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

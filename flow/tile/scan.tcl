@@ -20,7 +20,8 @@ proc median {values} {
 # first stage's Q feeds only the second stage and never a chain end or another flop
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  # spare flops stay off the chains
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![regexp {^spare_[0-9][0-9]_} [$inst getName]]} {
     lappend flops $inst
   }
 }

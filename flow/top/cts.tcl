@@ -138,6 +138,8 @@ clock_tree_synthesis \
 repair_clock_nets -max_wire_length 300
 split_wide_nets CLOCK sg13g2_buf_8
 detailed_placement
+source $::env(FLOW_DIR)/common/spares.tcl
+hold_spare_clocks
 
 # constraints against the built tree
 # the port delays count from the mean clock arrival at the registers, which exists only once the tree is built
@@ -149,8 +151,9 @@ proc late_arrival {inst pin} {
   return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
 }
 
+# Spare flops are left out, because their closed gate leaves them with no clock arrival.
 proc is_flop {inst} {
-  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![regexp {^spare_[0-9][0-9]_} [$inst getName]]}]
 }
 
 # branches of the clk tree

@@ -8,8 +8,9 @@ proc plain_name {name} {
   return [regsub -all {[^A-Za-z0-9_]} $name _]
 }
 
+# Spare flops are left out, because their closed gate leaves them with no clock arrival.
 proc is_flop {inst} {
-  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![regexp {^spare_[0-9][0-9]_} [$inst getName]]}]
 }
 
 proc is_logic {inst} {

@@ -6,6 +6,25 @@ read_sdc $::env(SDC)
 set_top_layers
 set_dont_use $dont_use_cells
 
+# spare islands
+# The islands lie where the logic is, each within 250 um of every cell around it (the reach check): the west column
+# and the channel beside the offset store, the band at each channel's mouth, two up each feeder's channel and two
+# east of the last SRAM, one in the strip east of tile 3, two in each channel between tiles and two for each lane
+# in the south strip. The channels between SRAM pairs hold no logic, so they get none.
+source $::env(FLOW_DIR)/common/spares.tcl
+set island_points {
+  {105 420} {105 780} {140 1060} {178 1320} {178 1630}
+  {560 1055} {990 1055} {1390 1055} {1790 1055} {2190 1055} {2590 1055} {2990 1055}
+  {586 1320} {586 1630} {1388 1320} {1388 1630} {2190 1320} {2190 1630} {2992 1320} {2992 1630}
+  {3371 1180} {3371 1600} {3394 620}
+  {987 190} {987 620} {1789 190} {1789 620} {2591 190} {2591 620}
+  {430 38} {690 38} {1230 38} {1490 38} {2080 38} {2370 38} {2930 38} {3190 38}
+}
+if {[info exists ::env(SPARE_ISLANDS)]} {
+  set island_points [lmap index $::env(SPARE_ISLANDS) {lindex $island_points $index}]
+}
+insert_spare_islands $island_points
+
 # port buffers and electrical repair
 # The mode's case analysis is lifted during repair, because the resizer leaves a constant net alone
 # and scan_en would otherwise reach 216 clock gates in a feeder unbuffered.

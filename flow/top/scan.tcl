@@ -46,6 +46,8 @@ set domains [dict create clk {} cfg_clk {}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] eq "NULL"} continue
+  # spare flops stay off the chains
+  if {[regexp {^spare_[0-9][0-9]_} [$inst getName]]} continue
   if {![string match sg13g2_sdfrbpq_* [$master getName]]} {
     error "scan: [$inst getName] is a [$master getName], which is not a rising-edge scan flop"
   }
