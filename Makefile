@@ -104,8 +104,8 @@ $(TILE)/abstract/rsmp_tile_%.lib: $(TILE)/abstract.stamp
 	@mkdir -p $(@D)
 	$(TILE_ENV) VIEW_DIR=$(@D) CORNERS=$* $(OPENROAD) flow/tile/timing_model.tcl 2>&1 | tee $(TILE)/5_timing_model_$*.log
 
-# ci gate through global placement, in both modes
-ci-tile: $(TILE)/4_1_global_place.odb
+# ci gate on the placed tile with its spare islands, in both modes
+ci-tile: $(TILE)/4_place.odb
 	ODB=$< SDC=$(TILE_SDC) $(OPENROAD) scripts/flow_gate.tcl 2>&1 | tee $(TILE)/gate_func.log
 	ODB=$< SDC=$(TILE_SHIFT_SDC) $(OPENROAD) scripts/flow_gate.tcl 2>&1 | tee $(TILE)/gate_shift.log
 
@@ -140,7 +140,7 @@ SIGNOFF := signoff run -j $(THREADS)
 # a release run records its figures in runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
 CI_STEPS := ci-lock ci-bench-tile ci-bench-top check-root-gates ci-model check-xprop ci-tile early-tile early-top \
-  ci-floorplan-tile ci-floorplan-top check-gating
+  ci-floorplan-tile ci-floorplan-top ci-top check-gating
 
 .PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
 

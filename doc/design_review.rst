@@ -7,7 +7,8 @@ reading of the architecture, a third time when root clock gates were
 added to the clocking plan, a fourth time when the interpolator's
 strip-edge work was split into stages after the release 1.0 layout, and a
 fifth time when the event counts of release 1.3 were planned as a functional
-ECO on the release 1.2 layout. Each finding below was
+ECO on the release 1.2 layout, and a sixth time when release 1.4 was planned
+with the counts in its RTL and spare cells at both levels. Each finding below was
 worked through as a concrete case. The table gives the fix that the
 architecture or the specification now contains and the testbench run or flow
 run that covers it. Runs are named as in the testbench's plusargs.
@@ -503,3 +504,82 @@ register interface.
      - minor
      - The reason names writable fields.
      - none
+
+Spare cells review
+------------------
+
+Release 1.4 folds the event counts into the RTL and adds islands of spare
+cells at both levels, so that a later fix can be made in the metal layers
+alone. The plan of that base was read with the requirements, the design as
+released in 1.3, the flow's stage scripts and own checks, and the sign-off
+tool's description of ECOs, of its frozen check, of mutants and of the lock.
+The ids below avoid the second review's S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Islands only in the west column, the band and the SRAM channels leave
+       the south strip and the channels between tiles out of reach. Each
+       lane's pin register, skid FIFO and ``pix_ready`` logic lie 11 to 64 um
+       from the south edge, over 900 um from the band for lane 3, and the
+       trunk and reset cells in the channels between tiles lie 400 to 500 um
+       from it, so a 250 um reach fails.
+     - serious
+     - The top also has two islands for each lane in the south strip and two
+       in each channel between tiles. Its count follows from the reach, not
+       from a share of its cells.
+     - ``make check-spare-reach-tile check-spare-reach-top`` on both final
+       databases of the release run, and ``make check-spare-reach-bad``, in
+       which the check fails on copies of the tile without islands and
+       without its western islands
+   * - B2
+     - A base whose second build differs from some stage on, as release
+       1.2's top once did at its tree stage, cannot start a metal-only ECO,
+       because databases and GDS are not committed and the ECO starts from
+       make's rebuild of the release commit.
+     - serious
+     - The spare step creates every object in island and kind order and breaks
+       every tie by name. A base is released only when two builds give the
+       same final databases and GDS at both levels.
+     - the two builds of the release run, compared stage by stage, with the
+       SHA-256 of the final files in the release record
+   * - B3
+     - Release 1.3's ECO needed 12 antenna diodes, 99 tap buffers and a hold
+       delay cell. An island of one buffer with no diode and no delay cell
+       cannot carry such a fix in metal alone, and any new cell breaks the
+       frozen base layers.
+     - serious
+     - Each island holds two diodes, two delay cells, two buffers of drive 4
+       and a tie-high cell besides its logic.
+     - the island list of the integration manual; the metal-only ECO that
+       follows this release
+   * - B4
+     - Leaf clusters hold 8 sinks and clock nets are held to the kit's fanout
+       of 8, so with the spare gate's and flops' clocks tied low a fix that
+       adds a register finds no tree net with a free load within reach.
+     - serious
+     - Each island's clock gate hangs on a net of its neighbours' clock
+       branch (``cfg_clk`` in the register interface) with its enables tied
+       low, and clocks the island's two flops, which are held in reset. A
+       metal change enables the gate and rewires the flops.
+     - clock slew and fanout at sign-off of the release run, the gated-flop
+       count of ``make check-idle-power``, which counts the spare flops as
+       gated; the metal-only ECO that follows
+   * - B5
+     - ``make signoff`` ends with the hand-off timing check, which fails on any
+       warning, and OpenSTA reports a register whose clock is stopped as
+       unclocked. The flow gate in CI passes only unconstrained endpoints on
+       open pins, and would fail once spares are in the placed database.
+     - serious
+     - Both checks pass the pins of the named spare cells alone.
+     - both checks on the release run's databases, and
+       ``make check-gate-tied-clock check-handoff-tied-clock``, in which each
+       fails on a copy of the tile with a functional flop's clock moved to a
+       tie-low cell

@@ -594,6 +594,104 @@ glitch power is missing.
      - 3.29
      - 0.003
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a fix can be made in the
+metal layers alone while the base layers stay as released. Every island
+holds the same 23 cells, named ``spare_NN_KIND`` after the island's number
+and the cell's kind. Their outputs are unconnected, every logic input is
+tied, and every spare cell is marked dont_touch in the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Connections
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbpq_1``
+     - CLK on the island's gated clock ``spare_NN_clock``; D, SCD, SCE and
+       RESET_B tied low, so the flop is held in reset; on no scan chain
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - CLK on a net of the clock tree, on the branch of the logic beside
+       the island; GATE and SCE tied low
+   * - ``nand0``, ``nand1``
+     - ``sg13g2_nand2_2``
+     - inputs tied high
+   * - ``nor0``, ``nor1``
+     - ``sg13g2_nor2_2``
+     - inputs tied low
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_2``
+     - input tied low
+   * - ``mux``
+     - ``sg13g2_mux2_2``
+     - inputs tied low
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - inputs tied low
+   * - ``aoi``
+     - ``sg13g2_a21oi_2``
+     - inputs tied low
+   * - ``buffer0``, ``buffer1``
+     - ``sg13g2_buf_4``
+     - input tied low
+   * - ``delay0``, ``delay1``
+     - ``sg13g2_dlygate4sd3_1``
+     - input tied low
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - unconnected
+   * - ``tielow0`` to ``tielow3``
+     - ``sg13g2_tielo``
+     - nets ``spare_NN_low0`` to ``spare_NN_low3``, at most 8 pins each
+   * - ``tiehigh0``
+     - ``sg13g2_tiehi``
+     - net ``spare_NN_high0``, the four nand inputs
+
+A fix that adds a register rewires a spare flop's D and RESET_B and drives
+the gate's GATE from a tie-high cell or an enable. The gate is a sink of its
+branch's tree like any other clock gate, so the flop is clocked with the
+logic beside it and stops with that branch's root gate. A spare flop that is
+put on a scan chain takes its SCE from ``scan_en``. OpenSTA treats a spare
+flop behind its closed gate as unclocked, and the project's hand-off timing
+check passes the pins of the spare cells alone.
+
+The tile's islands lie on a staggered grid of rows of four and five over
+the core. The top's lie where its logic is: the west column and the channel
+beside the offset store, the band at each channel's mouth, two in each
+feeder's channel and two east of the last SRAM, one in the strip east of
+tile 3, two in each channel between tiles and two for each lane in the south
+strip. The channels between SRAM pairs hold no logic and get none. No
+standard cell lies farther than 150 um (tile) or 250 um (top) from the centre
+of an island (``make check-spare-reach-tile check-spare-reach-top``).
+
+SPARE_REACH_FIGURES
+
+The tables below give every island at its place in the final databases of
+run T18. They are ``build/tile/spare_islands.csv`` and
+``build/top/spare_islands.csv`` of that run, written by
+``scripts/spare_islands.tcl`` (``make spares``), which the hand-off also
+carries. The clock net is the net that the island's gate hangs on, and the
+branch the clock port or root gate above it.
+
+.. csv-table:: Tile islands (run T18)
+   :file: spare_islands_tile.csv
+   :header-rows: 1
+
+.. csv-table:: Top islands (run T18)
+   :file: spare_islands_top.csv
+   :header-rows: 1
+
+.. image:: images/rsmp_top_spares.png
+
+The picture is ``build/top/rsmp_top_spares.png`` of run T18, drawn by
+``flow/eco/picture.py`` (``make spares``): macros in grey, the top's cells
+in blue and the spare cells in red. ``doc/images/rsmp_tile_spares.png`` is
+the tile's.
+
 Views and corners
 -----------------
 
