@@ -888,6 +888,56 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 22,198 placed cells
      - Release 1.3
+   * - P10
+     - 8227983 (stage scripts as in 78c10cb)
+     - tile, one spare island, 4 threads
+     - final, views
+     - -0.02 / -0.02 at placement
+     - +0.16 at placement
+     - 0
+     - 0 (router)
+     - 457,124 um2 with the island, 456,750 without, before repair
+     - Release 1.4, trials
+   * - P11
+     - as P10, spare step before its supply and tie-name fixes
+     - tile without islands and top with one island and without, 4 threads, the top on release 1.2's tile views
+     - placed
+     - tile -0.02 / -0.02 without; top -0.263 / -0.318 with one island and without
+     - tile +0.16; top -0.380 (ideal clocks)
+     - not routed
+     - not run
+     - top 367,799 um2 with one island, 367,425 without
+     - Release 1.4, trials
+   * - P13
+     - as P10
+     - top, 37 islands, 4 threads, release 1.2's tile views
+     - clock tree
+     - not extracted
+     - not extracted
+     - not routed
+     - not run
+     - 851 spare cells; port register branches within 0.151 ns of the mean
+     - Release 1.4, trials
+   * - S39
+     - as P10
+     - tile, P10's layout, --only logic,timing
+     - SIGNOFF PARTIAL, 13 passed, nothing flagged on the island
+     - +0.166 / 0
+     - +0.033
+     - not judged
+     - not run
+     - one island of 23 cells
+     - Release 1.4, trials
+   * - S40
+     - as P10
+     - top, P13's tree-stage database with nets renamed as the final stage does, --only equiv, rtl, structure, crossings and three timing checks
+     - equiv, rtl, structure and crossings passed; the timing checks could not run on an unrouted database
+     - not run
+     - not run
+     - not routed
+     - not run
+     - 37 islands
+     - Release 1.4, trials
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

@@ -208,3 +208,27 @@ proc hold_spare_clocks {} {
   }
   puts "spares: $held flops and gates held after the tree"
 }
+
+# The tree builder's latency balance finds no path through a closed gate to its flops (CTS-0179), and in the tile
+# it then inserted 413 delay buffers where 59 served without spares, with a register clock pin at 180 ps of slew.
+# Each spare gate's enable is therefore left open for the tree step and tied again after it.
+proc open_spare_gates {} {
+  set opened {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_[0-9][0-9]_gate$} [$inst getName]]} continue
+    set pin [$inst findITerm GATE]
+    set net [$pin getNet]
+    lappend opened $pin $net
+    $net setDoNotTouch 0
+    $pin disconnect
+  }
+  return $opened
+}
+
+proc close_spare_gates {opened} {
+  foreach {pin net} $opened {
+    $pin connect $net
+    $net setDoNotTouch 1
+  }
+  puts "spares: [expr {[llength $opened] / 2}] gate enables tied again after the tree"
+}

@@ -10,6 +10,8 @@ source $::env(FLOW_DIR)/tile/timing.tcl
 # the root tree, so every gated flop's branch lies below its gate
 # the tree's nets keep the default spacing, because with double spacing on Metal2 every marker that the detailed
 # router could not clear at this density lay on a clock net
+source $::env(FLOW_DIR)/common/spares.tcl
+set opened [open_spare_gates]
 clock_tree_synthesis \
   -apply_ndr none \
   -root_buf sg13g2_buf_16 \
@@ -19,6 +21,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 \
   -repair_clock_nets
+close_spare_gates $opened
 
 # the tree builder can leave a root buffer of a small, dense branch driving up to 16 leaf buffers, so any clock buffer
 # over the fanout limit gets its loads split by position among new buffers of its own
@@ -61,7 +64,6 @@ foreach inst [$block getInsts] {
   puts "cts: split [llength $loads] loads of [$net getName] among $groups buffers"
 }
 detailed_placement
-source $::env(FLOW_DIR)/common/spares.tcl
 hold_spare_clocks
 
 # constraints against the built tree

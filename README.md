@@ -286,28 +286,36 @@ lock,design,bench,coverage,mutants`, which CI runs. The tile's mutants pass
 (26 of 30); the top's stand at 23 of 30 against 26 and are listed as a tool
 item.
 
-Landed in this pass (release 1.3):
+Landed in this pass (release 1.4):
 
-- the register `EVENT_COUNT` as a patch to a copy of the frozen RTL
-  (`eco/event_count.patch`), with its specification, the design review of
-  the change, a testbench patch that folds its cases into the top bench's
-  twelve runs (100% of lines and branches; the released bench passes on the
-  changed RTL as an extra bench), the model behind an option, and the four-state and
-  root-gate checks on the changed RTL (`make eco-check-xprop`,
-  `eco-check-root-gates`);
-- the ECO stage on the start's routed database (`flow/eco`, `make eco`):
-  the changed registers found by structure, random vectors and z3, their
-  cones copied in, dead gates swept, new leaf clock buffers, scan chains by
-  clock, placement of new cells only, routing of the touched nets into the
-  existing wires, and timing rounds that repair only the change;
-- the ECO's sign-off configuration with a frozen table and its own targets
-  (`signoff/rsmp_top_eco.toml`), its hand-off views (`make eco-handoff`)
-  and the project's own checks on its outputs (`make eco-checks`);
-- the scan shift check traces each chain's clocks and synchronizer stages,
-  and fails on a chain of two clocks or one that leaves a synchronizer's
-  first stage for another flop;
-- the top's build repeats: two builds of the frozen design gave the same
-  files at every stage, and two runs of the ECO on them gave the same files.
+- the event counts of release 1.3 folded into the RTL and the top bench
+  (the register interface's `EVENT_COUNT` at 0x018), with the top's
+  constant read data shrunk to bits 24 to 31, the model giving the counts by
+  default, and the specification, interface, clock gating description and
+  integration manual describing them as part of the design; the ECO's
+  patches, configuration and own check targets left main, and `flow/eco`
+  takes a next change's patches from `ECO_PATCHES`;
+- spare cell islands at both levels (`flow/common/spares.tcl`), inserted
+  after global placement and before repair: 22 in the tile on a staggered
+  grid and 37 at the top where its logic is, each of two scan flops behind a
+  closed clock gate on the clock branch of the logic beside it, logic gates,
+  buffers, delay cells, diodes and tie cells, held dont_touch and off the
+  scan chains (integration manual, Spare cells);
+- the project's own reach check of the islands (`make
+  check-spare-reach-tile check-spare-reach-top`), the scan check naming the
+  spare flops off the chains, and the flow gate and hand-off timing check
+  passing the pins of the spare cells alone; `make check-spare-faults` runs
+  each of the reach check, the flow gate and the hand-off timing check on a
+  faulty copy of the tile, which it must fail;
+- the island lists and pictures of both levels (`make spares`), carried by
+  the hand-off;
+- CI's flow gates read the placed databases of both levels, with their
+  islands.
+
+Landed in release 1.3: the register `EVENT_COUNT` as a functional ECO on
+release 1.2's layout, with its own sign-off configuration, timing rounds and
+frozen check, and a scan check that traces chain clocks and synchronizer
+stages (section Release 1.3).
 
 Landed in release 1.2:
 
