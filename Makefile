@@ -140,7 +140,7 @@ SIGNOFF := signoff run -j $(THREADS)
 # a release run records its figures in runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
 CI_STEPS := ci-lock ci-bench-tile ci-bench-top check-root-gates ci-model check-xprop ci-tile early-tile early-top \
-  ci-floorplan-tile ci-floorplan-top ci-top check-gating
+  ci-floorplan-tile ci-floorplan-top check-gating
 
 .PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
 

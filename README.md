@@ -309,8 +309,10 @@ Landed in this pass (release 1.4):
   faulty copy of the tile, which it must fail;
 - the island lists and pictures of both levels (`make spares`), carried by
   the hand-off;
-- CI's flow gates read the placed databases of both levels, with their
-  islands.
+- CI's flow gate reads the placed tile, with its islands. The top's gate
+  on its placed database (`make ci-top`) stays out of CI, because it fails
+  there on scan outputs that the scan stage has not yet stitched
+  (`scan_out[3]` to `scan_out[10]`), spares or not.
 
 Landed in release 1.3: the register `EVENT_COUNT` as a functional ECO on
 release 1.2's layout, with its own sign-off configuration, timing rounds and
