@@ -579,7 +579,8 @@ The ids below avoid the second review's S1 to S4.
        open pins, and would fail once spares are in the placed database.
      - serious
      - Both checks pass the pins of the named spare cells alone.
-     - both checks on the release run's databases, and
-       ``make check-gate-tied-clock check-handoff-tied-clock``, in which each
-       fails on a copy of the tile with a functional flop's clock moved to a
-       tie-low cell
+     - the flow gate of CI (``make ci-tile``) on the placed tile with its
+       islands, the hand-off timing check in the release run's ``make
+       signoff``, and ``make check-gate-tied-clock
+       check-handoff-tied-clock``, in which each fails on a copy of the tile
+       with a functional flop's clock moved to a tie-low cell

@@ -1037,6 +1037,14 @@ the centre, because the top's clock reaches a tile only through the band.
 The output lane is at the centre of the south edge. The tile's supply pins
 are its full-height Metal4 straps, 2.2 um wide at a 50.4 um pitch.
 
+From release 1.4 on, both levels carry islands of 23 spare cells each, for
+fixes made in the metal layers alone (integration manual, Spare cells). Every
+standard cell must lie within 150 um of an island in the tile and within
+250 um at the top. The tile's 22 islands lie on a staggered grid of rows of
+four and five over the core, and the top's 37 where its logic is. The
+islands are placed after global placement, so the utilization target above
+is judged without them. They add 8,223 um2 to the tile, 1.1% of its core.
+
 Clock trees and scan chains
 ---------------------------
 

@@ -94,3 +94,27 @@ The trials found four faults, each mended before the release run.
        found no room
      - no islands there; the band islands at the channels' mouths cover
        their ends
+
+The first release build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+T18 and T18r built 78c10cb side by side. T18's tile sign-off S41 failed the
+clock check on one pin (``u_params.take`` at 179.86 ps of slew at the
+typical corner, against 150), and the tile had 27,889 um2 more cell area and
+7.4 mW more power at the workload than T17's, for 8,223 um2 of islands.
+The tree step's latency balance had inserted 413 delay buffers, against 59
+without spares, after it found no timing path through the closed spare gates
+to their flops::
+
+    [WARNING CTS-0179] No paths found for pin spare_01_flop1/CLK.
+    ...
+    [INFO CTS-0036]  inserted 413 delay buffers
+
+Both builds were stopped at the top's tree stage. The tile's tree step now
+leaves each spare gate's enable unconnected while the tree is built and ties
+it again after it, so the builder times the spare flops like any gated
+flop. On T18's scan-stage database that step inserted 76 delay buffers and
+ended at 521,887 um2 (537,082 in T18, 509,825 in T17). The top's tree step
+is unchanged: its latency balance met the same warnings and inserted the
+same three delay buffers as T17's, because the top's own passes balance its
+branches.

@@ -938,6 +938,26 @@ the clock tree. Area is standard-cell area after the stage.
      - not run
      - 37 islands
      - Release 1.4, trials
+   * - T18, T18r
+     - 78c10cb
+     - both levels, release run and its repeat, 8 threads each
+     - stopped at the top's tree stage after S41
+     - tile +0.089 / 0
+     - tile +0.032 (fast)
+     - 0
+     - tile 0 (kit's decks)
+     - tile 29,817 placed cells, 540,582 um2
+     - Release 1.4
+   * - S41
+     - 78c10cb
+     - tile, layout of T18, with --record
+     - SIGNOFF FAIL, 27 passed; failed: clocks (179.86 ps of slew at the typical corner on one register clock pin, against 150)
+     - +0.089 / 0
+     - +0.032 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,817 placed cells; 413 delay buffers from the tree's latency balance
+     - Release 1.4
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock
