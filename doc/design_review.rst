@@ -536,7 +536,9 @@ The ids below avoid the second review's S1 to S4.
        in each channel between tiles. Its count follows from the reach, not
        from a share of its cells.
      - ``make check-spare-reach-tile check-spare-reach-top`` on both final
-       databases of the release run, and ``make check-spare-reach-bad``, in
+       databases of the release run T19 (the tile's passes at 134.9 um; the
+       top's fails on 13 buffers in the row north of the SRAMs, up to
+       392.6 um from an island), and ``make check-spare-reach-bad``, in
        which the check fails on copies of the tile without islands and
        without its western islands
    * - B2

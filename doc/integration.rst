@@ -664,30 +664,35 @@ the core. The top's lie where its logic is: the west column and the channel
 beside the offset store, the band at each channel's mouth, two in each
 feeder's channel and two east of the last SRAM, one in the strip east of
 tile 3, two in each channel between tiles and two for each lane in the south
-strip. The channels between SRAM pairs hold no logic and get none. No
-standard cell lies farther than 150 um (tile) or 250 um (top) from the centre
-of an island (``make check-spare-reach-tile check-spare-reach-top``).
+strip. The channels between SRAM pairs hold no logic and get none. Every
+standard cell must lie within 150 um (tile) or 250 um (top) of the centre of
+an island (``make check-spare-reach-tile check-spare-reach-top``).
 
-SPARE_REACH_FIGURES
+In run T19 the farthest cell of the tile lies 134.9 um from an island. At the
+top, 13 cells lie beyond the limit, up to 392.6 um: twelve buffers of the
+feeders' capture-clock trees and one wire buffer, all in the row north of
+the SRAMs over the channels between SRAM pairs. A metal-only fix there must
+use the nearest islands, in the feeders' channels, 375 to 393 um away.
 
 The tables below give every island at its place in the final databases of
-run T18. They are ``build/tile/spare_islands.csv`` and
-``build/top/spare_islands.csv`` of that run, written by
+run T19r, which are T19's file for file. They are
+``build/tile/spare_islands.csv`` and ``build/top/spare_islands.csv`` of that
+run, written by
 ``scripts/spare_islands.tcl`` (``make spares``), which the hand-off also
 carries. The clock net is the net that the island's gate hangs on, and the
 branch the clock port or root gate above it.
 
-.. csv-table:: Tile islands (run T18)
+.. csv-table:: Tile islands (run T19r)
    :file: spare_islands_tile.csv
    :header-rows: 1
 
-.. csv-table:: Top islands (run T18)
+.. csv-table:: Top islands (run T19r)
    :file: spare_islands_top.csv
    :header-rows: 1
 
 .. image:: images/rsmp_top_spares.png
 
-The picture is ``build/top/rsmp_top_spares.png`` of run T18, drawn by
+The picture is ``build/top/rsmp_top_spares.png`` of run T19r, drawn by
 ``flow/eco/picture.py`` (``make spares``): macros in grey, the top's cells
 in blue and the spare cells in red. ``doc/images/rsmp_tile_spares.png`` is
 the tile's.

@@ -1043,7 +1043,8 @@ standard cell must lie within 150 um of an island in the tile and within
 250 um at the top. The tile's 22 islands lie on a staggered grid of rows of
 four and five over the core, and the top's 37 where its logic is. The
 islands are placed after global placement, so the utilization target above
-is judged without them. They add 8,223 um2 to the tile, 1.1% of its core.
+is judged without them. They add 8,223 um2 to the tile, 1.1% of its core,
+and 13,829 um2 to the top.
 
 Clock trees and scan chains
 ---------------------------
