@@ -13,6 +13,11 @@ foreach inst [$block getInsts] {
 }
 
 set removed {}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 dict for {island cells} $islands {
   set x0 Inf
   set x1 -Inf
@@ -22,7 +27,9 @@ dict for {island cells} $islands {
     set x1 [expr {max($x1, [$box xMax])}]
   }
   if {$west && ($x0 + $x1) / 2.0 >= $middle} continue
+  # the flow holds every spare cell dont_touch, which odb refuses to destroy
   foreach inst $cells {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
   lappend removed $island
