@@ -958,6 +958,56 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 29,817 placed cells; 413 delay buffers from the tree's latency balance
      - Release 1.4
+   * - T19, T19r
+     - 20f78c2
+     - both levels, release run (make -k signoff SIGNOFF_RECORD=--record) and its repeat to the hand-off views, 8 threads each, side by side from empty folders
+     - GDS, sign-off, own checks and hand-off views; the same files at every stage of both levels in both builds
+     - tile +0.118 / 0; top +0.078 / 0
+     - tile +0.047 (fast); top +0.022 (fast), output +0.020 (fast)
+     - 0
+     - 0 (kit's decks)
+     - tile 29,450 placed cells, 524,804 um2; top 22,969, 483,229 um2; 22 and 37 spare islands
+     - Release 1.4
+   * - S42
+     - 20f78c2
+     - tile, layout of T19, with --record
+     - SIGNOFF PASS, 28 passed
+     - +0.118 / 0
+     - +0.047 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,450 placed cells
+     - Release 1.4
+   * - S43
+     - 20f78c2
+     - top, layout of T19, with --record
+     - SIGNOFF FAIL, 28 passed; failed: parasitics (spare_01_low1 has a partial network at every corner); open: mutants (tool item, 23 of 30)
+     - +0.078 / 0
+     - +0.022 (fast); output +0.020 (fast)
+     - 0
+     - 0 (kit's decks); 0 antenna nets
+     - 22,969 placed cells
+     - Release 1.4
+   * - S44
+     - 20f78c2
+     - tile, layout of T19, --release
+     - SIGNOFF PASS, 29 passed
+     - +0.118 / 0
+     - +0.047 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,450 placed cells
+     - Release 1.4
+   * - S45
+     - 20f78c2
+     - top, layout of T19, --release
+     - SIGNOFF FAIL, 29 passed; failed: mutants (the release bars fail every pending item), parasitics
+     - +0.078 / 0
+     - +0.022 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 22,969 placed cells
+     - Release 1.4
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

@@ -7,26 +7,26 @@ sixteen phases, so that the comparator sees reference and sensor on the same
 grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical hardened
 tiles (`rsmp_tile`), nine SRAM macros and the top-level logic (`rsmp_top`).
 
-Release 1.2 is commit 004c6f4, built by one `make signoff` from a clean
-checkout at 8 threads (run T16, 2 h 32 min (9,102 s)). The tile is **signed off**:
-SIGNOFF PASS in that run (S29) and again under `signoff run --release`
-(S31). The top's sign-off in the same run gives **SIGNOFF OPEN** on the
-mutant tool item alone (S30, 29 passed): its layout meets setup (+0.116 ns
-at the slow corner), register hold and output hold at every corner in both
-modes, the port-register skew, slew, capacitance, antennas (0 nets), DRC,
-LVS, IR drop and gate-level simulation. `signoff run --release` gives SIGNOFF FAIL on that item alone (S32), since the release bars fail every pending item. The top holds twelve
-root clock gates, at the head of its clock branches (each tile, each feeder
-with its SRAMs, the feed, the offsets, the interpolator and the pixel
-lanes), which stop those branches between swaths: idle power is 3.7% of
-full load at the slow corner. Release 1.3 (commit 029ffc3) adds the
-register `EVENT_COUNT` to that top as a functional ECO on its layout, signed
-off with a configuration of its own (section Release 1.3). See Release 1.2
-and Status; releases 1.1 (commit 65a0131, run T14) and 1.0 (commit 9543c66,
-run T12) are kept below.
+Release 1.4 is commit 20f78c2: the RTL with the event counts of release 1.3
+(`EVENT_COUNT`) folded in, and islands of spare cells at both levels for
+fixes in the metal layers alone. Run T19 built it with one `make -k signoff`
+from a fresh checkout at 8 threads, and T19r built it again beside T19; the
+two gave the same files at every stage of both levels. The tile is **signed
+off**: SIGNOFF PASS in that run (S42) and under `signoff run --release`
+(S44). The top is **not signed off**: its sign-off in the same run (S43)
+gives SIGNOFF FAIL on the parasitics check, whose extraction gives one spare
+tie net (`spare_01_low1`) a partial network, besides the open mutant tool
+item; and the project's reach check of the top's islands fails on 13 clock
+and wire buffers in the row north of the SRAMs, up to 393 um from an island
+against 250. Every other check of the top passes, setup and hold at every
+corner in both modes among them. See Release 1.4 and Status. Releases 1.3
+(commit 029ffc3, the counts as a functional ECO), 1.2 (004c6f4, run T16),
+1.1 (65a0131) and 1.0 (9543c66) are kept below.
 
 ![routed top](doc/images/rsmp_top_final.png)
 
-The picture is `build/top/rsmp_top_final.png` of run T16, drawn by
+The picture is `build/top/rsmp_top_final.png` of run T19r, whose final
+database is T19's file for file, drawn by
 `flow/top/image.tcl` (`make top-gds`) without the power grid and the
 fillers. `doc/images/rsmp_top_band.png`, from the same script, is a close
 view of the band around the root gates.
@@ -34,34 +34,130 @@ view of the band around the root gates.
 ## Targets and results
 
 Figures are from the runs named in `runs/` (runs/runs.rst gives each run's
-commit). Both levels' figures are from release run T16 (commit 004c6f4):
-the tile's from its sign-off S29, the top's from its sign-off S30 and the
+commit). Both levels' figures are from release run T19 (commit 20f78c2):
+the tile's from its sign-off S42, the top's from its sign-off S43 and the
 project's own checks in the same run.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.198 ns; top +0.116 ns (feeder 0's root-gate term), routed and extracted at max RC; flat across both levels +0.116 ns, hold +0.032 ns slow and +0.020 ns fast (`make check-flat-timing`) | S29, S30 | met |
-| hold | 50 ps uncertainty, slow and fast corners | tile +0.033 ns (fast); top register paths +0.032 ns slow, +0.029 ns typical, +0.020 ns fast; top output ports +0.483 ns slow, +0.277 ns typical, +0.168 ns fast (func), +0.152 ns fast (shift) | S29, S30 | met |
+| core clock, setup | 8.6956 ns (115 MHz) at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.118 ns; top +0.078 ns (the offsets interpolator's edge gate enable), routed and extracted at max RC; flat timing across both levels did not run to a figure, because one spare tie net lacks full parasitics (`make check-flat-timing`) | S42, S43 | met at each level; flat check failed |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.047 ns (fast); top register paths +0.029 ns slow, +0.023 ns typical, +0.022 ns fast; top output ports +0.062 ns slow, +0.029 ns typical, +0.020 ns fast (func and shift) | S42, S43 | met |
 | register clock | 57.5 MHz, divided from clk, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met in constraints |
-| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; sign-off times shift at every corner (top setup +11.235 ns; hold as in func mode) | S29, S30 | met |
-| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, from the mean clock arrival at the port registers; port registers within 0.5 ns of that mean: 0.451 ns at the slow corner (184 registers on `clk`), 0.266 ns typical, 0.160 ns fast; 0.040 ns on `cfg_clk` | S30 | met |
-| clock slew | 150 ps at the typical corner (sign-off's bar) | tile 120 ps, top 99 ps at the worst register clock pin | S29, S30 | met |
-| modes | func and shift, full scan, clock gating at two levels | two SDCs per level; every flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists (`make check-scan-top`) | T16, own checks | met |
-| flops behind clock gates | at least 95% | 99.5% of 18,896 flops in the final netlists of four tiles and the top, counting root and leaf gates (`make check-idle-power`) | T16, own checks | met |
-| idle power | at most 15% of full load (standard cells), slow corner | 3.7% (2.866 of 78.424 mW) at the slow corner on the final netlists with max-RC parasitics, 3.5% at the typical corner (`make check-idle-power`) | T16, own checks | met |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.033%, top 0.088% (top: supplies ideal at the TopMetal2 pins) | S29, S30 | met |
-| outline | about 2:1, tiles south, SRAMs north; die area goals of the floorplan | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2 against 6,150,000); tile 772.32 x 950.46 um (734,059 um2 against 734,100); the floorplan and scan target check passes on both final databases | S29, S30, own checks | met |
-| tile utilization | 58% at the start of placement | 58.2% (`make check-floorplan-tile-placement`) | T16 | met |
+| scan shift | 25 MHz | shift-mode SDC at 40 ns on both clocks; sign-off times shift at every corner | S42, S43 | met |
+| port budgets | reference 3.5 ns, offsets 4.7 ns, AXI4-Lite 8.7 ns, pixels 3.9 ns | as required, from the mean clock arrival at the port registers; port registers within 0.5 ns of that mean: 0.462 ns at the slow corner (187 registers on `clk`), 0.284 ns typical, 0.170 ns fast; 0.057 ns on `cfg_clk` | S43 | met |
+| clock slew | 150 ps at the typical corner (sign-off's bar) | tile 118 ps, top 106 ps at the worst register clock pin | S42, S43 | met |
+| modes | func and shift, full scan, clock gating at two levels | two SDCs per level; every functional flop a scan flop; all 11 chains of the top (its own three and the tiles' eight) shift intact on the final netlists, and the spare flops stay off them (`make check-scan-top`) | T19, own checks | met |
+| flops behind clock gates | at least 95% | 99.5% of 19,194 flops in the final netlists of four tiles and the top, spare flops included, counting root and leaf gates (`make check-idle-power`) | T19, own checks | met |
+| idle power | at most 15% of full load (standard cells), slow corner | 3.9% (3.171 of 80.885 mW) at the slow corner on the final netlists with max-RC parasitics, 3.7% at the typical corner (`make check-idle-power`) | T19, own checks | met |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.034%, top 0.093% (top: supplies ideal at the TopMetal2 pins) | S42, S43 | met |
+| outline | about 2:1, tiles south, SRAMs north; die area goals of the floorplan | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2); tile 772.32 x 950.46 um (734,059 um2), as in release 1.2 | S42, S43 | met |
+| tile utilization | 58% at the start of placement | judged on the database that enters placement, before the spare islands (`make check-floorplan-tile-placement`); 62.6% without and 63.7% with the islands once placed | T19 | see the check |
+| spare cells | islands within 150 um (tile) and 250 um (top) of every cell | tile 22 islands, farthest cell 134.9 um; top 37 islands, 13 cells beyond the limit, up to 392.6 um (`make check-spare-reach-tile check-spare-reach-top`) | T19, own checks | tile met, top not met |
 | channels | plain channels at most 30 um | 29.76 um | P7 | met |
-| pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check on the final database | T16 | met |
-| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S29, S30 | met |
-| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations; the top's density was not checked by sign-off | S29, S30 | met |
-| antennas | the kit's rules | tile 0 nets; top 0 nets, and no SRAM input pin above half of a limit (worst 0.484, `6_final_sram_antennas.rpt`) | S29, S30 | met |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons | S29, S30 | met, in CI |
-| TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest on T16's final database (`make check-tm2-spacing`) | T16, own checks | met |
-| latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | S29 | met |
-| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 in the top workload (`bench_line_cycles` 512); every tile line within 1/32 in 512 (tile bench) | S29, S30 | met |
-| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | 28,859 a tile and 21,806 at the top, diodes and ties included; by class for T11 in `runs/cell_classes.rst` | S29, S30 | planned size corrected in the specification |
+| pins | west interfaces, lanes under their tiles, clock between tiles 1 and 2 | floorplan check on the final database | T19 | met |
+| layers | tiles Metal1 to Metal4; top Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required; routing check passes at both levels | S42, S43 | met |
+| DRC and LVS | the kit's decks, no waiver | both pass at both levels, 0 router violations | S42, S43 | met |
+| parasitics | every loaded net extracted | tile all; top all but `spare_01_low1`, whose tie output reaches only a stub in the extraction | S42, S43 | not met at the top |
+| antennas | the kit's rules | tile 0 nets; top 0 nets, and no SRAM input pin above half of a limit (worst 0.483, `6_final_sram_antennas.rpt`) | S42, S43 | met |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, unreachable code excluded with reasons | S42, S43 | met, in CI |
+| TopMetal2 wide-line spacing | 5 um beside lines wider than 5 um over 50 um | 5.000 um closest on T19's final database (`make check-tm2-spacing`) | T19, own checks | met |
+| latency | issue to output at most 11 cycles | 7 to the tile pin (tile bench `test=latency`), plus the top's pin register | S42 | met |
+| throughput | one 1,920-pixel line every 512 cycles at slopes within 1/32 | every line spacing 512 in the top workload (`bench_line_cycles` 512); every tile line within 1/32 in 512 (tile bench) | S42, S43 | met |
+| size | about 78,000 placed cells (17,000 a tile, 10,000 top) | 29,450 a tile and 22,969 at the top, diodes, ties and spare cells included | S42, S43 | planned size corrected in the specification |
+
+## Release 1.4
+
+Release 1.4 is commit 20f78c2, the next base of the block. Its RTL and top
+testbench are those of release 1.2 with the event counts of release 1.3
+folded in, and both levels carry islands of spare cells, so that a later fix
+can be made in the metal layers alone. Run T19 built it with `make -k
+signoff SIGNOFF_RECORD=--record` from a fresh checkout of that commit, with
+`build/` linked to an empty folder and 8 threads, in 3 h 06 min (11,195 s) with both sign-off runs, the project's own checks, the hand-off views and the island lists, and T19r
+built the same commit beside it from another empty folder to its GDS, island
+lists and hand-off views (2 h 02 min). The record is `runs/release_1_4.rst`.
+
+| Level | Sign-off in the run | `signoff run --release` |
+|---|---|---|
+| `rsmp_tile` | S42: SIGNOFF PASS, 28 passed, figures recorded | S44: SIGNOFF PASS, 29 passed |
+| `rsmp_top` | S43: SIGNOFF FAIL, 28 passed; failed: parasitics (one spare tie net); open: mutants (the tool item) | S45: SIGNOFF FAIL, 29 passed; failed: mutants (the release bars fail every pending item), parasitics |
+
+The top's two misses:
+
+- Parasitics. The extraction gives the net `spare_01_low1`, the tie-low net
+  of island 1's inverters, nors and gate enables, a network in which the
+  tie cell's output reaches only its own stub. The router's wire holds every
+  segment and via to the pin, the routing check finds no open net and LVS
+  passes, and the flow's own extraction gives the same network. The cause
+  was not found.
+- Reach. Twelve buffers of the feeders' capture-clock trees and one wire
+  buffer lie in the single row north of the SRAMs over the channels between
+  SRAM pairs, 375 to 393 um from the nearest island (`make
+  check-spare-reach-top`). The floorplan's blockage meant to keep that row
+  empty starts 4 um above the SRAMs' top edge, which is above the core, so it
+  blocks nothing, and the row pieces there, 114 um long between the SRAMs'
+  halos, have no room for an island beside those buffers (DPL-0036 in the
+  trials). No island can reach them from a legal row within 250 um.
+
+Every island holds 23 cells: two scan flops behind a clock gate, two nand2,
+two nor2, two inverters, a mux2, an xor2, an a21oi, two buffers of drive 4,
+two delay cells, two antenna diodes, four tie-low and one tie-high cells.
+The gate hangs on the clock branch of the logic beside the island with its
+enables tied low and clocks the island's two flops, which are held in reset
+and stay off the scan chains. Every logic input is tied, no tie cell drives
+more than 8 pins, and every spare cell is dont_touch. The integration manual
+(Spare cells) lists every island with its place and clock net.
+
+| Level | Islands | Cells | Area | Farthest cell (limit) | Utilization at placement, without / with |
+|---|---|---|---|---|---|
+| tile | 22, staggered grid of rows of 4 and 5 | 506 | 8,223 um2 | 134.9 um (150) | 62.6% / 63.7% |
+| top | 37, where the logic is | 851 | 13,829 um2 | 392.6 um (250), 13 cells beyond | |
+
+The islands cost no timing at placement: with one island and without, the
+tile's worst setup slack after repair stayed at -0.02 ns and the top's at
+-0.263 ns (trial P11). The event counts' worst setup path, from the
+`cfg_clk` register `link_clear` through 22 gates of the clear decode and the
+saturating increment, reads +3.578 ns at the top's placement with ideal
+clocks and +2.618 ns on T19's final extraction with the built tree
+(`scripts/event_count_slack.tcl`), against +0.034 ns in release 1.3's ECO,
+where the new count registers hung on new leaf buffers of an existing tree.
+
+The base repeats: T19 and T19r gave the same files at every stage of both
+levels, the logs aside. The final files, by SHA-256, from which a
+metal-only ECO would start:
+
+| File | SHA-256 |
+|---|---|
+| `build/top/6_final.odb` | `7d1832551b1d6aafeda43991c7e630286c678714e2754c99df7fe5728f0a60c9` |
+| `build/top/6_final.gds` | `9c29670525d959916b2853d8909c1f6cf8d18c8d4c4c5583fe7b501d34472d5b` |
+| `build/tile/6_final.odb` | `e7366a73b8fe47de2742fe6302168cea08c3347adccbfb7be0b2b8bd1581982b` |
+| `build/tile/6_final.gds` | `0c2e818aa79a74ba14d1972e66e2eba7584c4ac4a147faa94b5dcc0417a87706` |
+
+| Figure | Release 1.3 start (T17, S33, S34) | Release 1.3 ECO (E4, S37) | Release 1.4 (T19, S42, S43) |
+|---|---|---|---|
+| top setup, slow | +0.220 ns | +0.034 ns | +0.078 ns |
+| top register hold, slow / typical / fast | +0.065 / +0.043 / +0.021 ns | +0.094 / +0.047 / +0.015 ns | +0.029 / +0.023 / +0.022 ns |
+| top output hold, slow / typical / fast (func) | +0.491 / +0.281 / +0.171 ns | +0.468 / +0.265 / +0.160 ns | +0.062 / +0.029 / +0.020 ns |
+| port-register spread (limit 0.5 ns) | 0.447 ns | 0.431 ns | 0.462 ns |
+| top clock slew | 94 ps | 94 ps | 106 ps |
+| tile setup / hold | +0.198 / +0.033 ns | (the start's tile) | +0.118 / +0.047 ns |
+| placed cells, tile / top | 28,859 / 21,892 | 28,859 / 22,198 | 29,450 / 22,969 |
+| cell area, tile / top | 512,693 / 460,375 um2 | 512,693 / 465,907 um2 | 524,804 / 483,229 um2 |
+| power at the sign-off workload, tile / top | 14.129 / 135.799 mW | 14.129 / 135.820 mW | 14.682 / 138.578 mW |
+| standard-cell power, full load / idle, slow (`make checks`) | 78.594 / 2.937 mW (3.7%) | 78.613 / 2.939 mW (3.7%) | 80.885 / 3.171 mW (3.9%) |
+| wall time | 2 h 03 min to the hand-off views (T17r) | 26 min of ECO steps | 2 h 02 min to the hand-off views (T19r) |
+
+![top spare islands](doc/images/rsmp_top_spares.png)
+
+The picture is `build/top/rsmp_top_spares.png` of T19r, drawn by
+`flow/eco/picture.py` (`make spares`): macros grey, the top's cells blue,
+the spare cells red. `doc/images/rsmp_tile_spares.png` is the tile's.
+
+Building release 1.4 again takes `git checkout 20f78c2`, an empty `build/`
+and `make -k signoff`. Release 1.3 is rebuilt from its own commit, since
+main no longer holds its patches: `git checkout 029ffc3`, an empty
+`build/`, `make -k signoff`, then `make eco-signoff eco-checks eco-handoff`
+(section Release 1.3). Its lock check then fails, because the locked RTL and
+bench are now the folded ones.
 
 ## Release 1.3
 
@@ -346,22 +442,24 @@ every own check, and the tile's clock-edge repair (section Release 1.1).
 
 Open:
 
+- the top's sign-off fails the parasitics check on one spare tie net,
+  `spare_01_low1`, whose extraction reaches the tie cell's output through a
+  stub joined to nothing else, while routing and LVS find the net whole
+  (S43; the cause was not found);
+- the top's reach check fails on 13 buffers in the row north of the SRAMs
+  over the channels between SRAM pairs, up to 393 um from an island against
+  250 um (`make check-spare-reach-top` in T19); the blockage meant to keep
+  that row empty blocks nothing, and an island cannot fit there beside the
+  capture trees' buffers; a fix needs a new base;
 - the mutant tool item of the top, as listed above (23 of 30 caught in
-  S30, the same survivors as in release 1.1 under signoff 1.6d);
-- the port-register spread at sign-off is 0.451 ns, within the limit of
+  S43, the same survivors as in release 1.2 under signoff 1.6d, none in the
+  event counts);
+- the port-register spread at sign-off is 0.462 ns, within the limit of
   0.5 ns but not within the aim of 0.4 ns;
-- the mutant tool item of the ECO's configuration, which draws the same 30
-  mutants as the released top and has the same seven survivors, none in the
-  event counts;
+- the top's flow gate on its placed database (`make ci-top`) fails on the
+  scan outputs that the scan stage stitches later, and stays out of CI;
 - the release run of 1.3 was not one `make` from a fresh checkout of
-  029ffc3: the start was built at 79dcaa1 (the same frozen flow), and the
-  ECO ran in three `make eco` calls while its timing rounds were mended
-  (`runs/release_1_3.rst`).
-- of the project's own checks on the ECO's outputs, the four-state and
-  root-gate simulations were seen to fail on broken copies of the changed
-  RTL and the scan check on broken netlists of the start, but flat timing,
-  idle power, gated flops, the floorplan check and the TopMetal2 check were
-  not each run on a deliberately bad ECO output.
+  029ffc3 (section Release 1.3).
 
 Weaknesses found and not yet resolved:
 
@@ -370,17 +468,15 @@ Weaknesses found and not yet resolved:
   line spacings then exceed 512 cycles. The eight-line store cannot hide it.
 - The top bench cannot see whether a read takes the write-through, so only
   the coverage data show that `test=write_through` takes it.
-- The ECO's count logic runs the clear decode of a register write into the
-  saturating increment through 22 gates, from a `cfg_clk` register whose
-  clock arrives after the count's, so its setup margin is small (+0.033 ns
-  at sign-off S37) and took four timing rounds; RTL that selects the
-  clear after the increment would shorten the path, and was not built.
-- The ECO's timing rounds judge new nets on estimates from placement, which
-  read the count clear 1.4 ns better than its extraction after routing in
-  round 1 of E4; the rounds converge on the extraction, not on the estimate.
-- The changed design's mutant draw, the same as the released one, puts no
-  mutant in the event counts; six faults put into the counts by hand each
-  fail the changed testbench.
+- The event counts' clear decode runs into the saturating increment through
+  22 gates from a `cfg_clk` register. In the full build the path has
+  +2.618 ns at the slow corner (T19), against +0.034 ns in release 1.3's
+  ECO; RTL that selects the clear last would shorten it, and was not built.
+- The top's spare flops sit behind closed gates, so the tree builder's
+  latency balance finds no path to them (CTS-0179) and the top's own
+  balance passes leave them out; a fix that enables a spare gate must check
+  its flops' clock arrival against their neighbours'. In the tile the gates
+  are open while the tree is built, and the balance times them.
 - The interpolator's new root-gate terms are redundant at its hang-over of
   4: the sequencer enable holds the gate open up to the header load, so a
   copy of the RTL without them passes `make check-root-gates`
