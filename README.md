@@ -156,8 +156,8 @@ Building release 1.4 again takes `git checkout 20f78c2`, an empty `build/`
 and `make -k signoff`. Release 1.3 is rebuilt from its own commit, since
 main no longer holds its patches: `git checkout 029ffc3`, an empty
 `build/`, `make -k signoff`, then `make eco-signoff eco-checks eco-handoff`
-(section Release 1.3). Its lock check then fails, because the locked RTL and
-bench are now the folded ones.
+(section Release 1.3). Its lock check would then fail, because the locked
+RTL and bench are now the folded ones (not run).
 
 ## Release 1.3
 
@@ -543,7 +543,8 @@ four stages on one clock gate, gives the tiles' bus registers their select
 from `result_valid`, and adds `read_request` to the interpolator's root-gate
 terms after a review of the new stages (record `runs/interp_pipeline.rst`,
 design review section Interpolator edge stages review). The tile's RTL is
-unchanged by it.
+unchanged by it. A sixth folds release 1.3's event counts into the RTL and
+the top bench for release 1.4; the tile's RTL is unchanged by it.
 
 ## Using it
 
@@ -555,16 +556,17 @@ platform views from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, both testbenches and the ECO's changed testbench with coverage and mutants, the root gate check and the four-state check on the released and the changed RTL (`make check-root-gates`, `eco-check-root-gates`), model tests, the tile through global placement with the flow gate, the early sign-off of both levels and the floorplan check; ends with `N passed, N failed` |
+| `make ci` | the test command: lock, both testbenches with coverage and mutants, the root gate check and the four-state check (`make check-root-gates`, `check-xprop`), model tests, the tile through placement with the flow gate on its spare islands, the early sign-off of both levels and the floorplan checks; ends with `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through placement, one script per stage, each saving a database under `build/` |
 | `make tile-abstract` | the placed tile's LEF and Liberty at each corner, under `build/tile/abstract`, for the top's early stages and CI |
 | `make tile-gds`, `make top-gds` | a level through scan, clock tree, routing, fill and GDS (the top needs the routed tile) |
 | `make signoff` | every level from the sources to GDS, both sign-off runs, every one of the project's own checks (`make checks`) and the hand-off views; `SIGNOFF_RECORD=--record` records the sign-off figures in `runs/signoff.csv`, as a release run does |
-| `make checks` | the project's own checks: four-state simulation, the root gate check, scan shift on the final netlists, flat timing, gated flops and idle power, the floorplan and scan target check on both final databases and the TopMetal2 spacing check on the top's (`scripts/checks.mk`, record `runs/own_checks.rst`) |
+| `make checks` | the project's own checks: four-state simulation, the root gate check, scan shift on the final netlists, flat timing, gated flops and idle power, the floorplan and scan target check on both final databases, the TopMetal2 spacing check on the top's and the reach of the spare islands at both levels (`scripts/checks.mk`, record `runs/own_checks.rst`) |
+| `make spares` | the spare islands of both final databases as lists (`spare_islands.csv`, carried by the hand-off) and pictures |
+| `make check-spare-faults` | the reach check, the flow gate and the hand-off timing check, each on a faulty copy of the tile that it must fail (after `make signoff`) |
 | `make top-fit-layer-rc` | fits each routing layer's capacitance to the routed top's extraction; `set_top_layers` in `flow/top/setup.tcl` holds the figures |
-| `make eco` | the functional ECO of release 1.3 on the routed top in `build/top`: the changed RTL's synthesis, the cones, the edit, routing and timing rounds, fill, final database, GDS and picture, under `build/eco` |
-| `make eco-signoff`, `make eco-checks`, `make eco-handoff` | the ECO's sign-off (`signoff/rsmp_top_eco.toml`), the project's own checks on its outputs and simulations of the changed RTL, and its hand-off views |
-| `signoff run signoff/rsmp_tile.toml` | the sign-off of a level (the same for `rsmp_top` and the ECO's `rsmp_top_eco`) |
+| `make eco ECO_PATCHES="..."` | a functional ECO on the routed top in `build/top`, as release 1.3's was made: the changed RTL's synthesis, the cones, the edit, routing and timing rounds, fill, final database, GDS and picture, under `build/eco`; with `eco-signoff` (configuration `ECO_CONFIG`), `eco-checks` and `eco-handoff` after it |
+| `signoff run signoff/rsmp_tile.toml` | the sign-off of a level (the same for `rsmp_top`) |
 
 A stage is redone when the content of its inputs changes, not their dates.
 The stamps also hold the thread count, so a run with another `THREADS` than
@@ -587,6 +589,7 @@ repeats file for file (section Release 1.1).
 | parasitics at max and min RC | `rsmp_tile/rsmp_tile_{max,min}.spef`, `rsmp_top/rsmp_top_{max,min}.spef` | `handoff-tile`, `handoff-top` |
 | constraints of the func and shift modes | `rsmp_tile/rsmp_tile_{func,shift}.sdc`, `rsmp_top/rsmp_top_{func,shift}.sdc` | `handoff-tile`, `handoff-top` |
 | checks of the views | `logs/` | `handoff-check` |
+| spare islands (name, place, size, cells, the gate's clock net and branch) | `rsmp_tile/rsmp_tile_spare_islands.csv`, `rsmp_top/rsmp_top_spare_islands.csv` | `handoff` |
 
 Both abstracts block every layer that the level uses over the extent of its shapes and leave the pins open (`write_abstract_lef -bloat_occupied_layers`). The tile's extent is its whole outline. The top's stops 10.08 um short of its east edge and 10.335 um short of its north edge, where it has no shapes. The tile's supply pins are its Metal4 straps, and the top's are its TopMetal1 and TopMetal2 ring and straps.
 
@@ -606,10 +609,10 @@ The checks read every view back. The tile's models go through the top's netlist 
   activity terms, hang-overs, reset, scan and SRAM clock rules and the idle
   estimate. It is in the RTL and in the layouts of runs T11, T12 and T14.
 - `doc/design_review.rst`: the review of the architecture, of the planned
-  root clock gating, of the interpolator's edge stages and of the event
-  counts, and where each finding is tested.
+  root clock gating, of the interpolator's edge stages, of the event counts
+  and of the spare cells, and where each finding is tested.
 - `doc/integration.rst`: pin plan, clocks and insertion delays, resets, port
-  budgets, latency, scan, supply and IR-drop share, and the hand-off views,
-  for chip integration.
+  budgets, latency, scan, supply and IR-drop share, the spare islands, and
+  the hand-off views, for chip integration.
 - `runs/`: the table of flow runs and a record of each run that decided
   something.
