@@ -380,7 +380,8 @@ Both levels' RTL is complete at full size, `HTAPS` is 4, and both benches
 pass with full coverage under `signoff run --only
 lock,design,bench,coverage,mutants`, which CI runs. The tile's mutants pass
 (26 of 30); the top's stand at 23 of 30 against 26 and are listed as a tool
-item.
+item. CI on a clean clone of 520e6fc passed its 12 steps in 17 min 19 s;
+later commits change only this README.
 
 Landed in this pass (release 1.4):
 
