@@ -660,3 +660,122 @@ the earlier reviews.
        ``--release`` the tile passes and the top fails on its pending rows
        alone.
      - the release run's records
+
+Access error review
+-------------------
+
+Release 1.6 adds ``STATUS[3]`` ``ACCESS_ERROR`` to release 1.5 as a
+metal-only ECO on the released top. The plan was read with the requirements,
+the frozen register file, request crossing and AXI slave, the interface
+description, the integration manual's spare cells and the spare flop arrival
+tables, and the sign-off tool's rules for the frozen and equivalence checks.
+A second reading took the change's draft RTL patch and simulated it with the
+kit's cell models. The ids below avoid those of the earlier reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The top is synthesized flat, so ``is_status``, ``register_write``,
+       ``request_done``, ``done_error`` and ``done_rdata`` exist only under
+       generated names. Built from register and port nets alone, the set,
+       clear, enable and read terms take about 20 two-input functions, against
+       8 functions and 2 inverters in one island.
+     - serious
+     - Each net that the change taps is found by its function over named
+       registers and ports (``flow/eco/taps.py`` with the queries in
+       ``eco/access_error.taps``), proved by z3, and a query that finds no
+       net or nets behind more than one gate stops the stage. The gate budget
+       table of the run record gives each term's nets and cells before the
+       edit.
+     - the taps report and the budget table in the run record, and
+       equivalence of the ECO's netlist against the changed RTL
+   * - M2
+     - With bit 3 set, a read of ``STATUS`` held and ``cfg_rst_n`` alone
+       asserted, ``link_clear`` opens the response gate a ``cfg_clk`` period
+       before the held address clears. At the two ``clk`` edges between, the
+       changed RTL loads 0 into ``response_rdata[3]`` while a term ORed in at
+       that register's D pin loads 1.
+     - serious
+     - The read term carries the mask itself: it is the NOR of the inverted
+       ``STATUS`` decode and the tapped net of ``link_clear`` or
+       ``request_write``, so it is 0 while ``link_clear`` is high.
+     - equivalence of the ECO's netlist against the changed RTL (see M6)
+   * - M3
+     - The used flop keeps its name ``spare_NN_flop1``, since a rename counts
+       as a cell removed and one added. The scan check stops with "spare flop
+       is on a chain", and a change of the flow gate and hand-off check by
+       name would break them on the frozen build of the same ``make
+       signoff``.
+     - serious
+     - Each own check that knows spare cells takes the list of used spare
+       cells of the database that it reads, written by the ECO stage beside
+       its island list.
+     - each such check passing on both builds of the release run and failing
+       once on the ECO's database with an empty list
+   * - M4
+     - The ECO reroutes the tie nets of the islands that it uses. Should one
+       split again, the frozen fill stage mirrors its driver, which moves a
+       cell, and the frozen check fails with ``cells_moved`` at 1.
+     - minor
+     - The ECO's own fill stage does not mirror. Split nets are counted right
+       after the route, a split net is written again with its paths in the
+       reverse order, and a net still split stops the stage.
+     - the split net count of the route stage's splice and of the ECO's fill
+       stage, and ``cells_moved`` 0 in the ECO's sign-off
+   * - M5
+     - A read of an unmapped address whose handshake lands at a ``cfg_clk``
+       edge H, with ``cfg_rst_n`` alone falling after the next ``clk`` edge,
+       still reaches the register file. ``ACCESS_ERROR`` is set, but the AXI
+       slave is already in reset and sends no response. The interface gave
+       the rule for writes only.
+     - moderate
+     - The interface description's ``cfg_rst_n`` rule covers requests of
+       either kind, and the model takes the same rule.
+     - a sweep of ``cfg_rst_n`` alone across an unmapped read, an unmapped
+       write and a ``COEF`` write with partial strobes, each followed by a
+       read of ``STATUS`` in the first cycle after the reset
+   * - M6
+     - The bench case for M2 cannot fail at the ports: the AXI slave is in
+       reset from the fall of ``cfg_rst_n`` until after the held response is
+       loaded again with 0, so a late OR changed the held response at 52
+       ``clk`` edges over 32 cases and the ports at none.
+     - moderate
+     - Equivalence of the ECO's netlist with the changed RTL is the cover of
+       M2. The bench case stays for the RTL's behaviour.
+     - the equivalence check of the ECO's sign-off, whose register items
+       include ``response_rdata[3]``
+   * - M7
+     - The spare gate's SCE is tied low in the base. With only the flop's SCE
+       moved to ``scan_en``, the gate passes a shift edge only when its
+       enable is 1, and the chain bit after the flop was wrong in 234 of
+       1,997 shift cycles of a simulation.
+     - serious
+     - The gate's SCE and the flop's SCE are both connected to a net of the
+       ``scan_en`` tree.
+     - the scan shift check on the ECO's final netlist with its list of used
+       spare cells
+   * - M8
+     - The three ``STATUS`` flops sit on three buffered copies of the core
+       reset, and one of them already has 8 loads, the fanout limit.
+     - minor
+     - The stage takes the reset net of the nearest ``STATUS`` flop with fewer
+       than 8 loads, and a tap of ``scan_en`` with room for both loads, and
+       fails when there is none.
+     - the electrical check of the ECO's sign-off
+   * - M9
+     - A transfer that the AXI slave ends with SLVERR during ``rst_n`` can
+       have reached the register file, so a bench case "a refused transfer
+       in the core reset sets nothing" passes on any design: ``rst_n`` clears
+       the bit at every such refusal.
+     - minor
+     - The specification says that such a transfer may have reached the
+       register file and that ``rst_n`` clears what it set. The bench claims
+       only the read of 0 after ``rst_n``.
+     - the bench's reads of ``STATUS`` after ``rst_n`` with bit 3 set before

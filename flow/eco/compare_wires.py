@@ -81,6 +81,7 @@ def main():
     for name in moved + added:
         print(f"  cell {name}: {cells_before.get(name)} -> {cells_after.get(name)}")
 
+    layers = set()
     for section in ("SPECIALNETS", "NETS"):
         nets_before = nets(before, section)
         nets_after = nets(after, section)
@@ -95,11 +96,17 @@ def main():
             if shapes_before != shapes_after:
                 shape_changed.append((name, len(shapes_before - shapes_after), len(shapes_after - shapes_before)))
         untouched = [entry for entry in shape_changed if entry[0] not in touched]
+        for name, _, _ in shape_changed:
+            _, shapes_before = nets_before.get(name, ("", set()))
+            _, shapes_after = nets_after.get(name, ("", set()))
+            for shape in shapes_before ^ shapes_after:
+                layers.add(shape[1])
         print(f"{section}: {len(nets_before)} before, {len(nets_after)} after, {len(text_changed)} with other text, "
               f"{len(shape_changed)} with other shapes, {len(untouched)} of them not touched by the change")
         for name, removed, new in shape_changed:
             mark = "touched" if name in touched else "NOT TOUCHED"
             print(f"  {section} {name}: {removed} shapes removed, {new} added ({mark})")
+    print(f"layers and vias of the changed shapes: {' '.join(sorted(layers)) if layers else 'none'}")
 
 
 main()

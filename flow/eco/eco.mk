@@ -1,9 +1,9 @@
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 
-# The change is given by its patches on rtl/ and tb/ (make eco ECO_PATCHES="..."), and main holds none between
-# changes. Its sign-off configuration is written with the change.
-ECO_PATCHES ?=
+# The change is given by its patches on rtl/ and tb/ and by its edit of the start's database (ECO_CHANGE, a Tcl
+# script and the taps that it queries). Its sign-off configuration is written with the change.
+ECO_PATCHES ?= eco/access_error.patch eco/access_error_bench.patch
 ECO_CONFIG ?= signoff/rsmp_top_eco.toml
 
 ifneq ($(filter eco eco-% $(ECO)/%,$(MAKECMDGOALS)),)
@@ -53,57 +53,71 @@ $(ECO)/1_synth.v: $(ECO)/synth.stamp | $(TILE_VIEW_FILES)
 .PHONY: eco-synth
 eco-synth: $(ECO)/1_synth.v
 
-# The ECO is made on the start's final database, whose build is the frozen flow's. Its stages rerun when the
-# content of the start or of the change changes.
+# The ECO is made on the start's final database, whose build is the frozen flow's, in metal alone: it rewires
+# spare cells and routes only the nets that it touches, with every other net's wires held. Its stages rerun when
+# the content of the start or of the change changes.
+ECO_CHANGE ?= eco/access_error
 ECO_TOP := $(ECO)/top
 ECO_START := $(TOP)
-ECO_ENV = BUILD_DIR=$(ECO_TOP) SDC=$(TOP_SDC) TILE_VIEWS=$(TILE_VIEWS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO)/patch.tcl
+ECO_ARRIVALS := $(ECO_START)/spare_arrivals_slow.csv $(ECO_START)/spare_arrivals_fast.csv
+ECO_ENV = BUILD_DIR=$(ECO_TOP) SDC=$(TOP_SDC) TILE_VIEWS=$(TILE_VIEWS) ODB=$(ECO_START)/6_final.odb \
+  CHANGE=$(ECO_CHANGE).tcl ECO_TAPS=$(ECO)/taps.tcl ECO_FREE_PINS=$(ECO)/free_pins.txt ECO_ARRIVALS="$(ECO_ARRIVALS)"
 PLATFORM_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_LIBS := $(PLATFORM_LIB_SLOW) $(foreach macro,$(TOP_MACROS),$(wildcard $(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_slow_*.lib)) \
   $(TILE_VIEWS)/rsmp_tile_slow.lib
 ECO_SPEFS := $(ECO_TOP)/6_final_slow.spef $(ECO_TOP)/6_final.spef $(ECO_TOP)/6_final_fast.spef
 
-# registers whose function changed, and the gates of their cones in the changed netlist
-$(ECO)/cones.stamp: FORCE | $(ECO)/1_synth.v $(ECO_START)/6_final.odb
-	$(call stamp,$(ECO)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/6_final.v flow/eco/cones.py,)
+# nets of the start that the change taps, found by their function
+$(ECO)/taps.stamp: FORCE | $(ECO_START)/6_final.v
+	$(call stamp,$(ECO_START)/6_final.v $(ECO_CHANGE).taps flow/eco/taps.py flow/eco/cones.py,)
 
-$(ECO)/patch.tcl: $(ECO)/cones.stamp
-	for netlist in start:$(ECO_START)/1_synth.v changed:$(ECO)/1_synth.v; do \
-	  $(YOSYS) -p "$(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);) read_verilog $${netlist#*:}; write_json $(ECO)/$${netlist%%:*}.json"; \
-	done
-	$(PYTHON) flow/eco/cones.py --start $(ECO)/start.json --changed $(ECO)/changed.json --liberty $(PLATFORM_LIB_SLOW) \
-	  --final $(ECO_START)/6_final.v --patch $@ --report $(ECO)/cones.rpt --proof $(ECO)/cones.smt2
+$(ECO)/taps.tcl: $(ECO)/taps.stamp
+	$(YOSYS) -p "$(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO_START)/6_final.v; \
+	  write_json $(ECO)/start_final.json"
+	$(PYTHON) flow/eco/taps.py --netlist $(ECO)/start_final.json --liberty $(PLATFORM_LIB_SLOW) \
+	  --queries $(ECO_CHANGE).taps --tcl $@ --report $(ECO)/taps.rpt --proof $(ECO)/taps
 
-# the change on the start's routed database: edit and place, route the touched nets, repair their timing
-$(ECO_TOP)/apply.stamp: FORCE | $(ECO)/patch.tcl $(ECO_START)/6_final.odb
-	$(call stamp,$(ECO)/patch.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.v flow/eco/apply.tcl $(TOP_BACKEND),threads=$(THREADS))
+# spare outputs that no wire of the start covers
+$(ECO)/free_pins.stamp: FORCE | $(ECO_START)/6_final.def
+	$(call stamp,$(ECO_START)/6_final.def flow/eco/free_pins.py,)
 
-$(ECO_TOP)/eco_1_edit.odb: $(ECO_TOP)/apply.stamp
-	$(ECO_ENV) $(OPENROAD) flow/eco/apply.tcl 2>&1 | tee $(ECO_TOP)/eco_1_edit.log
+$(ECO)/free_pins.txt: $(ECO)/free_pins.stamp
+	$(PYTHON) flow/eco/free_pins.py $(ECO_START)/6_final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $@
 
-$(ECO_TOP)/eco_2_route.odb: $(ECO_TOP)/eco_1_edit.odb flow/eco/route.tcl flow/eco/routing.tcl
-	$(ECO_ENV) $(OPENROAD) flow/eco/route.tcl 2>&1 | tee $(ECO_TOP)/eco_2_route.log
+# the change on the start, with every other net's wires held: edit, hold, route the touched nets, splice
+$(ECO_TOP)/edit.stamp: FORCE | $(ECO)/taps.tcl $(ECO)/free_pins.txt $(ECO_START)/6_final.odb $(ECO_ARRIVALS)
+	$(call stamp,$(ECO)/taps.tcl $(ECO)/free_pins.txt $(ECO_START)/6_final.odb $(ECO_ARRIVALS) $(ECO_CHANGE).tcl \
+	  flow/eco/spare_held.tcl flow/eco/hold_wires.py $(TOP_SCRIPTS),threads=$(THREADS))
 
-# Four timing rounds, each on the extraction of the database before it; a round after timing is met only writes
-# the database again. On the first build of release 1.3 two rounds left the count clear 0.24 ns short.
-$(ECO_TOP)/eco_3_timing_1.odb: $(ECO_TOP)/eco_2_route.odb flow/eco/timing.tcl flow/eco/routing.tcl
-	ECO_ROUND=1 $(ECO_ENV) $(OPENROAD) flow/eco/timing.tcl 2>&1 | tee $(ECO_TOP)/eco_3_timing_1.log
+$(ECO_TOP)/patched.def $(ECO_TOP)/touched.txt $(ECO_TOP)/spare_used.txt &: $(ECO_TOP)/edit.stamp
+	STEP=edit $(ECO_ENV) $(OPENROAD) flow/eco/spare_held.tcl 2>&1 | tee $(ECO_TOP)/eco_1_edit.log
 
-$(ECO_TOP)/eco_3_timing_2.odb: $(ECO_TOP)/eco_3_timing_1.odb
-	ECO_ROUND=2 $(ECO_ENV) $(OPENROAD) flow/eco/timing.tcl 2>&1 | tee $(ECO_TOP)/eco_3_timing_2.log
+$(ECO_TOP)/held.def: $(ECO_TOP)/patched.def
+	$(PYTHON) flow/eco/hold_wires.py $< $(ECO_TOP)/touched.txt $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $@
 
-$(ECO_TOP)/eco_3_timing_3.odb: $(ECO_TOP)/eco_3_timing_2.odb
-	ECO_ROUND=3 $(ECO_ENV) $(OPENROAD) flow/eco/timing.tcl 2>&1 | tee $(ECO_TOP)/eco_3_timing_3.log
+$(ECO_TOP)/routed.def: $(ECO_TOP)/held.def
+	STEP=route $(ECO_ENV) $(OPENROAD) flow/eco/spare_held.tcl 2>&1 | tee $(ECO_TOP)/eco_2_route.log
+	grep -q '^held: 0 routing violations left' $(ECO_TOP)/eco_2_route.log
 
-$(ECO_TOP)/eco_3_timing_4.odb: $(ECO_TOP)/eco_3_timing_3.odb
-	ECO_ROUND=4 $(ECO_ENV) $(OPENROAD) flow/eco/timing.tcl 2>&1 | tee $(ECO_TOP)/eco_3_timing_4.log
+$(ECO_TOP)/held.odb $(ECO_TOP)/after.def &: $(ECO_TOP)/routed.def
+	STEP=splice $(ECO_ENV) $(OPENROAD) flow/eco/spare_held.tcl 2>&1 | tee $(ECO_TOP)/eco_3_splice.log
 
-$(ECO_TOP)/5_4_eco.odb: $(ECO_TOP)/eco_3_timing_4.odb
+# The stage's database, once no cell moved, only the touched nets' wires differ from the start's and no net
+# breaks the antenna rule.
+$(ECO_TOP)/5_4_eco.odb: $(ECO_TOP)/held.odb flow/eco/compare_wires.py
+	cut -d' ' -f1 $(ECO_TOP)/touched.txt > $(ECO_TOP)/touched_names.txt
+	$(PYTHON) flow/eco/compare_wires.py $(ECO_TOP)/before.def $(ECO_TOP)/after.def $(ECO_TOP)/touched_names.txt \
+	  > $(ECO_TOP)/eco_wires.rpt
+	head -n 3 $(ECO_TOP)/eco_wires.rpt
+	grep -q '^cells: [0-9]* before, [0-9]* after, 0 changed or removed, 0 added$$' $(ECO_TOP)/eco_wires.rpt
+	grep -q '^NETS: .* 0 of them not touched by the change$$' $(ECO_TOP)/eco_wires.rpt
+	grep -q '^SPECIALNETS: .* 0 with other shapes, 0 of them not touched by the change$$' $(ECO_TOP)/eco_wires.rpt
+	grep -q 'Found 0 net violations' $(ECO_TOP)/eco_3_splice.log
 	cp $< $@
 
-# fill, final database and stream with the frozen flow's scripts
-$(ECO_TOP)/5_5_fill.odb: $(ECO_TOP)/5_4_eco.odb flow/top/fill.tcl
-	$(ECO_ENV) $(OPENROAD) flow/top/fill.tcl 2>&1 | tee $(ECO_TOP)/5_5_fill.log
+# fill without the frozen stage's mirror, then the final database and stream with the frozen flow's scripts
+$(ECO_TOP)/5_5_fill.odb: $(ECO_TOP)/5_4_eco.odb flow/eco/fill.tcl
+	$(ECO_ENV) $(OPENROAD) flow/eco/fill.tcl 2>&1 | tee $(ECO_TOP)/5_5_fill.log
 
 $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_SPEFS) &: $(ECO_TOP)/5_5_fill.odb flow/top/final.tcl
 	$(ECO_ENV) $(OPENROAD) flow/top/final.tcl 2>&1 | tee $(ECO_TOP)/6_final.log
@@ -182,7 +196,23 @@ $(ECO_HANDOFF)/rsmp_top_%.lib: $(ECO_TOP)/6_final.odb $(ECO_SPEFS) $(TILE_VIEWS)
 .PHONY: eco-handoff
 eco-handoff: $(ECO_HANDOFF_VIEWS)
 
-# picture of the changed top with the change's cells in red
-$(ECO_TOP)/rsmp_top_eco.png: $(ECO_TOP)/6_final.odb flow/eco/image.tcl flow/eco/picture.py
-	BUILD_DIR=$(ECO_TOP) $(OPENROAD) flow/eco/image.tcl > $(ECO_TOP)/6_image.log 2>&1
-	$(PYTHON) flow/eco/picture.py $(ECO_TOP)/eco_cells.tsv $@
+# picture of the changed top with the used spare cells in red
+$(ECO_TOP)/rsmp_top_eco.png: $(ECO_TOP)/6_final.odb $(ECO_TOP)/spare_used.txt flow/eco/image.tcl flow/eco/picture.py
+	BUILD_DIR=$(ECO_TOP) USED=$(ECO_TOP)/spare_used.txt $(OPENROAD) flow/eco/image.tcl > $(ECO_TOP)/6_image.log 2>&1
+	$(PYTHON) flow/eco/picture.py $(ECO_TOP)/eco_cells.tsv $@ --grow 4
+	$(PYTHON) flow/eco/picture.py $(ECO_TOP)/eco_cells.tsv $(ECO_TOP)/rsmp_top_eco_west.png --area 0,300,400,900 --width 800 --grow 3
+
+# the change's report: spare cells, nets, layers and masks, timing and clock arrivals against the start
+$(ECO_TOP)/spare_arrivals_%.csv: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final_%.spef scripts/spare_arrivals.tcl
+	DB=$(ECO_TOP)/6_final.odb SPEF=$(ECO_TOP)/6_final_$*.spef CORNER=$* OUTPUT=$@ $(ECO_TOP_ENV) \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/spare_arrivals.tcl 2>&1 | tee $(ECO_TOP)/6_spare_arrivals_$*.log
+	test -s $@
+
+$(ECO_TOP)/mask_layers.csv: $(ECO_START)/6_final.gds $(ECO_TOP)/6_final.gds flow/eco/mask_layers.py
+	klayout -b -r flow/eco/mask_layers.py -rd start=$(ECO_START)/6_final.gds -rd changed=$(ECO_TOP)/6_final.gds \
+	  -rd layer_map=$(KIT)/libs.tech/klayout/tech/sg13g2.map -rd output=$@ 2>&1 | tee $(ECO_TOP)/6_mask_layers.log
+
+.PHONY: eco-report
+eco-report: $(ECO_TOP)/spare_arrivals_slow.csv $(ECO_TOP)/spare_arrivals_fast.csv $(ECO_TOP)/mask_layers.csv
+	$(PYTHON) flow/eco/report.py --eco $(ECO_TOP) --start $(ECO_START) --flat-before $(CHECKS)/flat_timing \
+	  --flat-after $(ECO)/checks/flat_timing --output $(ECO_TOP)/eco_report.txt

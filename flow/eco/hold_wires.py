@@ -49,8 +49,9 @@ def special(statement, width_of):
     head = head.rstrip(" ;")
     rects = []
     vias = []
-    paths = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", statement)[1:]
-    for path in paths:
+    paths = []
+    statement_paths = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", statement)[1:]
+    for path in statement_paths:
         path = re.split(r"\+ (?!MASK)|;", path)[0]
         tokens = path.replace("(", " ( ").replace(")", " ) ").split()
         if not tokens:
@@ -87,25 +88,32 @@ def special(statement, width_of):
         for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
             if (x1, y1) == (x2, y2):
                 continue
+            if x1 != x2 and y1 != y2:
+                sys.exit("hold_wires: a diagonal wire")
+            # A wire with the default extension stays a path, which the router extends by half its width as it
+            # does a regular wire. Written as a rectangle already extended, it was extended a second time, and
+            # a via 0.28 um from its end was reported at 0.18 um.
             half = width // 2
-            if y1 == y2:
+            if e1 == half and e2 == half:
+                paths.append((layer, width, x1, y1, x2, y2))
+            elif y1 == y2:
                 low, high = (x1, e1), (x2, e2)
                 if x2 < x1:
                     low, high = high, low
                 rects.append((layer, low[0] - low[1], y1 - half, high[0] + high[1], y1 + half))
-            elif x1 == x2:
+            else:
                 low, high = (y1, e1), (y2, e2)
                 if y2 < y1:
                     low, high = high, low
                 rects.append((layer, x1 - half, low[0] - low[1], x1 + half, high[0] + high[1]))
-            else:
-                sys.exit("hold_wires: a diagonal wire")
     lines = [head]
     for index, (layer, via, x, y) in enumerate(vias):
         lines.append(f"  {'+ ROUTED' if index == 0 else 'NEW'} {layer} 0 ( {x} {y} ) {via}")
+    for index, (layer, width, x1, y1, x2, y2) in enumerate(paths):
+        lines.append(f"  {'+ ROUTED' if index == 0 and not vias else 'NEW'} {layer} {width} ( {x1} {y1} ) ( {x2} {y2} )")
     for layer, x1, y1, x2, y2 in rects:
         lines.append(f"  + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
-    return "\n".join(lines) + " ;", len(vias), len(rects)
+    return "\n".join(lines) + " ;", len(vias), len(rects) + len(paths)
 
 
 def hold(def_path, touched_path, lef_path, out_path):

@@ -26,6 +26,7 @@ def main():
     parser.add_argument('--width', type=int, default=1600)
     parser.add_argument('--area', help='x0,y0,x1,y1 in um; default: the die')
     parser.add_argument('--dbu', type=int, default=1000)
+    parser.add_argument('--grow', type=int, default=1, help='pixels added round each new cell')
     arguments = parser.parse_args()
 
     cells = [line.rstrip('\n').split('\t') for line in open(arguments.cells)]
@@ -46,7 +47,7 @@ def main():
                 pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(colour)
 
     fill(die, (20, 20, 20))
-    for kind, colour, grow in (('macro', (110, 110, 110), 0), ('start', (60, 90, 140), 0), ('new', (255, 40, 40), 1)):
+    for kind, colour, grow in (('macro', (110, 110, 110), 0), ('start', (60, 90, 140), 0), ('new', (255, 40, 40), arguments.grow)):
         for cell in cells:
             if cell[0] == kind:
                 fill(list(map(int, cell[2:])), colour, grow)

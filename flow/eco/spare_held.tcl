@@ -7,6 +7,77 @@ proc step {name} {
   set ::started $now
 }
 
+# the change to make, spare_change.tcl unless CHANGE names another
+set change [file dirname [info script]]/spare_change.tcl
+if {[info exists ::env(CHANGE)]} {
+  set change $::env(CHANGE)
+}
+
+# touched nets lose their wires and are listed with their pins
+proc release_touched {} {
+  set file [open $::build/touched.txt w]
+  foreach net $::touched {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    puts $file "[$net getName] $pins"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  close $file
+}
+
+# a net's route from its DEF statement, encoded as the DEF reader would, its paths in reverse order if asked
+proc encode_wire {net statement reverse} {
+  set tech [[ord::get_db] getTech]
+  set words [string map {( " ( " ) " ) "} $statement]
+  set start [string first "+ ROUTED" $words]
+  if {$start < 0} {
+    return
+  }
+  set paths [lrange [split [string map {"+ ROUTED" \x01 NEW \x01} [string range $words $start end]] \x01] 1 end]
+  if {$reverse} {
+    set paths [lreverse $paths]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach path $paths {
+    set tokens [split [regsub -all {\s+} [string trim [string map {";" ""} $path]] " "] " "]
+    $encoder newPath [$tech findLayer [lindex $tokens 0]] ROUTED
+    set index 1
+    set x ""
+    set y ""
+    while {$index < [llength $tokens]} {
+      set token [lindex $tokens $index]
+      if {$token eq "("} {
+        if {[lindex $tokens [expr {$index + 1}]] ne "*"} { set x [lindex $tokens [expr {$index + 1}]] }
+        if {[lindex $tokens [expr {$index + 2}]] ne "*"} { set y [lindex $tokens [expr {$index + 2}]] }
+        if {[lindex $tokens [expr {$index + 3}]] ne ")"} {
+          error "held: a point with a wire extension on [$net getName] is not handled"
+        }
+        $encoder addPoint $x $y
+        incr index 4
+      } elseif {$token eq "RECT"} {
+        $encoder addRect {*}[lrange $tokens [expr {$index + 2}] [expr {$index + 5}]]
+        incr index 7
+      } elseif {$token eq "+"} {
+        break
+      } else {
+        set via [$tech findVia $token]
+        if {$via eq "NULL"} {
+          error "held: via $token is not in the technology"
+        }
+        $encoder addTechVia $via
+        incr index
+      }
+    }
+  }
+  $encoder end
+}
+
 # The router moves other nets' wires in the database whatever their wire type. Every other net is therefore made
 # a special net in a DEF that a fresh session routes, and the touched nets' routes are copied back into the
 # database, so each step is a session of its own.
@@ -15,7 +86,13 @@ switch $::env(STEP) {
     read_db $::env(ODB)
     set block [ord::get_db_block]
     write_def $build/before.def
-    source [file dirname [info script]]/spare_change.tcl
+    source $change
+    release_touched
+    if {[info exists used]} {
+      set file [open $build/spare_used.txt w]
+      puts -nonewline $file [join [lsort [lmap inst $used {$inst getName}]] \n]\n
+      close $file
+    }
     write_def $build/patched.def
     step edit
   }
@@ -59,7 +136,8 @@ switch $::env(STEP) {
     read_db $::env(ODB)
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
-    source [file dirname [info script]]/spare_change.tcl
+    source $change
+    release_touched
     step edit
 
     # routes of the touched nets from the routed DEF, encoded as the DEF reader would
@@ -67,57 +145,41 @@ switch $::env(STEP) {
     set text [read $file]
     close $file
     regexp {\nNETS [0-9]+ ;\n(.*)\nEND NETS} $text -> nets
-    set encoder [odb::dbWireEncoder]
-    set wired 0
+    set routes [dict create]
     foreach statement [split [string map {";\n" \x01} $nets] \x01] {
-      set words [string map {( " ( " ) " ) "} $statement]
       if {![regexp {^\s*-\s+(\S+)} $statement -> name]} continue
       set net [$block findNet $name]
       if {$net eq "NULL" || [lsearch -exact $touched $net] < 0} continue
-      set wire [odb::dbWire_create $net]
-      $encoder begin $wire
-      set start [string first "+ ROUTED" $words]
-      set paths [split [string map {"+ ROUTED" \x01 NEW \x01} [string range $words $start end]] \x01]
-      foreach path [lrange $paths 1 end] {
-        set tokens [regsub -all {\s+} [string trim [string map {";" ""} $path]] " "]
-        set tokens [split $tokens " "]
-        $encoder newPath [$tech findLayer [lindex $tokens 0]] ROUTED
-        set index 1
-        set x ""
-        set y ""
-        while {$index < [llength $tokens]} {
-          set token [lindex $tokens $index]
-          if {$token eq "("} {
-            if {[lindex $tokens [expr {$index + 1}]] ne "*"} { set x [lindex $tokens [expr {$index + 1}]] }
-            if {[lindex $tokens [expr {$index + 2}]] ne "*"} { set y [lindex $tokens [expr {$index + 2}]] }
-            if {[lindex $tokens [expr {$index + 3}]] ne ")"} {
-              error "held: a point with a wire extension on [$net getName] is not handled"
-            }
-            $encoder addPoint $x $y
-            incr index 4
-          } elseif {$token eq "RECT"} {
-            $encoder addRect {*}[lrange $tokens [expr {$index + 2}] [expr {$index + 5}]]
-            incr index 7
-          } elseif {$token eq "+"} {
-            break
-          } else {
-            set via [$tech findVia $token]
-            if {$via eq "NULL"} {
-              error "held: via $token is not in the technology"
-            }
-            $encoder addTechVia $via
-            incr index
-          }
-        }
-      }
-      $encoder end
-      incr wired
+      dict set routes $name $statement
+      encode_wire $net $statement 0
     }
-    if {$wired != [llength $touched]} {
-      error "held: $wired of [llength $touched] touched nets found in the routed DEF"
+    if {[dict size $routes] != [llength $touched]} {
+      error "held: [dict size $routes] of [llength $touched] touched nets found in the routed DEF"
     }
-    puts "held: $wired nets wired from the routed DEF"
+    puts "held: [dict size $routes] nets wired from the routed DEF"
     step splice
+
+    # A net that the extraction splits is written again with its paths in the reverse order, which joins a
+    # junction that the first order cut (run record Release 1.5). Nothing but its wire changes.
+    source $::env(FLOW_DIR)/common/whole_nets.tcl
+    set split [split_nets]
+    foreach name $split {
+      set net [$block findNet $name]
+      if {[lsearch -exact $touched $net] < 0} {
+        error "held: $name, which the change did not touch, is split by the extraction"
+      }
+      odb::dbWire_destroy [$net getWire]
+      encode_wire $net [dict get $routes $name] 1
+      puts "held: $name written again in reverse order"
+    }
+    if {[llength $split]} {
+      set split [split_nets]
+      if {[llength $split]} {
+        error "held: [llength $split] nets still split by the extraction ([join $split { }])"
+      }
+    }
+    puts "held: every touched net extracts whole"
+    step whole_nets
 
     check_antennas -report_file $build/held_antennas.rpt
     if {![design_is_routed]} {
