@@ -144,7 +144,7 @@ $(HANDOFF_LOGS)/liberty_top.rpt $(HANDOFF_WORK)/rsmp_top_wrapper.v &: \
 # the handed-off SDC of each mode, read back with the netlist and parasitics
 $(HANDOFF_LOGS)/check_tile_%.log: $(HANDOFF_TILE)/rsmp_tile.v $(HANDOFF_TILE)/rsmp_tile_max.spef \
   $(HANDOFF_TILE)/rsmp_tile_min.spef $(foreach mode,$(MODES),$(HANDOFF_TILE)/rsmp_tile_$(mode).sdc) \
-  flow/handoff/check_timing.tcl
+  flow/handoff/check_timing.tcl scripts/used_spares.tcl
 	$(call sta_check,DESIGN=rsmp_tile NETLIST=$< CORNER=$(lastword $(subst _, ,$*)) \
 	  SDC=$(HANDOFF_TILE)/rsmp_tile_$(firstword $(subst _, ,$*)).sdc \
 	  SPEF=$(HANDOFF_TILE)/rsmp_tile_$(if $(filter fast,$(lastword $(subst _, ,$*))),min,max).spef, \
@@ -155,7 +155,8 @@ TILE_PINS := u_tile0/pix_data[0] u_tile1/col_credit u_tile2/col_data[0] u_tile3/
 
 $(HANDOFF_LOGS)/check_top_%.log: $(HANDOFF_TOP)/rsmp_top.v $(TOP_SPEFS) \
   $(foreach mode,$(MODES),$(HANDOFF_TOP)/rsmp_top_$(mode).sdc) \
-  $(foreach corner,$(TILE_CORNERS),$(HANDOFF_TILE)/rsmp_tile_$(corner).lib) flow/handoff/check_timing.tcl
+  $(foreach corner,$(TILE_CORNERS),$(HANDOFF_TILE)/rsmp_tile_$(corner).lib) flow/handoff/check_timing.tcl \
+  scripts/used_spares.tcl
 	$(call sta_check,DESIGN=rsmp_top NETLIST=$< CORNER=$(lastword $(subst _, ,$*)) MACROS="$(TOP_MACROS)" \
 	  BLOCK_LIBS=$(HANDOFF_TILE)/rsmp_tile_$(lastword $(subst _, ,$*)).lib \
 	  SDC=$(HANDOFF_TOP)/rsmp_top_$(firstword $(subst _, ,$*)).sdc \

@@ -20,12 +20,26 @@ set kinds {
 }
 set failures {}
 
+# spare cells in use
+# A used spare cell keeps its name, but it is a functional cell, so it must lie within reach of an island and
+# is left out of its own island.
+source [file join [file dirname [info script]] used_spares.tcl]
+set used [used_spares spare_reach]
+lappend failures {*}[spare_list_failures $block $used]
+
 # spare cells by island
 set islands [dict create]
 set contents [dict create]
+set taken [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} continue
+  if {$name in $used} {
+    if {[regexp {^spare_(\d\d)_(\w+)$} $name -> island kind]} {
+      dict lappend taken $island [regsub {\d+$} $kind ""]
+    }
+    continue
+  }
   if {![regexp {^spare_(\d\d)_(\w+)$} $name -> island kind]} {
     lappend failures "instance $name does not follow the spare naming"
     continue
@@ -59,7 +73,7 @@ foreach inst [$block getInsts] {
     [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
 }
 
-# every island holds the full set, with at least one tie cell of each kind
+# every island holds the full set less its used cells, with at least one tie cell of each kind
 set full [dict create tielow 1 tiehigh 1]
 foreach kind [dict keys $kinds] {
   dict incr full [regsub {\d+$} $kind ""]
@@ -68,6 +82,9 @@ set centres {}
 foreach island [lsort [dict keys $islands]] {
   set held [dict create]
   foreach base [dict get $contents $island] {
+    dict incr held $base
+  }
+  foreach base [expr {[dict exists $taken $island] ? [dict get $taken $island] : {}}] {
     dict incr held $base
   }
   dict for {base count} $full {
@@ -85,7 +102,7 @@ foreach island [lsort [dict keys $islands]] {
 
 # distance of every standard cell of the level to its nearest island
 # Macros and hardened blocks, fillers (sg13g2_fill_*), decaps (sg13g2_decap_*) and end caps are left out, and so
-# are the spare cells themselves. Ties and antenna diodes count.
+# are the unused spare cells. Ties, antenna diodes and used spare cells count.
 set cells 0
 set worst_distance -1.0
 set worst_cell ""
@@ -94,7 +111,8 @@ set over 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
-  if {[$master isBlock] || [$master isFiller] || [$master isEndCap] || [string match spare_* $name]} continue
+  if {[$master isBlock] || [$master isFiller] || [$master isEndCap]} continue
+  if {[string match spare_* $name] && $name ni $used} continue
   if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
     lappend failures "cell $name is not placed"
@@ -141,7 +159,7 @@ foreach failure [lrange $failures 0 49] {
   puts "spare_reach: $failure"
 }
 if {[llength $failures]} {
-  puts "FAIL spare_reach: limit $limit um"
+  puts "FAIL spare_reach: [llength $failures] failures, limit $limit um"
   exit 1
 }
 puts [format "PASS spare_reach: every cell within %.2f um of an island, limit %s um" $worst_distance $limit]

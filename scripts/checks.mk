@@ -2,6 +2,10 @@ CHECKS ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 CHECK_THREADS ?= 3
 
+# Spare cells that a change has put to use, one instance name a line, in the top's database that the checks read. A
+# change's checks set it to the list that its stage wrote, and the frozen top has none.
+USED_SPARES ?=
+
 # the sign-off runs read the final views, the early ones the stage that exists first
 .PHONY: checks check-scan-tile check-scan-top check-flat-timing check-idle-power
 .PHONY: check-floorplan-tile check-floorplan-tile-placement check-floorplan-top check-tm2-spacing
@@ -30,7 +34,8 @@ check-scan-tile:
 # chains 3 to 10 run through the tiles, two to a tile from tile 0
 check-scan-top:
 	$(SCAN_SHIFT) --top rsmp_top --chains 11 --chain-clocks clk,clk,cfg_clk,clk,clk,clk,clk,clk,clk,clk,clk \
-	  --bench tb/rsmp_top_scan_tb.sv --build $(CHECKS)/scan_top $(TOP)/6_final.v $(TILE)/6_final.v
+	  --bench tb/rsmp_top_scan_tb.sv --build $(CHECKS)/scan_top $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
+	  $(TOP)/6_final.v $(TILE)/6_final.v
 
 check-scan-tile-stitched:
 	$(call netlist_of,$(TILE)/5_1_scan.odb,$(CHECKS)/netlists/tile_5_1_scan.v,scan_shift rsmp_tile)
@@ -103,7 +108,7 @@ check-spare-reach-tile:
 
 check-spare-reach-top:
 	@mkdir -p $(CHECKS)
-	ODB=$(TOP)/6_final.odb LIMIT=250 $(SPARE_REACH) 2>&1 | tee $(CHECKS)/spare_reach_top.log
+	USED_SPARES=$(USED_SPARES) ODB=$(TOP)/6_final.odb LIMIT=250 $(SPARE_REACH) 2>&1 | tee $(CHECKS)/spare_reach_top.log
 
 # checks on faulty copies of the tile
 # Each target passes when its check fails on a copy of the tile for the fault put in (the islands removed, or a

@@ -11,6 +11,11 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set failures {}
 
+# spare cells in use
+source [file join [file dirname [info script]] used_spares.tcl]
+set used [used_spares gate]
+lappend failures {*}[spare_list_failures $block $used]
+
 # constraints that match nothing
 # the SDC runs at global level, so the imported finders are replaced there by ones that log an empty match
 set unmatched {}
@@ -31,7 +36,8 @@ foreach query $unmatched {
 
 # unconstrained endpoints and the rest of check_setup
 # Until the chains are stitched the scan inputs of the flops are open, so open pins are counted apart and pass. The
-# spare cells' clock gate is tied off and their flops are held in reset, so their pins pass as well.
+# spare cells' clock gate is tied off and their flops are held in reset, so their pins pass as well, except those of a
+# spare cell in use, which are judged as functional pins.
 set report [file rootname $::env(ODB)].[file rootname [file tail $::env(SDC)]].check_setup.rpt
 check_setup -verbose > $report
 set file [open $report]
@@ -50,7 +56,7 @@ foreach line [split [read $file] "\n"] {
     continue
   }
   set listed 1
-  if {[regexp {^(u_tile\d+/)?spare_\d\d_\w+/\w+$} [string trim $line]]} {
+  if {[regexp {^(u_tile\d+/)?(spare_\d\d_\w+)/\w+$} [string trim $line] -> tile spare] && ($tile ne "" || $spare ni $used)} {
     incr spare_pins
     continue
   }

@@ -21,6 +21,7 @@ PASSING = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 FLOP = re.compile(r"sg13g2_s?df\w+")
 SPARE_FLOP = re.compile(r"spare_\d\d_flop\d+")
+SPARE_CELL = re.compile(r"spare_\d\d_\w+")
 STAGE = re.compile(r"\.stage\$")
 
 # clock tree cells with their clock input and output, and whether they invert
@@ -348,12 +349,16 @@ def clock_name(clock):
 
 
 # one PASS or FAIL line per chain, on its length, end and clock
-def check_chains(netlists, top, chains, expected, label):
+def check_chains(netlists, top, chains, expected, label, used):
     modules = {}
     for path in netlists:
         modules.update(Parser(path).parse())
     if top not in modules:
         raise NetlistError(f"module {top} is not in {', '.join(netlists)}")
+    unknown = sorted(name for name in used if not SPARE_CELL.fullmatch(name))
+    unknown += sorted(used - {name for _, name, _ in modules[top].instances} - set(unknown))
+    if unknown:
+        raise NetlistError(f"the used spare cells {' '.join(unknown)} are not spare cells of {top}")
     width = modules[top].widths.get("scan_in")
     if width is None:
         raise NetlistError(f"{top} has no scan_in bus")
@@ -386,13 +391,13 @@ def check_chains(netlists, top, chains, expected, label):
         lengths.append(length)
     if failed:
         raise NetlistError(f"{failed} of {chains} chains fail")
-    check_off_chain(modules, top, tracer.chained, label)
+    check_off_chain(modules, top, tracer.chained, label, used)
     return lengths
 
 
 # Spare flops stay off the chains, so that a metal change can take them without breaking one. Every other flop of
-# each level must be on a chain.
-def check_off_chain(modules, top, chained, label):
+# each level must be on a chain, a spare flop that a change has used among them.
+def check_off_chain(modules, top, chained, label, used):
     levels = [top]
     for module in levels:
         for cell, _, _ in modules[module].instances:
@@ -402,7 +407,10 @@ def check_off_chain(modules, top, chained, label):
     for module in levels:
         flops = {name for cell, name, _ in modules[module].instances if FLOP.fullmatch(cell)}
         on_chain = chained.get(module, set())
-        spares = sorted(name for name in flops if SPARE_FLOP.fullmatch(name))
+        taken = used if module == top else set()
+        spares = sorted(name for name in flops if SPARE_FLOP.fullmatch(name) and name not in taken)
+        if taken & flops:
+            print(f"{label}: {module}: used spare flops {' '.join(sorted(taken & flops))} checked as functional")
         failures += [f"{module}: spare flop {name} is on a chain" for name in spares if name in on_chain]
         failures += [f"{module}: flop {name} is on no chain" for name in sorted(flops - on_chain) if name not in spares]
         print(f"{label}: {module}: {len(flops & on_chain)} flops on the chains, {len(spares)} spare flops off them")
@@ -411,7 +419,7 @@ def check_off_chain(modules, top, chained, label):
     for failure in failures[:50]:
         print(f"FAIL {label}: {failure}")
     if failures:
-        raise NetlistError("every flop but the spares must be on a chain, and no spare on one")
+        raise NetlistError("every flop but the unused spares must be on a chain, and no unused spare on one")
 
 
 def kit_cells(build):
@@ -436,6 +444,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--chain-clocks", help="clock port of each chain, comma separated, from chain 0")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--used-spares", help="spare cells of the top level that a change has used, one a line")
     parser.add_argument("netlist", nargs="+")
     arguments = parser.parse_args()
     label = f"scan_shift {arguments.top}"
@@ -445,8 +454,12 @@ def main():
         for path in arguments.netlist:
             if not os.path.isfile(path):
                 raise NetlistError(f"missing netlist {path}")
+        used = set()
+        if arguments.used_spares:
+            with open(arguments.used_spares) as handle:
+                used = {line.strip() for line in handle if line.strip()}
         lengths = check_chains(arguments.netlist, arguments.top, arguments.chains, expected,
-                               f"scan_chains {arguments.top}")
+                               f"scan_chains {arguments.top}", used)
 
         os.makedirs(arguments.build, exist_ok=True)
         sram = [os.path.join(os.environ["PDK_ROOT"], SRAM_VERILOG, name) for name in SRAM_MODELS]

@@ -140,15 +140,16 @@ eco-signoff: eco $(ECO)/1_synth.v $(ECO)/rsmp_top.json
 	$(SIGNOFF) $(ECO_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rsmp_top_eco
 
 # the project's own checks on the change: the simulations of the changed RTL and bench, then the layout checks on
-# the changed top with the start's tile
+# the changed top with the start's tile and the list of spare cells that the change used
 ECO_SIMULATION := DESIGN_JSON=$(ECO)/rsmp_top.json BENCH_DIR=$(ECO_SRC)/tb
+ECO_USED_SPARES := $(ECO_TOP)/spare_used.txt
 
 eco-checks: $(ECO)/rsmp_top.json
 	$(ECO_SIMULATION) scripts/xcheck.sh $(ECO)/checks/xcheck
 	$(ECO_SIMULATION) scripts/root_gates.sh $(ECO)/checks/root_gates
 	$(PYTHON) scripts/gated_flops.py --block rsmp_tile=$(TILE)/6_final.v $(ECO_TOP)/6_final.v
-	$(MAKE) --no-print-directory TOP=$(ECO_TOP) CHECKS=$(ECO)/checks check-scan-top check-flat-timing check-idle-power \
-	  check-floorplan-top check-tm2-spacing
+	$(MAKE) --no-print-directory TOP=$(ECO_TOP) CHECKS=$(ECO)/checks USED_SPARES=$(ECO_USED_SPARES) check-scan-top \
+	  check-flat-timing check-idle-power check-floorplan-top check-tm2-spacing check-spare-reach-top
 
 # hand-off views of the changed top, as the frozen top's are made
 ECO_HANDOFF := $(ECO)/handoff/rsmp_top
@@ -193,8 +194,21 @@ $(ECO_HANDOFF)/rsmp_top_%.lib: $(ECO_TOP)/6_final.odb $(ECO_SPEFS) $(TILE_VIEWS)
 	$(ECO_TOP_ENV) SDC=$(HANDOFF_WORK)/rsmp_top_model.sdc SPEF=$(call eco_spef,$*) CORNERS=$* VIEW_DIR=$(@D) \
 	  $(OPENROAD) flow/top/liberty.tcl 2>&1 | tee $(ECO_HANDOFF_LOGS)/liberty_top_$*.log
 
+# the changed top's views read back as the frozen top's are
+ECO_HANDOFF_CHECKS := $(foreach corner,$(TILE_CORNERS),$(ECO_HANDOFF_LOGS)/check_top_func_$(corner).log) \
+  $(ECO_HANDOFF_LOGS)/check_top_shift_slow.log
+
+$(ECO_HANDOFF_LOGS)/check_top_%.log: $(ECO_HANDOFF)/rsmp_top.v $(ECO_SPEFS) \
+  $(foreach mode,$(MODES),$(ECO_HANDOFF)/rsmp_top_$(mode).sdc) \
+  $(foreach corner,$(TILE_CORNERS),$(HANDOFF_TILE)/rsmp_tile_$(corner).lib) flow/handoff/check_timing.tcl \
+  scripts/used_spares.tcl $(ECO_USED_SPARES)
+	$(call sta_check,USED_SPARES=$(ECO_USED_SPARES) DESIGN=rsmp_top NETLIST=$< CORNER=$(lastword $(subst _, ,$*)) \
+	  MACROS="$(TOP_MACROS)" BLOCK_LIBS=$(HANDOFF_TILE)/rsmp_tile_$(lastword $(subst _, ,$*)).lib \
+	  SDC=$(ECO_HANDOFF)/rsmp_top_$(firstword $(subst _, ,$*)).sdc \
+	  SPEF=$(call eco_spef,$(lastword $(subst _, ,$*))) THROUGH="$(TILE_PINS)",flow/handoff/check_timing.tcl)
+
 .PHONY: eco-handoff
-eco-handoff: $(ECO_HANDOFF_VIEWS)
+eco-handoff: $(ECO_HANDOFF_VIEWS) $(ECO_HANDOFF_CHECKS)
 
 # picture of the changed top with the used spare cells in red
 $(ECO_TOP)/rsmp_top_eco.png: $(ECO_TOP)/6_final.odb $(ECO_TOP)/spare_used.txt flow/eco/image.tcl flow/eco/picture.py
