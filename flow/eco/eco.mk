@@ -226,7 +226,13 @@ $(ECO_TOP)/mask_layers.csv: $(ECO_START)/6_final.gds $(ECO_TOP)/6_final.gds flow
 	klayout -b -r flow/eco/mask_layers.py -rd start=$(ECO_START)/6_final.gds -rd changed=$(ECO_TOP)/6_final.gds \
 	  -rd layer_map=$(KIT)/libs.tech/klayout/tech/sg13g2.map -rd output=$@ 2>&1 | tee $(ECO_TOP)/6_mask_layers.log
 
+$(ECO_TOP)/clock_slew_%.log: $(ECO_TOP)/6_final.odb $(ECO_SPEFS) $(ECO_TOP)/spare_used.txt flow/eco/clock_slew.tcl
+	DB=$(ECO_TOP)/6_final.odb SPEF=$(call eco_spef,$*) CORNER=$* USED=$(ECO_TOP)/spare_used.txt $(ECO_TOP_ENV) \
+	  openroad -threads 1 -no_init -no_splash -exit flow/eco/clock_slew.tcl > $@ 2>&1
+	grep '^clock_slew: $* ' $@
+
 .PHONY: eco-report
-eco-report: $(ECO_TOP)/spare_arrivals_slow.csv $(ECO_TOP)/spare_arrivals_fast.csv $(ECO_TOP)/mask_layers.csv
+eco-report: $(ECO_TOP)/spare_arrivals_slow.csv $(ECO_TOP)/spare_arrivals_fast.csv $(ECO_TOP)/mask_layers.csv \
+  $(foreach corner,$(TILE_CORNERS),$(ECO_TOP)/clock_slew_$(corner).log)
 	$(PYTHON) flow/eco/report.py --eco $(ECO_TOP) --start $(ECO_START) --flat-before $(CHECKS)/flat_timing \
 	  --flat-after $(ECO)/checks/flat_timing --output $(ECO_TOP)/eco_report.txt

@@ -9,6 +9,10 @@ import re
 import sys
 
 
+# clock pin slew bar of the sign-off tool at the typical corner
+CLOCK_SLEW_NS = 0.150
+
+
 def fail(message):
     sys.exit(f'eco report: {message}')
 
@@ -105,12 +109,27 @@ def main():
             lines.append(f"used flop {name} at {corner}: arrival {row['arrival_ns']} ns, {row['difference_ns']} ns "
                          f"from its {row['neighbour_distance_um']} um neighbours (start {was} ns)")
 
-    # wall time, from the first stage's stamp to the stream
-    first = os.path.getmtime(f'{eco}/edit.stamp')
+    # clock slew below the opened spare gates, against the bar at the typical corner
+    for corner in ('slow', 'typ', 'fast'):
+        found = re.findall(r'^clock_slew: \S+ (\S+), (\d+) pins, worst (\S+) ns at (\S+)$',
+                           read(f'{eco}/clock_slew_{corner}.log'), re.M)
+        if not found:
+            fail(f'no result in {eco}/clock_slew_{corner}.log')
+        for gate, pins, worst, pin in found:
+            lines.append(f'clock slew below {gate} at {corner}: worst {float(worst) * 1000:.0f} ps at {pin}, {pins} pins')
+            if corner == 'typ' and float(worst) > CLOCK_SLEW_NS:
+                fail(f'clock slew below {gate} is {worst} ns at the typical corner, over {CLOCK_SLEW_NS} ns')
+
+    # wall time, from the taps, the first product, to the stream
+    first = f'{os.path.dirname(eco)}/taps.tcl'
     stream = f'{eco}/6_final.gds'
-    if not os.path.isfile(stream):
-        fail(f'missing {stream}')
-    lines.append(f'wall time from the edit to the stream: {os.path.getmtime(stream) - first:.0f} s')
+    for path in (first, stream):
+        if not os.path.isfile(path):
+            fail(f'missing {path}')
+    seconds = os.path.getmtime(stream) - os.path.getmtime(first)
+    if seconds < 0:
+        fail(f'{stream} is older than {first}, so the stages did not run in one pass')
+    lines.append(f'wall time from the taps to the stream: {seconds:.0f} s')
 
     open(arguments.output, 'w').write('\n'.join(lines) + '\n')
     print('\n'.join(lines))
