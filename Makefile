@@ -119,12 +119,13 @@ include flow/handoff.mk
 include flow/spares.mk
 include flow/eco/eco.mk
 
-# every level from the sources to GDS, then the sign-off runs, the project's own checks and the hand-off views
+# every level from the sources to GDS, then the sign-off runs, the project's own checks and the hand-off views,
+# then the metal-only ECO on the top's final database with its own sign-off, checks, views and report
 # The checks name no database as a prerequisite, so under -j they would read whatever databases stand in the build
 # folder. Each step therefore waits for the one before it.
 .NOTPARALLEL: signoff
 .PHONY: signoff
-signoff: tile-signoff top-signoff agreement checks handoff spares
+signoff: tile-signoff top-signoff agreement checks handoff spares eco eco-signoff eco-checks eco-handoff eco-report
 
 # the flow's last read-back of each level against its sign-off's timing
 .PHONY: agreement

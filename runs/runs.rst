@@ -187,7 +187,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 442,950
-     - README status; misses in signoff/pending
+     - Release notes; misses in signoff/pending
    * - P9
      - 457e9da
      - top, interpolator pipeline
@@ -307,7 +307,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0
      - 21,645 cells
-     - Top clock tree (sections Tree below the root gates, ECO rounds routed afresh, Sign-off of T11)
+     - Port-register branches of the top's clock tree (sections Tree below the root gates, ECO rounds routed afresh, Sign-off of T11)
    * - C1
      - a48a411
      - both, make signoff from a clean checkout
@@ -317,7 +317,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - tile 0.734 mm2 die
-     - README, Status
+     - Release notes
    * - C2
      - 58f08a6
      - both, make signoff from a clean checkout, 4 threads
@@ -327,7 +327,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - tile 0 (kit's decks)
      - 
-     - README, Status
+     - Release notes
    * - S11
      - 634fa79
      - top, layout of T11 after the first clock round
@@ -337,7 +337,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 21,867 cells
-     - Top clock tree (section Sign-off of T11)
+     - Port-register branches of the top's clock tree (section Sign-off of T11)
    * - S12
      - bd5072a with the testbench of a2a389f
      - top, layout of T11 after the second clock round
@@ -347,7 +347,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 21,643 cells
-     - Top clock tree (section Sign-off of T11)
+     - Port-register branches of the top's clock tree (section Sign-off of T11)
    * - S13
      - 170e49b
      - top, layout of T11 after the electrical round
@@ -357,7 +357,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 21,645 cells
-     - Top clock tree (section Sign-off of T11)
+     - Port-register branches of the top's clock tree (section Sign-off of T11)
    * - C3
      - ddc3cf3, moved to bd5072a before the top's ECO rounds
      - both, make signoff from a clean checkout, 4 threads, 4 h 25 min
@@ -367,7 +367,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 
-     - README, Status
+     - Release notes
    * - T12a
      - 0458b7d's scripts, with the routing stage before the hold repair at global route
      - top, term registers, tile of S5, 4 threads, a preview
@@ -377,7 +377,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - not judged (S14 had no tile sign-off report in its build)
      - 21,660 cells
-     - Top clock tree (section Term registers and tile feeds (T12))
+     - Port-register branches of the top's clock tree (section Term registers and tile feeds (T12))
    * - S14
      - 0458b7d
      - top, layout of T12a
@@ -387,7 +387,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - not run (no tile report)
      - 21,660 cells
-     - Top clock tree (section Term registers and tile feeds (T12))
+     - Port-register branches of the top's clock tree (section Term registers and tile feeds (T12))
    * - T12b
      - 0458b7d
      - both, make signoff from a clean checkout, 8 threads
@@ -397,7 +397,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - tile 0 (kit's decks)
      - 
-     - Top clock tree (section Term registers and tile feeds (T12))
+     - Port-register branches of the top's clock tree (section Term registers and tile feeds (T12))
    * - T12
      - 9543c66 (release 1.0)
      - both, make signoff from a clean checkout, 8 threads, 2 h 40 min
@@ -407,7 +407,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - tile 28,890 cells; top 21,608 placed cells
-     - Top clock tree (section Term registers and tile feeds (T12)), README (Release 1.0)
+     - Port-register branches of the top's clock tree (section Term registers and tile feeds (T12)), Release notes (Release 1.0)
    * - S15
      - 9543c66
      - tile, layout of T12
@@ -417,7 +417,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 28,890 cells
-     - README (Release 1.0)
+     - Release notes (Release 1.0)
    * - S16
      - 9543c66
      - top, layout of T12
@@ -427,7 +427,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 21,608 placed cells
-     - Top clock tree (section Term registers and tile feeds (T12))
+     - Port-register branches of the top's clock tree (section Term registers and tile feeds (T12))
    * - S17
      - d8f129e's pending list, on T12's build
      - top, layout of T12, with --record
@@ -437,7 +437,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 21,608 placed cells
-     - README (Release 1.0)
+     - Release notes (Release 1.0)
    * - S18
      - 9543c66
      - tile, layout of T12, --release
@@ -447,7 +447,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 28,890 cells
-     - README (Release 1.0)
+     - Release notes (Release 1.0)
    * - S19
      - 9543c66
      - top, layout of T12, --release
@@ -457,7 +457,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 21,608 placed cells
-     - README (Release 1.0)
+     - Release notes (Release 1.0)
    * - T13a
      - 539df45's RTL without its bus register select, 8637e9c's flow
      - top alone on T12's tile views, 4 threads, a trial
@@ -467,7 +467,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 at global route
      - not run
      - 300,923 um2 after synthesis
-     - Top clock tree (section Clock wire estimate (release 1.1))
+     - Port-register branches of the top's clock tree (section Clock wire estimate (release 1.1))
    * - T13b
      - 539df45 with 8637e9c's flow
      - top alone on T12's tile views, 4 threads, a trial
@@ -517,7 +517,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - tile 28,861 cells; top 21,683 placed cells
-     - Release 1.1, README (Release 1.1)
+     - Release 1.1, Release notes (Release 1.1)
    * - T14r
      - 65a0131
      - tile from an empty folder, 8 threads; the top's tree and routing stages again from T14's databases
@@ -557,7 +557,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 28,861 cells
-     - README (Release 1.1)
+     - Release notes (Release 1.1)
    * - S24
      - 9411913's pending list, on T14's build
      - top, layout of T14
@@ -567,7 +567,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 21,683 placed cells
-     - README (Release 1.1)
+     - Release notes (Release 1.1)
    * - S25
      - 9411913, on T14's build
      - top, layout of T14, --release
@@ -577,7 +577,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 21,683 placed cells
-     - README (Release 1.1)
+     - Release notes (Release 1.1)
    * - T15a
      - 24f81bb with the Metal2 obstructions of 5eff11e
      - top alone on T14's tree database and tile views, 8 threads, a trial
@@ -697,7 +697,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks); top 0 antenna nets
      - tile 28,859 cells; top 21,806 placed cells
-     - Release 1.2, README (Release 1.2)
+     - Release 1.2, Release notes (Release 1.2)
    * - T16r
      - 004c6f4
      - both from an empty folder, 8 threads (make -k top-gds), beside T16
@@ -747,7 +747,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 28,859 cells
-     - README (Release 1.2)
+     - Release notes (Release 1.2)
    * - S32
      - 004c6f4 with the figures of S29 and S30
      - top, layout of T16, --release
@@ -757,7 +757,7 @@ the clock tree. Area is standard-cell area after the stage.
      - 0
      - 0 (kit's decks)
      - 21,806 placed cells
-     - README (Release 1.2)
+     - Release notes (Release 1.2)
    * - T17
      - 79dcaa1
      - both levels, empty folder, 8 threads, make -k signoff with --record (start of release 1.3)

@@ -149,7 +149,7 @@ eco-checks: $(ECO)/rsmp_top.json
 	$(ECO_SIMULATION) scripts/root_gates.sh $(ECO)/checks/root_gates
 	$(PYTHON) scripts/gated_flops.py --block rsmp_tile=$(TILE)/6_final.v $(ECO_TOP)/6_final.v
 	$(MAKE) --no-print-directory TOP=$(ECO_TOP) CHECKS=$(ECO)/checks USED_SPARES=$(ECO_USED_SPARES) check-scan-top \
-	  check-flat-timing check-idle-power check-floorplan-top check-tm2-spacing check-spare-reach-top
+	  check-flat-timing check-idle-power check-floorplan-top check-tm2-spacing check-spare-reach-top check-split-nets-top
 
 # hand-off views of the changed top, as the frozen top's are made
 ECO_HANDOFF := $(ECO)/handoff/rsmp_top
