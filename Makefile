@@ -140,10 +140,10 @@ agreement:
 SIGNOFF := signoff run -j $(THREADS)
 # a release run records its figures in runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
-CI_STEPS := ci-lock ci-bench-tile ci-bench-top check-root-gates ci-model check-xprop ci-tile early-tile early-top \
+CI_STEPS := ci-lock ci-bench-tile ci-benches-top check-root-gates ci-model check-xprop ci-tile early-tile early-top \
   ci-floorplan-tile ci-floorplan-top check-gating
 
-.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
+.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-bench-eco ci-benches-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
 
 # every step runs after a failure too, so that one run reports them all, and the exit status is the verdict
 ci:
@@ -168,6 +168,14 @@ ci-bench-tile:
 
 ci-bench-top:
 	$(SIGNOFF) signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
+
+# The frozen top and the changed design of the ECO run side by side, since each sign-off keeps only part of the
+# machine busy in its mutant runs.
+ci-benches-top: eco-src
+	$(MAKE) --no-print-directory -j 2 ci-bench-top ci-bench-eco
+
+ci-bench-eco: eco-src
+	$(SIGNOFF) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/

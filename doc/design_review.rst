@@ -737,10 +737,11 @@ kit's cell models. The ids below avoid those of the earlier reviews.
        the rule for writes only.
      - moderate
      - The interface description's ``cfg_rst_n`` rule covers requests of
-       either kind, and the model takes the same rule.
-     - a sweep of ``cfg_rst_n`` alone across an unmapped read, an unmapped
-       write and a ``COEF`` write with partial strobes, each followed by a
-       read of ``STATUS`` in the first cycle after the reset
+       either kind. The model has no resets, so the bench carries the rule.
+     - the changed bench's sweep of ``cfg_rst_n`` alone across an unmapped
+       read, each followed by a read of ``STATUS`` in the first cycle after
+       the reset (the bit is set exactly when the ``clk`` side took the
+       request, 12 of 17 phases)
    * - M6
      - The bench case for M2 cannot fail at the ports: the AXI slave is in
        reset from the fall of ``cfg_rst_n`` until after the held response is

@@ -185,6 +185,10 @@ no register there and answers 0x018 with SLVERR like any other unmapped
 address, and its ``cfg_rdata[31:12]`` is always 0. Every port and every other
 address behaves the same in all three releases.
 
+Release 1.6 adds bit 3 of ``STATUS`` (``ACCESS_ERROR``) as a change to
+release 1.5, in which that bit reads 0 and writes to it have no effect. Every
+port and every other register and address behaves the same in both releases.
+
 .. list-table::
    :header-rows: 1
 
@@ -202,7 +206,8 @@ address behaves the same in all three releases.
      - ``STATUS``
      - RW1C
      - 0x0
-     - [0] ``SPREAD_CLAMPED``, [1] ``REF_FRAME_ERROR``, [2] ``OFS_FRAME_ERROR``
+     - [0] ``SPREAD_CLAMPED``, [1] ``REF_FRAME_ERROR``, [2] ``OFS_FRAME_ERROR``,
+       [3] ``ACCESS_ERROR`` (release 1.6)
    * - 0x008
      - ``COEF_TILE``
      - RW
@@ -287,6 +292,36 @@ counts between swaths, when no event can arrive.
 ``rst_n`` clears the counts to 0. ``cfg_rst_n`` alone leaves them, as it
 leaves ``STATUS``. A read of ``EVENT_COUNT`` meets either reset as a read of
 any other register does (section Resets).
+
+Access errors
+~~~~~~~~~~~~~
+
+In release 1.6 ``ACCESS_ERROR`` is set in each ``clk`` cycle in which the
+register file completes a request that it answers with SLVERR: a read or a
+write of an unmapped address, or a write to ``COEF[a]`` without
+``cfg_wstrb[1:0] = 11``. Requests answered with OKAY leave it. A transfer
+that the bus interface ends with SLVERR during ``rst_n`` may have reached the
+register file and set the bit, but ``rst_n`` clears it, so the bit reads 0
+after the reset.
+
+A write of 1 to bit 3 of ``STATUS`` with ``cfg_wstrb[0]`` set clears the bit,
+alone or together with other bits, and a write with ``cfg_wstrb[0]`` clear
+leaves it. A set wins over a clear in the same cycle, as for the other bits,
+but for this bit the two never meet. The register file completes one request
+at a time, and a write to ``STATUS`` is always answered with OKAY. A clearing
+write and a request answered with SLVERR therefore act in the order in which
+the bus interface takes them. When both are offered in the same cycle the
+write is taken first, so the bit ends set.
+
+``ACCESS_ERROR`` has no event count, so ``EVENT_COUNT`` and
+``cfg_rdata[31:24]`` are as in release 1.5. ``rst_n`` clears the bit.
+``cfg_rst_n`` alone leaves it, as it leaves bits 0 to 2, and a read of
+``STATUS`` that ``cfg_rst_n`` cuts returns no response and changes no bit.
+A request of either kind whose address the bus interface has taken reaches
+the register file if ``cfg_rst_n`` is still high at the next rising edge of
+``clk``, and is dropped otherwise, as for writes in section Resets. One that
+reaches it and is answered with SLVERR sets the bit, although the master gets
+no response.
 
 Register access and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -13,6 +13,8 @@ interface description. The sections below define the function exactly,
 derive the sizes and budgets, and describe the floorplan and the clocking.
 They hold from release 1.4 on, whose RTL contains the event counts
 (section Event counts). Releases 1.2 and 1.3 differ from it only there.
+Release 1.6 changes release 1.5 in one status bit, by an ECO in the metal
+layers (section Access errors). Where the two differ, both are given.
 
 Data flow
 ---------
@@ -862,7 +864,9 @@ because the workload's largest line spacing was 513 cycles against the
 locked goal of 512.
 
 The event counts, which release 1.3 added by a functional ECO, are part of
-the RTL from release 1.4 on (section Event counts).
+the RTL from release 1.4 on (section Event counts). Release 1.6 leaves the
+RTL of release 1.5 as it is, and its one change is made by an ECO (section
+Access errors).
 
 Event counts
 ------------
@@ -955,6 +959,91 @@ chain 2, which then held 1,814 and 66 flops, and the standard cells drew
 2.939 mW at idle and 78.613 mW at full load at the slow corner (3.7%),
 against 2.937 and 78.594 mW in the start. From release 1.4 on the counts are
 in the RTL, and the flow builds the whole design with them.
+
+Access errors
+-------------
+
+In release 1.5 a register access that the register file answers with SLVERR
+leaves no trace in the registers. Release 1.6 adds ``STATUS[3]``
+(``ACCESS_ERROR``), a sticky bit that is set whenever the register file
+answers a request with SLVERR. Its set, clear and reset rules are given in
+the interface description (Registers, Access errors). It has no count.
+
+The change is made on release 1.5, whose RTL, testbenches, scripts and
+database stay as they are, so that ``make`` still rebuilds release 1.5. The
+RTL change is the patch ``eco/access_error.patch`` and the testbench change
+``eco/access_error_bench.patch``, which ``make eco-src`` applies to a copy of
+the RTL and testbenches under ``build/eco/src``. The layout is changed in the
+metal layers alone, from spare cells of the west column. The change has a
+sign-off configuration of its own (``rsmp_top_eco``) with the top's limits
+and a frozen table that keeps the ports, pins, outline, placement, base
+layers and clock tree of release 1.5. No port, address, clock, mode, root
+gate or other register changes, and neither does the tile.
+
+In the RTL, ``status`` of ``rsmp_control_regs`` has 4 bits. The set term of
+bit 3 is ``request_done && done_error``, which is high in the one ``clk``
+cycle in which the register file completes a request with SLVERR. Its clear
+term is bit 3 of the write data in a write to ``STATUS`` with
+``cfg_wstrb[0]`` set. The next value is the bit without its clear, ORed with
+its set, as for bits 0 to 2, and it is reset asynchronously by
+``core_rst_n``, which ``rst_n`` drives through its synchronizer. The enable of
+the status gate (``u_status_gate``) is the OR of the set terms and of every
+write to ``STATUS``, so it gains the new set term. The event counts keep the
+set and clear terms of bits 0 to 2.
+
+A set of bit 3 and its clear never fall in one ``clk`` cycle, because both
+come from a request that the register file completes, it completes one
+request at a time, and a write to ``STATUS`` is never answered with SLVERR.
+A transfer that the bus interface ends with SLVERR because it sees the core
+reset is never passed to the register file, so it sets nothing.
+
+The bit is read as bit 3 of the register file's read data
+(``done_rdata[3]``) in a read of ``STATUS``. It enters that word ahead of the
+request crossing, whose held response (``response_rdata``) loads 0 at every
+``clk`` edge with ``link_clear``. When ``cfg_rst_n`` alone clears the link
+while a read of ``STATUS`` with the bit set is held, the held response
+therefore loads 0. A read term ORed in after that mask would load 1 there,
+where the RTL loads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - RTL
+     - Layout
+   * - flop
+     - ``status[3]``
+     - a spare flop (``sg13g2_sdfrbpq_1``) of island ``spare_01`` or
+       ``spare_02``, both on the ``clk`` trunk
+   * - clock gate
+     - ``u_status_gate``, whose enable gains the set term
+     - the island's own spare gate (``sg13g2_slgcp_1``), with GATE the OR of
+       the set and clear terms of bit 3
+   * - data
+     - the bit without its clear, ORed with its set
+     - D is the set term
+   * - reset
+     - ``core_rst_n``
+     - RESET_B on the reset net of the ``STATUS`` flops
+   * - scan
+     - chain 0 or 1
+     - SCE on ``scan_en``, joined to chain 0 or 1
+   * - read
+     - ``done_rdata[3]``
+     - the ``STATUS`` read term joined to the cone of ``done_rdata[3]``
+       ahead of the held response's mask
+
+The flop loads 1 at an edge with the set term, 0 at an edge with the clear
+term alone, and holds at every other edge, so it has the function of the
+RTL's ``status[3]`` although it stands behind another gate. It is one flop
+on a ``clk`` chain and behind a clock gate, so no chain changes clock and no
+ungated flop is added. Used spare cells keep their names, and the ECO stage
+writes the list of them beside its island list.
+
+The project's own simulations of release 1.6 (the four-state check and the
+root gate check) run on the changed RTL and testbench, and the layout checks
+read the ECO's final netlist and database with its list of used spare
+cells.
 
 Floorplan
 ---------

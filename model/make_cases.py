@@ -5,6 +5,10 @@ It also writes RUN_events.hex for each run whose swaths clamp the spread,
 with the SPREAD_CLAMPED count of EVENT_COUNT after each swath. With
 --no-event-count it writes only the cases of release 1.2, which has no such
 register.
+
+With --access-error the model's STATUS has the ACCESS_ERROR bit of release
+1.6. No case word depends on that bit, so the files are those of release 1.5,
+and --check --access-error compares them.
 """
 
 import argparse
@@ -354,8 +358,9 @@ def run_words(name, htaps):
 #   header        swaths
 #   each swath    SPREAD_CLAMPED count [7:0] of EVENT_COUNT after the swath from reset
 
-def event_words(results):
-    return [len(results)] + [model.swath_events(result) & 0xFF for result in results]
+def event_words(results, access_error=False):
+    return [len(results)] + [model.swath_events(result, access_error=access_error) & 0xFF
+                             for result in results]
 
 
 def write_or_check(path, words, check):
@@ -377,6 +382,8 @@ def main():
                         help="compare with the files in --out instead of writing them")
     parser.add_argument("--no-event-count", dest="event_count", action="store_false",
                         help="leave out RUN_events.hex, as for release 1.2")
+    parser.add_argument("--access-error", action="store_true",
+                        help="model STATUS with the ACCESS_ERROR bit of release 1.6")
     arguments = parser.parse_args()
     htaps = arguments.htaps or package_htaps()
     os.makedirs(arguments.out, exist_ok=True)
@@ -385,7 +392,7 @@ def main():
         words, notes, results = run_words(name, htaps)
         files = [(name, words)]
         if arguments.event_count and any(result.clamped for result in results):
-            files.append((name + "_events", event_words(results)))
+            files.append((name + "_events", event_words(results, arguments.access_error)))
         for file_name, file_words in files:
             same = write_or_check(os.path.join(arguments.out, file_name + ".hex"), file_words,
                                   arguments.check)

@@ -14,9 +14,14 @@ VTAPS = 6
 MAX_SPREAD = 2
 COEF_ENTRIES = 256
 HORIZONTAL_BASE = 128
+SWATH_LINES_ADDRESS = 0x000
 STATUS_ADDRESS = 0x004
+COEF_TILE_ADDRESS = 0x008
+PARAMETERS_ADDRESS = 0x00C
 EVENT_COUNT_ADDRESS = 0x018
+COEF_ADDRESS = 0x400
 STATUS_BITS = 3
+ACCESS_ERROR = 3
 EVENT_LIMIT = 255
 
 
@@ -185,6 +190,18 @@ def resample(ref, dx_rows, dy_rows, entries, lines, htaps=HTAPS, count=None):
 
 # status
 
+def slave_error(address, write, strobes=0xF, event_count=True):
+    """True where the register file answers a request with SLVERR: an unmapped
+    address, or a write to COEF[a] without both low strobes."""
+    address &= 0xFFC
+    if COEF_ADDRESS <= address < COEF_ADDRESS + 4 * COEF_ENTRIES:
+        return bool(write) and strobes & 0b11 != 0b11
+    mapped = {SWATH_LINES_ADDRESS, STATUS_ADDRESS, COEF_TILE_ADDRESS, PARAMETERS_ADDRESS}
+    if event_count:
+        mapped.add(EVENT_COUNT_ADDRESS)
+    return address not in mapped
+
+
 class Status:
     """STATUS as the clk side keeps it, and EVENT_COUNT.
 
@@ -194,10 +211,16 @@ class Status:
     and its count, and a set in the cycle of the clear wins. With event_count
     false the model is release 1.2's, where the address of EVENT_COUNT is
     unmapped.
+
+    With access_error the model is release 1.6's: bit 3 (ACCESS_ERROR) is set
+    by each request that the register file answers with SLVERR, and is
+    cleared like the others. It has no count.
     """
 
-    def __init__(self, event_count=True):
+    def __init__(self, event_count=True, access_error=False):
         self.event_count = event_count
+        self.access_error = access_error
+        self.width = STATUS_BITS + int(access_error)
         self.bits = 0
         self.counts = [0] * STATUS_BITS
 
@@ -207,14 +230,23 @@ class Status:
                 self.counts[bit] = 0
             if raised >> bit & 1:
                 self.counts[bit] = min(self.counts[bit] + 1, EVENT_LIMIT)
-        self.bits = (self.bits & ~cleared | raised) & ((1 << STATUS_BITS) - 1)
+        self.bits = (self.bits & ~cleared | raised) & ((1 << self.width) - 1)
+
+    def request(self, address, write, data=0, strobes=0xF, raised=0):
+        """A request that the register file completes in a cycle with the set
+        conditions raised. Returns True for SLVERR."""
+        error = slave_error(address, write, strobes, self.event_count)
+        if error and self.access_error:
+            raised |= 1 << ACCESS_ERROR
+        cleared = 0
+        if write and address & 0xFFC == STATUS_ADDRESS and strobes & 1:
+            cleared = data & ((1 << self.width) - 1)
+        self.cycle(raised, cleared)
+        return error
 
     def write(self, address, data, strobes, raised=0):
         """A register write applied in a cycle with the set conditions raised."""
-        cleared = 0
-        if address & 0xFFC == STATUS_ADDRESS and strobes & 1:
-            cleared = data & ((1 << STATUS_BITS) - 1)
-        self.cycle(raised, cleared)
+        return self.request(address, True, data, strobes, raised)
 
     def read(self, address):
         """Read data, or None for an unmapped address (SLVERR)."""
@@ -228,9 +260,9 @@ class Status:
         raise ValueError("register %03x is not modelled" % address)
 
 
-def swath_events(swath, event_count=True):
+def swath_events(swath, event_count=True, access_error=False):
     """EVENT_COUNT after a swath from reset, from its clamped lines."""
-    status = Status(event_count)
+    status = Status(event_count, access_error)
     for low, high in swath.windows:
         status.cycle(raised=int(high - low > MAX_SPREAD))
     return status.read(EVENT_COUNT_ADDRESS)

@@ -311,3 +311,70 @@ def test_clamped_lines_are_counted_line_by_line():
     assert swath.clamped_lines == 33
     assert model.swath_events(swath) == 33
     assert model.swath_events(swath, event_count=False) is None
+
+
+# access error of release 1.6
+
+def test_access_error_is_absent_by_default():
+    status = model.Status()
+    assert status.request(0x010, False)
+    assert status.request(model.COEF_ADDRESS, True, 0x155, 0b0001)
+    assert status.read(model.STATUS_ADDRESS) == 0
+    status.write(model.STATUS_ADDRESS, 0xF, 0b0001, raised=0b111)
+    assert status.read(model.STATUS_ADDRESS) == 0b111
+
+
+def test_each_slave_error_sets_access_error():
+    for address, write, strobes in [(0x010, False, 0xF), (0x3FC, True, 0xF), (0x800, False, 0xF),
+                                    (model.COEF_ADDRESS + 4, True, 0b0001),
+                                    (model.COEF_ADDRESS + 0x3FC, True, 0b1110)]:
+        status = model.Status(access_error=True)
+        assert status.request(address, write, 0x155, strobes)
+        assert status.read(model.STATUS_ADDRESS) == 0b1000
+        assert status.read(model.EVENT_COUNT_ADDRESS) == 0
+
+
+def test_answered_requests_leave_access_error():
+    status = model.Status(access_error=True)
+    for address, write, strobes in [(model.SWATH_LINES_ADDRESS, True, 0b0000),
+                                    (model.PARAMETERS_ADDRESS, True, 0xF),
+                                    (model.EVENT_COUNT_ADDRESS, True, 0xF),
+                                    (model.COEF_ADDRESS + 8, True, 0b0011),
+                                    (model.COEF_ADDRESS + 8, False, 0b0000),
+                                    (model.STATUS_ADDRESS | 3, False, 0xF)]:
+        assert not status.request(address, write, 0xFFF, strobes)
+    assert status.read(model.STATUS_ADDRESS) == 0
+
+
+def test_event_count_address_sets_access_error_only_in_release_1_2():
+    status = model.Status(event_count=False, access_error=True)
+    assert status.request(model.EVENT_COUNT_ADDRESS, False)
+    assert status.read(model.STATUS_ADDRESS) == 0b1000
+
+
+def test_access_error_clears_alone_and_with_the_others():
+    status = model.Status(access_error=True)
+    status.request(0x014, True)
+    status.cycle(raised=0b110)
+    status.write(model.STATUS_ADDRESS, 0b1000, 0b1110)
+    assert status.read(model.STATUS_ADDRESS) == 0b1110
+    status.write(model.STATUS_ADDRESS, 0b1000, 0b0001)
+    assert status.read(model.STATUS_ADDRESS) == 0b0110
+    status.request(0x014, False)
+    status.write(model.STATUS_ADDRESS, 0xFFF, 0b0001)
+    assert status.read(model.STATUS_ADDRESS) == 0
+    assert status.read(model.EVENT_COUNT_ADDRESS) == 0
+
+
+def test_access_error_set_wins_over_its_clear():
+    status = model.Status(access_error=True)
+    status.cycle(raised=0b1000)
+    status.cycle(raised=0b1000, cleared=0b1000)
+    assert status.read(model.STATUS_ADDRESS) == 0b1000
+
+
+def test_access_error_leaves_the_event_cases():
+    ref = image(65, lambda line, strip, column: 0)
+    dy = [[0] * 29 + [0x300], [0] * 29 + [0x200]]
+    swath = model.resample(ref, flat_rows(65, 0), dy, model.default_entries(), 65, count=40)
+    assert model.swath_events(swath, access_error=True) == model.swath_events(swath) == 33
