@@ -823,18 +823,41 @@ by +0.034 ns, and output hold by +0.160 ns at the fast corner in func mode.
 Its hand-off views were written by the ECO's own targets at commit 029ffc3,
 in the same form as those of release 1.2.
 
+Access error
+------------
+
+Release 1.6 adds ``STATUS[3]`` ``ACCESS_ERROR`` (interface description,
+Access errors) as a metal-only ECO on the top of release 1.5. The tiles, the
+pin plan, the supply, the clocks and the modes are those of release 1.5, and
+no cell of the top is added, removed, resized or moved. The bit is held by
+the spare flop ``spare_01_flop1`` behind the spare gate ``spare_01_gate`` on
+the ``clk`` trunk, and seven spare gates of islands 00 and 01 form its set,
+clear, enable and read terms. These nine cells keep their names and are
+functional from release 1.6 on, so a later fix must not take them. They are
+listed, one a line, in ``spare_used.txt`` beside the changed top's island
+list, and the project's own checks read that list.
+
+The flop joins scan chain 0 between ``event_count[6]`` and
+``event_count[7]`` of the register file, so chain 0 holds 1,797 flops
+instead of 1,796, and both of its SCE pins (flop and gate) are on
+``scan_en``. It arrives within 0.025 ns of its eight nearest functional
+neighbours at the slow corner and 0.013 ns at the fast corner. The changed
+top's views are written by ``make eco-handoff`` in the same form as release
+1.5's, beside them.
+
 Not signed off
 --------------
 
-Release 1.2 (commit 004c6f4, run T16) signs off the tile: SIGNOFF PASS in
-its sign-off run S29 and under ``signoff run --release`` (S31). The top's
-layout in the same run meets setup (+0.116 ns at the slow corner), hold on
-every register path (+0.020 ns at the fast corner) and at every output
-(+0.152 ns at the fast corner in shift mode), the port-register spread,
-slew, capacitance and the antenna rules, and its DRC, LVS, IR drop,
-equivalence and gate-level simulation pass. With the item below in
-``signoff/pending`` its sign-off gives SIGNOFF OPEN (S30), and the release
-sign-off, which allows nothing open, SIGNOFF FAIL on that item alone (S32).
+Release 1.5 (commit 121e24e, run T20) signs off the tile: SIGNOFF PASS in its
+sign-off run S46 and under ``signoff run --release`` (S48). The top's layout
+in the same run passes every check of its sign-off but the mutants: setup
++0.068 ns at the slow corner, register hold +0.020 ns and output hold
++0.059 ns at the fast corner, the port-register spread (0.377 ns at slow),
+slew, capacitance, antennas, DRC, LVS, IR drop, equivalence and gate-level
+simulation. With the item below in ``signoff/pending`` its sign-off gives
+SIGNOFF OPEN (S47), and the release sign-off, which allows nothing open,
+SIGNOFF FAIL on that item alone (S49). Two builds of the commit gave the
+same files at every stage of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -846,22 +869,10 @@ sign-off, which allows nothing open, SIGNOFF FAIL on that item alone (S32).
      - 23 of 30 caught against 26; five survivors only move a root gate's
        edges, which no port shows, and the project's root gate check
        catches them (a tool item in ``signoff/pending``)
-     - RTL, sign-off mutant check (S30)
+     - RTL, sign-off mutant check (S47)
 
-Release 1.3 keeps that state: its start (run T17) signs off the tile (S33,
-S35) and leaves the top open on the same item (S34, S36), and the ECO's own
-sign-off gives SIGNOFF OPEN on the same tool item alone (S37; S38 fails on
-it under ``--release``). Two builds of the start and two runs of the ECO on
-them gave the same files.
-
-A rebuild of release 1.2 gives the same tile, file for file, and the same
-top up to its scan stage. From the top's tree stage on, two builds of
-commit 004c6f4 differed, because the tree stage and the ECO rounds sorted
-database objects by handles that follow memory addresses. The layouts of
-two such builds are each checked by their own sign-off, but they are not
-the same layout. Commit 474b05e orders those objects by name; it was not
-part of the release and has not been built twice in full
-(``runs/release_1_2.rst``, section Repeat).
+Releases 1.2 and 1.3 were in the same state (release notes, sections
+Release 1.2 and Release 1.3).
 
 Density was not checked by sign-off, and the IR figures stop at the TopMetal2
 shapes. The pin plan is the same in run T16 as in run T6.
