@@ -1108,6 +1108,56 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 22,861 placed cells
      - Release 1.5
+   * - E5
+     - before 08b876f (scratch)
+     - top, metal-only ECO of the access error on T20's final top, 4 threads
+     - routed touched nets, not spliced
+     - not run
+     - not run
+     - 0
+     - 7 (router): 6 at spare outputs under held wires, 1 at a scan enable via
+     - 9 spare cells, 22 nets touched
+     - Release 1.6
+   * - E6
+     - before 08b876f (scratch)
+     - top, E5 with spare cells whose outputs no held wire covers, 4 threads
+     - routed, spliced
+     - not run
+     - not run
+     - 0
+     - 1 (router, a held wire extended twice); 0 M2.b on a clip of the stream (kit's decks)
+     - 9 spare cells, 24 nets touched
+     - Release 1.6
+   * - E7
+     - 3f1aa9c (scratch)
+     - top, E6 with held wires written as paths, 8 threads, through final database and stream
+     - final, GDS
+     - +0.068 / 0 (flat)
+     - +0.020 (flat)
+     - 0
+     - 0 (router); 0 antenna nets; no split net
+     - 24 nets rerouted, 0 cells moved; 7 of 38 stream layers changed (Metal1 to Metal4, Via1 to Via3); 42.5 s of detailed routing
+     - Release 1.6
+   * - S50
+     - 3f1aa9c (scratch)
+     - top ECO, layout of E7, groups frozen, timing, layout, decks, crossings, structure, with release 1.5's design description
+     - SIGNOFF PARTIAL, 20 passed, none failed
+     - +0.068 / 0
+     - +0.018 (typical), as T20
+     - 0
+     - 0 (kit's decks); LVS pass
+     - frozen 13 of 13 with Metal5 and above held; 24 nets rerouted
+     - Release 1.6
+   * - S51
+     - 3f1aa9c (scratch)
+     - top ECO, layout of E7 against the changed RTL's synthesis (draft patch), equivalence alone
+     - SIGNOFF PARTIAL, equiv PASS
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 3666 of 3666 registers' next states proved equal, 87 outputs
+     - Release 1.6
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock
