@@ -117,15 +117,13 @@ include flow/top/top.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/spares.mk
-include flow/eco/eco.mk
 
-# every level from the sources to GDS, then the sign-off runs, the project's own checks and the hand-off views,
-# then the metal-only ECO on the top's final database with its own sign-off, checks, views and report
+# every level from the sources to GDS, then the sign-off runs, the project's own checks and the hand-off views
 # The checks name no database as a prerequisite, so under -j they would read whatever databases stand in the build
 # folder. Each step therefore waits for the one before it.
 .NOTPARALLEL: signoff
 .PHONY: signoff
-signoff: tile-signoff top-signoff agreement checks handoff spares eco eco-signoff eco-checks eco-handoff eco-report
+signoff: tile-signoff top-signoff agreement checks handoff spares
 
 # the flow's last read-back of each level against its sign-off's timing
 .PHONY: agreement
@@ -140,10 +138,10 @@ agreement:
 SIGNOFF := signoff run -j $(THREADS)
 # a release run records its figures in runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
-CI_STEPS := ci-lock ci-bench-tile ci-benches-top check-root-gates ci-model check-xprop ci-tile early-tile early-top \
+CI_STEPS := ci-lock ci-bench-tile ci-bench-top check-root-gates ci-model check-xprop ci-tile early-tile early-top \
   ci-floorplan-tile ci-floorplan-top check-gating
 
-.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-bench-eco ci-benches-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
+.PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates
 
 # every step runs after a failure too, so that one run reports them all, and the exit status is the verdict
 ci:
@@ -168,14 +166,6 @@ ci-bench-tile:
 
 ci-bench-top:
 	$(SIGNOFF) signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
-
-# The frozen top and the changed design of the ECO run side by side, since each sign-off keeps only part of the
-# machine busy in its mutant runs.
-ci-benches-top: eco-src
-	$(MAKE) --no-print-directory -j 2 ci-bench-top ci-bench-eco
-
-ci-bench-eco: eco-src
-	$(SIGNOFF) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/

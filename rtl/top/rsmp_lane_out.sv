@@ -109,23 +109,38 @@ module rsmp_lane_out (
     end
   end
 
-  assign busy = tile_valid | pix_valid | body_not_empty;
-
   // permission to the tile
-  // nine pixels can follow a falling permission: two issue slots (this register, the tile's) and seven in the tile
-  // it stays high only while at most one of the twelve entries is held after this cycle, so the fill never passes ten
-  logic [3:0] occupancy;
+  // A permission lets the tile issue one pixel in the next cycle, which reaches tile_valid 8 cycles after the
+  // permission. It stays high only while the entries held after this cycle, the permissions still in flight
+  // and the new one all fit in the twelve entries, so no pattern of pix_ready can overfill the lane.
+  logic [6:0] granted;
+  logic [3:0] in_flight;
+  logic [4:0] committed;
 
-  assign occupancy = body_level + 4'(pix_valid) + 4'(tile_valid);
+  always_comb begin
+    in_flight = 4'(tile_ready);
+    for (int age = 0; age < 7; age++) begin
+      in_flight = in_flight + 4'(granted[age]);
+    end
+  end
+
+  assign committed = 5'(body_level) + 5'(pix_valid) + 5'(tile_valid) + 5'(in_flight);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      granted <= '0;
       tile_ready <= 1'b0;
-    end else if (pix_ready && pix_valid) begin
-      tile_ready <= occupancy <= 4'd2;
     end else begin
-      tile_ready <= occupancy <= 4'd1;
+      granted <= {granted[5:0], tile_ready};
+      if (pix_ready && pix_valid) begin
+        tile_ready <= committed <= 5'd12;
+      end else begin
+        tile_ready <= committed <= 5'd11;
+      end
     end
   end
+
+  // a withheld permission in the history keeps the lane clock running until it has left
+  assign busy = tile_valid | pix_valid | body_not_empty | ~&granted;
 
 endmodule
