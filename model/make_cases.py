@@ -219,11 +219,27 @@ def spread(rng, htaps):
     return [entries], [limit, beyond]
 
 
+def triangle(step, peak):
+    """dx rising and falling by step between neighbouring centres, turning at -peak and +peak."""
+    period = 4 * peak // step
+    values = []
+    for patch in range(model.PATCHES):
+        phase = patch % period
+        values.append(-peak + step * min(phase, period - phase))
+    return values
+
+
 def backpressure(rng, htaps):
+    """The scripted pix_ready patterns, then the line rate at zero offsets and at slopes of exactly 1/32.
+
+    A slope of 1/32 is a step of 512 (2 pixels) between centres 64 pixels apart.
+    """
     entries = lanczos_entries(htaps)
     swath = SwathCase(8, NOISE, 0x510E527F, [walk(rng, -2.0, 2.0, 384)],
                       [ramp(-0.3, 1.7)], 0)
-    return [entries], [swath]
+    flat = SwathCase(40, LAYOUT, 0x71374491, [[0] * model.PATCHES], [[0] * model.PATCHES], 0)
+    steepest = SwathCase(48, NOISE, 0xE9B5DBA5, [triangle(512, 1792)], [walk(rng, 0.1, 0.9, 128)], 0)
+    return [entries], [swath, flat, steepest]
 
 
 def write_through(rng, htaps):

@@ -44,6 +44,8 @@ module rsmp_top_gates_tb;
   logic grant_seen = 1'b0;
   logic offsets_terms;
   logic line_term;
+  logic [3:0] permission_sampled = '0;
+  logic [6:0] permission_history [4] = '{default: '0};
 
   // a feeder takes the beats and items of its lane stage, so the stage's inputs and outputs are its terms
   `define RSMP_FEEDER_TERMS(feeder, path, stage) \
@@ -61,8 +63,10 @@ module rsmp_top_gates_tb;
                        | (|path.beat_credit_in) | (|path.beat_credit_out) \
                        | (|path.item_credit_in) | (|path.item_credit_out);
 
+  // a permission withheld in the last seven lane edges keeps the lane running, so that its count of
+  // permissions in flight never goes stale behind a closed gate
   `define RSMP_LANE_TERMS(lane, path) \
-    lane_terms[lane] = path.tile_valid | path.pix_valid | (path.body_level != 0);
+    lane_terms[lane] = path.tile_valid | path.pix_valid | (path.body_level != 0) | ~&permission_history[lane];
 
   // gate state
   // root_enable is the enable register that decides the coming edge, and root_age counts the edges
@@ -176,6 +180,14 @@ module rsmp_top_gates_tb;
                | (|bench.dut.u_feed.u_intake.beat_credit) | line_term | (|stage_terms);
 
     // pixel lanes
+    // the history takes the permission sampled before the edge that the lane branch has just passed
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!bench.dut.core_rst_n)
+        permission_history[lane] = '0;
+      else if (root_passed[LANES_ROOT])
+        permission_history[lane] = {permission_history[lane][5:0], permission_sampled[lane]};
+      permission_sampled[lane] = bench.dut.tile_pix_ready[lane];
+    end
     `RSMP_LANE_TERMS(0, bench.dut.u_pixel_out.u_lane0)
     `RSMP_LANE_TERMS(1, bench.dut.u_pixel_out.u_lane1)
     `RSMP_LANE_TERMS(2, bench.dut.u_pixel_out.u_lane2)

@@ -312,6 +312,11 @@ module rsmp_top_tb;
   longint line_cycles_count = 0;
   int spacing_limit = 0;
   int line_waits_limit = -1;
+  longint lane_line_end [LANES];
+  int lane_end_entry [LANES];
+  longint lane_spacing_max [MAX_EXPECTED][LANES];
+  longint lane_spacing_min [MAX_EXPECTED][LANES];
+  int lane_spacing_count [MAX_EXPECTED][LANES];
   longint ref_beats = 0;
   longint ref_waits = 0;
   longint line_end_waits = 0;
@@ -329,6 +334,13 @@ module rsmp_top_tb;
       lane_expected[lane] = 0;
       held_valid[lane] = 1'b0;
       held_data[lane] = '0;
+      lane_line_end[lane] = -1;
+      lane_end_entry[lane] = -1;
+      for (int entry = 0; entry < MAX_EXPECTED; entry++) begin
+        lane_spacing_max[entry][lane] = 0;
+        lane_spacing_min[entry][lane] = 0;
+        lane_spacing_count[entry][lane] = 0;
+      end
     end
     for (int index = 0; index < 1024; index++)
       finished_lanes[index] = 0;
@@ -375,6 +387,7 @@ module rsmp_top_tb;
       lane_pixel[lane] = 0;
       lines_done[lane] = 0;
       held_valid[lane] = 1'b0;
+      lane_end_entry[lane] = -1;
     end
     for (int index = 0; index < 1024; index++)
       finished_lanes[index] = 0;
@@ -390,6 +403,14 @@ module rsmp_top_tb;
                : swath_expected_lines(swath) * STRIP_PIXELS;
     return longint'(compared);
   endfunction
+
+  task automatic record_spacing(input int entry, input int lane, input longint spacing);
+    if (lane_spacing_count[entry][lane] == 0 || spacing < lane_spacing_min[entry][lane])
+      lane_spacing_min[entry][lane] = spacing;
+    if (spacing > lane_spacing_max[entry][lane])
+      lane_spacing_max[entry][lane] = spacing;
+    lane_spacing_count[entry][lane] += 1;
+  endtask
 
   task automatic take_pixel(input int lane, input logic [9:0] pixel);
     int swath;
@@ -413,6 +434,13 @@ module rsmp_top_tb;
     lane_pixel[lane] = lane_pixel[lane] + 1;
     if (lane_pixel[lane] == STRIP_PIXELS) begin
       lane_pixel[lane] = 0;
+
+      // each lane's own line ends, from the third line of a swath on
+      if (lane_end_entry[lane] == lane_head[lane] && line >= 2)
+        record_spacing(lane_head[lane], lane, cycle - lane_line_end[lane]);
+      lane_line_end[lane] = cycle;
+      lane_end_entry[lane] = lane_head[lane];
+
       finished = lines_done[lane] % 1024;
       lines_done[lane] = lines_done[lane] + 1;
       finished_lanes[finished] = finished_lanes[finished] + 1;
@@ -556,11 +584,15 @@ module rsmp_top_tb;
   end
 
   // pix_ready
+  // with ready_period set it is low in one cycle of every ready_period
   int ready_percent = 100;
+  int ready_period = 0;
   bit ready_scripted = 1'b0;
 
   always @(negedge clk) begin
-    if (!ready_scripted)
+    if (!ready_scripted && ready_period > 0)
+      pix_ready = cycle % ready_period != 0;
+    else if (!ready_scripted)
       pix_ready = ready_percent >= 100 || chance(ready_percent);
   end
 

@@ -117,9 +117,68 @@
     check_event_count();
   endtask
 
+  // line rate under light back-pressure
+  task automatic check_line_rate(input int entry, input int period);
+    longint least;
+    longint most;
+    int lines;
+    int slowest;
+    least = 0;
+    most = 0;
+    lines = 0;
+    slowest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_spacing_count[entry][lane] == 0) begin
+        fail($sformatf("swath %0d lane %0d: no steady-state line measured", expected_swath[entry], lane));
+        continue;
+      end
+      if (lines == 0 || lane_spacing_min[entry][lane] < least)
+        least = lane_spacing_min[entry][lane];
+      if (lane_spacing_max[entry][lane] > most) begin
+        most = lane_spacing_max[entry][lane];
+        slowest = lane;
+      end
+      lines += lane_spacing_count[entry][lane];
+    end
+    $display("swath %0d, pix_ready low one cycle in %0d: lane line ends %0d to %0d cycles apart over %0d lines",
+             expected_swath[entry], period, least, most, lines);
+    if (most > LINE_BEATS)
+      fail($sformatf("swath %0d, pix_ready low one cycle in %0d: lane %0d ended a line %0d cycles after its last",
+                     expected_swath[entry], period, slowest, most));
+  endtask
+
+  // Swath 1 has zero offsets and pix_ready low in one cycle of every 32, swath 2 slopes of exactly 1/32 and
+  // pix_ready low in one cycle of every 64. Both leave a lane more ready cycles than a strip line needs, so
+  // every lane must keep the 512-cycle spacing of the input from the third line of a swath on.
+  task automatic line_rates();
+    int lines_before;
+    lines_before = lines_min();
+    ready_period = 32;
+
+    // offsets of swath 1 ahead of its reference lines, then swath 2 back to back
+    set_swath_lines(1);
+    expect_swath(1);
+    start_offsets(1);
+    step = "offsets of swath 1";
+    while (ofs_queue_head != ofs_queue_tail)
+      @(negedge clk);
+    start_reference(1);
+    set_swath_lines(2);
+    expect_swath(2);
+    start_streams(2);
+
+    wait_lines(lines_before + swath_expected_lines(1));
+    ready_period = 64;
+    wait_output();
+    ready_period = 0;
+    check_status(clamped_status(0, 2));
+    check_line_rate(expected_tail - 2, 32);
+    check_line_rate(expected_tail - 1, 64);
+  endtask
+
   task automatic test_backpressure();
     start_up();
-    play(0, swath_count - 1);
+    play(0, 0);
     step = "first pixel";
     while (lane_count[0] == 0)
       @(negedge clk);
@@ -129,7 +188,8 @@
     join_none
     wait_output();
     ready_scripted = 1'b0;
-    check_status(clamped_status(0, swath_count - 1));
+    check_status(clamped_status(0, 0));
+    line_rates();
   endtask
 
   // pix_ready held low lets the writer run two lines past the read rule. a throttled reference

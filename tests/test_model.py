@@ -5,6 +5,7 @@ import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
+import make_cases  # noqa: E402
 import rsmp_model as model  # noqa: E402
 
 
@@ -244,6 +245,14 @@ def test_short_stimulus_is_refused():
     with pytest.raises(ValueError):
         model.resample(ref[:-1], flat_rows(4, 0), flat_rows(4, 0),
                        model.default_entries(), 4)
+
+
+def test_triangle_slopes_are_exactly_one_in_32():
+    dx = make_cases.triangle(512, 1792)
+    centres = model.centre_offsets([dx], 0)
+    assert (min(dx), max(dx)) == (-1792, 1792)
+    assert {abs(right - left) for left, right in zip(centres, centres[1:])} == {(1 << 20) // 32}
+    assert model.offset_at(centres, 96) - model.offset_at(centres, 64) == 32 * ((1 << 20) // 32)
 
 
 # status and event counts
