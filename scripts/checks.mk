@@ -11,8 +11,8 @@ USED_SPARES ?=
 .PHONY: check-floorplan-tile check-floorplan-tile-placement check-floorplan-top check-tm2-spacing
 .PHONY: check-scan-tile-stitched check-flat-timing-placed check-idle-power-synth
 .PHONY: check-spare-reach-tile check-spare-reach-top check-spare-faults check-spare-reach-bad
-.PHONY: check-gate-tied-clock check-handoff-tied-clock check-split-nets-tile check-split-nets-top
-checks: check-xprop check-root-gates check-scan-tile check-scan-top check-flat-timing check-idle-power \
+.PHONY: check-gate-tied-clock check-handoff-tied-clock check-split-nets-tile check-split-nets-top check-lane-proof
+checks: check-xprop check-root-gates check-lane-proof check-scan-tile check-scan-top check-flat-timing check-idle-power \
   check-floorplan-tile check-floorplan-tile-placement check-floorplan-top check-tm2-spacing \
   check-spare-reach-tile check-spare-reach-top check-split-nets-tile check-split-nets-top
 
@@ -23,6 +23,13 @@ define netlist_of
 	@test -f $(1) || { echo "FAIL $(3): missing $(1)"; exit 1; }
 	openroad -threads 1 -no_init -no_splash -exit <(printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2)) > $(2).log 2>&1
 endef
+
+# pixel lane capacity and order under every pattern of pix_ready, by k-induction
+check-lane-proof:
+	@mkdir -p $(CHECKS)
+	cd scripts/lane_proof && timeout $(CHECK_TIMEOUT) sby -f -d $(abspath $(CHECKS))/lane_proof lane_proof.sby 2>&1 \
+	  | tee $(abspath $(CHECKS))/lane_proof.log | grep -E 'summary|DONE'
+	grep -q 'DONE (PASS, rc=0)' $(CHECKS)/lane_proof.log
 
 # scan shift simulation
 SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py --timeout $(CHECK_TIMEOUT)
