@@ -74,7 +74,8 @@ state needs no term, since nothing that it holds changes while it is stopped.
        ``prm_valid[i] & prm_ready[i]`` of the interpolator,
        ``coef_write_start``, ``coef_read_start``, ``coef_write`` and
        ``coef_read_busy`` of the register interface, and ``tile_valid``,
-       ``pix_valid``, ``body_level != 0`` and ``!tile_ready`` of lane ``i``
+       ``pix_valid``, ``body_level != 0``, ``!tile_ready`` and a withheld
+       permission in the history (``~&granted``) of lane ``i``
      - 12
    * - feeder ``i`` and its SRAM pair
      - ``g_feeder_root[i].u_root``
@@ -108,8 +109,9 @@ state needs no term, since nothing that it holds changes while it is stopped.
      - 4
    * - pixel lanes
      - ``u_lanes_root``
-     - any tile root's enable register, any ``tile_valid``, ``pix_valid`` or
-       ``body_level != 0``
+     - any tile root's enable register, and any lane's ``tile_valid``,
+       ``pix_valid``, ``body_level != 0`` or withheld permission in the
+       history (``~&granted``)
      - 4
 
 Some logic stays on the trunk. The port registers of both input streams keep
@@ -148,12 +150,15 @@ term falls:
    * - tile ``N``
      - 12
 
-The same 12 cycles cover a pixel that waits for the permission. A low
-``tile_ready`` holds the gate open while the lane is full, and after the
-permission rises the tile needs 1 cycle to sample it, 1 to issue and 7 to
-the pin. They also cover the tile's reset release (two synchronizer stages
-and the ``prm_ready`` register) and a parameter header, which the tile
-processes within 2 cycles of taking it.
+The same 12 cycles cover a pixel that waits for the permission. A withheld
+permission holds the gate open, first as a low ``tile_ready`` and then for
+the seven cycles in which it stays in the lane's history (``granted``). The
+pixel issued on the next permission reaches the lane 8 cycles after that
+permission (1 cycle to sample it, then 7 from the issue to the tile's
+``pix_valid``), 2 cycles after the term's last cycle. They also cover the
+tile's reset release (two synchronizer stages and the ``prm_ready``
+register) and a parameter header, which the tile processes within 2 cycles
+of taking it.
 
 In the top's branches every register that carries work is itself a term.
 ``N = 4`` covers the registers that change once more after the last term
@@ -180,6 +185,9 @@ In normal operation the enables keep these rules:
 - A stopped tile's permission register may hold a stale ``pix_ready``. The
   tile never restarts with pixels left to issue and a stale high permission,
   because a low ``tile_ready`` is itself a term.
+- A lane stops only once its last seven permissions were all granted, and
+  its ``tile_ready`` stays high while it is stopped, so the history of
+  permissions that it counts in flight is never stale.
 - Between swaths every root gate closes. Once no transfer has taken place at
   any port (either input stream, any ``pix_valid`` bit, any AXI4-Lite valid)
   for 512 cycles, every root enable is low.

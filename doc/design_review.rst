@@ -204,11 +204,11 @@ the clock structure.
        in ``test=gating``. ``make check-root-gates`` compares every edge of
        each root with the gate table in all the top's runs.
    * - G2
-     - From the third line of a swath ``ref_ready`` can stay low for up to
-       128 cycles while a feeder's write FIFO is nearly full. The skid and
-       the lane stages drain into the FIFOs, and ``u_feed_root`` closes a
-       few cycles later. When the window moves on, the feeder writes the
-       held beats and returns ``beat_credit`` to lane stage ``i``, whose
+     - From the third line of a swath ``ref_ready`` can stay low for up to one
+       input line (512 cycles) while a feeder's write FIFO is nearly full. The
+       skid and the lane stages drain into the FIFOs, and ``u_feed_root``
+       closes a few cycles later. When the window moves on, the feeder writes
+       the held beats and returns ``beat_credit`` to lane stage ``i``, whose
        clock is stopped, because no term of ``u_feed_root`` comes from a
        feeder. The credits are lost, the intake still counts the FIFO as
        nearly full, ``ref_ready`` never rises again and the swath hangs.
@@ -665,7 +665,8 @@ Access error review
 -------------------
 
 Release 1.6 adds ``STATUS[3]`` ``ACCESS_ERROR`` to release 1.5 as a
-metal-only ECO on the released top. The plan was read with the requirements,
+metal-only ECO on the released top. It was prepared and not released, and
+release 1.7 does not contain it (release notes, Release 1.6). The plan was read with the requirements,
 the frozen register file, request crossing and AXI slave, the interface
 description, the integration manual's spare cells and the spare flop arrival
 tables, and the sign-off tool's rules for the frozen and equivalence checks.
@@ -736,8 +737,8 @@ kit's cell models. The ids below avoid those of the earlier reviews.
        slave is already in reset and sends no response. The interface gave
        the rule for writes only.
      - moderate
-     - The interface description's ``cfg_rst_n`` rule covers requests of
-       either kind. The model has no resets, so the bench carries the rule.
+     - Release 1.6's interface description gives the ``cfg_rst_n`` rule for
+       requests of either kind (release notes, Release 1.6). The model has no resets, so the bench carries the rule.
      - the changed bench's sweep of ``cfg_rst_n`` alone across an unmapped
        read, each followed by a read of ``STATUS`` in the first cycle after
        the reset (the bit is set exactly when the ``clk`` side took the
@@ -776,7 +777,41 @@ kit's cell models. The ids below avoid those of the earlier reviews.
        in the core reset sets nothing" passes on any design: ``rst_n`` clears
        the bit at every such refusal.
      - minor
-     - The specification says that such a transfer may have reached the
-       register file and that ``rst_n`` clears what it set. The bench claims
+     - Release 1.6's specification says that such a transfer may have reached
+       the register file and that ``rst_n`` clears what it set. The bench claims
        only the read of 0 after ``rst_n``.
      - the bench's reads of ``STATUS`` after ``rst_n`` with bit 3 set before
+
+Pixel lane permission
+---------------------
+
+In release 1.7 each pixel lane's permission to its tile counts the
+permissions still in flight (specification, Pixel ready loop). The row below
+gives the case that the permission rule of the earlier releases fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``pix_ready`` low in one cycle of every 32, every offset 0. The lane's
+       permission falls as soon as two of its 12 entries are held, and the
+       pixels issued after it rises take the 9 cycles of the loop to arrive
+       while the pin register runs empty. Each low cycle costs a lane about
+       ten cycles, and every line takes 672 cycles against 512.
+     - serious
+     - The permission counts the permissions in flight with the entries
+       held and the pixel arriving, and stays high while all of them and the
+       new one fit in the 12 entries.
+     - ``test=backpressure`` of the top testbench (line ends of every lane
+       held to 512 cycles with ``pix_ready`` low one cycle in 32 at zero
+       offsets and one cycle in 64 at slopes of 1/32), and ``make
+       check-lane-proof``, a k-induction proof that a lane with the tile's
+       8-cycle issue loop never holds more than 12 pixels, loses, repeats
+       or reorders none, and presents one whenever it holds one, under every
+       pattern of ``pix_ready``

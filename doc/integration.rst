@@ -204,9 +204,11 @@ ungated trunk, behind their own leaf gates. As the chip sees them:
 - When no transfer has taken place at any port for 512 cycles, every root
   gate is closed, and ``clk`` then drives only the trunk to the gates, the
   gates' term registers, the port registers of the two input streams and
-  the register interface. The chip need not
-  stop ``clk`` between swaths to reach the idle power of the section
-  Power.
+  the register interface. The chip need not stop ``clk`` between swaths
+  to reach the idle power of the section Power. Both clocks may stop
+  together between swaths, with no register transfer in progress and the
+  rising edges of ``cfg_clk`` kept on those of ``clk``, and the macro
+  continues where it stopped.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -287,8 +289,12 @@ alone is given in the compass-rsmp interface description (Resets).
      - 8 ``cfg_clk`` cycles (16 ``clk`` cycles) with both clocks running
      - every register of the ``clk`` domain, the control and status
        registers and the tiles included
-     - The bus interface takes no new transfer and ends one in progress with
-       SLVERR. The AXI ready outputs fall within two ``cfg_clk`` cycles.
+     - The bus interface ends a transfer in progress with SLVERR, unless its
+       response comes at the first two ``cfg_clk`` edges that see ``rst_n``
+       low, when it has taken effect and ends as it would without the reset. A transfer
+       can still be taken at the first three ``cfg_clk`` edges that see
+       ``rst_n`` low and ends with SLVERR, and from the fourth the AXI ready
+       outputs are low.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles (16 ``clk`` cycles) with both clocks running
      - the AXI4-Lite state machine and its response registers
@@ -303,9 +309,9 @@ release:
 - ``ref_ready`` and ``ofs_ready`` stay low until the synchronizer of
   ``rst_n`` has released, and both streams must then start a new swath with
   their ``sof``.
-- The first ``cfg_awready`` comes 5 ``cfg_clk`` cycles after ``rst_n`` is
-  released, and 6 after ``cfg_rst_n`` is released, alone or with
-  ``rst_n``.
+- A write offered from the first ``cfg_clk`` edge that sees the release is
+  taken at the fifth edge after that one when ``rst_n`` is released, and at
+  the sixth when ``cfg_rst_n`` is released, alone or with ``rst_n``.
 
 The release is timed like a synchronous input. ``rst_n`` has an input delay
 of 3.478 ns (40% of the ``clk`` period) and ``cfg_rst_n`` one of 8.7 ns,
@@ -395,18 +401,25 @@ Pixel stream
 A lane transfers a pixel in a cycle in which its ``pix_valid`` bit and
 ``pix_ready`` are both high. ``pix_ready`` is shared by the four lanes and may
 change in any cycle. Lane ``i`` carries the output lines in order, each as
-pixels 0 to 479 of strip ``i``, and the four lanes carry the same line at
-most a few tens of cycles apart. A line of 1,920 pixels leaves every 512
-cycles at any slope within 1/32 pixel per pixel.
+pixels 0 to 479 of strip ``i``. The four lanes end each line within 3 cycles
+of each other while ``pix_ready`` has been high since the start of the swath
+and every slope is within 1/32 pixel per pixel. Otherwise a lane can fall
+behind the others by up to ``2 L - 601`` cycles, where ``L`` is the latest
+lane's cycles per line (423 cycles at 512), and stays behind to the end of
+the swath (compass-rsmp specification, Pixel order and throughput). A line
+of 1,920 pixels leaves every 512 cycles at any slope within 1/32 pixel per
+pixel.
 
-``pix_ready`` acts unregistered on each lane's pin register and 12-entry skid
-FIFO in the macro's south strip, so a pixel on the pins is held until it is
-taken. The permission sent back to the tile is registered in the top and
-again in the tile, and the loop leaves 9 pixels in flight. The skid lowers the
-permission when fewer than 11 of its entries would remain free after the
-current cycle, which leaves 2 entries of margin, so no pattern of
-``pix_ready`` loses or repeats a pixel (compass-rsmp specification, Pixel
-ready loop).
+``pix_ready`` acts unregistered on each lane's pin register and skid FIFO,
+12 entries in all, in the macro's south strip, so a pixel on the pins is
+held until it is taken. The permission sent back to the tile is registered
+in the top and again in the tile, and brings its pixel to the lane 8 cycles
+after it. It stays high only while the pixels held after the current cycle,
+the pixel arriving, the permissions still in flight and the new one fit in
+the 12 entries. A lane therefore presents a pixel in every cycle in which it
+holds one, a low cycle of ``pix_ready`` costs it that cycle alone, and no
+pattern of ``pix_ready`` loses or repeats a pixel (compass-rsmp
+specification, Pixel ready loop).
 
 Latency
 -------
@@ -822,28 +835,6 @@ arrival on ``clk`` and 0.062 ns on ``cfg_clk`` at the slow corner, setup met
 by +0.034 ns, and output hold by +0.160 ns at the fast corner in func mode.
 Its hand-off views were written by the ECO's own targets at commit 029ffc3,
 in the same form as those of release 1.2.
-
-Access error
-------------
-
-Release 1.6 adds ``STATUS[3]`` ``ACCESS_ERROR`` (interface description,
-Access errors) as a metal-only ECO on the top of release 1.5. The tiles, the
-pin plan, the supply, the clocks and the modes are those of release 1.5, and
-no cell of the top is added, removed, resized or moved. The bit is held by
-the spare flop ``spare_01_flop1`` behind the spare gate ``spare_01_gate`` on
-the ``clk`` trunk, and seven spare gates of islands 00 and 01 form its set,
-clear, enable and read terms. These nine cells keep their names and are
-functional from release 1.6 on, so a later fix must not take them. They are
-listed, one a line, in ``spare_used.txt`` beside the changed top's island
-list, and the project's own checks read that list.
-
-The flop joins scan chain 0 between ``event_count[6]`` and
-``event_count[7]`` of the register file, so chain 0 holds 1,797 flops
-instead of 1,796, and both of its SCE pins (flop and gate) are on
-``scan_en``. It arrives within 0.025 ns of its eight nearest functional
-neighbours at the slow corner and 0.013 ns at the fast corner. The changed
-top's views are written by ``make eco-handoff`` in the same form as release
-1.5's, beside them.
 
 Not signed off
 --------------

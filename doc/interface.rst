@@ -2,10 +2,10 @@ compass-rsmp interface
 ======================
 
 This is what is seen at the ports and registers of ``rsmp_top`` and of its
-tile, ``rsmp_tile``. Every stream is valid/ready: a word is transferred in a
-cycle in which its valid and ready are both high, and a valid word is held
-with its data until it is taken. All ports are timed on the rising edge of
-their clock.
+tile, ``rsmp_tile``, in release 1.7. Every stream is valid/ready: a word is
+transferred in a cycle in which its valid and ready are both high, and a
+valid word is held with its data until it is taken. All ports are timed on
+the rising edge of their clock.
 
 Top-level ports
 ---------------
@@ -132,8 +132,9 @@ A swath is ``H + 32`` lines of 512 beats, with ``H = SWATH_LINES.LINES + 1``
 sampled on the beat that carries ``ref_sof``. ``ref_sof`` must be high on the
 first beat of each swath and low on every other beat. A beat with ``ref_sof``
 high inside a swath is taken as the beat that its count says and sets
-``STATUS.REF_FRAME_ERROR``. A beat that arrives after the last line of a swath
-without ``ref_sof`` is accepted and dropped, and sets the same bit.
+``STATUS.REF_FRAME_ERROR``. A beat without ``ref_sof`` outside a swath, after
+the last line of a swath or before the first swath after ``rst_n``, is
+accepted and dropped, and sets the same bit.
 
 Offset stream
 ~~~~~~~~~~~~~
@@ -179,16 +180,6 @@ The register interface is an AXI4-Lite slave with a 12-bit byte address and
 offered in the same cycle the write is taken first. A register is written
 per byte lane as ``cfg_wstrb`` gives. Responses are OKAY except as stated.
 
-``EVENT_COUNT`` at 0x018 is part of the design from release 1.4 on. Release
-1.3 added it, with the same behaviour, by a functional ECO. Release 1.2 has
-no register there and answers 0x018 with SLVERR like any other unmapped
-address, and its ``cfg_rdata[31:12]`` is always 0. Every port and every other
-address behaves the same in all three releases.
-
-Release 1.6 adds bit 3 of ``STATUS`` (``ACCESS_ERROR``) as a change to
-release 1.5, in which that bit reads 0 and writes to it have no effect. Every
-port and every other register and address behaves the same in both releases.
-
 .. list-table::
    :header-rows: 1
 
@@ -206,8 +197,7 @@ port and every other register and address behaves the same in both releases.
      - ``STATUS``
      - RW1C
      - 0x0
-     - [0] ``SPREAD_CLAMPED``, [1] ``REF_FRAME_ERROR``, [2] ``OFS_FRAME_ERROR``,
-       [3] ``ACCESS_ERROR`` (release 1.6)
+     - [0] ``SPREAD_CLAMPED``, [1] ``REF_FRAME_ERROR``, [2] ``OFS_FRAME_ERROR``
    * - 0x008
      - ``COEF_TILE``
      - RW
@@ -239,10 +229,12 @@ always 0. No writable field reaches bit 12, so ``cfg_wdata[31:12]`` and
 is a write with ``cfg_wstrb`` all zero to ``SWATH_LINES``, ``STATUS`` or
 ``COEF_TILE``. A write is offered when ``cfg_awvalid``
 and ``cfg_wvalid`` are both high, and the address and data are taken
-together. A register write takes 7 ``cfg_clk`` cycles from the address to the
-response, and a coefficient read 9. The response of a write is sent after
-the ``clk`` side has applied it, so a write answered with OKAY has taken
-effect.
+together. A read of ``COEF[a]`` takes 9 ``cfg_clk`` cycles and every other
+access 7, counted from the cycle in which the transfer is first offered to
+an idle interface to the first cycle of its response, both included. The
+address is taken in the second of those cycles. The response of a write is
+sent after the ``clk`` side has applied it, so a write answered with OKAY
+has taken effect.
 
 Between responses, ``cfg_rdata``, ``cfg_rresp`` and ``cfg_bresp`` hold the
 values of the last transfer that ended (``cfg_rdata`` is 0 after a write), and
@@ -283,45 +275,18 @@ alone, and from ``rst_n`` on a count is nonzero exactly when its bit is set.
 
 A read returns the three counts of one ``clk`` cycle between its address
 handshake and its response, and takes as many cycles as a read of
-``STATUS``. ``STATUS`` and ``EVENT_COUNT`` are read by separate transfers, so
-an event that falls between the two reads shows only in the second. Events
-that fall between a read of ``EVENT_COUNT`` and the write that clears their
-bit are cleared with it and counted nowhere, so firmware reads and clears the
-counts between swaths, when no event can arrive.
+``STATUS``. A read of either register that overlaps the traffic that raises
+an event may or may not include it. Once both streams are idle and the
+swath's output has ended, every event is included. ``STATUS`` and
+``EVENT_COUNT`` are read by separate transfers, so an event that falls
+between the two reads shows only in the second. Events that fall between a
+read of ``EVENT_COUNT`` and the write that clears their bit are cleared with
+it and counted nowhere, so firmware reads and clears the counts between
+swaths, when no event can arrive.
 
 ``rst_n`` clears the counts to 0. ``cfg_rst_n`` alone leaves them, as it
 leaves ``STATUS``. A read of ``EVENT_COUNT`` meets either reset as a read of
 any other register does (section Resets).
-
-Access errors
-~~~~~~~~~~~~~
-
-In release 1.6 ``ACCESS_ERROR`` is set in each ``clk`` cycle in which the
-register file completes a request that it answers with SLVERR: a read or a
-write of an unmapped address, or a write to ``COEF[a]`` without
-``cfg_wstrb[1:0] = 11``. Requests answered with OKAY leave it. A transfer
-that the bus interface ends with SLVERR during ``rst_n`` may have reached the
-register file and set the bit, but ``rst_n`` clears it, so the bit reads 0
-after the reset.
-
-A write of 1 to bit 3 of ``STATUS`` with ``cfg_wstrb[0]`` set clears the bit,
-alone or together with other bits, and a write with ``cfg_wstrb[0]`` clear
-leaves it. A set wins over a clear in the same cycle, as for the other bits,
-but for this bit the two never meet. The register file completes one request
-at a time, and a write to ``STATUS`` is always answered with OKAY. A clearing
-write and a request answered with SLVERR therefore act in the order in which
-the bus interface takes them. When both are offered in the same cycle the
-write is taken first, so the bit ends set.
-
-``ACCESS_ERROR`` has no event count, so ``EVENT_COUNT`` and
-``cfg_rdata[31:24]`` are as in release 1.5. ``rst_n`` clears the bit.
-``cfg_rst_n`` alone leaves it, as it leaves bits 0 to 2, and a read of
-``STATUS`` that ``cfg_rst_n`` cuts returns no response and changes no bit.
-A request of either kind whose address the bus interface has taken reaches
-the register file if ``cfg_rst_n`` is still high at the next rising edge of
-``clk``, and is dropped otherwise, as for writes in section Resets. One that
-reaches it and is answered with SLVERR sets the bit, although the master gets
-no response.
 
 Register access and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,13 +297,16 @@ The intake frames a swath's reference lines with the value sampled at its
 ``ref_sof``, and the feeders end the swath's output at the last line that the
 offset intake framed with the value sampled at its ``ofs_sof``. Both must
 therefore see the same value, so ``SWATH_LINES`` must not be written between
-the ``ofs_sof`` and the ``ref_sof`` of one swath. A
-coefficient write reaches every tile's table in the same cycle, and a pixel
-or column filtered in that cycle uses the old value. The filters read the
-table every cycle, so a write during a swath gives pixels that mix the old
-and new table around that cycle. Only a table that is constant through a
-swath gives pixels that the reference model predicts. Reads never disturb
-traffic.
+the ``ofs_sof`` and the ``ref_sof`` of one swath. The offsets of a swath whose
+``H`` differs from that of the swath before it must not start before the
+earlier swath's ``ref_sof`` has been taken and ``SWATH_LINES`` written.
+Between swaths of equal ``H`` the offsets may run ahead as section Offset
+stream states. A coefficient write reaches every tile's table in the same
+cycle, and a pixel or column filtered in that cycle uses the old value. The
+filters read the table every cycle, so a write during a swath gives pixels
+that mix the old and new table around that cycle. Only a table that is
+constant through a swath gives pixels that the reference model predicts.
+Reads never disturb traffic.
 
 A status bit that is set in the cycle in which the same bit is cleared stays
 set.
@@ -359,7 +327,10 @@ Resets
        (with the event counts), intake, feeders, offset store
        state, interpolator, tiles
      - the bus interface accepts no new transfer while ``rst_n`` is asserted
-       and ends one in progress with SLVERR
+       (from the fourth ``cfg_clk`` edge that sees it low, below) and ends
+       one in progress with SLVERR, except one whose response comes at the
+       first two edges that see it low, which has taken effect and ends as it
+       would without the reset
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - the AXI4-Lite state machine and its response registers
@@ -370,17 +341,19 @@ Resets
        depth; a request is never taken twice
 
 Both resets clear the register request crossing, and while either is
-asserted no register request is taken. The AXI ready outputs fall at most two
-``cfg_clk`` cycles after ``rst_n`` falls and stay low until the crossing is
-cleared. The first ``cfg_awready`` comes 5 ``cfg_clk`` cycles after ``rst_n`` is
-released, and 6 after ``cfg_rst_n`` (alone or with ``rst_n``) is released. A
-transfer that is taken in the cycle in which the core reset becomes visible
-to the bus interface is not passed on and ends with SLVERR. ``ref_ready`` and ``ofs_ready`` are low
-while ``rst_n`` or its synchronizer is asserted, and the AXI ready outputs are
-low while ``cfg_rst_n`` or its synchronizer is asserted. After ``rst_n`` the
-design needs new swaths on both streams, starting with their ``sof``. After
-``cfg_rst_n`` alone, traffic continues undisturbed, and the control registers
-keep their values.
+asserted no register request is taken. Edges after a reset edge are counted
+from the first ``cfg_clk`` edge that sees the new level. A transfer can still
+be taken at the first three ``cfg_clk`` edges that see ``rst_n`` low, and it
+ends with SLVERR and reaches no register. From the fourth, the AXI ready
+outputs are low until the crossing is cleared. After a release, a write
+offered from the first edge that sees it is taken at the fifth edge after
+that one when ``rst_n`` is released, and at the sixth when ``cfg_rst_n`` is
+released, alone or with ``rst_n``. ``ref_ready`` and ``ofs_ready`` are low
+while ``rst_n`` or its synchronizer is asserted, and the AXI ready outputs
+are low while ``cfg_rst_n`` or its synchronizer is asserted. After ``rst_n``
+the design needs new swaths on both streams, starting with their ``sof``.
+After ``cfg_rst_n`` alone, traffic continues undisturbed, and the control
+registers keep their values.
 
 With ``test_mode`` high both reset synchronizers are bypassed, so each reset
 acts on its own domain directly, and ``ref_ready`` and ``ofs_ready`` rise two

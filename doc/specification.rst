@@ -11,10 +11,7 @@ top-level logic (``rsmp_top``).
 The ports, registers and bus protocols are given in the compass-rsmp
 interface description. The sections below define the function exactly,
 derive the sizes and budgets, and describe the floorplan and the clocking.
-They hold from release 1.4 on, whose RTL contains the event counts
-(section Event counts). Releases 1.2 and 1.3 differ from it only there.
-Release 1.6 changes release 1.5 in one status bit, by an ECO in the metal
-layers (section Access errors). Where the two differ, both are given.
+They describe the design of release 1.7.
 
 Data flow
 ---------
@@ -211,8 +208,12 @@ Pixel order and throughput
 Lane ``i`` of the pixel stream carries, for each swath and each output line in
 order, pixels ``j = 0`` to ``479`` of strip ``i``. Each lane transfers a pixel in
 a cycle in which its ``pix_valid`` bit and ``pix_ready`` are both high. The
-lanes are independent beyond that, but their output lines are at most a few
-tens of cycles apart.
+lanes are independent beyond that. While ``pix_ready`` has been high since the
+start of the swath and every slope is within 1/32 pixel per pixel, lane ``i``
+ends each line ``i`` cycles after lane 0, because the lane pipeline brings
+each beat to the feeders one cycle later per tile pitch, so the four lanes end
+a line within 3 cycles of each other. Otherwise a lane can fall behind the
+others, by the amount derived at the end of this section.
 
 The reference stream sets the rate at 512 cycles a line. A tile issues one
 pixel a cycle and needs one more cycle each time its position advances by two
@@ -244,10 +245,88 @@ not start that line any earlier.
 A vertical drift of ``dy`` also moves the timing. When ``Dmax`` grows by one
 from one line to the next, the line needs one more input line than its
 predecessor. The writer runs ahead of the read rule by ``2 - (Dmax - Dmin)``
-lines at most, so a growth beyond that holds the line until the next input
-line has arrived. The output then follows the input at the rate that the
-offsets ask for, which is what a drifting offset means, and the eight-line
-store cannot hide it.
+lines at most, so a growth beyond that holds line ``y`` until input line
+``y + 19 + min(Dmax, Dmin + 2)`` has arrived. The output then follows the
+input at the rate that the offsets ask for, which is what a drifting offset
+means, and the eight-line store cannot hide it. While the lanes end their
+lines within 3 cycles of each other, the held line's last pixel is on the pins
+at most 27 cycles after the last beat of that input line is taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay after the beat is taken
+     - Cycles
+   * - port register and skid, to the intake's send
+     - 2
+   * - lane stages to feeder ``i``, and its write
+     - ``2 + i``, at most 5
+   * - beats ahead in the write FIFO, which the 16 credits allow beyond the
+       11 cycles of feeder 3's credit loop
+     - at most 5
+   * - write to the read of column 511
+     - 1
+   * - column bus to the tile's column input
+     - 5
+   * - hold released, last pixel issued
+     - 1
+   * - issue to the pins
+     - 8
+   * - total
+     - at most 27
+
+The write FIFOs hold beats ahead only after the writer has waited, for example
+at a window that starts on the same input line as the one before it (section
+Feeders). A scratch run of a 190-line swath whose ``dy`` falls by 0.116 line
+per line and then rises by as much gave ``19 + i`` cycles in lane ``i`` before
+the first such wait and ``24 + i`` after it, at four and at eight taps.
+
+A lane can fall behind the others where ``pix_ready`` is low in some cycles or
+a tile needs more than 512 cycles for its line. No lane starts line ``y``
+before every tile has released the parameters of line ``y - 2``, which a tile
+does one cycle after issuing the line's last pixel, because a tile holds the
+parameters of two lines, the interpolator sends them in round-robin order, and
+the feeders get a line's item only after every tile has taken its header. From
+that release by the latest tile ``s``, lane ``i`` needs at least the cycles
+below to end line ``y``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - interpolator: the reads that waited for tile ``s``, the drain and the
+       headers
+     - ``84 - 2 s``
+   * - headers to the line item in feeder ``i``
+     - ``4 + i``
+   * - item to the read of column 0
+     - 1
+   * - reads of columns 1 to 511
+     - 511
+   * - column bus to the tile's column input
+     - 5
+   * - last pixel issued
+     - 1
+   * - issue to the pins
+     - 8
+   * - total
+     - ``614 + i - 2 s``, at least 608
+
+With ``pix_ready`` high the latest lane ends line ``y`` ``2 L + 7`` cycles
+after the same release, where ``L`` is its tile's cycles per line, so the
+lanes end a line at most ``2 L - 601`` cycles apart. That is 423 cycles at 512
+cycles a line. A scratch run of a 60-line swath whose ``dx`` alternates
+between -8 and 7.996 pixels over strip 3 (``L`` = 543, 547 at eight taps) gave
+485 cycles at four taps and 493 at eight. While ``pix_ready`` is low in some
+cycles, ``L`` and the separation grow with the cycles that it takes away. A
+scratch run of a 190-line swath with slopes of exactly 1/32 and ``pix_ready``
+high in 80% of cycles at random gave up to 570 cycles at four taps and 568 at
+eight. A lane that has fallen behind stays behind to the end of the swath, by
+up to 423 cycles once ``pix_ready`` stays high and every slope is within 1/32
+pixel per pixel, because a feeder reads one column a cycle, so no lane takes a
+line in fewer than 512 cycles while the input arrives every 512. The line rate
+is then that of the latest lane (section Interpolator and offset store).
 
 Feeders
 -------
@@ -277,18 +356,28 @@ because the read rule does not wait for them, and the tile never reads them.
 
 Each feeder buffers its byte lane in a write FIFO of 16 beats. The reference
 intake lowers ``ref_ready`` only when one of these FIFOs is nearly full, so the
-cross-die latency is paid once per swath, not once per line. With
-``pix_ready`` high, slopes within 1/32 pixel per pixel and a spread of at most
-2, ``ref_ready`` is low for at most 128 cycles between the ends of two
-consecutive output lines from the third line of a swath on, and only where a
-line's window starts at the same input line as the window before it, while
-the feeders wait for the next line's window. The bound is measured (85 cycles
-in the testbench's spread run), not derived.
+cross-die latency is paid once per swath, not once per line.
 
-The read rule can hold a line back only at the start of a swath, where the
-first output line waits for input line ``19 + Dmax``. The write rule blocks the
-writer only while the window of the oldest line still reads the slot, which
-in steady state is never longer than the reader's lag within a line.
+The write of input line ``B(y) + 8`` replaces line ``B(y)``, so it follows,
+column by column, the read of the last output line whose window starts there.
+Where the windows of lines ``y`` and ``y + 1`` both start at ``B(y)``, that
+write follows the read of line ``y + 1`` instead of line ``y``, so the writer
+waits while line ``y`` is read, for 512 cycles. ``ref_ready`` is low for as
+long as the writer waits, since the input and the writer otherwise both move
+one beat a cycle. With ``pix_ready`` high, slopes within 1/32 pixel per pixel
+and a spread of at most 2, ``ref_ready`` is therefore low from the third line
+of a swath on only where a line's window starts at the same input line as the
+window before it, and then for at most one input line (512 cycles) for each
+such line. The writer waits only if it has already reached line ``B(y) + 8``,
+so the first such windows of a swath cost less. A scratch run of a 190-line
+swath whose ``dy`` falls by 0.116 line per line, with a spread of at most 1,
+gave no wait at the first two of its 15 such lines, 91 cycles at the third and
+512 at each of the others, at four and at eight taps, while its line ends
+stayed 512 cycles apart.
+
+Apart from the start of a swath, where the first output line waits for input
+line ``19 + Dmax``, the read rule holds a line back only where a vertical drift
+outruns the writer (section Pixel order and throughput).
 
 Interpolator and offset store
 -----------------------------
@@ -426,8 +515,12 @@ a wide margin.
      - 512
    * - lanes apart (a tile that releases its slot late holds its own reads
        and, through the round-robin order, every later read)
-     - 95 plus the lag of the latest lane, a few tens of cycles
-     - 512
+     - ``84 - 2 s`` to the headers and 2 more to the item, counted from the
+       release of line ``y - 1`` by the latest tile ``s``, since the reads
+       before the one that waited for it are done
+     - 512, since the latest tile and its feeder need line ``y + 1`` only
+       after their own line ``y``. The other lanes wait for the item, so
+       the latest lane sets the line rate
    * - a patch-row seam (``LINE`` releases a row and ``ROWS`` waits for the
        next row to be held)
      - 95 plus the offset intake's wait for the new row
@@ -513,21 +606,44 @@ the comparator's limit of 11.
 Pixel ready loop
 ----------------
 
-The top holds each lane's output register and a 12-entry skid FIFO in its
-south strip, and ``pix_ready`` acts on them directly, unregistered, so that a
-pixel on the pins is held until it is taken. The top registers the permission
-that it returns to the tile (``pix_ready`` of the tile, high while the FIFO has
-room for every pixel in flight), and the tile registers it again before its
-accumulator.
+The top holds each lane's pin register and an 11-entry skid FIFO in its
+south strip, 12 entries in all, and ``pix_ready`` acts on them directly,
+unregistered, so that a pixel on the pins is held until it is taken. A lane
+takes the tile's pixel straight into its pin register when that is free,
+which keeps the top's share of the latency to one cycle, and it presents a
+pixel in every cycle in which it holds one.
 
-When the permission falls at the tile pin in cycle ``t``, the tile issues no
-pixel from cycle ``t + 1``. A lane takes the tile's pixel straight into its
-pin register when that is free, which keeps the top's share of the latency
-to one cycle, so 9 pixels are in flight around the loop. The 12 entries
-include the pin register, and the top lowers the permission when fewer than
-11 entries would remain free after the current cycle. That leaves two entries
-of margin, so no pixel is lost or repeated under any pattern of
-``pix_ready``.
+The permission that the top returns to the tile (``tile_ready``, the tile's
+``pix_ready``) is a register of the lane, and the tile registers it again
+before its accumulator. A permission in cycle ``t`` lets the tile issue one
+pixel in cycle ``t + 1``, which reaches the lane as ``tile_valid`` in cycle
+``t + 8`` and the pins in cycle ``t + 9``. The loop from ``pix_ready``
+through the permission back to the lane's input is therefore 9 cycles, and
+up to 8 permissions are in flight: the permission register and its last
+seven values, which the lane keeps in a shift register (``granted``).
+
+The permission is high in the next cycle only while the entries held after
+this cycle (head and body), the pixel arriving (``tile_valid``), the
+permissions in flight and the new permission together fit in the 12
+entries. Each permission in flight counts as a pixel, whether or not the
+tile issues one. ``pix_ready`` arrives late, so it only selects between two
+compares made ahead of it: the entries held now, the pixel arriving and the
+permissions in flight may number at most 12 in a cycle in which the head is
+taken, and at most 11 otherwise. No pattern of ``pix_ready`` can overfill
+the lane, so none loses or repeats a pixel.
+
+A permission is withheld only while all 12 entries are taken by held and
+arriving pixels and permissions in flight, and the next permission brings
+its pixel 8 cycles later, so a withheld permission never empties the pin
+register while the tile issues a pixel for every permission. A low cycle of
+``pix_ready`` then costs the lane that cycle alone, and the latency from
+issue to the pin is 8 cycles for a lane that is not held back.
+
+A withheld permission still in ``granted`` is a term of the lanes' root gate
+and, through lane ``i``, of tile ``i``'s root gate (section Clock gating). A
+lane therefore stops only once its last seven permissions were all granted,
+and that history stays true while the lane is stopped, because
+``tile_ready`` then stays high.
 
 Clocks, resets and modes
 ------------------------
@@ -659,7 +775,7 @@ either, because nothing that it holds changes while it is stopped.
        ``prm_offer[i] & prm_ready[i]``, ``prm_valid[i] & prm_ready[i]``.
        Register interface: ``coef_write_start``, ``coef_read_start``,
        ``coef_write``, ``coef_read_busy``. Lane ``i``: ``tile_valid``,
-       ``pix_valid``, ``body_level != 0``, ``!tile_ready``
+       ``pix_valid``, ``body_level != 0``, ``~&granted``, ``!tile_ready``
      - 12
    * - feeder ``i`` and its SRAM pair
      - ``g_feeder_root[i].u_root``
@@ -704,8 +820,9 @@ either, because nothing that it holds changes while it is stopped.
    * - pixel lanes
      - ``u_lanes_root``
      - five term registers: any tile root's enable (at the gate cluster),
-       and for each lane ``i`` its ``tile_valid``, ``pix_valid`` or
-       ``body_level != 0``
+       and for each lane ``i`` its ``tile_valid``, ``pix_valid``,
+       ``body_level != 0`` or ``~&granted`` (a withheld permission in its
+       history)
      - 4
 
 The port registers of the two input streams stay on the trunk behind their
@@ -736,13 +853,15 @@ counts a credit home two cycles after the tile pops the column (the tile's
 may issue one cycle after the last pop, and the pixel reaches ``pix_valid``
 7 cycles after its issue, where lane ``i`` sees it as ``tile_valid``. That
 is 10 cycles, and the enable register and the gate's latch add 2, so ``N``
-is 12. The same 12 cycles cover a pixel that waits for the permission:
-``!tile_ready`` holds the gate open while the lane is full, and after the
-permission rises the tile needs 1 cycle to sample it, 1 to issue and 7 to
-the pin. They also cover the tile's reset release (two synchronizer stages
-and the ``prm_ready`` register) and the processing of a parameter header,
-which the tile finishes within 2 cycles of taking it, since the first
-column may follow in the next cycle. In the top's branches every register
+is 12. The same 12 cycles cover a pixel that waits for the permission.
+``!tile_ready`` and then ``~&granted`` hold the gate open from the cycle in
+which the permission is withheld until it has left the lane's seven-cycle
+history, and the pixel issued on the next permission reaches the lane 8
+cycles after that permission, 2 cycles after the term's last cycle. They
+also cover the tile's reset release (two synchronizer stages and the
+``prm_ready`` register) and the processing of a parameter header, which the
+tile finishes within 2 cycles of taking it, since the first column may
+follow in the next cycle. In the top's branches every register
 that carries work is itself a term, and ``N = 4`` covers the registers that
 change once more after the last term falls (the credit and ready registers,
 two stages) and the enable path.
@@ -863,11 +982,6 @@ The hold of a line's last pixel in the tile was added after the freeze,
 because the workload's largest line spacing was 513 cycles against the
 locked goal of 512.
 
-The event counts, which release 1.3 added by a functional ECO, are part of
-the RTL from release 1.4 on (section Event counts). Release 1.6 leaves the
-RTL of release 1.5 as it is, and its one change is made by an ECO (section
-Access errors).
-
 Event counts
 ------------
 
@@ -942,108 +1056,6 @@ registers of ``cfg_clk``. At idle the three gates are closed, since the
 status gate opens only on a status event or a write to ``STATUS`` and each
 response gate only when a register transfer ends, so these flops draw
 leakage alone.
-
-Releases 1.2 and 1.3
-~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 has no ``EVENT_COUNT``. Its read word has 12 bits, so
-``cfg_rdata[31:12]`` is tied to 0 and the 48 flops above are absent.
-Release 1.3 added the register as a functional ECO on the routed top of
-release 1.2, whose RTL, scripts and database stayed as they were. The RTL
-change was a patch that make applied to a copy of the RTL and testbench, the
-ECO added the new cells to the layout of release 1.2 on new leaf clock
-buffers, and it was signed off with a configuration of its own that kept
-the start's ports, pins, placement and clock tree. On its layout (run E4)
-the ECO put the 36 ``clk`` flops on chain 0 and the 12 ``cfg_clk`` flops on
-chain 2, which then held 1,814 and 66 flops, and the standard cells drew
-2.939 mW at idle and 78.613 mW at full load at the slow corner (3.7%),
-against 2.937 and 78.594 mW in the start. From release 1.4 on the counts are
-in the RTL, and the flow builds the whole design with them.
-
-Access errors
--------------
-
-In release 1.5 a register access that the register file answers with SLVERR
-leaves no trace in the registers. Release 1.6 adds ``STATUS[3]``
-(``ACCESS_ERROR``), a sticky bit that is set whenever the register file
-answers a request with SLVERR. Its set, clear and reset rules are given in
-the interface description (Registers, Access errors). It has no count.
-
-The change is made on release 1.5, whose RTL, testbenches, scripts and
-database stay as they are, so that ``make`` still rebuilds release 1.5. The
-RTL change is the patch ``eco/access_error.patch`` and the testbench change
-``eco/access_error_bench.patch``, which ``make eco-src`` applies to a copy of
-the RTL and testbenches under ``build/eco/src``. The layout is changed in the
-metal layers alone, from spare cells of the west column. The change has a
-sign-off configuration of its own (``rsmp_top_eco``) with the top's limits
-and a frozen table that keeps the ports, pins, outline, placement, base
-layers and clock tree of release 1.5. No port, address, clock, mode, root
-gate or other register changes, and neither does the tile.
-
-In the RTL, ``status`` of ``rsmp_control_regs`` has 4 bits. The set term of
-bit 3 is ``request_done && done_error``, which is high in the one ``clk``
-cycle in which the register file completes a request with SLVERR. Its clear
-term is bit 3 of the write data in a write to ``STATUS`` with
-``cfg_wstrb[0]`` set. The next value is the bit without its clear, ORed with
-its set, as for bits 0 to 2, and it is reset asynchronously by
-``core_rst_n``, which ``rst_n`` drives through its synchronizer. The enable of
-the status gate (``u_status_gate``) is the OR of the set terms and of every
-write to ``STATUS``, so it gains the new set term. The event counts keep the
-set and clear terms of bits 0 to 2.
-
-A set of bit 3 and its clear never fall in one ``clk`` cycle, because both
-come from a request that the register file completes, it completes one
-request at a time, and a write to ``STATUS`` is never answered with SLVERR.
-A transfer that the bus interface ends with SLVERR because it sees the core
-reset is never passed to the register file, so it sets nothing.
-
-The bit is read as bit 3 of the register file's read data
-(``done_rdata[3]``) in a read of ``STATUS``. It enters that word ahead of the
-request crossing, whose held response (``response_rdata``) loads 0 at every
-``clk`` edge with ``link_clear``. When ``cfg_rst_n`` alone clears the link
-while a read of ``STATUS`` with the bit set is held, the held response
-therefore loads 0. A read term ORed in after that mask would load 1 there,
-where the RTL loads 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - RTL
-     - Layout
-   * - flop
-     - ``status[3]``
-     - a spare flop (``sg13g2_sdfrbpq_1``) of island ``spare_01`` or
-       ``spare_02``, both on the ``clk`` trunk
-   * - clock gate
-     - ``u_status_gate``, whose enable gains the set term
-     - the island's own spare gate (``sg13g2_slgcp_1``), with GATE the OR of
-       the set and clear terms of bit 3
-   * - data
-     - the bit without its clear, ORed with its set
-     - D is the set term
-   * - reset
-     - ``core_rst_n``
-     - RESET_B on the reset net of the ``STATUS`` flops
-   * - scan
-     - chain 0 or 1
-     - SCE on ``scan_en``, joined to chain 0 or 1
-   * - read
-     - ``done_rdata[3]``
-     - the ``STATUS`` read term joined to the cone of ``done_rdata[3]``
-       ahead of the held response's mask
-
-The flop loads 1 at an edge with the set term, 0 at an edge with the clear
-term alone, and holds at every other edge, so it has the function of the
-RTL's ``status[3]`` although it stands behind another gate. It is one flop
-on a ``clk`` chain and behind a clock gate, so no chain changes clock and no
-ungated flop is added. Used spare cells keep their names, and the ECO stage
-writes the list of them beside its island list.
-
-The project's own simulations of release 1.6 (the four-state check and the
-root gate check) run on the changed RTL and testbench, and the layout checks
-read the ECO's final netlist and database with its list of used spare
-cells.
 
 Floorplan
 ---------
@@ -1126,10 +1138,10 @@ the centre, because the top's clock reaches a tile only through the band.
 The output lane is at the centre of the south edge. The tile's supply pins
 are its full-height Metal4 straps, 2.2 um wide at a 50.4 um pitch.
 
-From release 1.4 on, both levels carry islands of 23 spare cells each, for
-fixes made in the metal layers alone (integration manual, Spare cells). Every
-standard cell must lie within 150 um of an island in the tile and within
-250 um at the top. The tile's 22 islands lie on a staggered grid of rows of
+Both levels carry islands of 23 spare cells each, for fixes made in the
+metal layers alone (integration manual, Spare cells). Every standard cell
+must lie within 150 um of an island in the tile and within 250 um at the
+top. The tile's 22 islands lie on a staggered grid of rows of
 four and five over the core, and the top's 37 where its logic is. The
 islands are placed after global placement, so the utilization target above
 is judged without them. They add 8,223 um2 to the tile, 1.1% of its core,

@@ -2,13 +2,15 @@ Release 1.6
 ===========
 
 Release 1.6 adds the sticky bit ``STATUS[3]`` ``ACCESS_ERROR`` to release
-1.5 (commit 121e24e) as a metal-only ECO on the top's final database. The
-frozen RTL, benches and flow stay those of release 1.5, so ``make signoff``
-builds release 1.5 first and then makes the change on its final top. The
-change's RTL and bench are patches in ``eco/`` that make applies to a copy,
-and the edit of the database is ``eco/access_error.tcl``. The change's
-specification is in the Specification, section Access error, and the
-Interface description, section Registers.
+1.5 (commit 121e24e) as a metal-only ECO on the top's final database. It was
+prepared at commits 686c69f to 644723b and not released, and its release run
+was cut short. At those commits the frozen RTL, benches and flow are those
+of release 1.5, so ``make signoff`` builds release 1.5 first and then makes
+the change on its final top. The change's RTL and bench are patches in
+``eco/`` that make applies to a copy, and the edit of the database is
+``eco/access_error.tcl``. The change is described in the release notes,
+section Release 1.6, and at commit 644723b in the Specification, section
+Access errors, and the Interface description, section Registers.
 
 The change
 ----------

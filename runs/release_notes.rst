@@ -8,7 +8,7 @@ sign-off runs, the project's own checks and the hand-off views. ``signoff run
 nothing open. Only SIGNOFF PASS is signed off. Release 1.3 is the
 exception to the single build (section Release 1.3). The newest release comes
 first, and each release from 1.1 on has a record of its own runs (records
-Release 1.1 to Release 1.5).
+Release 1.1 to Release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,17 @@ Release 1.1 to Release 1.5).
      - Release run
      - Tile
      - Top
+   * - 1.7
+     - to be filled from T22
+     - T22
+     - to be filled from T22
+     - to be filled from T22
+   * - 1.6
+     - 686c69f to 644723b
+     - none, not released
+     - release 1.5's tile
+     - ECO of release 1.5's top: SIGNOFF PARTIAL in the scratch runs S50
+       (20 passed, none failed) and S51 (equivalence alone, passed)
    * - 1.5
      - 121e24e
      - T20, T20r beside it
@@ -56,7 +67,53 @@ Release 1.1 to Release 1.5).
 
 Building a release again takes ``git checkout`` of its commit, an empty
 ``build/`` and ``make -k signoff``. Release 1.3 needs its ECO targets after
-that (section Release 1.3).
+that (section Release 1.3). At commit 644723b the same command builds
+release 1.5 and then makes the change of release 1.6 (section Release 1.6).
+
+Release 1.6
+-----------
+
+Release 1.6 (commits 686c69f to 644723b) was prepared and not released. It
+adds the sticky bit ``STATUS[3]`` (``ACCESS_ERROR``) to release 1.5 as a
+metal-only ECO on release 1.5's routed top. It had no release run. The
+scratch sign-off runs S50 and S51 read its ECO on the layout of run E7. S50
+gave SIGNOFF PARTIAL with 20 passed and none failed (frozen, timing, layout,
+decks, crossings and structure, with release 1.5's design description), and
+S51 proved every register's next state equal to that of the changed RTL's
+synthesis (a draft of the patch). Its ECO scripts and patches stay in
+``eco/`` and ``flow/eco/``, outside the build and CI, and run at commit
+644723b, where ``signoff/pending`` holds its mutant row (23 of 30 caught,
+release 1.5's seven survivors, none in the change). Release 1.7 has no ``ACCESS_ERROR``, and its ``STATUS[3]`` reads 0
+as in release 1.5. The record is Release 1.6.
+
+In release 1.6 the bit is set in each ``clk`` cycle in which the register
+file completes a request that it answers with SLVERR (a read or write of an
+unmapped address, or a write to ``COEF[a]`` with a strobe missing from
+``cfg_wstrb[1:0]``), and a write of 1 to bit 3 of ``STATUS`` with
+``cfg_wstrb[0]`` set clears it. A set wins over a clear in the same cycle,
+but the two never meet, because the register file completes one request at
+a time and answers every write to ``STATUS`` with OKAY. The bit has no event
+count. ``rst_n`` clears it and ``cfg_rst_n`` alone leaves it. A request that
+reaches the register file after ``cfg_rst_n`` has cut its transfer and is
+answered with SLVERR sets the bit, although the master gets no response.
+Every other port, register and address behaves as in release 1.5.
+
+The RTL change is ``eco/access_error.patch`` and the testbench change
+``eco/access_error_bench.patch``, which ``make eco-src`` applies to a copy
+under ``build/eco/src``. The change has a sign-off configuration of its own
+(``rsmp_top_eco``) with the top's limits and a frozen table that keeps
+release 1.5's ports, pins, outline, placement, base layers and clock tree.
+No cell of the top is added, removed, resized or moved. The bit is the
+spare flop ``spare_01_flop1`` behind the spare gate ``spare_01_gate`` on the
+``clk`` trunk, and seven spare gates of islands 00 and 01 form its set,
+clear, enable and read terms. The ECO lists these nine cells in
+``spare_used.txt`` beside the changed top's island list, and the project's
+own checks read that list. The flop joins scan chain 0 between
+``event_count[6]`` and ``event_count[7]`` (1,797 flops), with the SCE pins
+of the flop and its gate on ``scan_en``, and arrives within 0.025 ns of its
+eight nearest functional neighbours at the slow corner and 0.013 ns at the
+fast corner. ``make eco-handoff`` writes the changed top's views beside
+release 1.5's.
 
 Release 1.5
 -----------
@@ -388,8 +445,9 @@ Release 1.3
 Release 1.3 adds the read-only register ``EVENT_COUNT`` (offset 0x018), which
 counts for each ``STATUS`` bit the cycles in which its cause was raised, up to
 255, and is cleared with its bit (interface description, section Event
-counts). It is a functional ECO on the routed top of release 1.2. The frozen
-RTL, benches and flow stay as they are, the RTL change is the patch
+counts). Every port and every other address behaves as in release 1.2. It
+is a functional ECO on the routed top of release 1.2. The frozen RTL,
+benches and flow stay as they are, the RTL change is the patch
 ``eco/event_count.patch``, and at commit 029ffc3 a scripted stage
 (``flow/eco``, ``make eco``) copies the changed registers' cones into the
 start's final database. The ECO has its own sign-off configuration,
@@ -451,7 +509,10 @@ fail, because the locked RTL and bench are now the folded ones (not run).
 Release 1.2
 -----------
 
-Release 1.2 is commit 004c6f4. Run T16 built it with ``make -k signoff
+Release 1.2 is commit 004c6f4. It has no ``EVENT_COUNT``, so it answers
+0x018 with SLVERR like any other unmapped address, its ``cfg_rdata[31:12]``
+is always 0, and the 48 flops of the counts and of the upper half of the
+read path are absent. Run T16 built it with ``make -k signoff
 SIGNOFF_RECORD=--record`` from a clean checkout of that commit, with
 ``build/`` linked to an empty folder and 8 threads, in 2 h 32 min (9,102 s).
 The record is Release 1.2, with a table against release 1.1.
