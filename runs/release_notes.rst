@@ -19,10 +19,11 @@ Release 1.1 to Release 1.6).
      - Tile
      - Top
    * - 1.7
-     - to be filled from T22
-     - T22
-     - to be filled from T22
-     - to be filled from T22
+     - 6858251 (layout inputs as at fe1b680)
+     - T22, no second build
+     - SIGNOFF PASS (S52)
+     - SIGNOFF OPEN on the mutant tool item alone (S53); not run under
+       ``--release``
    * - 1.6
      - 686c69f to 644723b
      - none, not released

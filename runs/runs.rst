@@ -1158,6 +1158,36 @@ the clock tree. Area is standard-cell area after the stage.
      - not judged
      - 3666 of 3666 registers' next states proved equal, 87 outputs
      - Release 1.6
+   * - T22
+     - fe1b680 (top), 644723b (tile)
+     - both levels, the mended pixel lanes, 8 threads, one folder
+     - final, GDS
+     - top +0.041 / 0; tile +0.118 / 0
+     - top +0.025 (fast); tile +0.047 (fast)
+     - 0
+     - 0 (router)
+     - top 23,249 placed cells, 489,545 um2; tile 29,450
+     - Release 1.7
+   * - S52
+     - 6858251
+     - tile, layout of T22, with --record
+     - SIGNOFF PASS, 27 passed
+     - +0.118 / 0
+     - +0.047 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,450 placed cells
+     - Release 1.7
+   * - S53
+     - 6858251
+     - top, layout of T22, with --record
+     - SIGNOFF OPEN on mutants alone, 28 passed
+     - +0.041 / 0
+     - +0.025 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 23,249 placed cells
+     - Release 1.7
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock
