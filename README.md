@@ -86,6 +86,7 @@ Known weaknesses:
 
 - A vertical drift of `dy` that raises `Dmax` faster than the writes stay ahead of the read rule holds output line y until the last beat of input line y + 19 + min(Dmax, Dmin + 2) has been taken, and up to 27 cycles more, so that line spacing exceeds 512 cycles.
 - The line-rate test holds only the upper bound of 512 cycles, from the third line of a swath, with the low cycles of `pix_ready` at one phase, at HTAPS = 4 alone. The root-gate bench sees a lane's missing history term mainly after reset. The bench sends no beat before the first swath after `rst_n`.
+- The integration manual's power, port-skew and spare island figures and the specification's power figures are still those of runs T16 and T20r, not read again from T22.
 - The top bench cannot see whether a read takes the write-through. Only coverage shows that `test=write_through` takes it.
 - The event counts' clear decode runs into the saturating increment through 22 gates from a `cfg_clk` register, +2.765 ns at slow in T20 (not read again in T22).
 - Seven of the top's 74 spare flops arrive more than 0.2 ns from their neighbours at slow in T20, up to +1.63 ns on island 28 (record Release 1.5); in T22 the largest difference of a spare gate at fast is 0.304 ns.
