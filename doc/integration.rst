@@ -10,13 +10,11 @@ west and south edges, and the supply enters on TopMetal1 and TopMetal2. The
 function, ports and registers are defined in the compass-rsmp specification
 and the compass-rsmp interface description.
 
-Each figure below names the run that produced it, as listed in the Runs
-table. The released layout is that of run T16 (release 1.2, commit
-004c6f4), checked by its sign-off runs S29 (tile) and S30 (top). The pin
-coordinates and supply figures come from earlier runs with the same
-floorplan, as each names. From release 1.4 on the RTL contains the register
-``EVENT_COUNT`` (section Event counts), and the figures of layouts built
-without it stand until the release run of 1.4 gives its own.
+The delivered layout is that of release 1.7 (commit 6858251), built by run
+T22 and checked by its sign-off runs S52 (tile) and S53 (top), as listed in
+the Runs table. Every figure below was read on that layout, by those
+sign-off runs or by the project's own checks of the same build, and each
+table names the run. Earlier releases are described in the release notes.
 
 Outline and pins
 ----------------
@@ -29,24 +27,25 @@ Outline and pins
      - Run
    * - outline
      - 3,420 x 1,798 um, origin at the south-west corner
-     - P7, T6
+     - T22
    * - signal routing
      - Metal1 to Metal5
-     - T6
+     - T22
    * - supply grid
      - Metal5, TopMetal1 and TopMetal2, pins on TopMetal1 and TopMetal2
-     - T6
+     - T22
    * - abstract
      - blocks each layer that the macro uses over the extent of its shapes,
-       pins open, and ends 10.08 um short of the east edge and 10.335 um
+       pins open, and ends 10.08 um short of the east edge and 3.615 um
        short of the north edge
-     - T6
+     - T22
    * - signal pins
      - 234 on the west edge, 47 on the south edge
-     - T6
+     - T22
 
-Coordinates are pin centres in the layout of run T6. The floorplan script
-places every pin by query, so they move only when the floorplan moves.
+Coordinates are pin centres in the final layout of run T22. The floorplan
+script places every pin by query, so they move only when the floorplan
+moves.
 
 West edge
 ~~~~~~~~~
@@ -156,29 +155,30 @@ resets and modes).
 
 The constraints drive both clock pins, like every other input, from
 ``sg13g2_buf_4``. The insertion delays below were measured with the edges
-that this driver gives at the pins:
+that this driver gives at the pins. The loads and slews were read with
+OpenSTA from the final netlist and extraction of run T22:
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Load
+     - Load, slow
      - Slew, slow
      - Slew, typical
      - Slew, fast
      - Run
    * - ``clk``
-     - 11.5 fF
-     - 44 ps
-     - 28 ps
-     - 19 ps
-     - S4
-   * - ``cfg_clk``
-     - 7.9 fF
-     - 40 ps
+     - 18.7 fF
+     - 54 ps
+     - 35 ps
      - 24 ps
-     - 16 ps
-     - S4
+     - T22
+   * - ``cfg_clk``
+     - 6.6 fF
+     - 38 ps
+     - 23 ps
+     - 15 ps
+     - T22
 
 Root clock gates
 ~~~~~~~~~~~~~~~~
@@ -230,20 +230,20 @@ pin.
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 4.693
-     - 2.928
-     - 1.956
+     - 4.705
+     - 2.939
+     - 1.966
    * - ``cfg_clk``
-     - 4.463
-     - 2.764
-     - 1.828
+     - 4.590
+     - 2.836
+     - 1.870
 
-The figures come from sign-off S30 on the routed and extracted layout of
-release run T16, as its port-skew check reports them, over the top's own
+The figures come from sign-off S53 on the routed and extracted layout of
+run T22, as its port-skew check reports them, over the top's own
 registers with the tiles and SRAMs read as macros.
 
 Sign-off allows each port register a clock arrival within 0.5 ns of its
-clock's mean (0.522 ns on ``cfg_clk``). In run S30 every port register is
+clock's mean (0.522 ns on ``cfg_clk``). In run S53 every port register is
 within it:
 
 .. list-table::
@@ -254,19 +254,19 @@ within it:
      - Farthest from the mean, slow
      - Typical
      - Fast
-   * - ``clk`` (184 port registers)
+   * - ``clk`` (186 port registers)
      - 0.5 ns
-     - 0.451 ns
-     - 0.266 ns
-     - 0.160 ns
-   * - ``cfg_clk`` (42 port registers)
+     - 0.251 ns
+     - 0.204 ns
+     - 0.173 ns
+   * - ``cfg_clk`` (53 port registers)
      - 0.522 ns
-     - 0.040 ns
-     - 0.027 ns
      - 0.013 ns
+     - 0.010 ns
+     - 0.011 ns
 
-The farthest ``clk`` port register at the slow corner is pixel lane 2's
-``read_index[0]``, 0.451 ns early.
+The farthest ``clk`` port register at every corner is the register
+interface's ``response_rdata[18]``, 0.251 ns late at the slow corner.
 
 Resets
 ------
@@ -289,12 +289,12 @@ alone is given in the compass-rsmp interface description (Resets).
      - 8 ``cfg_clk`` cycles (16 ``clk`` cycles) with both clocks running
      - every register of the ``clk`` domain, the control and status
        registers and the tiles included
-     - The bus interface ends a transfer in progress with SLVERR, unless its
-       response comes at the first two ``cfg_clk`` edges that see ``rst_n``
-       low, when it has taken effect and ends as it would without the reset. A transfer
-       can still be taken at the first three ``cfg_clk`` edges that see
-       ``rst_n`` low and ends with SLVERR, and from the fourth the AXI ready
-       outputs are low.
+     - The bus interface ends a transfer in progress with SLVERR, except one
+       whose response is presented at one of the first three ``cfg_clk``
+       edges that see ``rst_n`` low, which has taken effect and ends as it
+       would without the reset. A transfer can still be taken at the first
+       three edges that see ``rst_n`` low and ends with SLVERR, and from the
+       fourth the AXI ready outputs are low.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles (16 ``clk`` cycles) with both clocks running
      - the AXI4-Lite state machine and its response registers
@@ -318,7 +318,8 @@ of 3.478 ns (40% of the ``clk`` period) and ``cfg_rst_n`` one of 8.7 ns,
 counted from the mean arrival of their clocks. Each port is bounded to one
 period of its own clock, input delay included, counted from the same mean.
 The delivered constraints hold the slow corner's mean in these bounds, which
-were 12.861 ns for ``rst_n`` and 21.463 ns for ``cfg_rst_n`` in run S4.
+are 13.400 ns for ``rst_n`` and 21.981 ns for ``cfg_rst_n`` in those of run
+T22.
 Assertion has no hold check. In shift the synchronizers are bypassed and the
 tester holds both resets inactive.
 
@@ -390,10 +391,10 @@ Every input is driven from ``sg13g2_buf_4``. Setup is checked with 260 ps
 and hold with 50 ps of uncertainty and 5% OCV. In the delivered constraints
 each delay is stated against the register clock pin nearest the mean arrival
 (``-reference_pin``), so the clocks must be propagated when they are read.
-In run S4 the reference pins at the slow corner were
-``u_pixel_out.u_lane3.write_index[2]`` for ``clk`` (4.163 ns) and
-``cfg_rdata[4]`` for ``cfg_clk`` (4.071 ns), and sign-off's constraint check
-passed 21 of 21 items (Whole sign-off of the top).
+In the constraints of run T22 the reference pins are
+``u_feed.u_feeder1.u_write_fifo.entry[71]`` for ``clk`` and
+``cfg_rdata[10]`` for ``cfg_clk``, and sign-off's constraint check passed 21
+of 21 items in run S53.
 
 Pixel stream
 ~~~~~~~~~~~~
@@ -436,7 +437,7 @@ from the issue of a pixel by a tile's position accumulator to the output pin.
    * - issue to the tile's ``pix_data`` register
      - 7
      - compass-rsmp specification (Tile), tile testbench ``test=latency`` in
-       run S3
+       run S52
    * - tile output to the macro's pin register
      - 1
      - compass-rsmp specification (Tile)
@@ -479,8 +480,8 @@ constrained, so a capture cycle (``test_mode = 1``, ``scan_en = 0``) has no
 constraints of its own.
 
 Full scan covers every flop. Each chain stays on one clock and one edge, so
-no chain needs a lockup latch. The flop counts are those of the scan stage of
-run T6 for the top and of run S3 for the tile.
+no chain needs a lockup latch. The flop counts are those of the final
+netlists of run T22 (``make check-scan-top``).
 
 .. list-table::
    :header-rows: 1
@@ -494,31 +495,32 @@ run T6 for the top and of run S3 for the tile.
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
      - top, west of the median ``x``
-     - 1,595
+     - 1,810
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
      - top, east of the median ``x``
-     - 1,594
+     - 1,808
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``cfg_clk``
      - top, register interface
-     - 54
+     - 66
    * - 3 + 2 ``i``
      - ``scan_in[3 + 2i]``, ``scan_out[3 + 2i]``
      - ``clk``
      - tile ``i``, its chain 0
-     - 1,907
+     - 1,910
    * - 4 + 2 ``i``
      - ``scan_in[4 + 2i]``, ``scan_out[4 + 2i]``
      - ``clk``
      - tile ``i``, its chain 1
-     - 1,914
+     - 1,912
 
-The eleven chains hold 18,527 flops. The longest takes 1,914 shift cycles,
-76.56 us at 25 MHz. All eleven shift intact on the final netlists of run T6
-(Own checks). The BIST inputs of the nine SRAMs are tied off inside the
+The eleven chains hold 18,972 flops, every functional flop of both levels.
+The 250 spare flops are on no chain. The longest chain takes 1,912 shift
+cycles, 76.48 us at 25 MHz. All eleven shift intact on the final netlists of
+run T22. The BIST inputs of the nine SRAMs are tied off inside the
 macro, so the SRAMs have no test access from the pins.
 
 Power
@@ -569,21 +571,21 @@ TopMetal2 shapes is outside the macro's 3% and belongs to the chip's budget.
      - Run
    * - tile
      - 1%
-     - 0.037% (0.44 mV)
-     - 0.032% (0.39 mV)
-     - S3
+     - 0.032% (0.38 mV)
+     - 0.034% (0.41 mV)
+     - S52
    * - top
      - 2%
-     - 0.089% (1.07 mV)
-     - 0.082% (0.98 mV)
-     - S4
+     - 0.090% (1.08 mV)
+     - 0.077% (0.93 mV)
+     - S53
    * - macro
      - 3%
-     - 0.126%
-     - 0.114%
-     - S3 and S4 added
+     - 0.122%
+     - 0.111%
+     - S52 and S53 added
 
-The power drawn on the final netlists of release run T16, in the sustained workload
+The power drawn on the final netlists of run T22, in the sustained workload
 (full load) and with the clocks running and no valid input (idle), is given
 below in mW (``make check-idle-power``). The simulation has no delays, so
 glitch power is missing.
@@ -597,14 +599,14 @@ glitch power is missing.
      - Standard cells, idle
      - SRAMs, idle
    * - slow
-     - 78.42
+     - 81.10
      - 35.66
-     - 2.87
+     - 3.25
      - 0.016
    * - typical
-     - 95.16
+     - 98.48
      - 43.79
-     - 3.29
+     - 3.75
      - 0.003
 
 Spare cells
@@ -685,23 +687,23 @@ strip. The channels between SRAM pairs hold no logic and get none. Every
 standard cell must lie within 150 um (tile) or 250 um (top) of the centre of
 an island (``make check-spare-reach-tile check-spare-reach-top``).
 
-In run T20 the farthest cell of the tile lies 134.9 um from an island, and
-the farthest of the top 216.7 um (``clkbuf_0_u_feed.u_intake.credit_clk``
-in the band). The row north of the SRAMs is blocked and holds no cell.
+In run T22 the farthest cell of the tile lies 134.9 um from an island (a
+``pix_data`` register at the south edge), and the farthest of the top
+232.7 um (the buffer ``wire3285`` in the strip east of tile 3). The row north
+of the SRAMs is blocked and holds no cell.
 
 The tables below give every island at its place in the final databases of
-run T20r, which are T20's file for file. They are
-``build/tile/spare_islands.csv`` and ``build/top/spare_islands.csv`` of that
-run, written by
+run T22. They are copies of ``build/tile/spare_islands.csv`` and
+``build/top/spare_islands.csv`` of that run, written by
 ``scripts/spare_islands.tcl`` (``make spares``), which the hand-off also
 carries. The clock net is the net that the island's gate hangs on, and the
 branch the clock port or root gate above it.
 
-.. csv-table:: Tile islands (run T20r)
+.. csv-table:: Tile islands (run T22)
    :file: spare_islands_tile.csv
    :header-rows: 1
 
-.. csv-table:: Top islands (run T20r)
+.. csv-table:: Top islands (run T22)
    :file: spare_islands_top.csv
    :header-rows: 1
 
@@ -709,26 +711,27 @@ branch the clock port or root gate above it.
 
 A spare flop's clock arrival with its gate enabled is given below at the
 slow and fast corners, against the mean of the eight functional flops
-nearest to it on the same branch, on the final extraction of run T20r
-(``build/top/spare_arrivals_slow.csv`` and ``spare_arrivals_fast.csv``,
-written by ``scripts/spare_arrivals.tcl`` in ``make spares``, which enables
-each gate by case analysis). Within 0.2 ns are 67 of the 74 flops at the
-slow corner and 70 at the fast. One flop of island 06 arrives 0.216 ns
-after its neighbours at the slow corner. The flops of islands 25, 26 and 28 lie 430 to
-650 um from the nearest functional flops of their branch, and their gates
-found no tree net within reach that brought them nearer. Island 28's flops
-arrive 1.63 ns after those of ``feed_clk`` at the slow corner, so a fix that
-uses them must time its paths with that arrival.
+nearest to it on the same branch, on the final extraction of run T22
+(copies of ``build/top/spare_arrivals_slow.csv`` and
+``spare_arrivals_fast.csv``, written by ``scripts/spare_arrivals.tcl`` in
+``make spares``, which enables each gate by case analysis). Within 0.2 ns
+are 53 of the 74 flops at the slow corner and 72 at the fast. The flops of
+island 19, on feeder 3's branch, arrive 0.771 ns after their neighbours at
+the slow corner (0.304 ns at the fast), and those of islands 20 to 22 on the
+same branch 0.27 to 0.35 ns after theirs. The flops of islands 22, 23, 25
+and 28 lie 495 to 891 um from the nearest functional flops of their branch.
+A fix that uses a spare flop must time its paths with the arrival that the
+tables give.
 
-.. csv-table:: Top spare flop arrivals, slow corner (run T20r)
+.. csv-table:: Top spare flop arrivals, slow corner (run T22)
    :file: spare_arrivals_top_slow.csv
    :header-rows: 1
 
-.. csv-table:: Top spare flop arrivals, fast corner (run T20r)
+.. csv-table:: Top spare flop arrivals, fast corner (run T22)
    :file: spare_arrivals_top_fast.csv
    :header-rows: 1
 
-The picture is ``build/top/rsmp_top_spares.png`` of run T20r, drawn by
+The picture is ``build/top/rsmp_top_spares.png`` of run T22, drawn by
 ``flow/eco/picture.py`` (``make spares``): macros in grey, the top's cells
 in blue and the spare cells in red. ``doc/images/rsmp_tile_spares.png`` is
 the tile's.
@@ -799,8 +802,8 @@ remain. The kit's extraction rules are nominal only, so the max and min RC
 parasitics are scaled copies of the nominal extraction.
 
 The GDS contains the tiles' layout and the kit's SRAM layouts. The flow
-places filler cells and adds no metal fill, and the density rules were not
-checked in run S4. The logical netlist keeps the tie cells and antenna
+places filler cells and adds no metal fill, and sign-off does not check the
+density rules (S53). The logical netlist keeps the tie cells and antenna
 diodes, whose pins the SPEF names, and leaves out the fillers.
 
 Event counts
@@ -813,42 +816,24 @@ The read-only register ``EVENT_COUNT`` at byte offset 0x018 counts, for each
 and then clears ``STATUS`` between swaths, when no event can arrive, because
 an event between the read and the clear is cleared uncounted.
 ``cfg_rdata[23:12]`` carry the counts and are driven by port registers of
-``cfg_clk``, and ``cfg_rdata[31:24]`` are always 0. The pin plan, the supply,
-the clocks and the modes are those of release 1.2.
+``cfg_clk``, and ``cfg_rdata[31:24]`` are always 0.
 
-The counts and the upper half of the read path add 48 flops to the top: 36
+The counts and the upper half of the read path hold 48 flops of the top: 36
 on ``clk``, which the flow places on chain 0 or 1 by their position, and 12
-on ``cfg_clk``, which join chain 2, so chain 2 holds 12 more flops than the
-scan chain table gives (66 in release 1.3).
-
-Releases 1.2 and 1.3
-~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 has no ``EVENT_COUNT``. A read of 0x018 is answered with SLVERR,
-and ``cfg_rdata[31:12]`` is tied to 0. Release 1.3 is the layout of release
-1.2 with the register added as a functional ECO on it. Its tiles are those of
-release 1.2, file for file, and in the top the new registers hang on new
-leaf buffers below the status gate and the two read-data gates, so no start
-cell moved. Its chain 0 holds 1,814 flops and chain 2 holds 66 (run E4). The
-ECO's sign-off S37 read the port registers within 0.431 ns of the mean
-arrival on ``clk`` and 0.062 ns on ``cfg_clk`` at the slow corner, setup met
-by +0.034 ns, and output hold by +0.160 ns at the fast corner in func mode.
-Its hand-off views were written by the ECO's own targets at commit 029ffc3,
-in the same form as those of release 1.2.
+on ``cfg_clk`` in chain 2.
 
 Not signed off
 --------------
 
-Release 1.5 (commit 121e24e, run T20) signs off the tile: SIGNOFF PASS in its
-sign-off run S46 and under ``signoff run --release`` (S48). The top's layout
-in the same run passes every check of its sign-off but the mutants: setup
-+0.068 ns at the slow corner, register hold +0.020 ns and output hold
-+0.059 ns at the fast corner, the port-register spread (0.377 ns at slow),
-slew, capacitance, antennas, DRC, LVS, IR drop, equivalence and gate-level
-simulation. With the item below in ``signoff/pending`` its sign-off gives
-SIGNOFF OPEN (S47), and the release sign-off, which allows nothing open,
-SIGNOFF FAIL on that item alone (S49). Two builds of the commit gave the
-same files at every stage of both levels.
+Release 1.7 (commit 6858251, run T22) signs off the tile: SIGNOFF PASS in
+its sign-off run S52. The top's layout in the same run passes every check of
+its sign-off but the mutants: setup +0.041 ns at the slow corner, hold
++0.036, +0.042 and +0.025 ns at the slow, typical and fast corners, the
+port-register spread (0.251 ns at slow), slew, capacitance, antennas, DRC,
+LVS, IR drop, equivalence and gate-level simulation. With the item below in
+``signoff/pending`` its sign-off gives SIGNOFF OPEN (S53). No second build of
+the release was made, so the repeatability of this layout is not shown, and
+``signoff run --release`` was not run on it.
 
 .. list-table::
    :header-rows: 1
@@ -859,11 +844,9 @@ same files at every stage of both levels.
    * - top mutants
      - 23 of 30 caught against 26; five survivors only move a root gate's
        edges, which no port shows, and the project's root gate check
-       catches them (a tool item in ``signoff/pending``)
-     - RTL, sign-off mutant check (S47)
+       catches them; two lie in logic that no legal input reaches (a tool
+       item in ``signoff/pending``)
+     - RTL, sign-off mutant check (S53)
 
-Releases 1.2 and 1.3 were in the same state (release notes, sections
-Release 1.2 and Release 1.3).
-
-Density was not checked by sign-off, and the IR figures stop at the TopMetal2
-shapes. The pin plan is the same in run T16 as in run T6.
+Sign-off does not check density, and the IR figures stop at the TopMetal2
+shapes.

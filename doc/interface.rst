@@ -328,9 +328,9 @@ Resets
        state, interpolator, tiles
      - the bus interface accepts no new transfer while ``rst_n`` is asserted
        (from the fourth ``cfg_clk`` edge that sees it low, below) and ends
-       one in progress with SLVERR, except one whose response comes at the
-       first two edges that see it low, which has taken effect and ends as it
-       would without the reset
+       one in progress with SLVERR, except one whose response is presented
+       at one of the first three edges that see it low, which has taken
+       effect and ends as it would without the reset
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - the AXI4-Lite state machine and its response registers

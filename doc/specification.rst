@@ -209,11 +209,11 @@ Lane ``i`` of the pixel stream carries, for each swath and each output line in
 order, pixels ``j = 0`` to ``479`` of strip ``i``. Each lane transfers a pixel in
 a cycle in which its ``pix_valid`` bit and ``pix_ready`` are both high. The
 lanes are independent beyond that. While ``pix_ready`` has been high since the
-start of the swath and every slope is within 1/32 pixel per pixel, lane ``i``
-ends each line ``i`` cycles after lane 0, because the lane pipeline brings
-each beat to the feeders one cycle later per tile pitch, so the four lanes end
-a line within 3 cycles of each other. Otherwise a lane can fall behind the
-others, by the amount derived at the end of this section.
+start of the swath and every slope is within 1/32 pixel per pixel, the four
+lanes end each line within 3 cycles of each other, because the lane pipeline
+brings each beat to the feeders one cycle later per tile pitch. Otherwise a
+lane can fall behind the others, by the amount derived at the end of this
+section.
 
 The reference stream sets the rate at 512 cycles a line. A tile issues one
 pixel a cycle and needs one more cycle each time its position advances by two
@@ -1190,9 +1190,9 @@ and no lockup latch is needed. Each synchronizer's first stage is followed
 directly by its second in the chain.
 
 Every register reached from a data port of the ``clk`` domain through any
-logic, or driving a ``clk`` chain's ``scan_out`` pin, is a port register (185
-of them on the netlist of run T12a, 184 on those of release runs T14 and T16). After the branches are balanced, each
-leaf gate or ungated flop that clocks port registers and lies more than
+logic, or driving a ``clk`` chain's ``scan_out`` pin, is a port register (186
+of them on the final netlist of run T22). After the branches are balanced,
+each leaf gate or ungated flop that clocks port registers and lies more than
 0.15 ns from the mean arrival is hung on the net of its own branch that
 brings it nearest to the mean, because a net of another branch runs while its
 own root gate is closed. A clock round after the ECO corrects the port
@@ -1208,7 +1208,7 @@ Power is computed by ``make check-idle-power`` from the testbench's idle run
 (clocks running, no valid input) and its sustained workload, simulated on the
 final netlists of both levels and timed with their extracted parasitics. The
 requirements judge it at the slow corner. The figures below are those of
-release run T16.
+run T22.
 
 .. list-table::
    :header-rows: 1
@@ -1219,26 +1219,25 @@ release run T16.
      - Typical, idle
      - Typical, full load
    * - standard cells
-     - 2.87
-     - 78.42
-     - 3.29
-     - 95.16
+     - 3.25
+     - 81.10
+     - 3.75
+     - 98.48
    * - of which clock network
-     - 2.34
-     - 41.34
-     - 2.77
-     - 51.17
+     - 2.72
+     - 43.81
+     - 3.22
+     - 54.25
    * - SRAM macros
      - 0.02
      - 35.66
      - 0.00
      - 43.79
 
-The idle share of standard-cell power is 3.7% at the slow corner and 3.5%
-at the typical one, against the limit of 15%, and 99.5% of the 18,896 flops
-sit behind a clock gate of either level. T14 drew 2.80 mW at idle at the
-slow corner (3.6%), T12 2.91 mW (3.7%), and T11, before the term registers, 2.43 mW. The SRAM figures come from the kit's
-slow and typical views of the macros. Glitch power is not included, because
+The idle share of standard-cell power is 4.0% at the slow corner and 3.8%
+at the typical one, against the limit of 15%, and 99.5% of the 19,222 flops
+sit behind a clock gate of either level, the 250 spare flops included. The
+SRAM figures come from the kit's slow and typical views of the macros. Glitch power is not included, because
 the simulation has no delays. Run T10, which had no root clock gates, drew
 20.37 mW of standard-cell power at idle at the slow corner (26.6%), 19.38 mW
 of it in the clock network.

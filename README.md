@@ -32,7 +32,7 @@ top's S53 and the own checks of the same run). Every run is in the
 | hold | 50 ps uncertainty, slow and fast corners | tile +0.047 ns (fast); top +0.036 / +0.042 / +0.025 ns (slow / typical / fast, func); flat +0.023 ns (fast) | S52, S53, T22 | met |
 | register clock | 57.5 MHz, divided from `clk`, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met |
 | scan shift | 25 MHz | 40 ns on both clocks, timed at every corner | S52, S53 | met |
-| port budgets | reference 3.5, offsets 4.7, AXI4-Lite 8.7, pixels 3.9 ns | as required, from the mean arrival at the port registers, which lie within 0.377 ns of it at slow (187 registers, limit 0.5, aim 0.4), 0.227 typical, 0.177 fast, 0.011 ns on `cfg_clk` | S53 | met |
+| port budgets | reference 3.5, offsets 4.7, AXI4-Lite 8.7, pixels 3.9 ns | as required, from the mean arrival at the port registers, which lie within 0.251 ns of it at slow (186 registers, limit 0.5, aim 0.4), 0.204 typical, 0.173 fast, 0.013 ns on `cfg_clk` (53 registers) | S53 | met |
 | clock slew | 150 ps at the typical corner | tile 118 ps, top 123 ps | S52, S53 | met |
 | modes | func and shift, full scan, clock gating | every functional flop scanned, all 11 chains intact, spare flops off them | T22 | met |
 | gated flops | at least 95% | 99.5% of 19,222, spare flops included | T22 | met |
@@ -40,12 +40,12 @@ top's S53 and the own checks of the same run). Every run is in the
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.034%, top 0.090% (supplies ideal at the TopMetal2 pins) | S52, S53 | met |
 | outline | about 2:1, tiles south, SRAMs north | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2), tile 772.32 x 950.46 um (734,059 um2) | S52, S53 | met |
 | tile utilization | 58% at the start of placement | 58.2% before the spare islands (`make check-floorplan-tile-placement`), 62.6% without and 63.7% with them once placed | T19, T22 | met |
-| spare islands | reach 150 um (tile), 250 um (top) | tile 134.9 um (22 islands), top 216.7 um (37 islands), no cell north of the SRAMs | T22 | met |
+| spare islands | reach 150 um (tile), 250 um (top) | tile 134.9 um (22 islands), top 232.7 um (37 islands), no cell north of the SRAMs | T22 | met |
 | channels | at most 30 um | 29.76 um | P7 | met |
 | pins, layers | pin sides; tile Metal1 to Metal4, top Metal1 to Metal5 with the grid on Metal5, TopMetal1, TopMetal2 | floorplan and routing checks pass | S52, S53, T22 | met |
 | DRC, LVS | the kit's decks, no waiver | pass at both levels, 0 router violations | S52, S53 | met |
 | parasitics | every loaded net extracted | both levels, no split net | S52, S53, T22 | met |
-| antennas | the kit's rules | 0 nets at both levels; worst SRAM input pin 0.462 of a limit | S52, S53 | met |
+| antennas | the kit's rules | 0 nets at both levels; worst SRAM input pin 0.491 of its limit | S52, S53 | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | 5.000 um closest | T22 | met |
 | coverage | 90% of lines and branches | 100% at both levels, unreachable code excluded with reasons | S52, S53 | met |
 | mutants | 26 of 30 caught | tile passes, top 23 of 30 | S52, S53 | top open |
@@ -86,13 +86,13 @@ Known weaknesses:
 
 - A vertical drift of `dy` that raises `Dmax` faster than the writes stay ahead of the read rule holds output line y until the last beat of input line y + 19 + min(Dmax, Dmin + 2) has been taken, and up to 27 cycles more, so that line spacing exceeds 512 cycles.
 - The line-rate test holds only the upper bound of 512 cycles, from the third line of a swath, with the low cycles of `pix_ready` at one phase, at HTAPS = 4 alone. The root-gate bench sees a lane's missing history term mainly after reset. The bench sends no beat before the first swath after `rst_n`.
-- The integration manual's power, port-skew and spare island figures and the specification's power figures are still those of runs T16 and T20r, not read again from T22.
 - The top bench cannot see whether a read takes the write-through. Only coverage shows that `test=write_through` takes it.
-- The event counts' clear decode runs into the saturating increment through 22 gates from a `cfg_clk` register, +2.765 ns at slow in T20 (not read again in T22).
-- Seven of the top's 74 spare flops arrive more than 0.2 ns from their neighbours at slow in T20, up to +1.63 ns on island 28 (record Release 1.5); in T22 the largest difference of a spare gate at fast is 0.304 ns.
+- The event counts' clear decode runs into the saturating increment through 22 gates from a `cfg_clk` register (`link_clear`), +2.667 ns at slow on T22's final extraction (`scripts/event_count_slack.tcl`).
+- 21 of the top's 74 spare flops arrive more than 0.2 ns from their neighbours at slow in T22, up to +0.771 ns on island 19, and 2 at fast, up to +0.304 ns (integration manual, Spare cells).
 - The flow repairs hold at the slow and fast corners only. The top's hold at typical is +0.042 ns in T22.
 - The interpolator's added root-gate terms are redundant at its hang-over of 4, and feeder 0's `control_active` stuck at 1 is an equivalent mutant (records Interpolator pipeline, Root clock gates in the RTL).
 - The flow's port read-backs match sign-off exactly only at the judging corner (6.7 ps apart at fast setup in T16, with over 2.5 ns of slack).
+- The flow's list of worst endpoints (`flow/common/endpoints.tcl`) keeps the first ten outputs that its searches meet, not the ten worst. At slow setup in T22 the 400 worst paths of `cfg_clk` already hold ten `cfg_rdata` outputs, so the list misses the `clk` outputs and `make agreement` shows +7.642 ns against sign-off's +2.056 ns (`scan_out[9]`). Sign-off's figure is the one in the table. A fix changes a file that every stage's stamp reads, so it waits for the next layout run.
 - In the top's ECO rounds `repair_design` stops at one net (RSZ-0074) and one estimate misses its driver (EST-0026), and changes in the band's finished wiring stall, so the first round routes afresh (record Port-register branches of the top's clock tree).
 - Synthesis maps without a delay target (`map -B 0.9` without `-D`). No top setup path comes within 0.5 ns of its budget by logic depth at placement.
 - The fitted layer capacitance of the placement estimates leaves a 22% rms error per net.
