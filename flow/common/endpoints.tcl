@@ -5,7 +5,7 @@ proc report_endpoints {directory stage} {
   foreach name [sta::scenes] {
     set scene [sta::find_scene $name]
     foreach side {max min} {
-      set rows [dict create]
+      set worst [dict create]
       # a search frees the paths of the one before, so each is read before the next
       foreach to {{} outputs} {
         set options [expr {$to eq "" ? {-group_path_count 400} : [list -to [all_outputs] -group_path_count 10]}]
@@ -13,13 +13,17 @@ proc report_endpoints {directory stage} {
           set endpoint [get_full_name [get_property $path endpoint]]
           if {[string match */RESET_B $endpoint]} continue
           set kind [expr {[string first / $endpoint] < 0 ? "output_" : ""}][expr {$side eq "max" ? "setup" : "hold"}]
-          if {[dict exists $rows $kind] && ([llength [dict get $rows $kind]] >= 10
-              || [lsearch -exact -index 0 [dict get $rows $kind] $endpoint] >= 0)} continue
-          dict lappend rows $kind [list $endpoint [get_property $path slack]]
+          set slack [get_property $path slack]
+          if {![dict exists $worst $kind $endpoint] || $slack < [dict get $worst $kind $endpoint]} {
+            dict set worst $kind $endpoint $slack
+          }
         }
       }
-      dict for {kind endpoints} $rows {
-        foreach row [lsort -real -index 1 $endpoints] {
+
+      # the ten worst of each kind, over every clock group
+      dict for {kind endpoints} $worst {
+        set rows [lsort -real -index 1 [lmap {endpoint slack} $endpoints {list $endpoint $slack}]]
+        foreach row [lrange $rows 0 9] {
           puts $file [format "%s\t%s\t%s\t%.4f" $name $kind {*}$row]
         }
       }

@@ -92,7 +92,7 @@ Known weaknesses:
 - The flow repairs hold at the slow and fast corners only. The top's hold at typical is +0.042 ns in T22.
 - The interpolator's added root-gate terms are redundant at its hang-over of 4, and feeder 0's `control_active` stuck at 1 is an equivalent mutant (records Interpolator pipeline, Root clock gates in the RTL).
 - The flow's port read-backs match sign-off exactly only at the judging corner (6.7 ps apart at fast setup in T16, with over 2.5 ns of slack).
-- The flow's list of worst endpoints (`flow/common/endpoints.tcl`) keeps the first ten outputs that its searches meet, not the ten worst. At slow setup in T22 the 400 worst paths of `cfg_clk` already hold ten `cfg_rdata` outputs, so the list misses the `clk` outputs and `make agreement` shows +7.642 ns against sign-off's +2.056 ns (`scan_out[9]`). Sign-off's figure is the one in the table. A fix changes a file that every stage's stamp reads, so it waits for the next layout run.
+- T22's list of worst endpoints kept the first ten outputs that its searches met, not the ten worst. At slow setup the 400 worst paths of `cfg_clk` already held ten `cfg_rdata` outputs, so the list missed the `clk` outputs and `make agreement` showed +7.642 ns against sign-off's +2.056 ns (`scan_out[9]`). Sign-off's figure is the one in the table. `flow/common/endpoints.tcl` now keeps the ten worst of each kind over every clock group, and on T22's final database it gives +2.056 ns, but no layout has yet been built with it.
 - In the top's ECO rounds `repair_design` stops at one net (RSZ-0074) and one estimate misses its driver (EST-0026), and changes in the band's finished wiring stall, so the first round routes afresh (record Port-register branches of the top's clock tree).
 - Synthesis maps without a delay target (`map -B 0.9` without `-D`). No top setup path comes within 0.5 ns of its budget by logic depth at placement.
 - The fitted layer capacitance of the placement estimates leaves a 22% rms error per net.
