@@ -138,7 +138,7 @@ agreement:
 SIGNOFF := signoff run -j $(THREADS)
 # a release run records its figures in runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
-CI_STEPS := ci-lock ci-bench-tile ci-bench-top check-root-gates check-lane-proof ci-model check-xprop ci-tile early-tile early-top \
+CI_STEPS := ci-lock ci-bench-tile ci-bench-top check-root-gates check-lane-proof ci-model check-xprop ci-tile ci-top early-tile early-top \
   ci-floorplan-tile ci-floorplan-top check-gating
 
 .PHONY: ci ci-lock ci-bench-tile ci-bench-top ci-model early-tile early-top ci-floorplan-tile ci-floorplan-top check-xprop check-gating check-root-gates

@@ -66,13 +66,12 @@ $(TOP)/4_place.odb: $(TOP)/place.stamp
 $(TOP)/reports/4_summary.rpt: $(TOP)/place.stamp flow/top/report.tcl | $(TOP)/4_place.odb
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) $(OPENROAD) flow/top/report.tcl 2>&1 | tee $(TOP)/4_report.log
 
-# ci gate on the placed top, in both modes, with the floorplan and grid checks
+# ci gate on the placed top, in both modes
 TOP_GATE_ENV := MACROS="$(TOP_MACROS)" BLOCK_LEFS=$(TILE_VIEWS)/rsmp_tile.lef BLOCK_LIBS=$(TILE_VIEWS)/rsmp_tile_slow.lib
 
-ci-top: $(TOP)/4_place.odb $(TOP)/3_tm2_spacing.log
+ci-top: $(TOP)/4_place.odb
 	$(TOP_GATE_ENV) ODB=$< SDC=$(TOP_SDC) $(OPENROAD) scripts/flow_gate.tcl 2>&1 | tee $(TOP)/gate_func.log
 	$(TOP_GATE_ENV) ODB=$< SDC=$(TOP_SHIFT_SDC) $(OPENROAD) scripts/flow_gate.tcl 2>&1 | tee $(TOP)/gate_shift.log
-	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
 
 clean-top:
 	rm -rf $(TOP)

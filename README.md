@@ -80,7 +80,6 @@ layout is not shown (earlier releases repeated file for file).
 | Open item | Figure | Run |
 |---|---|---|
 | top mutants, a tool item in `signoff/pending` | 23 of 30 caught against 26; five survivors only move a root gate's edges, which no port shows, and `make check-root-gates` fails on each; two lie in logic that no legal input reaches | S53 |
-| top flow gate on its placed database (`make ci-top`), kept out of CI | fails on `scan_out[3]` to `scan_out[10]`, which the scan stage stitches later | CI of 78c10cb |
 
 Known weaknesses:
 
@@ -110,7 +109,7 @@ from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the CI test command: installs what is missing, checks the tools, runs `make ci` |
-| `make ci` | 13 steps: lock, both benches with coverage and mutants, root gates, lane proof, model tests, four-state check, the placed tile's flow gate, early sign-off of both levels, floorplan checks, gated flops; ends with `N passed, N failed` |
+| `make ci` | 14 steps: lock, both benches with coverage and mutants, root gates, lane proof, model tests, four-state check, the flow gates of the placed tile and top, early sign-off of both levels, floorplan checks, gated flops; ends with `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through placement, one script and one database under `build/` a stage |
 | `make tile-gds`, `make top-gds` | a level through scan, clock tree, routing, ECO stage, fill and GDS (the top needs the routed tile) |
 | `make signoff` | both levels to GDS, both sign-off runs, the flow against sign-off (`make agreement`), `make checks`, `make handoff` and `make spares`; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
