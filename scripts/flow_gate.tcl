@@ -34,14 +34,38 @@ foreach query $unmatched {
   lappend failures "constraint matches nothing: $query"
 }
 
+# the block pin that drives a port, through the port's buffers
+proc port_source {bterm} {
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set source NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set source $iterm
+      }
+    }
+    if {$source eq "NULL"} {
+      return NULL
+    }
+    set master [[$source getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      return $source
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
 # unconstrained endpoints and the rest of check_setup
-# Until the chains are stitched the scan inputs of the flops are open, so open pins are counted apart and pass. The
-# spare cells' clock gate is tied off and their flops are held in reset, so their pins pass as well, except those of a
-# spare cell in use, which are judged as functional pins.
+# Until the chains are stitched the scan inputs of the flops are open, so open pins are counted apart and pass. A
+# placed block's chains are not stitched either, so its scan_out pins have no arc in its model, and a port that such a
+# pin drives passes too. The spare cells' clock gate is tied off and their flops are held in reset, so their pins pass
+# as well, except those of a spare cell in use, which are judged as functional pins.
 set report [file rootname $::env(ODB)].[file rootname [file tail $::env(SDC)]].check_setup.rpt
 check_setup -verbose > $report
 set file [open $report]
 set open_pins 0
+set open_block_chains 0
 set spare_pins 0
 set heading ""
 set listed 1
@@ -65,6 +89,14 @@ foreach line [split [read $file] "\n"] {
     incr open_pins
     continue
   }
+  set bterm [$block findBTerm [string trim $line]]
+  if {[string match "*unconstrained endpoint*" $heading] && $bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT"} {
+    set source [port_source $bterm]
+    if {$source ne "NULL" && [[[$source getInst] getMaster] isBlock] && [string match scan_out* [[$source getMTerm] getName]]} {
+      incr open_block_chains
+      continue
+    }
+  }
   lappend failures "check_setup: $heading [string trim $line]"
 }
 if {!$listed} {
@@ -72,6 +104,7 @@ if {!$listed} {
 }
 close $file
 puts "gate: $open_pins unconstrained endpoints are open pins"
+puts "gate: $open_block_chains unconstrained ports are driven by a block's scan_out pin"
 puts "gate: $spare_pins pins of spare cells in check_setup"
 
 # macros
