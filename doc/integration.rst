@@ -13,8 +13,9 @@ and the compass-rsmp interface description.
 The delivered layout is that of release 1.7 (commit 6858251), built by run
 T22 and checked by its sign-off runs S52 (tile) and S53 (top), as listed in
 the Runs table. Every figure below was read on that layout, by those
-sign-off runs or by the project's own checks of the same build, and each
-table names the run. Earlier releases are described in the release notes.
+sign-off runs, by the project's own checks of the same build or, where the
+text says so, with OpenSTA, and each table names the run. Earlier releases
+are described in the release notes.
 
 Outline and pins
 ----------------
