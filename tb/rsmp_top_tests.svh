@@ -618,6 +618,15 @@
     check_register(coef_address(38), 32'h3FF, {22'h0, default_entry(38)});
     check_status(3'b000);
 
+    // a beat of each stream before the first swath after rst_n is dropped and sets its frame error
+    extra_beats(2, 1);
+    wait_cycles(8);
+    check_status(3'b110);
+    check_event_count();
+    write_register(STATUS, 32'h6);
+    clear_events(3'b110);
+    check_status(3'b000);
+
     // a single-line swath, then another after a pause
     play(2, 2);
     wait_output();

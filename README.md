@@ -84,7 +84,7 @@ layout is not shown (earlier releases repeated file for file).
 Known weaknesses:
 
 - A vertical drift of `dy` that raises `Dmax` faster than the writes stay ahead of the read rule holds output line y until the last beat of input line y + 19 + min(Dmax, Dmin + 2) has been taken, and up to 27 cycles more, so that line spacing exceeds 512 cycles.
-- The line-rate test holds only the upper bound of 512 cycles, from the third line of a swath, with the low cycles of `pix_ready` at one phase, at HTAPS = 4 alone. The root-gate bench sees a lane's missing history term mainly after reset. The bench sends no beat before the first swath after `rst_n`.
+- The line-rate test holds only the upper bound of 512 cycles, from the third line of a swath, with the low cycles of `pix_ready` at one phase, at HTAPS = 4 alone. The root-gate bench sees a lane's missing history term mainly after reset.
 - The top bench cannot see whether a read takes the write-through. Only coverage shows that `test=write_through` takes it.
 - The event counts' clear decode runs into the saturating increment through 22 gates from a `cfg_clk` register (`link_clear`), +2.667 ns at slow on T22's final extraction (`scripts/event_count_slack.tcl`).
 - 21 of the top's 74 spare flops arrive more than 0.2 ns from their neighbours at slow in T22, up to +0.771 ns on island 19, and 2 at fast, up to +0.304 ns (integration manual, Spare cells).
