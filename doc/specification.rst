@@ -210,37 +210,59 @@ order, pixels ``j = 0`` to ``479`` of strip ``i``. Each lane transfers a pixel i
 a cycle in which its ``pix_valid`` bit and ``pix_ready`` are both high. The
 lanes are independent beyond that. While ``pix_ready`` has been high since the
 start of the swath and every slope is within 1/32 pixel per pixel, the four
-lanes end each line within 3 cycles of each other, because the lane pipeline
-brings each beat to the feeders one cycle later per tile pitch. Otherwise a
-lane can fall behind the others, by the amount derived at the end of this
-section.
+lanes end each line within ``2 + HTAPS/2`` cycles of each other, 4 at four
+taps: the lane pipeline brings each beat to the feeders one cycle later per
+tile pitch, and a tile can end a line up to ``HTAPS/2`` cycles after its
+column 511, as derived below. Otherwise a lane can fall behind the others, by
+the amount derived at the end of this section.
 
-The reference stream sets the rate at 512 cycles a line. A tile issues one
-pixel a cycle and needs one more cycle each time its position advances by two
-columns. Over a strip line the position advances by at most
-``479 (1 + slope)`` columns, which at a slope of 1/32 gives 15 double
-advances. The window refill at the line start takes ``HTAPS - 1`` more pops, so
-a strip line takes at most 480 + 16 + 3 = 499 cycles at four taps (501 at
-six, 503 at eight), and the remaining cycles of the 512 are margin. A line of 1,920 pixels therefore
-leaves every 512 cycles at any slope within 1/32 pixel per pixel. Steeper
-slopes give more double advances and can lower the rate, but never the
-correctness.
+The reference stream sets the rate at 512 cycles a line. A tile issues a
+line's first pixel once the last column of its window, column
+``16 + floor(dx) + HTAPS/2`` (at most ``23 + HTAPS/2``), reaches the head of
+its column FIFO, 3 cycles after the tile takes it. It then issues one pixel a
+cycle and needs one more cycle each time its position advances by two
+columns, which is each time ``floor(dx)`` steps up. A step down advances no
+column, which saves a column but no cycle. Slopes within 1/32 move ``dx`` by
+at most 479/32 = 14.97 pixels over a strip line, so they allow at most 15
+steps up, and from its first pixel a strip line takes at most 480 + 15 = 495
+cycles. Counted from the cycle in which the tile takes the line's column 0,
+with the columns one a cycle, the last pixel is issued at most
+``498 + HTAPS/2 + floor(dx0) + U`` cycles later, where ``dx0`` is ``dx`` at
+pixel 0 and ``U`` is the number of steps up over the line. Because ``dx`` stays below 8, ``floor(dx0) + U`` is at most 14 at
+slopes within 1/32, for a line that starts at ``floor(dx)`` = 7, falls below 1
+and rises back to 7. A line of 1,920 pixels therefore leaves every 512 cycles
+at any slope within 1/32 pixel per pixel. Steeper slopes give more double
+advances and can lower the rate, but never the correctness.
 
-A tile is paced by the arrival of its columns. The last column that a
-line's last pixel reads moves with ``dx`` at the strip's east edge from one
-line to the next, so a line that ended with that column would end a cycle
-earlier or later than the line before it. The accumulator therefore holds
-the last pixel of every line until the tile has taken the line's column 511.
-Line ends then follow column 511 on the column bus, which the feeders send
-every 512 cycles in steady state, so the spacing of line ends is that of the
-input.
+A tile is paced by the arrival of its columns. The last column that a line's
+last pixel reads moves with ``dx`` at the strip's east edge from one line to
+the next, so a line that ended with that column would end a cycle earlier or
+later than the line before it. The accumulator therefore holds the last pixel
+of every line until the tile has taken the line's column 511, and issues it in
+the next cycle. At slopes within 1/32 a line whose accumulator has fallen
+behind its columns ends up to ``floor(dx0) + U + HTAPS/2 - 14`` cycles later
+than that, at most ``HTAPS/2`` (2 at four taps), and at most ``HTAPS/2 - 1``
+in strips 0 and 3, whose ``dx`` is flat over the 32 pixels beyond the outer
+patch centres. Line ends follow column 511 on the column bus, which the
+feeders send every 512 cycles in steady state, within that amount: a lane's
+line ends are 512 cycles apart within ``HTAPS/2`` (510 to 514 at four taps),
+not the input's spacing exactly, and the end of a line in all four lanes
+within ``HTAPS/2 - 1`` (511 to 513). The delay does not carry over, because
+the next line is paced by its own columns, so the rate of a line every 512
+cycles is kept. Scratch runs of 160-line swaths at full rate with
+``pix_ready`` high, every pixel right, gave lanes 1 to 3 at +1, +2 and +4
+cycles after lane 0 at four taps and +1, +2 and +6 at eight, where strip 3
+falls from 7.996 to 1.996 pixels at 1/32 and rises back (``floor(dx0) + U`` =
+13), and lane 1 at +3 and +5 where strip 1 falls from 7.996 to 0.391 and rises
+to 7.168 (14).
 
 The last pixel's position is below 503 at any offset, so it reads no column
 beyond 506, and those columns have passed the vertical filter before column
-511 is taken. The hold alone therefore sets the line end whenever the
-accumulator has kept up with its columns. It costs no throughput, because the
-next line's columns follow column 511 on the bus and the accumulator could
-not start that line any earlier.
+511 is taken. The hold alone therefore sets the line end wherever
+``floor(dx0) + U + HTAPS/2`` is at most 14, which includes every line whose
+``dx`` stays below 3 pixels. It costs no throughput, because the next line's
+columns follow column 511 on the bus and the accumulator could not start that
+line any earlier.
 
 A vertical drift of ``dy`` also moves the timing. When ``Dmax`` grows by one
 from one line to the next, the line needs one more input line than its
@@ -248,9 +270,10 @@ predecessor. The writer runs ahead of the read rule by ``2 - (Dmax - Dmin)``
 lines at most, so a growth beyond that holds line ``y`` until input line
 ``y + 19 + min(Dmax, Dmin + 2)`` has arrived. The output then follows the
 input at the rate that the offsets ask for, which is what a drifting offset
-means, and the eight-line store cannot hide it. While the lanes end their
-lines within 3 cycles of each other, the held line's last pixel is on the pins
-at most 27 cycles after the last beat of that input line is taken:
+means, and the eight-line store cannot hide it. While ``pix_ready`` has been
+high since the start of the swath and every slope is within 1/32 pixel per
+pixel, the held line's last pixel is on the pins at most ``27 + HTAPS/2``
+cycles (29 at four taps) after the last beat of that input line is taken:
 
 .. list-table::
    :header-rows: 1
@@ -268,12 +291,13 @@ at most 27 cycles after the last beat of that input line is taken:
      - 1
    * - column bus to the tile's column input
      - 5
-   * - hold released, last pixel issued
-     - 1
+   * - hold released, last pixel issued, and the tile's delay behind its
+       columns (above)
+     - ``1 + HTAPS/2`` at most
    * - issue to the pins
      - 8
    * - total
-     - at most 27
+     - at most ``27 + HTAPS/2``
 
 The write FIFOs hold beats ahead only after the writer has waited, for example
 at a window that starts on the same input line as the one before it (section

@@ -96,3 +96,60 @@ S4 predate it. The timing of the new permission path, equivalence and
 gate-level simulation were not run. At slopes beyond 1/32 the accumulator
 can fall behind its columns, and the line end is then set by the
 accumulator, not by the hold.
+
+Line ends near ``dx`` = 8 at slopes within 1/32
+-----------------------------------------------
+
+The accumulator also falls behind its columns at slopes within 1/32, in a
+line that starts near ``dx`` = 8 and falls and rises again, so there too
+the accumulator, not the hold, can set the line end. Its first pixel waits for column
+``16 + floor(dx) + HTAPS/2`` of its window, and from there each step up of
+``floor(dx)`` costs a cycle while each step down saves a column but no
+cycle. The specification (Pixel order and throughput) derives the delay after
+the hold as ``floor(dx0) + U + HTAPS/2 - 14`` cycles, at most ``HTAPS/2``, and
+the lanes' separation as at most ``2 + HTAPS/2`` cycles. Its earlier text gave
+3 cycles and the input's spacing of line ends, and counted a strip line's
+cycles without the wait for the first window.
+
+Scratch runs on the RTL of commit 0856db8 used the top bench built with
+Verilator as sign-off builds it, with a local case of two 160-line swaths at
+full rate, ``pix_ready`` high, ``dy`` = 0, the reset coefficient table, and a
+print of each lane's line ends; neither the case nor the print is in the
+tree. Swath 0 has ``dx`` = 0 in patches 0 to 18 of patch rows 0 and 2, then
+512, 1024, 1536, 2047, 1535, 1023, 511, 511, 1023, 1535, 2047 (1/256 pixel),
+and 0 in row 1. Swath 1 has, in every row, 2047 in patches 0 to 7, then 1535,
+1023, 511, 100, 612, 1124, 1636, and 2047 in patches 15 to 29, so that strip 1
+falls from 7.996 to 0.391 pixels and rises to 7.168 (``floor(dx0) + U`` =
+14). HTAPS = 8 was a local edit of the package, reverted. Both swaths had
+every pixel right (0 failures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Swath
+     - HTAPS
+     - Lanes 1 to 3 after lane 0, cycles
+     - Line ends of all lanes, from line 2
+   * - 0
+     - 4
+     - +1/+2/+4 in lines 0 to 39 and 153 to 159, +1/+2/+3 in 40 to 152
+     - 511 once, 513 once, else 512
+   * - 0
+     - 8
+     - +1/+2/+6 in lines 0 to 39 and 153 to 159, +1/+2/+4 in 40 to 47 and
+       145 to 152, +1/+2/+3 in 48 to 144
+     - 510, 511, 513 and 514 once each, else 512
+   * - 1
+     - 4
+     - +3/+2/+3 in every line
+     - 512
+   * - 1
+     - 8
+     - +5/+2/+3 in every line
+     - 512
+
+Lane 3 in swath 0 is 1 cycle late at four taps and 3 at eight
+(``floor(dx0) + U`` = 13), and lane 1 in swath 1 2 and 4 (14), as derived.
+No run here reached the derived spacing of a lane's line ends,
+``512 ± HTAPS/2``: the widest seen is 511 to 513 at four taps and 510 to 514
+at eight.

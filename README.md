@@ -83,7 +83,7 @@ layout is not shown (earlier releases repeated file for file).
 
 Known weaknesses:
 
-- A vertical drift of `dy` that raises `Dmax` faster than the writes stay ahead of the read rule holds output line y until the last beat of input line y + 19 + min(Dmax, Dmin + 2) has been taken, and up to 27 cycles more, so that line spacing exceeds 512 cycles.
+- A vertical drift of `dy` that raises `Dmax` faster than the writes stay ahead of the read rule holds output line y until the last beat of input line y + 19 + min(Dmax, Dmin + 2) has been taken, and up to 29 cycles more (27 + HTAPS/2), so that line spacing exceeds 512 cycles.
 - The line-rate test holds only the upper bound of 512 cycles, from the third line of a swath, with the low cycles of `pix_ready` at one phase, at HTAPS = 4 alone. The root-gate bench sees a lane's missing history term mainly after reset.
 - The top bench cannot see whether a read takes the write-through. Only coverage shows that `test=write_through` takes it.
 - The event counts' clear decode runs into the saturating increment through 22 gates from a `cfg_clk` register (`link_clear`), +2.667 ns at slow on T22's final extraction (`scripts/event_count_slack.tcl`).
