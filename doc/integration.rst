@@ -833,9 +833,10 @@ its sign-off but the mutants: setup +0.041 ns at the slow corner, hold
 +0.036, +0.042 and +0.025 ns at the slow, typical and fast corners, the
 port-register spread (0.251 ns at slow), slew, capacitance, antennas, DRC,
 LVS, IR drop, equivalence and gate-level simulation. With the item below in
-``signoff/pending`` its sign-off gives SIGNOFF OPEN (S53). No second build of
-the release was made, so the repeatability of this layout is not shown, and
-``signoff run --release`` was not run on it.
+``signoff/pending`` its sign-off gives SIGNOFF OPEN (S53). Run T23 built the
+design again from an empty folder and gave the same GDS, databases and
+hand-off views, byte for byte. Under ``signoff run --release`` on T23 the tile
+passes (S56) and the top fails on that item alone (S57).
 
 .. list-table::
    :header-rows: 1

@@ -20,10 +20,10 @@ Release 1.1 to Release 1.6).
      - Top
    * - 1.7
      - 6858251 (layout inputs as at fe1b680)
-     - T22, no second build
-     - SIGNOFF PASS (S52)
-     - SIGNOFF OPEN on the mutant tool item alone (S53); not run under
-       ``--release``
+     - T22, T23 from an empty folder at 8ad00e2, equal file for file
+     - SIGNOFF PASS (S52, S54, S56 under ``--release``)
+     - SIGNOFF OPEN on the mutant tool item alone (S53, S55), SIGNOFF FAIL
+       on that item alone under ``--release`` (S57)
    * - 1.6
      - 686c69f to 644723b
      - none, not released

@@ -1188,6 +1188,56 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 23,249 placed cells
      - Release 1.7
+   * - T23
+     - 8ad00e2
+     - both levels from an empty folder, fresh clone, 8 threads
+     - final, GDS; every stage file equal to T22's
+     - top +0.041 / 0; tile +0.118 / 0
+     - top +0.025 (fast); tile +0.047 (fast)
+     - 0
+     - 0 (router)
+     - top 23,249 placed cells; tile 29,450
+     - Release 1.7
+   * - S54
+     - 8ad00e2
+     - tile, layout of T23, with --record
+     - SIGNOFF PASS, 27 passed
+     - +0.118 / 0
+     - +0.047 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,450 placed cells
+     - Release 1.7
+   * - S55
+     - 8ad00e2
+     - top, layout of T23, with --record
+     - SIGNOFF OPEN on mutants alone, 28 passed
+     - +0.041 / 0
+     - +0.025 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 23,249 placed cells
+     - Release 1.7
+   * - S56
+     - 0856db8
+     - tile, layout of T23, --release
+     - SIGNOFF PASS, 29 passed
+     - +0.118 / 0
+     - +0.047 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,450 placed cells
+     - Release 1.7
+   * - S57
+     - 0856db8
+     - top, layout of T23, --release
+     - SIGNOFF FAIL, 30 passed; failed: mutants (the release bars fail every pending item), nothing else
+     - +0.041 / 0
+     - +0.025 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 23,249 placed cells
+     - Release 1.7
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

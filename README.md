@@ -12,7 +12,7 @@ The current release is 1.7, commit 6858251 (its run records follow in the next c
 built both levels with make from the release's RTL and flow at 8 threads,
 and the sign-off runs, own checks and hand-off views of the release commit
 read that layout (record Release 1.7). The tile is signed off, with
-SIGNOFF PASS in its sign-off S52. The top is not signed off: its sign-off S53 gives SIGNOFF OPEN on the mutant tool item alone, every other check passing, and every own check of the run passes. The
+SIGNOFF PASS in its sign-off S52. The top is not signed off: its sign-off S53 gives SIGNOFF OPEN on the mutant tool item alone, every other check passing, and every own check of the run passes. Run T23 built the design again from an empty folder at commit 8ad00e2 and gave the same files byte for byte, and `signoff run --release` on it gives SIGNOFF PASS for the tile (S56) and SIGNOFF FAIL for the top on the mutant item alone (S57). The
 [release notes](runs/release_notes.rst) cover releases 1.0 to 1.7.
 
 ![routed top](doc/images/rsmp_top_final.png)
@@ -70,16 +70,16 @@ commit 644723b.
 
 ## Status
 
-At release 1.7 (run T22) the tile is signed off and the top is not. The top
-passes every check of its sign-off but the mutants, and every one of the
-project's own checks passes. Both benches pass with full coverage in CI,
-whose run on a clean clone of 6858251 passed its 13 steps in 16 min 36 s.
-No second build of T22 was made beside it, so the repeatability of this
-layout is not shown (earlier releases repeated file for file).
+At release 1.7 (runs T22 and T23) the tile is signed off and the top is not.
+The top passes every check of its sign-off but the mutants, and every one of
+the project's own checks passes. T23, a second build from an empty folder,
+equals T22 file for file, and the release bars were run on it (S56, S57).
+Both benches pass with full coverage in CI, whose run on a clean clone of
+0856db8 passed its 14 steps in 16 min 3 s.
 
 | Open item | Figure | Run |
 |---|---|---|
-| top mutants, a tool item in `signoff/pending` | 23 of 30 caught against 26; five survivors only move a root gate's edges, which no port shows, and `make check-root-gates` fails on each; two lie in logic that no legal input reaches | S53 |
+| top mutants, a tool item in `signoff/pending` | 23 of 30 caught against 26; five survivors only move a root gate's edges, which no port shows, and `make check-root-gates` fails on each; two lie in logic that no legal input reaches | S53, S55, S57 |
 
 Known weaknesses:
 
@@ -91,7 +91,6 @@ Known weaknesses:
 - The flow repairs hold at the slow and fast corners only. The top's hold at typical is +0.042 ns in T22.
 - The interpolator's added root-gate terms are redundant at its hang-over of 4, and feeder 0's `control_active` stuck at 1 is an equivalent mutant (records Interpolator pipeline, Root clock gates in the RTL).
 - The flow's port read-backs match sign-off exactly only at the judging corner (6.7 ps apart at fast setup in T16, with over 2.5 ns of slack).
-- T22's list of worst endpoints kept the first ten outputs that its searches met, not the ten worst. At slow setup the 400 worst paths of `cfg_clk` already held ten `cfg_rdata` outputs, so the list missed the `clk` outputs and `make agreement` showed +7.642 ns against sign-off's +2.056 ns (`scan_out[9]`). Sign-off's figure is the one in the table. `flow/common/endpoints.tcl` now keeps the ten worst of each kind over every clock group, and on T22's final database it gives +2.056 ns, but no layout has yet been built with it.
 - In the top's ECO rounds `repair_design` stops at one net (RSZ-0074) and one estimate misses its driver (EST-0026), and changes in the band's finished wiring stall, so the first round routes afresh (record Port-register branches of the top's clock tree).
 - Synthesis maps without a delay target (`map -B 0.9` without `-D`). No top setup path comes within 0.5 ns of its budget by logic depth at placement.
 - The fitted layer capacitance of the placement estimates leaves a 22% rms error per net.
