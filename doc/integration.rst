@@ -404,12 +404,12 @@ A lane transfers a pixel in a cycle in which its ``pix_valid`` bit and
 ``pix_ready`` are both high. ``pix_ready`` is shared by the four lanes and may
 change in any cycle. Lane ``i`` carries the output lines in order, each as
 pixels 0 to 479 of strip ``i``. The four lanes end each line within 4 cycles
-of each other (``2 + HTAPS/2``), and in steady state each lane's line ends
-are 510 to 514 cycles apart, while ``pix_ready`` has been high since the start of the swath
-and every slope is within 1/32 pixel per pixel. Otherwise a lane can fall
-behind the others by up to ``2 L - 601`` cycles, where ``L`` is the latest
-lane's cycles per line (423 cycles at 512), and stays behind to the end of
-the swath (compass-rsmp specification, Pixel order and throughput). A line
+of each other (``2 + HTAPS/2``), and in steady state each lane's line ends are
+510 to 514 cycles apart, while ``pix_ready`` has been high since the start of
+the swath and every slope is within 1/32 pixel per pixel. Otherwise a lane can
+fall behind the others by up to ``2 L - 601`` cycles, where ``L`` is the
+latest lane's cycles per line (423 cycles at 512), and stays behind to the end
+of the swath (compass-rsmp specification, Pixel order and throughput). A line
 of 1,920 pixels leaves every 512 cycles at any slope within 1/32 pixel per
 pixel.
 
