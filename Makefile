@@ -123,7 +123,12 @@ include flow/spares.mk
 # folder. Each step therefore waits for the one before it.
 .NOTPARALLEL: signoff
 .PHONY: signoff
-signoff: tile-signoff top-signoff agreement checks handoff spares
+signoff: tile-signoff top-signoff agreement checks handoff spares antennas
+
+# antenna diodes and ratios of both levels
+.PHONY: antennas
+antennas: $(TILE)/6_final_diodes.rpt $(TILE)/6_final_antenna_strict.rpt $(TOP)/6_final_diodes.rpt \
+  $(TOP)/6_final_antenna_strict.rpt
 
 # the flow's last read-back of each level against its sign-off's timing
 .PHONY: agreement

@@ -70,3 +70,18 @@ $(TILE)/rsmp_tile_%.lib: $(TILE)/6_final.odb $(TILE)/6_final_%.spef flow/tile/li
 # sign-off of the tile
 tile-signoff: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/1_synth.v
 	$(SIGNOFF) signoff/rsmp_tile.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rsmp_tile
+
+# antenna diodes and ratios
+# Every gate behind an input keeps its diode beside it (scripts/diode_check.tcl), and the layout's ratios stay within
+# the limits under the deck copy that counts a diode or driver only from the layer that joins it
+# (scripts/antenna_strict.sh). Each report is copied to its target only when it passes.
+$(TILE)/6_final_diodes.rpt: $(TILE)/6_final.odb scripts/diode_check.tcl flow/common/diodes.tcl
+	DIODE_DB=$< DIODE_REPORT=$(TILE)/6_diodes.rpt DIODE_MACROS= $(OPENROAD) scripts/diode_check.tcl \
+	  > $(TILE)/6_diodes.log 2>&1 || { tail -n 3 $(TILE)/6_diodes.log; exit 1; }
+	tail -n 1 $(TILE)/6_diodes.log
+	cp $(TILE)/6_diodes.rpt $@
+
+$(TILE)/6_final_antenna_strict.rpt: $(TILE)/6_final.gds scripts/antenna_strict.sh scripts/antenna_strict.py
+	scripts/antenna_strict.sh $< rsmp_tile $(TILE)/antenna_strict $(THREADS)
+	$(PYTHON) scripts/antenna_strict.py $(TILE)/antenna_strict/antenna.lyrdb $(TILE)/antenna_strict/antenna_strict.rpt
+	cp $(TILE)/antenna_strict/antenna_strict.rpt $@

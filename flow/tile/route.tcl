@@ -35,6 +35,22 @@ global_route -end_incremental -congestion_report_file $build/5_3_congestion_timi
 estimate_parasitics -global_routing
 report_stage 5_3_global_route_repaired
 
+# antenna diodes at the inputs
+# The clock input's diode, fixed beside its pin at placement, joins the clock net now that the tree is built. Any
+# gate behind an input that has no diode of its own within 10 um, such as the clock's root buffer, gets one beside
+# it, after the repairs (the input buffers got theirs before placement).
+# The input nets are kept from buffering, and a net kept so takes no new pin, so each is released for the connection.
+source $::env(FLOW_DIR)/common/diodes.tcl
+global_route -start_incremental
+set kept [lmap net [input_port_nets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+foreach net $kept { $net setDoNotTouch 0 }
+connect_clock_pin_diodes
+set input_diodes [diodes_beside_gates input_diode [inputs_without_diode [input_port_nets] 10.0]]
+foreach net $kept { $net setDoNotTouch 1 }
+legalize_diodes $input_diodes
+global_route -end_incremental -congestion_report_file $build/5_3_congestion_diodes.rpt
+diode_distance $input_diodes 30.0 "added beside the gates of the tile's inputs"
+
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose

@@ -120,6 +120,18 @@ $(TOP)/6_final_sram_antennas.rpt: $(TOP)/6_final.odb flow/top/sram_antennas.tcl
 	SRAM_ANTENNA_DB=$< SRAM_ANTENNA_REPORT=$@ $(OPENROAD) flow/top/sram_antennas.tcl > $(TOP)/6_sram_antennas.log 2>&1
 	tail -n 1 $(TOP)/6_sram_antennas.log
 
+# antenna diodes and ratios, as for the tile, with the tile's and the SRAMs' own layout streamed in
+$(TOP)/6_final_diodes.rpt: $(TOP)/6_final.odb scripts/diode_check.tcl flow/common/diodes.tcl
+	DIODE_DB=$< DIODE_REPORT=$(TOP)/6_diodes.rpt DIODE_MACROS='RM_IHPSG13_*' $(OPENROAD) scripts/diode_check.tcl \
+	  > $(TOP)/6_diodes.log 2>&1 || { tail -n 3 $(TOP)/6_diodes.log; exit 1; }
+	tail -n 1 $(TOP)/6_diodes.log
+	cp $(TOP)/6_diodes.rpt $@
+
+$(TOP)/6_final_antenna_strict.rpt: $(TOP)/6_final.gds scripts/antenna_strict.sh scripts/antenna_strict.py
+	scripts/antenna_strict.sh $< rsmp_top $(TOP)/antenna_strict $(THREADS)
+	$(PYTHON) scripts/antenna_strict.py $(TOP)/antenna_strict/antenna.lyrdb $(TOP)/antenna_strict/antenna_strict.rpt
+	cp $(TOP)/antenna_strict/antenna_strict.rpt $@
+
 # sign-off of the top, after the tile's
 top-signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth.v $(TOP)/6_final_sram_antennas.rpt
 	$(SIGNOFF) signoff/rsmp_top.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rsmp_top

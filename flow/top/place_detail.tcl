@@ -30,6 +30,15 @@ insert_spare_islands $island_points
 # and scan_en would otherwise reach 216 clock gates in a feeder unbuffered.
 estimate_parasitics -placement
 buffer_ports
+
+# antenna diodes at the inputs
+# A parent level joins its own wires to each input, which this level's antenna check does not see. Each input pin
+# gets a diode fixed beside it and each input's buffer is fixed beside the two, as in the tile; the legalizer below
+# moves the placed cells off them.
+source $::env(FLOW_DIR)/common/diodes.tcl
+fix_pin_diodes input_diode 40.0
+fix_input_buffers 40.0
+
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 read_sdc $::env(SDC)

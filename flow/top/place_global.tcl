@@ -240,6 +240,14 @@ dict for {key members} $groups {
 }
 puts "ties shared between neighbouring macro pins: $removed removed"
 
+# antenna diodes at the SRAM inputs
+# The SRAM abstract gives one gate and one partial area on Metal2 for each input, so check_antennas sees neither the
+# gates behind a pin nor the macro's own wires, which take up to two fifths of the limit. Each connected input pin
+# gets a diode fixed in the row level with it, just beyond the pin-edge keep-out and any capture cell there, after
+# the ties are shared, whose nets they then join; the legalizer moves the placed cells off them.
+source $::env(FLOW_DIR)/common/diodes.tcl
+fix_macro_pin_diodes sram_input_diode RM_IHPSG13_* $keep_out 40.0
+
 
 # supplies of the buffers that placement added
 global_connect

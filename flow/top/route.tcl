@@ -189,6 +189,22 @@ estimate_parasitics -global_routing
 report_stage 5_3_global_route_repaired
 report_arrivals 5_3_global_route_repaired
 
+# antenna diodes at the top's inputs
+# The clock inputs' diodes, fixed beside their pins at placement, join the clock nets now that the trees are built.
+# Any gate behind an input that has no diode of its own within 10 um, such as a clock's root gate or a scan input's
+# buffer, gets one beside it, after the repairs (the input buffers got theirs at placement). The input nets are kept
+# from buffering, and a net kept so takes no new pin, so each is released for the connection.
+source $::env(FLOW_DIR)/common/diodes.tcl
+global_route -start_incremental
+set kept [lmap net [input_port_nets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+foreach net $kept { $net setDoNotTouch 0 }
+connect_clock_pin_diodes
+set input_diodes [diodes_beside_gates input_diode [inputs_without_diode [input_port_nets] 10.0]]
+foreach net $kept { $net setDoNotTouch 1 }
+legalize_diodes $input_diodes
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_congestion_diodes.rpt
+diode_distance $input_diodes 30.0 "added beside the gates of the top's inputs"
+
 # antennas
 # Each round of antenna repair before detailed routing reroutes the nets that it touched in the router's
 # single-threaded maze stage: on the 14-row floorplan the second round ran over 50 minutes. Antennas are
