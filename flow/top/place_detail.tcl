@@ -38,6 +38,20 @@ buffer_ports
 source $::env(FLOW_DIR)/common/diodes.tcl
 fix_pin_diodes input_diode 40.0
 fix_input_buffers 40.0
+# A net that also reaches a tile's pin, as test_mode does, is left to the repairs, which buffer it towards the tiles,
+# and the routing stage joins its diodes at the tiles' pins.
+set released 0
+foreach net [input_port_nets] {
+  if {![$net isDoNotTouch]} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $net setDoNotTouch 0
+      incr released
+      break
+    }
+  }
+}
+puts "place: $released input nets that reach a tile are left to the repairs"
 
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
