@@ -945,7 +945,9 @@ split_wide_nets SIGNAL sg13g2_buf_2
 # legalization and are fixed again after it.
 set fixed_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  # the antenna diodes and the input buffers kept from resizing stay fixed beside their pins
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]
+      && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
     $inst setPlacementStatus PLACED
     lappend fixed_cells $inst
   }

@@ -17,7 +17,9 @@ set block [ord::get_db_block]
 # Repair can upsize a capture cell fixed at an SRAM pin onto its neighbour, so the fixed cells may move when the
 # repairs are legalized.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  # the antenna diodes and the input buffers kept from resizing stay fixed beside their pins
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]
+      && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
     $inst setPlacementStatus PLACED
   }
 }

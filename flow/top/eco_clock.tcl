@@ -20,7 +20,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Repair can upsize a capture cell fixed at an SRAM pin onto its neighbour, so the fixed cells may move when the
 # repairs are legalized.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  # the antenna diodes and the input buffers kept from resizing stay fixed beside their pins
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]
+      && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -17,7 +17,9 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  # the antenna diodes and the input buffers kept from resizing stay fixed beside their pins
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]
+      && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -52,6 +52,18 @@ foreach net [input_port_nets] {
   }
 }
 puts "place: $released input nets that reach a tile are left to the repairs"
+# Each fixed input buffer is kept from resizing, and the later stages, which free the other fixed cells for their
+# repairs and legalize them again, leave it and the diodes fixed: in a build where they were freed, the clock tree
+# stage's legalization moved input buffers up to 66 um from their pins.
+set kept 0
+foreach net [input_port_nets] {
+  if {![$net isDoNotTouch]} continue
+  foreach iterm [gate_inputs [list $net]] {
+    [$iterm getInst] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "place: $kept input buffers kept from resizing"
 
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design

@@ -13,7 +13,9 @@ set block [ord::get_db_block]
 # Repair can upsize a capture cell fixed at an SRAM pin onto its neighbour, so the fixed cells may move when the
 # repairs are legalized.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  # the antenna diodes and the input buffers kept from resizing stay fixed beside their pins
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]
+      && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -191,15 +193,15 @@ report_arrivals 5_3_global_route_repaired
 
 # antenna diodes at the top's inputs
 # The clock inputs' diodes, fixed beside their pins at placement, join the clock nets now that the trees are built.
-# Any gate behind an input that has no diode of its own within 10 um, such as a clock's root gate or a scan input's
-# buffer, gets one beside it, after the repairs (the input buffers got theirs at placement). The input nets are kept
+# Any gate behind an input that has no diode of its own within 20 um, such as a clock's root gate or a scan input's
+# buffer, gets one beside it, after the repairs (the input buffers got theirs at placement, up to 14 um away). The input nets are kept
 # from buffering, and a net kept so takes no new pin, so each is released for the connection.
 source $::env(FLOW_DIR)/common/diodes.tcl
 global_route -start_incremental
 set kept [lmap net [input_port_nets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
 foreach net $kept { $net setDoNotTouch 0 }
 connect_clock_pin_diodes
-set input_diodes [diodes_beside_gates input_diode [inputs_without_diode [input_port_nets] 10.0]]
+set input_diodes [diodes_beside_gates input_diode [inputs_without_diode [input_port_nets] 20.0]]
 foreach net $kept { $net setDoNotTouch 1 }
 legalize_diodes $input_diodes
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_congestion_diodes.rpt

@@ -191,7 +191,9 @@ estimate_parasitics -placement
 repair_design
 set fixed_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  # the antenna diodes and the input buffers kept from resizing stay fixed beside their pins
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]
+      && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
     $inst setPlacementStatus PLACED
     lappend fixed_cells $inst
   }
