@@ -54,7 +54,9 @@ foreach net [input_port_nets] {
 puts "place: $released input nets that reach a tile are left to the repairs"
 # Each fixed input buffer is kept from resizing, and the later stages, which free the other fixed cells for their
 # repairs and legalize them again, leave it and the diodes fixed: in a build where they were freed, the clock tree
-# stage's legalization moved input buffers up to 66 um from their pins.
+# stage's legalization moved input buffers up to 66 um from their pins. The supplies are joined first, because
+# global_connect leaves an instance kept from changes alone.
+global_connect
 set kept 0
 foreach net [input_port_nets] {
   if {![$net isDoNotTouch]} continue
