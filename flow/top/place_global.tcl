@@ -197,8 +197,10 @@ foreach inst [$block getInsts] {
 puts "ties placed beside their loads: $ties"
 
 # one tie for neighbouring macro pins
-# One tie then serves up to eight pins of one value on one macro within 20 um of the first, because the cell's
-# fanout limit is 8. The BIST and delay inputs of the SRAMs were 2,076 ties of one load each.
+# One tie then serves up to four pins of one value on one macro within 20 um of the first, because the cell's
+# fanout limit is 8 and each pin's antenna diode below joins the tie's net too. The BIST and delay inputs of the
+# SRAMs were 2,076 ties of one load each. With eight pins a tie, the repairs split the tie nets that the diodes had
+# taken over the limit, and 2,016 SRAM pins ended behind a buffer without their diodes (T24).
 set groups [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -224,7 +226,7 @@ dict for {key members} $groups {
     set rest {}
     foreach member [lrange $members 1 end] {
       lassign $member y x inst net load
-      if {$served < 8 && abs($y - $first_y) + abs($x - $first_x) <= $reach} {
+      if {$served < 4 && abs($y - $first_y) + abs($x - $first_x) <= $reach} {
         $load disconnect
         $load connect $keeper_net
         odb::dbInst_destroy $inst
