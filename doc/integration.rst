@@ -48,6 +48,33 @@ Coordinates are pin centres in the final layout of run T22. The floorplan
 script places every pin by query, so they move only when the floorplan
 moves.
 
+Antenna protection
+~~~~~~~~~~~~~~~~~~
+
+The delivered layout of release 1.7 has a diode beside each tile input pin
+at the top and elsewhere only the diodes that its antenna check asked for,
+and that check sees neither a chip wire joined to a pin nor the gates and
+wires inside the tiles and the SRAMs. With
+those counted, and a diode or driver counted only from the metal that joins
+it, five gates are over the limit of 200 in a build of commit 38d303c, whose
+layout inputs are T22's: the buffers behind ``coef_wdata[5]`` and
+``coef_wdata[9]`` of tile 1 (904 and 739 on Metal3) and ``coef_address[3]``
+of tile 0 (410 on Metal4), and the ``A_BIST_ADDR[2]`` gates of the east SRAMs
+of feeders 1 and 3 (226 and 227 on Metal3). These figures were not measured
+again on T22. T22's flow placed no diode beside the input pins of
+``rsmp_top``, so a long chip wire on one counts against the gate behind it,
+unless the antenna repair put a diode on that net.
+
+From commit 7c0ad5d the flow fixes an antenna diode (``sg13g2_antennanp``)
+in the free sites nearest each input pin of ``rsmp_top`` and of the tile,
+with the buffer behind a data input fixed beside the two, so that a wire
+joined to the pin meets the diode near the pin; the clock inputs' diodes
+join their nets after the clock tree, any other gate behind an input gets a
+diode beside it, and each connected SRAM input pin gets a diode in the row
+level with it. Run T24 lays the design out with that flow; its figures are
+in the record Antenna diodes at the inputs, and it is not the delivered
+layout.
+
 West edge
 ~~~~~~~~~
 

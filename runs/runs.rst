@@ -1238,6 +1238,26 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 23,249 placed cells
      - Release 1.7
+   * - T24
+     - 7c0ad5d (tile), 6be8eeb (top)
+     - both levels with antenna diodes fixed beside every input pin, one folder, 8 threads
+     - final, GDS; the top a trial (supply pins of 134 input buffers open, 2,016 SRAM pins without their diodes)
+     - top -0.016 / -0.016; tile +0.040 / 0
+     - top +0.016 (fast); tile +0.035 (fast)
+     - 0
+     - 0 (router)
+     - top 27,399 instances before fill; tile 29,663 placed cells
+     - Antenna diodes at the inputs
+   * - S58
+     - 6be8eeb
+     - tile, layout of T24, with --record
+     - SIGNOFF PASS, 28 passed
+     - +0.040 / 0
+     - +0.035 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,663 placed cells
+     - Antenna diodes at the inputs
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

@@ -15,6 +15,18 @@ read that layout (record Release 1.7). The tile is signed off, with
 SIGNOFF PASS in its sign-off S52. The top is not signed off: its sign-off S53 gives SIGNOFF OPEN on the mutant tool item alone, every other check passing, and every own check of the run passes. Run T23 built the design again from an empty folder at commit 8ad00e2 and gave the same files byte for byte, and `signoff run --release` on it gives SIGNOFF PASS for the tile (S56) and SIGNOFF FAIL for the top on the mutant item alone (S57). The
 [release notes](runs/release_notes.rst) cover releases 1.0 to 1.7.
 
+Release 1.7's layout breaks the kit's antenna limit on five nets behind
+inputs of the tiles and the SRAMs once the metal and gates inside those
+macros are counted, which its sign-off does not do (section Antenna diodes
+at the inputs). The flow on main from commit 7c0ad5d fixes an antenna diode
+beside every input pin of the tile, the top and the SRAMs, and run T24
+lays the design out again with it (record Antenna diodes at the inputs): T24's tile is
+signed off (S58) with no gate over a limit under the strict antenna deck.
+T24's top is a trial that showed three faults, two of them mended in the
+flow since and not yet built, so no layout with the diodes is released. The
+flow on main no longer builds release 1.7's layout, which is built from its
+own commit.
+
 ![routed top](doc/images/rsmp_top_final.png)
 
 The routed top of T22, drawn by `flow/top/image.tcl` (`make top-gds`)
@@ -45,13 +57,45 @@ top's S53 and the own checks of the same run). Every run is in the
 | pins, layers | pin sides; tile Metal1 to Metal4, top Metal1 to Metal5 with the grid on Metal5, TopMetal1, TopMetal2 | floorplan and routing checks pass | S52, S53, T22 | met |
 | DRC, LVS | the kit's decks, no waiver | pass at both levels, 0 router violations | S52, S53 | met |
 | parasitics | every loaded net extracted | both levels, no split net | S52, S53, T22 | met |
-| antennas | the kit's rules | 0 nets at both levels; worst SRAM input pin 0.491 of its limit | S52, S53 | met |
+| antennas | the kit's rules | `check_antennas` 0 nets at both levels, worst SRAM input pin 0.491 of its limit (S52, S53); with the tiles' and SRAMs' own metal and gates, 5 nets over the limit in a build of 38d303c, up to 904 against 200 (not measured again here) | S52, S53 | open, see Antenna diodes at the inputs |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | 5.000 um closest | T22 | met |
 | coverage | 90% of lines and branches | 100% at both levels, unreachable code excluded with reasons | S52, S53 | met |
 | mutants | 26 of 30 caught | tile passes, top 23 of 30 | S52, S53 | top open |
 | latency | at most 11 cycles | 7 to the tile pin, plus the top's pin register | S52 | met |
 | throughput | one line every 512 cycles at slopes within 1/32 | 512 cycles for every line of the top workload and the tile bench, and with `pix_ready` low one cycle in 32 (zero offsets) or 64 (slopes of 1/32) | S52, S53 | met |
 | size | about 78,000 cells (17,000 a tile, 10,000 top) | 29,450 a tile, 23,249 top, spare cells included | S52, S53 | corrected in the specification |
+
+## Antenna diodes at the inputs
+
+`check_antennas`, sign-off's antenna check, reads the tile's abstract, which
+has no antenna figures, and the SRAM abstract, which gives one gate and one
+Metal2 area a pin, so it sees neither the gates behind a macro's pin nor the
+macro's own wires. The kit's antenna deck takes a gate as protected when any
+diffusion joins its net through any metal. Measured on the whole GDS of a
+build of commit 38d303c, with a diode or driver counted only from the metal
+that joins it, release 1.7's layout has five gates over the limit of 200:
+the buffers behind `coef_wdata[5]` and `coef_wdata[9]` of tile 1 (904 and
+739 on Metal3) and `coef_address[3]` of tile 0 (410 on Metal4), and the
+`A_BIST_ADDR[2]` gates of two feeder SRAMs (226 and 227 on Metal3). These
+figures were not measured again here, since T22's folder no longer exists.
+
+From commit 7c0ad5d the flow (`flow/common/diodes.tcl`) fixes a diode in
+the free sites nearest each input pin of the tile and the top before
+placement, fixes the buffer behind the pin beside both and keeps it from
+resizing and its net from buffering, joins the clock inputs' diodes after
+the clock tree, gives any other gate behind an input a diode beside it at
+routing, and fixes a diode in the row of each connected SRAM input pin
+beyond its keep-out. `make antennas` checks each final database with
+`scripts/diode_check.tcl` and each GDS with a copy of the kit's antenna
+deck, made at run time, that counts a diode or driver only from the layer
+that joins it (`scripts/antenna_strict.sh`, read by
+`scripts/antenna_strict.py`; a metal ratio up to 220 is listed as standing
+and does not fail). Both are own checks, not sign-off's.
+
+| Level | Run | Diodes beside the inputs | Strict antenna deck | State |
+|---|---|---|---|---|
+| tile | T24 (flow of 7c0ad5d), sign-off S58: SIGNOFF PASS | 129 gates behind 128 inputs, each with a diode within 30 um | 0 gates over a limit | met |
+| top | T24 (flow of 6be8eeb), a trial: setup -0.016 ns at slow, supply pins of 134 input buffers open (mended in the flow at 9c36023), sign-off not run | 143 gates behind 183 inputs, each with a diode within 30 um; 2,016 SRAM input pins without a diode on their net, split from their ties (mended in the flow at ce0bf1b, not built) | 12 gates over 200: 4 inside the east SRAMs of feeders 1 and 3 fail (226.2 and 224.4 on Metal3), 8 stand up to 218.4; none behind a tile input | open |
 
 ## Release 1.7
 
@@ -74,14 +118,21 @@ At release 1.7 (runs T22 and T23) the tile is signed off and the top is not.
 The top passes every check of its sign-off but the mutants, and every one of
 the project's own checks passes. T23, a second build from an empty folder,
 equals T22 file for file, and the release bars were run on it (S56, S57).
-Both benches pass with full coverage in CI, whose run on a clean clone of
-0856db8 passed its 14 steps in 16 min 3 s.
+Release 1.7's layout is open on antennas: with the macros' own metal and
+gates counted it has five gates over the limit, which sign-off's check does
+not see (section Antenna diodes at the inputs). Both benches pass with full
+coverage in CI, whose run on a clean clone of ce0bf1b passed its 14 steps
+in 18 min 3 s.
 
 | Open item | Figure | Run |
 |---|---|---|
+| antennas with the macros' own metal and gates | release 1.7: 5 gates over the limit; T24 top: 4 gates inside two SRAMs over 220 (226.2 at most), 8 standing up to 218.4; the flow of ce0bf1b not built past placement | build of 38d303c, T24 |
 | top mutants, a tool item in `signoff/pending` | 23 of 30 caught against 26; five survivors only move a root gate's edges, which no port shows, and `make check-root-gates` fails on each; two lie in logic that no legal input reaches | S53, S55, S57 |
 
 Known weaknesses:
+
+- `scripts/diode_check.tcl` judges a diode by its distance from the gate or pin (30 um, 40 um at the SRAMs), not by the layer that joins it; the strict antenna deck judges the layers. The strict figures of T24 name the instance that holds each gate, not the pin behind it.
+- The strict deck's copy lets a metal ratio above 200 and up to 220 stand; such gates are listed in its report, and T24's top has eight.
 
 - A vertical drift of `dy` that raises `Dmax` faster than the writes stay ahead of the read rule holds output line y until the last beat of input line y + 19 + min(Dmax, Dmin + 2) has been taken, and up to 29 cycles more (27 + HTAPS/2), so that line spacing exceeds 512 cycles.
 - The line-rate test holds only the upper bound of 512 cycles, from the third line of a swath, with the low cycles of `pix_ready` at one phase, at HTAPS = 4 alone. The root-gate bench sees a lane's missing history term mainly after reset.
@@ -111,7 +162,8 @@ from `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make ci` | 14 steps: lock, both benches with coverage and mutants, root gates, lane proof, model tests, four-state check, the flow gates of the placed tile and top, early sign-off of both levels, floorplan checks, gated flops; ends with `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through placement, one script and one database under `build/` a stage |
 | `make tile-gds`, `make top-gds` | a level through scan, clock tree, routing, ECO stage, fill and GDS (the top needs the routed tile) |
-| `make signoff` | both levels to GDS, both sign-off runs, the flow against sign-off (`make agreement`), `make checks`, `make handoff` and `make spares`; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | both levels to GDS, both sign-off runs, the flow against sign-off (`make agreement`), `make checks`, `make handoff`, `make spares` and `make antennas`; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
+| `make antennas` | antenna diodes beside every input of both final databases, and both GDS under the strict antenna deck (about half an hour at the top) |
 | `make checks` | the project's own checks (`scripts/checks.mk`, record Own checks), the lane proof `make check-lane-proof` among them |
 | `make spares` | island lists, pictures and spare flop arrivals |
 | `make check-spare-faults` | the reach check, flow gate and hand-off check on faulty tile copies, which each must fail |
