@@ -203,7 +203,39 @@ stand beside a limit that ``check_antennas`` passes.
 T24's routed top, drawn by ``flow/top/image.tcl`` (``make top-gds``) and
 copied into ``doc/images/rsmp_top_t24.png``.
 
-Not run: the top's sign-off on T24, a build of the top with commits 9c36023
-and ce0bf1b (so the placement of the SRAM diodes with four pins a tie has
-been run only through placement, in CI's flow gate and early sign-off), a
-build of either level from an empty folder, and ``signoff run --release``.
+Run T25
+-------
+
+T25 built the top of commit ce0bf1b through the clock tree stage, in a
+folder of its own with T24's tile views, to see whether the SRAM diodes
+stay on their pins' nets with four pins a tie (1,468 ties removed by sharing,
+against 1,681 with eight). ``scripts/diode_check.tcl`` on its databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - SRAM input pins without a diode within 40 um
+     - Gates behind the inputs without one within 30 um
+   * - T24 ``5_2_cts.odb`` (eight pins a tie)
+     - 1,872
+     - not read
+   * - T25 ``4_place.odb``
+     - 26
+     - 137
+   * - T25 ``5_2_cts.odb``
+     - 48: 38 on nets with no diode (data and mask inputs such as
+       ``A_DIN[19]`` of feeder 0's east SRAM, moved behind a repair buffer),
+       10 with the diode 52 to 144 um away
+     - 4, on the clock inputs' nets (``clock_trunk_lead_0``,
+       ``cfg_clk_delay_183234`` and two buffers), whose diodes join at the
+       routing stage
+
+So four pins a tie keeps nearly all SRAM diodes, and the repairs still move
+48 SRAM pins away from theirs; the flow does not yet keep those nets whole.
+T25 was stopped after the clock tree stage and the routing stage's additions
+were not run on it.
+
+Not run: the top's sign-off on T24, a full build of the top with commits
+9c36023 and ce0bf1b, a build of either level from an empty folder, and
+``signoff run --release``.

@@ -1258,6 +1258,16 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 29,663 placed cells
      - Antenna diodes at the inputs
+   * - T25
+     - ce0bf1b
+     - top with T24's tile views, own folder, 8 threads
+     - clock tree, stopped there
+     - +0.105 / 0 (after the clock tree)
+     - +0.035 (fast)
+     - not routed
+     - not routed
+     - 25,329 instances
+     - Antenna diodes at the inputs
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

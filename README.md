@@ -23,7 +23,9 @@ beside every input pin of the tile, the top and the SRAMs, and run T24
 lays the design out again with it (record Antenna diodes at the inputs): T24's tile is
 signed off (S58) with no gate over a limit under the strict antenna deck.
 T24's top is a trial that showed three faults, two of them mended in the
-flow since and not yet built, so no layout with the diodes is released. The
+flow since; run T25 took the mended top through the clock tree and still
+left 48 SRAM pins without their diodes, so no layout with the diodes is
+released. The
 flow on main no longer builds release 1.7's layout, which is built from its
 own commit.
 
@@ -95,7 +97,7 @@ and does not fail). Both are own checks, not sign-off's.
 | Level | Run | Diodes beside the inputs | Strict antenna deck | State |
 |---|---|---|---|---|
 | tile | T24 (flow of 7c0ad5d), sign-off S58: SIGNOFF PASS | 129 gates behind 128 inputs, each with a diode within 30 um | 0 gates over a limit | met |
-| top | T24 (flow of 6be8eeb), a trial: setup -0.016 ns at slow, supply pins of 134 input buffers open (mended in the flow at 9c36023), sign-off not run | 143 gates behind 183 inputs, each with a diode within 30 um; 2,016 SRAM input pins without a diode on their net, split from their ties (mended in the flow at ce0bf1b, not built) | 12 gates over 200: 4 inside the east SRAMs of feeders 1 and 3 fail (226.2 and 224.4 on Metal3), 8 stand up to 218.4; none behind a tile input | open |
+| top | T24 (flow of 6be8eeb), a trial: setup -0.016 ns at slow, supply pins of 134 input buffers open (mended in the flow at 9c36023), sign-off not run | 143 gates behind 183 inputs, each with a diode within 30 um; 2,016 SRAM input pins without a diode on their net, split from their ties; with four pins a tie (ce0bf1b) T25 leaves 48 after the clock tree, moved behind repair buffers | 12 gates over 200: 4 inside the east SRAMs of feeders 1 and 3 fail (226.2 and 224.4 on Metal3), 8 stand up to 218.4; none behind a tile input | open |
 
 ## Release 1.7
 
@@ -126,7 +128,7 @@ in 18 min 3 s.
 
 | Open item | Figure | Run |
 |---|---|---|
-| antennas with the macros' own metal and gates | release 1.7: 5 gates over the limit; T24 top: 4 gates inside two SRAMs over 220 (226.2 at most), 8 standing up to 218.4; the flow of ce0bf1b not built past placement | build of 38d303c, T24 |
+| antennas with the macros' own metal and gates | release 1.7: 5 gates over the limit; T24 top: 4 gates inside two SRAMs over 220 (226.2 at most), 8 standing up to 218.4; the flow of ce0bf1b built only to the clock tree (T25), 48 SRAM pins without a diode within 40 um there | build of 38d303c, T24, T25 |
 | top mutants, a tool item in `signoff/pending` | 23 of 30 caught against 26; five survivors only move a root gate's edges, which no port shows, and `make check-root-gates` fails on each; two lie in logic that no legal input reaches | S53, S55, S57 |
 
 Known weaknesses:
