@@ -224,7 +224,9 @@ proc fix_input_buffers {reach} {
 
 # A fixed diode beside each connected input pin of the macros whose master matches pattern, in the row level with
 # the pin and just beyond the keep-out (um) of the pin edge: east of a macro turned R90, west of any other, and
-# further out where fixed cells already stand. The farthest distance (um) from the first position is returned.
+# further out where fixed cells already stand. Each diode keeps the pin that it guards in its property 'guards'
+# (instance and pin name), so that rejoin_macro_pin_diodes can follow the pin onto a new net. The farthest
+# distance (um) from the first position is returned.
 proc fix_macro_pin_diodes {prefix pattern keep_out reach} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -249,6 +251,7 @@ proc fix_macro_pin_diodes {prefix pattern keep_out reach} {
         set direction -1
       }
       set diode [new_diode $prefix $net $x $y R0]
+      odb::dbStringProperty_create $diode guards [list [$macro getName] [[$iterm getMTerm] getName]]
       set worst [expr {max($worst, [place_fixed_near $diode $x $y $direction $reach])}]
       incr count
     }
@@ -256,6 +259,55 @@ proc fix_macro_pin_diodes {prefix pattern keep_out reach} {
   puts [format "diodes: %d fixed beside the input pins of the %s macros, the farthest %.1f um beyond the keep-out" \
     $count $pattern $worst]
   return $worst
+}
+
+# The macro pin that a diode guards, or NULL for a diode that guards none.
+proc guarded_pin {diode} {
+  set property [odb::dbStringProperty_find $diode guards]
+  if {$property eq "NULL"} {
+    return NULL
+  }
+  lassign [$property getValue] macro_name pin_name
+  set macro [[ord::get_db_block] findInst $macro_name]
+  if {$macro eq "NULL" || [set iterm [$macro findITerm $pin_name]] eq "NULL"} {
+    error "diodes: [$diode getName] guards $macro_name/$pin_name, which the design does not hold"
+  }
+  return $iterm
+}
+
+# Every diode that guards a macro pin is joined to the net that now reaches the pin, since a repair that buffers
+# or splits a net, or a fanout split, leaves the pin behind a new buffer and its fixed diode on the net before it.
+# Each stage that can buffer, split or merge nets calls it after its last such change. The nets that a diode left
+# or joined are returned, for routing again. A net kept from changes is released for the connection.
+proc rejoin_macro_pin_diodes {} {
+  set touched {}
+  set joined 0
+  foreach diode [[ord::get_db_block] getInsts] {
+    if {[[$diode getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    set pin [guarded_pin $diode]
+    if {$pin eq "NULL"} continue
+    set net [$pin getNet]
+    set anode [$diode findITerm A]
+    set old [$anode getNet]
+    if {$net eq "NULL" || $old eq $net} continue
+    foreach changed [list $old $net] {
+      if {$changed eq "NULL"} continue
+      lappend touched $changed
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    if {$old ne "NULL"} {
+      set kept_old [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $anode disconnect
+      $old setDoNotTouch $kept_old
+    }
+    $anode connect $net
+    $net setDoNotTouch $kept
+    incr joined
+  }
+  puts "diodes: $joined macro pin diodes joined again to the nets of their pins"
+  return [lsort -unique $touched]
 }
 
 # One diode beside each gate input, in the gate's row, east of it. The list of new diodes is returned.

@@ -85,7 +85,15 @@ $(TOP)/eco_electrical.stamp: FORCE | $(TOP)/5_4_eco_6.odb
 $(TOP)/5_4_eco_7.odb: $(TOP)/eco_electrical.stamp
 	$(TOP_ENV) $(OPENROAD) flow/top/eco_electrical.tcl 2>&1 | tee $(TOP)/5_4_eco_7.log
 
-$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_7.odb
+# last rounds: timing repair on the electrical round's extraction, while timing is missed before a round, two
+# rounds at most
+$(TOP)/5_4_eco_8.odb: $(TOP)/5_4_eco_7.odb
+	$(call eco_round,8)
+
+$(TOP)/5_4_eco_9.odb: $(TOP)/5_4_eco_8.odb
+	$(call eco_round,9)
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco_9.odb
 	cp $< $@
 
 # fillers

@@ -939,7 +939,7 @@ if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin 0.05
-split_wide_nets SIGNAL sg13g2_buf_2
+keep_diodes_at_pins
 
 # Repair can upsize a capture cell fixed at an SRAM pin onto its neighbour, so the fixed cells may move for this
 # legalization and are fixed again after it.

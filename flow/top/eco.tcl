@@ -152,7 +152,7 @@ if {$missed} {
   }
   eco_repair repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -skip_buffer_removal
   eco_repair delay_in_front $held
-  split_wide_nets SIGNAL sg13g2_buf_2
+  set rejoined [keep_diodes_at_pins]
   # Only new and resized cells are legalized: every other cell is locked in place around the placer, so that
   # only the nets of the repair are routed again. With all cells free, legalizing the first round of T11 moved
   # cells by up to 113 um in the crowded band west of the root gates, 1,580 nets were routed again, and
@@ -185,7 +185,7 @@ if {$missed} {
       }
     }
   }
-  set touched [by_name $touched]
+  set touched [by_name [concat $touched $rejoined]]
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

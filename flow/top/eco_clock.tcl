@@ -175,6 +175,7 @@ foreach entry $slow_nets {
   $buffer setPlacementStatus PLACED
   puts [format "eco: clock net %s, %.3f ns of slew, buffered beside its %d sinks" [$net getName] $worst [llength $loads]]
 }
+lappend edited {*}[keep_diodes_at_pins]
 detailed_placement
 
 # The timing repair that follows the edits is the next round's, because repair stopped with EST-0104 on the

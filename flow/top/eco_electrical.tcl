@@ -103,6 +103,7 @@ foreach driver $drivers {
   incr fixed
 }
 puts "eco: $fixed drivers of nets over the slew or capacitance limit"
+set rejoined [keep_diodes_at_pins]
 
 # only new and resized cells are legalized
 set locked {}
@@ -132,7 +133,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [by_name $touched]
+set touched [by_name [concat $touched $rejoined]]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

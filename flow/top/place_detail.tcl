@@ -35,7 +35,6 @@ buffer_ports
 # A parent level joins its own wires to each input, which this level's antenna check does not see. Each input pin
 # gets a diode fixed beside it and each input's buffer is fixed beside the two, as in the tile; the legalizer below
 # moves the placed cells off them.
-source $::env(FLOW_DIR)/common/diodes.tcl
 fix_pin_diodes input_diode 40.0
 fix_input_buffers 40.0
 # A net that also reaches a tile's pin, as test_mode does, is left to the repairs, which buffer it towards the tiles,
@@ -76,6 +75,7 @@ detailed_placement
 # setup repair with ideal clocks, hold is left for the clock tree
 estimate_parasitics -placement
 repair_timing -setup
+keep_diodes_at_pins
 
 detailed_placement
 # no mirroring pass: optimize_mirroring orders its candidates by memory address and gave two results at 8 threads

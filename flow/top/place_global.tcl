@@ -198,10 +198,15 @@ puts "ties placed beside their loads: $ties"
 
 # one tie for neighbouring macro pins
 # One tie then serves up to four pins of one value on one macro within 20 um of the first, because the cell's
-# fanout limit is 8 and each pin's antenna diode below joins the tie's net too. The BIST and delay inputs of the
-# SRAMs were 2,076 ties of one load each. With eight pins a tie, the repairs split the tie nets that the diodes had
-# taken over the limit, and 2,016 SRAM pins ended behind a buffer without their diodes (T24).
+# fanout limit is 8 and each pin's antenna diode below joins the tie's net too, so that no repair splits a tie's
+# net. Synthesis gives the BIST and delay inputs of the SRAMs 2,076 ties of one load each. The pins of one tie lie
+# in different Metal2 windows of the pin edge (sram_pin_windows), because the router joins pins of one net within
+# a window on Metal2 along the edge, and the macro's own Metal2 behind each joined pin then counts against the one
+# gate that Metal2 reaches: joined so, the Metal2 of A_BIST_ADDR[2], [3] and [7] (42.5 um2 in the macro) stands
+# against the gate of A_BIST_ADDR[7] alone (0.2 um2), at a ratio of 217, and the diodes, outside the keep-out,
+# join on Metal3 at the lowest.
 set groups [dict create]
+set windows [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
@@ -214,25 +219,35 @@ foreach inst [$block getInsts] {
   if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
   set load [lindex $loads 0]
   lassign [tie_target $load] x y
-  dict lappend groups "[[$load getInst] getName] $master" [list $y $x $inst $net $load]
+  set macro [$load getInst]
+  set window [[$load getMTerm] getName]
+  if {[string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+    if {![dict exists $windows $macro]} {
+      dict set windows $macro [sram_pin_windows $macro]
+    }
+    set window [dict get [dict get $windows $macro] $window]
+  }
+  dict lappend groups "[$macro getName] $master" [list $y $x $inst $net $load $window]
 }
 set reach [expr {20 * $dbu}]
 set removed 0
 dict for {key members} $groups {
   set members [lsort -integer -index 0 $members]
   while {[llength $members]} {
-    lassign [lindex $members 0] first_y first_x keeper keeper_net
+    lassign [lindex $members 0] first_y first_x keeper keeper_net first_load first_window
     set served 1
+    set taken [list $first_window]
     set rest {}
     foreach member [lrange $members 1 end] {
-      lassign $member y x inst net load
-      if {$served < 4 && abs($y - $first_y) + abs($x - $first_x) <= $reach} {
+      lassign $member y x inst net load window
+      if {$served < 4 && abs($y - $first_y) + abs($x - $first_x) <= $reach && $window ni $taken} {
         $load disconnect
         $load connect $keeper_net
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         incr served
         incr removed
+        lappend taken $window
       } else {
         lappend rest $member
       }
@@ -247,7 +262,6 @@ puts "ties shared between neighbouring macro pins: $removed removed"
 # gates behind a pin nor the macro's own wires, which take up to two fifths of the limit. Each connected input pin
 # gets a diode fixed in the row level with it, just beyond the pin-edge keep-out and any capture cell there, after
 # the ties are shared, whose nets they then join; the legalizer moves the placed cells off them.
-source $::env(FLOW_DIR)/common/diodes.tcl
 fix_macro_pin_diodes sram_input_diode RM_IHPSG13_* $keep_out 40.0
 
 

@@ -184,6 +184,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 estimate_parasitics -global_routing
 repair_design -slew_margin 70
 global_route -start_incremental
+keep_diodes_at_pins
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_congestion_design.rpt
 
@@ -194,9 +195,9 @@ report_arrivals 5_3_global_route_repaired
 # antenna diodes at the top's inputs
 # The clock inputs' diodes, fixed beside their pins at placement, join the clock nets now that the trees are built.
 # Any gate behind an input that has no diode of its own within 20 um, such as a clock's root gate or a scan input's
-# buffer, gets one beside it, after the repairs (the input buffers got theirs at placement, up to 14 um away). The input nets are kept
-# from buffering, and a net kept so takes no new pin, so each is released for the connection.
-source $::env(FLOW_DIR)/common/diodes.tcl
+# buffer, gets one beside it, after the repairs (the input buffers got theirs at placement, up to 14 um away). The
+# input nets are kept from buffering, and a net kept so takes no new pin, so each is released for the connection.
+# The diodes at the SRAM pins joined the nets of their pins after the last repair, above.
 global_route -start_incremental
 set kept [lmap net [input_port_nets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
 foreach net $kept { $net setDoNotTouch 0 }

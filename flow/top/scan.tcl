@@ -189,6 +189,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_design
+keep_diodes_at_pins
 set fixed_cells {}
 foreach inst [$block getInsts] {
   # the antenna diodes and the input buffers kept from resizing stay fixed beside their pins

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/platform.tcl
 source [file dirname [info script]]/../common/port_budgets.tcl
 source [file dirname [info script]]/../common/endpoints.tcl
+source [file dirname [info script]]/../common/diodes.tcl
 
 set build $::env(BUILD_DIR)
 set tile_views $::env(TILE_VIEWS)
@@ -114,9 +115,38 @@ proc drop_access_points {} {
   }
 }
 
+# Metal2 windows of an SRAM's pin edge
+# The routing stage obstructs Metal2 over the pin-edge keep-out except for windows round the connected pins: each
+# pin's span along the edge, widened by 0.5 um, and pins whose widened spans come within 0.5 um of each other
+# share a window (flow/top/route.tcl). The window of each connected pin is returned as a dictionary from pin name
+# to the window's number, counted along the edge.
+proc sram_pin_windows {sram} {
+  set margin [expr {round(0.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set spans {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend spans [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}] [[$iterm getMTerm] getName]]
+  }
+  set windows [dict create]
+  set window -1
+  set open ""
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high name
+    if {$open eq "" || $low - $open >= $margin} {
+      incr window
+    }
+    set open [expr {$open eq "" ? $high : max($open, $high)}]
+    dict set windows $name $window
+  }
+  return $windows
+}
+
 # Nets over the fanout limit of 8 get their loads split by position among new buffers. The tree builder can leave
 # a clock buffer of a dense branch with up to 16 loads, and repair leaves some signal nets, such as synthesis
-# buffers that drive the select pins of the fixed SRAM capture cells.
+# buffers that drive the select pins of the fixed SRAM capture cells. A macro pin and the diode on the same net
+# that guards it (flow/common/diodes.tcl) go to one buffer together and count as two loads.
 proc split_wide_nets {type master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -124,20 +154,53 @@ proc split_wide_nets {type master_name} {
     set split 0
     foreach net [$block getNets] {
       if {[$net getSigType] ne $type} continue
-      set loads {}
+      set inputs {}
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lassign [$iterm getAvgXY] found x y
-          lappend loads [list $x $y $iterm]
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+      }
+      if {[llength $inputs] <= 8} continue
+
+      # units of loads that move together: a guarded pin with its diodes, or a load alone
+      set guards [dict create]
+      foreach iterm $inputs {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        set pin [guarded_pin $inst]
+        if {$pin ne "NULL" && [$pin getNet] eq $net} {
+          dict lappend guards $pin $iterm
         }
       }
-      if {[llength $loads] <= 8} continue
+      set guarding [concat {*}[dict values $guards]]
+      set units {}
+      foreach iterm $inputs {
+        if {[lsearch -exact $guarding $iterm] >= 0} continue
+        lassign [$iterm getAvgXY] found x y
+        set members [list $iterm]
+        if {[dict exists $guards $iterm]} {
+          lappend members {*}[dict get $guards $iterm]
+        }
+        lappend units [list $x $y $members]
+      }
 
-      set loads [lsort -integer -index 0 $loads]
-      set groups [expr {([llength $loads] + 7) / 8}]
-      set size [expr {([llength $loads] + $groups - 1) / $groups}]
-      for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set units [lsort -integer -index 0 $units]
+      set groups [expr {([llength $inputs] + 7) / 8}]
+      set size [expr {([llength $inputs] + $groups - 1) / $groups}]
+      set chunks {}
+      set chunk {}
+      set weight 0
+      foreach unit $units {
+        set count [llength [lindex $unit 2]]
+        if {$weight > 0 && $weight + $count > $size} {
+          lappend chunks $chunk
+          set chunk {}
+          set weight 0
+        }
+        lappend chunk $unit
+        incr weight $count
+      }
+      lappend chunks $chunk
+
+      foreach chunk $chunks {
         set name split_[incr ::split_count]
         while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
           set name split_[incr ::split_count]
@@ -147,16 +210,18 @@ proc split_wide_nets {type master_name} {
         $branch setSigType $type
         set x 0
         set y 0
-        foreach member $members {
-          lassign $member load_x load_y iterm
+        foreach unit $chunk {
+          lassign $unit load_x load_y members
           set x [expr {$x + $load_x}]
           set y [expr {$y + $load_y}]
-          $iterm disconnect
-          $iterm connect $branch
+          foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $branch
+          }
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $branch
-        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setLocation [expr {$x / [llength $chunk]}] [expr {$y / [llength $chunk]}]
         $buffer setPlacementStatus PLACED
       }
       incr split
@@ -166,6 +231,16 @@ proc split_wide_nets {type master_name} {
   }
 }
 set split_count 0
+
+# The diodes that guard SRAM pins join the nets of their pins again (flow/common/diodes.tcl), and the nets that they
+# then take over the fanout limit are split with each pin and its diode together. Each stage that buffers, splits
+# or merges nets runs it after its last such change, before the legalization. The nets that the diodes left or
+# joined are returned.
+proc keep_diodes_at_pins {} {
+  set touched [rejoin_macro_pin_diodes]
+  split_wide_nets SIGNAL sg13g2_buf_2
+  return $touched
+}
 
 # Setup repair can string dozens of single-load rebuffer cells into a delay line on a path that it then fails
 # to close (a chain of 42 buf_1 cells on the interpolator's dy_sum after the clock tree, 0.42 ns of the slack).
