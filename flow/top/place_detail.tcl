@@ -75,7 +75,9 @@ detailed_placement
 # setup repair with ideal clocks, hold is left for the clock tree
 estimate_parasitics -placement
 repair_timing -setup
-keep_diodes_at_pins
+# Before the clock tree the clock nets are signal nets, so no net is split here; the scan stage's repair takes any
+# net that a diode takes over the fanout limit.
+rejoin_macro_pin_diodes
 
 detailed_placement
 # no mirroring pass: optimize_mirroring orders its candidates by memory address and gave two results at 8 threads

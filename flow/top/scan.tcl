@@ -189,7 +189,8 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_design
-keep_diodes_at_pins
+# no split before the clock tree, whose repair takes any net that a diode takes over the fanout limit
+rejoin_macro_pin_diodes
 set fixed_cells {}
 foreach inst [$block getInsts] {
   # the antenna diodes and the input buffers kept from resizing stay fixed beside their pins

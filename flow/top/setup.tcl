@@ -234,7 +234,8 @@ set split_count 0
 
 # The diodes that guard SRAM pins join the nets of their pins again (flow/common/diodes.tcl), and the nets that they
 # then take over the fanout limit are split with each pin and its diode together. Each stage that buffers, splits
-# or merges nets runs it after its last such change, before the legalization. The nets that the diodes left or
+# or merges nets after the clock tree runs it after its last such change, before the legalization; before the tree,
+# whose clock nets are still signal nets, the stages rejoin the diodes alone. The nets that the diodes left or
 # joined are returned.
 proc keep_diodes_at_pins {} {
   set touched [rejoin_macro_pin_diodes]
