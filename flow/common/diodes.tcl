@@ -52,8 +52,8 @@ proc new_diode {prefix net x y orient} {
 # fixed cells beside a point
 # fixed_rows notes the rows, the sites that fixed cells take and the hard placement blockages; place_fixed_near then
 # fixes a cell at the free position nearest a point (dbu), among the six row segments nearest it that come within
-# reach (um) of it, and within reach along each row, towards direction (1 east only, -1 west only, 0 either way). It
-# fails when no position is free.
+# reach (um) of it, and within reach along each row, towards direction (1 east only, -1 west only, 0 either way),
+# taking width (dbu) from there, the cell's own width unless given. It fails when no position is free.
 proc fixed_rows {} {
   set block [ord::get_db_block]
   set ::fixed_rows {}
@@ -96,8 +96,10 @@ proc fixed_site_blocked {low bottom high top} {
   return 0
 }
 
-proc place_fixed_near {inst x y direction reach} {
-  set width [[$inst getMaster] getWidth]
+proc place_fixed_near {inst x y direction reach {width ""}} {
+  if {$width eq ""} {
+    set width [[$inst getMaster] getWidth]
+  }
   set limit [expr {round($reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
   # row segments that reach within reach of x, nearest first
   set rows [lsort -integer -index 0 [lmap row $::fixed_rows {
@@ -362,22 +364,107 @@ proc diode_distance {pairs limit what} {
   return $worst
 }
 
+# gates behind the inputs after a repair
+# The repairs and the fanout split of the stages after the clock tree can put a new gate on an input's net, such as
+# a buffer towards the tiles, and an input also reaches gates that got no diode at placement, such as a clock's
+# root gate. Each gate input on an input's net without a diode of the same net within 20 um gets one beside it,
+# legalized alone. Where the legalizer finds no free site within limit (um) of the gate, as in a dense strip, the
+# gate and its diode move together to the nearest free span in which both fit, unless the gate is fixed or a
+# clock enters it. The nets kept from buffering are released for the connection. It returns the nets of the
+# gates that moved; the nets of the new diodes are new connections, which each stage routes.
+proc guard_input_gates {prefix limit} {
+  set block [ord::get_db_block]
+  set nets [input_port_nets]
+  set kept [lmap net $nets {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+  foreach net $kept { $net setDoNotTouch 0 }
+  set pairs [diodes_beside_gates $prefix [inputs_without_diode $nets 20.0]]
+  foreach net $kept { $net setDoNotTouch 1 }
+  if {![llength $pairs]} {
+    puts "diodes: every gate behind an input has a diode within 20 um"
+    return {}
+  }
+  legalize_diodes $pairs
+  set clock_nets [lmap port [clock_ports] {[$block findBTerm $port] getNet}]
+  set far {}
+  foreach pair $pairs {
+    lassign $pair diode iterm
+    set gate [$iterm getInst]
+    if {[pair_distance $diode $iterm] <= $limit} continue
+    if {[lsearch -exact $clock_nets [$iterm getNet]] >= 0 || [$gate getPlacementStatus] ne "PLACED"} continue
+    lappend far $pair
+  }
+  set moved {}
+  if {[llength $far]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    foreach pair $far {
+      lassign $pair diode iterm
+      set gate [$iterm getInst]
+      $gate setPlacementStatus PLACED
+      $diode setPlacementStatus PLACED
+    }
+    fixed_rows
+    foreach pair $far {
+      lassign $pair diode iterm
+      set gate [$iterm getInst]
+      set width [expr {[[$gate getMaster] getWidth] + [[$diode getMaster] getWidth]}]
+      lassign [$gate getLocation] x y
+      set from [pair_distance $diode $iterm]
+      place_fixed_near $gate $x $y 0 100.0 $width
+      $diode setOrient [$gate getOrient]
+      $diode setLocation [expr {[lindex [$gate getLocation] 0] + [[$gate getMaster] getWidth]}] \
+        [lindex [$gate getLocation] 1]
+      $gate setPlacementStatus PLACED
+      $diode setPlacementStatus PLACED
+      lassign [$gate getLocation] to_x to_y
+      puts [format "diodes: %s moved %.1f um to stand beside its diode %s, which the legalizer put %.1f um away" \
+        [$gate getName] [expr {hypot($to_x - $x, $to_y - $y) / double([$block getDbUnitsPerMicron])}] \
+        [$diode getName] $from]
+      foreach gate_iterm [$gate getITerms] {
+        set net [$gate_iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend moved $net }
+      }
+    }
+    detailed_placement -max_displacement {1000 200}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  diode_distance $pairs $limit "added beside the gates of the inputs"
+  return [lsort -unique $moved]
+}
+
+proc pair_distance {diode iterm} {
+  set a [$diode getBBox]
+  set b [$iterm getBBox]
+  set dx [expr {max(0, max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax]))}]
+  set dy [expr {max(0, max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax]))}]
+  return [expr {hypot($dx, $dy) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 # Gate inputs on the nets without a diode of the same net within limit (um).
 proc inputs_without_diode {nets limit} {
-  set block [ord::get_db_block]
-  set iterms {}
-  foreach row [unguarded_inputs $nets $limit] {
-    lassign [split [lindex $row 0] /] inst pin
-    lappend iterms [[$block findInst $inst] findITerm $pin]
-  }
-  return $iterms
+  return [lmap pair [unguarded_input_pairs $nets $limit] {lindex $pair 0}]
 }
 
 # Gate inputs on the nets that have no diode of the same net within limit (um), as "instance/pin distance" rows;
 # a distance of -1 means that the net has no diode at all.
 proc unguarded_inputs {nets limit} {
+  return [lmap pair [unguarded_input_pairs $nets $limit] {
+    lassign $pair iterm nearest
+    format "%s/%s %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $nearest
+  }]
+}
+
+# the same as pairs of the gate input and the distance
+proc unguarded_input_pairs {nets limit} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set rows {}
+  set pairs {}
   foreach net $nets {
     set diodes {}
     foreach iterm [$net getITerms] {
@@ -396,11 +483,11 @@ proc unguarded_inputs {nets limit} {
         if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
       }
       if {$nearest < 0 || $nearest > $limit} {
-        lappend rows [format "%s/%s %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $nearest]
+        lappend pairs [list $iterm $nearest]
       }
     }
   }
-  return $rows
+  return $pairs
 }
 
 # Connected input pins of the macros whose master matches pattern that have no diode of the same net within limit

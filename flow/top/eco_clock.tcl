@@ -177,6 +177,8 @@ foreach entry $slow_nets {
 }
 lappend edited {*}[keep_diodes_at_pins]
 detailed_placement
+# a gate that the round put behind an input gets its diode (flow/common/diodes.tcl)
+guard_input_gates input_diode 30.0
 
 # The timing repair that follows the edits is the next round's, because repair stopped with EST-0104 on the
 # estimate of the new nets in this session.

@@ -119,6 +119,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# a gate that the round put behind an input gets its diode (flow/common/diodes.tcl)
+guard_input_gates input_diode 30.0
 check_placement -verbose
 global_connect
 

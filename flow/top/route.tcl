@@ -194,19 +194,18 @@ report_arrivals 5_3_global_route_repaired
 
 # antenna diodes at the top's inputs
 # The clock inputs' diodes, fixed beside their pins at placement, join the clock nets now that the trees are built.
-# Any gate behind an input that has no diode of its own within 20 um, such as a clock's root gate or a scan input's
-# buffer, gets one beside it, after the repairs (the input buffers got theirs at placement, up to 14 um away). The
-# input nets are kept from buffering, and a net kept so takes no new pin, so each is released for the connection.
-# The diodes at the SRAM pins joined the nets of their pins after the last repair, above.
+# Any gate behind an input that has no diode of its own within 20 um, such as a clock's root gate, a scan input's
+# buffer or a repair buffer towards the tiles, gets one beside it after the repairs (flow/common/diodes.tcl; the
+# input buffers got theirs at placement, up to 14 um away). The input nets are kept from buffering, and a net kept
+# so takes no new pin, so each is released for the connection. The diodes at the SRAM pins joined the nets of
+# their pins after the last repair, above.
 global_route -start_incremental
 set kept [lmap net [input_port_nets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
 foreach net $kept { $net setDoNotTouch 0 }
 connect_clock_pin_diodes
-set input_diodes [diodes_beside_gates input_diode [inputs_without_diode [input_port_nets] 20.0]]
 foreach net $kept { $net setDoNotTouch 1 }
-legalize_diodes $input_diodes
+guard_input_gates input_diode 30.0
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_congestion_diodes.rpt
-diode_distance $input_diodes 30.0 "added beside the gates of the top's inputs"
 
 # antennas
 # Each round of antenna repair before detailed routing reroutes the nets that it touched in the router's
