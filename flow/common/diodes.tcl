@@ -52,8 +52,8 @@ proc new_diode {prefix net x y orient} {
 # fixed cells beside a point
 # fixed_rows notes the rows, the sites that fixed cells take and the hard placement blockages; place_fixed_near then
 # fixes a cell at the free position nearest a point (dbu), among the six row segments nearest it that come within
-# reach (um) of it, and within reach along each row, towards direction (1 east only, -1 west only, 0 either way),
-# taking width (dbu) from there, the cell's own width unless given. It fails when no position is free.
+# reach (um) of it, and within reach along each row, towards direction (1 east only, -1 west only, 0 either way). It
+# fails when no position is free.
 proc fixed_rows {} {
   set block [ord::get_db_block]
   set ::fixed_rows {}
@@ -96,10 +96,8 @@ proc fixed_site_blocked {low bottom high top} {
   return 0
 }
 
-proc place_fixed_near {inst x y direction reach {width ""}} {
-  if {$width eq ""} {
-    set width [[$inst getMaster] getWidth]
-  }
+proc place_fixed_near {inst x y direction reach} {
+  set width [[$inst getMaster] getWidth]
   set limit [expr {round($reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
   # row segments that reach within reach of x, nearest first
   set rows [lsort -integer -index 0 [lmap row $::fixed_rows {
@@ -415,10 +413,16 @@ proc guard_input_gates {prefix limit} {
       set width [expr {[[$gate getMaster] getWidth] + [[$diode getMaster] getWidth]}]
       lassign [$gate getLocation] x y
       set from [pair_distance $diode $iterm]
-      place_fixed_near $gate $x $y 0 100.0 $width
-      $diode setOrient [$gate getOrient]
-      $diode setLocation [expr {[lindex [$gate getLocation] 0] + [[$gate getMaster] getWidth]}] \
-        [lindex [$gate getLocation] 1]
+      set span [free_span_near $x $y $width 300.0]
+      if {$span eq ""} {
+        error "diodes: no free span for [$gate getName] and its diode within 300 um"
+      }
+      lassign $span distance cx cy orient
+      $gate setOrient $orient
+      $gate setLocation $cx $cy
+      $diode setOrient $orient
+      $diode setLocation [expr {$cx + [[$gate getMaster] getWidth]}] $cy
+      dict lappend ::fixed_taken $cy [list $cx [expr {$cx + $width}]]
       $gate setPlacementStatus PLACED
       $diode setPlacementStatus PLACED
       lassign [$gate getLocation] to_x to_y
@@ -437,6 +441,47 @@ proc guard_input_gates {prefix limit} {
   }
   diode_distance $pairs $limit "added beside the gates of the inputs"
   return [lsort -unique $moved]
+}
+
+# The free span of width (dbu) on the site grid nearest the point x y (dbu) among the row segments within reach (um),
+# with the cells and blockages that fixed_rows noted, as {distance x y orient}, or empty when there is none.
+proc free_span_near {x y width reach} {
+  set limit [expr {round($reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set best ""
+  foreach row $::fixed_rows {
+    lassign $row row_y row_x0 row_x1 site orient row_top
+    set dy [expr {abs(($row_y + $row_top) / 2 - $y)}]
+    if {$dy > $limit || $row_x1 < $x - $limit || $row_x0 > $x + $limit} continue
+    if {$best ne "" && $dy >= [lindex $best 0]} continue
+    # the row's taken spans, blockages included, in order
+    set taken {}
+    if {[dict exists $::fixed_taken $row_y]} {
+      set taken [dict get $::fixed_taken $row_y]
+    }
+    foreach box $::fixed_blocked {
+      lassign $box x1 y1 x2 y2
+      if {$row_y < $y2 && $row_top > $y1} { lappend taken [list $x1 $x2] }
+    }
+    set taken [lsort -integer -index 0 $taken]
+    # the gaps between them
+    set from $row_x0
+    foreach span [concat $taken [list [list $row_x1 $row_x1]]] {
+      lassign $span low high
+      set start [expr {$row_x0 + ($from - $row_x0 + $site - 1) / $site * $site}]
+      set stop [expr {min($low, $row_x1)}]
+      if {$stop - $start >= $width} {
+        # the aligned position in the gap nearest x
+        set cx [expr {$row_x0 + ($x - $row_x0) / $site * $site}]
+        set cx [expr {max($start, min($cx, $row_x0 + ($stop - $width - $row_x0) / $site * $site))}]
+        set distance [expr {hypot($cx - $x, $dy)}]
+        if {$distance <= $limit && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $cx $row_y $orient]
+        }
+      }
+      set from [expr {max($from, $high)}]
+    }
+  }
+  return $best
 }
 
 proc pair_distance {diode iterm} {
