@@ -1268,6 +1268,46 @@ the clock tree. Area is standard-cell area after the stage.
      - not routed
      - 25,329 instances
      - Antenna diodes at the inputs
+   * - T26
+     - b3f99b0 (3ca3239 for the first build's stages before routing)
+     - both levels, two builds at 8 threads: the working folder, and an empty folder in a fresh clone
+     - routing stage, stopped on the diode of ``split_245`` (no free span within 100 um)
+     - top +0.105 / 0 after the clock tree; tile +0.040 / 0
+     - top +0.035 (fast) after the clock tree; tile +0.035 (fast)
+     - not routed
+     - not routed
+     - top 25,672 instances after the clock tree
+     - Antenna diodes at the top
+   * - T27
+     - de62e5a
+     - both levels from an empty folder, fresh clone, 8 threads
+     - TOPSTAGE
+     - TOPSETUP; tile +0.040 / 0
+     - TOPHOLD; tile +0.035 (fast)
+     - 0
+     - TOPDRC
+     - TOPAREA; tile 29,663 placed cells
+     - Antenna diodes at the top
+   * - S59
+     - de62e5a
+     - tile, layout of T27, with --record, no lock beside the clone
+     - SIGNOFF PASS, 27 passed
+     - +0.040 / 0
+     - +0.035 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,663 placed cells
+     - Antenna diodes at the top
+   * - S60
+     - de62e5a
+     - tile, layout of T27, --release
+     - SIGNOFF PASS, 29 passed
+     - +0.040 / 0
+     - +0.035 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,663 placed cells
+     - Antenna diodes at the top
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

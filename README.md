@@ -18,14 +18,14 @@ SIGNOFF PASS in its sign-off S52. The top is not signed off: its sign-off S53 gi
 Release 1.7's layout breaks the kit's antenna limit on five nets behind
 inputs of the tiles and the SRAMs once the metal and gates inside those
 macros are counted, which its sign-off does not do (section Antenna diodes
-at the inputs). The flow on main from commit 7c0ad5d fixes an antenna diode
-beside every input pin of the tile, the top and the SRAMs, and run T24
-lays the design out again with it (record Antenna diodes at the inputs): T24's tile is
-signed off (S58) with no gate over a limit under the strict antenna deck.
-T24's top is a trial that showed three faults, two of them mended in the
-flow since; run T25 took the mended top through the clock tree and still
-left 48 SRAM pins without their diodes, so no layout with the diodes is
-released. The
+at the inputs). The flow on main fixes an antenna diode beside every input
+pin of the tile, the top and the SRAMs and keeps each on its pin's net
+through every later stage (flow of de62e5a). Run T27 lays the whole design
+out with it from an empty folder at de62e5a (record Antenna diodes at the
+top): its tile is signed off (S59, and S60 under `--release`) with no gate
+over a limit under the strict antenna deck. No top with the diodes has
+finished its layout in the runs of this commit's records, so no layout
+with the diodes is released and release 1.7's stays the delivered one. The
 flow on main no longer builds release 1.7's layout, which is built from its
 own commit.
 
@@ -81,23 +81,41 @@ the buffers behind `coef_wdata[5]` and `coef_wdata[9]` of tile 1 (904 and
 `A_BIST_ADDR[2]` gates of two feeder SRAMs (226 and 227 on Metal3). These
 figures were not measured again here, since T22's folder no longer exists.
 
-From commit 7c0ad5d the flow (`flow/common/diodes.tcl`) fixes a diode in
-the free sites nearest each input pin of the tile and the top before
-placement, fixes the buffer behind the pin beside both and keeps it from
-resizing and its net from buffering, joins the clock inputs' diodes after
-the clock tree, gives any other gate behind an input a diode beside it at
-routing, and fixes a diode in the row of each connected SRAM input pin
-beyond its keep-out. `make antennas` checks each final database with
-`scripts/diode_check.tcl` and each GDS with a copy of the kit's antenna
-deck, made at run time, that counts a diode or driver only from the layer
-that joins it (`scripts/antenna_strict.sh`, read by
+The flow (`flow/common/diodes.tcl`, `flow/top/setup.tcl`) guards every
+input of the tile, the top and the SRAMs with a diode (`sg13g2_antennanp`):
+
+- Each input pin of the tile and the top gets a diode fixed in the free
+  sites nearest it at placement, and the buffer behind the pin is fixed
+  beside both, kept from resizing, with its net kept from buffering. The
+  clock inputs' diodes join their nets after the clock tree.
+- At the routing stage, and again after the legalization of every ECO
+  round, each gate on an input's net without a diode within 20 um, such as
+  a clock's root gate or a repair buffer towards the tiles, gets one beside
+  it; a movable gate whose diode lands beyond 30 um moves with it to the
+  nearest free span that holds both.
+- Each connected SRAM input pin gets a diode fixed in the row level with it,
+  beyond the pin-edge keep-out. A tie serves at most four SRAM pins, each in
+  a different Metal2 window of the pin edge, so no two tied pins share the
+  macro's Metal2. Each stage that buffers or splits nets joins every SRAM
+  diode again to the net that reaches its pin, and a fanout split keeps a
+  pin and its diode on one branch.
+- The top's diode beside each tile input pin, its buffer beside each tile
+  output pin and its diodes for SRAM pins above half of a limit after
+  routing stay as before.
+
+`make antennas` checks each final database with `scripts/diode_check.tcl`
+(a diode of the same net within 30 um of each gate behind an input and
+within 40 um of each connected SRAM input pin) and each GDS with a copy of
+the kit's antenna deck, made at run time, that counts a diode or driver only
+from the layer that joins it (`scripts/antenna_strict.sh`, read by
 `scripts/antenna_strict.py`; a metal ratio up to 220 is listed as standing
 and does not fail). Both are own checks, not sign-off's.
 
 | Level | Run | Diodes beside the inputs | Strict antenna deck | State |
 |---|---|---|---|---|
-| tile | T24 (flow of 7c0ad5d), sign-off S58: SIGNOFF PASS | 129 gates behind 128 inputs, each with a diode within 30 um | 0 gates over a limit | met |
-| top | T24 (flow of 6be8eeb), a trial: setup -0.016 ns at slow, supply pins of 134 input buffers open (mended in the flow at 9c36023), sign-off not run | 143 gates behind 183 inputs, each with a diode within 30 um; 2,016 SRAM input pins without a diode on their net, split from their ties; with four pins a tie (ce0bf1b) T25 leaves 48 after the clock tree, moved behind repair buffers | 12 gates over 200: 4 inside the east SRAMs of feeders 1 and 3 fail (226.2 and 224.4 on Metal3), 8 stand up to 218.4; none behind a tile input | open |
+| tile | T27 (flow of de62e5a, from an empty folder), sign-off S59: SIGNOFF PASS, S60 under `--release`: SIGNOFF PASS | 129 gates behind 128 inputs, each with a diode within 30 um | 0 gates over a limit | met |
+| top | T24 (flow of 6be8eeb), the last top with the diodes that finished its layout, a trial: setup -0.016 ns at slow, sign-off not run | 143 gates behind 183 inputs, each with a diode within 30 um; 2,016 SRAM input pins without a diode on their net | 12 gates over 200: 4 inside the east SRAMs of feeders 1 and 3 fail (226.2 and 224.4 on Metal3), 8 stand up to 218.4; none behind a tile input | open |
+| top | T25 (ce0bf1b), to the clock tree; T26 (b3f99b0), stopped at routing; T27 (de62e5a), not finished in this commit's records | T25: 48 SRAM pins without a diode within 40 um after the clock tree; T27's routing stage: every gate behind an input within 4.7 um of a diode | not run | open |
 
 ## Release 1.7
 
@@ -123,18 +141,19 @@ equals T22 file for file, and the release bars were run on it (S56, S57).
 Release 1.7's layout is open on antennas: with the macros' own metal and
 gates counted it has five gates over the limit, which sign-off's check does
 not see (section Antenna diodes at the inputs). Both benches pass with full
-coverage in CI, whose run on a clean clone of ce0bf1b passed its 14 steps
-in 18 min 3 s.
+coverage in CI, whose run on a clean clone of de62e5a passed its 14 steps
+in 38 min 29 s at the lowest priority beside a layout build.
 
 | Open item | Figure | Run |
 |---|---|---|
-| antennas with the macros' own metal and gates | release 1.7: 5 gates over the limit; T24 top: 4 gates inside two SRAMs over 220 (226.2 at most), 8 standing up to 218.4; the flow of ce0bf1b built only to the clock tree (T25), 48 SRAM pins without a diode within 40 um there | build of 38d303c, T24, T25 |
+| antennas with the macros' own metal and gates | release 1.7: 5 gates over the limit; T24 top: 4 gates inside two SRAMs over 220 (226.2 at most), 8 standing up to 218.4; T25 (ce0bf1b): 48 SRAM pins without a diode within 40 um after the clock tree; no top of the flow of de62e5a finished in this commit's records | build of 38d303c, T24, T25, T27 |
 | top mutants, a tool item in `signoff/pending` | 23 of 30 caught against 26; five survivors only move a root gate's edges, which no port shows, and `make check-root-gates` fails on each; two lie in logic that no legal input reaches | S53, S55, S57 |
 
 Known weaknesses:
 
 - `scripts/diode_check.tcl` judges a diode by its distance from the gate or pin (30 um, 40 um at the SRAMs), not by the layer that joins it; the strict antenna deck judges the layers. The strict figures of T24 name the instance that holds each gate, not the pin behind it.
 - The strict deck's copy lets a metal ratio above 200 and up to 220 stand; such gates are listed in its report, and T24's top has eight.
+- The fanout split takes an input pin's fixed diode as a load like any other: in T27 the split of `test_mode`, the one input whose net reaches the tiles, moved the diode beside its pin onto the branch of `split_245`, so the port's net keeps the diodes beside its two split buffers and none beside the pin. The diode check judges the gates on the net, which each have one within 4.7 um.
 
 - A vertical drift of `dy` that raises `Dmax` faster than the writes stay ahead of the read rule holds output line y until the last beat of input line y + 19 + min(Dmax, Dmin + 2) has been taken, and up to 29 cycles more (27 + HTAPS/2), so that line spacing exceeds 512 cycles.
 - The line-rate test holds only the upper bound of 512 cycles, from the third line of a swath, with the low cycles of `pix_ready` at one phase, at HTAPS = 4 alone. The root-gate bench sees a lane's missing history term mainly after reset.
