@@ -119,6 +119,11 @@ The fanout split at the routing stage took the diode fixed beside the
 moved it onto the branch of ``split_245``; the port's net keeps the diodes
 beside ``split_245`` and ``split_246`` (read on T27's ``5_3_route.odb``).
 
+The top's mutant item, a tool item in ``signoff/pending``, was tried again
+at de62e5a with signoff 1.6d (S61, ``--only mutants``, 565 s): 23 of 30
+caught, and the seven survivors are those of S57 (1, 2, 18, 19, 21, 24 and
+28), so the item stays open.
+
 Not in this record: T27's top after its first ECO round, its final
 database and GDS, its sign-off, ``make antennas`` on it and the top's
 release bars.

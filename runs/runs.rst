@@ -1308,6 +1308,16 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 29,663 placed cells
      - Antenna diodes at the top
+   * - S61
+     - de62e5a
+     - top, mutants alone (``--only mutants``), signoff 1.6d, the tool item tried again
+     - SIGNOFF PARTIAL, mutants open: 23 of 30, survivors 1, 2, 18, 19, 21, 24 and 28 as in S57
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - Antenna diodes at the top
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

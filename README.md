@@ -147,7 +147,7 @@ in 38 min 29 s at the lowest priority beside a layout build.
 | Open item | Figure | Run |
 |---|---|---|
 | antennas with the macros' own metal and gates | release 1.7: 5 gates over the limit; T24 top: 4 gates inside two SRAMs over 220 (226.2 at most), 8 standing up to 218.4; T25 (ce0bf1b): 48 SRAM pins without a diode within 40 um after the clock tree; no top of the flow of de62e5a finished in this commit's records | build of 38d303c, T24, T25, T27 |
-| top mutants, a tool item in `signoff/pending` | 23 of 30 caught against 26; five survivors only move a root gate's edges, which no port shows, and `make check-root-gates` fails on each; two lie in logic that no legal input reaches | S53, S55, S57 |
+| top mutants, a tool item in `signoff/pending` | 23 of 30 caught against 26; five survivors only move a root gate's edges, which no port shows, and `make check-root-gates` fails on each; two lie in logic that no legal input reaches; tried again with signoff 1.6d at de62e5a, the same seven survive | S53, S55, S57, S61 |
 
 Known weaknesses:
 
