@@ -109,10 +109,21 @@ the lock of the limits beside the clone)::
 
   SIGNOFF PASS rsmp_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
-The top's first ECO round read, before its repairs::
+The top's first two ECO rounds (the first routes the whole design afresh,
+and took 86 minutes, its detailed routing at three violations from the
+19th iteration to at least the 21st before it reached 0)::
 
   5_4_eco_1_before: slow setup slack -0.603 tns -3.455, hold slack -0.059 tns -0.144 ns
   diodes: every gate behind an input has a diode within 20 um
+  5_4_eco_1: slow setup slack -0.490 tns -0.918, hold slack -0.510 tns -1.091 ns
+  5_4_eco_1: fast setup slack 2.088 tns 0.000, hold slack -0.410 tns -3.721 ns
+  5_4_eco_2_before: slow setup slack -0.410 tns -0.427, hold slack -0.510 tns -1.105 ns
+  eco: 50 delay cells at hold endpoints that the repair left
+  diodes: every gate behind an input has a diode within 20 um
+  eco: 585 cells new, resized or moved
+
+T24's rounds had met timing after the third round. Neither the cause of
+round 1's hold figure at slow nor its worst path was read here.
 
 The fanout split at the routing stage took the diode fixed beside the
 ``test_mode`` pin (``input_diode_178``, at 10.1, 427.1 um) as a load and
@@ -124,6 +135,7 @@ at de62e5a with signoff 1.6d (S61, ``--only mutants``, 565 s): 23 of 30
 caught, and the seven survivors are those of S57 (1, 2, 18, 19, 21, 24 and
 28), so the item stays open.
 
-Not in this record: T27's top after its first ECO round, its final
-database and GDS, its sign-off, ``make antennas`` on it and the top's
-release bars.
+Not in this record: T27's top after its second ECO round, which was
+routing when the record was written, its final database and GDS, its
+sign-off, ``make antennas`` on it and the top's release bars. A layout of
+the top with the diodes therefore still has to be built in full and judged.

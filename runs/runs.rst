@@ -1281,12 +1281,12 @@ the clock tree. Area is standard-cell area after the stage.
    * - T27
      - de62e5a
      - both levels from an empty folder, fresh clone, 8 threads
-     - TOPSTAGE
-     - TOPSETUP; tile +0.040 / 0
-     - TOPHOLD; tile +0.035 (fast)
+     - tile final, GDS; top in its second ECO round, not finished
+     - top -0.490 / -0.918 after ECO round 1; tile +0.040 / 0
+     - top -0.510 (slow) after ECO round 1; tile +0.035 (fast)
      - 0
-     - TOPDRC
-     - TOPAREA; tile 29,663 placed cells
+     - 0 (router) after ECO round 1
+     - tile 29,663 placed cells
      - Antenna diodes at the top
    * - S59
      - de62e5a

@@ -115,7 +115,7 @@ and does not fail). Both are own checks, not sign-off's.
 |---|---|---|---|---|
 | tile | T27 (flow of de62e5a, from an empty folder), sign-off S59: SIGNOFF PASS, S60 under `--release`: SIGNOFF PASS | 129 gates behind 128 inputs, each with a diode within 30 um | 0 gates over a limit | met |
 | top | T24 (flow of 6be8eeb), the last top with the diodes that finished its layout, a trial: setup -0.016 ns at slow, sign-off not run | 143 gates behind 183 inputs, each with a diode within 30 um; 2,016 SRAM input pins without a diode on their net | 12 gates over 200: 4 inside the east SRAMs of feeders 1 and 3 fail (226.2 and 224.4 on Metal3), 8 stand up to 218.4; none behind a tile input | open |
-| top | T25 (ce0bf1b), to the clock tree; T26 (b3f99b0), stopped at routing; T27 (de62e5a), not finished in this commit's records | T25: 48 SRAM pins without a diode within 40 um after the clock tree; T27's routing stage: every gate behind an input within 4.7 um of a diode | not run | open |
+| top | T25 (ce0bf1b), to the clock tree; T26 (b3f99b0), stopped at routing; T27 (de62e5a), not finished: setup -0.490 ns and hold -0.510 ns at slow after its first ECO round | T25: 48 SRAM pins without a diode within 40 um after the clock tree; T27's routing stage and first two ECO rounds: every gate behind an input within 20 um of a diode | not run | open |
 
 ## Release 1.7
 
