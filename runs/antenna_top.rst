@@ -122,8 +122,13 @@ and took 86 minutes, its detailed routing at three violations from the
   diodes: every gate behind an input has a diode within 20 um
   eco: 585 cells new, resized or moved
 
-T24's rounds had met timing after the third round. Neither the cause of
-round 1's hold figure at slow nor its worst path was read here.
+T24's rounds had met timing after the third round. In round 1's hold
+report (``5_4_eco_1_hold.rpt``) the worst endpoints are root clock gates'
+term registers: ``g_tile_root[0].u_root.term[3]`` from
+``u_pixel_out.u_lane0.body[8]`` at -0.51 ns at slow and from its
+``tile_ready`` at -0.35 ns at fast, and ``u_lanes_root.term[1]`` at -0.29
+ns at fast; the register crossing's request synchronizer follows at -0.22
+ns. Why the repair of round 1 left them was not traced.
 
 The fanout split at the routing stage took the diode fixed beside the
 ``test_mode`` pin (``input_diode_178``, at 10.1, 427.1 um) as a load and
