@@ -163,7 +163,7 @@ Known weaknesses:
 - The flow repairs hold at the slow and fast corners only. The top's hold at typical is +0.042 ns in T22.
 - The interpolator's added root-gate terms are redundant at its hang-over of 4, and feeder 0's `control_active` stuck at 1 is an equivalent mutant (records Interpolator pipeline, Root clock gates in the RTL).
 - The flow's port read-backs match sign-off exactly only at the judging corner (6.7 ps apart at fast setup in T16, with over 2.5 ns of slack).
-- In the top's ECO rounds `repair_design` stops at one net (RSZ-0074) and one estimate misses its driver (EST-0026), and changes in the band's finished wiring stall, so the first round routes afresh (record Port-register branches of the top's clock tree).
+- In the top's ECO rounds `repair_design` stops at one net (RSZ-0074) and one estimate misses its driver (EST-0026). A round of more than 1,000 nets routes the whole design afresh, because changes in the band's finished wiring stalled (record Port-register branches of the top's clock tree), and a round whose nets leave violations after eight iterations does too.
 - Synthesis maps without a delay target (`map -B 0.9` without `-D`). No top setup path comes within 0.5 ns of its budget by logic depth at placement.
 - The fitted layer capacitance of the placement estimates leaves a 22% rms error per net.
 - The tile's surviving mutants lie in logic that no legal parameter header reaches, one in a slot release that the last-pixel hold hides.
