@@ -2,19 +2,19 @@ name,figure,value
 rsmp_tile,bench_cycles,7176
 rsmp_tile,bench_latency,7
 rsmp_tile,bench_line_cycles,512
-rsmp_tile,cell_area_um2,524804
+rsmp_tile,cell_area_um2,523696
 rsmp_tile,core_area_um2,729842
 rsmp_tile,die_area_um2,734059
-rsmp_tile,excepted_endpoints,7650
+rsmp_tile,excepted_endpoints,7654
 rsmp_tile,exceptions,8
-rsmp_tile,hold_slack_ns,0.046523
+rsmp_tile,hold_slack_ns,0.034948
 rsmp_tile,max_delays_ns,48.6956
 rsmp_tile,period_ns,8.6956
-rsmp_tile,power_mw,14.6817
-rsmp_tile,setup_slack_ns,0.117625
+rsmp_tile,power_mw,14.3325
+rsmp_tile,setup_slack_ns,0.040334
 rsmp_tile,synth_cells,24687
-rsmp_tile,timed_endpoints,23457
-rsmp_tile,wire_length_um,1.39879e+06
+rsmp_tile,timed_endpoints,23459
+rsmp_tile,wire_length_um,1.4496e+06
 rsmp_top,bench_full_load_end_ns,398846
 rsmp_top,bench_full_load_start_ns,118348
 rsmp_top,bench_idle_end_ns,37245
