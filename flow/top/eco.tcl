@@ -205,10 +205,9 @@ if {$missed} {
   puts "eco: [llength $touched] nets routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/5_4_congestion.rpt
 
-  # A round routes its nets into the existing wires first (flow/top/eco_route.tcl), and a round of more than
-  # 1,000 nets routes the whole design afresh, since T11's first round of 1,502 nets stalled in the band. T27's
-  # first round changed 133 nets, after which the repairs read +0.102 ns of setup and +0.047 ns of hold at slow.
-  # Routed afresh, with new wires on every net and clock net, it read -0.490 and -0.510 ns.
+  # A round routes its nets into the existing wires (flow/top/eco_route.tcl), which keeps the wires of every
+  # other net and clock net and so the slack that the round's repairs read. A round of more than 1,000 nets
+  # routes the whole design afresh, since that many nets routed into the existing wires stall in the band.
   eco_route [expr {[llength $touched] > 1000}]
 }
 
