@@ -1318,6 +1318,46 @@ the clock tree. Area is standard-cell area after the stage.
      - not judged
      - not judged
      - Antenna diodes at the top
+   * - T28
+     - 84cc438, ECO stage and after at 66cfa7c
+     - both levels from an empty folder, fresh clone, 8 threads
+     - tile and top final, GDS (0 errors); no top sign-off or ``make antennas``, the folder lost with its machine
+     - top +0.024 after ECO round 7; tile +0.040 / 0
+     - top +0.042 (slow), +0.019 (fast) after ECO round 7; tile +0.035 (fast)
+     - not read
+     - not read
+     - top 27,228 instances after ECO round 6
+     - Antenna diodes at the top
+   * - S62
+     - 84cc438
+     - tile, layout of T28, with --record
+     - SIGNOFF PASS, 28 passed
+     - +0.040 / 0
+     - +0.035 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 523,696 cell area
+     - Antenna diodes at the top
+   * - S63
+     - 66cfa7c
+     - tile, layout of T28, --release
+     - SIGNOFF PASS, 29 passed
+     - +0.040 / 0
+     - +0.035 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 523,696 cell area
+     - Antenna diodes at the top
+   * - T29
+     - 66cfa7c
+     - both levels from an empty folder, fresh clone, 8 threads, a repeat of T28
+     - not finished, stopped with its machine
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - Antenna diodes at the top
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock
