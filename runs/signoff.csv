@@ -21,19 +21,19 @@ rsmp_top,bench_idle_end_ns,37245
 rsmp_top,bench_idle_start_ns,2461
 rsmp_top,bench_line_cycles,512
 rsmp_top,bench_line_cycles_mean,512
-rsmp_top,cell_area_um2,489545
+rsmp_top,cell_area_um2,517995
 rsmp_top,core_area_um2,6.0273e+06
 rsmp_top,die_area_um2,6.14916e+06
 rsmp_top,excepted_endpoints,7382
 rsmp_top,exceptions,9
-rsmp_top,hold_slack_ns,0.024963
-rsmp_top,max_delays_ns,75.3815
+rsmp_top,hold_slack_ns,0.019286
+rsmp_top,max_delays_ns,76.6709
 rsmp_top,period_ns,8.6956
-rsmp_top,power_mw,138.84
-rsmp_top,setup_slack_ns,0.041029
+rsmp_top,power_mw,138.475
+rsmp_top,setup_slack_ns,0.024039
 rsmp_top,synth_cells,17075
 rsmp_top,timed_endpoints,24420
-rsmp_top,wire_length_um,2.15651e+06
+rsmp_top,wire_length_um,2.25715e+06
 rsmp_top_eco,bench_full_load_end_ns,398846
 rsmp_top_eco,bench_full_load_start_ns,118348
 rsmp_top_eco,bench_idle_end_ns,37245
