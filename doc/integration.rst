@@ -10,8 +10,8 @@ west and south edges, and the supply enters on TopMetal1 and TopMetal2. The
 function, ports and registers are defined in the compass-rsmp specification
 and the compass-rsmp interface description.
 
-The delivered layout is that of release 1.7 (commit 6858251), built by run
-T22 and checked by its sign-off runs S52 (tile) and S53 (top), as listed in
+The delivered layout is that of release 1.8 (commit REL), built by run
+T30 and checked by its sign-off runs S65 (tile) and S66 (top), as listed in
 the Runs table. Every figure below was read on that layout, by those
 sign-off runs, by the project's own checks of the same build or, where the
 text says so, with OpenSTA, and each table names the run. Earlier releases
@@ -28,52 +28,64 @@ Outline and pins
      - Run
    * - outline
      - 3,420 x 1,798 um, origin at the south-west corner
-     - T22
+     - T30
    * - signal routing
      - Metal1 to Metal5
-     - T22
+     - T30
    * - supply grid
      - Metal5, TopMetal1 and TopMetal2, pins on TopMetal1 and TopMetal2
-     - T22
+     - T30
    * - abstract
      - blocks each layer that the macro uses over the extent of its shapes,
-       pins open, and ends 10.08 um short of the east edge and 3.615 um
+       pins open, and ends 10.08 um short of the east edge and 2.775 um
        short of the north edge
-     - T22
+     - T30
    * - signal pins
      - 234 on the west edge, 47 on the south edge
-     - T22
+     - T30
 
-Coordinates are pin centres in the final layout of run T22. The floorplan
+Coordinates are pin centres in the final layout of run T30. The floorplan
 script places every pin by query, so they move only when the floorplan
 moves.
 
 Antenna protection
 ~~~~~~~~~~~~~~~~~~
 
-The delivered layout of release 1.7 has a diode beside each tile input pin
-at the top and elsewhere only the diodes that its antenna check asked for,
-and that check sees neither a chip wire joined to a pin nor the gates and
-wires inside the tiles and the SRAMs. With
-those counted, and a diode or driver counted only from the metal that joins
-it, five gates are over the limit of 200 in a build of commit 38d303c, whose
-layout inputs are T22's: the buffers behind ``coef_wdata[5]`` and
-``coef_wdata[9]`` of tile 1 (904 and 739 on Metal3) and ``coef_address[3]``
-of tile 0 (410 on Metal4), and the ``A_BIST_ADDR[2]`` gates of the east SRAMs
-of feeders 1 and 3 (226 and 227 on Metal3). These figures were not measured
-again on T22. T22's flow placed no diode beside the input pins of
-``rsmp_top``, so a long chip wire on one counts against the gate behind it,
-unless the antenna repair put a diode on that net.
+Every input of the macro, of the tile and of the SRAMs is guarded by an
+antenna diode (``sg13g2_antennanp``). The flow fixes a diode in the free sites
+nearest each input pin of ``rsmp_top`` and of the tile, with the buffer
+behind a data input fixed beside the two, so that a wire joined to the pin
+meets the diode near the pin. The clock inputs' diodes join their nets after
+the clock tree, any other gate behind an input gets a diode beside it, and
+each connected SRAM input pin gets a diode in the row level with it.
 
-From commit 7c0ad5d the flow fixes an antenna diode (``sg13g2_antennanp``)
-in the free sites nearest each input pin of ``rsmp_top`` and of the tile,
-with the buffer behind a data input fixed beside the two, so that a wire
-joined to the pin meets the diode near the pin; the clock inputs' diodes
-join their nets after the clock tree, any other gate behind an input gets a
-diode beside it, and each connected SRAM input pin gets a diode in the row
-level with it. Run T24 lays the design out with that flow; its figures are
-in the record Antenna diodes at the inputs, and it is not the delivered
-layout.
+Sign-off's antenna check sees neither a chip wire joined to a pin nor the
+gates and wires inside the tiles and the SRAMs. ``make antennas`` therefore
+checks that a diode of the same net lies near each gate behind an input and
+each connected SRAM input pin, and runs the kit's antenna deck on the whole
+GDS with a diode or driver counted only from the metal that joins it (limit
+200, a ratio up to 220 may stand). On the final layout of run T30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Diodes
+     - Gates over the limit
+     - Run
+   * - tile
+     - 129 gates behind the inputs, each with a diode within 30 um
+     - none
+     - T30
+   * - top
+     - 143 gates behind the inputs, each with a diode within 30 um, and
+       every connected SRAM input pin with a diode within 40 um
+     - 2 at 202.3 on Metal4, standing, none failing
+     - T30
+
+The two standing gates are in ``u_lanes_root.term[0]``, behind its ``D``
+or ``SCD`` pin (not traced further). Release 1.7's layout had five gates
+over the limit, up to 904.
 
 West edge
 ~~~~~~~~~
@@ -184,7 +196,7 @@ resets and modes).
 The constraints drive both clock pins, like every other input, from
 ``sg13g2_buf_4``. The insertion delays below were measured with the edges
 that this driver gives at the pins. The loads and slews were read with
-OpenSTA from the final netlist and extraction of run T22:
+OpenSTA from the final netlist and extraction of run T30:
 
 .. list-table::
    :header-rows: 1
@@ -196,17 +208,17 @@ OpenSTA from the final netlist and extraction of run T22:
      - Slew, fast
      - Run
    * - ``clk``
-     - 18.7 fF
-     - 54 ps
-     - 35 ps
+     - 19.4 fF
+     - 55 ps
+     - 36 ps
      - 24 ps
-     - T22
+     - T30
    * - ``cfg_clk``
-     - 6.6 fF
-     - 38 ps
-     - 23 ps
-     - 15 ps
-     - T22
+     - 11.4 fF
+     - 44 ps
+     - 27 ps
+     - 18 ps
+     - T30
 
 Root clock gates
 ~~~~~~~~~~~~~~~~
@@ -258,20 +270,20 @@ pin.
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 4.705
-     - 2.939
-     - 1.966
+     - 5.186
+     - 3.246
+     - 2.179
    * - ``cfg_clk``
-     - 4.590
-     - 2.836
-     - 1.870
+     - 5.398
+     - 3.302
+     - 2.147
 
-The figures come from sign-off S53 on the routed and extracted layout of
-run T22, as its port-skew check reports them, over the top's own
+The figures come from sign-off S66 on the routed and extracted layout of
+run T30, as its port-skew check reports them, over the top's own
 registers with the tiles and SRAMs read as macros.
 
 Sign-off allows each port register a clock arrival within 0.5 ns of its
-clock's mean (0.522 ns on ``cfg_clk``). In run S53 every port register is
+clock's mean (0.522 ns on ``cfg_clk``). In run S66 every port register is
 within it:
 
 .. list-table::
@@ -284,17 +296,18 @@ within it:
      - Fast
    * - ``clk`` (186 port registers)
      - 0.5 ns
-     - 0.251 ns
-     - 0.204 ns
-     - 0.173 ns
+     - 0.264 ns
+     - 0.203 ns
+     - 0.227 ns
    * - ``cfg_clk`` (53 port registers)
      - 0.522 ns
+     - 0.017 ns
      - 0.013 ns
-     - 0.010 ns
-     - 0.011 ns
+     - 0.013 ns
 
-The farthest ``clk`` port register at every corner is the register
-interface's ``response_rdata[18]``, 0.251 ns late at the slow corner.
+The farthest ``clk`` port register is the ``tile_ready`` register of pixel
+lane 3 at the slow corner, 0.264 ns early, and the reference intake's
+``port_valid`` at the typical and fast corners, 0.203 and 0.227 ns late.
 
 Resets
 ------
@@ -346,8 +359,8 @@ of 3.478 ns (40% of the ``clk`` period) and ``cfg_rst_n`` one of 8.7 ns,
 counted from the mean arrival of their clocks. Each port is bounded to one
 period of its own clock, input delay included, counted from the same mean.
 The delivered constraints hold the slow corner's mean in these bounds, which
-are 13.400 ns for ``rst_n`` and 21.981 ns for ``cfg_rst_n`` in those of run
-T22.
+are 13.882 ns for ``rst_n`` and 22.789 ns for ``cfg_rst_n`` in those of run
+T30.
 Assertion has no hold check. In shift the synchronizers are bypassed and the
 tester holds both resets inactive.
 
@@ -419,10 +432,10 @@ Every input is driven from ``sg13g2_buf_4``. Setup is checked with 260 ps
 and hold with 50 ps of uncertainty and 5% OCV. In the delivered constraints
 each delay is stated against the register clock pin nearest the mean arrival
 (``-reference_pin``), so the clocks must be propagated when they are read.
-In the constraints of run T22 the reference pins are
-``u_feed.u_feeder1.u_write_fifo.entry[71]`` for ``clk`` and
+In the constraints of run T30 the reference pins are
+``g_feeder_root[3].u_root.count[2]`` for ``clk`` and
 ``cfg_rdata[10]`` for ``cfg_clk``, and sign-off's constraint check passed 21
-of 21 items in run S53.
+of 21 items in run S66.
 
 Pixel stream
 ~~~~~~~~~~~~
@@ -466,7 +479,7 @@ from the issue of a pixel by a tile's position accumulator to the output pin.
    * - issue to the tile's ``pix_data`` register
      - 7
      - compass-rsmp specification (Tile), tile testbench ``test=latency`` in
-       run S52
+       run S65
    * - tile output to the macro's pin register
      - 1
      - compass-rsmp specification (Tile)
@@ -510,7 +523,7 @@ constraints of its own.
 
 Full scan covers every flop. Each chain stays on one clock and one edge, so
 no chain needs a lockup latch. The flop counts are those of the final
-netlists of run T22 (``make check-scan-top``).
+netlists of run T30 (``make check-scan-top``).
 
 .. list-table::
    :header-rows: 1
@@ -539,17 +552,17 @@ netlists of run T22 (``make check-scan-top``).
      - ``scan_in[3 + 2i]``, ``scan_out[3 + 2i]``
      - ``clk``
      - tile ``i``, its chain 0
-     - 1,910
+     - 1,908
    * - 4 + 2 ``i``
      - ``scan_in[4 + 2i]``, ``scan_out[4 + 2i]``
      - ``clk``
      - tile ``i``, its chain 1
-     - 1,912
+     - 1,914
 
 The eleven chains hold 18,972 flops, every functional flop of both levels.
-The 250 spare flops are on no chain. The longest chain takes 1,912 shift
-cycles, 76.48 us at 25 MHz. All eleven shift intact on the final netlists of
-run T22. The BIST inputs of the nine SRAMs are tied off inside the
+The 250 spare flops are on no chain. The longest chain takes 1,914 shift
+cycles, 76.56 us at 25 MHz. All eleven shift intact on the final netlists of
+run T30. The BIST inputs of the nine SRAMs are tied off inside the
 macro, so the SRAMs have no test access from the pins.
 
 Power
@@ -600,21 +613,21 @@ TopMetal2 shapes is outside the macro's 3% and belongs to the chip's budget.
      - Run
    * - tile
      - 1%
+     - 0.036% (0.43 mV)
      - 0.032% (0.38 mV)
-     - 0.034% (0.41 mV)
-     - S52
+     - S65
    * - top
      - 2%
-     - 0.090% (1.08 mV)
-     - 0.077% (0.93 mV)
-     - S53
+     - 0.104% (1.25 mV)
+     - 0.095% (1.14 mV)
+     - S66
    * - macro
      - 3%
-     - 0.122%
-     - 0.111%
-     - S52 and S53 added
+     - 0.140%
+     - 0.127%
+     - S65 and S66 added
 
-The power drawn on the final netlists of run T22, in the sustained workload
+The power drawn on the final netlists of run T30, in the sustained workload
 (full load) and with the clocks running and no valid input (idle), is given
 below in mW (``make check-idle-power``). The simulation has no delays, so
 glitch power is missing.
@@ -628,14 +641,14 @@ glitch power is missing.
      - Standard cells, idle
      - SRAMs, idle
    * - slow
-     - 81.10
-     - 35.66
-     - 3.25
+     - 80.86
+     - 35.65
+     - 3.34
      - 0.016
    * - typical
-     - 98.48
+     - 98.11
      - 43.79
-     - 3.75
+     - 3.85
      - 0.003
 
 Spare cells
@@ -716,23 +729,23 @@ strip. The channels between SRAM pairs hold no logic and get none. Every
 standard cell must lie within 150 um (tile) or 250 um (top) of the centre of
 an island (``make check-spare-reach-tile check-spare-reach-top``).
 
-In run T22 the farthest cell of the tile lies 134.9 um from an island (a
-``pix_data`` register at the south edge), and the farthest of the top
-232.7 um (the buffer ``wire3285`` in the strip east of tile 3). The row north
+In run T30 the farthest cell of the tile lies 138.7 um from an island (an
+``sg13g2_a21o_1`` gate at the south edge), and the farthest of the top
+232.7 um (the buffer ``wire3507`` in the strip east of tile 3). The row north
 of the SRAMs is blocked and holds no cell.
 
 The tables below give every island at its place in the final databases of
-run T22. They are copies of ``build/tile/spare_islands.csv`` and
+run T30. They are copies of ``build/tile/spare_islands.csv`` and
 ``build/top/spare_islands.csv`` of that run, written by
 ``scripts/spare_islands.tcl`` (``make spares``), which the hand-off also
 carries. The clock net is the net that the island's gate hangs on, and the
 branch the clock port or root gate above it.
 
-.. csv-table:: Tile islands (run T22)
+.. csv-table:: Tile islands (run T30)
    :file: spare_islands_tile.csv
    :header-rows: 1
 
-.. csv-table:: Top islands (run T22)
+.. csv-table:: Top islands (run T30)
    :file: spare_islands_top.csv
    :header-rows: 1
 
@@ -740,27 +753,28 @@ branch the clock port or root gate above it.
 
 A spare flop's clock arrival with its gate enabled is given below at the
 slow and fast corners, against the mean of the eight functional flops
-nearest to it on the same branch, on the final extraction of run T22
+nearest to it on the same branch, on the final extraction of run T30
 (copies of ``build/top/spare_arrivals_slow.csv`` and
 ``spare_arrivals_fast.csv``, written by ``scripts/spare_arrivals.tcl`` in
-``make spares``, which enables each gate by case analysis). Within 0.2 ns
-are 53 of the 74 flops at the slow corner and 72 at the fast. The flops of
-island 19, on feeder 3's branch, arrive 0.771 ns after their neighbours at
-the slow corner (0.304 ns at the fast), and those of islands 20 to 22 on the
-same branch 0.27 to 0.35 ns after theirs. The flops of islands 22, 23, 25
-and 28 lie 495 to 891 um from the nearest functional flops of their branch.
+``make spares``, which enables each gate by case analysis). In run T30, 66 of
+the 74 flops are within 0.2 ns at the slow corner and all 74 at the fast.
+The flops of island 21, on feeder 3's branch, arrive 0.318 ns after their
+neighbours at the slow corner (0.140 ns at the fast), and the other six
+beyond 0.2 ns, in islands 19, 25, 28 and 33, lie 0.202 to 0.287 ns from
+theirs. The flops of islands 22 to 26 and 28 lie 478 to 891 um from the
+nearest functional flops of their branch.
 A fix that uses a spare flop must time its paths with the arrival that the
 tables give.
 
-.. csv-table:: Top spare flop arrivals, slow corner (run T22)
+.. csv-table:: Top spare flop arrivals, slow corner (run T30)
    :file: spare_arrivals_top_slow.csv
    :header-rows: 1
 
-.. csv-table:: Top spare flop arrivals, fast corner (run T22)
+.. csv-table:: Top spare flop arrivals, fast corner (run T30)
    :file: spare_arrivals_top_fast.csv
    :header-rows: 1
 
-The picture is ``build/top/rsmp_top_spares.png`` of run T22, drawn by
+The picture is ``build/top/rsmp_top_spares.png`` of run T30, drawn by
 ``flow/eco/picture.py`` (``make spares``): macros in grey, the top's cells
 in blue and the spare cells in red. ``doc/images/rsmp_tile_spares.png`` is
 the tile's.
@@ -769,8 +783,8 @@ Views and corners
 -----------------
 
 ``make handoff`` writes the views of both levels under ``build/handoff/``
-from each level's final database and parasitics, and ``make signoff`` ends
-with it. The tile's views are delivered so that the top can be timed with its
+from each level's final database and parasitics, and ``make signoff`` runs
+it after the own checks, followed by ``make spares`` and ``make antennas``. The tile's views are delivered so that the top can be timed with its
 tiles as macros.
 
 .. list-table::
@@ -803,6 +817,10 @@ tiles as macros.
      - ``rsmp_tile/rsmp_tile_{func,shift}.sdc``,
        ``rsmp_top/rsmp_top_{func,shift}.sdc``
      - ``handoff-tile``, ``handoff-top``
+   * - spare islands
+     - ``rsmp_tile/rsmp_tile_spare_islands.csv``,
+       ``rsmp_top/rsmp_top_spare_islands.csv``
+     - ``spares``
    * - checks of the views
      - ``logs/``
      - ``handoff-check``
@@ -832,7 +850,7 @@ parasitics are scaled copies of the nominal extraction.
 
 The GDS contains the tiles' layout and the kit's SRAM layouts. The flow
 places filler cells and adds no metal fill, and sign-off does not check the
-density rules (S53). The logical netlist keeps the tie cells and antenna
+density rules (S66). The logical netlist keeps the tie cells and antenna
 diodes, whose pins the SPEF names, and leaves out the fillers.
 
 Event counts
@@ -854,16 +872,15 @@ on ``cfg_clk`` in chain 2.
 Not signed off
 --------------
 
-Release 1.7 (commit 6858251, run T22) signs off the tile: SIGNOFF PASS in
-its sign-off run S52. The top's layout in the same run passes every check of
-its sign-off but the mutants: setup +0.041 ns at the slow corner, hold
-+0.036, +0.042 and +0.025 ns at the slow, typical and fast corners, the
-port-register spread (0.251 ns at slow), slew, capacitance, antennas, DRC,
+Release 1.8 (commit REL, run T30) signs off the tile: SIGNOFF PASS in
+its sign-off run S65. The top's layout in the same run passes every check of
+its sign-off but the mutants: setup +0.024 ns at the slow corner, hold
++0.042, +0.029 and +0.019 ns at the slow, typical and fast corners, the
+port-register spread (0.264 ns at slow), slew, capacitance, antennas, DRC,
 LVS, IR drop, equivalence and gate-level simulation. With the item below in
-``signoff/pending`` its sign-off gives SIGNOFF OPEN (S53). Run T23 built the
-design again from an empty folder and gave the same GDS, databases and
-hand-off views, byte for byte. Under ``signoff run --release`` on T23 the tile
-passes (S56) and the top fails on that item alone (S57).
+``signoff/pending`` its sign-off gives SIGNOFF OPEN (S66). Under ``signoff
+run --release`` on T30 the tile passes (S64) and the top fails on that item
+alone (S67).
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +893,7 @@ passes (S56) and the top fails on that item alone (S57).
        edges, which no port shows, and the project's root gate check
        catches them; two lie in logic that no legal input reaches (a tool
        item in ``signoff/pending``)
-     - RTL, sign-off mutant check (S53)
+     - RTL, sign-off mutant check (S66)
 
 Sign-off does not check density, and the IR figures stop at the TopMetal2
 shapes.

@@ -2,7 +2,7 @@ compass-rsmp interface
 ======================
 
 This is what is seen at the ports and registers of ``rsmp_top`` and of its
-tile, ``rsmp_tile``, in release 1.7. Every stream is valid/ready: a word is
+tile, ``rsmp_tile``, in release 1.8. Every stream is valid/ready: a word is
 transferred in a cycle in which its valid and ready are both high, and a
 valid word is held with its data until it is taken. All ports are timed on
 the rising edge of their clock.

@@ -11,7 +11,7 @@ top-level logic (``rsmp_top``).
 The ports, registers and bus protocols are given in the compass-rsmp
 interface description. The sections below define the function exactly,
 derive the sizes and budgets, and describe the floorplan and the clocking.
-They describe the design of release 1.7.
+They describe the design of release 1.8.
 
 Data flow
 ---------
@@ -1215,7 +1215,7 @@ directly by its second in the chain.
 
 Every register reached from a data port of the ``clk`` domain through any
 logic, or driving a ``clk`` chain's ``scan_out`` pin, is a port register (186
-of them on the final netlist of run T22). After the branches are balanced,
+of them on the final netlist of run T30). After the branches are balanced,
 each leaf gate or ungated flop that clocks port registers and lies more than
 0.15 ns from the mean arrival is hung on the net of its own branch that
 brings it nearest to the mean, because a net of another branch runs while its
@@ -1232,7 +1232,7 @@ Power is computed by ``make check-idle-power`` from the testbench's idle run
 (clocks running, no valid input) and its sustained workload, simulated on the
 final netlists of both levels and timed with their extracted parasitics. The
 requirements judge it at the slow corner. The figures below are those of
-run T22.
+run T30.
 
 .. list-table::
    :header-rows: 1
@@ -1243,22 +1243,22 @@ run T22.
      - Typical, idle
      - Typical, full load
    * - standard cells
-     - 3.25
-     - 81.10
-     - 3.75
-     - 98.48
+     - 3.34
+     - 80.86
+     - 3.85
+     - 98.11
    * - of which clock network
-     - 2.72
-     - 43.81
-     - 3.22
-     - 54.25
+     - 2.81
+     - 43.34
+     - 3.32
+     - 53.63
    * - SRAM macros
      - 0.02
-     - 35.66
+     - 35.65
      - 0.00
      - 43.79
 
-The idle share of standard-cell power is 4.0% at the slow corner and 3.8%
+The idle share of standard-cell power is 4.1% at the slow corner and 3.9%
 at the typical one, against the limit of 15%, and 99.5% of the 19,222 flops
 sit behind a clock gate of either level, the 250 spare flops included. The
 SRAM figures come from the kit's slow and typical views of the macros. Glitch power is not included, because

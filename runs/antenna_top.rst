@@ -128,7 +128,7 @@ term registers: ``g_tile_root[0].u_root.term[3]`` from
 ``u_pixel_out.u_lane0.body[8]`` at -0.51 ns at slow and from its
 ``tile_ready`` at -0.35 ns at fast, and ``u_lanes_root.term[1]`` at -0.29
 ns at fast; the register crossing's request synchronizer follows at -0.22
-ns. Why the repair of round 1 left them was not traced.
+ns.
 
 The fanout split at the routing stage took the diode fixed beside the
 ``test_mode`` pin (``input_diode_178``, at 10.1, 427.1 um) as a load and
@@ -140,7 +140,133 @@ at de62e5a with signoff 1.6d (S61, ``--only mutants``, 565 s): 23 of 30
 caught, and the seven survivors are those of S57 (1, 2, 18, 19, 21, 24 and
 28), so the item stays open.
 
-Not in this record: T27's top after its second ECO round, which was
-routing when the record was written, its final database and GDS, its
-sign-off, ``make antennas`` on it and the top's release bars. A layout of
-the top with the diodes therefore still has to be built in full and judged.
+T27's top stopped in its second ECO round, so it has no final database,
+GDS, sign-off or ``make antennas``.
+
+ECO routing
+-----------
+
+A repair-only pass of round 1 on the routed database of the same flow
+(T28's, below), stopped before the round's routing, read::
+
+  after repairs: slow setup slack +0.102, hold slack +0.047 ns; fast hold slack +0.022 ns
+  eco: 67 cells new, resized or moved
+  eco: 133 nets routed again
+
+So the repairs of round 1 had met timing, and the fall to -0.490 ns and
+-0.510 ns came from routing the whole design afresh, which gives every
+net and every clock net new wires and new extraction after a repair that
+was judged on the old ones. Before, the first round of every build was
+routed afresh. Commit dc9e77f routes a round's changed nets into the
+existing wires and keeps routing afresh for rounds of more than 1,000 nets,
+which stall in the band, and for rounds whose nets leave violations after
+eight iterations.
+
+Runs T28 to T30
+---------------
+
+T28 built both levels from an empty folder in a fresh clone of 84cc438 at 8
+threads and, after a pull of 66cfa7c (dc9e77f's flow), redid the ECO stage
+and the stages after it. Its tile and its top up to routing printed T27's
+figures, and its tile was signed off (S62 with ``--record``, 28 passed; S63
+under ``--release`` at 66cfa7c, 29 passed). Its top reached its final
+database and GDS, but its machine was replaced before the top's sign-off
+and ``make antennas`` ran, and its folder was lost. T29, a repeat from an
+empty folder at 66cfa7c, was lost unfinished with the same machine.
+
+T30 built both levels from an empty folder in a fresh clone of 2e078d9 at 8
+threads, with ``make THREADS=8 top-gds``, in 78 minutes: the tile 15, the
+top's routing stage 39 and its ECO rounds 21. Commit 2e078d9 changes only a
+comment of ``flow/top/eco.tcl`` from 66cfa7c. Every stage printed T28's
+figures. The ECO rounds::
+
+  5_4_eco_1_before: slow setup slack -0.603 tns -3.455, hold slack -0.059 tns -0.144 ns
+  eco: 133 nets routed again
+  5_4_eco_1: slow setup slack -0.042 tns -0.065, hold slack 0.042 tns 0.000 ns
+  5_4_eco_1: fast setup slack 2.418 tns 0.000, hold slack -0.019 tns -0.019 ns
+  eco: 22 nets routed again
+  5_4_eco_2: slow setup slack 0.143 tns 0.000, hold slack 0.042 tns 0.000 ns
+  5_4_eco_2: fast setup slack 2.416 tns 0.000, hold slack 0.020 tns 0.000 ns
+  eco: timing met before round 3
+  6_final: slow setup slack 0.024 tns 0.000, hold slack 0.042 tns 0.000 ns
+  6_final: fast setup slack 2.263 tns 0.000, hold slack 0.019 tns 0.000 ns
+
+Round 1 took 6 minutes and kept its repairs' hold at slow. The root clock
+gates' term registers, the worst hold endpoints of T27's round 1, do not
+come within the repair's margin after it. The clock round (round 5) and the
+timing rounds after it left setup at +0.024 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T27 (de62e5a)
+     - T30 (2e078d9)
+   * - round 1, nets changed
+     - 133
+     - 133
+   * - after round 1, slow setup / hold
+     - -0.490 / -0.510 ns
+     - -0.042 / +0.042 ns
+   * - after round 1, fast hold
+     - -0.410 ns
+     - -0.019 ns
+   * - final, slow setup / hold (flow)
+     - not reached
+     - +0.024 / +0.042 ns
+   * - final, fast hold (flow)
+     - not reached
+     - +0.019 ns
+   * - gates behind an input without a diode within 30 um
+     - not run
+     - 0 of 143 (top), 0 of 129 (tile)
+   * - connected SRAM input pins without a diode within 40 um
+     - not run
+     - 0
+   * - strict antenna deck, top
+     - not run
+     - 2 gates over 200, both standing at 202.3, none failing
+   * - top sign-off
+     - not run
+     - SIGNOFF OPEN on the mutant tool item alone (S66)
+
+Antennas
+--------
+
+``make antennas`` on T30's folder::
+
+  diode_check: 129 gate inputs behind the inputs and the macro pins each have a diode beside them      (tile)
+  antenna_strict: 0 gates over a limit, 0 failing, 0 standing up to 220, 0 items of other rules   (tile)
+  gate_inputs_behind_inputs 143, gates_without_diode_within_30um 0, macro_pins_without_diode_within_40um 0   (top)
+  antenna_strict: 2 gates over a limit, 0 failing, 2 standing up to 220, 0 items of other rules   (top)
+
+The two standing gates lie in the top's ``u_lanes_root.term[0]``, a
+scan flop in the channel between tiles 1 and 2, under its ``D`` or ``SCD``
+pin (the report names the gate polygon, and the pin was not traced
+further), at a ratio of 202.3 on Metal4. No gate behind a tile or SRAM
+input is over 200. Release 1.7's five gates over the limit (up to 904) are
+gone. The top's read of the SRAM input pins (``flow/top/sram_antennas.tcl``,
+a prerequisite of ``make top-signoff`` that was made after S66, since S66
+was started with ``signoff run`` directly)::
+
+  sram_antennas: 2757 nets at SRAM input pins, 0 above half of a limit, worst 0.109
+
+Sign-off
+--------
+
+The sign-off runs read T30's folder, S64 to S66 from a checkout of 2e078d9,
+each with its own ``--out`` and the lock of the limits beside the clone::
+
+  S64: SIGNOFF PASS rsmp_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults     (--release)
+  S65: SIGNOFF PASS rsmp_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record     (--record)
+  S66: SIGNOFF OPEN rsmp_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record     (--record)
+  S67: SIGNOFF FAIL rsmp_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults     (--release)
+
+S65 wrote the tile rows of S62 again. S66 gives setup +0.024 ns at slow,
+hold +0.042, +0.029 and +0.019 ns at slow, typical and fast, 138.5 mW and
+27,215 placed cells; its record is committed in 5a9c226, from whose
+checkout S67 ran. The release bars fail every pending item, so S67 fails on
+the mutant tool item alone: 23 of 30 caught, and the seven survivors are
+those of S57 (1, 2, 18, 19, 21, 24 and 28). Its lock, levels and record
+checks pass. The tile's release run took 5 min, the top's 18 min beside the
+own checks.

@@ -8,7 +8,7 @@ sign-off runs, the project's own checks and the hand-off views. ``signoff run
 nothing open. Only SIGNOFF PASS is signed off. Release 1.3 is the
 exception to the single build (section Release 1.3). The newest release comes
 first, and each release from 1.1 on has a record of its own runs (records
-Release 1.1 to Release 1.6).
+Release 1.1 to Release 1.7, and Antenna diodes at the top for 1.8).
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,12 @@ Release 1.1 to Release 1.6).
      - Release run
      - Tile
      - Top
+   * - 1.8
+     - REL (layout inputs as at 2e078d9)
+     - T30, from an empty folder at 2e078d9
+     - SIGNOFF PASS (S65, S64 under ``--release``)
+     - SIGNOFF OPEN on the mutant tool item alone (S66), SIGNOFF FAIL on
+       that item alone under ``--release`` (S67)
    * - 1.7
      - 6858251 (layout inputs as at fe1b680)
      - T22, T23 from an empty folder at 8ad00e2, equal file for file
@@ -70,6 +76,23 @@ Building a release again takes ``git checkout`` of its commit, an empty
 ``build/`` and ``make -k signoff``. Release 1.3 needs its ECO targets after
 that (section Release 1.3). At commit 644723b the same command builds
 release 1.5 and then makes the change of release 1.6 (section Release 1.6).
+
+Release 1.8
+-----------
+
+Release 1.8 is commit REL. It guards every input of the tiles and the SRAMs
+with an antenna diode, routes an ECO round's changed nets into the existing
+wires, and lays the whole design out again. Its RTL, constraints and benches
+are those of release 1.7. Run T30 built both levels with ``make THREADS=8
+top-gds`` from a fresh clone of 2e078d9, with ``build/`` linked to an empty
+folder, in 78 min. The steps of ``make signoff`` then read that folder one
+at a time rather than under one ``make -k signoff``: the tile's sign-off
+under ``--release`` (S64) and with ``--record`` (S65), ``make antennas``
+beside the top's sign-off with ``--record`` (S66), then ``make -k agreement
+checks handoff spares``, and the top's release bars (S67) from a checkout of
+5a9c226, which commits S66's figures. The commits from 2e078d9 to REL change
+only the run records, the sign-off record and the documents. The record is
+Antenna diodes at the top.
 
 Release 1.6
 -----------

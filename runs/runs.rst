@@ -1358,6 +1358,56 @@ the clock tree. Area is standard-cell area after the stage.
      - not read
      - not read
      - Antenna diodes at the top
+   * - T30
+     - 2e078d9
+     - both levels from an empty folder, fresh clone, 8 threads, release 1.8
+     - tile and top final, GDS, ``make antennas``, own checks, hand-off views
+     - top +0.024 / 0; tile +0.040 / 0
+     - top +0.042 (slow), +0.019 (fast); tile +0.035 (fast)
+     - top 7 at the routing stage's global route
+     - 0 (router)
+     - top 27,215 placed cells, tile 29,663
+     - Antenna diodes at the top
+   * - S64
+     - 2e078d9
+     - tile, layout of T30, --release
+     - SIGNOFF PASS, 29 passed
+     - +0.040 / 0
+     - +0.035 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,663 placed cells
+     - Antenna diodes at the top
+   * - S65
+     - 2e078d9
+     - tile, layout of T30, with --record
+     - SIGNOFF PASS, 28 passed
+     - +0.040 / 0
+     - +0.035 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,663 placed cells
+     - Antenna diodes at the top
+   * - S66
+     - 2e078d9
+     - top, layout of T30, with --record
+     - SIGNOFF OPEN, 29 passed, mutants open (23 of 30, the seven survivors of S57)
+     - +0.024 / 0
+     - +0.019 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 27,215 placed cells
+     - Antenna diodes at the top
+   * - S67
+     - 5a9c226
+     - top, layout of T30, --release
+     - SIGNOFF FAIL on mutants alone (23 of 30), 30 passed, record and lock among them
+     - +0.024 / 0
+     - +0.019 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 27,215 placed cells
+     - Antenna diodes at the top
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

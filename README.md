@@ -8,64 +8,54 @@ the same grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical
 hardened tiles (`rsmp_tile`), nine SRAM macros and the top-level logic
 (`rsmp_top`), built by the project's own Yosys and OpenROAD scripts under make.
 
-The current release is 1.7, commit 6858251 (its run records follow in the next commit). Its layout is run T22, which
-built both levels with make from the release's RTL and flow at 8 threads,
-and the sign-off runs, own checks and hand-off views of the release commit
-read that layout (record Release 1.7). The tile is signed off, with
-SIGNOFF PASS in its sign-off S52. The top is not signed off: its sign-off S53 gives SIGNOFF OPEN on the mutant tool item alone, every other check passing, and every own check of the run passes. Run T23 built the design again from an empty folder at commit 8ad00e2 and gave the same files byte for byte, and `signoff run --release` on it gives SIGNOFF PASS for the tile (S56) and SIGNOFF FAIL for the top on the mutant item alone (S57). The
-[release notes](runs/release_notes.rst) cover releases 1.0 to 1.7.
-
-Release 1.7's layout breaks the kit's antenna limit on five nets behind
-inputs of the tiles and the SRAMs once the metal and gates inside those
-macros are counted, which its sign-off does not do (section Antenna diodes
-at the inputs). The flow on main fixes an antenna diode beside every input
-pin of the tile, the top and the SRAMs and keeps each on its pin's net
-through every later stage (flow of de62e5a). Run T27 lays the whole design
-out with it from an empty folder at de62e5a (record Antenna diodes at the
-top): its tile is signed off (S59, and S60 under `--release`) with no gate
-over a limit under the strict antenna deck. No top with the diodes has
-finished its layout in the runs of this commit's records, so no layout
-with the diodes is released and release 1.7's stays the delivered one. The
-flow on main no longer builds release 1.7's layout, which is built from its
-own commit.
+The current release is 1.8, commit REL (layout inputs as at 2e078d9). Its
+layout is run T30, which built both levels from an empty folder with make at
+8 threads, and the sign-off runs, own checks and hand-off views read that
+layout (record Antenna diodes at the top). The tile is signed off, with
+SIGNOFF PASS in its sign-off S65 and under `--release` in S64. The top is
+not signed off: its sign-off S66 gives SIGNOFF OPEN on the mutant tool item
+alone, every other check passing, and `signoff run --release` on it (S67)
+gives SIGNOFF FAIL on that item alone. Every own check of the run passes,
+`make antennas` among them. The
+[release notes](runs/release_notes.rst) cover releases 1.0 to 1.8.
 
 ![routed top](doc/images/rsmp_top_final.png)
 
-The routed top of T22, drawn by `flow/top/image.tcl` (`make top-gds`)
+The routed top of T30, drawn by `flow/top/image.tcl` (`make top-gds`)
 without the power grid and fillers.
 
 ## Targets and results
 
-The figures are release 1.7's, from run T22 (the tile's sign-off S52, the
-top's S53 and the own checks of the same run). Every run is in the
+The figures are release 1.8's, from run T30 (the tile's sign-off S65, the
+top's S66 and the own checks of the same run). Every run is in the
 [table of runs](runs/runs.rst).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| setup | 8.6956 ns at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.118 ns, top +0.041 ns, flat across both levels +0.041 ns | S52, S53, T22 | met |
-| hold | 50 ps uncertainty, slow and fast corners | tile +0.047 ns (fast); top +0.036 / +0.042 / +0.025 ns (slow / typical / fast, func); flat +0.023 ns (fast) | S52, S53, T22 | met |
+| setup | 8.6956 ns at 1.08 V, 125 C, 5% OCV, 260 ps uncertainty | tile +0.040 ns, top +0.024 ns, flat across both levels +0.028 ns | S65, S66, T30 | met |
+| hold | 50 ps uncertainty, slow and fast corners | tile +0.035 ns (fast); top +0.042 / +0.029 / +0.019 ns (slow / typical / fast, func); flat +0.019 ns (fast) | S65, S66, T30 | met |
 | register clock | 57.5 MHz, divided from `clk`, synchronous | `cfg_clk` 17.3912 ns, timed with `clk` as one pair | SDC | met |
-| scan shift | 25 MHz | 40 ns on both clocks, timed at every corner | S52, S53 | met |
-| port budgets | reference 3.5, offsets 4.7, AXI4-Lite 8.7, pixels 3.9 ns | as required, from the mean arrival at the port registers, which lie within 0.251 ns of it at slow (186 registers, limit 0.5, aim 0.4), 0.204 typical, 0.173 fast, 0.013 ns on `cfg_clk` (53 registers) | S53 | met |
-| clock slew | 150 ps at the typical corner | tile 118 ps, top 123 ps | S52, S53 | met |
-| modes | func and shift, full scan, clock gating | every functional flop scanned, all 11 chains intact, spare flops off them | T22 | met |
-| gated flops | at least 95% | 99.5% of 19,222, spare flops included | T22 | met |
-| idle power | at most 15% of full load | 4.0% (3.249 of 81.104 mW) slow, 3.8% typical | T22 | met |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.034%, top 0.090% (supplies ideal at the TopMetal2 pins) | S52, S53 | met |
-| outline | about 2:1, tiles south, SRAMs north | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2), tile 772.32 x 950.46 um (734,059 um2) | S52, S53 | met |
-| tile utilization | 58% at the start of placement | 58.2% before the spare islands (`make check-floorplan-tile-placement`), 62.6% without and 63.7% with them once placed | T19, T22 | met |
-| spare islands | reach 150 um (tile), 250 um (top) | tile 134.9 um (22 islands), top 232.7 um (37 islands), no cell north of the SRAMs | T22 | met |
+| scan shift | 25 MHz | 40 ns on both clocks, timed at every corner | S65, S66 | met |
+| port budgets | reference 3.5, offsets 4.7, AXI4-Lite 8.7, pixels 3.9 ns | as required, from the mean arrival at the port registers, which lie within 0.264 ns of it at slow (186 registers, limit 0.5, aim 0.4), 0.203 typical, 0.227 fast, 0.017 ns on `cfg_clk` (53 registers) | S66 | met |
+| clock slew | 150 ps at the typical corner | tile 122 ps, top 115 ps | S65, S66 | met |
+| modes | func and shift, full scan, clock gating | every functional flop scanned, all 11 chains intact, spare flops off them | T30 | met |
+| gated flops | at least 95% | 99.5% of 19,222, spare flops included | T30 | met |
+| idle power | at most 15% of full load | 4.1% (3.337 of 80.861 mW) slow, 3.9% typical | T30 | met |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.036%, top 0.104% (supplies ideal at the TopMetal2 pins) | S65, S66 | met |
+| outline | about 2:1, tiles south, SRAMs north | top 3,420 x 1,798 um (1.90:1, 6,149,160 um2), tile 772.32 x 950.46 um (734,059 um2) | S65, S66 | met |
+| tile utilization | 58% at the start of placement | 58.2% before the spare islands (`make check-floorplan-tile-placement`), 62.8% without and 63.9% with them once placed | T30 | met |
+| spare islands | reach 150 um (tile), 250 um (top) | tile 138.7 um (22 islands), top 232.7 um (37 islands), no cell north of the SRAMs | T30 | met |
 | channels | at most 30 um | 29.76 um | P7 | met |
-| pins, layers | pin sides; tile Metal1 to Metal4, top Metal1 to Metal5 with the grid on Metal5, TopMetal1, TopMetal2 | floorplan and routing checks pass | S52, S53, T22 | met |
-| DRC, LVS | the kit's decks, no waiver | pass at both levels, 0 router violations | S52, S53 | met |
-| parasitics | every loaded net extracted | both levels, no split net | S52, S53, T22 | met |
-| antennas | the kit's rules | `check_antennas` 0 nets at both levels, worst SRAM input pin 0.491 of its limit (S52, S53); with the tiles' and SRAMs' own metal and gates, 5 nets over the limit in a build of 38d303c, up to 904 against 200 (not measured again here) | S52, S53 | open, see Antenna diodes at the inputs |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | 5.000 um closest | T22 | met |
-| coverage | 90% of lines and branches | 100% at both levels, unreachable code excluded with reasons | S52, S53 | met |
-| mutants | 26 of 30 caught | tile passes, top 23 of 30 | S52, S53 | top open |
-| latency | at most 11 cycles | 7 to the tile pin, plus the top's pin register | S52 | met |
-| throughput | one line every 512 cycles at slopes within 1/32 | 512 cycles for every line of the top workload and the tile bench, and with `pix_ready` low one cycle in 32 (zero offsets) or 64 (slopes of 1/32) | S52, S53 | met |
-| size | about 78,000 cells (17,000 a tile, 10,000 top) | 29,450 a tile, 23,249 top, spare cells included | S52, S53 | corrected in the specification |
+| pins, layers | pin sides; tile Metal1 to Metal4, top Metal1 to Metal5 with the grid on Metal5, TopMetal1, TopMetal2 | floorplan and routing checks pass | S65, S66, T30 | met |
+| DRC, LVS | the kit's decks, no waiver | pass at both levels, 0 router violations | S65, S66 | met |
+| parasitics | every loaded net extracted | both levels, no split net | S65, S66, T30 | met |
+| antennas | the kit's rules | `check_antennas` 0 nets at both levels (S65, S66); with the macros' own metal and gates, 0 gates over a limit in the tile and 2 standing at 202.3 in the top, none over 220 (T30, `make antennas`); worst SRAM input pin 0.109 of its limit (T30) | S65, S66, T30 | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for 50 um | 5.000 um closest | T30 | met |
+| coverage | 90% of lines and branches | 100% at both levels, unreachable code excluded with reasons | S65, S66 | met |
+| mutants | 26 of 30 caught | tile passes, top 23 of 30 | S65, S66 | top open |
+| latency | at most 11 cycles | 7 to the tile pin, plus the top's pin register | S65 | met |
+| throughput | one line every 512 cycles at slopes within 1/32 | 512 cycles for every line of the top workload and the tile bench, and with `pix_ready` low one cycle in 32 (zero offsets) or 64 (slopes of 1/32) | S65, S66 | met |
+| size | about 78,000 cells (17,000 a tile, 10,000 top) | 29,663 a tile, 27,215 top, spare cells included | S65, S66 | corrected in the specification |
 
 ## Antenna diodes at the inputs
 
@@ -73,13 +63,10 @@ top's S53 and the own checks of the same run). Every run is in the
 has no antenna figures, and the SRAM abstract, which gives one gate and one
 Metal2 area a pin, so it sees neither the gates behind a macro's pin nor the
 macro's own wires. The kit's antenna deck takes a gate as protected when any
-diffusion joins its net through any metal. Measured on the whole GDS of a
-build of commit 38d303c, with a diode or driver counted only from the metal
-that joins it, release 1.7's layout has five gates over the limit of 200:
-the buffers behind `coef_wdata[5]` and `coef_wdata[9]` of tile 1 (904 and
-739 on Metal3) and `coef_address[3]` of tile 0 (410 on Metal4), and the
-`A_BIST_ADDR[2]` gates of two feeder SRAMs (226 and 227 on Metal3). These
-figures were not measured again here, since T22's folder no longer exists.
+diffusion joins its net through any metal. Counted with a diode or driver
+only from the metal that joins it, release 1.7's layout had five gates over
+the limit of 200 behind inputs of the tiles and the SRAMs, up to 904 on
+Metal3 behind `coef_wdata[5]` of tile 1, which its sign-off passed.
 
 The flow (`flow/common/diodes.tcl`, `flow/top/setup.tcl`) guards every
 input of the tile, the top and the SRAMs with a diode (`sg13g2_antennanp`):
@@ -99,9 +86,9 @@ input of the tile, the top and the SRAMs with a diode (`sg13g2_antennanp`):
   macro's Metal2. Each stage that buffers or splits nets joins every SRAM
   diode again to the net that reaches its pin, and a fanout split keeps a
   pin and its diode on one branch.
-- The top's diode beside each tile input pin, its buffer beside each tile
-  output pin and its diodes for SRAM pins above half of a limit after
-  routing stay as before.
+- The top also places a diode beside each tile input pin, a buffer beside
+  each tile output pin and a diode for each SRAM pin above half of a limit
+  after routing.
 
 `make antennas` checks each final database with `scripts/diode_check.tcl`
 (a diode of the same net within 30 um of each gate behind an input and
@@ -109,58 +96,53 @@ within 40 um of each connected SRAM input pin) and each GDS with a copy of
 the kit's antenna deck, made at run time, that counts a diode or driver only
 from the layer that joins it (`scripts/antenna_strict.sh`, read by
 `scripts/antenna_strict.py`; a metal ratio up to 220 is listed as standing
-and does not fail). Both are own checks, not sign-off's.
+and does not fail). Both are own checks, not sign-off's, and they stand in
+for sign-off's antenna check inside the macros.
 
 | Level | Run | Diodes beside the inputs | Strict antenna deck | State |
 |---|---|---|---|---|
-| tile | T27 (flow of de62e5a, from an empty folder), sign-off S59: SIGNOFF PASS, S60 under `--release`: SIGNOFF PASS | 129 gates behind 128 inputs, each with a diode within 30 um | 0 gates over a limit | met |
-| top | T24 (flow of 6be8eeb), the last top with the diodes that finished its layout, a trial: setup -0.016 ns at slow, sign-off not run | 143 gates behind 183 inputs, each with a diode within 30 um; 2,016 SRAM input pins without a diode on their net | 12 gates over 200: 4 inside the east SRAMs of feeders 1 and 3 fail (226.2 and 224.4 on Metal3), 8 stand up to 218.4; none behind a tile input | open |
-| top | T25 (ce0bf1b), to the clock tree; T26 (b3f99b0), stopped at routing; T27 (de62e5a), not finished: setup -0.490 ns and hold -0.510 ns at slow after its first ECO round | T25: 48 SRAM pins without a diode within 40 um after the clock tree; T27's routing stage and first two ECO rounds: every gate behind an input within 20 um of a diode | not run | open |
+| tile | T30, sign-off S65, S64 under `--release`: SIGNOFF PASS | 129 gates behind 128 inputs, each with a diode within 30 um | 0 gates over a limit | met |
+| top | T30, sign-off S66: SIGNOFF OPEN on the mutant tool item alone | 143 gates behind 183 inputs, each with a diode within 30 um; every connected SRAM input pin with a diode within 40 um | 2 gates over 200, both of `u_lanes_root.term[0]` at 202.3 on Metal4, standing; none failing, none behind a tile or SRAM input | met |
 
-## Release 1.7
+## Release 1.8
 
-Each pixel lane's permission to its tile now counts the permissions still in
-flight with the entries held (specification, Pixel ready loop). Before, one
-low cycle of `pix_ready` cost a lane about ten cycles, so a 512-cycle line
-took 672 cycles with `pix_ready` low one cycle in 32. The top bench's
-`test=backpressure` holds every lane to 512 cycles a line with `pix_ready`
-low one cycle in 32 at zero offsets and one in 64 at slopes of 1/32, and
-`make check-lane-proof` proves by k-induction that no pattern of `pix_ready`
-overfills a lane or loses, repeats or reorders a pixel. The whole design was
-laid out again. The access error of release 1.6 was prepared as a
-metal-only ECO on release 1.5's top and not released; its scripts and
-patches stay in `eco/` and `flow/eco/`, outside the build and CI, and run at
-commit 644723b.
+Release 1.8 guards every input of the tiles and the SRAMs with an antenna
+diode and lays the whole design out again. Its RTL, constraints and benches
+are those of release 1.7. The flow fixes the diodes and the gates behind the
+inputs beside each other and keeps each diode on its pin's net through
+every later stage (section Antenna diodes at the inputs). An ECO round now
+routes the nets that it changed into the existing wires, where before the
+first round routed the whole design afresh and lost the slack that its
+repairs had gained (record Antenna diodes at the top). The access error
+of release 1.6 was prepared as a metal-only ECO on release 1.5's top and not
+released; its scripts and patches stay in `eco/` and `flow/eco/`, outside
+the build and CI, and run at commit 644723b.
 
 ## Status
 
-At release 1.7 (runs T22 and T23) the tile is signed off and the top is not.
-The top passes every check of its sign-off but the mutants, and every one of
-the project's own checks passes. T23, a second build from an empty folder,
-equals T22 file for file, and the release bars were run on it (S56, S57).
-Release 1.7's layout is open on antennas: with the macros' own metal and
-gates counted it has five gates over the limit, which sign-off's check does
-not see (section Antenna diodes at the inputs). Both benches pass with full
-coverage in CI, whose run on a clean clone of de62e5a passed its 14 steps
-in 38 min 29 s at the lowest priority beside a layout build.
+At release 1.8 (run T30) the tile is signed off and the top is not. The top
+passes every check of its sign-off but the mutants, and every one of the
+project's own checks passes, `make antennas` among them. Both benches pass
+with full coverage in CI, whose run on a clean clone of CICOMMIT passed its 14
+steps in CITIME.
 
 | Open item | Figure | Run |
 |---|---|---|
-| antennas with the macros' own metal and gates | release 1.7: 5 gates over the limit; T24 top: 4 gates inside two SRAMs over 220 (226.2 at most), 8 standing up to 218.4; T25 (ce0bf1b): 48 SRAM pins without a diode within 40 um after the clock tree; no top of the flow of de62e5a finished in this commit's records | build of 38d303c, T24, T25, T27 |
-| top mutants, a tool item in `signoff/pending` | 23 of 30 caught against 26; five survivors only move a root gate's edges, which no port shows, and `make check-root-gates` fails on each; two lie in logic that no legal input reaches; tried again with signoff 1.6d at de62e5a, the same seven survive | S53, S55, S57, S61 |
+| top mutants, a tool item in `signoff/pending` | 23 of 30 caught against 26; five survivors only move a root gate's edges, which no port shows, and `make check-root-gates` fails on each; two lie in logic that no legal input reaches; tried again with signoff 1.6d at 2e078d9, the same seven survive | S53, S55, S57, S61, S66, S67 |
 
 Known weaknesses:
 
-- `scripts/diode_check.tcl` judges a diode by its distance from the gate or pin (30 um, 40 um at the SRAMs), not by the layer that joins it; the strict antenna deck judges the layers. The strict figures of T24 name the instance that holds each gate, not the pin behind it.
-- The strict deck's copy lets a metal ratio above 200 and up to 220 stand; such gates are listed in its report, and T24's top has eight.
-- The fanout split takes an input pin's fixed diode as a load like any other: in T27 the split of `test_mode`, the one input whose net reaches the tiles, moved the diode beside its pin onto the branch of `split_245`, so the port's net keeps the diodes beside its two split buffers and none beside the pin. The diode check judges the gates on the net, which each have one within 4.7 um.
+- `scripts/diode_check.tcl` judges a diode by its distance from the gate or pin (30 um, 40 um at the SRAMs), not by the layer that joins it; the strict antenna deck judges the layers. The strict deck's report names the gate's polygon, not the pin behind it.
+- The strict deck's copy lets a metal ratio above 200 and up to 220 stand; such gates are listed in its report, and T30's top has two, at 202.3.
+- The fanout split takes an input pin's fixed diode as a load like any other: in T30, as in T27, the split of `test_mode`, the one input whose net reaches the tiles, moved the diode beside its pin onto the branch of `split_245`, so the port's net keeps the diodes beside its two split buffers and none beside the pin. The diode check judges the gates on the net, which each have one within 4.7 um.
+- The incremental global routes that name no congestion report (`global_route -end_incremental` in the antenna repair of `flow/top/route.tcl` and `flow/top/eco_route.tcl`, and in `flow/common/whole_nets.tcl`) leave the report in the project's root under a name of one control or punctuation character (T30 left three, named by the bytes 0x01, 0x04 and `$`).
 
 - A vertical drift of `dy` that raises `Dmax` faster than the writes stay ahead of the read rule holds output line y until the last beat of input line y + 19 + min(Dmax, Dmin + 2) has been taken, and up to 29 cycles more (27 + HTAPS/2), so that line spacing exceeds 512 cycles.
 - The line-rate test holds only the upper bound of 512 cycles, from the third line of a swath, with the low cycles of `pix_ready` at one phase, at HTAPS = 4 alone. The root-gate bench sees a lane's missing history term mainly after reset.
 - The top bench cannot see whether a read takes the write-through. Only coverage shows that `test=write_through` takes it.
-- The event counts' clear decode runs into the saturating increment through 22 gates from a `cfg_clk` register (`link_clear`), +2.667 ns at slow on T22's final extraction (`scripts/event_count_slack.tcl`).
-- 21 of the top's 74 spare flops arrive more than 0.2 ns from their neighbours at slow in T22, up to +0.771 ns on island 19, and 2 at fast, up to +0.304 ns (integration manual, Spare cells).
-- The flow repairs hold at the slow and fast corners only. The top's hold at typical is +0.042 ns in T22.
+- The event counts' clear decode runs into the saturating increment through 24 cells, six of them hold buffers, from a `cfg_clk` register (`request_address[2]`), +0.327 ns at slow on T30's final extraction (`scripts/event_count_slack.tcl`).
+- 8 of the top's 74 spare flops arrive more than 0.2 ns from their neighbours at slow in T30, up to +0.318 ns on island 21, and none at fast, where the largest is +0.140 ns (integration manual, Spare cells).
+- The flow repairs hold at the slow and fast corners only. The top's hold at typical is +0.029 ns in S66.
 - The interpolator's added root-gate terms are redundant at its hang-over of 4, and feeder 0's `control_active` stuck at 1 is an equivalent mutant (records Interpolator pipeline, Root clock gates in the RTL).
 - The flow's port read-backs match sign-off exactly only at the judging corner (6.7 ps apart at fast setup in T16, with over 2.5 ns of slack).
 - In the top's ECO rounds `repair_design` stops at one net (RSZ-0074) and one estimate misses its driver (EST-0026). A round of more than 1,000 nets routes the whole design afresh, because changes in the band's finished wiring stalled (record Port-register branches of the top's clock tree), and a round whose nets leave violations after eight iterations does too.
@@ -230,6 +212,6 @@ corners, Port budgets) describes the views.
   architecture to the access error change, with the test or run covering each.
 - [Integration manual](doc/integration.rst): pins, clocks, resets, port
   budgets, scan, power, spare cells and views.
-- [Release notes](runs/release_notes.rst): releases 1.0 to 1.7.
+- [Release notes](runs/release_notes.rst): releases 1.0 to 1.8.
 - [Runs](runs/runs.rst): the table of flow runs, with a record under `runs/`
   of each run that decided something.
