@@ -10,7 +10,7 @@ west and south edges, and the supply enters on TopMetal1 and TopMetal2. The
 function, ports and registers are defined in the compass-rsmp specification
 and the compass-rsmp interface description.
 
-The delivered layout is that of release 1.8 (commit REL), built by run
+The delivered layout is that of release 1.8 (commit daf4e4d), built by run
 T30 and checked by its sign-off runs S65 (tile) and S66 (top), as listed in
 the Runs table. Every figure below was read on that layout, by those
 sign-off runs, by the project's own checks of the same build or, where the
@@ -872,7 +872,7 @@ on ``cfg_clk`` in chain 2.
 Not signed off
 --------------
 
-Release 1.8 (commit REL, run T30) signs off the tile: SIGNOFF PASS in
+Release 1.8 (commit daf4e4d, run T30) signs off the tile: SIGNOFF PASS in
 its sign-off run S65. The top's layout in the same run passes every check of
 its sign-off but the mutants: setup +0.024 ns at the slow corner, hold
 +0.042, +0.029 and +0.019 ns at the slow, typical and fast corners, the

@@ -19,7 +19,7 @@ Release 1.1 to Release 1.7, and Antenna diodes at the top for 1.8).
      - Tile
      - Top
    * - 1.8
-     - REL (layout inputs as at 2e078d9)
+     - daf4e4d (layout inputs as at 2e078d9)
      - T30, from an empty folder at 2e078d9
      - SIGNOFF PASS (S65, S64 under ``--release``)
      - SIGNOFF OPEN on the mutant tool item alone (S66), SIGNOFF FAIL on
@@ -80,7 +80,7 @@ release 1.5 and then makes the change of release 1.6 (section Release 1.6).
 Release 1.8
 -----------
 
-Release 1.8 is commit REL. It guards every input of the tiles and the SRAMs
+Release 1.8 is commit daf4e4d. It guards every input of the tiles and the SRAMs
 with an antenna diode, routes an ECO round's changed nets into the existing
 wires, and lays the whole design out again. Its RTL, constraints and benches
 are those of release 1.7. Run T30 built both levels with ``make THREADS=8
@@ -90,7 +90,7 @@ at a time rather than under one ``make -k signoff``: the tile's sign-off
 under ``--release`` (S64) and with ``--record`` (S65), ``make antennas``
 beside the top's sign-off with ``--record`` (S66), then ``make -k agreement
 checks handoff spares``, and the top's release bars (S67) from a checkout of
-5a9c226, which commits S66's figures. The commits from 2e078d9 to REL change
+5a9c226, which commits S66's figures. The commits from 2e078d9 to daf4e4d change
 only the run records, the sign-off record and the documents. The record is
 Antenna diodes at the top.
 

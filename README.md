@@ -8,7 +8,7 @@ the same grid. It is one hard macro on IHP SG13G2 at 115 MHz: four identical
 hardened tiles (`rsmp_tile`), nine SRAM macros and the top-level logic
 (`rsmp_top`), built by the project's own Yosys and OpenROAD scripts under make.
 
-The current release is 1.8, commit REL (layout inputs as at 2e078d9). Its
+The current release is 1.8, commit daf4e4d (layout inputs as at 2e078d9). Its
 layout is run T30, which built both levels from an empty folder with make at
 8 threads, and the sign-off runs, own checks and hand-off views read that
 layout (record Antenna diodes at the top). The tile is signed off, with
@@ -123,8 +123,8 @@ the build and CI, and run at commit 644723b.
 At release 1.8 (run T30) the tile is signed off and the top is not. The top
 passes every check of its sign-off but the mutants, and every one of the
 project's own checks passes, `make antennas` among them. Both benches pass
-with full coverage in CI, whose run on a clean clone of CICOMMIT passed its 14
-steps in CITIME.
+with full coverage in CI, whose run on a clean clone of cf4d170 passed its 14
+steps in 17 min 38 s at low priority beside T30's own checks.
 
 | Open item | Figure | Run |
 |---|---|---|
