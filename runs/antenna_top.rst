@@ -270,3 +270,24 @@ the mutant tool item alone: 23 of 30 caught, and the seven survivors are
 those of S57 (1, 2, 18, 19, 21, 24 and 28). Its lock, levels and record
 checks pass. The tile's release run took 5 min, the top's 18 min beside the
 own checks.
+
+Repeat build
+------------
+
+T31 built the release from an empty folder in a fresh clone of f64b700,
+whose layout inputs are those of 2e078d9, with ``make -k THREADS=8 signoff
+SIGNOFF_RECORD=--record``. Its tile took 16 min and its sign-off S68 ran
+next; the top's stages took 75 min (routing 44 of them). Every database,
+GDS, netlist, extraction, Liberty, LEF, DEF and CSV file of its tile and top
+folders (28 and 59 files) and all 48 hand-off files equal T30's byte for
+byte, and ``--record`` left ``runs/signoff.csv`` as committed::
+
+  S68: SIGNOFF PASS rsmp_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  S69: SIGNOFF OPEN rsmp_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+  PASS idle_power slow: idle 3.337 mW is 4.1% of full load 80.861 mW (limit 15% at the slow corner)
+  diode_check: 143 gate inputs behind the inputs and the macro pins each have a diode beside them
+
+The own checks, the hand-off views, the island lists and the tile's half of
+``make antennas`` passed with T30's figures. The top's strict antenna deck
+was still running when this record was written, so T31's make had not
+finished.

@@ -91,8 +91,10 @@ under ``--release`` (S64) and with ``--record`` (S65), ``make antennas``
 beside the top's sign-off with ``--record`` (S66), then ``make -k agreement
 checks handoff spares``, and the top's release bars (S67) from a checkout of
 5a9c226, which commits S66's figures. The commits from 2e078d9 to daf4e4d change
-only the run records, the sign-off record and the documents. The record is
-Antenna diodes at the top.
+only the run records, the sign-off record and the documents. T31 built
+f64b700 again from an empty folder with ``make -k signoff
+SIGNOFF_RECORD=--record`` and gave T30's files byte for byte (S68, S69). The
+record is Antenna diodes at the top.
 
 Release 1.6
 -----------

@@ -1408,6 +1408,36 @@ the clock tree. Area is standard-cell area after the stage.
      - 0 (kit's decks)
      - 27,215 placed cells
      - Antenna diodes at the top
+   * - T31
+     - f64b700
+     - both levels from an empty folder, fresh clone, 8 threads, ``make -k signoff SIGNOFF_RECORD=--record``, a repeat of T30
+     - tile and top final, GDS, both sign-offs, own checks, hand-off views, ``make antennas`` to the top's strict deck
+     - top +0.024 / 0; tile +0.040 / 0
+     - top +0.042 (slow), +0.019 (fast); tile +0.035 (fast)
+     - top 7 at the routing stage's global route
+     - 0 (router)
+     - equal to T30 file for file
+     - Antenna diodes at the top
+   * - S68
+     - f64b700
+     - tile, layout of T31, with --record
+     - SIGNOFF PASS, 28 passed
+     - +0.040 / 0
+     - +0.035 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 29,663 placed cells
+     - Antenna diodes at the top
+   * - S69
+     - f64b700
+     - top, layout of T31, with --record
+     - SIGNOFF OPEN, 29 passed, mutants open (23 of 30)
+     - +0.024 / 0
+     - +0.019 (fast)
+     - 0
+     - 0 (kit's decks)
+     - 27,215 placed cells
+     - Antenna diodes at the top
 
 Testbench runs that decided something are recorded as Column FIFO depth,
 Line spacing in the workload, Coverage of both benches, and Root clock

@@ -16,7 +16,9 @@ SIGNOFF PASS in its sign-off S65 and under `--release` in S64. The top is
 not signed off: its sign-off S66 gives SIGNOFF OPEN on the mutant tool item
 alone, every other check passing, and `signoff run --release` on it (S67)
 gives SIGNOFF FAIL on that item alone. Every own check of the run passes,
-`make antennas` among them. The
+`make antennas` among them. Run T31 built commit f64b700 again from an
+empty folder with `make -k signoff` and gave the same files byte for byte,
+with the same verdicts (S68, S69). The
 [release notes](runs/release_notes.rst) cover releases 1.0 to 1.8.
 
 ![routed top](doc/images/rsmp_top_final.png)
@@ -136,6 +138,7 @@ Known weaknesses:
 - The strict deck's copy lets a metal ratio above 200 and up to 220 stand; such gates are listed in its report, and T30's top has two, at 202.3.
 - The fanout split takes an input pin's fixed diode as a load like any other: in T30, as in T27, the split of `test_mode`, the one input whose net reaches the tiles, moved the diode beside its pin onto the branch of `split_245`, so the port's net keeps the diodes beside its two split buffers and none beside the pin. The diode check judges the gates on the net, which each have one within 4.7 um.
 - The incremental global routes that name no congestion report (`global_route -end_incremental` in the antenna repair of `flow/top/route.tcl` and `flow/top/eco_route.tcl`, and in `flow/common/whole_nets.tcl`) leave the report in the project's root under a name of one control or punctuation character (T30 left three, named by the bytes 0x01, 0x04 and `$`).
+- Two make runs in one build folder at once race on the stamps, which share a temporary file (`NAME.stamp.new`): the loser deletes the stamp, and the next run redoes that stage. Run one make at a time in a folder.
 
 - A vertical drift of `dy` that raises `Dmax` faster than the writes stay ahead of the read rule holds output line y until the last beat of input line y + 19 + min(Dmax, Dmin + 2) has been taken, and up to 29 cycles more (27 + HTAPS/2), so that line spacing exceeds 512 cycles.
 - The line-rate test holds only the upper bound of 512 cycles, from the third line of a swath, with the low cycles of `pix_ready` at one phase, at HTAPS = 4 alone. The root-gate bench sees a lane's missing history term mainly after reset.
