@@ -287,7 +287,8 @@ byte, and ``--record`` left ``runs/signoff.csv`` as committed::
   PASS idle_power slow: idle 3.337 mW is 4.1% of full load 80.861 mW (limit 15% at the slow corner)
   diode_check: 143 gate inputs behind the inputs and the macro pins each have a diode beside them
 
-The own checks, the hand-off views, the island lists and the tile's half of
-``make antennas`` passed with T30's figures. The top's strict antenna deck
-was still running when this record was written, so T31's make had not
-finished.
+  antenna_strict: 2 gates over a limit, 0 failing, 2 standing up to 220, 0 items of other rules
+
+The own checks, the hand-off views, the island lists and ``make antennas``
+passed with T30's figures, and the make ended with status 0 after 10,331 s
+(2 h 52 min).

@@ -1411,7 +1411,7 @@ the clock tree. Area is standard-cell area after the stage.
    * - T31
      - f64b700
      - both levels from an empty folder, fresh clone, 8 threads, ``make -k signoff SIGNOFF_RECORD=--record``, a repeat of T30
-     - tile and top final, GDS, both sign-offs, own checks, hand-off views, ``make antennas`` to the top's strict deck
+     - tile and top final, GDS, both sign-offs, own checks, hand-off views, ``make antennas``; make status 0 in 2 h 52 min
      - top +0.024 / 0; tile +0.040 / 0
      - top +0.042 (slow), +0.019 (fast); tile +0.035 (fast)
      - top 7 at the routing stage's global route
